@@ -1,0 +1,128 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan. Each finding below came with a failing case, and
+the plan was changed for every one. The last column names the test or run
+that shows the fix holds. Bench runs are the plusargs of ``design.json``
+(``test=NAME``), and runs are recorded under ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 8 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The carrier loop writes its correction into the host's frequency word,
+       so a lane tuned to 1,000 kHz moves to 12 Hz, and a retune is undone at
+       the next loop update.
+     - serious
+     - Only the host writes the word. The loop keeps its own correction per
+       lane, and the NCO adds the two in a registered adder. A host write to
+       the word or the enable clears the correction and restarts
+       acquisition; in the same cycle as a loop update the host wins.
+     - bench ``test=workload``: a station with a +12 Hz carrier offset, the
+       correction read back non-zero, the frequency word read back as
+       written, then a retune of lane 0 in mid-workload and a decoded frame of
+       the new station within 10 symbol periods
+   * - R2
+     - Both single-port banks are busy every cycle of a stage, so stage k+1
+       cannot read before stage k's last write, and the service takes at
+       least 2,650 cycles, not 2,600.
+     - minor
+     - The FFT is 2,112 cycles and the service is built up from its parts in
+       the specification.
+     - bench ``test=workload``: ``SYMBOL_CYCLES`` equals the model's
+       prediction; every bank wrapper asserts no read and write in one cycle
+       in every run
+   * - R3
+     - u_deint has two masters. With two stations' symbols completing
+       together, the demapper's writes and the Viterbi's row reads meet on
+       the single port.
+     - minor
+     - The demapper's writes have priority, and the Viterbi prefetches its
+       next row into a buffer with 64 cycles of slack.
+     - bench ``test=workload``: two stations with symbol timing within 2,000
+       cycles, decoded frames equal to the model's, port assertion in the
+       wrapper
+   * - R4
+     - 3.72 MHz / 80 is not the OFDM rate, so the symbol window drifts one
+       sample every 14.7 symbols.
+     - minor
+     - adc_dclk is nominally core_clk / 32 and the sync absorbs drift with
+       269- and 271-sample symbols.
+     - an extra run with adc_dclk 300 ppm fast and slow, outside the bench's
+       40 s (open, see the README)
+   * - R5
+     - A flush that resets the Gray write pointer can show 7 stale words and
+       a false occupancy of 9, and a flush with adc_dclk stopped never
+       completes.
+     - serious
+     - The flush acts on the read side alone: the read pointer takes the
+       synchronised write pointer. A full FIFO drops and counts samples.
+     - bench ``test=fifo``: overrun and flush at many phases of adc_dclk
+       against clk, and across standby with adc_dclk stopped
+   * - R6
+     - In scan mode the ADC and SPI flops run on clk while their ports are
+       still timed against adc_dclk and spi_sck, which gives -108 ns or
+       unconstrained endpoints.
+     - serious
+     - In scan every port is timed against core_clk with the tester's 12 ns
+       and 2 ns, adc_dclk and spi_sck are not defined, and the flow's SDC
+       leaves test_mode and scan_en free so shift paths get hold repair.
+       Lockup latches sit at hops between clock branches.
+     - ``signoff run --early`` in scan mode in CI; hold after the clock tree
+       in the full run (next milestone)
+   * - R7
+     - Nothing keeps MEN and BIST_MEN low around a BIST_EN edge, as the SRAM
+       datasheet asks.
+     - minor
+     - BIST_EN and BIST_MEN are held low in scan, and the sequencer keeps
+       every enable low for two cycles on each side of each BIST_EN edge.
+     - assertion in every memory wrapper, active in every bench run; bench
+       ``test=bist``
+   * - R8
+     - Toggling test_mode in the field switches clock muxes between
+       unrelated clocks and leaves state that nothing recovers.
+     - minor
+     - rst_n must be low whenever test_mode changes, and the board holds
+       test_mode low with a pull-down.
+     - bench ``test=resets``: test_mode toggled in mid-traffic, then rst_n,
+       and recovery of the outputs and the FIFO
+   * - R9
+     - The lane channel and the cell area were too small once flops are scan
+       flops.
+     - serious
+     - Cell area estimated with 63.5 um2 scan flops, core near 1,900 um, lane
+       channel 380 um tall, and the floorplan script sizes from synthesis.
+     - first synthesis with scan (area per lane); density and overflow over
+       the lane channel at global placement (``runs/``)
+   * - R10
+     - The SRAM's input hold is 0.92 ns at the slow corner, so 0.3 ns of skew
+       leaves -0.30 ns on about 1,100 macro pins.
+     - minor
+     - The macros' clock branch is tapped ahead of the register tree, and
+       room for delay cells is kept at the pin edges.
+     - hold at the macro pins after the clock tree (next milestone)
+   * - R11
+     - A 10 pF board load exceeds every output pad's max_capacitance.
+     - minor
+     - Outputs use sg13g2_IOPadOut16mA and the pad pins are listed under
+       ``[[timing.macro_pin]]`` with the board-load reason.
+     - signoff timing, electrical items (next milestone)
+   * - R12
+     - The first floorplan's coordinates collide.
+     - minor
+     - Every coordinate is derived by the floorplan script from LEF sizes and
+       halos.
+     - the CI floorplan check: halos, overlaps, macro orientation
+   * - R13
+     - Signal pads faced macros and the keep-out.
+     - minor
+     - Signal pads face the logic they serve and supply pads face the
+       keep-out.
+     - the CI floorplan check: pad sides, no signal pad facing the keep-out

@@ -1,0 +1,78 @@
+# Flow constraints of eam_chip: functional clocks and board timing, with
+# test_mode and scan_en left free so that shift and capture paths are timed
+source /opt/signoff/sdc.tcl
+
+# clocks
+create_clock -name core_clk -period 8.398 [get_ports clk]
+create_clock -name adc_dclk -period 268.8 [get_ports adc_dclk]
+create_clock -name spi_sck -period 100.0 [get_ports spi_sck]
+set core_period [get_property [get_clocks core_clk] period]
+
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# With test_mode free, core_clk also reaches the adc and spi branches through
+# their clock muxes, so every crossing appears again between one flop on both
+# clocks. The flow keeps the three clocks apart; sign-off's func and bist
+# modes bound the crossings.
+set_clock_groups -asynchronous -group core_clk -group adc_dclk -group spi_sck
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# board
+set_input_transition 2.0 [all_inputs]
+set_load 10.0 [all_outputs]
+
+# adc interface
+set adc_inputs [get_ports {adc_data[*] adc_ovr}]
+set adc_clock [at_mean_arrival adc_dclk]
+set_input_delay {*}$adc_clock -max 110.0 $adc_inputs
+set_input_delay {*}$adc_clock -min 2.0 $adc_inputs
+
+# spi interface
+set spi_clock [at_mean_arrival spi_sck]
+set_input_delay {*}$spi_clock -max 45.0 [get_ports {spi_mosi spi_cs_n}]
+set_input_delay {*}$spi_clock -min 0.0 [get_ports {spi_mosi spi_cs_n}]
+
+# MISO leaves on the falling edge and must be valid 25 ns later, which is
+# 25 ns before the host samples it on the next rising edge.
+set_output_delay {*}$spi_clock -max 25.0 [get_ports spi_miso]
+set_output_delay {*}$spi_clock -min 0.0 [get_ports spi_miso]
+
+# quasi-static outputs
+set static_outputs [get_ports {tuner_gain[*] standby irq alert[*] bist_done bist_fail}]
+
+# The board reads these as levels, so they are bounded from their registers
+# instead of being timed against a board clock.
+set_max_delay 20.0 -to $static_outputs
+
+# reset
+# rst_n asserts asynchronously and leaves reset through a synchroniser in
+# each domain, so its release is bounded to one core period.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
+# The synchronisers take the release, so rst_n has no hold requirement.
+set_false_path -hold -from [get_ports rst_n]
+
+# test pins
+# test_mode changes only while rst_n is low, so its paths never switch
+# against a clock edge.
+set_false_path -from [get_ports test_mode]
+
+# Scan shift runs at 40 ns, which leaves 28 ns to these paths after the
+# tester's 12 ns; the flow holds them to one core period instead and keeps
+# the tester's 2 ns of hold.
+set core_clock [at_mean_arrival core_clk]
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$core_clock -max 0.0 $scan_inputs
+set_input_delay {*}$core_clock -min 2.0 $scan_inputs
+set_output_delay {*}$core_clock -max 0.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -min -2.0 [get_ports {scan_out[*]}]
+
+# Shift runs at 40 ns, over four core periods, so shift paths get four
+# cycles for setup and keep their hold check at the launching edge.
+set_multicycle_path 4 -setup -to [get_pins */SCD]
+set_multicycle_path 3 -hold -to [get_pins */SCD]

@@ -1,0 +1,32 @@
+# Scan mode of eam_chip: shift and capture on the clk pad at 25 MHz
+source /opt/signoff/sdc.tcl
+
+# mode pins
+# Test mode selects the clk pad's clock for every branch and bypasses the
+# reset synchronisers; scan_en stays free so shift and capture are both timed.
+set_case_analysis 1 [get_ports test_mode]
+
+# clocks
+# adc_dclk and spi_sck are not clocks here: the clock muxes pass clk.
+create_clock -name core_clk -period 40.0 [get_ports clk]
+
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# board
+set_input_transition 2.0 [all_inputs]
+set_load 10.0 [all_outputs]
+
+# tester
+set tester [at_mean_arrival core_clk]
+set tester_inputs [get_ports {adc_data[*] adc_dclk adc_ovr rst_n spi_sck spi_cs_n spi_mosi test_mode scan_en scan_in[*]}]
+set_input_delay {*}$tester -max 12.0 $tester_inputs
+set_input_delay {*}$tester -min 2.0 $tester_inputs
+set_output_delay {*}$tester -max 12.0 [all_outputs]
+set_output_delay {*}$tester -min -2.0 [all_outputs]

@@ -1,0 +1,1398 @@
+// Self-checking top-level testbench of eam_chip
+`timescale 1ns/1ps
+
+module eam_chip_tb;
+
+  // Global registers
+  localparam logic [6:0] CHIP_ID = 7'h00;
+  localparam logic [6:0] CONTROL = 7'h01;
+  localparam logic [6:0] CHIP_INFO = 7'h02;
+  localparam logic [6:0] STATUS = 7'h03;
+  localparam logic [6:0] IRQ_STATUS = 7'h04;
+  localparam logic [6:0] IRQ_MASK = 7'h05;
+  localparam logic [6:0] ALERT = 7'h06;
+  localparam logic [6:0] SAMPLES_LOST = 7'h07;
+  localparam logic [6:0] SYMBOL_CYCLES = 7'h08;
+  localparam logic [6:0] BIST_FAIL_MAP = 7'h09;
+  localparam logic [6:0] BIST_CYCLES = 7'h0A;
+  localparam logic [6:0] AGC_STATUS = 7'h0B;
+
+  // Station register offsets
+  localparam int FREQ_HI = 0;
+  localparam int FREQ_LO = 1;
+  localparam int LANE_CTRL = 2;
+  localparam int LANE_STATUS = 3;
+  localparam int CORR_HI = 4;
+  localparam int CORR_LO = 5;
+  localparam int SIS_ID = 6;
+  localparam int SIS_INFO = 7;
+
+  // Board and frame figures
+  localparam real SPI_HALF_NS = 50.0;
+  localparam real MOSI_DELAY_NS = 5.0;
+  localparam real CS_GAP_NS = 400.0;
+  localparam real RESET_NS = 1000.0;
+  localparam real ADC_NOMINAL_NS = 268.75;
+  localparam real ADC_DRIVE_NS = 50.0;
+  localparam int SYMBOL_SAMPLES = 21600;
+  localparam int RETUNE_SAMPLES = 10 * SYMBOL_SAMPLES;
+  localparam int POLL_SAMPLES = 1024;
+  localparam int AGC_SAMPLES = 4096 + 104;
+  localparam int BIST_LIMIT = 12000;
+  localparam int MAX_SAMPLES = 1 << 20;
+
+  // Pins
+  logic clk;
+  logic adc_dclk;
+  logic [13:0] adc_data;
+  logic adc_ovr;
+  logic rst_n;
+  logic spi_sck;
+  logic spi_cs_n;
+  logic spi_mosi;
+  logic test_mode;
+  logic scan_en;
+  logic [3:0] scan_in;
+  wire [3:0] tuner_gain;
+  wire standby;
+  wire spi_miso;
+  wire irq;
+  wire [3:0] alert;
+  wire bist_done;
+  wire bist_fail;
+  wire [3:0] scan_out;
+
+  eam_chip dut (
+    .adc_data(adc_data),
+    .adc_dclk(adc_dclk),
+    .adc_ovr(adc_ovr),
+    .tuner_gain(tuner_gain),
+    .standby(standby),
+    .rst_n(rst_n),
+    .clk(clk),
+    .spi_sck(spi_sck),
+    .spi_cs_n(spi_cs_n),
+    .spi_mosi(spi_mosi),
+    .spi_miso(spi_miso),
+    .irq(irq),
+    .alert(alert),
+    .bist_done(bist_done),
+    .bist_fail(bist_fail),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Run settings
+  string test_name;
+  int seed;
+  int adc_ppm;
+  real period_ns;
+  real adc_period_ns;
+  bit failed;
+  int lanes;
+
+  // Stimulus and expectations
+  logic [15:0] adc_samples [0:MAX_SAMPLES-1];
+  logic [31:0] expected [0:63];
+  int sample_count;
+  int stations;
+
+  // ADC clock and data
+  bit adc_run;
+  real adc_half_ns;
+  real adc_drive_ns;
+  real adc_rise_ns;
+  int adc_edges;
+  bit stream_on;
+  bit stream_loop;
+  bit stream_ended;
+  int stream_index;
+  int ovr_mode;
+
+  // SPI
+  real spi_cs_rise_ns;
+  real spi_t24_ns;
+  bit spi_jitter;
+  event spi_edge8;
+  event spi_edge24;
+
+  // Register shadow for the RW fields
+  logic [15:0] shadow [0:127];
+
+  // Pass and fail
+  task automatic fail(input string reason);
+    if (!failed) begin
+      failed = 1;
+      $display("BENCH FAIL %s (at %0.1f ns)", reason, $realtime);
+    end
+    $finish;
+  endtask
+
+  real watchdog_ns;
+  bit watchdog_armed;
+
+  task automatic start_watchdog(input real limit_ns);
+    watchdog_ns = limit_ns;
+    watchdog_armed = 1;
+  endtask
+
+  initial begin : watchdog
+    wait (watchdog_armed);
+    #(watchdog_ns);
+    fail($sformatf("watchdog: test %s still running after %0.3f ms", test_name, watchdog_ns / 1.0e6));
+  end
+
+  // Pin events timed by the checks
+  real standby_rise_ns;
+  real bist_done_rise_ns;
+
+  always @(posedge standby)
+    standby_rise_ns = $realtime;
+
+  always @(posedge bist_done)
+    bist_done_rise_ns = $realtime;
+
+  // Core clock
+  task automatic cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // ADC clock, stopped and started by adc_run between whole periods
+  initial begin : adc_clock
+    adc_dclk = 1'b0;
+    forever begin
+      wait (adc_run);
+      #(adc_half_ns);
+      if (adc_run) begin
+        adc_dclk = 1'b1;
+        #(adc_half_ns);
+        adc_dclk = 1'b0;
+      end
+    end
+  end
+
+  // ADC data, changed after each rising edge as the board does
+  // Waits below loop on these events: Verilator re-evaluates a wait on a task's
+  // own variables at every time step, which costs more than the chip.
+  event adc_edge;
+  event adc_sample;
+
+  always @(posedge adc_dclk) begin
+    adc_edges = adc_edges + 1;
+    adc_rise_ns = $realtime;
+    -> adc_edge;
+    #(adc_drive_ns);
+    drive_sample();
+    -> adc_sample;
+  end
+
+  function automatic void drive_sample();
+    logic [15:0] word;
+    word = {2'b00, 14'($urandom)};
+    if (stream_on) begin
+      if (stream_index >= sample_count && stream_loop)
+        stream_index = 0;
+      if (stream_index < sample_count)
+        word = adc_samples[stream_index];
+      else
+        stream_ended = 1;
+      stream_index = stream_index + 1;
+    end
+    adc_data = word[13:0];
+    case (ovr_mode)
+      0: adc_ovr = word[14];
+      1: adc_ovr = 1'b0;
+      default: adc_ovr = 1'b1;
+    endcase
+  endfunction
+
+  task automatic adc_set_period(input real period);
+    adc_half_ns = period / 2.0;
+    adc_drive_ns = (ADC_DRIVE_NS < period * 0.4) ? ADC_DRIVE_NS : period * 0.4;
+  endtask
+
+  task automatic adc_stop();
+    adc_run = 0;
+    #(2.0 * adc_half_ns + 1.0);
+  endtask
+
+  // Exactly count rising edges, then the clock stays low
+  task automatic adc_pulses(input int count);
+    int target;
+    target = adc_edges + count;
+    adc_run = 1;
+    while (adc_edges < target)
+      @(adc_edge);
+    adc_run = 0;
+    #(2.0 * adc_half_ns + 1.0);
+  endtask
+
+  task automatic adc_wait_samples(input int count);
+    int target;
+    target = adc_edges + count;
+    while (adc_edges < target)
+      @(adc_edge);
+  endtask
+
+  // SPI mode 0 transfer of up to 24 clocks; fewer cuts it short
+  task automatic spi_xfer(input bit write, input logic [6:0] addr, input logic [15:0] wdata,
+                          input int edges, output logic [15:0] rdata);
+    logic [23:0] frame;
+    real gap;
+    frame = {write, addr, wdata};
+    rdata = 16'h0000;
+    gap = CS_GAP_NS - ($realtime - spi_cs_rise_ns);
+    if (gap > 0.0)
+      #(gap);
+    if (spi_jitter)
+      #($urandom_range(0, 999) * period_ns / 1000.0);
+    if (spi_miso !== 1'b0)
+      fail($sformatf("spi_miso is %b with spi_cs_n high", spi_miso));
+    spi_mosi = frame[23];
+    spi_cs_n = 1'b0;
+    for (int k = 1; k <= edges; k++) begin
+      #((k == 1) ? SPI_HALF_NS : SPI_HALF_NS - MOSI_DELAY_NS);
+      if (!write && k >= 9)
+        rdata = {rdata[14:0], spi_miso};
+      else if (spi_miso !== 1'b0)
+        fail($sformatf("spi_miso is %b at rising edge %0d of a %s of 0x%02h, where no read value is shifted",
+                       spi_miso, k, write ? "write" : "read", addr));
+      spi_sck = 1'b1;
+      if (k == 8)
+        -> spi_edge8;
+      if (k == 24) begin
+        spi_t24_ns = $realtime;
+        -> spi_edge24;
+      end
+      #(SPI_HALF_NS);
+      spi_sck = 1'b0;
+      #(MOSI_DELAY_NS);
+      if (k < 24)
+        spi_mosi = frame[23 - k];
+    end
+    #(SPI_HALF_NS - MOSI_DELAY_NS);
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    spi_cs_rise_ns = $realtime;
+  endtask
+
+  task automatic reg_write(input logic [6:0] addr, input logic [15:0] value);
+    logic [15:0] unused;
+    spi_xfer(1'b1, addr, value, 24, unused);
+  endtask
+
+  task automatic reg_read(input logic [6:0] addr, output logic [15:0] value);
+    spi_xfer(1'b0, addr, 16'h0000, 24, value);
+  endtask
+
+  task automatic expect_reg(input logic [6:0] addr, input logic [15:0] want, input string what);
+    logic [15:0] value;
+    reg_read(addr, value);
+    if (value !== want)
+      fail($sformatf("%s: register 0x%02h reads 0x%04h, expected 0x%04h", what, addr, value, want));
+  endtask
+
+  // The write's 24th rising edge lands at the given time
+  task automatic reg_write_at(input real t24, input logic [6:0] addr, input logic [15:0] value);
+    real start;
+    bit jitter;
+    start = t24 - SPI_HALF_NS - 46.0 * SPI_HALF_NS;
+    if (start < $realtime || start - spi_cs_rise_ns < CS_GAP_NS)
+      fail("bench: a timed SPI write was scheduled too late");
+    #(start - $realtime);
+    jitter = spi_jitter;
+    spi_jitter = 0;
+    reg_write(addr, value);
+    spi_jitter = jitter;
+  endtask
+
+  function automatic logic [6:0] station_reg(input int station, input int offset);
+    return 7'(8'h10 + 8 * station + offset);
+  endfunction
+
+  // Register map
+  function automatic bit mapped(input int addr);
+    return addr <= 'h0B || (addr >= 'h10 && addr < 'h10 + 8 * lanes);
+  endfunction
+
+  function automatic logic [15:0] reset_value(input int addr);
+    case (addr)
+      'h00: return 16'hEA01;
+      'h02: return 16'(lanes);
+      'h0B: return 16'h0008;
+      default: return 16'h0000;
+    endcase
+  endfunction
+
+  function automatic bit is_rw(input int addr);
+    return addr == CONTROL || addr == IRQ_MASK
+      || (addr >= 'h10 && addr < 'h10 + 8 * lanes && (addr - 'h10) % 8 <= LANE_CTRL);
+  endfunction
+
+  function automatic logic [15:0] rw_mask(input int addr);
+    if (addr == CONTROL)
+      return 16'h00F6;
+    if (addr == IRQ_MASK)
+      return 16'h013F;
+    if ((addr - 'h10) % 8 == LANE_CTRL)
+      return 16'h0001;
+    return 16'hFFFF;
+  endfunction
+
+  task automatic shadow_write(input logic [6:0] addr, input logic [15:0] value);
+    reg_write(addr, value);
+    shadow[addr] = value & rw_mask(addr);
+  endtask
+
+  // IRQ_MASK bits of absent stations may be kept or dropped
+  function automatic bit rw_matches(input int addr, input logic [15:0] value, input logic [15:0] want);
+    logic [15:0] absent;
+    if (addr != IRQ_MASK)
+      return value === want;
+    absent = 16'h003F & ~16'((1 << lanes) - 1);
+    return (value & ~absent) === (want & ~absent) && ((value & absent) === 16'h0000 || (value & absent) === (want & absent));
+  endfunction
+
+  task automatic check_registers(input bit with_unmapped, input bit rw_from_shadow, input string when);
+    logic [15:0] value;
+    logic [15:0] want;
+    for (int addr = 0; addr < 128; addr++) begin
+      if (!with_unmapped && !mapped(addr))
+        continue;
+      want = (rw_from_shadow && is_rw(addr)) ? shadow[addr] : reset_value(addr);
+      if (addr == AGC_STATUS)
+        want = {12'h000, tuner_gain};
+      reg_read(7'(addr), value);
+      if (!rw_matches(addr, value, want))
+        fail($sformatf("%s: register 0x%02h reads 0x%04h, expected 0x%04h", when, addr, value, want));
+    end
+  endtask
+
+  task automatic check_rw_registers(input string when);
+    logic [15:0] value;
+    for (int addr = 0; addr < 128; addr++) begin
+      if (!is_rw(addr))
+        continue;
+      reg_read(7'(addr), value);
+      if (!rw_matches(addr, value, shadow[addr]))
+        fail($sformatf("%s: register 0x%02h reads 0x%04h, expected 0x%04h", when, addr, value, shadow[addr]));
+    end
+  endtask
+
+  task automatic clear_shadow();
+    for (int addr = 0; addr < 128; addr++)
+      shadow[addr] = 16'h0000;
+  endtask
+
+  // Output pins
+  task automatic check_outputs_low(input string when);
+    if (tuner_gain !== 4'd8 || {standby, spi_miso, irq, alert, bist_done, bist_fail, scan_out} !== 13'd0)
+      fail($sformatf("outputs not at their reset levels %s: tuner_gain %b standby %b spi_miso %b irq %b alert %b bist_done %b bist_fail %b scan_out %b",
+                     when, tuner_gain, standby, spi_miso, irq, alert, bist_done, bist_fail, scan_out));
+  endtask
+
+  task automatic check_outputs_idle(input string when);
+    if (tuner_gain !== 4'd8 || {standby, spi_miso, irq, alert, bist_done, bist_fail, scan_out} !== 13'd0)
+      fail($sformatf("outputs not at their reset levels %s: tuner_gain %b standby %b spi_miso %b irq %b alert %b bist_done %b bist_fail %b scan_out %b",
+                     when, tuner_gain, standby, spi_miso, irq, alert, bist_done, bist_fail, scan_out));
+  endtask
+
+  // rst_n low for the given time; outputs are low throughout
+  task automatic apply_reset(input real low_ns);
+    rst_n = 1'b0;
+    #(20.0);
+    check_outputs_low("20 ns after rst_n fell");
+    #(low_ns - 21.0);
+    check_outputs_low("at the end of rst_n");
+    #(1.0);
+    rst_n = 1'b1;
+    clear_shadow();
+  endtask
+
+  // Register access in the first cycle after rst_n rises
+  task automatic first_access(input string when);
+    logic [15:0] value;
+    bit jitter;
+    jitter = spi_jitter;
+    spi_jitter = 0;
+    reg_read(CHIP_ID, value);
+    spi_jitter = jitter;
+    if (value !== 16'hEA01)
+      fail($sformatf("%s: CHIP_ID read at once after the reset gives 0x%04h", when, value));
+    reg_write(IRQ_MASK, 16'h0101);
+    expect_reg(IRQ_MASK, 16'h0101, when);
+    reg_write(IRQ_MASK, 16'h0000);
+  endtask
+
+  task automatic power_on_reset();
+    logic [15:0] info;
+    rst_n = 1'b1;
+    #(1.0);
+    rst_n = 1'b0;
+    #(RESET_NS);
+    check_outputs_low("at the end of the power-on reset");
+    rst_n = 1'b1;
+    clear_shadow();
+    cycles(4);
+    check_outputs_idle("after the power-on reset");
+    expect_reg(CHIP_ID, 16'hEA01, "chip identifier");
+    reg_read(CHIP_INFO, info);
+    lanes = info;
+    if (lanes < 2 || lanes > 6)
+      fail($sformatf("CHIP_INFO gives %0d lanes", lanes));
+  endtask
+
+  // Test inputs
+  task automatic load_case(input string name);
+    $readmemh({"tests/cases/", name, ".expect.hex"}, expected);
+    stations = expected[0];
+    sample_count = expected[1];
+    if (stations < 1 || stations > 6)
+      fail($sformatf("tests/cases/%s.expect.hex gives %0d stations", name, stations));
+    if (sample_count < 1 || sample_count > MAX_SAMPLES)
+      fail($sformatf("tests/cases/%s.expect.hex gives %0d samples", name, sample_count));
+    for (int i = 0; i < sample_count; i++)
+      adc_samples[i] = 16'hFFFF;
+    $readmemh({"tests/cases/", name, ".adc.hex"}, adc_samples, 0, sample_count - 1);
+    for (int i = 0; i < sample_count; i++)
+      if (adc_samples[i][15] !== 1'b0)
+        fail($sformatf("tests/cases/%s.adc.hex has no good sample %0d of %0d", name, i, sample_count));
+  endtask
+
+  function automatic logic [31:0] station_word(input int station, input int index);
+    return expected[8 + 8 * station + index];
+  endfunction
+
+  task automatic configure_stations();
+    for (int i = 0; i < stations; i++) begin
+      shadow_write(station_reg(i, FREQ_HI), station_word(i, 0) >> 16);
+      shadow_write(station_reg(i, FREQ_LO), station_word(i, 0) & 32'hFFFF);
+      shadow_write(station_reg(i, LANE_CTRL), 16'h0001);
+    end
+    check_rw_registers("station set-up");
+  endtask
+
+  // Lanes set up from the short case, its samples streamed in a loop
+  bit short_loaded;
+
+  task automatic traffic_start();
+    if (!short_loaded)
+      load_case("short");
+    short_loaded = 1;
+    if (stations > lanes)
+      fail("the short case has more stations than the chip has lanes");
+    configure_stations();
+    ovr_mode = 1;
+    stream_loop = 1;
+    stream_index = 0;
+    stream_on = 1;
+    adc_run = 1;
+  endtask
+
+  // Drops counted while adc_dclk outruns the read side (one word per 30 cycles or a little more)
+  task automatic fifo_burst_check(input int edges, input int fast_cycles, input string when);
+    logic [15:0] lost_start;
+    logic [15:0] lost_end;
+    int drops;
+    int span;
+    int low;
+    int high;
+    adc_stop();
+    #(40.0 * 30.0 * period_ns);
+    reg_read(SAMPLES_LOST, lost_start);
+    adc_set_period(fast_cycles * period_ns);
+    adc_pulses(edges);
+    adc_set_period(adc_period_ns);
+    #(40.0 * 30.0 * period_ns);
+    reg_read(SAMPLES_LOST, lost_end);
+    adc_run = 1;
+    drops = 16'(lost_end - lost_start);
+    span = (edges - 1) * fast_cycles;
+    low = edges - (span / 30 + 1) - 8 - 1;
+    high = edges - (span / 34) - 6 + 1;
+    $display("%s: %0d fast ADC words, %0d dropped (%0d to %0d expected)", when, edges, drops, low, high);
+    if (drops < low || drops > high)
+      fail($sformatf("%s: %0d of %0d ADC words at one per %0d cycles were dropped, expected %0d to %0d",
+                     when, drops, edges, fast_cycles, low, high));
+  endtask
+
+  // AGC windows show which over-range samples reached the core
+  task automatic agc_expect_steady(input int samples, input string when);
+    logic [3:0] start;
+    int target;
+    start = tuner_gain;
+    target = adc_edges + samples;
+    while (adc_edges < target && tuner_gain === start)
+      @(adc_edge or tuner_gain);
+    if (tuner_gain !== start)
+      fail($sformatf("%s: tuner_gain moved from %0d to %0d, so over-range samples reached the AGC", when, start, tuner_gain));
+  endtask
+
+  task automatic agc_expect_step_down(input int samples, input string when);
+    logic [3:0] start;
+    int target;
+    start = tuner_gain;
+    target = adc_edges + samples;
+    while (adc_edges < target && tuner_gain === start)
+      @(adc_edge or tuner_gain);
+    if (tuner_gain !== start - 4'd1)
+      fail($sformatf("%s: tuner_gain is %0d after %0d over-range samples, expected a step down from %0d",
+                     when, tuner_gain, samples, start));
+    expect_reg(AGC_STATUS, 16'(tuner_gain), when);
+  endtask
+
+  // Random start state: register contents, ADC rate and over-range, a BIST in progress if asked
+  task automatic random_state(input bit allow_bist);
+    logic [15:0] value;
+    int ppm;
+    for (int i = 0; i < lanes; i++) begin
+      shadow_write(station_reg(i, FREQ_HI), 16'($urandom));
+      shadow_write(station_reg(i, FREQ_LO), 16'($urandom));
+      shadow_write(station_reg(i, LANE_CTRL), 16'($urandom_range(0, 1)));
+    end
+    shadow_write(IRQ_MASK, 16'($urandom) & 16'h013F);
+    value = 16'($urandom) & 16'h00F6;
+    shadow_write(CONTROL, value);
+    ovr_mode = $urandom_range(0, 2);
+    ppm = $urandom_range(0, 600);
+    adc_set_period(adc_period_ns * (1.0 + (ppm - 300) * 1.0e-6));
+    adc_wait_samples($urandom_range(1, 64));
+    if (allow_bist && $urandom_range(0, 2) == 0) begin
+      reg_write(CONTROL, value | 16'h0008);
+      cycles($urandom_range(1, 9000));
+    end
+  endtask
+
+  // Station checks after its first good frame
+  task automatic check_irq_pin(input logic [15:0] status, input logic [15:0] mask, input string when);
+    if (irq !== |(status & mask & 16'h013F))
+      fail($sformatf("%s: irq is %b with IRQ_STATUS 0x%04h and IRQ_MASK 0x%04h", when, irq, status, mask));
+  endtask
+
+  task automatic check_irq_bit(input int station, input bit rose, input bit may_rise, input logic [15:0] mask, input string when);
+    logic [15:0] status;
+    logic [15:0] cleared;
+    reg_read(IRQ_STATUS, status);
+    if (!may_rise && status[station] !== rose)
+      fail($sformatf("%s: IRQ_STATUS 0x%04h, bit %0d should be %b", when, status, station, rose));
+    check_irq_pin(status, mask, when);
+    if (status[station]) begin
+      reg_write(IRQ_MASK, mask & ~(16'h0001 << station));
+      check_irq_pin(status, mask & ~(16'h0001 << station), {when, " with the station masked"});
+      reg_write(IRQ_MASK, mask);
+      check_irq_pin(status, mask, {when, " unmasked again"});
+      reg_write(IRQ_STATUS, 16'h0001 << station);
+      reg_read(IRQ_STATUS, cleared);
+      if (cleared[station] !== 1'b0 || (cleared & status & ~(16'h0001 << station)) !== (status & ~(16'h0001 << station)))
+        fail($sformatf("%s: IRQ_STATUS 0x%04h after clearing bit %0d of 0x%04h", when, cleared, station, status));
+      check_irq_pin(cleared, mask, {when, " after the clear"});
+    end
+  endtask
+
+  task automatic check_alert(input int station, input bit flag, input string when);
+    logic [15:0] value;
+    reg_read(ALERT, value);
+    if (value[station] !== flag)
+      fail($sformatf("%s: ALERT 0x%04h, bit %0d should be %b", when, value, station, flag));
+    if (station < 4 && alert[station] !== flag)
+      fail($sformatf("%s: alert[%0d] pin is %b, expected %b", when, station, alert[station], flag));
+  endtask
+
+  task automatic check_frame(input int lane, input logic [15:0] id, input bit flag, input logic [6:0] category,
+                             input logic [15:0] info, input string when);
+    logic [15:0] value;
+    reg_read(station_reg(lane, SIS_ID), value);
+    if (value !== id)
+      fail($sformatf("%s: SIS_ID 0x%04h, expected 0x%04h", when, value, id));
+    if (info[0] !== flag || info[7:1] !== category || info[15:8] == 8'd0)
+      fail($sformatf("%s: SIS_INFO 0x%04h, expected alert %b and category %0d", when, info, flag, category));
+  endtask
+
+  task automatic check_freq(input int lane, input logic [31:0] word, input string when);
+    logic [15:0] high;
+    logic [15:0] low;
+    reg_read(station_reg(lane, FREQ_HI), high);
+    reg_read(station_reg(lane, FREQ_LO), low);
+    if ({high, low} !== word)
+      fail($sformatf("%s: FREQ reads 0x%04h%04h, the host wrote 0x%08h", when, high, low, word));
+  endtask
+
+  task automatic read_correction(input int lane, output logic [31:0] correction);
+    logic [15:0] high;
+    logic [15:0] low;
+    reg_read(station_reg(lane, CORR_HI), high);
+    reg_read(station_reg(lane, CORR_LO), low);
+    correction = {high, low};
+  endtask
+
+  task automatic check_station(input int i, input logic [15:0] info, input logic [15:0] mask);
+    string when;
+    logic [15:0] value;
+    logic [31:0] correction;
+    bit flag;
+    int offset;
+    when = $sformatf("station %0d", i);
+    flag = 1'((info[15:8] == 8'd1) ? station_word(i, 5) : station_word(i, 2));
+    check_frame(i, 16'(station_word(i, 1)), flag, 7'(station_word(i, 3)), info, when);
+    reg_read(station_reg(i, LANE_STATUS), value);
+    if (value[2:0] !== 3'b111)
+      fail($sformatf("%s: LANE_STATUS 0x%04h after a good frame", when, value));
+    check_alert(i, flag, when);
+    check_irq_bit(i, flag, 1'b0, mask, when);
+    check_alert(i, flag, {when, " after the interrupt clear"});
+    offset = station_word(i, 6);
+    if (offset != 0) begin
+      read_correction(i, correction);
+      $display("%s: carrier offset %0d Hz, loop correction %0d", when, offset, $signed(correction));
+      if (correction == 0 || correction[31] != (offset < 0))
+        fail($sformatf("%s: carrier offset %0d Hz but CORR reads 0x%08h", when, offset, correction));
+      check_freq(i, station_word(i, 0), {when, " with a loop correction"});
+    end
+  endtask
+
+  // Workload: four stations from a cold start, then a retune of lane 0
+  task automatic run_workload();
+    int predicted;
+    int retune_at;
+    int retune_index;
+    int deadline;
+    int next;
+    int poll_at;
+    int offsets;
+    bit seen [0:5];
+    bit retuned;
+    bit fifth_seen;
+    bit old_flag;
+    logic [15:0] mask;
+    logic [15:0] value;
+    logic [15:0] status;
+    logic [31:0] correction;
+
+    load_case("workload");
+    predicted = expected[2];
+    retune_at = expected[3];
+    start_watchdog(sample_count * adc_period_ns + 20.0e6);
+    power_on_reset();
+    if (stations > lanes)
+      fail($sformatf("the workload has %0d stations for %0d lanes", stations, lanes));
+    offsets = 0;
+    for (int i = 0; i < stations; i++) begin
+      seen[i] = 0;
+      if (station_word(i, 6) != 0)
+        offsets++;
+    end
+    if (offsets == 0)
+      fail("the workload has no station with a carrier offset");
+    if (retune_at + RETUNE_SAMPLES > sample_count)
+      $display("note: the workload ends %0d samples after the retune", sample_count - retune_at);
+
+    configure_stations();
+    mask = 16'((1 << stations) - 1);
+    reg_write(IRQ_MASK, mask);
+    ovr_mode = 0;
+    stream_loop = 0;
+    stream_index = 0;
+    stream_on = 1;
+
+    retuned = 0;
+    fifth_seen = 0;
+    retune_index = 0;
+    poll_at = POLL_SAMPLES;
+    forever begin
+      next = poll_at;
+      for (int i = 0; i < stations; i++)
+        if (!seen[i] && station_word(i, 4) < next)
+          next = station_word(i, 4);
+      if (!retuned && retune_at < next)
+        next = retune_at;
+      if (retuned && retune_index + RETUNE_SAMPLES < next)
+        next = retune_index + RETUNE_SAMPLES;
+      while (stream_index < next && !stream_ended)
+        @(adc_sample);
+      if (stream_ended)
+        fail($sformatf("the workload's %0d samples ran out", sample_count));
+      if (stream_index >= poll_at)
+        poll_at = stream_index + POLL_SAMPLES;
+
+      // Retune lane 0 to the fifth station
+      if (!retuned && stream_index >= retune_at) begin
+        if (!seen[0])
+          fail("station 0 has no good frame before the retune");
+        reg_read(ALERT, value);
+        old_flag = value[0];
+        reg_read(IRQ_STATUS, value);
+        if (value[0])
+          reg_write(IRQ_STATUS, 16'h0001);
+        reg_write(station_reg(0, FREQ_HI), expected[4] >> 16);
+        reg_write(station_reg(0, FREQ_LO), expected[4] & 32'hFFFF);
+        retune_index = stream_index;
+        retuned = 1;
+        check_freq(0, expected[4], "retune");
+        read_correction(0, correction);
+        if (correction !== 32'd0)
+          fail($sformatf("retune: CORR of lane 0 reads 0x%08h after the host's write", correction));
+        $display("lane 0 retuned to station id 0x%04h at sample %0d", expected[5] & 16'hFFFF, retune_index);
+      end
+
+      // Poll for first good frames
+      for (int i = 0; i < stations; i++) begin
+        if (seen[i])
+          continue;
+        deadline = station_word(i, 4);
+        reg_read(station_reg(i, SIS_INFO), value);
+        if (value[15:8] != 8'd0) begin
+          $display("station %0d: id 0x%04h first good frame by sample %0d (deadline %0d)",
+                   i, station_word(i, 1) & 16'hFFFF, stream_index, deadline);
+          check_station(i, value, mask);
+          seen[i] = 1;
+        end else if (stream_index >= deadline) begin
+          reg_read(station_reg(i, LANE_STATUS), value);
+          read_correction(i, correction);
+          fail($sformatf("station %0d: no good frame by sample %0d (LANE_STATUS 0x%04h, CORR 0x%08h)",
+                         i, deadline, value, correction));
+        end
+      end
+
+      if (retuned && !fifth_seen) begin
+        reg_read(station_reg(0, SIS_ID), value);
+        if (value === expected[5][15:0]) begin
+          $display("lane 0: station id 0x%04h first good frame by sample %0d, %0d after the retune",
+                   value, stream_index, stream_index - retune_index);
+          reg_read(station_reg(0, SIS_INFO), value);
+          check_frame(0, expected[5][15:0], expected[6][0], expected[7][6:0], value, "retuned lane 0");
+          check_alert(0, expected[6][0], "retuned lane 0");
+          check_irq_bit(0, expected[6][0] && !old_flag, expected[6][0] && old_flag, mask, "retuned lane 0");
+          check_freq(0, expected[4], "retuned lane 0");
+          fifth_seen = 1;
+        end else if (stream_index >= retune_index + RETUNE_SAMPLES) begin
+          fail($sformatf("lane 0: no good frame of the new station within %0d samples of the retune", RETUNE_SAMPLES));
+        end
+      end
+
+      if (fifth_seen)
+        break;
+    end
+
+    // Flags that rose after the first frames
+    reg_read(ALERT, value);
+    reg_read(IRQ_STATUS, status);
+    for (int i = 0; i < stations; i++) begin
+      if (i < 4 && alert[i] !== value[i])
+        fail($sformatf("end of workload: alert[%0d] pin %b, ALERT 0x%04h", i, alert[i], value));
+      if (i > 0 && value[i] && !station_word(i, 5) && !status[i])
+        fail($sformatf("end of workload: station %0d alert rose, IRQ_STATUS 0x%04h", i, status));
+    end
+    check_irq_pin(status, mask, "end of workload");
+
+    // Throughput figures
+    stream_on = 0;
+    reg_read(SYMBOL_CYCLES, value);
+    $display("FIGURE symbol_cycles %0d", value);
+    if (value != predicted)
+      fail($sformatf("SYMBOL_CYCLES is %0d, the model predicts %0d", value, predicted));
+    reg_read(SAMPLES_LOST, value);
+    $display("FIGURE samples_lost %0d", value);
+    if (value != 0)
+      fail($sformatf("%0d ADC samples were lost in the workload", value));
+  endtask
+
+  // BIST: one run with adc_dclk stopped at its end, one with it running
+  task automatic bist_once(input bit stop_adc, input int known_cycles, input string when, output int reg_cycles);
+    real start;
+    real done_at;
+    int measured;
+    logic [15:0] value;
+    logic [15:0] freq_high;
+    logic [15:0] freq_low;
+
+    reg_write(CONTROL, 16'h0008);
+    start = spi_t24_ns;
+    ovr_mode = 2;
+    reg_read(STATUS, value);
+    if (value[2] !== 1'b1 || value[4] !== 1'b1 || value[1] !== 1'b0)
+      fail($sformatf("%s: STATUS 0x%04h while BIST runs", when, value));
+    expect_reg(CONTROL, 16'h0000, {when, ": bist_start reads 0"});
+    reg_write(CONTROL, 16'h0008);
+    freq_high = 16'($urandom);
+    freq_low = 16'($urandom);
+    shadow_write(station_reg(1, FREQ_HI), freq_high);
+    shadow_write(station_reg(1, FREQ_LO), freq_low);
+
+    // Over-range samples wait in the FIFO for the flush
+    if (stop_adc) begin
+      adc_wait_samples(16);
+      ovr_mode = 1;
+      adc_wait_samples(3);
+      adc_stop();
+    end else begin
+      if (start + (known_cycles - 200) * period_ns < $realtime)
+        fail("bench: BIST ended before its over-range samples were switched off");
+      #(start + (known_cycles - 200) * period_ns - $realtime);
+      ovr_mode = 1;
+    end
+
+    fork
+      begin
+        fork
+          wait (irq === 1'b1);
+          #(start + (BIST_LIMIT + 100) * period_ns - $realtime);
+        join_any
+        disable fork;
+      end
+    join
+    if (irq !== 1'b1)
+      fail($sformatf("%s: no end of BIST within %0d cycles", when, BIST_LIMIT + 100));
+    done_at = (bist_done_rise_ns > start) ? bist_done_rise_ns : $realtime;
+    measured = int'((done_at - start) / period_ns);
+    ovr_mode = 1;
+    adc_run = 1;
+
+    if (bist_done !== 1'b1 || bist_fail !== 1'b0)
+      fail($sformatf("%s: bist_done %b bist_fail %b at the end of BIST", when, bist_done, bist_fail));
+    expect_reg(STATUS, 16'h0001, when);
+    expect_reg(BIST_FAIL_MAP, 16'h0000, when);
+    reg_read(BIST_CYCLES, value);
+    reg_cycles = value;
+    $display("%s: BIST_CYCLES %0d, %0d cycles from the 24th SPI edge to the end", when, reg_cycles, measured);
+    if (reg_cycles >= BIST_LIMIT || reg_cycles == 0)
+      fail($sformatf("%s: BIST_CYCLES is %0d", when, reg_cycles));
+    if (measured < reg_cycles - 2 || measured > reg_cycles + 10)
+      fail($sformatf("%s: BIST_CYCLES %0d against %0d measured at the pins", when, reg_cycles, measured));
+    expect_reg(IRQ_STATUS, 16'h0100, when);
+    reg_write(IRQ_STATUS, 16'h0100);
+    expect_reg(IRQ_STATUS, 16'h0000, {when, ": BIST finished bit cleared"});
+    if (irq !== 1'b0)
+      fail($sformatf("%s: irq stays high after IRQ_STATUS was cleared", when));
+    check_freq(1, {freq_high, freq_low}, {when, ": station register written during BIST"});
+    expect_reg(CONTROL, 16'h0000, when);
+  endtask
+
+  task automatic run_bist();
+    int first;
+    int second;
+    start_watchdog(20.0e6);
+    power_on_reset();
+    traffic_start();
+    reg_write(IRQ_MASK, 16'h0100);
+    expect_reg(STATUS, 16'h0000, "before BIST");
+    if (bist_done !== 1'b0 || bist_fail !== 1'b0)
+      fail("bist_done or bist_fail high before BIST");
+
+    bist_once(1, 0, "BIST with adc_dclk stopped", first);
+    $display("FIGURE bist_cycles %0d", first);
+
+    bist_once(0, first, "BIST with adc_dclk running", second);
+    if (second != first)
+      fail($sformatf("BIST_CYCLES %0d in the second run, %0d in the first", second, first));
+
+    // FIFO flushed, traffic reaches the core again
+    agc_expect_steady(AGC_SAMPLES, "after BIST");
+    ovr_mode = 2;
+    agc_expect_step_down(AGC_SAMPLES, "over-range after BIST");
+    ovr_mode = 1;
+    fifo_burst_check(96, 16, "after BIST");
+  endtask
+
+  // SPI and register map
+  task automatic run_spi();
+    logic [15:0] value;
+    logic [15:0] unused;
+    real rise;
+    start_watchdog(20.0e6);
+    power_on_reset();
+    ovr_mode = 1;
+    check_registers(1, 0, "reset value");
+
+    // adc_dclk stops, so standby below drops no samples
+    adc_stop();
+
+    // RW fields, each station's own values
+    for (int i = 0; i < lanes; i++) begin
+      shadow_write(station_reg(i, FREQ_HI), 16'hA500 + 16'(i));
+      shadow_write(station_reg(i, FREQ_LO), 16'h5A10 + 16'(i));
+      shadow_write(station_reg(i, LANE_CTRL), 16'hFFFF);
+    end
+    shadow_write(IRQ_MASK, 16'hFFFF);
+    check_registers(1, 1, "written value");
+    for (int i = 0; i < lanes; i++) begin
+      shadow_write(station_reg(i, FREQ_HI), ~(16'hA500 + 16'(i)));
+      shadow_write(station_reg(i, FREQ_LO), ~(16'h5A10 + 16'(i)));
+      shadow_write(station_reg(i, LANE_CTRL), 16'h0000);
+    end
+    shadow_write(IRQ_MASK, 16'h0000);
+    check_rw_registers("written value");
+
+    // CONTROL: standby pin within six cycles of the 24th edge
+    shadow_write(CONTROL, 16'hFF02);
+    rise = standby_rise_ns;
+    if (standby !== 1'b1 || rise < spi_t24_ns || rise > spi_t24_ns + 6.0 * period_ns + 0.5)
+      fail($sformatf("standby rose %0.1f ns after the write's 24th edge", rise - spi_t24_ns));
+    expect_reg(CONTROL, 16'h0002, "CONTROL with standby");
+    expect_reg(STATUS, 16'h0010, "STATUS with standby");
+    shadow_write(CONTROL, 16'h00A4);
+    if (standby !== 1'b0 || tuner_gain !== 4'hA)
+      fail($sformatf("standby %b tuner_gain %0d after CONTROL 0x00A4", standby, tuner_gain));
+    expect_reg(CONTROL, 16'h00A4, "CONTROL with manual gain");
+    expect_reg(AGC_STATUS, 16'h000A, "AGC_STATUS with manual gain");
+    shadow_write(CONTROL, 16'h0050);
+    expect_reg(CONTROL, 16'h0050, "CONTROL back to automatic gain");
+    reg_read(AGC_STATUS, value);
+    if (value !== {12'h000, tuner_gain})
+      fail($sformatf("AGC_STATUS 0x%04h while tuner_gain is %0d", value, tuner_gain));
+    shadow_write(CONTROL, 16'h0000);
+
+    // RO and unmapped addresses ignore writes, W1C bits stay clear
+    for (int addr = 0; addr < 128; addr++)
+      if (!is_rw(addr) && addr != CONTROL)
+        reg_write(7'(addr), 16'hFFFF);
+    check_registers(1, 1, "after writes to read-only and unmapped addresses");
+
+    // Transfers cut short have no effect
+    for (int n = 0; n < 6; n++) begin
+      int edges;
+      edges = (n == 0) ? 1 : (n == 1) ? 7 : (n == 2) ? 8 : (n == 3) ? 9 : (n == 4) ? 16 : 23;
+      spi_xfer(1'b1, IRQ_MASK, 16'h0103, edges, unused);
+      spi_xfer(1'b1, CONTROL, 16'h0002, edges, unused);
+      if (standby !== 1'b0)
+        fail($sformatf("a CONTROL write cut after %0d edges set standby", edges));
+      expect_reg(IRQ_MASK, 16'h0000, $sformatf("IRQ_MASK write cut after %0d edges", edges));
+      spi_xfer(1'b0, CHIP_ID, 16'h0000, edges + 4 > 23 ? 23 : edges + 4, unused);
+      expect_reg(CHIP_ID, 16'hEA01, $sformatf("read after a transfer cut at %0d edges", edges));
+    end
+    expect_reg(CONTROL, 16'h0000, "CONTROL after cut writes");
+
+    // Back to back at 10 MHz with the shortest gap
+    spi_jitter = 0;
+    for (int n = 0; n < 8; n++) begin
+      value = 16'($urandom);
+      reg_write(station_reg(n % lanes, FREQ_HI), value);
+      expect_reg(station_reg(n % lanes, FREQ_HI), value, "read straight after a write");
+      reg_write(IRQ_MASK, value & (16'h0100 | 16'((1 << lanes) - 1)));
+      expect_reg(IRQ_MASK, value & (16'h0100 | 16'((1 << lanes) - 1)), "read straight after a write");
+      expect_reg(CHIP_ID, 16'hEA01, "back-to-back read");
+    end
+    reg_write(IRQ_MASK, 16'h0000);
+    spi_jitter = 1;
+    expect_reg(SAMPLES_LOST, 16'h0000, "after the register tests");
+  endtask
+
+  // Resets alone and together, in mid-traffic
+  task automatic rst_n_mid_transfer(input string when);
+    logic [15:0] unused;
+    fork
+      spi_xfer(1'b1, IRQ_MASK, 16'h0105, 24, unused);
+      begin
+        @(spi_edge8);
+        #($urandom_range(1200, 1600) * 1.0);
+        apply_reset(RESET_NS);
+      end
+    join
+    wait (rst_n === 1'b1);
+    first_access(when);
+    check_outputs_idle(when);
+  endtask
+
+  task automatic soft_reset(input string when);
+    logic [15:0] value;
+    logic [15:0] control;
+    control = shadow[CONTROL];
+    reg_write(CONTROL, control | 16'h0001);
+    reg_read(CONTROL, value);
+    if (value !== control)
+      fail($sformatf("%s: CONTROL reads 0x%04h after the soft reset, expected 0x%04h", when, value, control));
+    reg_read(STATUS, value);
+    if (value[3] !== 1'b0)
+      fail($sformatf("%s: STATUS 0x%04h, soft reset still active", when, value));
+  endtask
+
+  task automatic cut_transfer(input string when);
+    logic [15:0] unused;
+    int edges;
+    bit jitter;
+    edges = $urandom_range(1, 23);
+    spi_xfer(1'b1, IRQ_MASK, ~shadow[IRQ_MASK] & 16'h010F, edges, unused);
+    jitter = spi_jitter;
+    spi_jitter = 0;
+    reg_read(IRQ_MASK, unused);
+    spi_jitter = jitter;
+    if (!rw_matches(IRQ_MASK, unused, shadow[IRQ_MASK]))
+      fail($sformatf("%s: a write cut after %0d edges changed IRQ_MASK to 0x%04h", when, edges, unused));
+  endtask
+
+  task automatic standby_cycle(input string when);
+    logic [15:0] control;
+    control = shadow[CONTROL];
+    shadow_write(CONTROL, control | 16'h0002);
+    if (standby !== 1'b1)
+      fail($sformatf("%s: standby pin low after CONTROL standby", when));
+    expect_reg(STATUS, 16'h0010, when);
+    adc_wait_samples($urandom_range(4, 40));
+    shadow_write(CONTROL, control & ~16'h0002);
+    expect_reg(STATUS, 16'h0000, {when, ": first access after standby"});
+    if (standby !== 1'b0)
+      fail($sformatf("%s: standby pin %b after leaving standby", when, standby));
+  endtask
+
+  task automatic run_resets();
+    logic [15:0] unused;
+    start_watchdog(40.0e6);
+    power_on_reset();
+    traffic_start();
+
+    // Each reset alone in mid-traffic
+    shadow_write(IRQ_MASK, 16'h0103);
+    rst_n_mid_transfer("rst_n during a write");
+    check_registers(0, 0, "after rst_n in mid-traffic");
+    fifo_burst_check(96, 16, "after rst_n in mid-traffic");
+    traffic_start();
+    shadow_write(IRQ_MASK, 16'h0102);
+    cut_transfer("spi_cs_n high in mid-transfer");
+    soft_reset("soft reset in mid-traffic");
+    check_rw_registers("after the soft reset");
+    fifo_burst_check(96, 16, "after the soft reset");
+    standby_cycle("standby in mid-traffic");
+    check_rw_registers("after standby");
+    fifo_burst_check(96, 16, "after standby");
+
+    // Minimum lengths from random start states
+    for (int n = 0; n < 4; n++) begin
+      string when;
+      when = $sformatf("random start %0d", n);
+      random_state(n == 3);
+      case (n)
+        0: begin
+          cut_transfer({when, ", spi_cs_n high 400 ns"});
+          check_rw_registers(when);
+        end
+        1: begin
+          soft_reset({when, ", soft reset"});
+          check_rw_registers(when);
+        end
+        2: begin
+          standby_cycle({when, ", standby"});
+          check_rw_registers(when);
+        end
+        default: begin
+          cycles($urandom_range(0, 40));
+          apply_reset(RESET_NS);
+          first_access({when, ", rst_n 1 us"});
+          check_outputs_idle(when);
+          check_registers(0, 0, when);
+        end
+      endcase
+      adc_set_period(adc_period_ns);
+      ovr_mode = 1;
+      shadow_write(CONTROL, 16'h0000);
+      fifo_burst_check(96, 16, when);
+    end
+
+    // All together: soft reset running, a transfer cut, rst_n at its minimum
+    random_state(1);
+    fork
+      begin
+        reg_write(CONTROL, shadow[CONTROL] | 16'h0001);
+        spi_xfer(1'b1, IRQ_MASK, 16'h0107, 1, unused);
+      end
+      begin
+        @(spi_edge24);
+        cycles($urandom_range(1, 12));
+        apply_reset(RESET_NS);
+      end
+    join
+    wait (rst_n === 1'b1);
+    first_access("resets together");
+    check_outputs_idle("resets together");
+    check_registers(1, 0, "resets together");
+    adc_set_period(adc_period_ns);
+    ovr_mode = 1;
+    fifo_burst_check(96, 16, "resets together");
+  endtask
+
+  // rst_n at each phase of a transfer between clocks
+  task automatic run_phases();
+    logic [15:0] value;
+    start_watchdog(40.0e6);
+    power_on_reset();
+    traffic_start();
+
+    // adc_dclk against clk: every core cycle after a rising edge, then across the period
+    for (int n = 0; n < 14; n++) begin
+      int offset;
+      string when;
+      offset = (n < 8) ? n : 8 + 4 * (n - 8);
+      when = $sformatf("rst_n %0d cycles after adc_dclk rose", offset);
+      @(posedge adc_dclk);
+      #((offset + $urandom_range(0, 99) / 100.0) * period_ns);
+      apply_reset(RESET_NS);
+      first_access(when);
+      check_outputs_idle(when);
+      expect_reg(SAMPLES_LOST, 16'd0, when);
+      if (n % 2 == 0)
+        fifo_burst_check(64, 16, when);
+    end
+
+    // spi_sck against clk: a write crossing after its 24th edge
+    for (int offset = 0; offset < 8; offset++) begin
+      string when;
+      logic [15:0] unused;
+      when = $sformatf("rst_n %0d cycles after a write's 24th edge", offset);
+      fork
+        spi_xfer(1'b1, CONTROL, 16'h0002, 24, unused);
+        begin
+          @(spi_edge24);
+          #((offset + $urandom_range(0, 99) / 100.0) * period_ns);
+          apply_reset(RESET_NS);
+        end
+      join
+      first_access(when);
+      check_outputs_idle(when);
+      expect_reg(CONTROL, 16'h0000, when);
+    end
+
+    // A read crossing after its 8th edge; MISO stays low under reset
+    for (int offset = 0; offset < 6; offset++) begin
+      string when;
+      when = $sformatf("rst_n %0d cycles after a read's 8th edge", offset);
+      reg_write(IRQ_MASK, 16'h0103);
+      fork
+        spi_xfer(1'b0, IRQ_MASK, 16'h0000, 24, value);
+        begin
+          @(spi_edge8);
+          #((offset + $urandom_range(0, 99) / 100.0) * period_ns);
+          apply_reset(2.2 * RESET_NS);
+        end
+      join
+      if (value !== 16'h0000)
+        fail($sformatf("%s: the read shifted out 0x%04h under reset", when, value));
+      first_access(when);
+      check_outputs_idle(when);
+    end
+    check_registers(1, 0, "after the phase resets");
+    fifo_burst_check(96, 16, "after the phase resets");
+  endtask
+
+  // FIFO overrun and flush
+  int hold_drops;
+
+  task automatic standby_stopped(input int edges);
+    logic [15:0] lost_start;
+    logic [15:0] lost_end;
+    int drops;
+    string when;
+    when = $sformatf("standby with %0d ADC edges", edges);
+    adc_stop();
+    #(40.0 * 30.0 * period_ns);
+    reg_read(SAMPLES_LOST, lost_start);
+    reg_write(CONTROL, 16'h0002);
+    ovr_mode = 2;
+    adc_pulses(edges - 3);
+    ovr_mode = 1;
+    adc_pulses(3);
+    reg_read(SAMPLES_LOST, lost_end);
+    drops = 16'(lost_end - lost_start);
+    if (hold_drops < 0)
+      hold_drops = (drops == 0) ? 0 : 1;
+    if (drops != hold_drops * (edges - 8))
+      fail($sformatf("%s: %0d words dropped, expected %0d", when, drops, hold_drops ? edges - 8 : 0));
+    reg_write(CONTROL, 16'h0000);
+    if (standby !== 1'b0)
+      fail($sformatf("%s: standby pin high after CONTROL cleared", when));
+    adc_run = 1;
+    adc_wait_samples(8);
+  endtask
+
+  task automatic standby_running(input int phase, input logic [15:0] lost_before);
+    logic [15:0] lost_start;
+    logic [15:0] lost_end;
+    int edges;
+    int drops;
+    real target;
+    string when;
+    when = $sformatf("flush at %0d/16 of adc_dclk", phase);
+    reg_read(SAMPLES_LOST, lost_start);
+    if (lost_start !== lost_before)
+      fail($sformatf("%s: SAMPLES_LOST moved from %0d to %0d in plain traffic", when, lost_before, lost_start));
+    reg_write(CONTROL, 16'h0002);
+    edges = adc_edges;
+    ovr_mode = 2;
+    adc_wait_samples(24 + phase);
+    target = adc_rise_ns + 12.0 * adc_period_ns + phase * adc_period_ns / 16.0 + $urandom_range(0, 99) / 100.0 * period_ns;
+    fork
+      reg_write_at(target, CONTROL, 16'h0000);
+      begin
+        #(target - 5.0 * adc_period_ns - $realtime);
+        ovr_mode = 1;
+      end
+    join
+    edges = adc_edges - edges;
+    adc_wait_samples(4);
+    reg_read(SAMPLES_LOST, lost_end);
+    drops = 16'(lost_end - lost_start);
+    if (hold_drops == 0 ? drops != 0 : (drops < edges - 10 || drops > edges - 3))
+      fail($sformatf("%s: %0d words dropped in a standby of %0d ADC edges", when, drops, edges));
+  endtask
+
+  task automatic run_fifo();
+    logic [15:0] lost;
+    int first;
+    start_watchdog(40.0e6);
+    power_on_reset();
+    traffic_start();
+    hold_drops = -1;
+
+    // Drops counted when adc_dclk outruns the read side
+    fifo_burst_check(96, 16, "fast adc_dclk");
+    fifo_burst_check(200, 20, "fast adc_dclk, longer");
+
+    // Overrun in standby with adc_dclk stopped, write pointer at every position
+    for (int n = 0; n < 16; n++)
+      standby_stopped(20 + n);
+    if (hold_drops)
+      $display("standby with adc_dclk stopped: the FIFO holds 8 words and drops the rest");
+    else
+      $display("standby with adc_dclk stopped: the read side discards the words");
+
+    // Flush at many phases of adc_dclk against clk
+    reg_read(SAMPLES_LOST, lost);
+    for (int phase = 0; phase < 16; phase++) begin
+      standby_running(phase, lost);
+      reg_read(SAMPLES_LOST, lost);
+    end
+
+    // Flush after soft resets and after BIST at two phases
+    for (int n = 0; n < 8; n++) begin
+      @(posedge adc_dclk);
+      #((4 * n + $urandom_range(0, 99) / 100.0) * period_ns);
+      soft_reset($sformatf("soft reset %0d", n));
+    end
+    reg_write(IRQ_MASK, 16'h0100);
+    bist_once(1, 0, "BIST flush, adc_dclk stopped", first);
+    bist_once(0, first, "BIST flush, first phase", first);
+    @(posedge adc_dclk);
+    #(adc_period_ns / 2.0 + $urandom_range(0, 99) / 100.0 * period_ns);
+    bist_once(0, first, "BIST flush, second phase", first);
+    reg_write(IRQ_MASK, 16'h0000);
+
+    // No stale word reached the core, traffic resumes
+    agc_expect_steady(AGC_SAMPLES, "after the flushes");
+    ovr_mode = 2;
+    agc_expect_step_down(AGC_SAMPLES, "over-range after the flushes");
+    ovr_mode = 1;
+    fifo_burst_check(96, 16, "after the flushes");
+    expect_reg(STATUS, 16'h0001, "after the flushes");
+  endtask
+
+  // test_mode toggled in mid-traffic, then rst_n
+  task automatic run_test_mode();
+    logic [15:0] unused;
+    start_watchdog(20.0e6);
+    power_on_reset();
+    traffic_start();
+    reg_write(IRQ_MASK, 16'h0103);
+    for (int n = 0; n < 2; n++) begin
+      string when;
+      when = n ? "test_mode and scan_en toggled" : "test_mode toggled";
+      fork
+        spi_xfer(1'b1, CONTROL, 16'h0002, 24, unused);
+        begin
+          #(700.0);
+          wait (adc_dclk === 1'(1 - n));
+          #(20.0);
+          test_mode = 1'b1;
+          scan_en = 1'(n);
+          repeat (300) begin
+            @(negedge clk);
+            scan_in = 4'($urandom);
+          end
+          wait (adc_dclk === 1'(1 - n));
+          #(20.0);
+          test_mode = 1'b0;
+          scan_en = 1'b0;
+          scan_in = 4'h0;
+        end
+      join
+      cycles(20);
+      apply_reset(RESET_NS);
+      first_access(when);
+      check_outputs_idle(when);
+      check_registers(0, 0, when);
+      fifo_burst_check(96, 16, when);
+      traffic_start();
+    end
+    ovr_mode = 2;
+    agc_expect_step_down(AGC_SAMPLES, "over-range after test_mode");
+    ovr_mode = 1;
+  endtask
+
+  // Main
+  initial begin
+    clk = 1'b0;
+    adc_data = 14'd0;
+    adc_ovr = 1'b0;
+    rst_n = 1'b1;
+    spi_sck = 1'b0;
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 4'h0;
+    failed = 0;
+    lanes = 4;
+    stations = 0;
+    sample_count = 0;
+    adc_run = 0;
+    adc_edges = 0;
+    adc_rise_ns = 0.0;
+    stream_on = 0;
+    stream_loop = 0;
+    stream_ended = 0;
+    stream_index = 0;
+    ovr_mode = 1;
+    spi_cs_rise_ns = -1.0e6;
+    spi_t24_ns = 0.0;
+    spi_jitter = 1;
+    hold_drops = -1;
+    short_loaded = 0;
+    watchdog_armed = 0;
+    watchdog_ns = 0.0;
+    standby_rise_ns = 0.0;
+    bist_done_rise_ns = 0.0;
+    clear_shadow();
+
+    test_name = "workload";
+    seed = 1;
+    adc_ppm = 0;
+    period_ns = 8.398;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("adc_ppm=%d", adc_ppm));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($urandom(seed));
+    adc_period_ns = ADC_NOMINAL_NS / (1.0 + adc_ppm * 1.0e-6);
+    adc_set_period(adc_period_ns);
+    $display("test %s, seed %0d, core clock %0.3f ns, adc_dclk %0.3f ns", test_name, seed, period_ns, adc_period_ns);
+
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+    join_none
+    adc_run = 1;
+
+    case (test_name)
+      "workload": run_workload();
+      "bist": run_bist();
+      "spi": run_spi();
+      "resets": run_resets();
+      "phases": run_phases();
+      "fifo": run_fifo();
+      "test_mode": run_test_mode();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    if (!failed)
+      $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
