@@ -229,7 +229,7 @@ foreach side {north east south west} {
 result pads/count [expr {$signal_pads == 44 && $supply_pads == 20}] "$signal_pads signal and $supply_pads supply pads"
 foreach side {north east south west} {
   set order [lmap entry [lsort -real -index 0 $placed($side)] {lindex $entry 1}]
-  result pads/$side [expr {$order eq [dict get $plan_pads $side]}] $order
+  result pads/$side [expr {[join $order] eq [join [dict get $plan_pads $side]]}] [join $order]
   set counts [dict create]
   foreach entry $supplies($side) {
     dict incr counts [lindex $entry 0]
@@ -479,8 +479,8 @@ foreach bterm [$block getBTerms] {
     lappend first_stage_ends [$last getName]
   }
 }
-set shortest [tcl::mathfunc::min {*}[concat $lengths 0]]
-set longest [tcl::mathfunc::max {*}[concat $lengths 0]]
+set shortest [expr {[llength $lengths] ? [tcl::mathfunc::min {*}$lengths] : 0}]
+set longest [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] : 0}]
 result scan/chains [expr {[llength $lengths] == $chain_count}] "[llength $lengths] chains, $lockups lockup latches"
 result scan/lengths [expr {$longest > 0 && ($longest - $shortest) <= $chain_spread * $longest}] \
   "lengths $lengths, spread [expr {$longest - $shortest}] flops"
@@ -499,7 +499,8 @@ foreach name {VDD VSS} {
   set net [$block findNet $name]
   foreach swire [$net getSWires] {
     foreach shape [$swire getWires] {
-      if {[$shape isVia]} {
+      # pdngen's DRCFILL patches are the landings of its stacked vias
+      if {[$shape isVia] || [$shape getWireShapeType] eq "DRCFILL"} {
         continue
       }
       set layer [[$shape getTechLayer] getName]

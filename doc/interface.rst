@@ -9,47 +9,61 @@ input an ``sg13g2_IOPadIn``.
 Pins
 ----
 
-=================  ===  =====  ===============================================
-pin                dir  side   function
-=================  ===  =====  ===============================================
-adc_data[13:3]     in   west   ADC sample bits, two's complement, west pads
-                               from the north end down
-adc_data[2:0]      in   north  ADC sample bits, north pads from the west end
-adc_dclk           in   north  ADC data clock, 3.72 MHz nominal
-adc_ovr            in   north  ADC over-range, timed as adc_data
-tuner_gain[3:0]    out  north  tuner gain step, quasi-static
-standby            out  north  tuner and ADC standby, quasi-static
-rst_n              in   north  chip reset, active low
-clk                in   east   core clock, 119.07 MHz
-spi_sck            in   east   SPI clock, up to 10 MHz
-spi_cs_n           in   east   SPI chip select, active low
-spi_mosi           in   east   SPI data in
-spi_miso           out  east   SPI data out
-irq                out  east   interrupt, active high, quasi-static
-alert[3:0]         out  east   alert flag of stations 0 to 3, quasi-static
-bist_done          out  east   BIST finished, quasi-static
-bist_fail          out  south  BIST found a fault, quasi-static
-test_mode          in   south  test mode, low in the field (pull-down)
-scan_en            in   south  scan shift enable, used only in test mode
-scan_in[3:0]       in   south  scan chain inputs
-scan_out[3:0]      out  south  scan chain outputs, low unless test_mode
-=================  ===  =====  ===============================================
+The place is the pad's position along its side, counted from the north end
+on the west and east sides and from the west end on the north and south
+sides. Pad instances are named ``u_pad_SIDE_NN_SIGNAL`` after it (for example
+``u_pad_east_03_clk``).
+
+=================  ===  ============  =========================================
+pin                dir  side, place   function
+=================  ===  ============  =========================================
+adc_data[13:3]     in   west 1 to 11  ADC sample bits, two's complement,
+                                      bit 13 at place 1
+adc_data[2:0]      in   north 1 to 3  ADC sample bits, bit 2 at place 1
+adc_dclk           in   north 4       ADC data clock, 3.72 MHz nominal
+adc_ovr            in   north 5       ADC over-range, timed as adc_data
+tuner_gain[3:0]    out  north 6 to 9  tuner gain step, bit 3 at place 6,
+                                      quasi-static
+standby            out  north 10      tuner and ADC standby, quasi-static
+rst_n              in   north 11      chip reset, active low
+clk                in   east 3        core clock, 119.07 MHz
+spi_sck            in   east 4        SPI clock, up to 10 MHz
+spi_cs_n           in   east 5        SPI chip select, active low
+spi_mosi           in   east 6        SPI data in
+spi_miso           out  east 7        SPI data out
+irq                out  east 8        interrupt, active high, quasi-static
+alert[3:0]         out  east 9 to 12  alert flag of stations 0 to 3, bit 3 at
+                                      place 9, quasi-static
+bist_done          out  east 13       BIST finished, quasi-static
+bist_fail          out  south 3       BIST found a fault, quasi-static
+test_mode          in   south 4       test mode, low in the field (pull-down)
+scan_en            in   south 5       scan shift enable, used only in test
+                                      mode
+scan_in[3:0]       in   south 6 to 9  scan chain inputs, bit 3 at place 6
+scan_out[3:0]      out  south 10 to   scan chain outputs, bit 3 at place 10,
+                        13            low unless test_mode
+=================  ===  ============  =========================================
+
+The other places hold the supply pads, listed with the package in the
+integration notes. While rst_n is low every output is low except tuner_gain,
+which is 8, the AGC's starting gain.
 
 Board timing
 ~~~~~~~~~~~~
 
-=========================  ==================================================
-interface                  timing at the pins
-=========================  ==================================================
-adc_data, adc_ovr          valid 110 ns after the rising edge of adc_dclk,
-                           held 2 ns after it
-spi_mosi, spi_cs_n         valid 45 ns after the rising edge of spi_sck
-spi_miso                   valid 25 ns after the falling edge of spi_sck
-alert, irq, tuner_gain,    levels, valid within 20 ns of the core clock edge
-standby, bist_done,        that launches them
+============================  ===============================================
+interface                     timing at the pins
+============================  ===============================================
+adc_data, adc_ovr             valid 110 ns after the rising edge of adc_dclk,
+                              held 2 ns after it
+spi_mosi, spi_cs_n            valid 45 ns after the rising edge of spi_sck
+spi_miso                      valid 25 ns after the falling edge of spi_sck
+alert, irq, tuner_gain,       levels, valid within 20 ns of the core clock
+standby, bist_done,           edge that launches them
 bist_fail
-scan_in, scan_en, scan_out 12 ns clock to out, 2 ns hold, against clk at 40 ns
-=========================  ==================================================
+scan_in, scan_en, scan_out    12 ns clock to out, 2 ns hold, against clk at
+                              40 ns
+============================  ===============================================
 
 SPI protocol
 ------------
@@ -63,12 +77,16 @@ register value that the chip shifts out on MISO.
 
 * For a read, the chip drives the value's bit 15 on MISO from the falling
   edge after the eighth rising edge, and each later bit from the following
-  falling edges. The value is taken from the register about four core cycles
-  after the eighth rising edge.
-* A write takes effect within six core cycles of the 24th rising edge.
+  falling edges. The value is taken from the register 2 to 3 core cycles
+  after the eighth rising edge (one more if the synchroniser resolves late),
+  at least 16 ns before the falling edge that puts bit 15 out.
+* A write takes effect within six core cycles of the 24th rising edge (2.2
+  cycles measured).
 * spi_cs_n must be high for at least 400 ns between transactions. A
-  transaction cut short by spi_cs_n rising before the 24th edge has no effect.
-* MISO is low whenever no read value is being shifted.
+  transaction cut short by spi_cs_n rising before the 24th edge has no
+  effect, and a read has no side effect.
+* MISO is low whenever no read value is being shifted, and zeros follow bit
+  0 of a read value.
 
 Registers
 ---------
@@ -94,20 +112,23 @@ addr  name             type  reset       fields
                                          bist running; [3] soft reset active;
                                          [4] datapath held (standby, BIST or
                                          soft reset)
-0x04  IRQ_STATUS       W1C   0x0000      [5:0] alert rose on station i; [8]
-                                         BIST finished
-0x05  IRQ_MASK         RW    0x0000      [5:0], [8] as IRQ_STATUS, 1 enables
-0x06  ALERT            RO    0x0000      [5:0] current alert flag per station
+0x04  IRQ_STATUS       W1C   0x0000      [L-1:0] alert rose on station i;
+                                         [8] BIST finished
+0x05  IRQ_MASK         RW    0x0000      [5:0], [8] as IRQ_STATUS, 1 enables;
+                                         bits of absent stations are stored
+                                         and have no effect
+0x06  ALERT            RO    0x0000      [L-1:0] current alert flag per station
 0x07  SAMPLES_LOST     RO    0x0000      ADC samples dropped by a full FIFO,
                                          wraps at 2^16
 0x08  SYMBOL_CYCLES    RO    0x0000      longest service of one station
                                          symbol, in core cycles; any write
-                                         clears it
-0x09  BIST_FAIL_MAP    RO    0x0000      [8:0] fail bit per macro: rings 0
-                                         to 3, fft banks 0 and 1, estimates,
-                                         deinterleaver, survivors
+                                         clears it, a soft reset keeps it
+0x09  BIST_FAIL_MAP    RO    0x0000      [L+4:0] fail bit per macro: rings
+                                         0 to L-1, then fft banks 0 and 1,
+                                         estimates, deinterleaver, survivors
+                                         ([8:0] at L = 4)
 0x0A  BIST_CYCLES      RO    0x0000      cycles from start to done of the
-                                         last BIST
+                                         last BIST (10,264 at L = 4)
 0x0B  AGC_STATUS       RO    0x0008      [3:0] tuner gain in use
 ====  ===============  ====  ==========  ====================================
 
@@ -119,14 +140,18 @@ Station i (0 to NUM_LANES - 1) has eight registers at 0x10 + 8i.
 ======  ===========  ====  =====  ============================================
 offset  name         type  reset  fields
 ======  ===========  ====  =====  ============================================
-+0      FREQ_HI      RW    0      frequency word bits 31:16, staged
++0      FREQ_HI      RW    0      frequency word bits 31:16, staged; reads
+                                  return the staged value
 +1      FREQ_LO      RW    0      frequency word bits 15:0; a write loads
                                   the whole word from FREQ_HI's staged value
-                                  and this one
-+2      LANE_CTRL    RW    0      [0] enable
+                                  and this one, and restarts the lane
++2      LANE_CTRL    RW    0      [0] enable; a write restarts the lane and
+                                  clears LANE_STATUS bit 2
 +3      LANE_STATUS  RO    0      [0] timing locked; [1] block locked; [2]
-                                  a good frame decoded since enable
-+4      CORR_HI      RO    0      loop correction bits 31:16
+                                  a good frame decoded since the last
+                                  LANE_CTRL write
++4      CORR_HI      RO    0      loop correction bits 31:16, the sign
+                                  extension of a 21-bit value
 +5      CORR_LO      RO    0      loop correction bits 15:0
 +6      SIS_ID       RO    0      station identifier of the last good frame
 +7      SIS_INFO     RO    0      [0] alert flag; [7:1] category; [15:8]
@@ -134,33 +159,59 @@ offset  name         type  reset  fields
 ======  ===========  ====  =====  ============================================
 
 The NCO's increment is the frequency word plus the loop correction. Reading
-FREQ_HI and FREQ_LO returns the host's word, never the sum.
+FREQ_HI returns the value last written to FREQ_HI, and reading FREQ_LO the
+low half of the word in use, so the pair reads back the host's word once
+FREQ_LO has been written after FREQ_HI, and never the sum. SIS_ID and
+SIS_INFO change only on a good frame.
 
 Where requests meet
 -------------------
 
-==========================================  =================================
-case                                        outcome
-==========================================  =================================
-host writes FREQ_LO or LANE_CTRL in the     the host's write wins: the
-cycle the loop updates that lane            correction and integrator read 0
-                                            and acquisition restarts
-host clears an IRQ_STATUS bit in the cycle  the bit stays set
-hardware sets it
-host writes SYMBOL_CYCLES in the cycle a    the register takes the new
-service ends                                service's length
-a register read over SPI in the cycle       the read returns the old value or
-hardware updates it                         the new one, never a mix
-soft reset during an SPI transfer           the transfer completes normally
-soft reset during a service                 the service is abandoned, nothing
-                                            more is written for it
-bist_start while BIST runs                  ignored
-SPI access during BIST                      served as usual; writes to
-                                            station registers take effect
-                                            after BIST
-two stations' symbols ready in one cycle    the lower station is served
-                                            first, the other waits in its
-                                            ring
-demapper write and Viterbi read on u_deint  the write goes first, the read
-in one cycle                                waits a cycle
-==========================================  =================================
+A host write reaches the register in the cycle of its core-side request. The
+lane restart that a FREQ_LO or LANE_CTRL write causes reaches the sync and
+the loop in the next cycle, or in the first cycle after the datapath hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - case
+     - outcome
+   * - a lane restart (FREQ_LO or LANE_CTRL write) in the cycle the loop
+       updates that lane
+     - the restart wins, so the correction and integrator read 0 and
+       acquisition restarts
+   * - host clears an IRQ_STATUS bit in the cycle hardware sets it (an alert
+       rising or the end of BIST)
+     - the bit stays set
+   * - host writes SYMBOL_CYCLES in the cycle a service ends
+     - the register takes the new service's length
+   * - a register read over SPI in the cycle hardware updates it
+     - the read returns the old value or the new one, never a mix
+   * - soft reset during an SPI transfer
+     - the transfer completes normally
+   * - soft reset during a service
+     - the service is abandoned and nothing more is written for it
+   * - soft reset while the decoder holds a block or a pending station
+     - the block is abandoned, no frame is reported, and a block_ready during
+       the soft reset is lost
+   * - bist_start while BIST runs
+     - ignored
+   * - SPI access during BIST
+     - served as usual. A station register takes the written value at once,
+       and the lane's restart is issued in the first cycle after BIST
+   * - two stations' symbols ready in one cycle
+     - the lower station is served first, the other waits in its ring. A
+       station that became ready earlier is served before both
+   * - a lane restart during that lane's own service
+     - the FFT and equalizer finish, the equalizer writes soft values only if
+       the symbol carries a marker, and nothing of the service is committed
+   * - demapper write and Viterbi row read on u_deint in one cycle
+     - the write goes to the port, and the read waits for the first cycle
+       without a write
+   * - decision word write and traceback read on u_survivors in one cycle
+     - the write goes first, and the read waits a cycle
+   * - block_ready for a station in the cycle the decoder takes that station
+     - the flag stays set, and the new block is decoded next
+   * - LANE_CTRL write in the cycle of a good frame for that station
+     - LANE_STATUS bit 2 is cleared, because the frame came before the write

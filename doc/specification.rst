@@ -143,7 +143,7 @@ is not empty and 30 cycles have passed since the previous delivery.
 the next ``sample_valid``, and the lanes rely on this. Words are discarded,
 one per cycle and without ``sample_valid``, in two cases:
 
-* while ``soft_rst`` is high, every word that arrives;
+* while ``soft_rst`` is high, every word that arrives,
 * after a ``flush`` pulse, every word up to the synchronised write pointer
   seen in the cycle of the pulse. Later words are delivered as usual.
 
@@ -319,74 +319,164 @@ because no ring is used before then.
 sync
 ~~~~
 
-The sync serves the lanes in turn. For each lane it keeps the state below.
+The sync serves one lane at a time. A lane in acquisition gets two services
+that each search 242 window starts, and a tracked lane gets one service per
+symbol, which runs the tracking search, the FFT and the equalizer for that
+symbol and then updates the lane's timing and carrier loop in one commit
+cycle. The unit is ``sync`` with the submodules ``sync_arbiter``,
+``sync_canceller``, ``sync_search`` and ``carrier_loop``.
 
-=================  =========================================================
-state              meaning
-=================  =========================================================
-mode               idle, acquire, track
-next_start         sample count at which the next symbol's 256-sample window
-                   starts (after its prefix)
-carrier            the carrier estimate C (complex, 18 bits each part)
-integrator         carrier loop frequency integrator (signed 32 bits)
-correction         registered NCO correction (signed 32 bits)
-symbol_index       position in the interleaver block, 0 to 3
-block_lock         a marker has been seen since acquisition
-slipped            the last decision moved the symbol boundary
-=================  =========================================================
+Lane state
+^^^^^^^^^^
 
-Host canceller
-   The canceller subtracts the lane's carrier estimate C from every sample
-   that the sync or the FFT reads from a ring. C is the mean of the last
-   serviced window (the sum of its 256 samples shifted right by 8), formed
-   while stage 1 of the FFT reads the window. A lane's first service uses C
-   from the acquisition search, the mean of its 512 samples.
+=================  ======  ==================================================
+state              bits    meaning
+=================  ======  ==================================================
+mode               2       idle, first search, second search, track
+next_start         16      in tracking the sample count of the next window
+                           start, in acquisition the earliest base of the
+                           next search
+carrier            2 x 18  carrier estimate C, in quarters of an input step.
+                           Between the two searches it holds the first
+                           search's metric (28 bits) and offset (8 bits)
+symbol_index       2       position in the interleaver block
+block_lock         1       a marker has been seen since acquisition
+slipped            1       set by acquisition, cleared by the next commit
+integrator         20      loop integrator, saturating
+correction         21      registered correction, sign-extended to 32 bits
+=================  ======  ==================================================
 
-Symbol timing
-   The timing metric works on first differences d(u) = r(u) - r(u - 1) of
-   the cancelled samples, which removes the carrier (also while it still
-   rotates) and most of the audio. For a window start t, g = sum over n = 0
-   to 13 of d(t - 14 + n) conj(d(t + 242 + n)), and M(t) = max(abs(Re g),
-   abs(Im g)) + min(abs(Re g), abs(Im g)) / 2 less half the energy of both
-   runs of 14 differences. A plain abs(Re g) + abs(Im g) picked the wrong
-   peak in a third to three quarters of single-symbol searches in the model.
-   In acquisition the sync waits for 512 new samples and searches t over 242
-   positions, then searches again 135 samples later, and keeps the larger
-   peak. The peak marks the latest start whose window stays inside the
-   symbol, so the window starts four samples earlier. In tracking the sync
-   evaluates next_start - 1, next_start and next_start + 1 (each moved by the
-   same four samples) before each symbol. A result to one side is a vote,
-   and a result in the middle takes one vote back. Two votes the same way
-   move next_start by one sample, which is the 269- or 271-sample symbol that
-   absorbs the drift between the ADC and the transmitter.
+A lane whose enable is low, or which gets ``lane_restart``, is cleared in that
+cycle. Its integrator and correction read 0, and its mode becomes first
+search (idle if disabled) with next_start = count + 1. The clear wins over a
+commit in the same cycle. A restart during the lane's own service lets the
+FFT and equalizer finish (the equalizer gets ``eq_block_lock`` = 0 and
+``eq_replace`` = 1 if it has not started), and nothing of that service is
+committed. ``soft_rst`` returns the sync to idle, clears every lane and stops
+ring reads in its first cycle. ``SYMBOL_CYCLES`` is kept across a soft reset.
 
-Carrier-phase loop
-   The loop drives the carrier's phase to the nearest quarter turn of its
-   phase at the lane's first service, not to zero, because pulling an
-   arbitrary start phase to zero swings the NCO by up to 30 Hz for several
-   symbols. At the first service the sync stores that quarter turn (two bits
-   per lane) and from then on rotates C by it to form D. The phase error is
-   e = (Im(D) shifted left by 14) shifted right by the position of the
-   leading one of abs(Re(D)), limited to plus or minus 2^15. The integrator
-   adds e shifted right by 4, and the new correction is the integrator plus
-   e (the proportional path), registered. The NCO adds the new correction
-   from its next sample on. A host write to the lane's frequency word or
-   enable clears the integrator, the correction and the stored quarter turn,
-   and restarts acquisition. When both happen in one cycle, the host's
-   restart wins.
+Readiness and order of service
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Block timing
-   The equalizer makes the marker decision (below) and returns it on
-   ``eq_marker``. A symbol with a marker is symbol 0 of a block, so
-   symbol_index restarts at 0 and block_lock is set. Soft values are written
-   only once block_lock is set.
+With d = count - next_start (16 bits, taken as signed), a tracked lane is
+ready for 258 <= d < 480 and an acquiring lane for d >= 511. A tracked lane
+that reaches d >= 480 without service has lost samples of its window and goes
+back to the first search. Readiness is registered, and a lane can be granted
+once it has been ready for a full cycle. An age matrix grants the lane that
+became ready first, and among lanes that became ready in the same cycle the
+lowest. Symbols of several stations that complete together wait in their
+rings. Three services ahead of a symbol take about 3 x 2,700 cycles, less
+than four output samples against a ring's 242 spare entries.
 
-A lane is ready for service when its counter has passed next_start + 257 (the
-tracking look-ahead). Lanes are served in order of readiness, the lowest lane
-first among those ready in the same cycle. Symbols of several stations that
-complete together wait in their rings. Three services ahead of a symbol take
-about 3 x 2,750 cycles, less than four output samples against a ring's 242
-spare entries.
+Timing metric
+^^^^^^^^^^^^^
+
+The sync uses the squared cyclic-prefix difference of first-differenced
+samples,
+
+    e(u) = c(u) - c(u + 256),  d(u) = e(u) - e(u - 1),
+    D(t) = sum over u = t - 13 to t - 1 of abs(d(u))^2,
+
+where c is the cancelled sample, and the smallest D(t) wins. The first
+difference removes a constant or slowly rotating carrier residue and most of
+the audio, and it costs one prefix term (13 terms instead of 14) so that the
+minimum stays at the true start. Each difference d is saturated to 16 bits,
+each square is shifted right by 6, and the sum is kept in 29 bits, which
+cannot overflow.
+
+A product metric M(t), the correlation of the prefix with the symbol's end,
+was not used. Over a 14-sample prefix, noise
+products at other starts exceed the peak at the true start, and the host
+audio and a rotating carrier residue add a slow term that moves the maximum.
+On a test signal (carrier 6,000, A = 50, audio at 15% modulation) the
+two-search acquisition with M(t) found the exact start in at most 3 of 40
+trials. With D(t) it found the exact start in 40 of 40 trials with audio up
+to 30% and a 12 Hz offset, and in 33 of 40 (all within 3 samples) at A = 20.
+
+Acquisition
+^^^^^^^^^^^
+
+A search service starts with base = count - 511, so samples base to base +
+510 are in the ring. It sums the raw samples base + 128 to base + 383 to form
+C for the search, then evaluates D(t) for t = base + 14 to base + 255. The
+first search stores its minimum and offset and sets the next base to base +
+135. The second search keeps the smaller of the two minima (the first on a
+tie), sets next_start = t_best + 270, keeps its own C, and starts tracking
+with slipped set.
+
+Tracking
+^^^^^^^^
+
+The service evaluates D at next_start - 1, next_start and next_start + 1 and
+moves the window to the smallest (the earliest on a tie). The window starts at the minimum of D without a back-off into the
+prefix, because D is near zero only at the true start. A window move on a
+single result is noisy: the sync's unit bench sees one false move in a run of
+slips with the quarter-turn loop. Two same-way votes before a move were tried
+and lost the retuned station of the workload, so they are not built. The FFT then reads
+the window from that start. ``eq_replace`` is 1 when the window moved or
+slipped is set. At the commit next_start becomes the window start + 270, C
+becomes the mean of the window, symbol_index becomes 0 on a marker and
+otherwise advances, and block_lock is set on a marker. Soft values are
+written only once block_lock is set or the symbol carries a marker.
+
+Canceller and carrier estimate
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every sample read for the sync or the FFT is returned as
+saturate16(floor((4r - C) / 4)) on ``src_data`` three cycles after the read.
+The raw samples of the 256 stage-1 reads are summed in 24 bits, and C = sum
+>>> 6 (18 bits, two fraction bits). The canceller uses the lane's stored C
+during a tracking service and the acquisition's own C during a search.
+
+Carrier loop
+^^^^^^^^^^^^
+
+The loop drives the carrier to the quarter turn nearest its phase at the
+lane's first tracked service, not to zero phase, because pulling an arbitrary
+start phase to zero swings the NCO by tens of hertz for several symbols and
+loses frames (station 0 of the workload, +12 Hz, decoded nothing that way).
+At that service the loop stores the quarter turn q nearest the phase of C (0
+or 2 when abs(Re) >= abs(Im), by the sign of Re, else 1 or 3 by the sign of
+Im) and from then on forms D = C x (-j)^q, a swap and a negation. With D =
+(Re, Im) and p the position of the leading one of abs(Re) (0 if Re = 0), the
+error is e = saturate16((Im x 2^14) >>> p), limited to plus or minus 32,767.
+A lane_restart, a disable or soft_rst clears the integrator, the correction
+and q. Then integrator = saturate20(integrator + (e >>> 4)) and correction =
+integrator + e, computed over four cycles after ``fft_done`` and written at
+the commit. The NCO adds the new correction from its next sample on. One
+correction count is f_adc / 2^32 = 0.866 mHz, so the integrator spans plus or
+minus 454 Hz. The proportional gain is 0.5 to 1.0 of the phase error per
+symbol, depending on where abs(Re) lies within its power of two. In the
+testbench the loop pulls in 12 Hz either way from any starting phase and
+stays within 0.05 rad per symbol after 5 to 12 symbols, and loop simulation
+gives pull-in up to about 25 Hz.
+
+Service cycles
+^^^^^^^^^^^^^^
+
+Cycle 1 is the cycle in which the arbiter's grant is taken.
+
+============================================  ================================
+step                                          cycles
+============================================  ================================
+selection and state load                      2 (first ring read in cycle 4)
+tracking search, 18 terms of 2 cycles         45, ``fft_start`` in cycle 49
+FFT                                           T_fft, from ``fft_start`` to
+                                              ``fft_done``
+equalizer start                               ``eq_start`` one cycle after
+                                              ``fft_done``
+equalize and demap                            T_eq, from ``eq_start`` to
+                                              ``eq_done``
+commit                                        the cycle after ``eq_done``,
+                                              and the next grant can be taken
+                                              one cycle later
+============================================  ================================
+
+``SYMBOL_CYCLES`` counts from the grant cycle to the ``eq_done`` cycle, both
+included, for services whose equalizer writes soft values (``eq_block_lock``
+or ``eq_marker``). It is T_fft + T_eq + 51. A write of the register in the
+same cycle as an update takes the new value. An acquisition service occupies
+the back end for 1,264 cycles and is not counted.
 
 fft
 ~~~
@@ -617,22 +707,22 @@ does not reach this unit.
 Throughput
 ----------
 
-The shared path's service of one station symbol is built up as follows.
+The shared path's service of one station symbol adds up as follows.
 
 ====================================  =======
 step                                  cycles
 ====================================  =======
-start and lane selection              4
-tracking search (3 positions)         96
+selection, tracking search, starts    51
 FFT, stage 1 reading the ring         2,112
 equalize and demap, 512 soft values   535
+service (``SYMBOL_CYCLES``)           2,698
 ====================================  =======
 
-The FFT and the equalizer pass are exact. The exact figure for the whole
-service is ``SYMBOL_CYCLES``, which the testbench compares with the model's
-prediction. It must stay under 8,000. The decoder takes 8,530 cycles for a
-block of four symbols when no row read waits, far inside the four symbol
-periods (2,764,800 cycles) in which the next block arrives.
+Every step is exact, so ``SYMBOL_CYCLES`` reads 2,698 after any tracked
+service that wrote soft values, against the required 8,000. An acquisition
+service takes 1,264 cycles. The decoder takes 8,530 cycles for a block of
+four symbols when no row read waits, far inside the four symbol periods
+(2,764,800 cycles) in which the next block arrives.
 
 Memories
 --------
@@ -770,23 +860,31 @@ with rst_n and is released through a ``sync_cell``. In test mode the pin
 drives it directly. The spi_sck shift logic is reset by the core reset and by
 spi_cs_n high.
 
-============  ===========================  =============  ==================
-reset         clears                       how            minimum length
-============  ===========================  =============  ==================
-rst_n pin     everything                   asynchronous   1 us low
-                                           assertion,
-                                           synchronised
-                                           release per
-                                           domain
-spi_cs_n      spi_sck shift logic alone    asynchronous   400 ns high
-high
-soft reset    lanes, sync, fft, equalizer, synchronous    16 cycles (fixed)
-              demapper, deinterleaver,
-              viterbi, sis_check
-FIFO flush    FIFO read side               discard up to  up to 8 cycles
-                                           the write
-                                           pointer
-============  ===========================  =============  ==================
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 30 20
+
+   * - reset
+     - clears
+     - how
+     - minimum length
+   * - rst_n pin
+     - everything
+     - asynchronous assertion, synchronised release per domain
+     - 1 us low
+   * - spi_cs_n high
+     - spi_sck shift logic alone
+     - asynchronous
+     - 400 ns high
+   * - soft reset
+     - lanes, sync, fft, equalizer, demapper, deinterleaver, viterbi,
+       sis_check
+     - synchronous
+     - 16 cycles (fixed)
+   * - FIFO flush
+     - FIFO read side
+     - discards every word up to the synchronised write pointer
+     - one pulse, up to 8 cycles of discard
 
 The rst_n minimum covers three adc_dclk periods (806 ns) and the two-stage
 synchronisers. While rst_n is low every output pin is low except
@@ -953,8 +1051,8 @@ after ``rd_en``. A ring has a write-only port A (``wr_en``, ``wr_addr``,
      - port B of each ring
    * - fft_start, fft_done, fft_busy
      - sync, fft
-     - one FFT; done is a pulse 2,112 cycles after start, busy covers the
-       cycles in between and the done cycle
+     - one FFT. Done is a pulse 2,112 cycles after start, and busy covers
+       the cycles in between and the done cycle
    * - src_rd_en, src_index[7:0], src_data[31:0]
      - fft, sync
      - stage 1 reads window sample src_index, and the cancelled sample

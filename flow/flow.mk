@@ -14,7 +14,7 @@ synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
 
-$(FLOW_RESULTS)/1_synth.odb: $(wildcard rtl/*.sv) $(wildcard flow/sdc/*.sdc) flow/config.mk
+$(FLOW_RESULTS)/1_synth.odb: $(wildcard rtl/*.sv) flow/sdc/eam_chip.sdc flow/config.mk
 	$(FLOW_MAKE) synth
 
 # The core and die follow the synthesised area, so they are sized between

@@ -54,14 +54,17 @@ ADC_MIN = -(1 << (ADC_BITS - 1))
 ADC_OVR_BIT = 14
 
 # Shared path service of one station symbol, in core cycles
-START_CYCLES = 4
-TRACK_POSITIONS = 3
-TRACK_CYCLES_PER_POSITION = 32
+# Selection and state load take 3 cycles, and the handover from the FFT to the
+# equalizer plus the equalizer's done cycle take 3 more.
+START_CYCLES = 3 + 3
+TRACK_TERMS = 18
+TRACK_CYCLES_PER_TERM = 2
+TRACK_PIPELINE = 9
 FFT_STAGES = 8
 FFT_BUTTERFLIES_PER_STAGE = FFT_SIZE // 2
 BUTTERFLY_CYCLES = 2
 FFT_STAGE_DRAIN = 8
-EQUALIZE_CYCLES = 540
+EQUALIZE_CYCLES = 535
 
 
 def fft_cycles():
@@ -69,7 +72,7 @@ def fft_cycles():
 
 
 def predict_symbol_cycles(start=START_CYCLES,
-                          track=TRACK_POSITIONS * TRACK_CYCLES_PER_POSITION,
+                          track=TRACK_TERMS * TRACK_CYCLES_PER_TERM + TRACK_PIPELINE,
                           fft=None,
                           equalize=EQUALIZE_CYCLES):
     if fft is None:

@@ -1,8 +1,10 @@
 // Carrier-phase loop of every lane: a proportional-integral update of the NCO
-// correction from each new carrier estimate. The phase error is Im(C) scaled by
-// 2^14 and divided by the power of two at the leading one of abs(Re(C)), so a
-// small error e is about 2^14 to 2^15 times the phase in radians. The update is
-// computed over four cycles and written only when the sync commits the service.
+// correction from each new carrier estimate. At a lane's first service the loop
+// stores the quarter turn nearest the phase of C, and later rotates C back by it
+// to form D. The phase error is Im(D) scaled by 2^14 and divided by the power of
+// two at the leading one of abs(Re(D)), so a small error e is about 2^14 to 2^15
+// times the phase in radians. The update is computed over four cycles and
+// written only when the sync commits the service.
 module carrier_loop #(
     parameter int NUM_LANES = 4,
     parameter int LANE_BITS = 3
@@ -14,6 +16,7 @@ module carrier_loop #(
     input  logic [NUM_LANES-1:0]    lane_restart,
     input  logic                    compute,
     input  logic                    commit,
+    input  logic                    first,
     input  logic [LANE_BITS-1:0]    lane,
     input  logic [17:0]             carrier_re,
     input  logic [17:0]             carrier_im,
@@ -22,15 +25,56 @@ module carrier_loop #(
 
     logic [19:0] integrator [NUM_LANES];
     logic [20:0] lane_correction [NUM_LANES];
+    logic [1:0]  lane_quarter [NUM_LANES];
 
-    // Stage 1: leading one of abs(Re(C)) and the lane's integrator; the estimate
-    // stays still until the commit
+    // Stage 1: quarter turn, D = C rotated back by it, leading one of abs(Re(D))
+    // and the lane's integrator; the estimate stays still until the commit
     logic [3:0]  stage;
+    logic [17:0] magnitude_re;
+    logic [17:0] magnitude_im;
+    logic [1:0]  nearest_quarter;
+    logic [1:0]  stored_quarter;
+    logic [1:0]  quarter_next;
+    logic [1:0]  quarter;
+    logic [18:0] rotated_im_next;
+    logic [18:0] rotated_im;
     logic [17:0] magnitude;
     logic [4:0]  leading;
     logic [4:0]  leading_next;
 
-    assign magnitude = carrier_re[17] ? 18'(-carrier_re) : carrier_re;
+    assign magnitude_re = carrier_re[17] ? 18'(-carrier_re) : carrier_re;
+    assign magnitude_im = carrier_im[17] ? 18'(-carrier_im) : carrier_im;
+
+    always_comb begin
+        if (magnitude_re >= magnitude_im) begin
+            nearest_quarter = carrier_re[17] ? 2'd2 : 2'd0;
+        end else begin
+            nearest_quarter = carrier_im[17] ? 2'd3 : 2'd1;
+        end
+    end
+
+    always_comb begin
+        stored_quarter = lane_quarter[0];
+        for (int i = 1; i < NUM_LANES; i++) begin
+            if (lane == LANE_BITS'(i)) begin
+                stored_quarter = lane_quarter[i];
+            end
+        end
+    end
+
+    assign quarter_next = first ? nearest_quarter : stored_quarter;
+
+    // D = C x (-j)^quarter, a swap and a negation
+    always_comb begin
+        case (quarter_next)
+            2'd0:    rotated_im_next = {carrier_im[17], carrier_im};
+            2'd1:    rotated_im_next = -{carrier_re[17], carrier_re};
+            2'd2:    rotated_im_next = -{carrier_im[17], carrier_im};
+            default: rotated_im_next = {carrier_re[17], carrier_re};
+        endcase
+    end
+
+    assign magnitude = quarter_next[0] ? magnitude_im : magnitude_re;
 
     always_comb begin
         leading_next = 5'd0;
@@ -42,18 +86,18 @@ module carrier_loop #(
     end
 
     // Stage 2: normalised error, saturated to 16 bits
-    logic signed [31:0] scaled;
-    logic [31:0]        shifted;
+    logic signed [32:0] scaled;
+    logic [32:0]        shifted;
     logic [15:0] error_next;
     logic [15:0] error;
 
-    assign scaled  = {carrier_im, 14'd0};
+    assign scaled  = {rotated_im, 14'd0};
     assign shifted = scaled >>> leading;
 
     always_comb begin
-        if (shifted[31:15] == {17{shifted[31]}}) begin
+        if (shifted[32:15] == {18{shifted[32]}}) begin
             error_next = shifted[15:0];
-        end else if (shifted[31]) begin
+        end else if (shifted[32]) begin
             error_next = 16'h8001;
         end else begin
             error_next = 16'h7fff;
@@ -94,6 +138,8 @@ module carrier_loop #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stage             <= '0;
+            quarter           <= '0;
+            rotated_im        <= '0;
             leading           <= '0;
             integrator_held   <= '0;
             error             <= '0;
@@ -107,6 +153,8 @@ module carrier_loop #(
             end
             stage <= {stage[2:0], compute};
             if (compute) begin
+                quarter         <= quarter_next;
+                rotated_im      <= rotated_im_next;
                 leading         <= leading_next;
                 integrator_held <= integrator_current;
             end
@@ -129,15 +177,18 @@ module carrier_loop #(
             for (int i = 0; i < NUM_LANES; i++) begin
                 integrator[i]      <= '0;
                 lane_correction[i] <= '0;
+                lane_quarter[i]    <= '0;
             end
         end else begin
             for (int i = 0; i < NUM_LANES; i++) begin
                 if (soft_rst || lane_restart[i] || !lane_enable[i]) begin
                     integrator[i]      <= '0;
                     lane_correction[i] <= '0;
+                    lane_quarter[i]    <= '0;
                 end else if (commit && lane == LANE_BITS'(i)) begin
                     integrator[i]      <= integrator_update;
                     lane_correction[i] <= correction_update;
+                    lane_quarter[i]    <= quarter;
                 end
             end
         end

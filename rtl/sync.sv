@@ -516,6 +516,7 @@ module sync #(
         .lane_restart (lane_restart),
         .compute      (loop_compute),
         .commit       (commit && !service_acquire),
+        .first        (current_slipped),
         .lane         (lane),
         .carrier_re   (estimate_re),
         .carrier_im   (estimate_im),

@@ -24,5 +24,3 @@ foreach inst [$block getInsts] {
 }
 puts "scan flops on [[lindex $shift_enable 0] getName]: [llength [[lindex $shift_enable 0] getITerms]] pins"
 
-# The SDC names the scan data pins, which exist only from here.
-read_sdc flow/sdc/eam_chip.sdc

@@ -145,7 +145,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   foreach inst $order {
     if {$previous ne {} && $branch($previous) ne $branch($inst)} {
       # A lockup latch, open while the launching clock is low, holds the
-      # bit for half a cycle across the skew between the two branches.
+      # bit for half a cycle across the skew between the two branches. It
+      # stands at the capturing flop, since the wire after it has only
+      # that half cycle.
       set name "scan_lockup_${chain}_$latches"
       set latch [odb::dbInst_create $block $latch_master $name]
       set tie [odb::dbInst_create $block $tie_master "${name}_tie"]
@@ -156,7 +158,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       [$latch findITerm RESET_B] connect $high
       [$tie findITerm L_HI] connect $high
       [$latch findITerm Q] connect $held
-      lassign [location $previous] x y
+      lassign [location $inst] x y
       foreach cell [list $latch $tie] {
         $cell setLocation $x $y
         $cell setPlacementStatus PLACED

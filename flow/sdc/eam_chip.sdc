@@ -72,7 +72,3 @@ set_input_delay {*}$core_clock -min 2.0 $scan_inputs
 set_output_delay {*}$core_clock -max 0.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min -2.0 [get_ports {scan_out[*]}]
 
-# Shift runs at 40 ns, over four core periods, so shift paths get four
-# cycles for setup and keep their hold check at the launching edge.
-set_multicycle_path 4 -setup -to [get_pins */SCD]
-set_multicycle_path 3 -hold -to [get_pins */SCD]

@@ -62,15 +62,26 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to
 set_false_path -hold -from [get_clocks spi_sck] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_sck]
 
+# adc_dclk and spi_sck
+# Only scan chain hops join the two branches, and scan_en holds them still
+# here; one core period bounds them like the other crossings.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks adc_dclk] -to [get_clocks spi_sck]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks spi_sck] -to [get_clocks adc_dclk]
+# The chain hops cross between unrelated clocks, so they have no hold relation.
+set_false_path -hold -from [get_clocks adc_dclk] -to [get_clocks spi_sck]
+set_false_path -hold -from [get_clocks spi_sck] -to [get_clocks adc_dclk]
+
 # core_clk: quasi-static outputs
 # The board reads these as levels, so they are bounded from their registers
 # instead of being timed against a board clock.
 set_max_delay 20.0 -to [get_ports {tuner_gain[*] standby irq alert[*] bist_done bist_fail}]
 
-# scan
-# scan_en is held low, so every scan flop takes D and never SCD. Shift
-# paths are timed in scan mode.
-set_false_path -to [get_pins */SCD]
+# scan inputs
+# The board holds scan_in outside test, and it reaches only SCD pins, which
+# take no data here; it is bounded like an asynchronous input.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {scan_in[*]}]
+# A held input has no hold requirement.
+set_false_path -hold -from [get_ports {scan_in[*]}]
 
 # reset
 # rst_n asserts asynchronously and leaves reset through a synchroniser in

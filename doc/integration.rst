@@ -1,0 +1,152 @@
+Nowcast-EAM integration notes
+=============================
+
+Nowcast-EAM is a standalone chip in a QFN-64 package. It takes the samples of
+an external 14-bit ADC, decodes the alert flags of up to four AM IBOC
+stations, and reports them on four flag pins, an interrupt and an SPI target.
+These notes cover what a board or package designer and the test house need
+beyond the interface document, which gives the pins, the board timing and the
+registers.
+
+Package and pad order
+---------------------
+
+The die has 16 pads per side, 44 signal pads and 20 supply pads. Places are
+counted from the north end on the west and east sides and from the west end
+on the north and south sides, and every pad instance is named
+``u_pad_SIDE_NN_SIGNAL`` after its place. The lead map, which joins each pad
+to its package lead, is delivered with the layout.
+
+=====  =====================================================================
+side   places 1 to 16
+=====  =====================================================================
+west   adc_data[13] to adc_data[3], IOVDD, VDD, VSS, IOVSS, VSS
+north  adc_data[2:0], adc_dclk, adc_ovr, tuner_gain[3:0], standby, rst_n,
+       VDD, IOVDD, VSS, IOVSS, VDD
+east   VDD, IOVSS, clk, spi_sck, spi_cs_n, spi_mosi, spi_miso, irq,
+       alert[3:0], bist_done, IOVDD, VSS, VDD
+south  VSS, IOVDD, bist_fail, test_mode, scan_en, scan_in[3:0],
+       scan_out[3:0], VDD, IOVSS, VSS
+=====  =====================================================================
+
+The ADC bus runs in order round the north-west corner, so the ADC should sit
+on that corner of the board. The core's south-east corner is kept free of
+cells and signal routing for a process monitor and a later band ADC, so the
+pads that face it (east places 14 to 16 and south places 14 to 16) are supply
+pads.
+
+Supplies
+--------
+
+=======  =======  =====  =================================================
+supply   voltage  pads   places
+=======  =======  =====  =================================================
+VDD      1.2 V    6      west 13, north 12 and 16, east 1 and 16, south 14
+VSS      0 V      6      west 14 and 16, north 14, east 15, south 1 and 16
+IOVDD    3.3 V    4      west 12, north 13, east 14, south 2
+IOVSS    0 V      4      west 15, north 15, east 2, south 15
+=======  =======  =====  =================================================
+
+Every supply pad must be bonded, because the core ring and the static IR-drop
+budget (3% of each rail) assume that all of them feed it. The core supply
+has no power-down switch. Standby (CONTROL bit 1) only drives the standby pin
+to the tuner and ADC and holds the datapath, and the registers keep their
+values.
+
+Board timing
+------------
+
+The board timing at the pins is in the interface document. The sign-off
+constraints assume the following board conditions, which the board must meet.
+
+* Inputs arrive with a transition of 2 ns or less.
+* Outputs drive at most 10 pF. They are ``sg13g2_IOPadOut16mA`` pads, which
+  take about 4.2 ns into 10 pF at the slow corner.
+* clk runs at 119.07 MHz. adc_dclk is nominally clk / 32 (3.7209375 MHz)
+  from its own crystal, within 300 ppm, and may stop (for example in
+  standby). spi_sck runs at 10 MHz at most.
+* alert, irq, tuner_gain, standby, bist_done and bist_fail are levels. They
+  are held to 20 ns from their launching flops, and the board should read
+  them as levels, not as clocked signals.
+* spi_miso changes on the falling edge of spi_sck, so the host samples it on
+  the next rising edge.
+
+Reset and test_mode
+-------------------
+
+rst_n must be held low for at least 1 us, with clk and adc_dclk running, so
+that every reset synchroniser clears. The ADC domain leaves reset only after
+two adc_dclk edges, so a board that starts the ADC clock late delays only the
+sample stream. Hold rst_n low at power-up until the supplies and clk are
+stable. While rst_n is low every output is low except tuner_gain, which is 8,
+and the first SPI access may follow at once after rst_n rises.
+
+test_mode must be tied low on the board through a pull-down, and may change
+only while rst_n is low, because it switches clock muxes between unrelated
+clocks. scan_en does nothing unless test_mode is high, and scan_out stays low
+while test_mode is low. scan_in pins may be tied low in the field.
+
+Memory BIST at the test house
+-----------------------------
+
+BIST runs in the functional mode (test_mode low) at the full clock rate and
+is started over SPI.
+
+1. Apply clk at 119.07 MHz and pulse rst_n low for at least 1 us.
+2. Write 0x0008 to CONTROL (address 0x01) to start BIST. The datapath is held
+   during the run.
+3. Wait for bist_done to rise, 10,264 clock cycles (86.2 us) later. The run
+   must finish in under 12,000 cycles.
+4. Read bist_fail, or STATUS (address 0x03) bit 1. On a fail, BIST_FAIL_MAP
+   (address 0x09) gives one bit per macro: the four capture rings in bits 0
+   to 3, the FFT banks in bits 4 and 5, the estimates in bit 6, the
+   deinterleaver in bit 7 and the survivors in bit 8. BIST_CYCLES (address
+   0x0A) gives the run's length.
+
+The sequencer runs March C- on all nine macros in parallel, in two passes.
+The first tests port A of the rings with a solid background and the second
+port B with a checkerboard, and the single-port macros run both. bist_done
+and bist_fail hold until the next start or reset. BIST also sets IRQ_STATUS
+bit 8, which raises irq if IRQ_MASK bit 8 is set.
+
+Scan at the test house
+----------------------
+
+Scan uses four chains, from scan_in[i] to scan_out[i], whose lengths differ
+by one flop at most. Every flop of the core is on a chain. Chains are
+stitched by placement in strips of the core from west to east, and a lockup
+latch sits at each hop between the clock branches.
+
+1. With rst_n low, raise test_mode. The clk pad then clocks every domain, the
+   reset synchronisers are bypassed so that rst_n acts directly, and every
+   macro is disabled.
+2. Apply clk at 25 MHz (40 ns) at most. adc_dclk and spi_sck are not used.
+3. Hold scan_en high to shift and low to capture. Inputs are applied 12 ns
+   after the clk edge and held 2 ns, and outputs are valid 12 ns after it.
+4. Keep rst_n high while shifting, and use it as a controlled reset in
+   capture if the patterns need it.
+5. Lower test_mode only with rst_n low, and reset the chip before functional
+   use.
+
+The chain order is written by the stitching step of the flow, and the scan
+description for the test house is built from it.
+
+Hand-off views
+--------------
+
+=====================  ======================================================
+view                   content
+=====================  ======================================================
+GDS                    the chip with seal ring and fill
+LEF                    the chip's abstract
+Liberty                the chip's timing model at the sign-off corners
+netlist                the Verilog netlist with pads, scan and lockup latches
+SPEF                   the extracted parasitics of the routed chip
+SDC                    the constraints of the func, bist and scan modes
+lead map               each pad joined to its package lead
+BIST and scan          the procedures above and the chain order
+description
+=====================  ======================================================
+
+In this checkout the Makefile runs the flow through placement, so these views
+are not built yet.
