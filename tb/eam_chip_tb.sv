@@ -747,6 +747,8 @@ module eam_chip_tb;
                    i, station_word(i, 1) & 16'hFFFF, stream_index, deadline);
           check_station(i, value, mask);
           seen[i] = 1;
+          if (i == 1)
+            restart_lane(1, "LANE_CTRL write to lane 1 after its first frame");
         end else if (stream_index >= deadline) begin
           reg_read(station_reg(i, LANE_STATUS), value);
           read_correction(i, correction);
@@ -1035,10 +1037,47 @@ module eam_chip_tb;
       fail($sformatf("%s: standby pin %b after leaving standby", when, standby));
   endtask
 
+  // A LANE_CTRL write to a locked lane restarts it
+  task automatic restart_lane(input int lane, input string when);
+    logic [15:0] status;
+    logic [31:0] correction;
+    reg_read(station_reg(lane, LANE_STATUS), status);
+    if (status[0] !== 1'b1)
+      fail($sformatf("%s: LANE_STATUS of lane %0d reads 0x%04h before the restart", when, lane, status));
+    reg_write(station_reg(lane, LANE_CTRL), shadow[station_reg(lane, LANE_CTRL)]);
+    read_correction(lane, correction);
+    if (correction !== 32'd0)
+      fail($sformatf("%s: CORR of lane %0d reads 0x%08h after the write", when, lane, correction));
+    reg_read(station_reg(lane, LANE_STATUS), status);
+    if (status[2:0] !== 3'b000)
+      fail($sformatf("%s: LANE_STATUS of lane %0d reads 0x%04h after the write", when, lane, status));
+  endtask
+
+  // rst_n takes the outputs to their reset levels before the next core clock edge
+  task automatic rst_n_at_once(input string when);
+    shadow_write(CONTROL, 16'h0002);
+    if (standby !== 1'b1)
+      fail($sformatf("%s: standby pin low after CONTROL standby", when));
+    @(posedge clk);
+    #(1.0);
+    rst_n = 1'b0;
+    #(2.0);
+    check_outputs_low({when, ", 2 ns after rst_n fell"});
+    #(RESET_NS - 3.0);
+    rst_n = 1'b1;
+    clear_shadow();
+    first_access(when);
+    check_registers(0, 0, when);
+  endtask
+
   task automatic run_resets();
     logic [15:0] unused;
     start_watchdog(40.0e6);
     power_on_reset();
+    traffic_start();
+
+    // rst_n between core clock edges
+    rst_n_at_once("rst_n in mid-traffic");
     traffic_start();
 
     // Each reset alone in mid-traffic
