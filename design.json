@@ -50,8 +50,8 @@
     },
     {
       "port": "adc_dclk",
-      "period_ns": 268.75,
-      "target_ns": 268.75
+      "period_ns": 268.8,
+      "target_ns": 268.8
     },
     {
       "port": "spi_sck",

@@ -104,8 +104,25 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members($chain) [lmap entry [lrange $by_x $first $last] {lindex $entry 1}]
 }
 
-# Within a chain: falling-edge flops first, then each muxed branch, then the
-# core_clk tree, so that each branch is entered once.
+proc distance {a b} {
+  lassign [location $a] ax ay
+  lassign [location $b] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+proc nearest {inst candidates} {
+  set best 0
+  set best_distance inf
+  for {set i 0} {$i < [llength $candidates]} {incr i} {
+    set d [distance $inst [lindex $candidates $i]]
+    if {$d < $best_distance} {
+      set best $i
+      set best_distance $d
+    }
+  }
+  return $best
+}
+
 proc net_of {iterm} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {
@@ -121,15 +138,47 @@ set latch_master [$db findMaster sg13g2_dllrq_1]
 set tie_master [$db findMaster sg13g2_tiehi]
 set latches 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set groups [dict create]
+  # Falling-edge flops lead the chain, since a rising-edge flop ahead of one
+  # would pass its bit on in the same cycle.
+  set falling_flops {}
+  set core_flops {}
+  set branches [dict create]
   foreach inst $members($chain) {
-    set key [expr {$falling($inst) ? "0 falling" : ($branch($inst) eq "clk" ? "2 clk" : "1 $branch($inst)")}]
-    dict lappend groups $key $inst
+    if {$falling($inst)} {
+      lappend falling_flops $inst
+    } elseif {$branch($inst) eq "clk"} {
+      lappend core_flops $inst
+    } else {
+      dict lappend branches $branch($inst) $inst
+    }
   }
-  set order {}
-  foreach key [lsort [dict keys $groups]] {
-    set order [concat $order [chain_order [dict get $groups $key]]]
+  set head [snake $falling_flops 1]
+
+  # The core_clk tree's path nearly closes on itself, so it may start at the
+  # flop nearest the head. Each muxed branch is entered once, between two
+  # core flops and beside the one nearest to it, so that both hops between
+  # branches are short and no two muxed branches meet.
+  set order [chain_order $core_flops]
+  if {[llength $head] && [llength $order]} {
+    set start [nearest [lindex $head end] $order]
+    set order [concat [lrange $order $start end] [lrange $order 0 [expr {$start - 1}]]]
   }
+  dict for {name flops} $branches {
+    set group [snake $flops 1]
+    set hosts {}
+    for {set i 0} {$i < [llength $order]} {incr i} {
+      set next [lindex $order [expr {$i + 1}]]
+      if {$branch([lindex $order $i]) eq "clk" && ($next eq "" || $branch($next) eq "clk")} {
+        lappend hosts $i
+      }
+    }
+    set at 0
+    if {[llength $hosts]} {
+      set at [expr {[lindex $hosts [nearest [lindex $group 0] [lmap i $hosts {lindex $order $i}]]] + 1}]
+    }
+    set order [linsert $order $at {*}$group]
+  }
+  set order [concat $head $order]
 
   # A chain must not end on a synchroniser's first stage, whose output may
   # feed nothing but its second stage.

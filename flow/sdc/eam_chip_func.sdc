@@ -62,15 +62,6 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to
 set_false_path -hold -from [get_clocks spi_sck] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_sck]
 
-# adc_dclk and spi_sck
-# Only scan chain hops join the two branches, and scan_en holds them still
-# here; one core period bounds them like the other crossings.
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks adc_dclk] -to [get_clocks spi_sck]
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks spi_sck] -to [get_clocks adc_dclk]
-# The chain hops cross between unrelated clocks, so they have no hold relation.
-set_false_path -hold -from [get_clocks adc_dclk] -to [get_clocks spi_sck]
-set_false_path -hold -from [get_clocks spi_sck] -to [get_clocks adc_dclk]
-
 # core_clk: quasi-static outputs
 # The board reads these as levels, so they are bounded from their registers
 # instead of being timed against a board clock.
