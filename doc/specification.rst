@@ -14,7 +14,8 @@ The chip is one flat level, ``eam_chip``, which holds the pad ring and the
 core ``eam_core``. The port and register view is in the interface document
 (``interface.rst``), the testbench and reference model in the verification
 document (``verification.rst``), the notes for the chip integrator in
-``integration.rst``, and the findings of the plan's review in
+``integration.rst``, the floorplan, power grid and constraints with their
+derivations in ``floorplan.rst``, and the findings of the plan's review in
 ``design_review.rst``.
 
 Numbers used everywhere

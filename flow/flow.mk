@@ -8,7 +8,7 @@ FLOORPLAN_SCRIPTS = $(addprefix flow/scripts/,pad_ring.tcl tracks.tcl routing_la
                       scan_replace.tcl macro_place.tcl rows.tcl pdn.tcl)
 PLACE_SCRIPTS     = flow/scripts/scan_stitch.tcl
 
-.PHONY: synth floorplan place
+.PHONY: synth floorplan place place-repaired
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -28,3 +28,10 @@ $(FLOW_RESULTS)/2_floorplan.odb: build/flow/floorplan_size.mk $(FLOORPLAN_SCRIPT
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
 	$(FLOW_MAKE) do-place
+
+# Setup repair on the placed database, to judge placed timing before the
+# clock tree. The clock tree stage starts from 3_place.odb, not from this.
+place-repaired: $(FLOW_RESULTS)/3_6_place_repair_timing.odb
+
+$(FLOW_RESULTS)/3_6_place_repair_timing.odb: $(FLOW_RESULTS)/3_place.odb
+	$(FLOW_MAKE) place_repair_timing

@@ -1,0 +1,206 @@
+Nowcast-EAM floorplan, power and constraints
+============================================
+
+Floorplan
+---------
+
+The floorplan is derived by the flow's scripts from the synthesised
+netlist and the macros' LEF sizes, so the figures below are those of the
+first full synthesis and move with the RTL. All coordinates are in um from
+the core's south-west corner unless the die is named.
+
+Core and die
+~~~~~~~~~~~~
+
+We size the core so that the cells and macros fill 53% of the core less the
+keep-out. The cell area counts every flop as its scan twin
+(sg13g2_sdfrbpq_1, 63.5 um2), leaves out the ABC buffers that the floorplan
+step removes, and counts a tie cell for each pin it drives, since the
+floorplan splits ties per load.
+
+==============================  ====================================
+quantity                        value
+==============================  ====================================
+cells (13,153 flops)            70,800, 1.339 mm2 with scan flops
+macros (nine SRAMs)             1.025 mm2
+keep-out                        300 x 300 um, 0.090 mm2
+core area needed                (1.339 + 1.025) / 0.53 + 0.090
+                                = 4.55 mm2
+core                            2,132.64 x 2,131.92 um
+starting utilisation            53.0% (checked within 0.5 points)
+die                             2,897 um square
+==============================  ====================================
+
+The core's width is a whole number of sites (0.48 um) and its height a whole
+number of rows (3.78 um), so its sides differ by less than a row. The die
+adds, on each side, 70 um of seal ring, the 70 um bond pads, the 180 um pad
+cells and 62 um for the core ring and its straps to the pads, rounded up to
+whole microns for the 1 um pad sites. The core's corner sits on the site
+grid in x and the row grid in y, at (382.08, 381.78) on the die.
+
+The synthesised design is larger than planned (70,800 cells against about
+32,000, 13,153 flops against 8,000), mostly in the lanes (about 2,100 flops
+and 190,000 um2 each). The core therefore came out at 2,133 um rather than
+1,900 um.
+
+Pads
+~~~~
+
+Each side holds 16 pads of 80 um, with I/O fillers between every two pads
+and from corner to corner. Signal pads stand at a 90 um pitch next to the
+logic they serve, and each side's supply pads share the rest of the side at
+equal gaps.
+
+=====  =====================================  ===============================
+side   signal pads (in order)                 placement
+=====  =====================================  ===============================
+west   adc_data[13] to adc_data[3], north     from 10 um below the north-west
+       end first                              corner
+north  adc_data[2:0], adc_dclk, adc_ovr,      from 10 um east of the
+       tuner_gain[3:0], standby, rst_n        north-west corner
+east   clk, spi_sck, spi_cs_n, spi_mosi,      ending 10 um north of the
+       spi_miso, irq, alert[3:0], bist_done,  keep-out, beside spi_target,
+       north end first                        regs and alerts
+south  bist_fail, test_mode, scan_en,         ending 10 um west of the
+       scan_in[3:0], scan_out[3:0], west end  keep-out
+       first
+=====  =====================================  ===============================
+
+The three supply pads at the south end of the east side and the east end of
+the south side face the keep-out, so no signal wire crosses it.
+
+Macros
+~~~~~~
+
+Every macro keeps a 40 um halo with no rows in it, and neighbouring macros
+stand exactly one halo apart, so the channels between them are 40 um wide
+and carry only wires. The layout follows the data flow from the lanes in the
+north to the decoder in the south.
+
+=======================  ======  ======================  ====================
+macro                    orient  lower-left corner       pins face
+=======================  ======  ======================  ====================
+u_ring[0], u_ring[1]     R0      (721.0, 1912.1),        south, into the lane
+                                 (1446.7, 1912.1)        channel
+u_ring[2], u_ring[3]     MX      (721.0, 980.5),         north, into the lane
+                                 (1446.7, 980.5)         channel
+u_fft_bank[0], [1]       R0      (721.0, 821.6),         south, into the
+                                 (1177.9, 821.6)         demodulator
+u_estimates              R0      (1634.9, 749.1)         south
+u_deint                  MX      (583.2, 0.0)            north
+u_survivors              R90     (0.0, 155.8)            east, into the
+                                                         decoder
+=======================  ======  ======================  ====================
+
+Rings 0 and 1 stand on the north edge, flush with the east edge and one halo
+apart. The FFT banks and the estimates hang one halo under rings 2 and 3,
+tops level, and the survivor memory stands on the west edge with its top
+level with them. The deinterleaver memory sits on the south edge, centred
+between the survivor memory's halo and the keep-out's.
+
+The height of rings 2 and 3 (the bottom at y = 980.5, 1,362.2 on the die)
+is chosen so that the cells north of it (the lanes, their ring wrappers,
+adc_capture, adc_fifo and agc: 0.747 mm2) and those south of it (0.591
+mm2) see the same density, 44%, over the rows left outside the halos and the
+keep-out. This leaves the lane channel 632 um of rows between the two ring
+rows' halos; after placement it is 49% full, of which 60% is lane and ring
+logic, and the area west of the rings (the ADC corner) is 51% full.
+
+A soft placement blockage one halo deep closes each open end of a channel
+between two macros: south of the gap between rings 0 and 1, north of the gap
+between rings 2 and 3, south of the gap between the FFT banks, and west of
+the channel between the ring row and the FFT row. They keep the placer from
+filling the mouths and leave room for repair buffers.
+
+Keep-out
+~~~~~~~~
+
+The keep-out is the core's south-east corner, x 1,832.6 to 2,132.6 and y 0
+to 300. It has a hard placement blockage, no rows, and routing blockages on
+Metal1 to Metal5. TopMetal1 and TopMetal2 straps pass over it.
+
+Power grid
+~~~~~~~~~~
+
+====================  ======================================================
+layer                 use
+====================  ======================================================
+TopMetal1/2 ring      VDD and VSS, 10 um wide, 5 um apart, 5 um outside the
+                      core, joined to every core supply pad
+TopMetal1             straps north to south, 5 um wide, 75.6 um pitch
+TopMetal2             straps east to west, 5 um wide, 75.6 um pitch
+Metal1                rails along the rows, 0.44 um
+Metal5                over each SRAM in R0 or MX, straps of 2 um at a 20 um
+                      pitch across its Metal4 VDD!, VDDARRAY! and VSS! strips,
+                      joined to TopMetal1; VDDARRAY! is on VDD
+Metal4 to TopMetal1   the survivor memory (R90), whose strips run east to west,
+                      is reached by stacked vias from the TopMetal1 straps
+====================  ======================================================
+
+The 20 um pitch puts a strap of each net across the lower 45 um of every
+SRAM, where VDD! runs, as well as across VDDARRAY! above it.
+
+Scan
+~~~~
+
+Every flop becomes a scan flop at the floorplan, before the power grid. The
+chains are stitched after global placement: the scan flops are split into
+four strips of equal count from west to east, and each chain runs up the
+west half of its strip and down the east half, so both ends lie near the
+scan pads on the south side. Falling-edge flops lead their chain, since a
+rising-edge flop ahead of one would pass its bit on in the same cycle; the
+core_clk part of the chain then starts at the flop nearest them. Each muxed
+clock branch (adc, spi) in a chain is entered once, between two core_clk
+flops and beside the one nearest to it, so that no two muxed branches meet
+and the hops between branches are short. A lockup latch (sg13g2_dllrq_1,
+open while the launching clock is low, reset tied high) stands at each hop
+between clock branches, next to the capturing flop, since the wire after it
+has only half a cycle. No chain ends on a synchroniser's first stage. The
+chains are within one flop of each other (3,289, 3,288, 3,288 and 3,288
+flops at the first placement).
+
+Constraints
+-----------
+
+Each mode has its own SDC, arranged by clock and interface. Port budgets
+count from the mean clock arrival at the registers (at_mean_arrival).
+
+===========================  ================================================
+item                         value
+===========================  ================================================
+core_clk                     8.398 ns (40 ns in scan)
+adc_dclk                     268.8 ns, the longest period the board gives
+spi_sck                      100 ns
+uncertainty                  0.25 ns setup, 0.05 ns hold, every clock
+derates                      5% early and late, cells and nets
+inputs                       2.0 ns transition at the pads
+outputs                      10 pF load
+adc_data, adc_ovr            110 ns max, 2 ns min, against adc_dclk
+spi_mosi, spi_cs_n           45 ns max, 0 ns min, against spi_sck rising
+spi_miso                     25 ns max, 0 ns min, against the host's rising
+                             edge, which is 25 ns after the falling edge that
+                             launches it
+quasi-static outputs         set_max_delay 20 ns from their registers
+crossings                    set_max_delay of one core period with
+                             -ignore_clock_latency, and no hold check, both
+                             ways between core_clk and each of adc_dclk and
+                             spi_sck
+rst_n, scan_in (func, bist)  set_max_delay of one core period, no hold check
+scan                         test_mode = 1, every other port 12 ns max and
+                             2 ns min against core_clk (outputs -2 ns min),
+                             adc_dclk and spi_sck not defined
+===========================  ================================================
+
+In func and bist, test_mode and scan_en are held at 0. The bist mode uses the
+functional constraints, since BIST is started by a register write and no
+pin tells the modes apart. scan_in, which the board holds outside test and
+which reaches only SCD pins there, is bounded like an asynchronous input.
+
+The flow's own SDC leaves test_mode and scan_en free, so that shift and
+capture paths are repaired for hold. core_clk then also reaches the adc and
+spi branches through their clock muxes, so the three clocks are kept apart
+by clock groups in the flow alone. The flow times the scan pins against
+core_clk with the tester's 2 ns of hold and no setup delay, since its
+core_clk runs at the functional period. The output pads' pins are listed
+for sign-off as macro pins, because the board's 10 pF exceeds their Liberty
+limit of 2.1 pF while their delay tables reach 15 pF.
