@@ -1,8 +1,8 @@
 Lane size at the first synthesis
 ================================
 
-The first synthesis of the whole chip (Yosys generic cells, RTL of commit
-6482dc8's predecessor state) gave 57,910 cells and 13,166 flops, against the
+The first synthesis of the whole chip (Yosys generic cells, the RTL as first
+integrated, before the lane change of commit 6482dc8) gave 57,910 cells and 13,166 flops, against the
 plan's 32,000 and 8,000. One lane alone was 6,644 cells with 2,115 flops, so
 the four lanes were almost half of the chip.
 

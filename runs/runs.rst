@@ -1,0 +1,19 @@
+Runs
+====
+
+=======================  =======  ==============  ========  ========  =======  ========  =======  ==============================
+run                      commit   stage reached   WNS (ns)  TNS (ns)  hold     overflow  DRC      area
+=======================  =======  ==============  ========  ========  =======  ========  =======  ==============================
+first chip synthesis     6482dc8  synthesis       n/a       n/a       n/a      n/a       n/a      57,910 generic cells
+lane with CORDIC mixing  53b1f68  synthesis       n/a       n/a       n/a      n/a       n/a      5,268 cells a lane (was 6,644)
+workload, sync loop      53b1f68  RTL bench       n/a       n/a       n/a      n/a       n/a      n/a
+first placement          0db675f  detailed place  -3.63     -1,058    not run  not run   not run  73,022 cells, 2.44 mm2
+placement, setup repair  0db675f  place repair    +0.01     0.00      not run  not run   not run  2.44 mm2
+=======================  =======  ==============  ========  ========  =======  ========  =======  ==============================
+
+Records: ``lane_size.rst`` (first synthesis and the lane), ``station0_loop.rst``
+(the carrier loop), ``placement.rst`` (the first placement). WNS and TNS of
+the placements are at the slow corner with ideal clocks and estimated
+parasitics; the repaired figure is the func mode's SDC. A global route of a
+placement from the same RTL by the flow's FastRoute gave 0 overflow; it was
+not repeated on 0db675f.
