@@ -75,8 +75,9 @@ that shows the fix holds. Bench runs are the plusargs of ``design.json``
        and 2 ns, adc_dclk and spi_sck are not defined, and the flow's SDC
        leaves test_mode and scan_en free so shift paths get hold repair.
        Lockup latches sit at hops between clock branches.
-     - ``signoff run --early`` in scan mode in CI; hold after the clock tree
-       in the full run (next milestone)
+     - ``signoff run --early`` in every mode in CI (sdc, constrained and
+       exceptions pass in scan); hold after the clock tree in the full run
+       (open)
    * - R7
      - Nothing keeps MEN and BIST_MEN low around a BIST_EN edge, as the SRAM
        datasheet asks.
@@ -99,21 +100,23 @@ that shows the fix holds. Bench runs are the plusargs of ``design.json``
      - serious
      - Cell area estimated with 63.5 um2 scan flops, core near 1,900 um, lane
        channel 380 um tall, and the floorplan script sizes from synthesis.
-     - first synthesis with scan (area per lane); density and overflow over
-       the lane channel at global placement (``runs/``)
+     - first synthesis with scan (area per lane, ``runs/lane_size.rst``);
+       density over the lane channel at placement (49%) and a global route
+       with no overflow (``runs/placement.rst``). The chip came out about
+       twice the planned size, so the core is 2,135 um, not 1,900 um
    * - R10
      - The SRAM's input hold is 0.92 ns at the slow corner, so 0.3 ns of skew
        leaves -0.30 ns on about 1,100 macro pins.
      - minor
      - The macros' clock branch is tapped ahead of the register tree, and
        room for delay cells is kept at the pin edges.
-     - hold at the macro pins after the clock tree (next milestone)
+     - hold at the macro pins after the clock tree (open)
    * - R11
      - A 10 pF board load exceeds every output pad's max_capacitance.
      - minor
      - Outputs use sg13g2_IOPadOut16mA and the pad pins are listed under
        ``[[timing.macro_pin]]`` with the board-load reason.
-     - signoff timing, electrical items (next milestone)
+     - signoff timing, electrical items (open)
    * - R12
      - The first floorplan's coordinates collide.
      - minor
@@ -124,5 +127,7 @@ that shows the fix holds. Bench runs are the plusargs of ``design.json``
      - Signal pads faced macros and the keep-out.
      - minor
      - Signal pads face the logic they serve and supply pads face the
-       keep-out.
+       keep-out. The east side's signals run north end first, from clk down
+       to bist_done, ending 10 um above the keep-out, and its three
+       southern places are supply pads.
      - the CI floorplan check: pad sides, no signal pad facing the keep-out
