@@ -84,6 +84,7 @@ module sync #(
     logic [1:0]  lane_symbol_index [NUM_LANES];
     logic        lane_block_lock [NUM_LANES];
     logic        lane_slipped [NUM_LANES];
+    logic        lane_stale [NUM_LANES];
 
     logic [1:0]  current_mode;
     logic [15:0] current_next_start;
@@ -91,6 +92,7 @@ module sync #(
     logic [1:0]  current_symbol_index;
     logic        current_block_lock;
     logic        current_slipped;
+    logic        current_stale;
     logic [15:0] current_count;
     logic        current_stop;
 
@@ -101,6 +103,7 @@ module sync #(
         current_symbol_index = lane_symbol_index[0];
         current_block_lock   = lane_block_lock[0];
         current_slipped      = lane_slipped[0];
+        current_stale        = lane_stale[0];
         current_count        = sample_count[15:0];
         current_stop         = lane_restart[0] || !lane_enable[0];
         for (int i = 1; i < NUM_LANES; i++) begin
@@ -111,6 +114,7 @@ module sync #(
                 current_symbol_index = lane_symbol_index[i];
                 current_block_lock   = lane_block_lock[i];
                 current_slipped      = lane_slipped[i];
+                current_stale        = lane_stale[i];
                 current_count        = sample_count[16*i +: 16];
                 current_stop         = lane_restart[i] || !lane_enable[i];
             end
@@ -337,7 +341,7 @@ module sync #(
                         eq_station    <= 3'(lane);
                         eq_prev_index <= current_symbol_index;
                         eq_block_lock <= current_block_lock && !stop;
-                        eq_replace    <= current_slipped || moved || stop;
+                        eq_replace    <= current_stale || moved || stop;
                         state         <= S_EQUALIZE;
                     end
                 end
@@ -373,6 +377,7 @@ module sync #(
                 lane_symbol_index[i] <= '0;
                 lane_block_lock[i]   <= 1'b0;
                 lane_slipped[i]      <= 1'b0;
+                lane_stale[i]        <= 1'b0;
             end
         end else begin
             for (int i = 0; i < NUM_LANES; i++) begin
@@ -383,6 +388,7 @@ module sync #(
                     lane_symbol_index[i] <= '0;
                     lane_block_lock[i]   <= 1'b0;
                     lane_slipped[i]      <= 1'b0;
+                    lane_stale[i]        <= 1'b0;
                 end else if (commit && lane == LANE_BITS'(i)) begin
                     if (!service_acquire) begin
                         lane_next_start[i]   <= window_start + SYMBOL_LENGTH;
@@ -390,6 +396,9 @@ module sync #(
                         lane_symbol_index[i] <= marker ? 2'd0 : lane_symbol_index[i] + 2'd1;
                         lane_block_lock[i]   <= lane_block_lock[i] || marker;
                         lane_slipped[i]      <= 1'b0;
+                        // Only a marker or block-locked pass writes estimates, so
+                        // the memory stays stale across the passes before it.
+                        lane_stale[i]        <= (lane_stale[i] || moved) && !(lane_block_lock[i] || marker);
                     end else if (!service_second) begin
                         // The carrier slot keeps the first search's metric and offset until tracking starts
                         lane_mode[i]       <= MODE_SECOND;
@@ -402,12 +411,14 @@ module sync #(
                         lane_symbol_index[i] <= '0;
                         lane_block_lock[i]   <= 1'b0;
                         lane_slipped[i]      <= 1'b1;
+                        lane_stale[i]        <= 1'b1;
                     end
                 end else if (lane_mode[i] == MODE_IDLE || late[i]) begin
                     lane_mode[i]       <= MODE_FIRST;
                     lane_next_start[i] <= sample_count[16*i +: 16] + 16'd1;
                     lane_block_lock[i] <= 1'b0;
                     lane_slipped[i]    <= 1'b0;
+                    lane_stale[i]      <= 1'b0;
                 end
             end
         end
