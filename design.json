@@ -90,7 +90,9 @@
       "+test=resets +seed=2",
       "+test=phases +seed=3",
       "+test=fifo +seed=4",
-      "+test=test_mode +seed=5"
+      "+test=test_mode +seed=5",
+      "+test=drift +adc_ppm=300",
+      "+test=drift +adc_ppm=-300"
     ]
   },
   "spec": "doc/specification.rst",

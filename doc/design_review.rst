@@ -57,8 +57,12 @@ the plusargs of ``design.json`` (``test=NAME``), and runs are recorded under
      - minor
      - adc_dclk is nominally core_clk / 32 and the sync absorbs drift with
        269- and 271-sample symbols.
-     - an extra run with adc_dclk 300 ppm fast and slow, outside the bench's
-       40 s (open, see the README)
+     - bench ``test=drift`` with ``+adc_ppm=300`` and ``+adc_ppm=-300``:
+       every lane locks when its sample count at the drifted rate allows and
+       keeps its timing lock for 500 output samples, and SAMPLES_LOST stays 0,
+       as the read side's 30-cycle spacing predicts. The case's carriers and
+       symbol clock do not move with adc_dclk, so the window's drift against
+       a transmitter and a 500 Hz carrier shift are not exercised
    * - R5
      - A flush that resets the Gray write pointer can show 7 stale words and
        a false occupancy of 9, and a flush with adc_dclk stopped never

@@ -198,25 +198,30 @@ plusarg           default   effect
 +seed=N           1         seed of the testbench's random choices
 +adc_ppm=N        0         adc_dclk faster by N ppm (slower if negative)
 +period_ns=X      8.398     core clock period
-+gated_bist       off       BIST after the last of lane 2's gated resets in
-                            the workload
++power_ms=N       off       the workload ends N ms after its stream starts
+                            (see the power window below)
 ================  ========  ===================================================
 
 The sign-off runs, listed in ``design.json``, are ``workload``,
 ``retune_cancel``, ``bist``, ``spi``, ``resets`` (seeds 1 and 2),
-``phases``, ``fifo`` and ``test_mode``. The workload with ``+gated_bist`` is
-a further run of the same testbench. Each run prints ``BENCH PASS``, or
-``BENCH FAIL`` with the first failing check and stops there. A watchdog
-fails a run that is still going after 20 or 40 ms of simulated time, the
-workload's length plus 20 ms for the workload, and nine symbol periods
-(52 ms) for ``retune_cancel``.
+``phases``, ``fifo``, ``test_mode`` and ``drift`` (at +300 and -300 ppm).
+Each run prints ``BENCH PASS``, or ``BENCH FAIL`` with the first failing
+check and stops there. A watchdog fails a run that is still going after 20
+or 40 ms of simulated time, the workload's length plus 20 ms for the
+workload, and nine symbol periods (52 ms) for ``retune_cancel``.
 
 The testbench acts as the board and the host.
 
 * The SPI host runs mode 0 at 10 MHz, changes MOSI 5 ns after each falling
   edge, keeps spi_cs_n high for at least 400 ns between transfers and starts
   each transfer at a random fraction of a core period. At every rising edge
-  where no read value is due it checks that MISO is low.
+  where no read value is due it checks that MISO is low, unless test_mode
+  has been high at some point since the transfer began. The rule that MISO
+  is low outside a read value holds in functional mode only. With test_mode
+  high the SPI clock branch runs on clk, and on the netlist scan_en then
+  makes the MISO flop, the first flop of a scan chain, take its scan input.
+  MISO therefore shows scan data in a transfer that test mode interrupts.
+  The RTL has no chains and keeps MISO low there.
 * adc_dclk runs at 268.75 ns (changed by +adc_ppm), and the ADC data changes
   50 ns after each rising edge. The testbench can stop the clock between
   whole periods, give an exact count of edges, and drive adc_ovr from the
@@ -245,7 +250,9 @@ Runs
      - Power-on reset, then lane 2's gated resets as in ``bist`` (disables
        from 923 to 930 cycles after its 80th ADC edge, each followed by a
        soft reset, and a last disable at 625, while a sample pair is being
-       computed, also followed by a soft reset). Then lane 3 is disabled
+       computed, also followed by a soft reset). Then BIST runs once, as it
+       would at power-up, so the stream starts with the March C- pattern in
+       every memory. Then lane 3 is disabled
        625 cycles after its 80th ADC edge with no reset after it, so it
        holds its first pair and 19 later samples. Set-up of the four
        stations from ``workload.expect.hex``, lane 2 first, then the
@@ -253,7 +260,9 @@ Runs
        every 1,024 samples. At the retune sample lane 0 is retuned to the
        fifth station. After the fifth station's first frame a soft reset is
        written.
-     - CHIP_ID and CHIP_INFO (2 to 6 lanes). Each station's first good frame
+     - CHIP_ID and CHIP_INFO (2 to 6 lanes). BIST ends with bist_done and
+       without bist_fail, BIST_FAIL_MAP reads 0, and BIST_CYCLES is non-zero
+       and under 12,000 (``FIGURE bist_cycles``). Each station's first good frame
        by its deadline, with SIS_ID, SIS_INFO (alert, category, a non-zero
        frame count), LANE_STATUS 0b111, ALERT and the alert pin, and the
        IRQ_STATUS bit with irq masked, unmasked and cleared. For a station
@@ -364,14 +373,76 @@ Runs
        lowered and followed by rst_n.
      - The first access after the reset, outputs at their reset levels,
        registers at their reset values, the FIFO burst check, and an AGC step
-       down on over-range words.
+       down on over-range words. MISO is not checked in the write that test
+       mode interrupts.
+   * - drift
+     - Power-on reset with adc_dclk 300 ppm fast (``+adc_ppm=300``) or slow
+       (``+adc_ppm=-300``). The four stations of the workload are set up,
+       lane 0 first, and the workload's samples are streamed from sample 0
+       for 40,000 ADC samples (500 output samples) after the last lane
+       locks, about 25 ms in all. A tracked lane that the sync never serves
+       drops its lock within 494 output samples of locking.
+     - LANE_STATUS bit 0 of each lane rises no earlier than its 647th
+       written sample allows at the drifted rate. It rises at most 2,000
+       cycles later, plus one search and one tracked service (1,264 and
+       2,698 cycles) for each lane enabled before it, since the sync serves
+       one lane at a time. Every lane then keeps bit 0, read every eight
+       output periods, to the end. SAMPLES_LOST rises by the ADC words in
+       excess of one per 30 core cycles, give or take the FIFO's eight words
+       and one more, and never below 0. At 300 ppm either way a word takes
+       31.99 or 32.01 cycles, so no word may be lost.
 
-With ``+gated_bist`` the workload runs BIST after lane 2's last gated reset,
-which leaves the March C- pattern in the estimates memory. This run fails at
-present, with no good frame of station 0 by its deadline. The sync clears a
-lane's replace flag at every tracked commit, not only after a pass that
-wrote soft values, so a station whose first tracked symbol carries no marker
-averages its first marker pass with the stale estimates.
+The workload's BIST leaves the March C- pattern in the estimates memory, as
+on a chip that tests itself at power-up. The sync must therefore replace a
+lane's estimates at its first pass that writes them, and not average them
+with what the memory holds. With the sync as it was before that fix, the
+workload fails, because station 0 has no good frame by its deadline (sample
+216,000, LANE_STATUS 0x0003).
+
+``+adc_ppm`` moves adc_dclk against clk and nothing else. The samples come
+from the same case file, so the stations' carriers and symbol timing do not
+move with the ADC clock as they would on a board (300 ppm moves a carrier at
+1,690 kHz by about 500 Hz). The drift runs therefore check the crossing and
+the lanes' sample rate, not the carrier loop's range or the drift of the
+symbol window.
+
+Power window
+~~~~~~~~~~~~
+
+Sign-off's power check runs the workload on the routed netlist, where the
+full 104 ms of simulated time takes over 40 minutes. With ``+power_ms=N`` the
+workload stops N ms after its stream starts. Every check that falls due
+before then is made as usual. The run then prints one line starting with
+``power window:``, which names the end-of-run checks that were not made,
+and ``BENCH PASS``. Without the plusarg the workload is unchanged.
+
+The table shows how far the workload has got at three times after its
+stream starts, on the RTL. The figures were logged from the sync's lock
+outputs and the FFT, demapper and decoder strobes by a logging module bound
+into a separate build, which is not part of the testbench. A lane's
+equalizer writes soft values from its block lock on.
+
+=====  ============  ============  ===========  ===============================
+after  timing lock   block lock    FFTs so far  decoder
+=====  ============  ============  ===========  ===============================
+20 ms  lanes 0 to 3  lanes 0, 1    5            idle, no block complete
+30 ms  lanes 0 to 3  lanes 0 to 2  11           idle, no block complete
+40 ms  lanes 0, 2,   lanes 0, 2,   18           frames of stations 1 and 0
+       3             3                          decoded
+=====  ============  ============  ===========  ===============================
+
+All four lanes lock their timing between 13.8 and 13.9 ms. Block lock comes
+at 15.9 ms (lane 1), 19.6 ms (lane 0), 27.4 ms (lane 2) and 30.1 ms (lane 3).
+The decoder takes its first block (station 1) at 33.29 ms and reports its
+frame at 33.36 ms. At 33.6 ms the testbench restarts lane 1 after that first
+frame, as the workload requires, so lane 1 does not track again until 47.5
+ms. Every lane therefore tracks with the FFT and equalizer at work from 30.1
+ms, and the decoder first runs at 33.3 ms. ``+power_ms=34`` is the shortest
+whole number of milliseconds that covers both. On the RTL (Verilator) that run
+took 31.6 s and the whole workload 90.5 s, one after the other on the same
+shared machine. The same window on the routed netlist of the second pass
+(``runs/second_pass.rst``) passed in 943 s on one thread, at 38 us of
+simulated time per second.
 
 The testbench runs in Verilator under the sign-off command, which reads the
 plusargs and the case directory from ``design.json``.

@@ -43,6 +43,8 @@ module eam_chip_tb;
   localparam int SYMBOL_CYCLES_CORE = 32 * SYMBOL_SAMPLES;
   localparam int OUTPUT_CYCLES = 32 * 80;
   localparam int DECODE_CYCLES = 8530;
+  localparam int READ_GAP_CYCLES = 30;
+  localparam int FIFO_WORDS = 8;
 
   // A LANE_CTRL write whose 24th edge comes this many cycles after lane 2's
   // 80th ADC edge disables it in the cycle of its first ring write
@@ -50,8 +52,14 @@ module eam_chip_tb;
 
   // Lane start: sample_valid to ring write, then the search service. A lane
   // disabled HELD_OFFSET cycles after its 80th sample has taken 19 more.
-  localparam int LOCK_SAMPLE_CYCLES = 2 + 920 + 1264;
+  localparam int SEARCH_CYCLES = 1264;
+  localparam int SERVICE_CYCLES = 2698;
+  localparam int LOCK_SAMPLE_CYCLES = 2 + 920 + SEARCH_CYCLES;
   localparam int LOCK_SLACK_CYCLES = 2000;
+
+  // A tracked lane that the sync never serves drops its lock at most 494
+  // output samples after the lock
+  localparam int LOCK_KEEP_SAMPLES = 80 * 500;
   localparam int HELD_OFFSET = GATED_WRITE_OFFSET - 300;
   localparam int HELD_SAMPLES = 80 + (HELD_OFFSET - 4) / 32;
 
@@ -62,7 +70,7 @@ module eam_chip_tb;
   localparam int COMMIT_SLACK_CYCLES = 5 * OUTPUT_CYCLES;
   localparam int CANCEL_QUIET_CYCLES = 5 * DECODE_CYCLES;
   localparam logic [31:0] EMPTY_CHANNEL_WORDS = 32'd57713510;  // 50 kHz
-  localparam int MARKER_COMMITS_CYCLES = 4 * 2698 + 1000;
+  localparam int MARKER_COMMITS_CYCLES = 4 * SERVICE_CYCLES + 1000;
 
   // Lane 3's service starts when lane 2 commits and equalizes from about
   // cycle 2,170 to 2,690. The commit is seen 190 to 570 cycles late.
@@ -115,7 +123,7 @@ module eam_chip_tb;
   string test_name;
   int seed;
   int adc_ppm;
-  bit gated_bist;
+  int power_ms;
   real period_ns;
   real adc_period_ns;
   bit failed;
@@ -264,6 +272,12 @@ module eam_chip_tb;
       @(adc_edge);
   endtask
 
+  // A transfer that test mode interrupts has scan data and clk on its MISO flop
+  bit test_mode_in_transfer;
+
+  always @(posedge test_mode)
+    test_mode_in_transfer = 1;
+
   // SPI mode 0 transfer of up to 24 clocks; fewer cuts it short
   task automatic spi_xfer(input bit write, input logic [6:0] addr, input logic [15:0] wdata,
                           input int edges, output logic [15:0] rdata);
@@ -280,11 +294,12 @@ module eam_chip_tb;
       fail($sformatf("spi_miso is %b with spi_cs_n high", spi_miso));
     spi_mosi = frame[23];
     spi_cs_n = 1'b0;
+    test_mode_in_transfer = (test_mode !== 1'b0);
     for (int k = 1; k <= edges; k++) begin
       #((k == 1) ? SPI_HALF_NS : SPI_HALF_NS - MOSI_DELAY_NS);
       if (!write && k >= 9)
         rdata = {rdata[14:0], spi_miso};
-      else if (spi_miso !== 1'b0)
+      else if (!test_mode_in_transfer && spi_miso !== 1'b0)
         fail($sformatf("spi_miso is %b at rising edge %0d of a %s of 0x%02h, where no read value is shifted",
                        spi_miso, k, write ? "write" : "read", addr));
       spi_sck = 1'b1;
@@ -777,21 +792,21 @@ module eam_chip_tb;
     return lane_enable_ns[lane] + (LOCK_SAMPLE_CYCLES - 6) * period_ns + (80 * 647 - 1 - held) * adc_period_ns;
   endfunction
 
-  task automatic check_lock_time(input int lane, input int held);
+  task automatic check_lock_time(input int lane, input int held, input int slack);
     logic [15:0] value;
     real earliest;
     earliest = lock_ns(lane, held);
     reg_read(station_reg(lane, LANE_STATUS), value);
     while (value[0] !== 1'b1) begin
-      if ($realtime > earliest + LOCK_SLACK_CYCLES * period_ns)
-        fail($sformatf("lane %0d: no timing lock %0d cycles after its earliest time, so it lost a sample it held (%0d held)",
-                       lane, LOCK_SLACK_CYCLES, held));
+      if ($realtime > earliest + slack * period_ns)
+        fail($sformatf("lane %0d: no timing lock %0d cycles after its earliest time, so samples were lost (%0d held)",
+                       lane, slack, held));
       reg_read(station_reg(lane, LANE_STATUS), value);
     end
     $display("lane %0d: timing locked by %0d cycles after its earliest time (%0d samples held)",
              lane, int'(($realtime - earliest) / period_ns), held);
     if ($realtime < earliest)
-      fail($sformatf("lane %0d: timing locked %0d cycles before its earliest time, so it used samples from before its soft reset",
+      fail($sformatf("lane %0d: timing locked %0d cycles before its earliest time, so it used samples from before its enable or soft reset",
                      lane, int'((earliest - $realtime) / period_ns)));
   endtask
 
@@ -810,6 +825,8 @@ module eam_chip_tb;
     bit old_flag;
     bit lock_checked;
     int lock_check_index;
+    int window_index;
+    string skipped;
     logic [15:0] info [0:5];
     logic [15:0] mask;
     logic [15:0] value;
@@ -835,8 +852,20 @@ module eam_chip_tb;
       $display("note: the workload ends %0d samples after the retune", sample_count - retune_at);
 
     lock_checked = !(lanes > 3 && stations > 3);
+    if (!lock_checked)
+      gated_lane_resets(station_word(2, 0), 0, 8, HELD_OFFSET, 0);
+
+    // BIST as at power-up, so every memory starts from the March pattern
+    reg_write(CONTROL, 16'h0008);
+    bist_wait("BIST before the stream");
+    expect_reg(BIST_FAIL_MAP, 16'h0000, "BIST before the stream");
+    reg_read(BIST_CYCLES, value);
+    $display("FIGURE bist_cycles %0d", value);
+    if (value == 0 || value >= BIST_LIMIT)
+      fail($sformatf("BIST before the stream: BIST_CYCLES is %0d", value));
+    reg_write(IRQ_STATUS, 16'h0100);
+
     if (!lock_checked) begin
-      gated_lane_resets(station_word(2, 0), 0, 8, HELD_OFFSET, gated_bist);
       held_lane_disable(station_word(3, 0));
       configure_stations(2);
     end else begin
@@ -849,6 +878,7 @@ module eam_chip_tb;
     stream_index = 0;
     stream_on = 1;
     lock_check_index = int'((lock_ns(3, HELD_SAMPLES) - $realtime) / adc_period_ns) - 3 * 80;
+    window_index = (power_ms > 0) ? int'(power_ms * 1.0e6 / adc_period_ns) : sample_count + 1;
 
     retuned = 0;
     fifth_seen = 0;
@@ -865,6 +895,8 @@ module eam_chip_tb;
         next = retune_index + RETUNE_SAMPLES;
       if (!lock_checked && lock_check_index < next)
         next = lock_check_index;
+      if (window_index < next)
+        next = window_index;
       while (stream_index < next && !stream_ended)
         @(adc_sample);
       if (stream_ended)
@@ -874,8 +906,8 @@ module eam_chip_tb;
 
       // Lane 2 starts clean after the gated resets, lane 3 with its held samples
       if (!lock_checked && stream_index >= lock_check_index) begin
-        check_lock_time(3, HELD_SAMPLES);
-        check_lock_time(2, 0);
+        check_lock_time(3, HELD_SAMPLES, LOCK_SLACK_CYCLES);
+        check_lock_time(2, 0, LOCK_SLACK_CYCLES);
         lock_checked = 1;
       end
 
@@ -936,8 +968,27 @@ module eam_chip_tb;
         end
       end
 
-      if (fifth_seen)
+      if (fifth_seen || stream_index >= window_index)
         break;
+    end
+
+    // Power window: the run ends here, with the checks due so far made
+    if (!fifth_seen) begin
+      skipped = "";
+      for (int i = 0; i < stations; i++)
+        if (!seen[i])
+          skipped = {skipped, (skipped == "") ? "first frames of stations " : ", ", $sformatf("%0d", i)};
+      if (skipped != "")
+        skipped = {skipped, ", "};
+      if (!lock_checked)
+        skipped = {skipped, "lock times of lanes 2 and 3, "};
+      if (!retuned)
+        skipped = {skipped, "retune of lane 0, "};
+      skipped = {skipped, "first frame of the fifth station, soft reset at the end, end flags, SYMBOL_CYCLES, SAMPLES_LOST"};
+      $display("power window: the stream stopped %0d ms after its start, at sample %0d. Not checked: %s",
+               power_ms, stream_index, skipped);
+      stream_on = 0;
+      return;
     end
 
     // The last soft values were the fifth station's block, and a soft reset
@@ -1748,6 +1799,69 @@ module eam_chip_tb;
     ovr_mode = 1;
   endtask
 
+  // ADC clock off nominal. The read side takes a word every 30 cycles at
+  // most, so the FIFO drops words only when adc_dclk outruns that.
+  task automatic run_drift();
+    int first_edge;
+    int edges;
+    int held_until;
+    real start_ns;
+    real cycles_run;
+    real excess;
+    int low;
+    int high;
+    logic [15:0] lost_start;
+    logic [15:0] lost_end;
+    logic [15:0] value;
+
+    load_case("workload");
+    start_watchdog(40.0e6);
+    power_on_reset();
+    if (stations > lanes)
+      fail($sformatf("the workload has %0d stations for %0d lanes", stations, lanes));
+    reg_read(SAMPLES_LOST, lost_start);
+    first_edge = adc_edges;
+    start_ns = $realtime;
+
+    configure_stations(0);
+    ovr_mode = 0;
+    stream_loop = 0;
+    stream_index = 0;
+    stream_on = 1;
+
+    // Lock after 647 written samples at the drifted ADC rate. A lane may wait
+    // behind a search and a tracked service of every lane enabled before it.
+    #(lock_ns(0, 0) - OUTPUT_CYCLES * period_ns - $realtime);
+    for (int i = 0; i < stations; i++)
+      check_lock_time(i, 0, LOCK_SLACK_CYCLES + i * (SEARCH_CYCLES + SERVICE_CYCLES));
+
+    // Every lane stays in tracking
+    held_until = stream_index + LOCK_KEEP_SAMPLES;
+    while (stream_index < held_until) begin
+      for (int i = 0; i < stations; i++) begin
+        reg_read(station_reg(i, LANE_STATUS), value);
+        if (value[0] !== 1'b1)
+          fail($sformatf("drift %0d ppm: lane %0d lost timing lock at sample %0d (LANE_STATUS 0x%04h)",
+                         adc_ppm, i, stream_index, value));
+      end
+      #(8 * OUTPUT_CYCLES * period_ns);
+    end
+
+    // Lost words against the clock ratio
+    reg_read(SAMPLES_LOST, lost_end);
+    edges = adc_edges - first_edge;
+    cycles_run = ($realtime - start_ns) / period_ns;
+    excess = edges - cycles_run / READ_GAP_CYCLES;
+    low = (excess > FIFO_WORDS + 1) ? int'($floor(excess)) - FIFO_WORDS - 1 : 0;
+    high = (excess > -(FIFO_WORDS + 1)) ? int'($ceil(excess)) + FIFO_WORDS + 1 : 0;
+    $display("drift %0d ppm: %0d ADC words in %0d core cycles (%0.3f cycles a word), %0d lost, %0d to %0d expected",
+             adc_ppm, edges, int'(cycles_run), cycles_run / edges, 16'(lost_end - lost_start), low, high);
+    if (16'(lost_end - lost_start) < low || 16'(lost_end - lost_start) > high)
+      fail($sformatf("drift %0d ppm: SAMPLES_LOST rose by %0d, expected %0d to %0d",
+                     adc_ppm, 16'(lost_end - lost_start), low, high));
+    stream_on = 0;
+  endtask
+
   // Main
   initial begin
     clk = 1'b0;
@@ -1784,16 +1898,18 @@ module eam_chip_tb;
     cancel_watch = 0;
     cancel_retuned = 0;
     cancel_retune_ns = 0.0;
+    test_mode_in_transfer = 0;
     clear_shadow();
 
     test_name = "workload";
     seed = 1;
     adc_ppm = 0;
+    power_ms = 0;
     period_ns = 8.398;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("adc_ppm=%d", adc_ppm));
-    gated_bist = $test$plusargs("gated_bist");
+    void'($value$plusargs("power_ms=%d", power_ms));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($urandom(seed));
     adc_period_ns = ADC_NOMINAL_NS / (1.0 + adc_ppm * 1.0e-6);
@@ -1814,6 +1930,7 @@ module eam_chip_tb;
       "phases": run_phases();
       "fifo": run_fifo();
       "test_mode": run_test_mode();
+      "drift": run_drift();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
