@@ -191,6 +191,47 @@ hold at the slow and fast corners together, with 0.05 ns of setup and
 capacitance kept 20% inside their limits, since extraction reads long nets
 heavier than the global route's estimate.
 
+Routing, ECO and fill
+~~~~~~~~~~~~~~~~~~~~~
+
+Before detailed routing, decap cells (sg13g2_decap_8 and sg13g2_decap_4)
+take every row gap that is wide enough, and fill cells the rest. Plain fill
+cells carry too little Activ and GatPoly for the kit's density minimums (the
+second pass read 30.4% Activ and 9.8% GatPoly against 35% and 15%), and
+decap cells placed before the router sees the rows stay clean against its
+Metal1.
+
+The ECO stage works on the routed database in three sessions. The first
+extracts the wires with the kit's rules, scaled by 1.12 for the slow corner
+and 0.88 for the fast one as sign-off does. Extraction has a session of its
+own because the detailed router afterwards reads some extracted wires as
+diagonal (DRT-1010). The second session reads that SPEF and the functional
+SDC, and then
+
+1. splits each clock net with more than eight sinks over buffers at the
+   centres of groups of eight,
+2. puts a buffer before the loads more than 150 um from the driver on each
+   clock net whose register pins see more than 170 ps at the slow corner,
+3. repairs slew, capacitance and fanout, and setup with 0.05 ns of margin,
+4. legalises the new and resized cells with every other cell locked,
+   removing the decap cells beside them for room, and
+5. routes again only the nets of new, resized or moved cells.
+
+The third session extracts the result, and the ECO report
+(``5_4_eco.rpt``) holds the figures before and after. The functional SDC is
+used because the flow's own SDC also times scan shift at the core period,
+which sign-off times at 40 ns.
+
+The GDS gets the kit's metal fill on Metal1 to TopMetal2, and then the
+project's fill (``flow/scripts/fill.py``). Tiles of a 3.4 um Activ square
+and a 1.9 x 3.4 um GatPoly bar, 1.1 um apart, go wherever they keep 1.5 um
+from every cell's outline, mostly between the pad ring and the core and in
+the macro halos. On Metal2 to Metal5, squares of 2.0 um and then 1.0 um go
+wherever they keep 0.5 um from any metal of their layer, outside macros and
+pads. The kit's own metal fill uses 5 x 2 um shapes, which find little room
+between the core's wires, and its Activ and GatPoly fill does not finish on
+this die.
+
 Constraints
 -----------
 
@@ -221,7 +262,9 @@ crossings                    set_max_delay of one core period with
 rst_n, scan_in (func, bist)  set_max_delay of one core period, no hold check
 scan                         test_mode = 1, every other port 12 ns max and
                              2 ns min against core_clk (outputs -2 ns min),
-                             adc_dclk and spi_sck not defined
+                             spi_miso against the falling edge, where its
+                             flop launches it, adc_dclk and spi_sck not
+                             defined
 ===========================  ================================================
 
 In func and bist, test_mode and scan_en are held at 0. The bist mode uses the

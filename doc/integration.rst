@@ -122,7 +122,10 @@ latch sits at each hop between the clock branches.
    macro is disabled.
 2. Apply clk at 25 MHz (40 ns) at most. adc_dclk and spi_sck are not used.
 3. Hold scan_en high to shift and low to capture. Inputs are applied 12 ns
-   after the clk edge and held 2 ns, and outputs are valid 12 ns after it.
+   after the clk edge and held 2 ns, and outputs are strobed 12 ns before
+   the next rising edge. spi_miso comes from a falling-edge flop, the head
+   of chain 2, so it is strobed 12 ns before the next falling edge instead,
+   which gives it the same 28 ns from its launching edge.
 4. Keep rst_n high while shifting, and use it as a controlled reset in
    capture if the patterns need it.
 5. Lower test_mode only with rst_n low, and reset the chip before functional

@@ -14,17 +14,19 @@ FLOORPLAN_INPUTS = flow/floorplan.mk $(addprefix flow/scripts/,floorplan_size.tc
                      routing_layers.tcl scan_replace.tcl macro_place.tcl rows.tcl pdn.tcl)
 PLACE_INPUTS     = flow/place.mk flow/scripts/scan_stitch.tcl
 CTS_INPUTS       = flow/cts.mk flow/scripts/cts_repair.tcl
-ROUTE_INPUTS     = flow/route.mk flow/scripts/grt_layers.tcl
+ROUTE_INPUTS     = flow/route.mk $(addprefix flow/scripts/,grt_layers.tcl layer_adjust.tcl decap.tcl)
+ECO_INPUTS       = $(addprefix flow/scripts/,eco.tcl eco_extract.tcl eco_load.tcl layer_adjust.tcl) flow/sdc/eam_chip_func.sdc
 FINISH_INPUTS    = flow/finish.mk
 
-.PHONY: synth floorplan place place-repaired cts grt route final gds FORCE
+.PHONY: synth floorplan place place-repaired cts grt route eco final gds FORCE
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
 cts: $(FLOW_RESULTS)/4_cts.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
-route: $(FLOW_RESULTS)/5_route.odb
+route: $(FLOW_RESULTS)/5_3_fillcell.odb
+eco: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.odb
 gds: build/out/eam_chip.gds
 
@@ -61,8 +63,18 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sha
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route.sha
 	$(FLOW_MAKE) do-5_1_grt
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
-	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route.sdc
+
+# The ECO stage repairs the routed database with extracted parasitics and
+# routes its changes incrementally.
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_STAMPS)/eco.sha
+	rm -f build/flow/reports/ihp-sg13g2/eam_chip/base/5_4_eco.rpt
+	ECO_DESIGN=5_3_fillcell.odb ECO_REPORT=before \
+	  $(FLOW_MAKE) run RUN_SCRIPT=flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_before
+	ECO_DESIGN=5_3_fillcell.odb $(FLOW_MAKE) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	ECO_DESIGN=5_route.odb ECO_REPORT=after \
+	  $(FLOW_MAKE) run RUN_SCRIPT=flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/finish.sha
 	$(FLOW_MAKE) do-finish
@@ -77,11 +89,21 @@ build/flow/sealring.gds: build/flow/floorplan_size.mk
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb build/flow/sealring.gds
 	$(FLOW_MAKE) do-gds SEAL_GDS=$(abspath build/flow/sealring.gds)
 
-# Metal fill on Metal1 to TopMetal2 by the kit's own script. Its Activ and
-# GatPoly fill does not finish on a die of this size.
-build/out/eam_chip.gds: $(FLOW_RESULTS)/6_final.gds
-	mkdir -p build/out
+# Metal fill on Metal1 to TopMetal2 by the kit's own script, whose Activ and
+# GatPoly fill does not finish on a die of this size. The project's fill then
+# adds Activ and GatPoly outside the cells, and smaller metal squares where
+# the kit's pattern finds no room.
+build/flow/kit_fill.gds: $(FLOW_RESULTS)/6_final.gds
 	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(abspath $@) -rd no_activ $(abspath $<)
+
+FILL_PARTS = front 10 30 50 67
+
+build/flow/fill_%.gds: build/flow/kit_fill.gds flow/scripts/fill.py
+	klayout -zz -r flow/scripts/fill.py -rd input=$< -rd part=$* -rd output=$@
+
+build/out/eam_chip.gds: build/flow/kit_fill.gds $(foreach p,$(FILL_PARTS),build/flow/fill_$(p).gds)
+	mkdir -p build/out
+	klayout -zz -r flow/scripts/fill.py -rd input=$< -rd parts="$(wordlist 2,99,$^)" -rd output=$@
 
 # Hand-off views
 HANDOFF      = build/out

@@ -110,6 +110,12 @@ from = ["rst_n"]
 modes = ["scan"]
 reason = "test mode bypasses the reset synchronisers so that the tester controls rst_n directly"
 
+# Activity for power: the workload's first 34 ms, by which all four lanes
+# track and the Viterbi decoder has started. The whole workload takes over
+# 40 minutes on the routed netlist.
+[power]
+workload = "test=workload +power_ms=34"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/eam_chip/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/eam_chip/base/6_final.odb"

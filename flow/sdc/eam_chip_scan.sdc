@@ -29,3 +29,9 @@ set_input_delay -clock core_clk -max 12.0 $tester_inputs
 set_input_delay -clock core_clk -min 2.0 $tester_inputs
 set_output_delay -clock core_clk -max 12.0 [all_outputs]
 set_output_delay -clock core_clk -min -2.0 [all_outputs]
+
+# spi_miso is launched on the falling edge in scan too. The tester strobes it
+# 12 ns before the next falling edge, which leaves it the same 28 ns from its
+# launching edge as every other output.
+set_output_delay -clock core_clk -clock_fall -max 12.0 [get_ports spi_miso]
+set_output_delay -clock core_clk -clock_fall -min -2.0 [get_ports spi_miso]

@@ -1,0 +1,266 @@
+# ECO on the routed database: clock fanout, clock slew, slew, capacitance,
+# fanout and setup repaired against the extracted parasitics, then an
+# incremental route. Only new, resized and moved cells get new wires.
+
+source flow/scripts/eco_load.tcl
+read_spef -corner slow $::env(OBJECTS_DIR)/eco_before_slow.spef
+read_spef -corner fast $::env(OBJECTS_DIR)/eco_before_fast.spef
+
+source flow/scripts/layer_adjust.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set report [open $::env(REPORTS_DIR)/5_4_eco.rpt a]
+
+# The cells as routed, to find what the repairs change
+set routed [dict create]
+foreach inst [$block getInsts] {
+  dict set routed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Fill cells go, decap cells stay until a new or resized cell needs their
+# room.
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
+global_route -start_incremental
+
+# A buffer of the given cell at the centre of the loads, driving them
+proc buffer_loads {buffer loads} {
+  set pins {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $loads {
+    lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    lassign [$iterm getAvgXY] ok x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set x [expr {double($sum_x) / [llength $loads] / $units}]
+  set y [expr {double($sum_y) / [llength $loads] / $units}]
+  insert_buffer -buffer_cell $buffer -load_pins $pins -location [list $x $y] \
+    -buffer_name eco_clkbuf -net_name eco_clknet
+}
+
+# clock fanout
+# The tree builder leaves a few buffers over the kit's fanout limit of 8.
+# Their sinks are split by position into groups of at most 8, each behind
+# a buffer like the driver's, placed at the group's centre.
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend clock_nets $net
+  }
+}
+foreach net $clock_nets {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] <= 8} {
+    continue
+  }
+  set sorted [lsort -command {apply {{a b} {
+    expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}
+  }}} $loads]
+  set buffer [[$driver getMaster] getName]
+  if {![string match sg13g2_buf_* $buffer]} {
+    set buffer sg13g2_buf_16
+  }
+  set groups [expr {([llength $sorted] + 7) / 8}]
+  set size [expr {([llength $sorted] + $groups - 1) / $groups}]
+  for {set first 0} {$first < [llength $sorted]} {incr first $size} {
+    buffer_loads $buffer [lrange $sorted $first [expr {$first + $size - 1}]]
+  }
+  puts $report "clock net [$net getName]: [llength $loads] sinks split over $groups buffers"
+}
+
+# clock slew
+# A few tree nets drive register clock pins 500 um from their driver, and
+# those pins see slow edges (typical-corner limit 150 ps, about 170 ps at the
+# slow corner). On such a net the loads over 150 um away get a buffer of
+# their own at their centre.
+set reach_limit [expr {150 * [$block getDbUnitsPerMicron]}]
+foreach net $clock_nets {
+  set driver ""
+  set slow_pins 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal] && ![string match clk* [[$iterm getInst] getName]]} {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {[get_property $pin slew_max] > 0.17} {
+        incr slow_pins
+      }
+    }
+  }
+  if {$driver eq "" || $slow_pins == 0} {
+    continue
+  }
+  lassign [$driver getAvgXY] ok driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] ok x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $reach_limit} {
+      lappend far $iterm
+    }
+  }
+  if {[llength $far] == 0} {
+    puts $report "clock net [$net getName]: $slow_pins slow clock pins, none far from the driver"
+    continue
+  }
+  buffer_loads sg13g2_buf_16 $far
+  puts $report "clock net [$net getName]: $slow_pins slow clock pins, [llength $far] far loads behind a buffer"
+}
+
+# slew, capacitance and fanout, then setup
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+if {[sta::worst_slack -min -corner fast] < 0 || [sta::worst_slack -min -corner slow] < 0} {
+  repair_timing -hold -hold_margin 0.05
+}
+
+# Decap cells within 5 um along the row of a new or resized cell are
+# removed to give the legaliser room.
+set units [$block getDbUnitsPerMicron]
+set reach [expr {5 * $units}]
+set bucket_width [expr {20 * $units}]
+set decaps [dict create]
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    dict lappend decaps [list [$box yMin] [expr {[$box xMin] / $bucket_width}]] $inst
+  }
+}
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $routed $name] || [lindex [dict get $routed $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  }
+}
+set removed 0
+foreach inst $changed {
+  set box [$inst getBBox]
+  set low [expr {[$box xMin] - $reach}]
+  set high [expr {[$box xMax] + $reach}]
+  for {set bucket [expr {$low / $bucket_width - 1}]} {$bucket <= $high / $bucket_width} {incr bucket} {
+    set key [list [$box yMin] $bucket]
+    if {![dict exists $decaps $key]} {
+      continue
+    }
+    set kept {}
+    foreach decap [dict get $decaps $key] {
+      set decap_box [$decap getBBox]
+      if {[$decap_box xMax] > $low && [$decap_box xMin] < $high} {
+        odb::dbInst_destroy $decap
+        incr removed
+      } else {
+        lappend kept $decap
+      }
+    }
+    dict set decaps $key $kept
+  }
+}
+puts $report "decap cells removed for room: $removed"
+
+# Unchanged cells stay where they are while the new and resized ones are
+# legalised around them.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $routed $name]
+      && [dict get $routed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# New wires for every net on a new, resized or moved cell
+set touched 0
+set rerouted [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $routed $name]
+      && [dict get $routed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    continue
+  }
+  incr touched
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    dict set rerouted [$net getName] $net
+  }
+}
+dict for {name net} $rerouted {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts $report "cells new, resized or moved: $touched; nets rerouted: [dict size $rerouted]"
+flush $report
+
+global_route -end_incremental
+
+# Diodes for the new nets go in from the global route, which saves a second
+# detailed route in most runs. Every other cell is locked, so the diodes
+# take the fill cells' old sites and no routed cell moves.
+proc lock_placed {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+proc unlock {locked} {
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+set locked [lock_placed]
+repair_antennas
+unlock $locked
+check_placement
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+  -verbose 1
+if {[check_antennas]} {
+  set locked [lock_placed]
+  repair_antennas
+  unlock $locked
+  check_placement
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+if {![design_is_routed]} {
+  error "ECO left unrouted nets"
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+close $report
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
