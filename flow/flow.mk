@@ -4,7 +4,7 @@ FLOW_CORES   ?= 8
 include flow/macros.mk
 FLOW_RESULTS  = build/flow/results/ihp-sg13g2/eam_chip/base
 FLOW_STAMPS   = build/flow/stamps
-FLOW_MAKE     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+FLOW_MAKE     = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=flow/config.mk WORK_HOME=build/flow NUM_CORES=$(FLOW_CORES)
 KIT_SCRIPTS   = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KLAYOUT_KIT   = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz

@@ -11,13 +11,15 @@ first placement          0db675f  detailed place  -3.63     -1,058    not run  n
 placement, setup repair  0db675f  place repair    +0.01     0.00      not run  not run   not run  2.44 mm2
 trial route              35f332a  GDS, signoff    -0.26     -0.33     -0.49    0         0 (DRT)  routed, 3.86 m wire
 second pass              9be943c  GDS, signoff    see rec.  see rec.  see rec. 0         0 (DRT)  routed, 3.89 m wire
+third pass, no ECO       b6ea327  GDS, part       -0.16     -0.16     +0.07    0         0 (DRT)  routed, 3.81 m wire
 =======================  =======  ==============  ========  ========  =======  ========  =======  ==============================
 
 Records: ``lane_size.rst`` (first synthesis and the lane), ``station0_loop.rst``
 (the carrier loop), ``placement.rst`` (the first placement),
 ``clock_tree.rst`` (the clock tree and its gated branches),
 ``first_route.rst`` (the trial routed pass and what its sign-off found),
-``second_pass.rst`` (the routed pass of the frozen RTL), ``rtl_freeze.rst``.
+``second_pass.rst`` (the routed pass of the frozen RTL), ``rtl_freeze.rst``,
+``third_pass.rst`` (decap cells, the ECO stage and the project's fill).
 The trial's WNS, TNS and hold are sign-off's, func mode at the slow corner
 (setup) and all modes at the slow corner (hold), on the first clock tree. WNS and TNS of
 the placements are at the slow corner with ideal clocks and estimated

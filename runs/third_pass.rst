@@ -105,3 +105,43 @@ found the 0.8 um squares under the minimum fill width of 1.0 um (MFil.a1).
 The small squares are now 1.0 um, 0.45 um from other metal, and each size is
 tried on four grids offset by half a pitch, so that more of them find the
 narrow channels that leave the Metal2 windows short.
+
+The third pass
+--------------
+
+Global routing had no overflow and detailed routing ended with 0
+violations (88 minutes on 12 threads). The route stage's sub-make inherited
+``-j5`` from the top make and ran the fill-cell step in parallel with
+detailed routing, on the previous database; the flow's sub-make now runs
+with ``-j1``. Run again in order, the ECO stage stopped in legalisation::
+
+    [INFO DPL-0034] Detailed placement failed on the following 16 instances:
+    [INFO DPL-0035]  eco_clkbuf14391
+    [ERROR DPL-0036] Detailed placement failed.
+
+The decap cells are removed only within 5 um along the new cell's own row,
+which leaves no site wide enough for a sg13g2_buf_16. Before it stopped,
+the ECO's extraction read setup -0.142 ns (TNS -0.142 ns) at the slow
+corner, 17 slew and 17 capacitance violations and one clock net over
+fanout 8. The database then went to the GDS without the ECO (the routed
+database copied as 5_route.odb by hand), and ``signoff run --only`` the
+layout and timing checks read:
+
+===========  ==============================================================
+check        third pass, no ECO
+===========  ==============================================================
+slack        setup -0.164 ns on one BIST collar flop (func, bist, slow);
+             hold +0.067 ns worst; spi_miso's scan output met
+electrical   4 pins over 300 fF; fft gated root fanout 16
+clocks       7 clock pins up to 284 ps (typical); spi_miso register 1.44 ns
+             from the mean in scan
+antenna      fail, 8 nets (the ECO's antenna repair did not run)
+routing      pass, 3.81 m of signal wire
+size         68,590 cells against 64,000
+others       lock, placement, grid, macros, corners, parasitics, sdc,
+             constrained, exceptions pass
+===========  ==============================================================
+
+Drc, lvs, gatesim, power and ir were not run on this pass, and the filled
+GDS was not put through the density deck. The mutant check on the same RTL
+and bench caught 24 of 30 (a carrier-loop error bit joins the survivors).

@@ -95,7 +95,8 @@ foreach net $clock_nets {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver $iterm
-    } elseif {[$iterm isInputSignal] && ![string match clk* [[$iterm getInst] getName]]} {
+    } elseif {[$iterm isInputSignal] && ([[[$iterm getInst] getMaster] isSequential]
+                                         || [[[$iterm getInst] getMaster] isBlock])} {
       set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
       if {[get_property $pin slew_max] > 0.17} {
         incr slow_pins

@@ -11,13 +11,15 @@ chains, in a QFN-64 pad ring.
 
 ![routed layout](runs/routed.png)
 
-The design is **not signed off**. The full chip is routed to a GDS with the
-kit's seal ring and metal fill, and `signoff run` was started whole on it,
-every mode at every corner. When this revision landed it had finished all
-but DRC, LVS, mutants, coverage, power and IR. The misses are listed below
-and in `signoff/pending`. The chip is one flat level, so its flat timing is the
-level's own timing. The RTL is frozen at commit 9be943c
-(`runs/rtl_freeze.rst`).
+The design is **not signed off**. The third routed pass (RTL b6ea327, flow
+62fdb6b and the commit after it) is routed with 0 router violations, but its
+ECO stage stopped in legalisation, so the database went to the GDS without
+it, and only the layout and timing checks of `signoff run` ran on it
+(`runs/third_pass.rst`). The misses are listed below and in
+`signoff/pending`. The chip is one flat level, so its flat timing is the
+level's own timing. The RTL was frozen at 9be943c (`runs/rtl_freeze.rst`);
+b6ea327 is the one change since, for the stale channel estimates that the
+gate-level workload found.
 
 ## Targets and results
 
@@ -31,7 +33,7 @@ the kit's Liberty, so figures near the macros are estimates of that kind.
 | cells | about 32,000 (estimate), at most 64,000 | 68,594 logic cells in synthesis (miss) | signoff size |
 | SYMBOL_CYCLES, one station symbol through the shared path | under 8,000 | 2,698 | bench `test=workload` |
 | ADC samples lost at full rate | 0 | 0 | bench `test=workload` |
-| BIST of all nine macros | under 12,000 cycles, pass | 10,264, pass on the RTL | bench `test=bist` |
+| BIST of all nine macros | under 12,000 cycles, pass | 10,264, pass on the RTL | bench `test=bist`, `test=workload` |
 | BIST on the final netlist | pass | pass on the synthesised and the final netlist | signoff gatesim |
 | bench on the netlists (gatesim) | pass | 15 of 18: the workload fails from random starts on both netlists (stale channel estimates), test_mode fails on the final netlist | signoff gatesim |
 | cold start to first good frame | within 10 symbol periods (216,000 ADC samples) | 124,947 to 177,161 samples | bench `test=workload` |
@@ -88,44 +90,32 @@ committed files.
 
 ## Open items
 
-Every item not yet met stands in `signoff/pending` with its figure.
+Every item not yet met stands in `signoff/pending` with its figure. The
+layout rows of the table above are from the second pass; the third pass's
+figures are in `runs/third_pass.rst`.
 
-- Not signed off. The whole run's remaining misses are in
-  `runs/second_pass.rst`.
-- Size: 68,594 logic cells against the specification's ceiling of 64,000.
-  Flat synthesis gives 64,471, still over. NUM_LANES stays at 4, since the
-  product monitors four stations.
-- Setup: five BIST collar fail flops miss by up to 0.31 ns at the slow
-  corner, and spi_miso misses its scan-mode output budget by 2.77 ns, since
-  it is launched on the falling edge. Both wait for the ECO stage; the
-  second also needs the specification to settle the tester's strobe for a
-  falling-edge output.
-- Electrical: 17 pins on one lane-3 halfband net over the slew limit, and one
-  gated clock root buffer with a fanout of 16.
-- DRC density: the kit's fill script does not finish Activ and GatPoly fill
-  on a die of this size. The trial pass read Activ 30.4% and GatPoly 9.8%,
-  under their 35% and 15% minimums, and Metal2 33.2% under 35%. An own
-  tiled fill is the next step.
-- gatesim: the BIST run passes on both netlists, but the workload fails
-  from random starts (station 0 decodes no good frame by its deadline, the
-  stale channel estimates below, with random SRAM contents in place of the
-  BIST pattern), and test_mode fails on the final netlist alone (spi_miso
-  high during a write after test_mode toggled), not yet diagnosed.
-- power and IR: the gate-level workload that gives the activity had not
-  finished when this revision landed.
-- Mutants: 25 of 30 caught, against the bar of 26. The survivors look
-  unreachable from the pins (redundant or masked logic).
-- Bench time: the nine runs take about 130 s against the 40 s budget,
-  which also makes the mutant check take about an hour.
-- The workload with `+gated_bist` (BIST before the stream) fails, and so
-  does the workload from random memory contents in gatesim: the sync clears
-  a lane's estimate-replace flag at every tracked commit, so the first
-  marker pass averages with whatever the estimates memory holds. A cold
-  start on silicon would meet the same. This is the first RTL change after
-  the freeze.
-- The ADC drift case of the review (adc_dclk 300 ppm fast and slow) has no
-  run yet; a 300 ppm ADC clock also moves the carriers by up to about 500 Hz,
-  beyond the carrier loop's range.
+- Not signed off. The third pass ran lock, size, placement, macros, grid,
+  routing, antenna, corners, parasitics, slack, clocks, electrical, sdc,
+  constrained and exceptions. Routing, placement, grid, macros and the
+  constraint checks pass.
+- ECO stage: it stops on the decap-filled database (DPL-0036, 16 new clock
+  buffers find no site). On the second pass's database it repaired setup
+  from -0.284 to +0.070 ns and every slew and capacitance violation, and
+  routed clean.
+- Setup (third pass, no ECO): -0.164 ns on one BIST collar fail flop at the
+  slow corner. Hold is met, and spi_miso's scan budget is met with the
+  tester strobing it against its falling edge.
+- Electrical: 4 pins over 300 fF, and the fft gated tree's root drives 16.
+- Clocks: 7 fft bank register clock pins up to 284 ps at the typical
+  corner, and the spi_miso register 1.44 ns from the mean in scan.
+- Antenna: 8 nets, since the ECO stage that repairs them did not run.
+- Size: 68,590 cells against the ceiling of 64,000.
+- DRC density: with the project's fill on the second pass's GDS, Activ
+  37.3% and global Metal2 36.6% pass; GatPoly 13.6% before the decap cells,
+  and 10 Metal2 and Metal3 windows of 800 um under 25%. DRC, LVS, gatesim,
+  power, IR and the EM check did not run on the third pass.
+- Mutants: 24 of 30 caught, against 26. Bench time: 11 runs take 214 s
+  against 40 s, so CI's mutant check takes over an hour.
 - Symbol timing moves on a single result, the FIFO flush steps its read
   pointer over up to eight cycles, five or six lanes are not buildable with
   the listed memories, and the survivor SRAM is fed by stacked vias.
