@@ -214,8 +214,15 @@ SDC, and then
    clock net whose register pins see more than 170 ps at the slow corner,
 3. repairs slew, capacitance and fanout, and setup with 0.05 ns of margin,
 4. legalises the new and resized cells with every other cell locked,
-   removing the decap cells beside them for room, and
-5. routes again only the nets of new, resized or moved cells.
+   removing the decap cells within 10 um and one row of them for room,
+5. puts antenna diodes in from the global route, and
+6. routes the whole design again in its guides, and then the diodes that
+   the routed wires still need.
+
+A route of only the changed nets stopped twice with DRT-1231 (a pin without
+an access point), once on a new clock buffer and once on an unchanged flop
+beside a new cell, so step 6 routes every net again. It takes as long as
+the flow's own detailed route.
 
 The third session extracts the result, and the ECO report
 (``5_4_eco.rpt``) holds the figures before and after. The functional SDC is
@@ -226,9 +233,9 @@ The GDS gets the kit's metal fill on Metal1 to TopMetal2, and then the
 project's fill (``flow/scripts/fill.py``). Tiles of a 3.4 um Activ square
 and a 1.9 x 3.4 um GatPoly bar, 1.1 um apart, go wherever they keep 1.5 um
 from every cell's outline, mostly between the pad ring and the core and in
-the macro halos. On Metal2 to Metal5, squares of 2.0 um and then 1.0 um go
-wherever they keep 0.5 um from any metal of their layer, outside macros and
-pads. The kit's own metal fill uses 5 x 2 um shapes, which find little room
+the macro halos. On Metal2 to Metal5, squares of 4.0 um, then 2.0 um and
+1.0 um go wherever they keep 0.45 um from any metal of their layer, outside
+macros and pads. The kit's own metal fill uses 5 x 2 um shapes, which find little room
 between the core's wires, and its Activ and GatPoly fill does not finish on
 this die.
 

@@ -120,7 +120,11 @@ latch sits at each hop between the clock branches.
 1. With rst_n low, raise test_mode. The clk pad then clocks every domain, the
    reset synchronisers are bypassed so that rst_n acts directly, and every
    macro is disabled.
-2. Apply clk at 25 MHz (40 ns) at most. adc_dclk and spi_sck are not used.
+2. Apply clk at 25 MHz (40 ns) at most, with edges of 0.5 ns (10% to 90%)
+   or faster. adc_dclk and spi_sck are not used. The edge rate matters for
+   spi_miso's falling-edge flop, because the input pad's falling delay grows
+   with the input edge (1.2 ns from a 0.5 ns edge and 2.3 ns from a 2 ns
+   one, at the slow corner with this layout's load on the pad).
 3. Hold scan_en high to shift and low to capture. Inputs are applied 12 ns
    after the clk edge and held 2 ns, and outputs are strobed 12 ns before
    the next rising edge. spi_miso comes from a falling-edge flop, the head

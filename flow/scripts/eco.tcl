@@ -132,16 +132,17 @@ if {[sta::worst_slack -min -corner fast] < 0 || [sta::worst_slack -min -corner s
   repair_timing -hold -hold_margin 0.05
 }
 
-# Decap cells within 5 um along the row of a new or resized cell are
-# removed to give the legaliser room.
+# Decap cells near a new or resized cell are removed to give the legaliser
+# room: 10 um either side and one row above and below. Inserted buffers sit
+# where insert_buffer put them, off the row grid, so the window is a box.
 set units [$block getDbUnitsPerMicron]
-set reach [expr {5 * $units}]
+set reach [expr {10 * $units}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set bucket_width [expr {20 * $units}]
 set decaps [dict create]
 foreach inst [$block getInsts] {
   if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
-    set box [$inst getBBox]
-    dict lappend decaps [list [$box yMin] [expr {[$box xMin] / $bucket_width}]] $inst
+    dict lappend decaps [expr {[[$inst getBBox] xMin] / $bucket_width}] $inst
   }
 }
 set changed {}
@@ -154,27 +155,30 @@ foreach inst [$block getInsts] {
 set removed 0
 foreach inst $changed {
   set box [$inst getBBox]
-  set low [expr {[$box xMin] - $reach}]
-  set high [expr {[$box xMax] + $reach}]
-  for {set bucket [expr {$low / $bucket_width - 1}]} {$bucket <= $high / $bucket_width} {incr bucket} {
-    set key [list [$box yMin] $bucket]
-    if {![dict exists $decaps $key]} {
+  set low_x [expr {[$box xMin] - $reach}]
+  set high_x [expr {[$box xMax] + $reach}]
+  set low_y [expr {[$box yMin] - $row_height}]
+  set high_y [expr {[$box yMax] + $row_height}]
+  for {set bucket [expr {$low_x / $bucket_width - 1}]} {$bucket <= $high_x / $bucket_width} {incr bucket} {
+    if {![dict exists $decaps $bucket]} {
       continue
     }
     set kept {}
-    foreach decap [dict get $decaps $key] {
+    foreach decap [dict get $decaps $bucket] {
       set decap_box [$decap getBBox]
-      if {[$decap_box xMax] > $low && [$decap_box xMin] < $high} {
+      if {[$decap_box xMax] > $low_x && [$decap_box xMin] < $high_x
+          && [$decap_box yMax] > $low_y && [$decap_box yMin] < $high_y} {
         odb::dbInst_destroy $decap
         incr removed
       } else {
         lappend kept $decap
       }
     }
-    dict set decaps $key $kept
+    dict set decaps $bucket $kept
   }
 }
 puts $report "decap cells removed for room: $removed"
+flush $report
 
 # Unchanged cells stay where they are while the new and resized ones are
 # legalised around them.
@@ -195,7 +199,7 @@ foreach inst $locked {
 check_placement
 
 # New wires for every net on a new, resized or moved cell
-set touched 0
+set touched {}
 set rerouted [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -203,7 +207,7 @@ foreach inst [$block getInsts] {
       && [dict get $routed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
     continue
   }
-  incr touched
+  lappend touched $inst
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} {
@@ -218,7 +222,84 @@ dict for {name net} $rerouted {
     odb::dbWire_destroy $wire
   }
 }
-puts $report "cells new, resized or moved: $touched; nets rerouted: [dict size $rerouted]"
+puts $report "cells new, resized or moved: [llength $touched]; nets rerouted: [dict size $rerouted]"
+
+# Nets routed on Metal1 and Metal2 over the place where a diode now sits
+# lose their wires. Left in place, they can cover every access point of its
+# pin, and the router stops with DRT-1231. Their global routes stay, so the
+# router lays them again inside the same guides.
+proc clear_wires_over {insts} {
+  set margin 300
+  set boxes {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+  set low_layers {Metal1 Metal2}
+  set decoder [odb::dbWireDecoder]
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
+    }
+    $decoder begin $wire
+    set layer ""
+    set previous ""
+    set hit 0
+    while {!$hit} {
+      set opcode [$decoder next]
+      if {$opcode == $odb::dbWireDecoder_END_DECODE} {
+        break
+      }
+      if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION
+          || $opcode == $odb::dbWireDecoder_SHORT} {
+        set layer [[$decoder getLayer] getName]
+        set previous ""
+        continue
+      }
+      if {$opcode == $odb::dbWireDecoder_VIA || $opcode == $odb::dbWireDecoder_TECH_VIA} {
+        set below $layer
+        set layer [[$decoder getLayer] getName]
+        if {$previous ne "" && ($below in $low_layers || $layer in $low_layers)} {
+          set hit [touches_box $boxes {*}$previous {*}$previous]
+        }
+        continue
+      }
+      if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+        set point [lrange [$decoder getPoint] 0 1]
+        if {$previous eq ""} {
+          set previous $point
+        }
+        if {$layer in $low_layers} {
+          set hit [touches_box $boxes {*}$previous {*}$point]
+        }
+        set previous $point
+      }
+    }
+    if {$hit} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  return $cleared
+}
+
+proc touches_box {boxes ax ay bx by} {
+  set x0 [expr {min($ax, $bx)}]
+  set x1 [expr {max($ax, $bx)}]
+  set y0 [expr {min($ay, $by)}]
+  set y1 [expr {max($ay, $by)}]
+  foreach box $boxes {
+    lassign $box box_x0 box_y0 box_x1 box_y1
+    if {$x1 >= $box_x0 && $x0 <= $box_x1 && $y1 >= $box_y0 && $y0 <= $box_y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
 flush $report
 
 global_route -end_incremental
@@ -241,18 +322,66 @@ proc unlock {locked} {
     $inst setPlacementStatus PLACED
   }
 }
+# Instances that the routed database did not have, nor the repairs above
+proc new_instances {known} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $known [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+proc add_known {known insts} {
+  foreach inst $insts {
+    dict set known [$inst getName] 1
+  }
+  return $known
+}
+
+set known [add_known $routed $touched]
 set locked [lock_placed]
 repair_antennas
 unlock $locked
 check_placement
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
-  -verbose 1
+set diodes [new_instances $known]
+set known [add_known $known $diodes]
+puts $report "diodes before routing: [llength $diodes]"
+
+# An incremental route of the new nets alone stopped twice with DRT-1231,
+# on a new clock buffer and then on an unchanged flop next to a new cell.
+# So every signal wire goes and the whole design is routed again in the
+# guides that it has, which the flow's own route passed clean.
+proc destroy_signal_wires {} {
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {![$net isSpecial] && $wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+destroy_signal_wires
+flush $report
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+  -drc_report_iter_step 5 -verbose 1]
+detailed_route {*}$route_args
+
+# Diodes still needed on the routed nets, routed incrementally. If that
+# route stops on a pin without access, the design is routed whole again.
 if {[check_antennas]} {
   set locked [lock_placed]
   repair_antennas
   unlock $locked
   check_placement
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+  set diodes [new_instances $known]
+  puts $report "diodes after routing: [llength $diodes]; nets cleared over them: [clear_wires_over $diodes]"
+  flush $report
+  if {[catch {detailed_route {*}$route_args} message]} {
+    puts $report "incremental route after antenna repair stopped ($message); routing whole again"
+    flush $report
+    destroy_signal_wires
+    detailed_route {*}$route_args
+  }
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 if {![design_is_routed]} {

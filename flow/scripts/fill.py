@@ -116,8 +116,8 @@ if part == "front":
         fill_top.shapes(fill.layer(*GATPOLY_FILL)).insert(gatpoly)
     print(f"front-end fill tiles: {count}", flush=True)
 else:
-    # One metal layer: squares of 2.0 um, then of 1.0 um (the kit's minimum
-    # fill width) in what is left, each at least 0.45 um from any metal of
+    # One metal layer: squares of 4.0 um, then of 2.0 and 1.0 um (the kit's
+    # minimum fill width) in what is left, each at least 0.45 um from any metal of
     # the layer, kit fill included, and kept off macros and pads. Each size
     # is tried on four grids, offset by half a pitch, so that squares also
     # find the narrow channels between wires.
@@ -127,7 +127,7 @@ else:
     nofill = layer((number, NOFILL_DATATYPE))
     margin = um(0.45)
     allowed_die = inside - large
-    counts = [0, 0]
+    counts = [0, 0, 0]
     for window in windows:
         around = window.enlarged(um(1.0), um(1.0))
         allowed = (allowed_die & pya.Region(window)) - pya.Region(top.begin_shapes_rec_touching(nofill, window))
@@ -137,7 +137,7 @@ else:
         metal += pya.Region(top.begin_shapes_rec_touching(filler, around))
         blocked = metal.sized(margin)
         whole = (pya.Region(window) - allowed).is_empty()
-        for index, size in enumerate((2.0, 1.0)):
+        for index, size in enumerate((4.0, 2.0, 1.0)):
             pitch = size + 0.45
             half = pitch / 2
             added = pya.Region()
@@ -150,6 +150,6 @@ else:
             fill_top.shapes(fill.layer(number, FILL_DATATYPE)).insert(added)
             blocked += added.sized(margin)
             counts[index] += added.count()
-    print(f"metal {number} fill squares: {counts[0]} of 2.0 um, {counts[1]} of 1.0 um", flush=True)
+    print(f"metal {number} fill squares: {counts[0]} of 4.0 um, {counts[1]} of 2.0 um, {counts[2]} of 1.0 um", flush=True)
 
 fill.write(output)

@@ -20,6 +20,11 @@ set_timing_derate -late 1.05 -net_delay
 
 # board
 set_input_transition 2.0 [all_inputs]
+# The tester drives clk with edges of 0.5 ns at most (integration notes).
+# The clk pad's falling edge is 1.1 ns slower from a 2 ns edge than from a
+# 0.5 ns one (slow corner), and the falling-edge spi_miso register is
+# clocked by it.
+set_input_transition 0.5 [get_ports clk]
 set_load 10.0 [all_outputs]
 
 # tester
