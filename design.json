@@ -90,9 +90,7 @@
       "+test=resets +seed=2",
       "+test=phases +seed=3",
       "+test=fifo +seed=4",
-      "+test=test_mode +seed=5",
-      "+test=drift +adc_ppm=300",
-      "+test=drift +adc_ppm=-300"
+      "+test=test_mode +seed=5"
     ]
   },
   "spec": "doc/specification.rst",

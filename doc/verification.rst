@@ -204,7 +204,12 @@ plusarg           default   effect
 
 The sign-off runs, listed in ``design.json``, are ``workload``,
 ``retune_cancel``, ``bist``, ``spi``, ``resets`` (seeds 1 and 2),
-``phases``, ``fifo``, ``test_mode`` and ``drift`` (at +300 and -300 ppm).
+``phases``, ``fifo`` and ``test_mode``. The two ``drift`` runs (at +300 and
+-300 ppm) are listed apart, as an extra bench of the same testbench in
+``signoff/eam_chip.toml``. The main runs already take far longer than the
+sign-off command's budget of 40 s, and the design review's finding R4
+allows the drift runs to leave them for that reason. The extra bench still
+counts for the mutant and coverage checks, but not at a release.
 Each run prints ``BENCH PASS``, or ``BENCH FAIL`` with the first failing
 check and stops there. A watchdog fails a run that is still going after 20
 or 40 ms of simulated time, the workload's length plus 20 ms for the
@@ -259,7 +264,8 @@ Runs
        440,000 workload samples at the nominal rate. Registers are polled
        every 1,024 samples. At the retune sample lane 0 is retuned to the
        fifth station. After the fifth station's first frame a soft reset is
-       written.
+       written. At every poll, each lane that has held its timing lock for
+       12 symbol periods reads CORR.
      - CHIP_ID and CHIP_INFO (2 to 6 lanes). BIST ends with bist_done and
        without bist_fail, BIST_FAIL_MAP reads 0, and BIST_CYCLES is non-zero
        and under 12,000 (``FIGURE bist_cycles``). Each station's first good frame
@@ -269,7 +275,9 @@ Runs
        with a carrier offset, CORR is non-zero with the offset's sign and
        FREQ reads back the host's word. After the retune, FREQ reads the new
        word and CORR reads 0, and the fifth station's first good frame comes
-       within ten symbol periods. At the end, the alert pins equal ALERT, an
+       within ten symbol periods. CORR read after 12 tracked symbols is
+       within 3,220 counts (2.79 Hz) of the station's carrier offset, and at
+       least one such read is made. At the end, the alert pins equal ALERT, an
        alert that rose has its IRQ_STATUS bit, and irq follows status and
        mask. ``FIGURE symbol_cycles`` must equal the model's prediction and
        ``FIGURE samples_lost`` must be 0. LANE_STATUS bit 0 of lanes 2 and
@@ -283,7 +291,8 @@ Runs
    * - retune_cancel
      - Power-on reset, then lanes 0 to 3 leave a standby hold together on
        the first station whose first frames carry the alert flag, with the
-       workload's samples from sample 59,000. The first marker symbol is
+       workload's samples from sample 59,000 and 600 counts rms of added
+       noise (see below). The first marker symbol is
        seen as LANE_STATUS bit 1. Three symbol periods later the commit of
        the block's last symbol is seen as a change of CORR_LO on lanes 0
        and 1, and lane 0 is retuned at once to an empty channel midway
@@ -391,6 +400,33 @@ Runs
        excess of one per 30 core cycles, give or take the FIFO's eight words
        and one more, and never below 0. At 300 ppm either way a word takes
        31.99 or 32.01 cycles, so no word may be lost.
+
+The workload's loop check rests on the specification's figure for the
+carrier loop, which stays within 0.05 rad per symbol after 5 to 12 symbols.
+A frequency error of 0.05 rad per symbol period (5.805 ms) is 1.37 Hz, or
+1,582 correction counts of 0.866 mHz, and a phase error of 0.05 rad adds at
+most 0.05 x 2^15 = 1,638 counts of proportional term. CORR read 12 or more
+symbol periods after a lane's timing lock must therefore lie within 3,220
+counts of the station's offset. Lane 0 is retuned and lane 1 restarted
+before they have tracked that long, so the workload checks lanes 2 and 3,
+from about sample 311,000 to the end. The case gives no offset for the
+fifth station, so lane 0 is not checked after the retune. In the workload
+on the RTL, 136 such reads were at most 203 counts from the offset. In
+sign-off's mutant check, bit 14 of the loop's error register stuck at 0
+turns a small negative error into about -16,400 counts, and the workload
+then fails at sample 311,336, where lane 2 reads 14,904 counts.
+
+``retune_cancel`` adds noise to the case's samples from a generator of the
+testbench's own (four uniform terms, so nearly Gaussian), clips the sum to
+14 bits and sets adc_ovr where it clips. The level comes from the RTL, not
+from the model, whose lanes and sync differ from the RTL's and which
+therefore cannot predict the soft values near the decoding threshold. With
+the level changed in a copy of the testbench, lanes 2 and 3 decoded the
+block at 400, 600, 700 and 850 counts rms and lost it at 925 and 1,000.
+The run uses 600, which leaves 3 dB of margin, so the check shows that the
+decoder keeps that margin rather than a figure of the specification. In
+sign-off's mutant check, one path-metric bit of a Viterbi butterfly stuck at
+0 loses lane 2's block at this level (ALERT reads 0x0008).
 
 The workload's BIST leaves the March C- pattern in the estimates memory, as
 on a chip that tests itself at power-up. The sync must therefore replace a

@@ -50,6 +50,13 @@ module eam_chip_tb;
   // 80th ADC edge disables it in the cycle of its first ring write
   localparam int GATED_WRITE_OFFSET = 925;
 
+  // A tracked loop stays within 0.05 rad a symbol after 12 symbols. That is
+  // 1,582 counts of frequency error and at most 1,638 counts of proportional
+  // term (0.05 x 2^15), so CORR stays within 3,220 counts of the offset.
+  localparam real CORRECTION_HZ = 3720937.5 / 4294967296.0;
+  localparam int LOOP_SETTLE_SAMPLES = 12 * SYMBOL_SAMPLES;
+  localparam int LOOP_TOLERANCE = 3220;
+
   // Lane start: sample_valid to ring write, then the search service. A lane
   // disabled HELD_OFFSET cycles after its 80th sample has taken 19 more.
   localparam int SEARCH_CYCLES = 1264;
@@ -71,6 +78,10 @@ module eam_chip_tb;
   localparam int CANCEL_QUIET_CYCLES = 5 * DECODE_CYCLES;
   localparam logic [31:0] EMPTY_CHANNEL_WORDS = 32'd57713510;  // 50 kHz
   localparam int MARKER_COMMITS_CYCLES = 4 * SERVICE_CYCLES + 1000;
+
+  // The RTL decodes the block with up to 850 counts rms of added noise and
+  // loses it at 925, so this level leaves 3 dB of decoding margin
+  localparam real CANCEL_NOISE_RMS = 600.0;
 
   // Lane 3's service starts when lane 2 commits and equalizes from about
   // cycle 2,170 to 2,690. The commit is seen 190 to 570 cycles late.
@@ -224,8 +235,27 @@ module eam_chip_tb;
     -> adc_sample;
   end
 
+  // Channel noise on the case's samples, from a generator of its own so that
+  // the other random choices do not move. Four uniform terms give nearly
+  // Gaussian noise with an rms of 2,364.8 before scaling.
+  real noise_rms;
+  logic [31:0] noise_state;
+
+  function automatic int noise_sample();
+    int sum;
+    sum = 0;
+    for (int k = 0; k < 4; k++) begin
+      noise_state = noise_state ^ (noise_state << 13);
+      noise_state = noise_state ^ (noise_state >> 17);
+      noise_state = noise_state ^ (noise_state << 5);
+      sum = sum + int'(noise_state[11:0]);
+    end
+    return $rtoi((sum - 8190) * noise_rms / 2364.8);
+  endfunction
+
   function automatic void drive_sample();
     logic [15:0] word;
+    int value;
     word = {2'b00, 14'($urandom)};
     if (stream_on) begin
       if (stream_index >= sample_count && stream_loop)
@@ -235,6 +265,14 @@ module eam_chip_tb;
       else
         stream_ended = 1;
       stream_index = stream_index + 1;
+      if (noise_rms > 0.0) begin
+        value = int'($signed(word[13:0])) + noise_sample();
+        if (value > 8191 || value < -8192) begin
+          word[14] = 1'b1;
+          value = (value > 8191) ? 8191 : -8192;
+        end
+        word[13:0] = 14'(value);
+      end
     end
     adc_data = word[13:0];
     case (ovr_mode)
@@ -810,6 +848,32 @@ module eam_chip_tb;
                      lane, int'((earliest - $realtime) / period_ns)));
   endtask
 
+  // Loop correction of a lane tracked for 12 symbols against its carrier offset
+  int loop_checks;
+  int loop_worst;
+  int tracked_from [0:5];
+
+  task automatic check_loop(input int lane, input int offset_hz);
+    logic [15:0] status;
+    logic [31:0] correction;
+    int error;
+    reg_read(station_reg(lane, LANE_STATUS), status);
+    if (status[0] !== 1'b1)
+      tracked_from[lane] = -1;
+    else if (tracked_from[lane] < 0)
+      tracked_from[lane] = stream_index;
+    if (tracked_from[lane] >= 0 && stream_index >= tracked_from[lane] + LOOP_SETTLE_SAMPLES) begin
+      read_correction(lane, correction);
+      error = $signed(correction) - $rtoi(offset_hz / CORRECTION_HZ);
+      loop_checks++;
+      if (error > loop_worst || -error > loop_worst)
+        loop_worst = (error < 0) ? -error : error;
+      if (error > LOOP_TOLERANCE || error < -LOOP_TOLERANCE)
+        fail($sformatf("lane %0d: CORR 0x%08h at sample %0d, %0d counts from its carrier offset of %0d Hz after %0d symbols of tracking (%0d allowed)",
+                       lane, correction, stream_index, error, offset_hz, (stream_index - tracked_from[lane]) / SYMBOL_SAMPLES, LOOP_TOLERANCE));
+    end
+  endtask
+
   // Workload: four stations from a cold start, then a retune of lane 0
   task automatic run_workload();
     int predicted;
@@ -841,8 +905,11 @@ module eam_chip_tb;
     if (stations > lanes)
       fail($sformatf("the workload has %0d stations for %0d lanes", stations, lanes));
     offsets = 0;
+    loop_checks = 0;
+    loop_worst = 0;
     for (int i = 0; i < stations; i++) begin
       seen[i] = 0;
+      tracked_from[i] = -1;
       if (station_word(i, 6) != 0)
         offsets++;
     end
@@ -924,12 +991,18 @@ module eam_chip_tb;
         reg_write(station_reg(0, FREQ_LO), expected[4] & 32'hFFFF);
         retune_index = stream_index;
         retuned = 1;
+        tracked_from[0] = -1;
         check_freq(0, expected[4], "retune");
         read_correction(0, correction);
         if (correction !== 32'd0)
           fail($sformatf("retune: CORR of lane 0 reads 0x%08h after the host's write", correction));
         $display("lane 0 retuned to station id 0x%04h at sample %0d", expected[5] & 16'hFFFF, retune_index);
       end
+
+      // Lane 0's new station has no offset in the case
+      for (int i = 0; i < stations; i++)
+        if (i > 0 || !retuned)
+          check_loop(i, $signed(station_word(i, 6)));
 
       // Poll for first good frames
       for (int i = 0; i < stations; i++) begin
@@ -984,12 +1057,17 @@ module eam_chip_tb;
         skipped = {skipped, "lock times of lanes 2 and 3, "};
       if (!retuned)
         skipped = {skipped, "retune of lane 0, "};
-      skipped = {skipped, "first frame of the fifth station, soft reset at the end, end flags, SYMBOL_CYCLES, SAMPLES_LOST"};
+      skipped = {skipped, "first frame of the fifth station, loop corrections after 12 symbols of tracking, soft reset at the end, end flags, SYMBOL_CYCLES, SAMPLES_LOST"};
       $display("power window: the stream stopped %0d ms after its start, at sample %0d. Not checked: %s",
                power_ms, stream_index, skipped);
       stream_on = 0;
       return;
     end
+
+    $display("loop corrections: %0d reads after 12 symbols of tracking, at most %0d counts from the offset (%0d allowed)",
+             loop_checks, loop_worst, LOOP_TOLERANCE);
+    if (loop_checks == 0)
+      fail("bench: no lane tracked for 12 symbols, so no loop correction was checked");
 
     // The last soft values were the fifth station's block, and a soft reset
     // now reports no frame and keeps the results
@@ -1100,6 +1178,7 @@ module eam_chip_tb;
     ovr_mode = 0;
     stream_loop = 0;
     stream_index = CANCEL_START;
+    noise_rms = CANCEL_NOISE_RMS;
     stream_on = 1;
     reg_write(CONTROL, 16'h0002);
     for (int lane = 0; lane < kept; lane++)
@@ -1889,6 +1968,8 @@ module eam_chip_tb;
     spi_cs_rise_ns = -1.0e6;
     spi_t24_ns = 0.0;
     spi_jitter = 1;
+    noise_rms = 0.0;
+    noise_state = 32'h2545F491;
     hold_drops = -1;
     short_loaded = 0;
     watchdog_armed = 0;
