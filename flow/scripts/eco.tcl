@@ -125,12 +125,17 @@ foreach net $clock_nets {
   puts $report "clock net [$net getName]: $slow_pins slow clock pins, [llength $far] far loads behind a buffer"
 }
 
-# slew, capacitance and fanout, then setup
+# slew, capacitance and fanout, then setup and hold
+# A new net has no parasitics until it is routed, so the repairs size its
+# driver against its pins alone. A sg13g2_buf_1 chosen that way for a
+# fanout split of the BIST port-B net drove 0.38 pF once routed, in 1.8 ns,
+# and setup fell to -1.80 ns, so the two smallest buffers are left out.
+# Every net is routed again afterwards, which took the worst fast-corner
+# hold from +0.062 to -0.012 ns, hence the margin.
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
-if {[sta::worst_slack -min -corner fast] < 0 || [sta::worst_slack -min -corner slow] < 0} {
-  repair_timing -hold -hold_margin 0.05
-}
+repair_timing -hold -hold_margin 0.1
 
 # Decap cells near a new or resized cell are removed to give the legaliser
 # room: 10 um either side and one row above and below. Inserted buffers sit
