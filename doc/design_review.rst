@@ -88,7 +88,9 @@ the plusargs of ``design.json`` and of the extra bench in
        exceptions pass in scan); the whole run on the routed pass: hold met
        in scan at the slow, typical and fast corners, six lockup latches
        listed (``runs/second_pass.rst``); no unconstrained endpoint in the
-       trial pass's constrained check (``runs/first_route.rst``)
+       trial pass's constrained check (``runs/first_route.rst``). After the
+       ECO stage routed every net again, hold in scan misses by 0.066 ns on
+       4 scan inputs at the fast corner (open, ``runs/eco_pass.rst``)
    * - R7
      - Nothing keeps MEN and BIST_MEN low around a BIST_EN edge, as the SRAM
        datasheet asks.
@@ -132,9 +134,10 @@ the plusargs of ``design.json`` and of the extra bench in
      - Outputs use sg13g2_IOPadOut16mA and the pad pins are listed under
        ``[[timing.macro_pin]]`` with the board-load reason.
      - signoff timing and electrical items in the whole run: the 17 pad
-       pins under ``[[timing.macro_pin]]`` held to their tables; spi_miso's
-       scan-mode output setup misses by 2.77 ns behind its 10 pF pad (open,
-       ``runs/second_pass.rst``)
+       pins under ``[[timing.macro_pin]]`` held to their tables. spi_miso's
+       scan-mode output setup missed by 2.77 ns behind its 10 pF pad on the
+       second pass, and is met on the ECO pass with the tester strobing it
+       against the falling edge (``runs/eco_pass.rst``)
    * - R12
      - The first floorplan's coordinates collide.
      - minor

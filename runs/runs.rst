@@ -12,6 +12,7 @@ placement, setup repair  0db675f  place repair    +0.01     0.00      not run  n
 trial route              35f332a  GDS, signoff    -0.26     -0.33     -0.49    0         0 (DRT)  routed, 3.86 m wire
 second pass              9be943c  GDS, signoff    see rec.  see rec.  see rec. 0         0 (DRT)  routed, 3.89 m wire
 third pass, no ECO       b6ea327  GDS, part       -0.16     -0.16     +0.07    0         0 (DRT)  routed, 3.81 m wire
+third pass, ECO stage    b6ea327  GDS, part       -1.80     -4.69     -0.07    0         0 (DRT)  routed, 3.81 m wire
 =======================  =======  ==============  ========  ========  =======  ========  =======  ==============================
 
 Records: ``lane_size.rst`` (first synthesis and the lane), ``station0_loop.rst``
@@ -19,10 +20,12 @@ Records: ``lane_size.rst`` (first synthesis and the lane), ``station0_loop.rst``
 ``clock_tree.rst`` (the clock tree and its gated branches),
 ``first_route.rst`` (the trial routed pass and what its sign-off found),
 ``second_pass.rst`` (the routed pass of the frozen RTL), ``rtl_freeze.rst``,
-``third_pass.rst`` (decap cells, the ECO stage and the project's fill).
+``third_pass.rst`` (decap cells, the ECO stage and the project's fill),
+``eco_pass.rst`` (the ECO stage run on the third pass).
 The trial's WNS, TNS and hold are sign-off's, func mode at the slow corner
 (setup) and all modes at the slow corner (hold), on the first clock tree. WNS and TNS of
 the placements are at the slow corner with ideal clocks and estimated
 parasitics; the repaired figure is the func mode's SDC. A global route of a
 placement from the same RTL by the flow's FastRoute gave 0 overflow; it was
-not repeated on 0db675f.
+not repeated on 0db675f. The ECO stage's row is sign-off's, setup in func
+mode at the slow corner and hold at the fast corner, where it is worst.
