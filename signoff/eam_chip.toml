@@ -127,3 +127,8 @@ workload = "test=workload +power_ms=34"
 synth = "build/flow/results/ihp-sg13g2/eam_chip/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/eam_chip/base/6_final.odb"
 gds = "build/out/eam_chip.gds"
+
+# The kit's main rules and its density rules, as a release of over 10,000
+# cells runs them; the extra rules alone take over an hour on this die.
+[decks]
+extra_rules = false

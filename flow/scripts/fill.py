@@ -17,6 +17,8 @@ ACTIV_FILL = (1, 22)
 GATPOLY_FILL = (5, 22)
 FILL_DATATYPE = 22
 NOFILL_DATATYPE = 23
+CHANNEL_CELL = 5.0
+CHANNEL_GAP = 0.6
 
 layout = pya.Layout()
 layout.read(input)
@@ -127,7 +129,8 @@ else:
     nofill = layer((number, NOFILL_DATATYPE))
     margin = um(0.45)
     allowed_die = inside - large
-    counts = [0, 0, 0]
+    counts = [0, 0, 0, 0]
+    area = 0.0
     for window in windows:
         around = window.enlarged(um(1.0), um(1.0))
         allowed = (allowed_die & pya.Region(window)) - pya.Region(top.begin_shapes_rec_touching(nofill, window))
@@ -150,6 +153,35 @@ else:
             fill_top.shapes(fill.layer(number, FILL_DATATYPE)).insert(added)
             blocked += added.sized(margin)
             counts[index] += added.count()
-    print(f"metal {number} fill squares: {counts[0]} of 4.0 um, {counts[1]} of 2.0 um, {counts[2]} of 1.0 um", flush=True)
+        # Channels: what is left of the free room, cut into cells of at most
+        # 5.0 um (the kit's largest fill width) by 0.6 um gaps, and opened by
+        # 0.5 um so that every remaining shape is at least 1.0 um wide. This
+        # reaches the runs of free tracks between wires that no grid of
+        # squares meets. They keep the margin from the window's edge, so that
+        # no piece touches one of the next window.
+        room = pya.Region(window.enlarged(-margin, -margin)) - blocked
+        if not whole:
+            room &= allowed
+        if room.is_empty():
+            continue
+        cuts = pya.Region()
+        cell = um(CHANNEL_CELL)
+        gap = um(CHANNEL_GAP)
+        pitch = cell + gap
+        for x in range((window.left // pitch) * pitch + cell, window.right, pitch):
+            cuts.insert(pya.Box(x, window.bottom, x + gap, window.top))
+        for y in range((window.bottom // pitch) * pitch + cell, window.top, pitch):
+            cuts.insert(pya.Box(window.left, y, window.right, y + gap))
+        pieces = (room - cuts).sized(-um(0.5)).sized(um(0.5)) & (room - cuts)
+        # The opening can leave two pieces meeting at a corner, too narrow
+        # or too close there: such pieces go.
+        faults = pieces.width_check(um(1.0)).polygons(um(0.01))
+        faults += pieces.space_check(margin).polygons(um(0.01))
+        pieces = pieces.not_interacting(faults)
+        fill_top.shapes(fill.layer(number, FILL_DATATYPE)).insert(pieces)
+        area += pieces.area() * dbu * dbu
+        counts[3] += pieces.count()
+    print(f"metal {number} fill squares: {counts[0]} of 4.0 um, {counts[1]} of 2.0 um, {counts[2]} of 1.0 um; "
+          f"channel pieces: {counts[3]} ({area:.0f} um2)", flush=True)
 
 fill.write(output)
