@@ -213,7 +213,20 @@ counts for the mutant and coverage checks, but not at a release.
 Each run prints ``BENCH PASS``, or ``BENCH FAIL`` with the first failing
 check and stops there. A watchdog fails a run that is still going after 20
 or 40 ms of simulated time, the workload's length plus 20 ms for the
-workload, and nine symbol periods (52 ms) for ``retune_cancel``.
+workload, and nine symbol periods (52 ms) for ``retune_cancel``. It looks
+at the time every 0.1 ms, so it fires at most 0.1 ms late.
+
+The bench waits on only three events (an ADC edge, the ADC clock's run
+flag and a numbered SCK edge), counts core clock edges from the time, and
+sets test_mode, scan_en and scan_in from a process of its own, since
+Verilator evaluates every waited event, and the logic behind pins that a
+delayed process writes, at each of its steps. In side-by-side runs on this
+machine this took the workload from about 100 s to about 64 s of wall time,
+with the same messages and figures. A profile of the workload then put
+about 5% of the time in the bench; the rest is the RTL (the halfband and
+CIC shift rings of the four lanes about 28%, the gated clocks' scheduling
+about 15%, sync's per-lane arrays 7%, the SRAM models 6%). So the main
+runs stay well over 40 s (119 s in one sign-off run on a loaded machine).
 
 The testbench acts as the board and the host.
 

@@ -108,6 +108,25 @@ module eam_chip_tb;
   wire bist_fail;
   wire [3:0] scan_out;
 
+  // Test pins are set by a process of their own, so the chip logic that
+  // reads them runs when they change and not after every delay in the bench
+  logic test_mode_level;
+  logic scan_en_level;
+  logic [3:0] scan_in_level;
+  event test_pins_set;
+
+  initial begin
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 4'h0;
+  end
+
+  always @(test_pins_set) begin
+    test_mode = test_mode_level;
+    scan_en = scan_en_level;
+    scan_in = scan_in_level;
+  end
+
   eam_chip dut (
     .adc_data(adc_data),
     .adc_dclk(adc_dclk),
@@ -162,8 +181,8 @@ module eam_chip_tb;
   real spi_cs_rise_ns;
   real spi_t24_ns;
   bit spi_jitter;
-  event spi_edge8;
-  event spi_edge24;
+  event spi_edge;
+  int spi_edge_number;
 
   // Register shadow for the RW fields
   logic [15:0] shadow [0:127];
@@ -177,18 +196,26 @@ module eam_chip_tb;
     $finish;
   endtask
 
+  // The simulator checks every event or level that a process can wait on at
+  // each of its steps, waited on or not, so the bench waits on few of them.
+  // The watchdog looks at the time every 0.1 ms instead.
+  localparam real WATCHDOG_STEP_NS = 1.0e5;
   real watchdog_ns;
+  real watchdog_end_ns;
   bit watchdog_armed;
 
   task automatic start_watchdog(input real limit_ns);
     watchdog_ns = limit_ns;
+    watchdog_end_ns = $realtime + limit_ns;
     watchdog_armed = 1;
   endtask
 
   initial begin : watchdog
-    wait (watchdog_armed);
-    #(watchdog_ns);
-    fail($sformatf("watchdog: test %s still running after %0.3f ms", test_name, watchdog_ns / 1.0e6));
+    forever begin
+      #(WATCHDOG_STEP_NS);
+      if (watchdog_armed && $realtime >= watchdog_end_ns)
+        fail($sformatf("watchdog: test %s still running after %0.3f ms", test_name, watchdog_ns / 1.0e6));
+    end
   end
 
   // Pin events timed by the checks
@@ -201,38 +228,45 @@ module eam_chip_tb;
   always @(posedge bist_done)
     bist_done_rise_ns = $realtime;
 
-  // Core clock
+  // Core clock, rising at odd multiples of its half period from time 0. The
+  // half period is rounded to the time precision as the delay is, so rising
+  // edges can be counted from the time alone.
+  real clk_half_ns;
+
   task automatic cycles(input int count);
-    repeat (count) @(posedge clk);
+    real period;
+    real next_rise;
+    if (count > 0) begin
+      period = 2.0 * clk_half_ns;
+      next_rise = clk_half_ns + period * ($floor(($realtime - clk_half_ns + 0.0005) / period) + 1.0);
+      #(next_rise + (count - 1) * period - $realtime);
+    end
   endtask
 
-  // ADC clock, stopped and started by adc_run between whole periods
+  // ADC clock, stopped and started by adc_run between whole periods. The
+  // data change after each rising edge, as the board drives them.
+  event adc_edge;
+
   initial begin : adc_clock
+    real half;
+    real drive;
     adc_dclk = 1'b0;
     forever begin
       wait (adc_run);
       #(adc_half_ns);
       if (adc_run) begin
+        half = adc_half_ns;
+        drive = adc_drive_ns;
         adc_dclk = 1'b1;
-        #(adc_half_ns);
+        adc_edges = adc_edges + 1;
+        adc_rise_ns = $realtime;
+        -> adc_edge;
+        #(drive);
+        drive_sample();
+        #(half - drive);
         adc_dclk = 1'b0;
       end
     end
-  end
-
-  // ADC data, changed after each rising edge as the board does
-  // Waits below loop on these events: Verilator re-evaluates a wait on a task's
-  // own variables at every time step, which costs more than the chip.
-  event adc_edge;
-  event adc_sample;
-
-  always @(posedge adc_dclk) begin
-    adc_edges = adc_edges + 1;
-    adc_rise_ns = $realtime;
-    -> adc_edge;
-    #(adc_drive_ns);
-    drive_sample();
-    -> adc_sample;
   end
 
   // Channel noise on the case's samples, from a generator of its own so that
@@ -313,8 +347,14 @@ module eam_chip_tb;
   // A transfer that test mode interrupts has scan data and clk on its MISO flop
   bit test_mode_in_transfer;
 
-  always @(posedge test_mode)
-    test_mode_in_transfer = 1;
+  task automatic set_test_pins(input logic mode, input logic enable, input logic [3:0] data);
+    test_mode_level = mode;
+    scan_en_level = enable;
+    scan_in_level = data;
+    if (mode)
+      test_mode_in_transfer = 1;
+    -> test_pins_set;
+  endtask
 
   // SPI mode 0 transfer of up to 24 clocks; fewer cuts it short
   task automatic spi_xfer(input bit write, input logic [6:0] addr, input logic [15:0] wdata,
@@ -341,11 +381,11 @@ module eam_chip_tb;
         fail($sformatf("spi_miso is %b at rising edge %0d of a %s of 0x%02h, where no read value is shifted",
                        spi_miso, k, write ? "write" : "read", addr));
       spi_sck = 1'b1;
-      if (k == 8)
-        -> spi_edge8;
-      if (k == 24) begin
+      if (k == 24)
         spi_t24_ns = $realtime;
-        -> spi_edge24;
+      if (k == 8 || k == 24) begin
+        spi_edge_number = k;
+        -> spi_edge;
       end
       #(SPI_HALF_NS);
       spi_sck = 1'b0;
@@ -357,6 +397,13 @@ module eam_chip_tb;
     spi_cs_n = 1'b1;
     spi_mosi = 1'b0;
     spi_cs_rise_ns = $realtime;
+  endtask
+
+  // Rising edge 8 or 24 of the next transfer
+  task automatic spi_edge_wait(input int number);
+    do
+      @(spi_edge);
+    while (spi_edge_number != number);
   endtask
 
   task automatic reg_write(input logic [6:0] addr, input logic [15:0] value);
@@ -611,7 +658,7 @@ module eam_chip_tb;
     start = tuner_gain;
     target = adc_edges + samples;
     while (adc_edges < target && tuner_gain === start)
-      @(adc_edge or tuner_gain);
+      @(adc_edge);
     if (tuner_gain !== start)
       fail($sformatf("%s: tuner_gain moved from %0d to %0d, so over-range samples reached the AGC", when, start, tuner_gain));
   endtask
@@ -622,7 +669,7 @@ module eam_chip_tb;
     start = tuner_gain;
     target = adc_edges + samples;
     while (adc_edges < target && tuner_gain === start)
-      @(adc_edge or tuner_gain);
+      @(adc_edge);
     if (tuner_gain !== start - 4'd1)
       fail($sformatf("%s: tuner_gain is %0d after %0d over-range samples, expected a step down from %0d",
                      when, tuner_gain, samples, start));
@@ -739,15 +786,10 @@ module eam_chip_tb;
   endtask
 
   task automatic bist_wait(input string when);
-    fork
-      begin
-        fork
-          @(posedge bist_done);
-          #(BIST_LIMIT * period_ns);
-        join_any
-        disable fork;
-      end
-    join
+    real start;
+    start = $realtime;
+    while (bist_done_rise_ns <= start && $realtime < start + BIST_LIMIT * period_ns)
+      cycles(1);
     if (bist_done !== 1'b1 || bist_fail !== 1'b0)
       fail($sformatf("%s: bist_done %b bist_fail %b after BIST", when, bist_done, bist_fail));
   endtask
@@ -965,7 +1007,7 @@ module eam_chip_tb;
       if (window_index < next)
         next = window_index;
       while (stream_index < next && !stream_ended)
-        @(adc_sample);
+        @(adc_edge);
       if (stream_ended)
         fail($sformatf("the workload's %0d samples ran out", sample_count));
       if (stream_index >= poll_at)
@@ -1344,15 +1386,8 @@ module eam_chip_tb;
       ovr_mode = 1;
     end
 
-    fork
-      begin
-        fork
-          wait (irq === 1'b1);
-          #(start + (BIST_LIMIT + 100) * period_ns - $realtime);
-        join_any
-        disable fork;
-      end
-    join
+    while (irq !== 1'b1 && $realtime < start + (BIST_LIMIT + 100) * period_ns)
+      cycles(1);
     if (irq !== 1'b1)
       fail($sformatf("%s: no end of BIST within %0d cycles", when, BIST_LIMIT + 100));
     done_at = (bist_done_rise_ns > start) ? bist_done_rise_ns : $realtime;
@@ -1499,12 +1534,11 @@ module eam_chip_tb;
     fork
       spi_xfer(1'b1, IRQ_MASK, 16'h0105, 24, unused);
       begin
-        @(spi_edge8);
+        spi_edge_wait(8);
         #($urandom_range(1200, 1600) * 1.0);
         apply_reset(RESET_NS);
       end
     join
-    wait (rst_n === 1'b1);
     first_access(when);
     check_outputs_idle(when);
   endtask
@@ -1571,7 +1605,7 @@ module eam_chip_tb;
     shadow_write(CONTROL, 16'h0002);
     if (standby !== 1'b1)
       fail($sformatf("%s: standby pin low after CONTROL standby", when));
-    @(posedge clk);
+    cycles(1);
     #(1.0);
     rst_n = 1'b0;
     #(2.0);
@@ -1648,12 +1682,11 @@ module eam_chip_tb;
         spi_xfer(1'b1, IRQ_MASK, 16'h0107, 1, unused);
       end
       begin
-        @(spi_edge24);
+        spi_edge_wait(24);
         cycles($urandom_range(1, 12));
         apply_reset(RESET_NS);
       end
     join
-    wait (rst_n === 1'b1);
     first_access("resets together");
     check_outputs_idle("resets together");
     check_registers(1, 0, "resets together");
@@ -1675,7 +1708,7 @@ module eam_chip_tb;
       string when;
       offset = (n < 8) ? n : 8 + 4 * (n - 8);
       when = $sformatf("rst_n %0d cycles after adc_dclk rose", offset);
-      @(posedge adc_dclk);
+      @(adc_edge);
       #((offset + $urandom_range(0, 99) / 100.0) * period_ns);
       apply_reset(RESET_NS);
       first_access(when);
@@ -1693,7 +1726,7 @@ module eam_chip_tb;
       fork
         spi_xfer(1'b1, CONTROL, 16'h0002, 24, unused);
         begin
-          @(spi_edge24);
+          spi_edge_wait(24);
           #((offset + $urandom_range(0, 99) / 100.0) * period_ns);
           apply_reset(RESET_NS);
         end
@@ -1711,7 +1744,7 @@ module eam_chip_tb;
       fork
         spi_xfer(1'b0, IRQ_MASK, 16'h0000, 24, value);
         begin
-          @(spi_edge8);
+          spi_edge_wait(8);
           #((offset + $urandom_range(0, 99) / 100.0) * period_ns);
           apply_reset(2.2 * RESET_NS);
         end
@@ -1815,14 +1848,14 @@ module eam_chip_tb;
 
     // Flush after soft resets and after BIST at two phases
     for (int n = 0; n < 8; n++) begin
-      @(posedge adc_dclk);
+      @(adc_edge);
       #((4 * n + $urandom_range(0, 99) / 100.0) * period_ns);
       soft_reset($sformatf("soft reset %0d", n));
     end
     reg_write(IRQ_MASK, 16'h0100);
     bist_once(1, 0, "BIST flush, adc_dclk stopped", first);
     bist_once(0, first, "BIST flush, first phase", first);
-    @(posedge adc_dclk);
+    @(adc_edge);
     #(adc_period_ns / 2.0 + $urandom_range(0, 99) / 100.0 * period_ns);
     bist_once(0, first, "BIST flush, second phase", first);
     reg_write(IRQ_MASK, 16'h0000);
@@ -1850,19 +1883,17 @@ module eam_chip_tb;
         spi_xfer(1'b1, CONTROL, 16'h0002, 24, unused);
         begin
           #(700.0);
-          wait (adc_dclk === 1'(1 - n));
-          #(20.0);
-          test_mode = 1'b1;
-          scan_en = 1'(n);
+          @(adc_edge);
+          #(n * adc_half_ns + 20.0);
+          set_test_pins(1'b1, 1'(n), 4'h0);
           repeat (300) begin
-            @(negedge clk);
-            scan_in = 4'($urandom);
+            cycles(1);
+            #(clk_half_ns);
+            set_test_pins(1'b1, 1'(n), 4'($urandom));
           end
-          wait (adc_dclk === 1'(1 - n));
-          #(20.0);
-          test_mode = 1'b0;
-          scan_en = 1'b0;
-          scan_in = 4'h0;
+          @(adc_edge);
+          #(n * adc_half_ns + 20.0);
+          set_test_pins(1'b0, 1'b0, 4'h0);
         end
       join
       cycles(20);
@@ -1950,9 +1981,6 @@ module eam_chip_tb;
     spi_sck = 1'b0;
     spi_cs_n = 1'b1;
     spi_mosi = 1'b0;
-    test_mode = 1'b0;
-    scan_en = 1'b0;
-    scan_in = 4'h0;
     failed = 0;
     lanes = 4;
     stations = 0;
@@ -1997,8 +2025,9 @@ module eam_chip_tb;
     adc_set_period(adc_period_ns);
     $display("test %s, seed %0d, core clock %0.3f ns, adc_dclk %0.3f ns", test_name, seed, period_ns, adc_period_ns);
 
+    clk_half_ns = $rtoi(period_ns * 500.0 + 0.5) / 1000.0;
     fork
-      forever #(period_ns / 2.0) clk = ~clk;
+      forever #(clk_half_ns) clk = ~clk;
     join_none
     adc_run = 1;
 
