@@ -64,11 +64,13 @@ if {[file readable $spef_file]} {
     finish {macro slack check}
   }
   sta::set_path_divider /
+  set spef_read 1
   set caveat ""
   puts "parasitics $spef_file"
 } else {
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
   estimate_parasitics -placement
+  set spef_read 0
   set caveat ", estimate"
   puts "note: no SPEF at $spef_file, so parasitics are estimated from placement and every slack below is an estimate"
 }
@@ -87,6 +89,17 @@ if {$ideal} {
   set_propagated_clock [all_clocks]
 }
 set_operating_conditions -analysis_type on_chip_variation
+
+# A net whose name the SPEF reader cannot match keeps no wires, and its
+# paths would read too fast.
+if {$spef_read} {
+  with_output_to_variable annotation {report_parasitic_annotation}
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> missing]} {
+    result parasitics 0 "no count of unannotated drivers in: $annotation"
+  } else {
+    result parasitics [expr {$missing == 0}] "$missing drivers without parasitics from $spef_file"
+  }
+}
 # The three clocks share no period. Their crossings are bounded by
 # set_max_delay, so the timer's warning on each search is left out.
 suppress_message STA 1010

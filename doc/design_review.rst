@@ -88,9 +88,11 @@ the plusargs of ``design.json`` and of the extra bench in
        exceptions pass in scan); the whole run on the routed pass: hold met
        in scan at the slow, typical and fast corners, six lockup latches
        listed (``runs/second_pass.rst``); no unconstrained endpoint in the
-       trial pass's constrained check (``runs/first_route.rst``). After the
-       ECO stage routed every net again, hold in scan misses by 0.066 ns on
-       4 scan inputs at the fast corner (open, ``runs/eco_pass.rst``)
+       trial pass's constrained check (``runs/first_route.rst``). In the
+       whole run of the third pass, sdc, constrained and exceptions pass in
+       scan, and hold in scan misses by 0.067 ns on 3 flop inputs at the
+       fast corner, the worst behind a clock buffer of the ECO stage (open,
+       ``runs/full_signoff.rst``)
    * - R7
      - Nothing keeps MEN and BIST_MEN low around a BIST_EN edge, as the SRAM
        datasheet asks.
@@ -127,7 +129,9 @@ the plusargs of ``design.json`` and of the extra bench in
      - hold into the macro pins after the clock tree: +0.35 ns slow, +0.10 ns
        fast, with 1,589 hold cells inserted in the whole design; hold met
        at every corner in the whole run (``runs/clock_tree.rst``,
-       ``runs/second_pass.rst``)
+       ``runs/second_pass.rst``); in the whole run of the third pass the
+       hold misses are at flop scan inputs, none at a macro pin
+       (``runs/full_signoff.rst``)
    * - R11
      - A 10 pF board load exceeds every output pad's max_capacitance.
      - minor
@@ -137,7 +141,9 @@ the plusargs of ``design.json`` and of the extra bench in
        pins under ``[[timing.macro_pin]]`` held to their tables. spi_miso's
        scan-mode output setup missed by 2.77 ns behind its 10 pF pad on the
        second pass, and is met on the ECO pass with the tester strobing it
-       against the falling edge (``runs/eco_pass.rst``)
+       against the falling edge (``runs/eco_pass.rst``). In the whole run of
+       the third pass the pad pins pass; the electrical misses are two core
+       pins and one macro address pin (``runs/full_signoff.rst``)
    * - R12
      - The first floorplan's coordinates collide.
      - minor

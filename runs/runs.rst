@@ -13,6 +13,7 @@ trial route              35f332a  GDS, signoff    -0.26     -0.33     -0.49    0
 second pass              9be943c  GDS, signoff    see rec.  see rec.  see rec. 0         0 (DRT)  routed, 3.89 m wire
 third pass, no ECO       b6ea327  GDS, part       -0.16     -0.16     +0.07    0         0 (DRT)  routed, 3.81 m wire
 third pass, ECO stage    b6ea327  GDS, part       -1.80     -4.69     -0.07    0         0 (DRT)  routed, 3.81 m wire
+whole sign-off run       98b422b  GDS, signoff    -2.12     -5.80     -0.07    0         pass     routed, 3.81 m wire
 =======================  =======  ==============  ========  ========  =======  ========  =======  ==============================
 
 Records: ``lane_size.rst`` (first synthesis and the lane), ``station0_loop.rst``
@@ -21,11 +22,16 @@ Records: ``lane_size.rst`` (first synthesis and the lane), ``station0_loop.rst``
 ``first_route.rst`` (the trial routed pass and what its sign-off found),
 ``second_pass.rst`` (the routed pass of the frozen RTL), ``rtl_freeze.rst``,
 ``third_pass.rst`` (decap cells, the ECO stage and the project's fill),
-``eco_pass.rst`` (the ECO stage run on the third pass).
+``eco_pass.rst`` (the ECO stage run on the third pass),
+``full_signoff.rst`` (the whole sign-off run of the third pass, with the
+ECO stage of 1ef8d6e and the fill of 98b422b), ``eco_second.rst`` (the
+ECO stage's next version, run on the same database).
 The trial's WNS, TNS and hold are sign-off's, func mode at the slow corner
 (setup) and all modes at the slow corner (hold), on the first clock tree. WNS and TNS of
 the placements are at the slow corner with ideal clocks and estimated
 parasitics; the repaired figure is the func mode's SDC. A global route of a
 placement from the same RTL by the flow's FastRoute gave 0 overflow; it was
 not repeated on 0db675f. The ECO stage's row is sign-off's, setup in func
-mode at the slow corner and hold at the fast corner, where it is worst.
+mode at the slow corner and hold at the fast corner, where it is worst;
+so is the whole run's row, whose DRC column is signoff's drc with the
+density rules.

@@ -1,8 +1,10 @@
 include = "signoff/eam_chip.limits.toml"
 design = "design.json"
 
-# 73,000 cells on a 2.9 mm die: every tool gets twice its usual time
-patience = 2
+# 73,000 cells on a 2.9 mm die: every tool gets six times its usual time.
+# The workload on the final netlist gave no verdict within the 20 minutes
+# of twice the usual time.
+patience = 6
 
 [[mode]]
 name = "func"

@@ -11,52 +11,57 @@ chains, in a QFN-64 pad ring.
 
 ![routed layout](runs/routed.png)
 
-The design is **not signed off**. The third routed pass (RTL b6ea327) has
-now been through the ECO stage of 812ddf6, which legalised its new cells,
-routed every net again with 0 router violations and left 0 antenna
-violations (`runs/eco_pass.rst`). Its repairs chose one buffer too weak for
-its routed load, so setup is worse than before the ECO; the stage has been
-changed (1ef8d6e) and not yet run again. The layout and timing checks of
-`signoff run` ran on this database; a whole run has not finished on one
-GDS. The misses are listed below and in `signoff/pending`. The chip is one
-flat level, so its flat timing is the level's own timing. The RTL was
-frozen at 9be943c (`runs/rtl_freeze.rst`); b6ea327 is the one change since,
-for the stale channel estimates that the gate-level workload found.
+The design is **not signed off**. One routed, filled GDS of the full chip
+(the third pass, RTL b6ea327, after the ECO stage of 1ef8d6e, with the fill
+of 98b422b) has been through a whole `signoff run` in every mode and at
+every corner, and through the project's own checks (`runs/full_signoff.rst`).
+DRC (main and density rules), LVS, routing, antenna, power and IR pass
+there. Setup, hold, clock slew, three electrical pins, the gate-level
+workload (time-out) and the cell count miss; they are listed below and in
+`signoff/pending`. The chip is one flat level, so its flat timing is the
+level's own timing. The RTL was frozen at 9be943c (`runs/rtl_freeze.rst`);
+b6ea327 is the one change since, for the stale channel estimates that the
+gate-level workload found.
 
 ## Targets and results
 
-Rows marked ECO pass are from the third pass's database after the ECO
-stage (RTL b6ea327, flow 812ddf6, `runs/eco_pass.rst`); the others are
-from the second routed pass (RTL 9be943c, flow d3bede7,
-`runs/second_pass.rst`) or the bench of ab03a84. SRAM timing rests on
-the kit's Liberty, so figures near the macros are estimates of that kind.
+Rows marked full run are from the whole sign-off run of the third pass
+(RTL b6ea327, flow 98b422b with the ECO stage of 1ef8d6e,
+`runs/full_signoff.rst`); the others are from the second routed pass (RTL
+9be943c, flow d3bede7, `runs/second_pass.rst`) or the bench of ab03a84.
+SRAM timing rests on the kit's Liberty, so figures near the macros are
+estimates of that kind.
 
 | target | required | measured | from |
 |---|---|---|---|
 | stations (NUM_LANES) | 2 to 6, four planned | 4 | design |
-| cells | about 32,000 (estimate), at most 64,000 | 68,594 logic cells in synthesis (miss) | signoff size |
+| cells | about 32,000 (estimate), at most 64,000 | 68,590 cells, buffers and ties aside (miss) | signoff size, full run |
 | SYMBOL_CYCLES, one station symbol through the shared path | under 8,000 | 2,698 | bench `test=workload` |
 | ADC samples lost at full rate | 0 | 0 | bench `test=workload` |
 | BIST of all nine macros | under 12,000 cycles, pass | 10,264, pass on the RTL | bench `test=bist`, `test=workload` |
-| BIST on the final netlist | pass | pass on the synthesised and the final netlist | signoff gatesim |
-| bench on the netlists (gatesim) | pass | 15 of 18: the workload fails from random starts on both netlists (stale channel estimates), test_mode fails on the final netlist | signoff gatesim |
+| BIST on the final netlist | pass | pass on the synthesised and the final netlist | signoff gatesim, full run |
+| bench on the netlists (gatesim) | pass | 15 of 18: every run passes on the synthesised netlist; the workload on the final netlist gave no verdict within 20 minutes, so fifo and test_mode did not run there | signoff gatesim, full run |
 | cold start to first good frame | within 10 symbol periods (216,000 ADC samples) | 124,947 to 177,161 samples | bench `test=workload` |
 | starting utilisation | 53% | 53.0% | floorplan check |
-| scan chain lengths | within 10% | 3,296 to 3,297 flops | floorplan and scan shift checks, ECO pass |
-| scan shift through every chain | pass | pass on the routed netlist, 13,187 flops | `make check-scan-shift`, ECO pass |
-| keep-out: no cell, no signal wire | none | none | `make check-keepout`, ECO pass |
-| setup, every mode, slow corner | met | -1.80 ns on the 4 ring collar fail flops (func, bist), from a buffer that the ECO chose too weak; scan met | signoff slack, ECO pass |
-| hold, every mode, slow and fast | met | -0.066 ns on 4 scan inputs at the fast corner, in every mode, after every net was routed again | signoff slack, ECO pass |
-| slew, capacitance, fanout | within limits | fanout met; 2 pins over 300 fF (373 and 304 fF), one macro address pin at 0.602 ns against 0.595 | signoff electrical, ECO pass |
-| clock tree: pin slew 150 ps (typical), port registers near the mean | met | one clock pin (irq flop) at 265 ps; port registers within their limit in every mode | signoff clocks, ECO pass |
-| constraints: sdc, constrained, exceptions | pass | pass in every mode | signoff, ECO pass |
-| macros: placement, grid, views agree | pass | pass | signoff macros, ECO pass |
-| routing, antenna | clean | pass: no router marker, open, short or wire outside the die, 3.81 m of wire; every net passes the antenna rule | signoff routing, antenna, ECO pass |
-| crossings, equivalence, netlist against RTL | pass | pass (5 of 41,904 points of the RTL comparison rest on 20,000 random cycles) | signoff crossings, equiv, rtl, ECO pass |
-| macro I/O setup slack with BIST | 0.2 ns | 0.569 ns into, 0.991 ns out of the macros (func, slow, extracted) | `make check-macro-slack`, ECO pass |
-| static IR drop | 3% per rail | see `runs/second_pass.rst` | signoff ir |
-| DC currents within EM limits | pass | see `runs/second_pass.rst` | `make check-em` |
-| DRC with density | clean | density deck: every rule passes but two Metal2 windows of 800 um at 24.9% and 24.7% (25%); the rest of the DRC not finished | kit density deck run directly, ECO pass |
+| scan chain lengths | within 10% | 3,296 to 3,297 flops | floorplan and scan shift checks, full run |
+| scan shift through every chain | pass | pass on the routed netlist, 13,187 flops | `make check-scan-shift`, full run |
+| keep-out: no cell, no signal wire | none | none | `make check-keepout`, full run |
+| setup, every mode, slow corner | met | -2.122 ns on the 4 ring collar fail flops (func, bist), behind a delay cell that the ECO took for a buffer; scan met | signoff slack, full run |
+| hold, every mode, slow and fast | met | -0.067 ns at the fast corner on 3 flop inputs (u_estimates rd_data[6] scan input, u_fft_bank[0] collar check_read), in every mode; the worst behind a clock buffer of the ECO | signoff slack, full run |
+| slew, capacitance, fanout | within limits | fanout met; 2 pins over 300 fF (392 and 307 fF), one macro address pin at 0.602 ns against 0.595 | signoff electrical, full run |
+| clock tree: pin slew 150 ps (typical), port registers near the mean | met | one clock pin (irq flop) at 176 ps; port registers within their limit in every mode | signoff clocks, full run |
+| constraints: sdc, constrained, exceptions | pass | pass in every mode | signoff, full run |
+| macros: placement, grid, views agree | pass | pass | signoff macros, grid, full run |
+| routing, antenna | clean | pass: no router marker, open, short or wire outside the die, 3.81 m of wire; every net passes the antenna rule | signoff routing, antenna, full run |
+| crossings, equivalence, netlist against RTL | pass | pass (5 of 41,904 points of the RTL comparison rest on 20,000 random cycles) | signoff crossings, equiv, rtl, full run |
+| DRC, with density | clean | pass: the kit's main and density rules (extra rules not run, as at a release) | signoff drc, full run |
+| LVS | clean | pass | signoff lvs, full run |
+| power | reported | 142.1 mW, typical corner, the workload's first 34 ms | signoff power, full run |
+| static IR drop | 3% per rail | 0.95% VDD, 1.05% VSS | signoff ir, full run |
+| DC currents within EM limits | pass | pass; worst TopMetal1 at 0.080 of its limit | `make check-em`, full run |
+| macro I/O setup slack with BIST | 0.2 ns | 0.318 ns into, 0.989 ns out of the macros, but the check fails: its SPEF read leaves 3,278 drivers without parasitics | `make check-macro-slack`, full run |
+| RTL coverage | 90% lines and branches | 98.5% lines, 97.1% branches | signoff coverage, full run |
+| mutants caught | signoff's bar | 26 of 30 (86.7%) | signoff mutants, full run |
 
 ## Building
 
@@ -96,36 +101,37 @@ committed files.
 
 Every item not yet met stands in `signoff/pending` with its figure.
 
-- Not signed off. On the ECO pass, lock, size, placement, macros, grid,
-  routing, antenna, corners, parasitics, slack, clocks, electrical, sdc,
-  constrained and exceptions ran. Placement, grid, macros, antenna,
-  corners, parasitics, routing and the constraint checks pass, and in a
-  second run structure, crossings, equiv and rtl pass. DRC and LVS by `signoff` had not finished at landing.
-  Gatesim, power, IR and the EM check did not run on this database.
-- ECO stage: it now legalises and routes, but a route of only the changed
-  nets stopped with DRT-1231 twice, so it routes every net again (44
-  minutes). Its repairs judged new nets without parasitics and split the
-  BIST port-B net with a sg13g2_buf_1, which drives 0.376 pF once routed:
-  setup went from -0.142 to -1.80 ns on the four ring collar fail flops.
-  Routing every net again also moved fast-corner hold to -0.066 ns on 4
-  scan inputs. 1ef8d6e leaves buf_1 and buf_2 out and repairs hold with
-  0.1 ns of margin; it has not run yet, and a second round on the routed
-  result's parasitics may be needed.
-- Electrical: 2 pins over 300 fF (one of them the ECO's buf_1) and one
+- Not signed off. The whole run of the third pass (`runs/full_signoff.rst`)
+  passes 20 checks, DRC, LVS, power and IR among them; slack, clocks,
+  electrical, gatesim, size and record are open.
+- Setup: -2.122 ns on the four ring collar fail flops. The ECO stage of
+  1ef8d6e left buf_1 and buf_2 out of its repairs, and repair_design then
+  split the BIST port-B net with a delay cell (sg13g2_dlygate4sd3_1, 2.4 ns
+  into 0.39 pF). The stage now leaves delay cells out until hold, and sizes
+  each new buffer for its estimated load; see `runs/eco_second.rst` for its
+  first run.
+- Hold: -0.067 ns at the fast corner on 3 flop inputs. The worst one's
+  capture clock runs through one of the ECO's clock slew buffers. The stage repaired hold
+  before that buffer's net had parasitics, and reads this path 0.05 ns
+  better than sign-off. A second ECO round on the routed parasitics is the
+  next step.
+- Electrical: 2 pins over 300 fF (one is the ECO's delay cell) and one
   macro address pin 7 ps over its slew limit. Fanout is met.
-- Clocks: one clock pin at 265 ps at the typical corner (the irq flop).
-  The spi_miso register in scan now sits within the limit, with the
-  tester's clk edge of 0.5 ns (scan SDC, integration notes).
+- Clocks: one clock pin at 176 ps at the typical corner (the irq flop).
+- Gatesim: the workload on the final netlist needs over 20 minutes; the
+  patience is now 6 (60 minutes), not yet run.
+- Record: runs/signoff.csv waits for a whole run with `--record`.
+- The macro slack check now fails: its read of sign-off's SPEF leaves 3,278
+  drivers without parasitics (names with an escaped slash), so its slacks
+  of 0.318 and 0.989 ns are not a pass. This stands as its own row in
+  `signoff/pending`.
 - Size: 68,590 cells against the ceiling of 64,000.
-- DRC density: the kit's density deck, run directly on the ECO pass's
-  filled GDS, passes every rule but two Metal2 windows of 800 um, which
-  read 24.9% and 24.7% against 25% (Activ 40.6%, GatPoly 16.2%, Metal2
-  38.3% over the die). The 4 um squares added only 98 on Metal2; the next
-  fill step is 1 um wide bars along the free Metal2 channels of the lane
-  channel.
-- Bench time: 9 runs take 195 s against 40 s (the two drift runs moved to
-  an extra bench), so CI's mutant check takes over an hour. Mutants: 26 of
-  30 and 15 of 20 caught in a run outside CI on the bench of ab03a84.
+- Bench time: 9 runs took 166 s against 40 s in the full run (old bench,
+  loaded machine), and 119 s with the new bench of this commit in a run of
+  lock, design, bench and mutants beside it. The bench itself is now about
+  5% of the time; the RTL's shift rings and gated
+  clocks set the rest (doc/verification.rst). Mutants: 26 of 30 caught by
+  the design's own bench, with both the old and the new bench.
 - Symbol timing moves on a single result, the FIFO flush steps its read
   pointer over up to eight cycles, five or six lanes are not buildable with
   the listed memories, and the survivor SRAM is fed by stacked vias.
