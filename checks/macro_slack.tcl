@@ -50,20 +50,53 @@ if {![llength $macros]} {
   finish {macro slack check}
 }
 
+# The database escapes a slash inside a name that the tree builder made
+# (clknet_4_3_0_u_core\/mbist_clk), and sign-off's SPEF writes it plain
+# under its | divider, so the reader finds no such net. A copy of the SPEF
+# takes the database's spelling of each such name in its name map, and the
+# database's divider, /.
+proc escaped_spef {spef_file} {
+  set escaped [dict create]
+  set block [ord::get_db_block]
+  foreach object [concat [$block getNets] [$block getInsts]] {
+    set name [$object getName]
+    if {[string first "\\/" $name] >= 0} {
+      dict set escaped [string map {"\\/" "/"} $name] $name
+    }
+  }
+  file mkdir build
+  set copy build/macro_slack.spef
+  set in [open $spef_file]
+  set out [open $copy w]
+  while {[gets $in line] >= 0} {
+    if {[regexp {^(\*\d+) (\S+)$} $line -> index name] && [dict exists $escaped $name]} {
+      set line "$index [dict get $escaped $name]"
+    } elseif {[string match {\*DIVIDER*} $line]} {
+      set line "*DIVIDER /"
+    }
+    puts $out $line
+    if {[string match {\*PORTS*} $line] || [string match {\*D_NET*} $line]} {
+      break
+    }
+  }
+  fcopy $in $out
+  close $in
+  close $out
+  puts "SPEF copy $copy: [dict size $escaped] names of the database hold an escaped slash"
+  return $copy
+}
+
 # parasitics
-# Sign-off writes the SPEF of the flat layout with | as its divider when
-# names hold slashes, and the reader must be told.
 if {[file readable $spef_file]} {
   if {[file mtime $spef_file] < [file mtime $design_file]} {
     result parasitics 0 "$spef_file is older than $design_file"
     finish {macro slack check}
   }
-  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef_file] 1]
+  set spef_file [escaped_spef $spef_file]
   if {[catch {read_spef $spef_file} message]} {
     result parasitics 0 "cannot read $spef_file: $message"
     finish {macro slack check}
   }
-  sta::set_path_divider /
   set spef_read 1
   set caveat ""
   puts "parasitics $spef_file"
@@ -91,15 +124,51 @@ if {$ideal} {
 set_operating_conditions -analysis_type on_chip_variation
 
 # A net whose name the SPEF reader cannot match keeps no wires, and its
-# paths would read too fast.
+# paths would read too fast. Drivers of no net or of a net that has no
+# routed wire in the database, such as a port joined to its pad by
+# abutment, have nothing to annotate and are counted apart.
 if {$spef_read} {
-  with_output_to_variable annotation {report_parasitic_annotation}
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> missing]} {
+  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
     result parasitics 0 "no count of unannotated drivers in: $annotation"
   } else {
-    result parasitics [expr {$missing == 0}] "$missing drivers without parasitics from $spef_file"
+    set routed {}
+    set unrouted 0
+    foreach line [split $annotation "\n"] {
+      set name [string trim $line]
+      if {$name eq "" || [string match {Found *} $name]} {
+        continue
+      }
+      # a driver found with no net, such as a clock load cell's output,
+      # has no wire either; a name found nowhere fails
+      set pins [get_pins -quiet $name]
+      set db_net NULL
+      set found 0
+      if {[llength $pins]} {
+        set found 1
+        set nets [get_nets -quiet -of_objects $pins]
+        if {[llength $nets]} {
+          set db_net [sta::sta_to_db_net [lindex $nets 0]]
+        }
+      } else {
+        set port [[ord::get_db_block] findBTerm $name]
+        if {$port ne "NULL"} {
+          set found 1
+          set db_net [$port getNet]
+        }
+      }
+      if {$found && ($db_net eq "NULL" || [$db_net getWire] eq "NULL")} {
+        incr unrouted
+      } else {
+        lappend routed $name
+      }
+    }
+    puts "note: $unrouted of $listed unannotated drivers drive no net or a net with no routed wire"
+    result parasitics [expr {[llength $routed] == 0}] \
+      "[llength $routed] drivers of routed nets without parasitics from $spef_file[expr {[llength $routed] ? ", first [lrange $routed 0 4]" : ""}]"
   }
 }
+
 # The three clocks share no period. Their crossings are bounded by
 # set_max_delay, so the timer's warning on each search is left out.
 suppress_message STA 1010

@@ -105,13 +105,13 @@ The project's own checks
 check                       result  figures
 ==========================  ======  ==============================================
 ``make check-keepout``      pass    no cell, signal wire or via in the keep-out
-``make check-macro-slack``  fail    0.318 ns into the macros and 0.989 ns out of
-                                    them, against 0.2 ns; the check now counts
-                                    the drivers that its SPEF read leaves
-                                    without parasitics, and found 3,278 (names
-                                    with an escaped slash, such as the clock
-                                    nets under u_core's gated clocks), so the
-                                    slacks are not a pass
+``make check-macro-slack``  fail    0.081 ns into u_ring[3]'s A_BIST_MEN and
+                                    0.152 ns into u_ring[2]'s, against 0.2 ns,
+                                    from u_mbist's bist_port_b through the
+                                    ECO's delay cell; 0.989 ns out of the
+                                    macros. Every routed net's parasitics read
+                                    (1,298 unannotated drivers, all of no net
+                                    or of a net without wires)
 ``make check-em``           pass    every layer and via within its DC current
                                     limit; the worst is TopMetal1 at 0.080 of it
 ``make check-scan-shift``   pass    4 chains of 3,296 to 3,297 flops (13,187)
@@ -123,9 +123,15 @@ check                       result  figures
                                     edges
 ==========================  ======  ==============================================
 
-The macro slack check ran first in the make with the old version, which
-passed with the same slacks; the version of this commit was then run alone
-on the same files and failed as listed.
+The macro slack check ran first in the make in its old version, which
+passed with 0.318 and 0.989 ns. Its read of sign-off's SPEF left 3,278
+drivers without parasitics: sign-off writes names under a | divider, and the
+database escapes the slash in the names that the tree builder made
+(clknet_4_3_0_u_core\/mbist_clk), so no such net was found. The check now
+counts the drivers of routed nets left without parasitics, and failed on
+that read; it reads a copy of the SPEF in the database's spelling and
+divider, and then found the two misses above, with the clock nets' wires
+in.
 
 Next run
 --------

@@ -59,7 +59,7 @@ estimates of that kind.
 | power | reported | 142.1 mW, typical corner, the workload's first 34 ms | signoff power, full run |
 | static IR drop | 3% per rail | 0.95% VDD, 1.05% VSS | signoff ir, full run |
 | DC currents within EM limits | pass | pass; worst TopMetal1 at 0.080 of its limit | `make check-em`, full run |
-| macro I/O setup slack with BIST | 0.2 ns | 0.318 ns into, 0.989 ns out of the macros, but the check fails: its SPEF read leaves 3,278 drivers without parasitics | `make check-macro-slack`, full run |
+| macro I/O setup slack with BIST | 0.2 ns | 0.081 ns into u_ring[3]'s A_BIST_MEN, behind the ECO's delay cell (miss); 0.989 ns out of the macros | `make check-macro-slack`, full run |
 | RTL coverage | 90% lines and branches | 98.5% lines, 97.1% branches | signoff coverage, full run |
 | mutants caught | signoff's bar | 26 of 30 (86.7%) | signoff mutants, full run |
 
@@ -108,8 +108,10 @@ Every item not yet met stands in `signoff/pending` with its figure.
   1ef8d6e left buf_1 and buf_2 out of its repairs, and repair_design then
   split the BIST port-B net with a delay cell (sg13g2_dlygate4sd3_1, 2.4 ns
   into 0.39 pF). The stage now leaves delay cells out until hold, and sizes
-  each new buffer for its estimated load; see `runs/eco_second.rst` for its
-  first run.
+  each new buffer for its estimated load. Its first run on the same
+  database reads setup -0.074 ns and fast-corner hold -0.007 ns in the
+  stage's own timing (`runs/eco_second.rst`); it has not been finished,
+  filled or given to `signoff`.
 - Hold: -0.067 ns at the fast corner on 3 flop inputs. The worst one's
   capture clock runs through one of the ECO's clock slew buffers. The stage repaired hold
   before that buffer's net had parasitics, and reads this path 0.05 ns
@@ -121,10 +123,11 @@ Every item not yet met stands in `signoff/pending` with its figure.
 - Gatesim: the workload on the final netlist needs over 20 minutes; the
   patience is now 6 (60 minutes), not yet run.
 - Record: runs/signoff.csv waits for a whole run with `--record`.
-- The macro slack check now fails: its read of sign-off's SPEF leaves 3,278
-  drivers without parasitics (names with an escaped slash), so its slacks
-  of 0.318 and 0.989 ns are not a pass. This stands as its own row in
-  `signoff/pending`.
+- Macro input slack: 0.081 and 0.152 ns into two ring macros' A_BIST_MEN
+  against 0.2 ns, on the same BIST port-B net as the setup miss. The
+  check's read of sign-off's SPEF used to leave 3,278 drivers without
+  parasitics (names with an escaped slash), which hid this; it now reads a
+  copy in the database's spelling and fails on any routed net left out.
 - Size: 68,590 cells against the ceiling of 64,000.
 - Bench time: 9 runs took 166 s against 40 s in the full run (old bench,
   loaded machine), and 119 s with the new bench of this commit in a run of
