@@ -1,6 +1,7 @@
 # ECO on the routed database: clock fanout, clock slew, slew, capacitance,
-# fanout and setup repaired against the extracted parasitics, then an
-# incremental route. Only new, resized and moved cells get new wires.
+# fanout, setup and hold repaired against the extracted parasitics, then
+# every signal net routed again in its guides, except the clock nets that
+# the repairs left alone.
 
 source flow/scripts/eco_load.tcl
 read_spef -corner slow $::env(OBJECTS_DIR)/eco_before_slow.spef
@@ -11,6 +12,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set report [open $::env(REPORTS_DIR)/5_4_eco.rpt a]
+set ::eco_report $report
 
 # The cells as routed, to find what the repairs change
 set routed [dict create]
@@ -125,6 +127,58 @@ foreach net $clock_nets {
   puts $report "clock net [$net getName]: $slow_pins slow clock pins, [llength $far] far loads behind a buffer"
 }
 
+# New buffers of the repairs, sized for an estimated routed load: the pins'
+# capacitance and the bounding box of the net at the platform's signal wire
+# capacitance (0.173 fF/um), times 1.5 for a Steiner tree's length over
+# the box's half perimeter. Loads up to 0.08 pF take sg13g2_buf_4, up to
+# 0.2 pF sg13g2_buf_8, and larger ones sg13g2_buf_16.
+proc size_new_buffers {routed} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set resized 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $routed [$inst getName]] || ![string match sg13g2_buf_* $master]} {
+      continue
+    }
+    set output [$inst findITerm X]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set pin_cap 0.0
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] ok x y
+      lappend xs $x
+      lappend ys $y
+      if {[$iterm isInputSignal]} {
+        set port [lindex [get_lib_pins [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]] 0]
+        set pin_cap [expr {$pin_cap + [get_property $port capacitance]}]
+      }
+    }
+    set box [expr {(([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])
+                    + ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / double($units)}]
+    set load [expr {$pin_cap + 1.5 * $box * 0.173e-3}]
+    if {$load > 0.2} {
+      set wanted sg13g2_buf_16
+    } elseif {$load > 0.08} {
+      set wanted sg13g2_buf_8
+    } else {
+      set wanted sg13g2_buf_4
+    }
+    scan $master sg13g2_buf_%d size
+    scan $wanted sg13g2_buf_%d wanted_size
+    if {$wanted_size > $size} {
+      replace_cell [$inst getName] $wanted
+      incr resized
+      puts $::eco_report [format "new buffer %s: %s to %s, load %.3f pF estimated" [$inst getName] $master $wanted $load]
+    }
+  }
+  puts $::eco_report "new buffers sized up for their load: $resized"
+}
+
 # slew, capacitance and fanout, then setup and hold
 # A new net has no parasitics until it is routed, so the repairs size its
 # driver against its pins alone. A sg13g2_buf_1 chosen that way for a
@@ -132,23 +186,51 @@ foreach net $clock_nets {
 # and setup fell to -1.80 ns, so the two smallest buffers are left out.
 # Every net is routed again afterwards, which took the worst fast-corner
 # hold from +0.062 to -0.012 ns, hence the margin.
-set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+# The next run, with those two left out, split the same net with a
+# sg13g2_dlygate4sd3_1, which the repairs also take for a buffer: 2.4 ns
+# into 0.39 pF, and setup fell to -2.12 ns. Delay cells are therefore left
+# out too until hold is repaired, and each new buffer is then sized for its
+# load with the wire estimated from the pins' bounding box.
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
+size_new_buffers $routed
+unset_dont_use {sg13g2_dlygate*}
 repair_timing -hold -hold_margin 0.1
 
 # Decap cells near a new or resized cell are removed to give the legaliser
 # room: 10 um either side and one row above and below. Inserted buffers sit
 # where insert_buffer put them, off the row grid, so the window is a box.
-set units [$block getDbUnitsPerMicron]
-set reach [expr {10 * $units}]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set bucket_width [expr {20 * $units}]
-set decaps [dict create]
-foreach inst [$block getInsts] {
-  if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
-    dict lappend decaps [expr {[[$inst getBBox] xMin] / $bucket_width}] $inst
+# Where the logic alone fills that box, legalisation fails (DPL-0036 on a
+# sg13g2_buf_16), so the box grows to 30 and then 80 um and three rows.
+proc free_room {changed reach_um rows} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set reach [expr {int($reach_um * $units)}]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set boxes {}
+  foreach inst $changed {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $rows * $row_height}] \
+                        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $rows * $row_height}]]
   }
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set decap_box [$inst getBBox]
+    foreach box $boxes {
+      lassign $box low_x low_y high_x high_y
+      if {[$decap_box xMax] > $low_x && [$decap_box xMin] < $high_x
+          && [$decap_box yMax] > $low_y && [$decap_box yMin] < $high_y} {
+        odb::dbInst_destroy $inst
+        incr removed
+        break
+      }
+    }
+  }
+  return $removed
 }
 set changed {}
 foreach inst [$block getInsts] {
@@ -157,49 +239,33 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
-set removed 0
-foreach inst $changed {
-  set box [$inst getBBox]
-  set low_x [expr {[$box xMin] - $reach}]
-  set high_x [expr {[$box xMax] + $reach}]
-  set low_y [expr {[$box yMin] - $row_height}]
-  set high_y [expr {[$box yMax] + $row_height}]
-  for {set bucket [expr {$low_x / $bucket_width - 1}]} {$bucket <= $high_x / $bucket_width} {incr bucket} {
-    if {![dict exists $decaps $bucket]} {
-      continue
-    }
-    set kept {}
-    foreach decap [dict get $decaps $bucket] {
-      set decap_box [$decap getBBox]
-      if {[$decap_box xMax] > $low_x && [$decap_box xMin] < $high_x
-          && [$decap_box yMax] > $low_y && [$decap_box yMin] < $high_y} {
-        odb::dbInst_destroy $decap
-        incr removed
-      } else {
-        lappend kept $decap
-      }
-    }
-    dict set decaps $bucket $kept
-  }
-}
-puts $report "decap cells removed for room: $removed"
-flush $report
 
 # Unchanged cells stay where they are while the new and resized ones are
 # legalised around them.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $routed $name]
-      && [dict get $routed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+foreach {reach_um rows} {10 1 30 3 80 3} {
+  puts $report "decap cells removed for room within $reach_um um and $rows rows: [free_room $changed $reach_um $rows]"
+  flush $report
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $routed $name]
+        && [dict get $routed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
+  set failed [catch {detailed_placement} message]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {!$failed} {
+    break
+  }
+  puts $report "legalisation failed ($message)"
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+if {$failed} {
+  error "ECO legalisation failed"
 }
 check_placement
 
@@ -357,19 +423,39 @@ puts $report "diodes before routing: [llength $diodes]"
 # on a new clock buffer and then on an unchanged flop next to a new cell.
 # So every signal wire goes and the whole design is routed again in the
 # guides that it has, which the flow's own route passed clean.
-proc destroy_signal_wires {} {
+# The clock nets that the ECO did not touch keep their wires: routed again,
+# they moved hold at the fast corner by up to 0.1 ns (-0.013 ns on two scan
+# inputs after a hold margin of 0.1 ns). Should the route stop on a pin
+# without access, the clock wires go too and the design is routed whole.
+proc destroy_signal_wires {{keep {}}} {
   foreach net [[ord::get_db_block] getNets] {
     set wire [$net getWire]
-    if {![$net isSpecial] && $wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
     }
+    if {[$net getSigType] eq "CLOCK" && [dict exists $keep [$net getName]]} {
+      continue
+    }
+    odb::dbWire_destroy $wire
   }
 }
-destroy_signal_wires
+set untouched_clocks [dict create]
+foreach net $clock_nets {
+  if {![dict exists $rerouted [$net getName]]} {
+    dict set untouched_clocks [$net getName] 1
+  }
+}
+destroy_signal_wires $untouched_clocks
+puts $report "clock nets keeping their wires: [dict size $untouched_clocks]"
 flush $report
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
   -drc_report_iter_step 5 -verbose 1]
-detailed_route {*}$route_args
+if {[catch {detailed_route {*}$route_args} message]} {
+  puts $report "route with the clock wires kept stopped ($message); routing whole again"
+  flush $report
+  destroy_signal_wires
+  detailed_route {*}$route_args
+}
 
 # Diodes still needed on the routed nets, routed incrementally. If that
 # route stops on a pin without access, the design is routed whole again.
