@@ -14,6 +14,7 @@ second pass              9be943c  GDS, signoff    see rec.  see rec.  see rec. 0
 third pass, no ECO       b6ea327  GDS, part       -0.16     -0.16     +0.07    0         0 (DRT)  routed, 3.81 m wire
 third pass, ECO stage    b6ea327  GDS, part       -1.80     -4.69     -0.07    0         0 (DRT)  routed, 3.81 m wire
 whole sign-off run       98b422b  GDS, signoff    -2.12     -5.80     -0.07    0         pass     routed, 3.81 m wire
+ECO stage, 2nd version   e60c4ce  ECO, own STA    -0.07     -0.12     -0.01    0         0 (DRT)  routed, 3.81 m wire
 =======================  =======  ==============  ========  ========  =======  ========  =======  ==============================
 
 Records: ``lane_size.rst`` (first synthesis and the lane), ``station0_loop.rst``
@@ -34,4 +35,6 @@ placement from the same RTL by the flow's FastRoute gave 0 overflow; it was
 not repeated on 0db675f. The ECO stage's row is sign-off's, setup in func
 mode at the slow corner and hold at the fast corner, where it is worst;
 so is the whole run's row, whose DRC column is signoff's drc with the
-density rules.
+density rules. The second version's row is the ECO stage's own timing
+after extraction, which read hold 0.05 ns better than sign-off on the
+whole run's worst path.
