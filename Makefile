@@ -64,8 +64,10 @@ ci: bench-mutants xcheck place early check-floorplan
 # The whole sign-off: the chip from RTL to filled GDS and its hand-off
 # views, the sign-off command, then the project's own checks, each of which
 # runs even when another fails
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run's figures.
+SIGNOFF_ARGS ?=
 signoff: handoff
-	signoff run $(CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_FULL); status=$$?; \
+	signoff run $(CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_FULL); status=$$?; \
 	  $(MAKE) -k checks check-scan-shift xcheck || status=1; \
 	  exit $$status
 

@@ -201,33 +201,49 @@ second pass read 30.4% Activ and 9.8% GatPoly against 35% and 15%), and
 decap cells placed before the router sees the rows stay clean against its
 Metal1.
 
-The ECO stage works on the routed database in three sessions. The first
-extracts the wires with the kit's rules, scaled by 1.12 for the slow corner
-and 0.88 for the fast one as sign-off does. Extraction has a session of its
-own because the detailed router afterwards reads some extracted wires as
-diagonal (DRT-1010). The second session reads that SPEF and the functional
-SDC, and then
+The ECO stage works on the routed database in two rounds, each between
+two extractions. Extraction uses the kit's rules, with capacitance scaled by
+1.12 for the slow corner and 0.88 for the fast one and resistance left
+nominal, as sign-off does. It has a session of its own because the detailed
+router afterwards reads some extracted wires as diagonal (DRT-1010). The
+repairs read the functional SDC, because the flow's own SDC also times
+scan shift at the core period, which sign-off times at 40 ns.
+
+The first round (``flow/scripts/eco.tcl``)
 
 1. splits each clock net with more than eight sinks over buffers at the
    centres of groups of eight,
 2. puts a buffer before the loads more than 150 um from the driver on each
    clock net whose register pins see more than 170 ps at the slow corner,
 3. repairs slew, capacitance and fanout, and setup with 0.05 ns of margin,
+   with no buffer smaller than sg13g2_buf_4 and no delay cell, then sizes
+   each new buffer for its estimated routed load, and then repairs hold
+   with 0.1 ns of margin,
 4. legalises the new and resized cells with every other cell locked,
-   removing the decap cells within 10 um and one row of them for room,
+   removing decap cells around them for room,
 5. puts antenna diodes in from the global route, and
-6. routes the whole design again in its guides, and then the diodes that
-   the routed wires still need.
+6. routes every signal net again in its guides, except the clock nets that
+   the repairs left alone, and then the diodes that the routed wires still
+   need.
 
 A route of only the changed nets stopped twice with DRT-1231 (a pin without
 an access point), once on a new clock buffer and once on an unchanged flop
-beside a new cell, so step 6 routes every net again. It takes as long as
-the flow's own detailed route.
+beside a new cell, so step 6 routes nearly every net again. It takes as
+long as the flow's own detailed route.
 
-The third session extracts the result, and the ECO report
-(``5_4_eco.rpt``) holds the figures before and after. The functional SDC is
-used because the flow's own SDC also times scan shift at the core period,
-which sign-off times at 40 ns.
+The clock buffers of the first round are placed before their nets have
+parasitics, so its hold repair works against estimates there. The second
+round (``flow/scripts/eco_hold.tcl``) reads the first round's extracted
+parasitics, gives every register or macro clock pin over 190 ps at the slow
+corner a buffer of its own, repeats step 3, and puts a delay cell at any
+hold endpoint that the repair leaves, where setup allows. It routes only
+the nets of new, resized or moved cells, after clearing the Metal1 and
+Metal2 wires within 4 um of them, so every other net keeps the parasitics
+that the repairs read. Where that route still stops on a pin without
+access, the wires around that pin's cell go and it runs again, and after
+three tries the design is routed whole. The ECO report (``5_4_eco.rpt``)
+holds the figures before, between and after the rounds, and
+``5_5_eco_hold.rpt`` the second round's steps.
 
 The GDS gets the kit's metal fill on Metal1 to TopMetal2, and then the
 project's fill (``flow/scripts/fill.py``). Tiles of a 3.4 um Activ square

@@ -15,10 +15,13 @@ FLOORPLAN_INPUTS = flow/floorplan.mk $(addprefix flow/scripts/,floorplan_size.tc
 PLACE_INPUTS     = flow/place.mk flow/scripts/scan_stitch.tcl
 CTS_INPUTS       = flow/cts.mk flow/scripts/cts_repair.tcl
 ROUTE_INPUTS     = flow/route.mk $(addprefix flow/scripts/,grt_layers.tcl layer_adjust.tcl decap.tcl)
-ECO_INPUTS       = $(addprefix flow/scripts/,eco.tcl eco_extract.tcl eco_load.tcl layer_adjust.tcl) flow/sdc/eam_chip_func.sdc
+ECO_INPUTS       = $(addprefix flow/scripts/,eco.tcl eco_procs.tcl eco_extract.tcl eco_load.tcl layer_adjust.tcl) \
+                   flow/sdc/eam_chip_func.sdc
+ECO_HOLD_INPUTS  = $(addprefix flow/scripts/,eco_hold.tcl eco_procs.tcl eco_extract.tcl eco_load.tcl layer_adjust.tcl) \
+                   flow/sdc/eam_chip_func.sdc
 FINISH_INPUTS    = flow/finish.mk
 
-.PHONY: synth floorplan place place-repaired cts grt route eco final gds FORCE
+.PHONY: synth floorplan place place-repaired cts grt route eco eco-first final gds FORCE
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -26,6 +29,7 @@ place: $(FLOW_RESULTS)/3_place.odb
 cts: $(FLOW_RESULTS)/4_cts.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 route: $(FLOW_RESULTS)/5_3_fillcell.odb
+eco-first: $(FLOW_RESULTS)/5_4_eco.odb
 eco: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.odb
 gds: build/out/eam_chip.gds
@@ -66,15 +70,26 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route.sha
 $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route.sdc
 
-# The ECO stage repairs the routed database with extracted parasitics and
-# routes its changes incrementally.
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_STAMPS)/eco.sha
-	rm -f build/flow/reports/ihp-sg13g2/eam_chip/base/5_4_eco.rpt
+# The ECO stage repairs the routed database with extracted parasitics in
+# two rounds. The first routes every signal net again but the untouched
+# clock nets; the second repairs against the first's routed parasitics
+# and routes only its changes.
+FLOW_REPORTS = build/flow/reports/ihp-sg13g2/eam_chip/base
+
+$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_STAMPS)/eco.sha
+	rm -f $(FLOW_REPORTS)/5_4_eco.rpt
 	ECO_DESIGN=5_3_fillcell.odb ECO_REPORT=before \
 	  $(FLOW_MAKE) run RUN_SCRIPT=flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_before
 	ECO_DESIGN=5_3_fillcell.odb $(FLOW_MAKE) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	ECO_DESIGN=5_route.odb ECO_REPORT=after \
+	mv $(FLOW_RESULTS)/5_route.odb $@
+	ECO_DESIGN=5_4_eco.odb ECO_REPORT=after \
 	  $(FLOW_MAKE) run RUN_SCRIPT=flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_STAMPS)/eco_hold.sha
+	sed -i '/^final /d' $(FLOW_REPORTS)/5_4_eco.rpt
+	ECO_DESIGN=5_4_eco.odb $(FLOW_MAKE) run RUN_SCRIPT=flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_5_eco_hold
+	ECO_DESIGN=5_route.odb ECO_REPORT=final \
+	  $(FLOW_MAKE) run RUN_SCRIPT=flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_final
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/finish.sha
 	$(FLOW_MAKE) do-finish

@@ -1,10 +1,11 @@
 include = "signoff/eam_chip.limits.toml"
 design = "design.json"
 
-# 73,000 cells on a 2.9 mm die: every tool gets six times its usual time.
+# 73,000 cells on a 2.9 mm die: every tool gets ten times its usual time.
 # The workload on the final netlist gave no verdict within the 20 minutes
-# of twice the usual time.
-patience = 6
+# of twice the usual time, and on the synthesised netlist it took about 50
+# minutes beside the rest of a whole run.
+patience = 10
 
 [[mode]]
 name = "func"

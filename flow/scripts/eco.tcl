@@ -6,19 +6,16 @@
 source flow/scripts/eco_load.tcl
 read_spef -corner slow $::env(OBJECTS_DIR)/eco_before_slow.spef
 read_spef -corner fast $::env(OBJECTS_DIR)/eco_before_fast.spef
+source flow/scripts/eco_procs.tcl
 
 source flow/scripts/layer_adjust.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set report [open $::env(REPORTS_DIR)/5_4_eco.rpt a]
-set ::eco_report $report
 
 # The cells as routed, to find what the repairs change
-set routed [dict create]
-foreach inst [$block getInsts] {
-  dict set routed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
+set routed [placed_cells]
 
 # Fill cells go, decap cells stay until a new or resized cell needs their
 # room.
@@ -127,58 +124,6 @@ foreach net $clock_nets {
   puts $report "clock net [$net getName]: $slow_pins slow clock pins, [llength $far] far loads behind a buffer"
 }
 
-# New buffers of the repairs, sized for an estimated routed load: the pins'
-# capacitance and the bounding box of the net at the platform's signal wire
-# capacitance (0.173 fF/um), times 1.5 for a Steiner tree's length over
-# the box's half perimeter. Loads up to 0.08 pF take sg13g2_buf_4, up to
-# 0.2 pF sg13g2_buf_8, and larger ones sg13g2_buf_16.
-proc size_new_buffers {routed} {
-  set block [ord::get_db_block]
-  set units [$block getDbUnitsPerMicron]
-  set resized 0
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[dict exists $routed [$inst getName]] || ![string match sg13g2_buf_* $master]} {
-      continue
-    }
-    set output [$inst findITerm X]
-    set net [$output getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    set pin_cap 0.0
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-      lassign [$iterm getAvgXY] ok x y
-      lappend xs $x
-      lappend ys $y
-      if {[$iterm isInputSignal]} {
-        set port [lindex [get_lib_pins [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]] 0]
-        set pin_cap [expr {$pin_cap + [get_property $port capacitance]}]
-      }
-    }
-    set box [expr {(([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])
-                    + ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / double($units)}]
-    set load [expr {$pin_cap + 1.5 * $box * 0.173e-3}]
-    if {$load > 0.2} {
-      set wanted sg13g2_buf_16
-    } elseif {$load > 0.08} {
-      set wanted sg13g2_buf_8
-    } else {
-      set wanted sg13g2_buf_4
-    }
-    scan $master sg13g2_buf_%d size
-    scan $wanted sg13g2_buf_%d wanted_size
-    if {$wanted_size > $size} {
-      replace_cell [$inst getName] $wanted
-      incr resized
-      puts $::eco_report [format "new buffer %s: %s to %s, load %.3f pF estimated" [$inst getName] $master $wanted $load]
-    }
-  }
-  puts $::eco_report "new buffers sized up for their load: $resized"
-}
-
 # slew, capacitance and fanout, then setup and hold
 # A new net has no parasitics until it is routed, so the repairs size its
 # driver against its pins alone. A sg13g2_buf_1 chosen that way for a
@@ -194,183 +139,20 @@ proc size_new_buffers {routed} {
 set_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
-size_new_buffers $routed
+size_new_buffers $routed $report
 unset_dont_use {sg13g2_dlygate*}
 repair_timing -hold -hold_margin 0.1
 
-# Decap cells near a new or resized cell are removed to give the legaliser
-# room: 10 um either side and one row above and below. Inserted buffers sit
-# where insert_buffer put them, off the row grid, so the window is a box.
-# Where the logic alone fills that box, legalisation fails (DPL-0036 on a
-# sg13g2_buf_16), so the box grows to 30 and then 80 um and three rows.
-proc free_room {changed reach_um rows} {
-  set block [ord::get_db_block]
-  set units [$block getDbUnitsPerMicron]
-  set reach [expr {int($reach_um * $units)}]
-  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-  set boxes {}
-  foreach inst $changed {
-    set box [$inst getBBox]
-    lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $rows * $row_height}] \
-                        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $rows * $row_height}]]
-  }
-  set removed 0
-  foreach inst [$block getInsts] {
-    if {![string match sg13g2_decap_* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set decap_box [$inst getBBox]
-    foreach box $boxes {
-      lassign $box low_x low_y high_x high_y
-      if {[$decap_box xMax] > $low_x && [$decap_box xMin] < $high_x
-          && [$decap_box yMax] > $low_y && [$decap_box yMin] < $high_y} {
-        odb::dbInst_destroy $inst
-        incr removed
-        break
-      }
-    }
-  }
-  return $removed
-}
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $routed $name] || [lindex [dict get $routed $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  }
-}
-
-# Unchanged cells stay where they are while the new and resized ones are
-# legalised around them.
-foreach {reach_um rows} {10 1 30 3 80 3} {
-  puts $report "decap cells removed for room within $reach_um um and $rows rows: [free_room $changed $reach_um $rows]"
-  flush $report
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $routed $name]
-        && [dict get $routed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  set failed [catch {detailed_placement} message]
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  if {!$failed} {
-    break
-  }
-  puts $report "legalisation failed ($message)"
-}
-if {$failed} {
-  error "ECO legalisation failed"
-}
+# New and resized cells legalised around the unchanged ones, with decap
+# cells taken out around them for room
+legalise_changed $routed $report
 check_placement
 
 # New wires for every net on a new, resized or moved cell
-set touched {}
-set rerouted [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $routed $name]
-      && [dict get $routed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    continue
-  }
-  lappend touched $inst
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} {
-      continue
-    }
-    dict set rerouted [$net getName] $net
-  }
-}
-dict for {name net} $rerouted {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+set touched [changed_cells $routed]
+set rerouted [nets_of $touched]
+destroy_wires $rerouted
 puts $report "cells new, resized or moved: [llength $touched]; nets rerouted: [dict size $rerouted]"
-
-# Nets routed on Metal1 and Metal2 over the place where a diode now sits
-# lose their wires. Left in place, they can cover every access point of its
-# pin, and the router stops with DRT-1231. Their global routes stay, so the
-# router lays them again inside the same guides.
-proc clear_wires_over {insts} {
-  set margin 300
-  set boxes {}
-  foreach inst $insts {
-    set box [$inst getBBox]
-    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-                        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-  }
-  set low_layers {Metal1 Metal2}
-  set decoder [odb::dbWireDecoder]
-  set cleared 0
-  foreach net [[ord::get_db_block] getNets] {
-    set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL"} {
-      continue
-    }
-    $decoder begin $wire
-    set layer ""
-    set previous ""
-    set hit 0
-    while {!$hit} {
-      set opcode [$decoder next]
-      if {$opcode == $odb::dbWireDecoder_END_DECODE} {
-        break
-      }
-      if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION
-          || $opcode == $odb::dbWireDecoder_SHORT} {
-        set layer [[$decoder getLayer] getName]
-        set previous ""
-        continue
-      }
-      if {$opcode == $odb::dbWireDecoder_VIA || $opcode == $odb::dbWireDecoder_TECH_VIA} {
-        set below $layer
-        set layer [[$decoder getLayer] getName]
-        if {$previous ne "" && ($below in $low_layers || $layer in $low_layers)} {
-          set hit [touches_box $boxes {*}$previous {*}$previous]
-        }
-        continue
-      }
-      if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
-        set point [lrange [$decoder getPoint] 0 1]
-        if {$previous eq ""} {
-          set previous $point
-        }
-        if {$layer in $low_layers} {
-          set hit [touches_box $boxes {*}$previous {*}$point]
-        }
-        set previous $point
-      }
-    }
-    if {$hit} {
-      odb::dbWire_destroy $wire
-      incr cleared
-    }
-  }
-  return $cleared
-}
-
-proc touches_box {boxes ax ay bx by} {
-  set x0 [expr {min($ax, $bx)}]
-  set x1 [expr {max($ax, $bx)}]
-  set y0 [expr {min($ay, $by)}]
-  set y1 [expr {max($ay, $by)}]
-  foreach box $boxes {
-    lassign $box box_x0 box_y0 box_x1 box_y1
-    if {$x1 >= $box_x0 && $x0 <= $box_x1 && $y1 >= $box_y0 && $y0 <= $box_y1} {
-      return 1
-    }
-  }
-  return 0
-}
-
 flush $report
 
 global_route -end_incremental
@@ -378,44 +160,8 @@ global_route -end_incremental
 # Diodes for the new nets go in from the global route, which saves a second
 # detailed route in most runs. Every other cell is locked, so the diodes
 # take the fill cells' old sites and no routed cell moves.
-proc lock_placed {} {
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  return $locked
-}
-proc unlock {locked} {
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-}
-# Instances that the routed database did not have, nor the repairs above
-proc new_instances {known} {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![dict exists $known [$inst getName]]} {
-      lappend found $inst
-    }
-  }
-  return $found
-}
-proc add_known {known insts} {
-  foreach inst $insts {
-    dict set known [$inst getName] 1
-  }
-  return $known
-}
-
 set known [add_known $routed $touched]
-set locked [lock_placed]
-repair_antennas
-unlock $locked
-check_placement
-set diodes [new_instances $known]
+set diodes [place_diodes $known]
 set known [add_known $known $diodes]
 puts $report "diodes before routing: [llength $diodes]"
 
@@ -427,18 +173,6 @@ puts $report "diodes before routing: [llength $diodes]"
 # they moved hold at the fast corner by up to 0.1 ns (-0.013 ns on two scan
 # inputs after a hold margin of 0.1 ns). Should the route stop on a pin
 # without access, the clock wires go too and the design is routed whole.
-proc destroy_signal_wires {{keep {}}} {
-  foreach net [[ord::get_db_block] getNets] {
-    set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL"} {
-      continue
-    }
-    if {[$net getSigType] eq "CLOCK" && [dict exists $keep [$net getName]]} {
-      continue
-    }
-    odb::dbWire_destroy $wire
-  }
-}
 set untouched_clocks [dict create]
 foreach net $clock_nets {
   if {![dict exists $rerouted [$net getName]]} {
@@ -460,12 +194,8 @@ if {[catch {detailed_route {*}$route_args} message]} {
 # Diodes still needed on the routed nets, routed incrementally. If that
 # route stops on a pin without access, the design is routed whole again.
 if {[check_antennas]} {
-  set locked [lock_placed]
-  repair_antennas
-  unlock $locked
-  check_placement
-  set diodes [new_instances $known]
-  puts $report "diodes after routing: [llength $diodes]; nets cleared over them: [clear_wires_over $diodes]"
+  set diodes [place_diodes $known]
+  puts $report "diodes after routing: [llength $diodes]; nets cleared over them: [clear_wires_over $diodes 300]"
   flush $report
   if {[catch {detailed_route {*}$route_args} message]} {
     puts $report "incremental route after antenna repair stopped ($message); routing whole again"
@@ -474,14 +204,4 @@ if {[check_antennas]} {
     detailed_route {*}$route_args
   }
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-if {![design_is_routed]} {
-  error "ECO left unrouted nets"
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-close $report
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+write_routed $report $::env(REPORTS_DIR)/5_4_eco_antennas.log

@@ -4,14 +4,15 @@
 
 source flow/scripts/eco_load.tcl
 
-# The extraction rules are nominal. Sign-off reads the slow corner with
-# their RC times 1.12 and the fast corner times 0.88, and so does the ECO.
+# The extraction rules are nominal. Sign-off's SPEF carries their
+# capacitance times 1.12 at the slow corner and 0.88 at the fast one, and
+# their resistance unscaled, and so does the ECO's.
 set stem $::env(OBJECTS_DIR)/eco_$::env(ECO_REPORT)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-adjust_rc -res_factor 1.12 -cc_factor 1.12 -gndc_factor 1.12
+adjust_rc -res_factor 1.0 -cc_factor 1.12 -gndc_factor 1.12
 write_spef ${stem}_slow.spef
-adjust_rc -res_factor [expr {0.88 / 1.12}] -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+adjust_rc -res_factor 1.0 -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
 write_spef ${stem}_fast.spef
 read_spef -corner slow ${stem}_slow.spef
 read_spef -corner fast ${stem}_fast.spef

@@ -1,0 +1,194 @@
+# Second ECO round on the first round's routed database: slew,
+# capacitance, setup and hold repaired against the parasitics extracted
+# from that database, in which the first round's clock buffers are routed.
+# Only the nets of new, resized or moved cells are routed again, so every
+# other net keeps the parasitics that the repairs read.
+
+source flow/scripts/eco_load.tcl
+read_spef -corner slow $::env(OBJECTS_DIR)/eco_after_slow.spef
+read_spef -corner fast $::env(OBJECTS_DIR)/eco_after_fast.spef
+source flow/scripts/eco_procs.tcl
+
+source flow/scripts/layer_adjust.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set report [open $::env(REPORTS_DIR)/5_5_eco_hold.rpt w]
+
+proc report_slack {report title} {
+  foreach corner {slow fast} {
+    puts $report [format "%-8s %-5s setup wns %8.4f tns %10.4f  hold wns %8.4f tns %10.4f" $title $corner \
+      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+  }
+  flush $report
+}
+report_slack $report routed
+
+set routed [placed_cells]
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
+global_route -start_incremental
+
+# clock pin slew
+# The first round put one buffer at the centre of each tree net's far
+# loads. Where those loads lie apart, the buffer drives a long wire, and the
+# irq flop's clock pin saw 230 ps at the slow corner here and 176 ps at
+# sign-off's typical corner, against 150. A clock pin over 190 ps at the
+# slow corner gets a buffer of its own beside it, before timing is repaired.
+set units [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] && ![$master isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    set slew [get_property $pin slew_max]
+    if {$slew <= 0.19} {
+      continue
+    }
+    lassign [$iterm getAvgXY] ok x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $pin] \
+      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+      -buffer_name eco_clkpin -net_name eco_clkpinnet
+    puts $report [format "clock pin %s: %.3f ns at the slow corner, a buffer beside it" [get_full_name $pin] $slew]
+  }
+}
+
+# As in the first round, the repairs take no buffer smaller than
+# sg13g2_buf_4 and no delay cell before hold, and new buffers are sized
+# for their estimated routed load.
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+size_new_buffers $routed $report
+unset_dont_use {sg13g2_dlygate*}
+
+# Sign-off read hold on the first round's worst path 0.05 ns worse than
+# the round's own extraction did, hence the margin.
+set hold_margin 0.1
+repair_timing -hold -hold_margin $hold_margin
+report_slack $report repaired
+
+# repair_timing can leave a few hold endpoints. Each gets a delay cell at
+# its input, where its setup slack allows one.
+set delay_cell sg13g2_dlygate4sd3_1
+set leftover [find_timing_paths -path_delay min -corner fast -slack_max 0 -group_path_count 100 -endpoint_path_count 1]
+foreach path_end $leftover {
+  set pin [get_property $path_end endpoint]
+  set name [get_full_name $pin]
+  set setup [get_property $pin slack_max]
+  if {$setup < 1.0} {
+    puts $report "hold endpoint $name left: setup slack $setup ns has no room for a delay cell"
+    continue
+  }
+  insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] -buffer_name eco_hold -net_name eco_holdnet
+  puts $report "hold endpoint $name: delay cell at its input"
+}
+report_slack $report estimated
+report_check_types -max_slew -max_capacitance -violators
+
+legalise_changed $routed $report
+check_placement
+
+# New wires for every net on a new, resized or moved cell, and for the
+# Metal1 and Metal2 wires within 4 um of those cells. With 0.3 um, the
+# route stopped on a neighbour's pin that old wires left without access
+# (DRT-1231).
+set clear_margin 4000
+set touched [changed_cells $routed]
+set rerouted [nets_of $touched]
+destroy_wires $rerouted
+puts $report "cells new, resized or moved: [llength $touched]; nets rerouted: [dict size $rerouted]"
+puts $report "nets cleared over them: [clear_wires_over $touched $clear_margin]"
+flush $report
+global_route -end_incremental
+
+# Diodes for the new nets from the global route, every other cell locked
+set known [add_known $routed $touched]
+set diodes [place_diodes $known]
+set known [add_known $known $diodes]
+puts $report "diodes before routing: [llength $diodes]; nets cleared over them: [clear_wires_over $diodes $clear_margin]"
+flush $report
+
+# The route can stop on pins without access (DRT-1231), here on unchanged
+# cells far from any change. Their nets then lose their wires too, with the
+# Metal1 and Metal2 wires within 4 um of their cells, and the route runs
+# again. After three such tries every signal wire goes but those of the
+# untouched clock nets, and after a fourth the design is routed whole.
+set keep_clocks [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && ![dict exists $rerouted [$net getName]]} {
+    dict set keep_clocks [$net getName] 1
+  }
+}
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_hold_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+  -drc_report_iter_step 5 -verbose 1]
+
+# The pins that the router has reported without access, by the names that
+# the database gives them
+proc pins_without_access {} {
+  set log [open $::env(LOG_DIR)/5_5_eco_hold.log]
+  set text [read $log]
+  close $log
+  set pins [dict create]
+  foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+    dict set pins $pin 1
+  }
+  return [dict keys $pins]
+}
+
+proc route_or_reroute {route_args keep_clocks report margin} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+    if {![catch {detailed_route {*}$route_args} message]} {
+      return
+    }
+    set cells {}
+    set nets [dict create]
+    foreach pin [pins_without_access] {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        dict set nets [[$iterm getNet] getName] [$iterm getNet]
+        dict unset keep_clocks [[$iterm getNet] getName]
+      }
+      lappend cells $inst
+    }
+    if {[llength $cells] == 0 || $attempt == 5} {
+      break
+    }
+    destroy_wires $nets
+    puts $report "route stopped ($message) on pins of [llength $cells] cells: [dict size $nets] nets rerouted,\
+      [clear_wires_over $cells $margin] cleared around them"
+    if {$attempt == 3} {
+      destroy_signal_wires $keep_clocks
+      puts $report "every signal wire goes but those of [dict size $keep_clocks] untouched clock nets"
+    }
+    flush $report
+  }
+  puts $report "route stopped ($message); routing whole again"
+  flush $report
+  destroy_signal_wires
+  detailed_route {*}$route_args
+}
+route_or_reroute $route_args $keep_clocks $report $clear_margin
+
+if {[check_antennas]} {
+  set diodes [place_diodes $known]
+  puts $report "diodes after routing: [llength $diodes]; nets cleared over them: [clear_wires_over $diodes $clear_margin]"
+  flush $report
+  route_or_reroute $route_args $keep_clocks $report $clear_margin
+}
+write_routed $report $::env(REPORTS_DIR)/5_5_eco_hold_antennas.log
