@@ -118,17 +118,14 @@ set known [add_known $known $diodes]
 puts $report "diodes before routing: [llength $diodes]; nets cleared over them: [clear_wires_over $diodes $clear_margin]"
 flush $report
 
-# The route can stop on pins without access (DRT-1231), here on unchanged
-# cells far from any change. Their nets then lose their wires too, with the
-# Metal1 and Metal2 wires within 4 um of their cells, and the route runs
-# again. After three such tries every signal wire goes but those of the
-# untouched clock nets, and after a fourth the design is routed whole.
-set keep_clocks [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && ![dict exists $rerouted [$net getName]]} {
-    dict set keep_clocks [$net getName] 1
-  }
-}
+# The route stopped on pins without access (DRT-1231), on unchanged clock
+# buffers and flops far from any change: the router ripped up their kept
+# wires, and their pins had no access points, which the first round's
+# router computed only for the nets that it routed. So every pin's access
+# is computed first. Should the route still stop on such a pin, its net
+# loses its wires too, with the Metal1 and Metal2 wires within 4 um of its
+# cell, and the route runs again once. After that the design is routed
+# whole.
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_hold_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
   -drc_report_iter_step 5 -verbose 1]
 
@@ -145,9 +142,9 @@ proc pins_without_access {} {
   return [dict keys $pins]
 }
 
-proc route_or_reroute {route_args keep_clocks report margin} {
+proc route_or_reroute {route_args report margin} {
   set block [ord::get_db_block]
-  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+  for {set attempt 1} {$attempt <= 2} {incr attempt} {
     if {![catch {detailed_route {*}$route_args} message]} {
       return
     }
@@ -162,20 +159,15 @@ proc route_or_reroute {route_args keep_clocks report margin} {
       set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
       if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
         dict set nets [[$iterm getNet] getName] [$iterm getNet]
-        dict unset keep_clocks [[$iterm getNet] getName]
       }
       lappend cells $inst
     }
-    if {[llength $cells] == 0 || $attempt == 5} {
+    if {[llength $cells] == 0 || $attempt == 2} {
       break
     }
     destroy_wires $nets
     puts $report "route stopped ($message) on pins of [llength $cells] cells: [dict size $nets] nets rerouted,\
       [clear_wires_over $cells $margin] cleared around them"
-    if {$attempt == 3} {
-      destroy_signal_wires $keep_clocks
-      puts $report "every signal wire goes but those of [dict size $keep_clocks] untouched clock nets"
-    }
     flush $report
   }
   puts $report "route stopped ($message); routing whole again"
@@ -183,12 +175,13 @@ proc route_or_reroute {route_args keep_clocks report margin} {
   destroy_signal_wires
   detailed_route {*}$route_args
 }
-route_or_reroute $route_args $keep_clocks $report $clear_margin
+pin_access
+route_or_reroute $route_args $report $clear_margin
 
 if {[check_antennas]} {
   set diodes [place_diodes $known]
   puts $report "diodes after routing: [llength $diodes]; nets cleared over them: [clear_wires_over $diodes $clear_margin]"
   flush $report
-  route_or_reroute $route_args $keep_clocks $report $clear_margin
+  route_or_reroute $route_args $report $clear_margin
 }
 write_routed $report $::env(REPORTS_DIR)/5_5_eco_hold_antennas.log
