@@ -92,7 +92,8 @@ the plusargs of ``design.json`` and of the extra bench in
        whole run of the third pass, sdc, constrained and exceptions pass in
        scan, and hold in scan misses by 0.067 ns on 3 flop inputs at the
        fast corner, the worst behind a clock buffer of the ECO stage (open,
-       ``runs/full_signoff.rst``)
+       ``runs/full_signoff.rst``). On the first ECO round of 972420d it
+       misses by 0.054 ns on one scan input (``runs/eco_hold.rst``)
    * - R7
      - Nothing keeps MEN and BIST_MEN low around a BIST_EN edge, as the SRAM
        datasheet asks.

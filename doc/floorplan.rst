@@ -239,9 +239,12 @@ corner a buffer of its own, repeats step 3, and puts a delay cell at any
 hold endpoint that the repair leaves, where setup allows. It routes only
 the nets of new, resized or moved cells, after clearing the Metal1 and
 Metal2 wires within 4 um of them, so every other net keeps the parasitics
-that the repairs read. Where that route still stops on a pin without
-access, the wires around that pin's cell go and it runs again, and after
-three tries the design is routed whole. The ECO report (``5_4_eco.rpt``)
+that the repairs read. Every pin's access is computed before that route.
+Where it still stops on a pin without access (DRT-1231), the nets of the
+reported pins and the wires around their cells go and it runs again once,
+and then the design is routed whole. On the rebuilt database of
+``runs/eco_hold.rst`` it stops on three unchanged pins, so the second
+round has no routed result yet. The ECO report (``5_4_eco.rpt``)
 holds the figures before, between and after the rounds, and
 ``5_5_eco_hold.rpt`` the second round's steps.
 

@@ -15,6 +15,8 @@ third pass, no ECO       b6ea327  GDS, part       -0.16     -0.16     +0.07    0
 third pass, ECO stage    b6ea327  GDS, part       -1.80     -4.69     -0.07    0         0 (DRT)  routed, 3.81 m wire
 whole sign-off run       98b422b  GDS, signoff    -2.12     -5.80     -0.07    0         pass     routed, 3.81 m wire
 ECO stage, 2nd version   e60c4ce  ECO, own STA    -0.07     -0.12     -0.01    0         0 (DRT)  routed, 3.81 m wire
+rebuild, ECO 1st round   972420d  ECO, timing     -0.03     -0.03     -0.05    0         0 (DRT)  routed, 3.81 m wire
+ECO 2nd round            972420d  stopped, route  +0.05 *   0.00 *    +0.10 *  0         DRT-1231 not routed
 =======================  =======  ==============  ========  ========  =======  ========  =======  ==============================
 
 Records: ``lane_size.rst`` (first synthesis and the lane), ``station0_loop.rst``
@@ -26,7 +28,9 @@ Records: ``lane_size.rst`` (first synthesis and the lane), ``station0_loop.rst``
 ``eco_pass.rst`` (the ECO stage run on the third pass),
 ``full_signoff.rst`` (the whole sign-off run of the third pass, with the
 ECO stage of 1ef8d6e and the fill of 98b422b), ``eco_second.rst`` (the
-ECO stage's next version, run on the same database).
+ECO stage's next version, run on the same database), ``eco_hold.rst``
+(the flow rebuilt from an empty build folder and the ECO stage's two
+rounds).
 The trial's WNS, TNS and hold are sign-off's, func mode at the slow corner
 (setup) and all modes at the slow corner (hold), on the first clock tree. WNS and TNS of
 the placements are at the slow corner with ideal clocks and estimated
@@ -37,4 +41,7 @@ mode at the slow corner and hold at the fast corner, where it is worst;
 so is the whole run's row, whose DRC column is signoff's drc with the
 density rules. The second version's row is the ECO stage's own timing
 after extraction, which read hold 0.05 ns better than sign-off on the
-whole run's worst path.
+whole run's worst path. The rebuild's row is sign-off's slack check
+alone on the first ECO round's database, finished by hand; the second
+round's row (marked *) is its own timing before routing, which stopped
+(``eco_hold.rst``).

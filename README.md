@@ -21,7 +21,10 @@ workload (time-out) and the cell count miss; they are listed below and in
 `signoff/pending`. The chip is one flat level, so its flat timing is the
 level's own timing. The RTL was frozen at 9be943c (`runs/rtl_freeze.rst`);
 b6ea327 is the one change since, for the stale channel estimates that the
-gate-level workload found.
+gate-level workload found. The flow of 972420d, rebuilt from an empty build
+folder, reaches the first round of its ECO stage (sign-off's timing there:
+setup -0.031 ns, fast hold -0.054 ns, one endpoint each); its second round
+does not route yet (`runs/eco_hold.rst`).
 
 ## Targets and results
 
@@ -75,7 +78,7 @@ in `$FLOW_HOME`, KLayout, Python 3 with numpy, and the IHP SG13G2 kit in
 |---|---|
 | `make ci` | the test command: the sign-off tool's lock, design, bench, mutant and coverage checks, the four-state reset check, the flow through detailed placement, `signoff run --early` on the placed database, and the floorplan check |
 | `make cases` | rewrites `tests/cases/` from the model (byte-identical) |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | the flow stages; each saves its database under `build/flow/`, and each is redone when the content of its inputs changes |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco-first`, `eco`, `final`, `gds` | the flow stages; each saves its database under `build/flow/`, and each is redone when the content of its inputs changes |
 | `make handoff` | the hand-off views in `build/out/`: filled GDS with seal ring, LEF, Liberty at three corners, netlist, SPEF and the SDC of each mode |
 | `make checks`, `make check-scan-shift` | the project's own checks of the routed chip: keep-out, macro path slack, DC currents, scan shift |
 | `make bench` | the bench on the RTL through `signoff` |
@@ -104,24 +107,31 @@ Every item not yet met stands in `signoff/pending` with its figure.
 - Not signed off. The whole run of the third pass (`runs/full_signoff.rst`)
   passes 20 checks, DRC, LVS, power and IR among them; slack, clocks,
   electrical, gatesim, size and record are open.
-- Setup: -2.122 ns on the four ring collar fail flops. The ECO stage of
-  1ef8d6e left buf_1 and buf_2 out of its repairs, and repair_design then
-  split the BIST port-B net with a delay cell (sg13g2_dlygate4sd3_1, 2.4 ns
-  into 0.39 pF). The stage now leaves delay cells out until hold, and sizes
-  each new buffer for its estimated load. Its first run on the same
-  database reads setup -0.074 ns and fast-corner hold -0.007 ns in the
-  stage's own timing (`runs/eco_second.rst`); it has not been finished,
-  filled or given to `signoff`.
-- Hold: -0.067 ns at the fast corner on 3 flop inputs. The worst one's
-  capture clock runs through one of the ECO's clock slew buffers. The stage repaired hold
-  before that buffer's net had parasitics, and reads this path 0.05 ns
-  better than sign-off. A second ECO round on the routed parasitics is the
-  next step.
+- Setup: -2.122 ns on the four ring collar fail flops in the whole run.
+  The ECO stage of 1ef8d6e left buf_1 and buf_2 out of its repairs, and
+  repair_design then split the BIST port-B net with a delay cell
+  (sg13g2_dlygate4sd3_1, 2.4 ns into 0.39 pF). The stage now leaves delay
+  cells out until hold and sizes each new buffer for its estimated load.
+- ECO second round: the stage now repairs in two rounds, the second on the
+  first round's routed parasitics (`runs/eco_hold.rst`, flow of 972420d,
+  rebuilt from an empty build folder). The second round's repairs
+  read setup +0.052 ns and fast hold +0.100 ns before routing, but its
+  route stops on three unchanged pins without access (DRT-1231), whose
+  cause is not found, so it has no routed result yet. As committed it then
+  routes every net again, which has not been tried. Sign-off's
+  timing of the first round's database, finished by hand, reads setup
+  -0.031 ns and fast hold -0.054 ns, each on one endpoint, and two clock
+  pins at up to 178 ps.
+- Hold: -0.067 ns at the fast corner on 3 flop inputs in the whole run,
+  the worst behind one of the ECO's clock slew buffers. The ECO's
+  extraction scaled resistance as well as capacitance and read that path
+  0.05 ns better than sign-off; it now leaves resistance nominal, as
+  sign-off does.
 - Electrical: 2 pins over 300 fF (one is the ECO's delay cell) and one
   macro address pin 7 ps over its slew limit. Fanout is met.
 - Clocks: one clock pin at 176 ps at the typical corner (the irq flop).
 - Gatesim: the workload on the final netlist needs over 20 minutes; the
-  patience is now 6 (60 minutes), not yet run.
+  patience is now 10 (100 minutes), not yet run.
 - Record: runs/signoff.csv waits for a whole run with `--record`.
 - Macro input slack: 0.081 and 0.152 ns into two ring macros' A_BIST_MEN
   against 0.2 ns, on the same BIST port-B net as the setup miss. The
