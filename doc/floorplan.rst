@@ -243,7 +243,7 @@ that the repairs read. Every pin's access is computed before that route.
 Where it still stops on a pin without access (DRT-1231), the nets of the
 reported pins and the wires around their cells go and it runs again once,
 and then the design is routed whole. On the rebuilt database of
-``runs/eco_hold.rst`` it stops on three unchanged pins, so the second
+``runs/eco_hold.rst`` it stops on three pins near the round's new cells, so the second
 round has no routed result yet. The ECO report (``5_4_eco.rpt``)
 holds the figures before, between and after the rounds, and
 ``5_5_eco_hold.rpt`` the second round's steps.

@@ -59,12 +59,12 @@ Its report (``5_5_eco_hold.rpt``)::
     cells new, resized or moved: 19; nets rerouted: 37
     nets cleared over them: 182
 
-No hold endpoint was left for a delay cell, and no diode was needed
-before routing.
+repair_timing left no hold endpoint for the script's own delay cell step,
+and no diode was needed before routing.
 
 The incremental route stopped twice before it finished. The first try
 (the script's first version) stopped after 8 minutes with DRT-1231 on
-three pins that no change was near::
+three pins, two flops' scan inputs and a clock buffer's output::
 
     [ERROR DRT-1231] Pin u_core/u_sync/symbol_cycles\[0\]$_DFFE_PN0P_/SCD does not have access point
     [ERROR DRT-1231] Pin clkbuf_leaf_266_core_clk_regs/X does not have access point
@@ -76,22 +76,40 @@ nets', which stopped on the same clock buffer. The second version looks
 the names up as the router prints them, and gives the reported pins' nets
 new wires as well. Its retry got past the first iteration (25,776
 violations, with the broken try's wires still in place) and stopped on
-another clock buffer (clkbuf_leaf_423_core_clk_regs/X). The router rips up
-wires near its new ones, here kept clock wires, and their pins have no
-access points: the first round's router computed them only for the nets
-that it routed. The third version computes every pin's access
-(pin_access) before the route, retries once with the reported nets, and
-after that routes the design whole.
+another clock buffer (clkbuf_leaf_423_core_clk_regs/X). We took the cause
+to be kept wires that the router rips up on pins for which the first
+round's router had computed no access points, since it computed them only
+for the nets that it routed. The third version therefore computes every
+pin's access (pin_access) before the route, retries once with the reported
+nets, and after that routes the design whole.
 
 That explanation did not hold. The third version stopped at the same point
-of the first iteration (10,771 violations) on the same three pins. Read
-apart from the route, the database that the round starts from stores one
-preferred access point on each of the two clock buffers' outputs, and
-pin_access gives them the same again, so the pins do have access points
-outside the router's worker. The cause is not found. The run was stopped
-there, so the second round has no routed result yet. As committed, the
-round's last step routes every signal wire again, clock nets included,
-which has not been tried on this database. It would take about as long as
+of the first iteration (10,771 violations) on the same three pins, and the
+run was stopped there, so the second round has no routed result yet.
+
+A rerun of the round's repairs alone, with the changed cells printed after
+legalisation, puts each reported pin within 2 to 33 um of one of them. Of
+the 19 changed cells, 13 are hold delay cells (sg13g2_dlygate4sd3_1) that
+repair_timing added, 4 are new buffers (the two clock pin buffers among
+them) and 2 are resized buffers. Distances are between the cells' lower
+left corners:
+
+==============================================  ==========================================
+reported pin                                    nearest changed cell
+==============================================  ==========================================
+u_sync symbol_cycles[0] flop, SCD               u_mbist hold14420, same row, 17 um
+clkbuf_leaf_266_core_clk_regs, X                u_sync fanout7584 (buf_2 to buf_4), 17 um
+u_equalizer used_im[1] flop, SCD                u_estimates hold14423, 2 um
+clkbuf_leaf_423_core_clk_regs, X                u_estimates hold14423, 33 um
+==============================================  ==========================================
+
+So the new cells, legalised against locked neighbours, are a possible
+cause; it has not been shown. pin_access on the round's input database,
+before those cells were placed, gave each of the two clock buffers'
+outputs one preferred access point, which says nothing of the state after
+them. As
+committed, the round's last step routes every signal wire again, clock
+nets included, which has not been tried. It would take about as long as
 the first round's route and move hold on the clock nets.
 
 Timing of the first round's database
@@ -130,7 +148,8 @@ repair_design with 10% margin did not take up.
 Next
 ----
 
-* Find why the router reports pins without access that the database gives
-  access points, starting from the three pins above, and route the second
-  round's changes alone.
+* Legalise the second round's new cells with room beside them
+  (placement padding, as the kit's notes give for tie cells elsewhere),
+  check the neighbours' access before routing, and route the round's
+  changes alone.
 * Then the finish, fill and a whole ``make signoff SIGNOFF_ARGS=--record``.

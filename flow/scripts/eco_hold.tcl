@@ -118,10 +118,7 @@ set known [add_known $known $diodes]
 puts $report "diodes before routing: [llength $diodes]; nets cleared over them: [clear_wires_over $diodes $clear_margin]"
 flush $report
 
-# The route stopped on pins without access (DRT-1231), on unchanged clock
-# buffers and flops far from any change: the router ripped up their kept
-# wires, and their pins had no access points, which the first round's
-# router computed only for the nets that it routed. So every pin's access
+# The route can stop on pins without access (DRT-1231). Every pin's access
 # is computed first. Should the route still stop on such a pin, its net
 # loses its wires too, with the Metal1 and Metal2 wires within 4 um of its
 # cell, and the route runs again once. After that the design is routed

@@ -116,8 +116,8 @@ Every item not yet met stands in `signoff/pending` with its figure.
   first round's routed parasitics (`runs/eco_hold.rst`, flow of 972420d,
   rebuilt from an empty build folder). The second round's repairs
   read setup +0.052 ns and fast hold +0.100 ns before routing, but its
-  route stops on three unchanged pins without access (DRT-1231), whose
-  cause is not found, so it has no routed result yet. As committed it then
+  route stops on three pins without access (DRT-1231), each within 33 um
+  of one of the round's new or resized cells, so it has no routed result yet. As committed it then
   routes every net again, which has not been tried. Sign-off's
   timing of the first round's database, finished by hand, reads setup
   -0.031 ns and fast hold -0.054 ns, each on one endpoint, and two clock
