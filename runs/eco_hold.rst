@@ -103,12 +103,12 @@ u_equalizer used_im[1] flop, SCD                u_estimates hold14423, 2 um
 clkbuf_leaf_423_core_clk_regs, X                u_estimates hold14423, 33 um
 ==============================================  ==========================================
 
-So the new cells, legalised against locked neighbours, are a possible
-cause; it has not been shown. pin_access on the round's input database,
-before those cells were placed, gave each of the two clock buffers'
-outputs one preferred access point, which says nothing of the state after
-them. As
-committed, the round's last step routes every signal wire again, clock
+A second rerun of the repairs, with pin_access after legalisation, gave
+each of the four reported pins (and one more flop's scan input, read for
+comparison) one preferred access point in the database; the two clock
+buffers' outputs had one on the round's input database too. So the pins
+have access where pin_access looks, and the router's workers still report
+none. The cause is not found. As committed, the round's last step routes every signal wire again, clock
 nets included, which has not been tried. It would take about as long as
 the first round's route and move hold on the clock nets.
 
@@ -148,8 +148,9 @@ repair_design with 10% margin did not take up.
 Next
 ----
 
-* Legalise the second round's new cells with room beside them
-  (placement padding, as the kit's notes give for tie cells elsewhere),
-  check the neighbours' access before routing, and route the round's
-  changes alone.
+* Find why the router's workers find no access point on pins that the
+  database gives one, starting from the four pins above (for example by
+  routing only the region around one of them), and route the round's
+  changes alone. Legalising the new cells with room beside them is one
+  thing to try.
 * Then the finish, fill and a whole ``make signoff SIGNOFF_ARGS=--record``.
