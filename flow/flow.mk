@@ -73,7 +73,7 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb
 # The ECO stage repairs the routed database with extracted parasitics in
 # two rounds. The first routes every signal net again but the untouched
 # clock nets; the second repairs against the first's routed parasitics
-# and routes only its changes.
+# and routes every signal net again.
 FLOW_REPORTS = build/flow/reports/ihp-sg13g2/eam_chip/base
 
 $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_STAMPS)/eco.sha

@@ -1,8 +1,8 @@
 # Second ECO round on the first round's routed database: slew,
 # capacitance, setup and hold repaired against the parasitics extracted
 # from that database, in which the first round's clock buffers are routed.
-# Only the nets of new, resized or moved cells are routed again, so every
-# other net keeps the parasitics that the repairs read.
+# Every net is routed again afterwards, so the margins allow for what the
+# first round lost between its repairs and its routed extraction.
 
 source flow/scripts/eco_load.tcl
 read_spef -corner slow $::env(OBJECTS_DIR)/eco_after_slow.spef
@@ -67,14 +67,20 @@ foreach inst [$block getInsts] {
 # for their estimated routed load.
 set_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+# Repaired with a setup margin of 0.05 ns and routed again whole, the
+# first round read -0.031 ns from its routed extraction, hence 0.12 here.
+repair_timing -setup -setup_margin 0.12 -repair_tns 100
 size_new_buffers $routed $report
 unset_dont_use {sg13g2_dlygate*}
+report_slack $report setup
 
-# Sign-off read hold on the first round's worst path 0.05 ns worse than
-# the round's own extraction did, hence the margin.
-set hold_margin 0.1
-repair_timing -hold -hold_margin $hold_margin
+# Repaired with a hold margin of 0.1 ns and routed again whole, the first
+# round read -0.038 ns at the fast corner from its routed extraction, and
+# sign-off read -0.054 ns, hence 0.18 here.
+# Hold repair keeps 0.08 ns of setup slack: without that limit it took
+# the worst setup path from the setup repair's result down to +0.018 ns.
+set hold_margin 0.18
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0.08
 report_slack $report repaired
 
 # repair_timing can leave a few hold endpoints. Each gets a delay cell at
@@ -98,16 +104,11 @@ report_check_types -max_slew -max_capacitance -violators
 legalise_changed $routed $report
 check_placement
 
-# New wires for every net on a new, resized or moved cell, and for the
-# Metal1 and Metal2 wires within 4 um of those cells. With 0.3 um, the
-# route stopped on a neighbour's pin that old wires left without access
-# (DRT-1231).
-set clear_margin 4000
+# New global routes for every net on a new, resized or moved cell
 set touched [changed_cells $routed]
 set rerouted [nets_of $touched]
 destroy_wires $rerouted
 puts $report "cells new, resized or moved: [llength $touched]; nets rerouted: [dict size $rerouted]"
-puts $report "nets cleared over them: [clear_wires_over $touched $clear_margin]"
 flush $report
 global_route -end_incremental
 
@@ -115,70 +116,30 @@ global_route -end_incremental
 set known [add_known $routed $touched]
 set diodes [place_diodes $known]
 set known [add_known $known $diodes]
-puts $report "diodes before routing: [llength $diodes]; nets cleared over them: [clear_wires_over $diodes $clear_margin]"
+puts $report "diodes before routing: [llength $diodes]"
 flush $report
 
-# The route can stop on pins without access (DRT-1231). Every pin's access
-# is computed first. Should the route still stop on such a pin, its net
-# loses its wires too, with the Metal1 and Metal2 wires within 4 um of its
-# cell, and the route runs again once. After that the design is routed
-# whole.
+# Every signal wire goes, clock wires too, and the design is routed again
+# in its guides. An incremental route of this round's changes stopped with
+# DRT-1231 on unchanged pins 2 to 33 um from them, and so did a route that
+# kept the untouched clock nets' wires, as the first round does.
+destroy_signal_wires
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_hold_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
   -drc_report_iter_step 5 -verbose 1]
+detailed_route {*}$route_args
 
-# The pins that the router has reported without access, by the names that
-# the database gives them
-proc pins_without_access {} {
-  set log [open $::env(LOG_DIR)/5_5_eco_hold.log]
-  set text [read $log]
-  close $log
-  set pins [dict create]
-  foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-    dict set pins $pin 1
-  }
-  return [dict keys $pins]
-}
-
-proc route_or_reroute {route_args report margin} {
-  set block [ord::get_db_block]
-  for {set attempt 1} {$attempt <= 2} {incr attempt} {
-    if {![catch {detailed_route {*}$route_args} message]} {
-      return
-    }
-    set cells {}
-    set nets [dict create]
-    foreach pin [pins_without_access] {
-      set slash [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-      if {$inst eq "NULL"} {
-        continue
-      }
-      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-        dict set nets [[$iterm getNet] getName] [$iterm getNet]
-      }
-      lappend cells $inst
-    }
-    if {[llength $cells] == 0 || $attempt == 2} {
-      break
-    }
-    destroy_wires $nets
-    puts $report "route stopped ($message) on pins of [llength $cells] cells: [dict size $nets] nets rerouted,\
-      [clear_wires_over $cells $margin] cleared around them"
-    flush $report
-  }
-  puts $report "route stopped ($message); routing whole again"
-  flush $report
-  destroy_signal_wires
-  detailed_route {*}$route_args
-}
-pin_access
-route_or_reroute $route_args $report $clear_margin
-
+# Diodes still needed on the routed nets, routed incrementally, or with
+# the design routed whole again if that route stops on a pin without
+# access
 if {[check_antennas]} {
   set diodes [place_diodes $known]
-  puts $report "diodes after routing: [llength $diodes]; nets cleared over them: [clear_wires_over $diodes $clear_margin]"
+  puts $report "diodes after routing: [llength $diodes]; nets cleared over them: [clear_wires_over $diodes 300]"
   flush $report
-  route_or_reroute $route_args $report $clear_margin
+  if {[catch {detailed_route {*}$route_args} message]} {
+    puts $report "incremental route after antenna repair stopped ($message); routing whole again"
+    flush $report
+    destroy_signal_wires
+    detailed_route {*}$route_args
+  }
 }
 write_routed $report $::env(REPORTS_DIR)/5_5_eco_hold_antennas.log
