@@ -93,7 +93,9 @@ the plusargs of ``design.json`` and of the extra bench in
        scan, and hold in scan misses by 0.067 ns on 3 flop inputs at the
        fast corner, the worst behind a clock buffer of the ECO stage (open,
        ``runs/full_signoff.rst``). On the first ECO round of 972420d it
-       misses by 0.054 ns on one scan input (``runs/eco_hold.rst``)
+       misses by 0.054 ns on one scan input (``runs/eco_hold.rst``). On the
+       flow of f3d9f19, with both ECO rounds routed, sign-off's hold passes
+       in every mode (+0.157 ns, ``runs/eco_reroute.rst``)
    * - R7
      - Nothing keeps MEN and BIST_MEN low around a BIST_EN edge, as the SRAM
        datasheet asks.

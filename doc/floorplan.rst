@@ -235,16 +235,15 @@ The clock buffers of the first round are placed before their nets have
 parasitics, so its hold repair works against estimates there. The second
 round (``flow/scripts/eco_hold.tcl``) reads the first round's extracted
 parasitics, gives every register or macro clock pin over 190 ps at the slow
-corner a buffer of its own, repeats step 3, and puts a delay cell at any
-hold endpoint that the repair leaves, where setup allows. It routes only
-the nets of new, resized or moved cells, after clearing the Metal1 and
-Metal2 wires within 4 um of them, so every other net keeps the parasitics
-that the repairs read. Every pin's access is computed before that route.
-Where it still stops on a pin without access (DRT-1231), the nets of the
-reported pins and the wires around their cells go and it runs again once,
-and then the design is routed whole. On the rebuilt database of
-``runs/eco_hold.rst`` it stops on three pins near the round's new cells, so the second
-round has no routed result yet. The ECO report (``5_4_eco.rpt``)
+corner a buffer of its own, repeats step 3 with margins of 0.12 ns (setup)
+and 0.18 ns (hold), the hold repair keeping 0.08 ns of setup slack, and
+puts a delay cell at any hold endpoint that the repair leaves, where setup
+allows. It then destroys every signal wire, clock nets included, and
+routes the design whole in its guides. A route of only its changes, and
+one that kept the untouched clock nets' wires, both stopped with DRT-1231
+on unchanged pins near the round's new cells (``runs/eco_hold.rst``).
+On the rebuilt database the whole route is clean and moves slack by under
+0.01 ns (``runs/eco_reroute.rst``). The ECO report (``5_4_eco.rpt``)
 holds the figures before, between and after the rounds, and
 ``5_5_eco_hold.rpt`` the second round's steps.
 

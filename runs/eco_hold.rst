@@ -145,12 +145,9 @@ there (it was 0.05 ns with resistance scaled). The second round's repairs
 cover every one of these but the two electrical pins, which its
 repair_design with 10% margin did not take up.
 
-Next
-----
+What followed
+-------------
 
-* Find why the router's workers find no access point on pins that the
-  database gives one, starting from the four pins above (for example by
-  routing only the region around one of them), and route the round's
-  changes alone. Legalising the new cells with room beside them is one
-  thing to try.
-* Then the finish, fill and a whole ``make signoff SIGNOFF_ARGS=--record``.
+The next version of the round (f3d9f19) routes every signal wire again,
+clock nets included, and is recorded in ``eco_reroute.rst``. The cause of
+the DRT-1231 stops above was not found.

@@ -17,6 +17,7 @@ whole sign-off run       98b422b  GDS, signoff    -2.12     -5.80     -0.07    0
 ECO stage, 2nd version   e60c4ce  ECO, own STA    -0.07     -0.12     -0.01    0         0 (DRT)  routed, 3.81 m wire
 rebuild, ECO 1st round   972420d  ECO, timing     -0.03     -0.03     -0.05    0         0 (DRT)  routed, 3.81 m wire
 ECO 2nd round            972420d  stopped, route  +0.05 *   0.00 *    +0.10 *  0         DRT-1231 not routed
+ECO 2nd round, rerouted  f3d9f19  ECO, own STA    +0.085    0.00      +0.155   0         0 (DRT)  routed, 3.91 m wire
 =======================  =======  ==============  ========  ========  =======  ========  =======  ==============================
 
 Records: ``lane_size.rst`` (first synthesis and the lane), ``station0_loop.rst``
@@ -30,7 +31,7 @@ Records: ``lane_size.rst`` (first synthesis and the lane), ``station0_loop.rst``
 ECO stage of 1ef8d6e and the fill of 98b422b), ``eco_second.rst`` (the
 ECO stage's next version, run on the same database), ``eco_hold.rst``
 (the flow rebuilt from an empty build folder and the ECO stage's two
-rounds).
+rounds), ``eco_reroute.rst`` (the second round routed whole).
 The trial's WNS, TNS and hold are sign-off's, func mode at the slow corner
 (setup) and all modes at the slow corner (hold), on the first clock tree. WNS and TNS of
 the placements are at the slow corner with ideal clocks and estimated
@@ -44,4 +45,5 @@ after extraction, which read hold 0.05 ns better than sign-off on the
 whole run's worst path. The rebuild's row is sign-off's slack check
 alone on the first ECO round's database, finished by hand; the second
 round's row (marked *) is its own timing before routing, which stopped
-(``eco_hold.rst``).
+(``eco_hold.rst``). The rerouted second round's row is its own timing
+after extraction (``eco_reroute.rst``).

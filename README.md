@@ -21,16 +21,18 @@ workload (time-out) and the cell count miss; they are listed below and in
 `signoff/pending`. The chip is one flat level, so its flat timing is the
 level's own timing. The RTL was frozen at 9be943c (`runs/rtl_freeze.rst`);
 b6ea327 is the one change since, for the stale channel estimates that the
-gate-level workload found. The flow of 972420d, rebuilt from an empty build
-folder, reaches the first round of its ECO stage (sign-off's timing there:
-setup -0.031 ns, fast hold -0.054 ns, one endpoint each); its second round
-does not route yet (`runs/eco_hold.rst`).
+gate-level workload found. The flow of f3d9f19, rebuilt from an empty build
+folder with both rounds of its ECO stage routed, passes sign-off's slack
+and clock checks in every mode (setup +0.085 ns, hold +0.157 ns), and
+misses the capacitance limit on one pin (`runs/eco_reroute.rst`).
 
 ## Targets and results
 
-Rows marked full run are from the whole sign-off run of the third pass
-(RTL b6ea327, flow 98b422b with the ECO stage of 1ef8d6e,
-`runs/full_signoff.rst`); the others are from the second routed pass (RTL
+Rows marked f3d9f19 are from `signoff run --only
+parasitics,slack,clocks,electrical` on the flow of f3d9f19 (RTL b6ea327,
+`runs/eco_reroute.rst`). Rows marked full run are from the whole sign-off
+run of the third pass (RTL b6ea327, flow 98b422b with the ECO stage of
+1ef8d6e, `runs/full_signoff.rst`); the others are from the second routed pass (RTL
 9be943c, flow d3bede7, `runs/second_pass.rst`) or the bench of ab03a84.
 SRAM timing rests on the kit's Liberty, so figures near the macros are
 estimates of that kind.
@@ -49,10 +51,10 @@ estimates of that kind.
 | scan chain lengths | within 10% | 3,296 to 3,297 flops | floorplan and scan shift checks, full run |
 | scan shift through every chain | pass | pass on the routed netlist, 13,187 flops | `make check-scan-shift`, full run |
 | keep-out: no cell, no signal wire | none | none | `make check-keepout`, full run |
-| setup, every mode, slow corner | met | -2.122 ns on the 4 ring collar fail flops (func, bist), behind a delay cell that the ECO took for a buffer; scan met | signoff slack, full run |
-| hold, every mode, slow and fast | met | -0.067 ns at the fast corner on 3 flop inputs (u_estimates rd_data[6] scan input, u_fft_bank[0] collar check_read), in every mode; the worst behind a clock buffer of the ECO | signoff slack, full run |
-| slew, capacitance, fanout | within limits | fanout met; 2 pins over 300 fF (392 and 307 fF), one macro address pin at 0.602 ns against 0.595 | signoff electrical, full run |
-| clock tree: pin slew 150 ps (typical), port registers near the mean | met | one clock pin (irq flop) at 176 ps; port registers within their limit in every mode | signoff clocks, full run |
+| setup, every mode, slow corner | met | +0.085 ns | signoff slack, f3d9f19 |
+| hold, every mode, slow and fast | met | +0.157 ns | signoff slack, f3d9f19 |
+| slew, capacitance, fanout | within limits | fanout and slew met; one pin over 300 fF (u_fft src_index[7] flop, 306.7 fF) | signoff electrical, f3d9f19 |
+| clock tree: pin slew 150 ps (typical), port registers near the mean | met | met in every mode | signoff clocks, f3d9f19 |
 | constraints: sdc, constrained, exceptions | pass | pass in every mode | signoff, full run |
 | macros: placement, grid, views agree | pass | pass | signoff macros, grid, full run |
 | routing, antenna | clean | pass: no router marker, open, short or wire outside the die, 3.81 m of wire; every net passes the antenna rule | signoff routing, antenna, full run |
@@ -107,32 +109,18 @@ Every item not yet met stands in `signoff/pending` with its figure.
 - Not signed off. The whole run of the third pass (`runs/full_signoff.rst`)
   passes 20 checks, DRC, LVS, power and IR among them; slack, clocks,
   electrical, gatesim, size and record are open.
-- Setup: -2.122 ns on the four ring collar fail flops in the whole run.
-  The ECO stage of 1ef8d6e left buf_1 and buf_2 out of its repairs, and
-  repair_design then split the BIST port-B net with a delay cell
-  (sg13g2_dlygate4sd3_1, 2.4 ns into 0.39 pF). The stage now leaves delay
-  cells out until hold and sizes each new buffer for its estimated load.
-- ECO second round: the stage now repairs in two rounds, the second on the
-  first round's routed parasitics (`runs/eco_hold.rst`, flow of 972420d,
-  rebuilt from an empty build folder). The second round's repairs
-  read setup +0.052 ns and fast hold +0.100 ns before routing, but its
-  route stops on three pins without access (DRT-1231), each within 33 um
-  of one of the round's new or resized cells, so it has no routed result yet. As committed it then
-  routes every net again, which has not been tried. Sign-off's
-  timing of the first round's database, finished by hand, reads setup
-  -0.031 ns and fast hold -0.054 ns, each on one endpoint, and two clock
-  pins at up to 178 ps.
-- Hold: -0.067 ns at the fast corner on 3 flop inputs in the whole run,
-  the worst behind one of the ECO's clock slew buffers. The ECO's
-  extraction scaled resistance as well as capacitance and read that path
-  0.05 ns better than sign-off; it now leaves resistance nominal, as
-  sign-off does.
-- Electrical: 2 pins over 300 fF (one is the ECO's delay cell) and one
-  macro address pin 7 ps over its slew limit. Fanout is met.
-- Clocks: one clock pin at 176 ps at the typical corner (the irq flop).
+- Timing: the flow of f3d9f19 passes sign-off's slack and clock checks
+  (setup +0.085 ns, hold +0.157 ns, `runs/eco_reroute.rst`). Its ECO
+  stage's second round routes every signal net again, clock nets
+  included, because incremental routes of its changes stopped on pins
+  without access (DRT-1231, `runs/eco_hold.rst`), a cause not found. Its
+  hold margin of 0.18 ns put in 6,946 delay cells and took 30,884 decap
+  cells out for room; the reroute moved hold by only 0.001 ns, so a
+  smaller margin would likely serve, which has not been tried.
+- Electrical: u_fft's src_index[7] flop drives 306.7 fF against 300 fF.
+  Fanout and slew are met.
 - Gatesim: the workload on the final netlist needs over 20 minutes; the
   patience is now 10 (100 minutes), not yet run.
-- Record: runs/signoff.csv waits for a whole run with `--record`.
 - Macro input slack: 0.081 and 0.152 ns into two ring macros' A_BIST_MEN
   against 0.2 ns, on the same BIST port-B net as the setup miss. The
   check's read of sign-off's SPEF used to leave 3,278 drivers without
