@@ -92,3 +92,46 @@ Not done
   after routing. The fill after routing uses filler cells only.
 * u_fft's src_index[7] flop still drives 0.31 pF at the slow corner
   against 0.30 pF. repair_design with 10% margin did not buffer it.
+
+Whole sign-off run
+------------------
+
+``make signoff NUM_CORES=12 FLOW_CORES=14 SIGNOFF_ARGS=--record`` on this
+database: finish, GDS with seal ring and fill, hand-off views, then
+``signoff run`` whole (1 hour 27 minutes, drc last) and the project's own
+checks. Its last line::
+
+    SIGNOFF FAIL eam_chip (not signed off): 26 passed; failed: gatesim; open: size, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+gatesim failed only on its pending row: all 18 runs passed on both
+netlists, the workload on the final netlist included, so the row was
+removed after the run. The rows for slack and clocks had been removed
+before it, on a run of ``--only parasitics,slack,clocks,electrical``.
+runs/signoff.csv holds the run's 16 figures (``--record``).
+
+=========================  ======================  ========================
+figure                     whole run of 98b422b    whole run here
+=========================  ======================  ========================
+setup WNS                  -2.122 ns               +0.085 ns
+hold WNS                   -0.067 ns               +0.157 ns
+clock pins over 150 ps     1                       0
+capacitance over limit     2 pins                  1 pin (306.7 fF)
+slew over limit            1 pin                   0
+gatesim                    15 of 18                18 of 18
+power, typical, workload   142.1 mW                149 mW
+static IR drop             0.95% VDD, 1.05% VSS    0.99% VDD, 1.10% VSS
+wire                       3.81 m                  3.91 m
+DRC, LVS, routing          pass                    pass
+=========================  ======================  ========================
+
+The project's own checks all pass: keep-out, macro path slack (worst
+0.939 ns into u_ring[3]'s B_MEN, out of the macros 0.990 ns), DC currents
+(worst VDD Metal1 at 0.949 of its limit, at 1938, 1633 um, where the
+earlier run's worst was TopMetal1 at 0.080), scan shift through the four chains (3,296 to 3,297
+flops) and the four-state reset check. We expect the extra power against the
+earlier run to come mostly from the delay cells on the scan inputs, whose
+inputs toggle with their flops' outputs, but that split was not measured.
+
+Still open: the cell count (68,590 against 64,000) and the one
+capacitance pin. The kit's stricter antenna deck of the closing notes was
+not run on this GDS.

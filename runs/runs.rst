@@ -18,6 +18,7 @@ ECO stage, 2nd version   e60c4ce  ECO, own STA    -0.07     -0.12     -0.01    0
 rebuild, ECO 1st round   972420d  ECO, timing     -0.03     -0.03     -0.05    0         0 (DRT)  routed, 3.81 m wire
 ECO 2nd round            972420d  stopped, route  +0.05 *   0.00 *    +0.10 *  0         DRT-1231 not routed
 ECO 2nd round, rerouted  f3d9f19  ECO, own STA    +0.085    0.00      +0.155   0         0 (DRT)  routed, 3.91 m wire
+whole sign-off run       f3d9f19  GDS, signoff    +0.085    0.00      +0.157   0         pass     routed, 3.91 m wire
 =======================  =======  ==============  ========  ========  =======  ========  =======  ==============================
 
 Records: ``lane_size.rst`` (first synthesis and the lane), ``station0_loop.rst``
@@ -46,4 +47,5 @@ whole run's worst path. The rebuild's row is sign-off's slack check
 alone on the first ECO round's database, finished by hand; the second
 round's row (marked *) is its own timing before routing, which stopped
 (``eco_hold.rst``). The rerouted second round's row is its own timing
-after extraction (``eco_reroute.rst``).
+after extraction, and the whole run after it is sign-off's, as for
+98b422b (``eco_reroute.rst``).

@@ -11,31 +11,26 @@ chains, in a QFN-64 pad ring.
 
 ![routed layout](runs/routed.png)
 
-The design is **not signed off**. One routed, filled GDS of the full chip
-(the third pass, RTL b6ea327, after the ECO stage of 1ef8d6e, with the fill
-of 98b422b) has been through a whole `signoff run` in every mode and at
-every corner, and through the project's own checks (`runs/full_signoff.rst`).
-DRC (main and density rules), LVS, routing, antenna, power and IR pass
-there. Setup, hold, clock slew, three electrical pins, the gate-level
-workload (time-out) and the cell count miss; they are listed below and in
-`signoff/pending`. The chip is one flat level, so its flat timing is the
-level's own timing. The RTL was frozen at 9be943c (`runs/rtl_freeze.rst`);
-b6ea327 is the one change since, for the stale channel estimates that the
-gate-level workload found. The flow of f3d9f19, rebuilt from an empty build
-folder with both rounds of its ECO stage routed, passes sign-off's slack
-and clock checks in every mode (setup +0.085 ns, hold +0.157 ns), and
-misses the capacitance limit on one pin (`runs/eco_reroute.rst`).
+The design is **not signed off**. The routed, filled GDS of the flow of
+f3d9f19 (RTL b6ea327, rebuilt from an empty build folder, both rounds of
+its ECO stage routed) has been through a whole `signoff run` in every mode
+and at every corner, and through the project's own checks
+(`runs/eco_reroute.rst`). Timing (setup +0.085 ns, hold +0.157 ns), clocks,
+the bench on both netlists, DRC (main and density rules), LVS, routing,
+antenna, power and IR pass there, as do the own checks. Two items miss:
+the cell count and one pin over its capacitance limit. They are listed
+below and in `signoff/pending`. The chip is one flat level, so its flat
+timing is the level's own timing. The RTL was frozen at 9be943c
+(`runs/rtl_freeze.rst`); b6ea327 is the one change since, for the stale
+channel estimates that the gate-level workload found.
 
 ## Targets and results
 
-Rows marked f3d9f19 are from `signoff run --only
-parasitics,slack,clocks,electrical` on the flow of f3d9f19 (RTL b6ea327,
-`runs/eco_reroute.rst`). Rows marked full run are from the whole sign-off
-run of the third pass (RTL b6ea327, flow 98b422b with the ECO stage of
-1ef8d6e, `runs/full_signoff.rst`); the others are from the second routed pass (RTL
-9be943c, flow d3bede7, `runs/second_pass.rst`) or the bench of ab03a84.
-SRAM timing rests on the kit's Liberty, so figures near the macros are
-estimates of that kind.
+Rows marked full run are from the whole sign-off run of the flow of
+f3d9f19 (RTL b6ea327, `runs/eco_reroute.rst`); the others are from the
+second routed pass (RTL 9be943c, flow d3bede7, `runs/second_pass.rst`) or
+the bench of ab03a84. SRAM timing rests on the kit's Liberty, so figures
+near the macros are estimates of that kind.
 
 | target | required | measured | from |
 |---|---|---|---|
@@ -45,26 +40,26 @@ estimates of that kind.
 | ADC samples lost at full rate | 0 | 0 | bench `test=workload` |
 | BIST of all nine macros | under 12,000 cycles, pass | 10,264, pass on the RTL | bench `test=bist`, `test=workload` |
 | BIST on the final netlist | pass | pass on the synthesised and the final netlist | signoff gatesim, full run |
-| bench on the netlists (gatesim) | pass | 15 of 18: every run passes on the synthesised netlist; the workload on the final netlist gave no verdict within 20 minutes, so fifo and test_mode did not run there | signoff gatesim, full run |
+| bench on the netlists (gatesim) | pass | 18 of 18 on the synthesised and the final netlist | signoff gatesim, full run |
 | cold start to first good frame | within 10 symbol periods (216,000 ADC samples) | 124,947 to 177,161 samples | bench `test=workload` |
 | starting utilisation | 53% | 53.0% | floorplan check |
 | scan chain lengths | within 10% | 3,296 to 3,297 flops | floorplan and scan shift checks, full run |
 | scan shift through every chain | pass | pass on the routed netlist, 13,187 flops | `make check-scan-shift`, full run |
 | keep-out: no cell, no signal wire | none | none | `make check-keepout`, full run |
-| setup, every mode, slow corner | met | +0.085 ns | signoff slack, f3d9f19 |
-| hold, every mode, slow and fast | met | +0.157 ns | signoff slack, f3d9f19 |
-| slew, capacitance, fanout | within limits | fanout and slew met; one pin over 300 fF (u_fft src_index[7] flop, 306.7 fF) | signoff electrical, f3d9f19 |
-| clock tree: pin slew 150 ps (typical), port registers near the mean | met | met in every mode | signoff clocks, f3d9f19 |
+| setup, every mode, slow corner | met | +0.085 ns | signoff slack, full run |
+| hold, every mode, slow and fast | met | +0.157 ns | signoff slack, full run |
+| slew, capacitance, fanout | within limits | fanout and slew met; one pin over 300 fF (u_fft src_index[7] flop, 306.7 fF) | signoff electrical, full run |
+| clock tree: pin slew 150 ps (typical), port registers near the mean | met | met in every mode | signoff clocks, full run |
 | constraints: sdc, constrained, exceptions | pass | pass in every mode | signoff, full run |
 | macros: placement, grid, views agree | pass | pass | signoff macros, grid, full run |
-| routing, antenna | clean | pass: no router marker, open, short or wire outside the die, 3.81 m of wire; every net passes the antenna rule | signoff routing, antenna, full run |
-| crossings, equivalence, netlist against RTL | pass | pass (5 of 41,904 points of the RTL comparison rest on 20,000 random cycles) | signoff crossings, equiv, rtl, full run |
+| routing, antenna | clean | pass: no router marker, open, short or wire outside the die, 3.91 m of wire; every net passes the antenna rule | signoff routing, antenna, full run |
+| crossings, equivalence, netlist against RTL | pass | pass (4 of 13,219 registers' next states against the RTL rest on 64 random runs of 20,000 cycles) | signoff crossings, equiv, rtl, full run |
 | DRC, with density | clean | pass: the kit's main and density rules (extra rules not run, as at a release) | signoff drc, full run |
 | LVS | clean | pass | signoff lvs, full run |
-| power | reported | 142.1 mW, typical corner, the workload's first 34 ms | signoff power, full run |
-| static IR drop | 3% per rail | 0.95% VDD, 1.05% VSS | signoff ir, full run |
-| DC currents within EM limits | pass | pass; worst TopMetal1 at 0.080 of its limit | `make check-em`, full run |
-| macro I/O setup slack with BIST | 0.2 ns | 0.081 ns into u_ring[3]'s A_BIST_MEN, behind the ECO's delay cell (miss); 0.989 ns out of the macros | `make check-macro-slack`, full run |
+| power | reported | 149 mW, typical corner, the workload's first 34 ms | signoff power, full run |
+| static IR drop | 3% per rail | 0.99% VDD, 1.10% VSS | signoff ir, full run |
+| DC currents within EM limits | pass | pass; worst VDD Metal1 at 0.949 of its limit | `make check-em`, full run |
+| macro I/O setup slack with BIST | 0.2 ns | 0.939 ns into u_ring[3]'s B_MEN; 0.990 ns out of the macros | `make check-macro-slack`, full run |
 | RTL coverage | 90% lines and branches | 98.5% lines, 97.1% branches | signoff coverage, full run |
 | mutants caught | signoff's bar | 26 of 30 (86.7%) | signoff mutants, full run |
 
@@ -106,30 +101,27 @@ committed files.
 
 Every item not yet met stands in `signoff/pending` with its figure.
 
-- Not signed off. The whole run of the third pass (`runs/full_signoff.rst`)
-  passes 20 checks, DRC, LVS, power and IR among them; slack, clocks,
-  electrical, gatesim, size and record are open.
-- Timing: the flow of f3d9f19 passes sign-off's slack and clock checks
-  (setup +0.085 ns, hold +0.157 ns, `runs/eco_reroute.rst`). Its ECO
+- Not signed off. The whole run of f3d9f19 (`runs/eco_reroute.rst`)
+  passes 26 checks; size and electrical are open. Its gatesim failed only
+  on the pending row left from the earlier run (all 18 runs pass), and
+  that row is gone.
+- Timing: setup +0.085 ns and hold +0.157 ns in every mode. The ECO
   stage's second round routes every signal net again, clock nets
   included, because incremental routes of its changes stopped on pins
   without access (DRT-1231, `runs/eco_hold.rst`), a cause not found. Its
   hold margin of 0.18 ns put in 6,946 delay cells and took 30,884 decap
-  cells out for room; the reroute moved hold by only 0.001 ns, so a
-  smaller margin would likely serve, which has not been tried.
+  cells out for room, which were not put back; the reroute moved hold by
+  only 0.001 ns, so a smaller margin would likely serve, which has not
+  been tried.
 - Electrical: u_fft's src_index[7] flop drives 306.7 fF against 300 fF.
   Fanout and slew are met.
-- Gatesim: the workload on the final netlist needs over 20 minutes; the
-  patience is now 10 (100 minutes), not yet run.
-- Macro input slack: 0.081 and 0.152 ns into two ring macros' A_BIST_MEN
-  against 0.2 ns, on the same BIST port-B net as the setup miss. The
-  check's read of sign-off's SPEF used to leave 3,278 drivers without
-  parasitics (names with an escaped slash), which hid this; it now reads a
-  copy in the database's spelling and fails on any routed net left out.
 - Size: 68,590 cells against the ceiling of 64,000.
-- Bench time: 9 runs took 166 s against 40 s in the full run (old bench,
-  loaded machine), and 119 s with the new bench of this commit in a run of
-  lock, design, bench and mutants beside it. The bench itself is now about
+- Not run on this GDS: the kit's extra DRC rules, and a stricter copy of
+  the kit's antenna deck that counts no driver joined only by a higher
+  metal. Sign-off's antenna check passes every net.
+- Bench time: the bench took 153 s against 40 s in the whole run of
+  f3d9f19 (166 s in the third pass's, 119 s in a run of lock, design,
+  bench and mutants). The bench itself is now about
   5% of the time; the RTL's shift rings and gated
   clocks set the rest (doc/verification.rst). Mutants: 26 of 30 caught by
   the design's own bench, with both the old and the new bench.
