@@ -67,6 +67,42 @@ foreach inst [$block getInsts] {
 # for their estimated routed load.
 set_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}
 repair_design -slew_margin 10 -cap_margin 10
+
+# Drivers still over their capacitance limit by the extracted load take
+# their next size. On a routed database repair_design judges by wire-load
+# estimates, and it left u_fft's src_index[7] flop at 0.307 pF against
+# 0.300. The output pads drive the 10 pF board load, which sign-off judges
+# against their own tables, so they stay as they are.
+with_output_to_variable capacitance_checks {report_check_types -max_capacitance -violators}
+foreach line [split $capacitance_checks "\n"] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL"} {
+    error "capacitance check names $name, which is not a pin"
+  }
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_IOPad* $master]} {
+    continue
+  }
+  set wanted ""
+  if {[regexp {^(.*_)([0-9]+)$} $master -> stem size]} {
+    foreach step {2 4 8 16} {
+      if {$step > $size && [get_lib_cells -quiet */$stem$step] ne ""} {
+        set wanted $stem$step
+        break
+      }
+    }
+  }
+  if {$wanted eq ""} {
+    error "driver $name ($master) is over its capacitance limit and has no larger size"
+  }
+  replace_cell [$inst getName] $wanted
+  puts $report "driver $name over its capacitance limit: $master to $wanted"
+}
+
 # Repaired with a setup margin of 0.05 ns and routed again whole, the
 # first round read -0.031 ns from its routed extraction, hence 0.12 here.
 repair_timing -setup -setup_margin 0.12 -repair_tns 100
@@ -74,12 +110,15 @@ size_new_buffers $routed $report
 unset_dont_use {sg13g2_dlygate*}
 report_slack $report setup
 
-# Repaired with a hold margin of 0.1 ns and routed again whole, the first
-# round read -0.038 ns at the fast corner from its routed extraction, and
-# sign-off read -0.054 ns, hence 0.18 here.
+# The first round's hold repair (margin 0.1 ns) lost 0.14 ns at the fast
+# corner once its clock buffers were routed. This round changes a clock
+# net only where a slow clock pin gets a buffer, and with a margin of 0.18 ns its
+# worst hold moved by 0.001 ns from repair to routed extraction (+0.156 to
+# +0.155, and +0.157 at sign-off). That margin took 6,946 delay cells, and
+# 30,884 decap cells went to make room for them, so 0.1 ns is kept here.
 # Hold repair keeps 0.08 ns of setup slack: without that limit it took
 # the worst setup path from the setup repair's result down to +0.018 ns.
-set hold_margin 0.18
+set hold_margin 0.1
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0.08
 report_slack $report repaired
 
