@@ -9,7 +9,8 @@ FLOW_MAKE     = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 KIT_SCRIPTS   = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KLAYOUT_KIT   = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 
-SYNTH_INPUTS     = $(wildcard rtl/*.sv) flow/sdc/eam_chip.sdc flow/config.mk flow/macros.mk flow/synth.mk
+SYNTH_INPUTS     = $(wildcard rtl/*.sv) flow/sdc/eam_chip.sdc flow/config.mk flow/macros.mk flow/synth.mk \
+                   flow/adder_map.v
 FLOORPLAN_INPUTS = flow/floorplan.mk $(addprefix flow/scripts/,floorplan_size.tcl pad_ring.tcl tracks.tcl \
                      routing_layers.tcl scan_replace.tcl macro_place.tcl rows.tcl pdn.tcl)
 PLACE_INPUTS     = flow/place.mk flow/scripts/scan_stitch.tcl
