@@ -19,6 +19,7 @@ rebuild, ECO 1st round   972420d  ECO, timing     -0.03     -0.03     -0.05    0
 ECO 2nd round            972420d  stopped, route  +0.05 *   0.00 *    +0.10 *  0         DRT-1231 not routed
 ECO 2nd round, rerouted  f3d9f19  ECO, own STA    +0.085    0.00      +0.155   0         0 (DRT)  routed, 3.91 m wire
 whole sign-off run       f3d9f19  GDS, signoff    +0.085    0.00      +0.157   0         pass     routed, 3.91 m wire
+adder map trials         665e3cb  clock tree      -0.255    -0.50     -0.374   n/a       n/a      63,811 logic cells
 =======================  =======  ==============  ========  ========  =======  ========  =======  ==============================
 
 Records: ``lane_size.rst`` (first synthesis and the lane), ``station0_loop.rst``
@@ -32,7 +33,8 @@ Records: ``lane_size.rst`` (first synthesis and the lane), ``station0_loop.rst``
 ECO stage of 1ef8d6e and the fill of 98b422b), ``eco_second.rst`` (the
 ECO stage's next version, run on the same database), ``eco_hold.rst``
 (the flow rebuilt from an empty build folder and the ECO stage's two
-rounds), ``eco_reroute.rst`` (the second round routed whole).
+rounds), ``eco_reroute.rst`` (the second round routed whole), ``synthesis_size.rst``
+(the adder map and the cell count).
 The trial's WNS, TNS and hold are sign-off's, func mode at the slow corner
 (setup) and all modes at the slow corner (hold), on the first clock tree. WNS and TNS of
 the placements are at the slow corner with ideal clocks and estimated
@@ -48,4 +50,6 @@ alone on the first ECO round's database, finished by hand; the second
 round's row (marked *) is its own timing before routing, which stopped
 (``eco_hold.rst``). The rerouted second round's row is its own timing
 after extraction, and the whole run after it is sign-off's, as for
-98b422b (``eco_reroute.rst``).
+98b422b (``eco_reroute.rst``). The adder map row is the clock tree stage's own
+repair log for the synthesis of 665e3cb, setup at the slow corner and hold
+at the fast one (``synthesis_size.rst``).

@@ -1,0 +1,74 @@
+Logic cells and the adder map
+=============================
+
+Synthesis of the frozen RTL (b6ea327) gave 68,590 logic cells against the
+specification's ceiling of 64,000. Flops are 13,187 of them, and the
+hierarchical netlist also held 7,355 inverters and many AOI and OAI cells in
+the adders' carry trees. ORFS maps every carry lookahead (Yosys's ``$lcu``)
+to a Kogge-Stone tree unless ``SYNTH_OPERATIONS_ARGS`` is set, and the lanes,
+sync and demodulator are mostly adders, so we tried the adder map first,
+then Booth multipliers, then optimisation across the hierarchy. Each row
+below is ORFS synthesis of the same RTL in a build folder of its own, with
+logic cells counted as ``signoff``'s size check counts them (buffers, ties,
+pads and macros aside).
+
+======================================================  ===========
+synthesis                                               logic cells
+======================================================  ===========
+hierarchical, Kogge-Stone everywhere (before)           68,590
+same, ``SYNTH_OPT_HIER``                                67,896
+Kogge-Stone, Booth multipliers                          66,877
+Kogge-Stone, Booth, ``SYNTH_OPT_HIER``                  66,619
+Kogge-Stone from 20 bits, Brent-Kung below, Booth       66,009
+Kogge-Stone from 28 bits, Brent-Kung below, Booth       65,399
+Kogge-Stone from 33 bits, Brent-Kung below, Booth       63,811
+Brent-Kung everywhere (Yosys's own map)                 63,180
+Brent-Kung everywhere, Booth                            61,482
+flat, Kogge-Stone (``first_route.rst``)                 64,471
+flat, Brent-Kung, Booth                                 58,727
+======================================================  ===========
+
+By unit, Brent-Kung took 1,484 cells out of the four NCOs, 803 out of the
+sync's search, 764 out of the CICs and 688 out of the halfbands. Booth took
+another 817 out of the equalizer and 446 out of the search.
+
+Timing after the clock tree
+---------------------------
+
+Three of these went through floorplan, placement and the clock tree stage
+(``make cts``, its repairs included) and were compared with the same stage
+of the flow of f3d9f19. Slack is at the slow corner, from the stage's own
+repair log and from a report on ``4_cts.odb`` with placement parasitics.
+
+=================================  ==================  ==================================
+synthesis                          stage's repair      report on 4_cts.odb
+=================================  ==================  ==================================
+Kogge-Stone everywhere (f3d9f19)   -0.279 ns, 2 ends   -0.407 ns, TNS -1.55 ns
+Brent-Kung everywhere              -1.432 ns, 213      -2.256 ns, TNS -111.7 ns
+Brent-Kung everywhere, Booth       stopped at -1.946   not run
+                                   ns, 773 ends
+Kogge-Stone from 33 bits, Booth    -0.255 ns, 2 ends   -1.224 ns, TNS -2.67 ns, 6 ends
+=================================  ==================  ==================================
+
+With Brent-Kung everywhere the CIC integrators (39 bits) missed by up to
+2.26 ns, the NCO increments by 1.38 ns, and the CIC combs, the sync's search
+sums, the halfband sums and the carrier loop's rotation by 0.6 to 1.0 ns, so
+that map cannot close at 8.398 ns without new pipeline stages. Keeping
+Kogge-Stone from 33 bits up covers the integrators and the halfband sums.
+Its two misses in the stage's repair are scan inputs of ``u_regs``'
+read data, as they were in the flow of f3d9f19. The report's worst path,
+into ``u_lane[0]/u_nco/x[0]``, runs through a string of 50 ``rebuffer``
+cells that the repair left, and the NCO increment path (-0.631 ns) carries
+two hold delay cells, so both are repair artefacts for the later stages to
+undo. The stage's hold repair stopped at -0.374 ns at the fast corner
+(RSZ-0064), on ``u_ring[2]``'s BIST fail flag, whose setup path shares
+the mbist port-B fanout tree, where the flow of f3d9f19 reached +0.100 ns.
+
+The synthesis now keeps Kogge-Stone for adders of 33 bits and more
+(``flow/adder_map.v``), with Brent-Kung below and Booth multipliers
+(``flow/synth.mk``). ``signoff run --only size`` on that netlist passed
+(63,811 logic cells). The flat netlists were not placed, since the scripts
+and constraints find cells by their hierarchical names.
+
+Not run here: global and detailed routing, the ECO stage and sign-off for
+the new synthesis. Those are the next physical pass.
