@@ -1,26 +1,28 @@
 Runs
 ====
 
-=======================  =======  ==============  ========  ========  =======  ========  =======  ==============================
-run                      commit   stage reached   WNS (ns)  TNS (ns)  hold     overflow  DRC      area
-=======================  =======  ==============  ========  ========  =======  ========  =======  ==============================
-first chip synthesis     6482dc8  synthesis       n/a       n/a       n/a      n/a       n/a      57,910 generic cells
-lane with CORDIC mixing  53b1f68  synthesis       n/a       n/a       n/a      n/a       n/a      5,268 cells a lane (was 6,644)
-workload, sync loop      53b1f68  RTL bench       n/a       n/a       n/a      n/a       n/a      n/a
-first placement          0db675f  detailed place  -3.63     -1,058    not run  not run   not run  73,022 cells, 2.44 mm2
-placement, setup repair  0db675f  place repair    +0.01     0.00      not run  not run   not run  2.44 mm2
-trial route              35f332a  GDS, signoff    -0.26     -0.33     -0.49    0         0 (DRT)  routed, 3.86 m wire
-second pass              9be943c  GDS, signoff    see rec.  see rec.  see rec. 0         0 (DRT)  routed, 3.89 m wire
-third pass, no ECO       b6ea327  GDS, part       -0.16     -0.16     +0.07    0         0 (DRT)  routed, 3.81 m wire
-third pass, ECO stage    b6ea327  GDS, part       -1.80     -4.69     -0.07    0         0 (DRT)  routed, 3.81 m wire
-whole sign-off run       98b422b  GDS, signoff    -2.12     -5.80     -0.07    0         pass     routed, 3.81 m wire
-ECO stage, 2nd version   e60c4ce  ECO, own STA    -0.07     -0.12     -0.01    0         0 (DRT)  routed, 3.81 m wire
-rebuild, ECO 1st round   972420d  ECO, timing     -0.03     -0.03     -0.05    0         0 (DRT)  routed, 3.81 m wire
-ECO 2nd round            972420d  stopped, route  +0.05 *   0.00 *    +0.10 *  0         DRT-1231 not routed
-ECO 2nd round, rerouted  f3d9f19  ECO, own STA    +0.085    0.00      +0.155   0         0 (DRT)  routed, 3.91 m wire
-whole sign-off run       f3d9f19  GDS, signoff    +0.085    0.00      +0.157   0         pass     routed, 3.91 m wire
-adder map trials         665e3cb  clock tree      -0.255    -0.50     -0.374   n/a       n/a      63,811 logic cells
-=======================  =======  ==============  ========  ========  =======  ========  =======  ==============================
+=======================  =======  ==============  ========  ========  ========  ========  ========  ==============================
+run                      commit   stage reached   WNS (ns)  TNS (ns)  hold      overflow  DRC       area
+=======================  =======  ==============  ========  ========  ========  ========  ========  ==============================
+first chip synthesis     6482dc8  synthesis       n/a       n/a       n/a       n/a       n/a       57,910 generic cells
+lane with CORDIC mixing  53b1f68  synthesis       n/a       n/a       n/a       n/a       n/a       5,268 cells a lane (was 6,644)
+workload, sync loop      53b1f68  RTL bench       n/a       n/a       n/a       n/a       n/a       n/a
+first placement          0db675f  detailed place  -3.63     -1,058    not run   not run   not run   73,022 cells, 2.44 mm2
+placement, setup repair  0db675f  place repair    +0.01     0.00      not run   not run   not run   2.44 mm2
+trial route              35f332a  GDS, signoff    -0.26     -0.33     -0.49     0         0 (DRT)   routed, 3.86 m wire
+second pass              9be943c  GDS, signoff    see rec.  see rec.  see rec.  0         0 (DRT)   routed, 3.89 m wire
+third pass, no ECO       b6ea327  GDS, part       -0.16     -0.16     +0.07     0         0 (DRT)   routed, 3.81 m wire
+third pass, ECO stage    b6ea327  GDS, part       -1.80     -4.69     -0.07     0         0 (DRT)   routed, 3.81 m wire
+whole sign-off run       98b422b  GDS, signoff    -2.12     -5.80     -0.07     0         pass      routed, 3.81 m wire
+ECO stage, 2nd version   e60c4ce  ECO, own STA    -0.07     -0.12     -0.01     0         0 (DRT)   routed, 3.81 m wire
+rebuild, ECO 1st round   972420d  ECO, timing     -0.03     -0.03     -0.05     0         0 (DRT)   routed, 3.81 m wire
+ECO 2nd round            972420d  stopped, route  +0.05 *   0.00 *    +0.10 *   0         DRT-1231  not routed
+ECO 2nd round, rerouted  f3d9f19  ECO, own STA    +0.085    0.00      +0.155    0         0 (DRT)   routed, 3.91 m wire
+whole sign-off run       f3d9f19  GDS, signoff    +0.085    0.00      +0.157    0         pass      routed, 3.91 m wire
+adder map trials         665e3cb  clock tree      -0.255    -0.50     -0.374    n/a       n/a       63,811 logic cells
+ECO 2nd round, 0.1 ns    989d39a  ECO, stopped    +0.093 *  0.00 *    +0.10 *   0         0 (DRT)   routed, not written
+new adder map, routed    082430b  detailed route  -1.10     -5.78     +0.026    0         0 (DRT)   routed, 3.73 m wire
+=======================  =======  ==============  ========  ========  ========  ========  ========  ==============================
 
 Records: ``lane_size.rst`` (first synthesis and the lane), ``station0_loop.rst``
 (the carrier loop), ``placement.rst`` (the first placement),
@@ -34,7 +36,8 @@ ECO stage of 1ef8d6e and the fill of 98b422b), ``eco_second.rst`` (the
 ECO stage's next version, run on the same database), ``eco_hold.rst``
 (the flow rebuilt from an empty build folder and the ECO stage's two
 rounds), ``eco_reroute.rst`` (the second round routed whole), ``synthesis_size.rst``
-(the adder map and the cell count).
+(the adder map and the cell count), ``adder_pass.rst`` (the 0.1 ns hold
+margin and the pass of the new adder map).
 The trial's WNS, TNS and hold are sign-off's, func mode at the slow corner
 (setup) and all modes at the slow corner (hold), on the first clock tree. WNS and TNS of
 the placements are at the slow corner with ideal clocks and estimated
@@ -52,4 +55,8 @@ round's row (marked *) is its own timing before routing, which stopped
 after extraction, and the whole run after it is sign-off's, as for
 98b422b (``eco_reroute.rst``). The adder map row is the clock tree stage's own
 repair log for the synthesis of 665e3cb, setup at the slow corner and hold
-at the fast one (``synthesis_size.rst``).
+at the fast one (``synthesis_size.rst``). The 0.1 ns round's row (marked *)
+is its own timing before routing; its route ended clean, but the run
+stopped before writing the database. The new adder map's routed row is the
+ECO stage's extraction before its repairs (``adder_pass.rst``).
+

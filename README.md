@@ -19,10 +19,22 @@ and at every corner, and through the project's own checks
 the bench on both netlists, DRC (main and density rules), LVS, routing,
 antenna, power and IR pass there, as do the own checks. Two items miss:
 the cell count and one pin over its capacitance limit. They are listed
-below and in `signoff/pending`. The chip is one flat level, so its flat
+in `signoff/pending` and below. The chip is one flat level, so its flat
 timing is the level's own timing. The RTL was frozen at 9be943c
 (`runs/rtl_freeze.rst`); b6ea327 is the one change since, for the stale
 channel estimates that the gate-level workload found.
+
+Since that run, synthesis keeps Kogge-Stone carry trees only for adders
+of 33 bits and more, with Brent-Kung below and Booth multipliers (665e3cb,
+`runs/synthesis_size.rst`). The same RTL now gives 63,811 logic cells,
+under the ceiling, and sign-off's size check passes on that netlist. The
+ECO stage's second round now sizes up drivers over their capacitance limit
+by the extracted load, repairs hold to 0.1 ns, and puts delay cells on
+the short paths that its hold repair leaves (989d39a, 082430b). The
+physical pass of this netlist with these scripts has been routed and is
+in its ECO stage (`runs/adder_pass.rst`); it has not been through
+`signoff run` yet, so the figures below are still those of f3d9f19
+except where a row names another commit.
 
 ## Targets and results
 
@@ -35,7 +47,7 @@ near the macros are estimates of that kind.
 | target | required | measured | from |
 |---|---|---|---|
 | stations (NUM_LANES) | 2 to 6, four planned | 4 | design |
-| cells | about 32,000 (estimate), at most 64,000 | 68,590 cells, buffers and ties aside (miss) | signoff size, full run |
+| cells | about 32,000 (estimate), at most 64,000 | 63,811 cells, buffers and ties aside (68,590 in the routed database of f3d9f19) | `signoff run --only size` on the synthesis of 665e3cb |
 | SYMBOL_CYCLES, one station symbol through the shared path | under 8,000 | 2,698 | bench `test=workload` |
 | ADC samples lost at full rate | 0 | 0 | bench `test=workload` |
 | BIST of all nine macros | under 12,000 cycles, pass | 10,264, pass on the RTL | bench `test=bist`, `test=workload` |
@@ -105,17 +117,25 @@ Every item not yet met stands in `signoff/pending` with its figure.
   passes 26 checks; size and electrical are open. Its gatesim failed only
   on the pending row left from the earlier run (all 18 runs pass), and
   that row is gone.
-- Timing: setup +0.085 ns and hold +0.157 ns in every mode. The ECO
-  stage's second round routes every signal net again, clock nets
+- Physical pass of the synthesis of 665e3cb with the ECO scripts of
+  082430b (`runs/adder_pass.rst`): detailed routing ended with 0
+  violations and 3.73 m of wire; the ECO stage, finish, fill and a whole
+  `signoff run` are still to come. Until then nothing of that netlist
+  past placement has been judged by sign-off.
+- Timing: setup +0.085 ns and hold +0.157 ns in every mode (f3d9f19).
+  The ECO stage's second round routes every signal net again, clock nets
   included, because incremental routes of its changes stopped on pins
   without access (DRT-1231, `runs/eco_hold.rst`), a cause not found. Its
   hold margin of 0.18 ns put in 6,946 delay cells and took 30,884 decap
-  cells out for room, which were not put back; the reroute moved hold by
-  only 0.001 ns, so a smaller margin would likely serve, which has not
-  been tried.
-- Electrical: u_fft's src_index[7] flop drives 306.7 fF against 300 fF.
-  Fanout and slew are met.
-- Size: 68,590 cells against the ceiling of 64,000.
+  cells out for room. With 0.1 ns the same round changed 21 cells and
+  routed clean, but that run stopped before writing its database
+  (`runs/adder_pass.rst`), so 0.1 ns has no sign-off figure yet.
+- Electrical: in f3d9f19, u_fft's src_index[7] flop drives 306.7 fF
+  against 300 fF. The ECO's second round now takes that flop to
+  sg13g2_sdfrbpq_2, which no sign-off run has judged yet. Fanout and slew
+  are met.
+- Size: met by the synthesis of 665e3cb (63,811 cells), whose routed
+  database is still in its ECO stage.
 - Not run on this GDS: the kit's extra DRC rules, and a stricter copy of
   the kit's antenna deck that counts no driver joined only by a higher
   metal. Sign-off's antenna check passes every net.
