@@ -70,6 +70,33 @@ pin nearest the endpoint whose setup slack has room for one. On the clock
 tree database that took fast hold from -0.374 to +0.011 ns with 15 cells
 in eight rounds.
 
+The ECO stage's first round (``5_4_eco.rpt``) started from setup -1.10 ns
+(TNS -5.78 ns on 11 endpoints, the worst five in the sum register of
+lane 3's first halfband) and fast hold +0.026 ns. Its repairs changed 77 cells,
+it routed every signal net again but 2,760 untouched clock nets with 0
+violations, and its extraction read::
+
+    after   slow  setup wns   0.0674 tns     0.0000  hold wns   0.2016
+    after   fast  setup wns   4.6452 tns     0.0000  hold wns   0.0517
+    after   slew 17 capacitance 16 fanout over 8 0
+
+The second round sized three drivers up for their extracted load
+(``fft_done``, ``eq_done`` and a canceller sample flop, each to
+sg13g2_sdfrbpq_2), changed 12 cells in all and reached setup +0.125 ns and
+fast hold +0.102 ns before its whole route. The slew and capacitance
+counts above include the output pads, which drive the board load.
+
+==========================  ======================  ======================
+ECO stage                   flow of f3d9f19         flow of 082430b
+==========================  ======================  ======================
+routed, before the ECO      -0.164 / +0.065 ns      -1.100 / +0.026 ns
+first round, routed         -0.031 / -0.038 ns      +0.067 / +0.052 ns
+second round, before route  +0.093 / +0.156 ns      +0.125 / +0.102 ns
+second round, cells         6,953                   12
+==========================  ======================  ======================
+
+Each pair is setup at the slow corner and hold at the fast corner.
+
 The global route's repair log listed 548 ``rebuffer`` cells, 252 of them in
 chains. A trial that removed the chains before any repair made setup worse
 (-0.251 to -0.645 ns, TNS -0.68 to -20.15 ns), so they stay.

@@ -22,6 +22,7 @@ whole sign-off run       f3d9f19  GDS, signoff    +0.085    0.00      +0.157    
 adder map trials         665e3cb  clock tree      -0.255    -0.50     -0.374    n/a       n/a       63,811 logic cells
 ECO 2nd round, 0.1 ns    989d39a  ECO, stopped    +0.093 *  0.00 *    +0.10 *   0         0 (DRT)   routed, not written
 new adder map, routed    082430b  detailed route  -1.10     -5.78     +0.026    0         0 (DRT)   routed, 3.73 m wire
+new adder map, ECO 1st   082430b  ECO, own STA    +0.067    0.00      +0.052    0         0 (DRT)   routed, 3.73 m wire
 =======================  =======  ==============  ========  ========  ========  ========  ========  ==============================
 
 Records: ``lane_size.rst`` (first synthesis and the lane), ``station0_loop.rst``
@@ -58,5 +59,6 @@ repair log for the synthesis of 665e3cb, setup at the slow corner and hold
 at the fast one (``synthesis_size.rst``). The 0.1 ns round's row (marked *)
 is its own timing before routing; its route ended clean, but the run
 stopped before writing the database. The new adder map's routed row is the
-ECO stage's extraction before its repairs (``adder_pass.rst``).
+ECO stage's extraction before its repairs, and its first round's row the
+extraction after that round's route (``adder_pass.rst``).
 

@@ -31,8 +31,9 @@ under the ceiling, and sign-off's size check passes on that netlist. The
 ECO stage's second round now sizes up drivers over their capacitance limit
 by the extracted load, repairs hold to 0.1 ns, and puts delay cells on
 the short paths that its hold repair leaves (989d39a, 082430b). The
-physical pass of this netlist with these scripts has been routed and is
-in its ECO stage (`runs/adder_pass.rst`); it has not been through
+physical pass of this netlist with these scripts has been routed, and
+its ECO stage has reached the second round's route (`runs/adder_pass.rst`);
+it has not been through
 `signoff run` yet, so the figures below are still those of f3d9f19
 except where a row names another commit.
 
@@ -119,9 +120,12 @@ Every item not yet met stands in `signoff/pending` with its figure.
   that row is gone.
 - Physical pass of the synthesis of 665e3cb with the ECO scripts of
   082430b (`runs/adder_pass.rst`): detailed routing ended with 0
-  violations and 3.73 m of wire; the ECO stage, finish, fill and a whole
-  `signoff run` are still to come. Until then nothing of that netlist
-  past placement has been judged by sign-off.
+  violations and 3.73 m of wire. The ECO stage's first round read setup
+  +0.067 ns and fast hold +0.052 ns after its route, and the second
+  round reached +0.125 and +0.102 ns with 12 changed cells before its
+  whole route. That route, finish, fill and a whole `signoff run` are
+  still to come. Until then nothing of that netlist past placement has
+  been judged by sign-off.
 - Timing: setup +0.085 ns and hold +0.157 ns in every mode (f3d9f19).
   The ECO stage's second round routes every signal net again, clock nets
   included, because incremental routes of its changes stopped on pins
