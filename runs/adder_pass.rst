@@ -97,6 +97,11 @@ second round, cells         6,953                   12
 
 Each pair is setup at the slow corner and hold at the fast corner.
 
+The second round's whole route had 4,208 violations left after its third
+iteration (37 minutes) and was stopped there, so the first round's
+database (``5_4_eco.odb``) is the last one this pass wrote. Finish, fill
+and a whole ``signoff run`` follow once that route is done.
+
 The global route's repair log listed 548 ``rebuffer`` cells, 252 of them in
 chains. A trial that removed the chains before any repair made setup worse
 (-0.251 to -0.645 ns, TNS -0.68 to -20.15 ns), so they stay.
