@@ -20,6 +20,8 @@ ECO_INPUTS       = $(addprefix flow/scripts/,eco.tcl eco_procs.tcl eco_extract.t
                    flow/sdc/eam_chip_func.sdc
 ECO_HOLD_INPUTS  = $(addprefix flow/scripts/,eco_hold.tcl eco_procs.tcl eco_extract.tcl eco_load.tcl layer_adjust.tcl) \
                    flow/sdc/eam_chip_func.sdc
+ECO_ANTENNA_INPUTS = $(addprefix flow/scripts/,eco_antenna.tcl eco_procs.tcl eco_load.tcl layer_adjust.tcl) \
+                   flow/sdc/eam_chip_func.sdc
 FINISH_INPUTS    = flow/finish.mk
 
 .PHONY: synth floorplan place place-repaired cts grt route eco eco-first final gds FORCE
@@ -86,9 +88,15 @@ $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_STAMPS)/eco
 	ECO_DESIGN=5_4_eco.odb ECO_REPORT=after \
 	  $(FLOW_MAKE) run RUN_SCRIPT=flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_STAMPS)/eco_hold.sha
-	sed -i '/^final /d' $(FLOW_REPORTS)/5_4_eco.rpt
+$(FLOW_RESULTS)/5_5_eco_hold.odb: $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_STAMPS)/eco_hold.sha
 	ECO_DESIGN=5_4_eco.odb $(FLOW_MAKE) run RUN_SCRIPT=flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_5_eco_hold
+	mv $(FLOW_RESULTS)/5_route.odb $@
+
+# Diodes for any net that the second round's route leaves over the antenna
+# limit, in rounds of their own
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_5_eco_hold.odb $(FLOW_STAMPS)/eco_antenna.sha
+	sed -i '/^final /d' $(FLOW_REPORTS)/5_4_eco.rpt
+	ECO_DESIGN=5_5_eco_hold.odb $(FLOW_MAKE) run RUN_SCRIPT=flow/scripts/eco_antenna.tcl RUN_LOG_NAME_STEM=5_6_eco_antenna
 	ECO_DESIGN=5_route.odb ECO_REPORT=final \
 	  $(FLOW_MAKE) run RUN_SCRIPT=flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_final
 
