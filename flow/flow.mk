@@ -22,6 +22,8 @@ ECO_HOLD_INPUTS  = $(addprefix flow/scripts/,eco_hold.tcl eco_procs.tcl eco_extr
                    flow/sdc/eam_chip_func.sdc
 ECO_ANTENNA_INPUTS = $(addprefix flow/scripts/,eco_antenna.tcl eco_procs.tcl eco_load.tcl layer_adjust.tcl) \
                    flow/sdc/eam_chip_func.sdc
+ECO_POST_INPUTS  = $(addprefix flow/scripts/,eco_post.tcl eco_procs.tcl eco_extract.tcl eco_load.tcl layer_adjust.tcl) \
+                   flow/sdc/eam_chip_func.sdc
 FINISH_INPUTS    = flow/finish.mk
 
 .PHONY: synth floorplan place place-repaired cts grt route eco eco-first final gds FORCE
@@ -76,7 +78,9 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb
 # The ECO stage repairs the routed database with extracted parasitics in
 # two rounds. The first routes every signal net again but the untouched
 # clock nets; the second repairs against the first's routed parasitics
-# and routes every signal net again.
+# and routes every signal net again. Diodes for what the last route leaves
+# over the antenna limit, and repairs of what it leaves over a slew or
+# capacitance limit, follow as stages of their own.
 FLOW_REPORTS = build/flow/reports/ihp-sg13g2/eam_chip/base
 
 $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_STAMPS)/eco.sha
@@ -94,11 +98,19 @@ $(FLOW_RESULTS)/5_5_eco_hold.odb: $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_STAMPS)/eco
 
 # Diodes for any net that the second round's route leaves over the antenna
 # limit, in rounds of their own
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_5_eco_hold.odb $(FLOW_STAMPS)/eco_antenna.sha
-	sed -i '/^final /d' $(FLOW_REPORTS)/5_4_eco.rpt
+$(FLOW_RESULTS)/5_6_eco_antenna.odb: $(FLOW_RESULTS)/5_5_eco_hold.odb $(FLOW_STAMPS)/eco_antenna.sha
 	ECO_DESIGN=5_5_eco_hold.odb $(FLOW_MAKE) run RUN_SCRIPT=flow/scripts/eco_antenna.tcl RUN_LOG_NAME_STEM=5_6_eco_antenna
+	mv $(FLOW_RESULTS)/5_route.odb $@
+
+# Drivers and clock pins that the last routes left over their limits, by
+# the routed database's own extraction
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_6_eco_antenna.odb $(FLOW_STAMPS)/eco_post.sha
+	sed -i '/^final /d; /^routed /d' $(FLOW_REPORTS)/5_4_eco.rpt
+	ECO_DESIGN=5_6_eco_antenna.odb ECO_REPORT=routed \
+	  $(FLOW_MAKE) run RUN_SCRIPT=flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_7_eco_routed
+	ECO_DESIGN=5_6_eco_antenna.odb $(FLOW_MAKE) run RUN_SCRIPT=flow/scripts/eco_post.tcl RUN_LOG_NAME_STEM=5_7_eco_post
 	ECO_DESIGN=5_route.odb ECO_REPORT=final \
-	  $(FLOW_MAKE) run RUN_SCRIPT=flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_final
+	  $(FLOW_MAKE) run RUN_SCRIPT=flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_7_eco_final
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/finish.sha
 	$(FLOW_MAKE) do-finish

@@ -1,0 +1,152 @@
+# Last ECO stage: what the last routes left over a limit, read from the
+# extraction of the antenna stage's routed database (ECO_REPORT=routed).
+#
+# The second round sizes drivers and buffers slow clock pins against the
+# first round's routed parasitics, and then routes every signal and clock
+# net again; the antenna stage routes again too. In the flow of 0fc458f
+# that left two pins over their limits at sign-off, and this stage's
+# extraction reads both alike:
+#   u_ring[0]'s B_MEN, 0.5966 ns against 0.5952 at the slow corner, driven
+#   by a sg13g2_nor3_1 70 um away;
+#   the clock pin of u_lane[3]'s halfband2 out_q[5] flop, 0.204 ns at the
+#   slow corner (159 ps at sign-off's typical corner, against 150), on a
+#   net of the first round's clock buffers whose other loads lie 600 um
+#   away.
+# The same two rules as in the second round apply here: a driver of a pin
+# over its slew or capacitance limit takes its next size (the output pads
+# aside, which drive the board load), and a clock pin over 0.19 ns at the
+# slow corner gets a buffer beside it. Only the nets on changed cells are
+# routed again.
+
+source flow/scripts/eco_load.tcl
+read_spef -corner slow $::env(OBJECTS_DIR)/eco_routed_slow.spef
+read_spef -corner fast $::env(OBJECTS_DIR)/eco_routed_fast.spef
+source flow/scripts/eco_procs.tcl
+source flow/scripts/layer_adjust.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set report [open $::env(REPORTS_DIR)/5_7_eco_post.rpt w]
+
+set routed [placed_cells]
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
+global_route -start_incremental
+
+# The next size of a cell, or an error where there is none
+proc next_size {master} {
+  if {[regexp {^(.*_)([0-9]+)$} $master -> stem size]} {
+    foreach step {2 4 8 16} {
+      if {$step > $size && [get_lib_cells -quiet */$stem$step] ne ""} {
+        return $stem$step
+      }
+    }
+  }
+  return ""
+}
+
+# Drivers of the pins over their slew or capacitance limit, read before any
+# change, since a change renews the timer's figures
+set drivers [dict create]
+with_output_to_variable checks {report_check_types -max_slew -max_capacitance -violators}
+foreach line [split $checks "\n"] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL"} {
+    error "slew or capacitance check names $name, which is not a pin"
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL"} {
+    error "slew or capacitance check names $name, which is not a cell's pin"
+  }
+  if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+    continue
+  }
+  set driver ""
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    }
+  }
+  if {$driver eq ""} {
+    error "pin $name is over its limit and its net has no driving cell"
+  }
+  dict set drivers [$driver getName] $name
+}
+dict for {name pin_name} $drivers {
+  set inst [$block findInst $name]
+  set master [[$inst getMaster] getName]
+  set wanted [next_size $master]
+  if {$wanted eq ""} {
+    error "driver $name ($master) of $pin_name has no larger size"
+  }
+  replace_cell $name $wanted
+  puts $report "driver $name of $pin_name, over its limit: $master to $wanted"
+}
+
+# Clock pins over 0.19 ns at the slow corner
+set units [$block getDbUnitsPerMicron]
+set slow_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] && ![$master isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    set slew [get_property $pin slew_max]
+    if {$slew > 0.19} {
+      lassign [$iterm getAvgXY] ok x y
+      lappend slow_pins [list $pin $slew $x $y]
+    }
+  }
+}
+foreach entry $slow_pins {
+  lassign $entry pin slew x y
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $pin] \
+    -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+    -buffer_name eco_postclk -net_name eco_postclknet
+  puts $report [format "clock pin %s: %.3f ns at the slow corner, a buffer beside it" [get_full_name $pin] $slew]
+}
+flush $report
+
+legalise_changed $routed $report
+check_placement
+set touched [changed_cells $routed]
+set rerouted [nets_of $touched]
+destroy_wires $rerouted
+puts $report "cells new, resized or moved: [llength $touched]; nets rerouted: [dict size $rerouted]"
+flush $report
+global_route -end_incremental
+
+set known [add_known {} [$block getInsts]]
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_7_eco_post_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+  -drc_report_iter_step 5 -verbose 1]
+if {[catch {detailed_route {*}$route_args} message]} {
+  puts $report "incremental route stopped ($message); routing whole again"
+  flush $report
+  destroy_signal_wires
+  detailed_route {*}$route_args
+}
+
+# Diodes for any net that this route leaves over the antenna limit, in one
+# round; a net still over it is in the report, and sign-off's antenna check
+# fails on it
+set violations [check_antennas]
+puts $report "nets over the antenna limit after the route: $violations"
+if {$violations > 0} {
+  set diodes [place_diodes $known]
+  puts $report "diodes [llength $diodes]; nets cleared over them: [clear_wires_over $diodes 300]"
+  flush $report
+  detailed_route {*}$route_args
+  puts $report "nets over the antenna limit after the diodes: [check_antennas]"
+}
+write_routed $report $::env(REPORTS_DIR)/5_7_eco_post_antennas.log
