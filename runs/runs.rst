@@ -23,6 +23,10 @@ adder map trials         665e3cb  clock tree      -0.255    -0.50     -0.374    
 ECO 2nd round, 0.1 ns    989d39a  ECO, stopped    +0.093 *  0.00 *    +0.10 *   0         0 (DRT)   routed, not written
 new adder map, routed    082430b  detailed route  -1.10     -5.78     +0.026    0         0 (DRT)   routed, 3.73 m wire
 new adder map, ECO 1st   082430b  ECO, own STA    +0.067    0.00      +0.052    0         0 (DRT)   routed, 3.73 m wire
+new adder map, ECO 2nd   082430b  ECO, own STA    +0.053    0.00      +0.086    0         0 (DRT)   1 antenna net left
+ECO antenna stage        0fc458f  ECO, own STA    +0.047    0.00      +0.089    0         0 (DRT)   routed, 3.74 m wire
+whole sign-off run       0fc458f  GDS, signoff    +0.046    0.00      +0.093    0         pass      routed, 3.74 m wire
+ECO post stage           fb74bbd  ECO, own STA    +0.047    0.00      +0.080    0         0 (DRT)   routed, 3.74 m wire
 =======================  =======  ==============  ========  ========  ========  ========  ========  ==============================
 
 Records: ``lane_size.rst`` (first synthesis and the lane), ``station0_loop.rst``
@@ -59,6 +63,9 @@ repair log for the synthesis of 665e3cb, setup at the slow corner and hold
 at the fast one (``synthesis_size.rst``). The 0.1 ns round's row (marked *)
 is its own timing before routing; its route ended clean, but the run
 stopped before writing the database. The new adder map's routed row is the
-ECO stage's extraction before its repairs, and its first round's row the
-extraction after that round's route (``adder_pass.rst``).
+ECO stage's extraction before its repairs, its first and second rounds'
+rows the extraction after each round's route, and the antenna and post
+stages' rows their own extraction after their routes. The whole run of
+0fc458f is sign-off's; its DRC column is signoff drc, and it missed on
+one slew pin and one clock pin (``adder_pass.rst``).
 

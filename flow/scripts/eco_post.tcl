@@ -9,9 +9,9 @@
 #   u_ring[0]'s B_MEN, 0.5966 ns against 0.5952 at the slow corner, driven
 #   by a sg13g2_nor3_1 70 um away;
 #   the clock pin of u_lane[3]'s halfband2 out_q[5] flop, 0.204 ns at the
-#   slow corner (159 ps at sign-off's typical corner, against 150), on a
-#   net of the first round's clock buffers whose other loads lie 600 um
-#   away.
+#   slow corner (159 ps at sign-off's typical corner, against 150), 616 um
+#   from the first round's clock buffer that drives it, whose other loads
+#   but one sit beside that buffer.
 # The same two rules as in the second round apply here: a driver of a pin
 # over its slew or capacitance limit takes its next size (the output pads
 # aside, which drive the board load), and a clock pin over 0.19 ns at the

@@ -12,67 +12,66 @@ chains, in a QFN-64 pad ring.
 ![routed layout](runs/routed.png)
 
 The design is **not signed off**. The routed, filled GDS of the flow of
-f3d9f19 (RTL b6ea327, rebuilt from an empty build folder, both rounds of
-its ECO stage routed) has been through a whole `signoff run` in every mode
-and at every corner, and through the project's own checks
-(`runs/eco_reroute.rst`). Timing (setup +0.085 ns, hold +0.157 ns), clocks,
-the bench on both netlists, DRC (main and density rules), LVS, routing,
-antenna, power and IR pass there, as do the own checks. Two items miss:
-the cell count and one pin over its capacitance limit. They are listed
-in `signoff/pending` and below. The chip is one flat level, so its flat
-timing is the level's own timing. The RTL was frozen at 9be943c
-(`runs/rtl_freeze.rst`); b6ea327 is the one change since, for the stale
-channel estimates that the gate-level workload found.
+0fc458f (RTL b6ea327; synthesis with Kogge-Stone carry trees only from 33
+bits, 63,811 logic cells; both ECO rounds and the antenna stage routed)
+has been through a whole `signoff run` in every mode and at every corner
+(`runs/adder_pass.rst`). Timing, the bench on both netlists, DRC (main
+and density rules), LVS, routing, antenna, power, IR, crossings,
+equivalence, coverage and the mutants pass there, as does the project's
+keep-out check. Two pins miss, each by a little: u_ring[0]'s B_MEN has a slew of
+0.5966 ns against 0.5952 at the slow corner (electrical), and one
+halfband flop's clock pin 159 ps against 150 at the typical corner
+(clocks). Both stand in `signoff/pending`. That run's size check failed
+only on a stale pending row of the tree it ran from; the row is gone
+here, and the size check passes on this netlist. The chip is one flat
+level, so its flat timing is the level's own timing. The RTL was frozen
+at 9be943c (`runs/rtl_freeze.rst`); b6ea327 is the one change since, for
+the stale channel estimates that the gate-level workload found.
 
-Since that run, synthesis keeps Kogge-Stone carry trees only for adders
-of 33 bits and more, with Brent-Kung below and Booth multipliers (665e3cb,
-`runs/synthesis_size.rst`). The same RTL now gives 63,811 logic cells,
-under the ceiling, and sign-off's size check passes on that netlist. The
-ECO stage's second round now sizes up drivers over their capacitance limit
-by the extracted load, repairs hold to 0.1 ns, and puts delay cells on
-the short paths that its hold repair leaves (989d39a, 082430b). The
-physical pass of this netlist with these scripts has been routed, and
-its ECO stage has reached the second round's route (`runs/adder_pass.rst`);
-it has not been through
-`signoff run` yet, so the figures below are still those of f3d9f19
-except where a row names another commit.
+The ECO post stage of fb74bbd sizes the B_MEN driver up and buffers that
+clock pin, by the routed database's own extraction. On the same database
+it routed clean with no antenna violation and left no pin but the output
+pads over a slew limit, but it has not been through finish, fill and
+`signoff run` yet.
 
 ## Targets and results
 
 Rows marked full run are from the whole sign-off run of the flow of
-f3d9f19 (RTL b6ea327, `runs/eco_reroute.rst`); the others are from the
-second routed pass (RTL 9be943c, flow d3bede7, `runs/second_pass.rst`) or
-the bench of ab03a84. SRAM timing rests on the kit's Liberty, so figures
+0fc458f (RTL b6ea327, synthesis of 665e3cb, `runs/adder_pass.rst`); rows
+that name f3d9f19 are from the whole run of that flow
+(`runs/eco_reroute.rst`), whose project checks have not been run on the
+newer GDS yet; the others are from the second routed pass (RTL 9be943c,
+flow d3bede7, `runs/second_pass.rst`) or the bench of ab03a84. SRAM timing rests on the kit's Liberty, so figures
 near the macros are estimates of that kind.
 
 | target | required | measured | from |
 |---|---|---|---|
 | stations (NUM_LANES) | 2 to 6, four planned | 4 | design |
-| cells | about 32,000 (estimate), at most 64,000 | 63,811 cells, buffers and ties aside (68,590 in the routed database of f3d9f19) | `signoff run --only size` on the synthesis of 665e3cb |
+| cells | about 32,000 (estimate), at most 64,000 | 63,811 cells, buffers and ties aside (sign-off's synth_cells 68,647) | `signoff run --only size` on the synthesis of 665e3cb; size items pass, full run |
 | SYMBOL_CYCLES, one station symbol through the shared path | under 8,000 | 2,698 | bench `test=workload` |
 | ADC samples lost at full rate | 0 | 0 | bench `test=workload` |
 | BIST of all nine macros | under 12,000 cycles, pass | 10,264, pass on the RTL | bench `test=bist`, `test=workload` |
 | BIST on the final netlist | pass | pass on the synthesised and the final netlist | signoff gatesim, full run |
 | bench on the netlists (gatesim) | pass | 18 of 18 on the synthesised and the final netlist | signoff gatesim, full run |
 | cold start to first good frame | within 10 symbol periods (216,000 ADC samples) | 124,947 to 177,161 samples | bench `test=workload` |
-| starting utilisation | 53% | 53.0% | floorplan check |
+| starting utilisation | 53% | 52.99% | floorplan check, flow of 082430b |
 | scan chain lengths | within 10% | 3,296 to 3,297 flops | floorplan and scan shift checks, full run |
-| scan shift through every chain | pass | pass on the routed netlist, 13,187 flops | `make check-scan-shift`, full run |
+| scan shift through every chain | pass | pass on the routed netlist, 13,187 flops | `make check-scan-shift`, f3d9f19 |
 | keep-out: no cell, no signal wire | none | none | `make check-keepout`, full run |
-| setup, every mode, slow corner | met | +0.085 ns | signoff slack, full run |
-| hold, every mode, slow and fast | met | +0.157 ns | signoff slack, full run |
-| slew, capacitance, fanout | within limits | fanout and slew met; one pin over 300 fF (u_fft src_index[7] flop, 306.7 fF) | signoff electrical, full run |
-| clock tree: pin slew 150 ps (typical), port registers near the mean | met | met in every mode | signoff clocks, full run |
+| setup, every mode, slow corner | met | +0.046 ns | signoff slack, full run |
+| hold, every mode, slow and fast | met | +0.093 ns | signoff slack, full run |
+| slew, capacitance, fanout | within limits | capacitance and fanout met; one pin over its slew limit (u_ring[0] B_MEN, 0.5966 ns against 0.5952) | signoff electrical, full run |
+| clock tree: pin slew 150 ps (typical), port registers near the mean | met | one clock pin at 159 ps (u_lane[3] halfband2 out_q[5]); the rest met in every mode | signoff clocks, full run |
 | constraints: sdc, constrained, exceptions | pass | pass in every mode | signoff, full run |
 | macros: placement, grid, views agree | pass | pass | signoff macros, grid, full run |
-| routing, antenna | clean | pass: no router marker, open, short or wire outside the die, 3.91 m of wire; every net passes the antenna rule | signoff routing, antenna, full run |
-| crossings, equivalence, netlist against RTL | pass | pass (4 of 13,219 registers' next states against the RTL rest on 64 random runs of 20,000 cycles) | signoff crossings, equiv, rtl, full run |
+| routing, antenna | clean | pass: no router marker, open, short or wire outside the die, 3.74 m of wire; every net passes the antenna rule | signoff routing, antenna, full run |
+| crossings, equivalence, netlist against RTL | pass | pass (188 of 41,904 compare points against the RTL rest on 20,000 random cycles) | signoff crossings, equiv, rtl, full run |
 | DRC, with density | clean | pass: the kit's main and density rules (extra rules not run, as at a release) | signoff drc, full run |
 | LVS | clean | pass | signoff lvs, full run |
-| power | reported | 149 mW, typical corner, the workload's first 34 ms | signoff power, full run |
-| static IR drop | 3% per rail | 0.99% VDD, 1.10% VSS | signoff ir, full run |
-| DC currents within EM limits | pass | pass; worst VDD Metal1 at 0.949 of its limit | `make check-em`, full run |
-| macro I/O setup slack with BIST | 0.2 ns | 0.939 ns into u_ring[3]'s B_MEN; 0.990 ns out of the macros | `make check-macro-slack`, full run |
+| power | reported | 142 mW, typical corner, the workload's first 34 ms | signoff power, full run |
+| static IR drop | 3% per rail | 0.87% VDD, 1.06% VSS | signoff ir, full run |
+| DC currents within EM limits | pass | pass; worst VDD Metal1 at 0.949 of its limit | `make check-em`, f3d9f19 |
+| macro I/O setup slack with BIST | 0.2 ns | 0.939 ns into u_ring[3]'s B_MEN; 0.990 ns out of the macros | `make check-macro-slack`, f3d9f19 |
 | RTL coverage | 90% lines and branches | 98.5% lines, 97.1% branches | signoff coverage, full run |
 | mutants caught | signoff's bar | 26 of 30 (86.7%) | signoff mutants, full run |
 
@@ -114,38 +113,28 @@ committed files.
 
 Every item not yet met stands in `signoff/pending` with its figure.
 
-- Not signed off. The whole run of f3d9f19 (`runs/eco_reroute.rst`)
-  passes 26 checks; size and electrical are open. Its gatesim failed only
-  on the pending row left from the earlier run (all 18 runs pass), and
-  that row is gone.
-- Physical pass of the synthesis of 665e3cb with the ECO scripts of
-  082430b (`runs/adder_pass.rst`): detailed routing ended with 0
-  violations and 3.73 m of wire. The ECO stage's first round read setup
-  +0.067 ns and fast hold +0.052 ns after its route, and the second
-  round reached +0.125 and +0.102 ns with 12 changed cells before its
-  whole route. That route, finish, fill and a whole `signoff run` are
-  still to come. Until then nothing of that netlist past placement has
-  been judged by sign-off.
-- Timing: setup +0.085 ns and hold +0.157 ns in every mode (f3d9f19).
-  The ECO stage's second round routes every signal net again, clock nets
+- Not signed off. The whole run of 0fc458f (`runs/adder_pass.rst`)
+  passes 26 checks; electrical and clocks miss on one pin each, and its
+  size check failed only on the stale pending row of the tree it ran
+  from (the row is gone here). The ECO post stage of fb74bbd mends both
+  pins by the flow's own extraction; finish, fill and a whole
+  `signoff run` of its database are still to come.
+- Timing: setup +0.046 ns and hold +0.093 ns in every mode (0fc458f). The
+  ECO stage's second round routes every signal net again, clock nets
   included, because incremental routes of its changes stopped on pins
-  without access (DRT-1231, `runs/eco_hold.rst`), a cause not found. Its
-  hold margin of 0.18 ns put in 6,946 delay cells and took 30,884 decap
-  cells out for room. With 0.1 ns the same round changed 21 cells and
-  routed clean, but that run stopped before writing its database
-  (`runs/adder_pass.rst`), so 0.1 ns has no sign-off figure yet.
-- Electrical: in f3d9f19, u_fft's src_index[7] flop drives 306.7 fF
-  against 300 fF. The ECO's second round now takes that flop to
-  sg13g2_sdfrbpq_2, which no sign-off run has judged yet. Fanout and slew
-  are met.
-- Size: met by the synthesis of 665e3cb (63,811 cells), whose routed
-  database is still in its ECO stage.
+  without access (DRT-1231, `runs/eco_hold.rst`), a cause not found. The two
+  pins went over their limits in the routes after the second round had
+  judged them; the post stage judges them after the last route.
+- Antenna: after the second round's route, one net at a time stayed over
+  the antenna limit (203 to 226 against 200) on the collars' read and
+  write enables; the antenna stage of 0fc458f took three rounds of diodes
+  and incremental routes (about 50 minutes) to leave none.
 - Not run on this GDS: the kit's extra DRC rules, and a stricter copy of
   the kit's antenna deck that counts no driver joined only by a higher
   metal. Sign-off's antenna check passes every net.
-- Bench time: the bench took 153 s against 40 s in the whole run of
-  f3d9f19 (166 s in the third pass's, 119 s in a run of lock, design,
-  bench and mutants). The bench itself is now about
+- Bench time: the bench took 131 s against 40 s in the whole run of
+  0fc458f (153 s in f3d9f19's, 119 s in a run of lock, design, bench and
+  mutants). The bench itself is now about
   5% of the time; the RTL's shift rings and gated
   clocks set the rest (doc/verification.rst). Mutants: 26 of 30 caught by
   the design's own bench, with both the old and the new bench.
