@@ -164,7 +164,13 @@ verdicts::
             fail slew/func/typ_1p20V_25C: 159.07 ps (at most 150), u_core/u_lane[3]/u_halfband2/out_q[5]$_DFFE_PN0P_/CLK; 1 of 13197 pins over
     PASS  macros, power, routing, lvs, ir, gatesim (18 of 18), rtl, mutants
 
-(bist and scan read the same two pins as func). The capacitance miss of
+(bist and scan read the same two pins as func). The project's own checks
+that ``make signoff`` runs after it all passed: keep-out (no cell, signal
+wire or via inside), macro path slack (worst 1.334 ns into
+``u_ring[3]``'s B_MEN, 1.170 ns out of ``u_ring[0]``), DC currents (worst
+VDD Metal1 at 0.915 of its limit), scan shift and capture through the
+four chains of the routed netlist (13,187 flops, 0 bits wrong) and the
+four-state reset check. The capacitance miss of
 f3d9f19 is gone: the second round's sizing by extracted load serves. The
 size row was already gone from main's ``signoff/pending``.
 

@@ -17,8 +17,9 @@ bits, 63,811 logic cells; both ECO rounds and the antenna stage routed)
 has been through a whole `signoff run` in every mode and at every corner
 (`runs/adder_pass.rst`). Timing, the bench on both netlists, DRC (main
 and density rules), LVS, routing, antenna, power, IR, crossings,
-equivalence, coverage and the mutants pass there, as does the project's
-keep-out check. Two pins miss, each by a little: u_ring[0]'s B_MEN has a slew of
+equivalence, coverage and the mutants pass there, as do the project's own
+checks (keep-out, macro slack, DC currents, scan shift, four-state
+reset). Two pins miss, each by a little: u_ring[0]'s B_MEN has a slew of
 0.5966 ns against 0.5952 at the slow corner (electrical), and one
 halfband flop's clock pin 159 ps against 150 at the typical corner
 (clocks). Both stand in `signoff/pending`. That run's size check failed
@@ -37,10 +38,7 @@ pads over a slew limit, but it has not been through finish, fill and
 ## Targets and results
 
 Rows marked full run are from the whole sign-off run of the flow of
-0fc458f (RTL b6ea327, synthesis of 665e3cb, `runs/adder_pass.rst`); rows
-that name f3d9f19 are from the whole run of that flow
-(`runs/eco_reroute.rst`), whose project checks have not been run on the
-newer GDS yet; the others are from the second routed pass (RTL 9be943c,
+0fc458f (RTL b6ea327, synthesis of 665e3cb, `runs/adder_pass.rst`); the others are from the second routed pass (RTL 9be943c,
 flow d3bede7, `runs/second_pass.rst`) or the bench of ab03a84. SRAM timing rests on the kit's Liberty, so figures
 near the macros are estimates of that kind.
 
@@ -56,7 +54,7 @@ near the macros are estimates of that kind.
 | cold start to first good frame | within 10 symbol periods (216,000 ADC samples) | 124,947 to 177,161 samples | bench `test=workload` |
 | starting utilisation | 53% | 52.99% | floorplan check, flow of 082430b |
 | scan chain lengths | within 10% | 3,296 to 3,297 flops | floorplan and scan shift checks, full run |
-| scan shift through every chain | pass | pass on the routed netlist, 13,187 flops | `make check-scan-shift`, f3d9f19 |
+| scan shift through every chain | pass | pass on the routed netlist, 13,187 flops | `make check-scan-shift`, full run |
 | keep-out: no cell, no signal wire | none | none | `make check-keepout`, full run |
 | setup, every mode, slow corner | met | +0.046 ns | signoff slack, full run |
 | hold, every mode, slow and fast | met | +0.093 ns | signoff slack, full run |
@@ -70,8 +68,8 @@ near the macros are estimates of that kind.
 | LVS | clean | pass | signoff lvs, full run |
 | power | reported | 142 mW, typical corner, the workload's first 34 ms | signoff power, full run |
 | static IR drop | 3% per rail | 0.87% VDD, 1.06% VSS | signoff ir, full run |
-| DC currents within EM limits | pass | pass; worst VDD Metal1 at 0.949 of its limit | `make check-em`, f3d9f19 |
-| macro I/O setup slack with BIST | 0.2 ns | 0.939 ns into u_ring[3]'s B_MEN; 0.990 ns out of the macros | `make check-macro-slack`, f3d9f19 |
+| DC currents within EM limits | pass | pass; worst VDD Metal1 at 0.915 of its limit | `make check-em`, full run |
+| macro I/O setup slack with BIST | 0.2 ns | 1.334 ns into u_ring[3]'s B_MEN; 1.170 ns out of the macros | `make check-macro-slack`, full run |
 | RTL coverage | 90% lines and branches | 98.5% lines, 97.1% branches | signoff coverage, full run |
 | mutants caught | signoff's bar | 26 of 30 (86.7%) | signoff mutants, full run |
 
