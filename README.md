@@ -127,9 +127,11 @@ Every item not yet met stands in `signoff/pending` with its figure.
   the antenna limit (203 to 226 against 200) on the collars' read and
   write enables; the antenna stage of 0fc458f took three rounds of diodes
   and incremental routes (about 50 minutes) to leave none.
-- Not run on this GDS: the kit's extra DRC rules, and a stricter copy of
-  the kit's antenna deck that counts no driver joined only by a higher
-  metal. Sign-off's antenna check passes every net.
+- Not run on this GDS: the kit's extra DRC rules. A stricter copy of the
+  kit's antenna deck, which counts no driver joined only by a higher
+  metal, was started on the GDS of 0fc458f and stopped unfinished after
+  2 h 25 min (it had reached the cumulative ratios after Metal2), so it
+  has no result. Sign-off's antenna check passes every net.
 - Bench time: the bench took 131 s against 40 s in the whole run of
   0fc458f (153 s in f3d9f19's, 119 s in a run of lock, design, bench and
   mutants). The bench itself is now about
