@@ -8,7 +8,7 @@ CONFIG := signoff/eam_chip.toml
 PYTHON ?= python3
 
 .PHONY: all cases lint bench bench-mutants xcheck ci early check-floorplan check-scan-shift picture signoff clean \
-        checks check-keepout check-macro-slack check-em
+        checks check-keepout check-macro-slack check-em check-macro-antenna
 
 NUM_CORES ?= 8
 
@@ -84,9 +84,13 @@ check-macro-slack:
 check-em:
 	openroad -python -exit checks/em_check.py $(SIGNOFF_FULL)/ir $(FINAL_ODB)
 
+# sign-off's antenna check leaves out the wiring inside the SRAMs
+check-macro-antenna:
+	CHECK_DESIGN=$(FINAL_ODB) CHECK_OUT=$(BUILD)/macro_antenna openroad -exit -no_init -no_splash checks/macro_antenna.tcl
+
 # Each check runs even when an earlier one fails.
 checks:
-	$(MAKE) -k check-keepout check-macro-slack check-em
+	$(MAKE) -k check-keepout check-macro-slack check-em check-macro-antenna
 
 clean:
 	rm -rf $(BUILD)/*

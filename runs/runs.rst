@@ -27,6 +27,7 @@ new adder map, ECO 2nd   082430b  ECO, own STA    +0.053    0.00      +0.086    
 ECO antenna stage        0fc458f  ECO, own STA    +0.047    0.00      +0.089    0         0 (DRT)   routed, 3.74 m wire
 whole sign-off run       0fc458f  GDS, signoff    +0.046    0.00      +0.093    0         pass      routed, 3.74 m wire
 ECO post stage           fb74bbd  ECO, own STA    +0.047    0.00      +0.080    0         0 (DRT)   routed, 3.74 m wire
+whole sign-off run       226d648  GDS, signoff    +0.047    0.00      +0.077    0         pass      routed, 3.74 m wire
 =======================  =======  ==============  ========  ========  ========  ========  ========  ==============================
 
 Records: ``lane_size.rst`` (first synthesis and the lane), ``station0_loop.rst``
@@ -42,7 +43,8 @@ ECO stage's next version, run on the same database), ``eco_hold.rst``
 (the flow rebuilt from an empty build folder and the ECO stage's two
 rounds), ``eco_reroute.rst`` (the second round routed whole), ``synthesis_size.rst``
 (the adder map and the cell count), ``adder_pass.rst`` (the 0.1 ns hold
-margin and the pass of the new adder map).
+margin and the pass of the new adder map), ``post_pass.rst`` (the sign-off
+of the post stage and the SRAM pins' antennas).
 The trial's WNS, TNS and hold are sign-off's, func mode at the slow corner
 (setup) and all modes at the slow corner (hold), on the first clock tree. WNS and TNS of
 the placements are at the slow corner with ideal clocks and estimated
@@ -68,4 +70,7 @@ rows the extraction after each round's route, and the antenna and post
 stages' rows their own extraction after their routes. The whole run of
 0fc458f is sign-off's; its DRC column is signoff drc, and it missed on
 one slew pin and one clock pin (``adder_pass.rst``).
+The whole run of 226d648 is sign-off's too; it gave SIGNOFF PASS, and the
+project's SRAM pin antenna check failed on its database
+(``post_pass.rst``).
 

@@ -1,0 +1,109 @@
+Sign-off of the post stage, and the SRAM pins' antennas
+=======================================================
+
+This record covers the whole sign-off run of the ECO post stage's
+database (flow of 226d648, whose flow files are those of fb74bbd with the
+post stage's comment corrected), the stricter antenna deck on the GDS, and
+the project's check and flow fix that followed from it. SRAM timing rests
+on the kit's Liberty, so figures near the macros are estimates of that
+kind.
+
+Whole sign-off run of 226d648
+-----------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` in the build folder of the post
+stage (14 threads). make ran the post stage again, since its comment had
+changed; its report is the same as in ``adder_pass.rst`` (2 cells
+changed, 6 nets rerouted, 0 antenna violations), and so is its
+extraction (setup +0.0465 ns slow, hold +0.0799 ns fast). The first
+``signoff run`` stopped after 11 minutes: with both pins mended,
+electrical and clocks failed only on their pending rows ("nothing fails
+under the pending row"), so the rows went (226d648) and the run started
+again. Its verdicts, 70 minutes in all::
+
+    PASS  bench        14 of 14 items passed, 121 s
+            note: the runs took 89 s in all; over 40 s makes gatesim and mutants slow
+    PASS  antenna      1 of 1 items passed, 156 s
+    PASS  electrical   28 of 28 items passed, 304 s
+    PASS  slack        63 of 63 items passed, 339 s
+    PASS  clocks       21 of 21 items passed, 452 s
+    PASS  gatesim      18 of 18 items passed, 2756 s
+    PASS  ir           2 of 2 items passed, 3102 s
+    PASS  routing      6 of 6 items passed, 3153 s
+    PASS  mutants      2 of 2 items passed, 3699 s
+    PASS  lvs          26 of 26 items passed, 4134 s
+    PASS  drc          3 of 3 items passed, 4203 s
+    SIGNOFF PASS eam_chip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+==========================  ====================  ====================
+figure                      0fc458f               226d648
+==========================  ====================  ====================
+setup, slow corner          +0.046 ns             +0.047 ns
+hold, fast corner           +0.093 ns             +0.077 ns
+u_ring[0] B_MEN slew        0.5966 ns (limit      within limit
+                            0.5952)
+halfband2 out_q[5] clock    159.07 ps typical     within 150 ps
+pin                         (limit 150)
+wire                        3.740 m               3.741 m
+power, typical              142.48 mW             142.50 mW
+static IR drop              1.06%                 1.06%
+bench on the RTL            131 s                 89 s
+==========================  ====================  ====================
+
+The bench's time differs from run to run with the machine's load: the
+same runs took 131 s when the flow was busy beside them. The worst hold
+path is now inside ``u_lane[3]``, from halfband2's ``ring_i[101]`` to the
+ring writer's ``sample_count[1]`` (+0.077 ns at the fast corner),
+launched through ``eco_clkbuf14420``, the clock buffer from which the post
+stage moved the far flop onto a buffer of its own. That path was not
+among the 20 that the run of 0fc458f listed (all over +0.092 ns).
+
+The project's own checks after it: keep-out (no cell, signal wire or via
+inside), macro path slack (worst 1.332 ns into ``u_ring[3]``'s B_MEN,
+1.171 ns out of ``u_ring[0]``), DC currents (worst VDD Metal1 at 0.915 of
+its limit), scan shift and capture through the four chains of the routed
+netlist (13,187 flops, 0 bits wrong) and the four-state reset check all
+pass. The new SRAM pin antenna check below fails.
+
+Stricter antenna deck
+---------------------
+
+The copy of the kit's antenna deck that counts no driver joined only by a
+higher metal (``signoff help closing``) was run on the unfilled GDS of
+0fc458f (``6_final.gds``, 2 threads): 1 h 44 min and 4.7 GB, against more
+than 2 h 25 min unfinished on the filled GDS. It marked gates at 11 places,
+all inside seven of the SRAMs, and no standard cell. The worst two, both in ``u_ring[0]``::
+
+    Ant.b_Metal2  (1434.77, 2331.29)  m2_ratio 241.66
+    Ant.b_Metal2  (1461.29, 2333.925) m2_ratio 211.56, m3 37.11, m4 15.42
+
+The gates lie inside the macro, 48 um above its pin row. The nets reach
+them through the macro's own Metal2, and ``check_antennas`` reads only
+the gate area of a macro pin, leaving out the cumulative ratio that the
+LEF gives for the wiring inside (ANTENNAMAXAREACAR, 66.97 at
+``A_ADDR[5]``). For that pin it reads 175.26 on Metal2; with the inner part,
+242.23 on the database of 226d648, which is the deck's figure on the GDS
+of 0fc458f within 0.3%. Sign-off's antenna check
+passes the same nets, so it cannot judge this.
+
+SRAM pin antenna check
+----------------------
+
+``checks/macro_antenna.tcl`` (``make check-macro-antenna``) runs
+``check_antennas -net -verbose`` on the net of each of the 2,278 SRAM
+input pins, adds the pin's inner ratio from the kit's LEF to the
+cumulative ratio of its layer and every layer above, and compares the sum
+with the limit that the report gives for that layer (200, or the limit
+with diffusion once a driver or diode joins). On the signed-off database
+it fails::
+
+    PASS pins: 2278 macro input pins read, 2278 with an inner ratio in their LEF
+    FAIL ratio: 16 pins over the limit: ...
+         worst u_core/u_ring[0]/u_sram/A_ADDR[8] Metal4 264.65 (191.84 routed) against 200.00
+
+The 16 entries are 13 pins: seven address pins of the four rings, three
+pins of ``u_fft_bank[0]`` and one of ``u_fft_bank[1]``, and two of the
+survivor memory. Each
+routed ratio sits under 200, where the flow's antenna repair stops. That
+failure on the signed-off database is the check's failing input; it
+stands in ``signoff/pending`` as ``macro_antenna``.

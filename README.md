@@ -11,34 +11,28 @@ chains, in a QFN-64 pad ring.
 
 ![routed layout](runs/routed.png)
 
-The design is **not signed off**. The routed, filled GDS of the flow of
-0fc458f (RTL b6ea327; synthesis with Kogge-Stone carry trees only from 33
-bits, 63,811 logic cells; both ECO rounds and the antenna stage routed)
-has been through a whole `signoff run` in every mode and at every corner
-(`runs/adder_pass.rst`). Timing, the bench on both netlists, DRC (main
-and density rules), LVS, routing, antenna, power, IR, crossings,
-equivalence, coverage and the mutants pass there, as do the project's own
-checks (keep-out, macro slack, DC currents, scan shift, four-state
-reset). Two pins miss, each by a little: u_ring[0]'s B_MEN has a slew of
-0.5966 ns against 0.5952 at the slow corner (electrical), and one
-halfband flop's clock pin 159 ps against 150 at the typical corner
-(clocks). Both stand in `signoff/pending`. That run's size check failed
-only on a stale pending row of the tree it ran from; the row is gone
-here, and the size check passes on this netlist. The chip is one flat
-level, so its flat timing is the level's own timing. The RTL was frozen
-at 9be943c (`runs/rtl_freeze.rst`); b6ea327 is the one change since, for
-the stale channel estimates that the gate-level workload found.
-
-The ECO post stage of fb74bbd sizes the B_MEN driver up and buffers that
-clock pin, by the routed database's own extraction. On the same database
-it routed clean with no antenna violation and left no pin but the output
-pads over a slew limit, but it has not been through finish, fill and
-`signoff run` yet.
+The design is **not signed off**, by one of the project's own checks.
+The routed, filled GDS of the flow of 226d648 (RTL b6ea327; synthesis
+with Kogge-Stone carry trees only from 33 bits, 63,811 logic cells; both
+ECO rounds, the antenna stage and the post stage routed) gives **SIGNOFF
+PASS** in a whole `signoff run` in every mode and at every corner
+(`runs/post_pass.rst`): timing, electrical and clock limits, the bench on
+both netlists, DRC (main and density rules), LVS, routing, antenna,
+power, IR, crossings, equivalence, coverage and the mutants. The
+project's keep-out, macro slack, DC current, scan shift and four-state
+reset checks pass on it too. The SRAM pin antenna check
+(`make check-macro-antenna`) fails: counted with the wiring inside the
+SRAMs that their LEF gives, which sign-off's antenna check leaves out,
+13 SRAM input pins are over the antenna limit, worst 264.65 against 200.
+It stands in `signoff/pending`. The chip is one flat level, so its flat
+timing is the level's own timing. The RTL was frozen at 9be943c
+(`runs/rtl_freeze.rst`); b6ea327 is the one change since, for the stale
+channel estimates that the gate-level workload found.
 
 ## Targets and results
 
 Rows marked full run are from the whole sign-off run of the flow of
-0fc458f (RTL b6ea327, synthesis of 665e3cb, `runs/adder_pass.rst`); the others are from the second routed pass (RTL 9be943c,
+226d648 (RTL b6ea327, synthesis of 665e3cb, `runs/post_pass.rst`); the others are from the second routed pass (RTL 9be943c,
 flow d3bede7, `runs/second_pass.rst`) or the bench of ab03a84. SRAM timing rests on the kit's Liberty, so figures
 near the macros are estimates of that kind.
 
@@ -56,20 +50,21 @@ near the macros are estimates of that kind.
 | scan chain lengths | within 10% | 3,296 to 3,297 flops | floorplan and scan shift checks, full run |
 | scan shift through every chain | pass | pass on the routed netlist, 13,187 flops | `make check-scan-shift`, full run |
 | keep-out: no cell, no signal wire | none | none | `make check-keepout`, full run |
-| setup, every mode, slow corner | met | +0.046 ns | signoff slack, full run |
-| hold, every mode, slow and fast | met | +0.093 ns | signoff slack, full run |
-| slew, capacitance, fanout | within limits | capacitance and fanout met; one pin over its slew limit (u_ring[0] B_MEN, 0.5966 ns against 0.5952) | signoff electrical, full run |
-| clock tree: pin slew 150 ps (typical), port registers near the mean | met | one clock pin at 159 ps (u_lane[3] halfband2 out_q[5]); the rest met in every mode | signoff clocks, full run |
+| setup, every mode, slow corner | met | +0.047 ns | signoff slack, full run |
+| hold, every mode, slow and fast | met | +0.077 ns | signoff slack, full run |
+| slew, capacitance, fanout | within limits | met in every mode and corner (the output pads' board-facing pins are held to their delay tables) | signoff electrical, full run |
+| clock tree: pin slew 150 ps (typical), port registers near the mean | met | met in every mode; worst clock slew 119.6 ps | signoff clocks, full run |
 | constraints: sdc, constrained, exceptions | pass | pass in every mode | signoff, full run |
 | macros: placement, grid, views agree | pass | pass | signoff macros, grid, full run |
-| routing, antenna | clean | pass: no router marker, open, short or wire outside the die, 3.74 m of wire; every net passes the antenna rule | signoff routing, antenna, full run |
+| routing, antenna | clean | pass: no router marker, open, short or wire outside the die, 3.74 m of wire; every net passes sign-off's antenna rule | signoff routing, antenna, full run |
+| antenna at the SRAM pins, the macros' own wiring counted | within the limit | 13 pins over, worst 264.65 against 200 (u_ring[0] A_ADDR[8], Metal4) | `make check-macro-antenna`, full run |
 | crossings, equivalence, netlist against RTL | pass | pass (188 of 41,904 compare points against the RTL rest on 20,000 random cycles) | signoff crossings, equiv, rtl, full run |
 | DRC, with density | clean | pass: the kit's main and density rules (extra rules not run, as at a release) | signoff drc, full run |
 | LVS | clean | pass | signoff lvs, full run |
 | power | reported | 142 mW, typical corner, the workload's first 34 ms | signoff power, full run |
 | static IR drop | 3% per rail | 0.87% VDD, 1.06% VSS | signoff ir, full run |
 | DC currents within EM limits | pass | pass; worst VDD Metal1 at 0.915 of its limit | `make check-em`, full run |
-| macro I/O setup slack with BIST | 0.2 ns | 1.334 ns into u_ring[3]'s B_MEN; 1.170 ns out of the macros | `make check-macro-slack`, full run |
+| macro I/O setup slack with BIST | 0.2 ns | 1.332 ns into u_ring[3]'s B_MEN; 1.171 ns out of the macros | `make check-macro-slack`, full run |
 | RTL coverage | 90% lines and branches | 98.5% lines, 97.1% branches | signoff coverage, full run |
 | mutants caught | signoff's bar | 26 of 30 (86.7%) | signoff mutants, full run |
 
@@ -87,7 +82,7 @@ in `$FLOW_HOME`, KLayout, Python 3 with numpy, and the IHP SG13G2 kit in
 | `make cases` | rewrites `tests/cases/` from the model (byte-identical) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco-first`, `eco`, `final`, `gds` | the flow stages; each saves its database under `build/flow/`, and each is redone when the content of its inputs changes |
 | `make handoff` | the hand-off views in `build/out/`: filled GDS with seal ring, LEF, Liberty at three corners, netlist, SPEF and the SDC of each mode |
-| `make checks`, `make check-scan-shift` | the project's own checks of the routed chip: keep-out, macro path slack, DC currents, scan shift |
+| `make checks`, `make check-scan-shift` | the project's own checks of the routed chip: keep-out, macro path slack, DC currents, antenna ratios at the SRAM pins, scan shift |
 | `make bench` | the bench on the RTL through `signoff` |
 | `make signoff` | the whole chip from RTL to hand-off views, `signoff run` whole, then the own checks; takes several hours |
 
@@ -111,30 +106,27 @@ committed files.
 
 Every item not yet met stands in `signoff/pending` with its figure.
 
-- Not signed off. The whole run of 0fc458f (`runs/adder_pass.rst`)
-  passes 26 checks; electrical and clocks miss on one pin each, and its
-  size check failed only on the stale pending row of the tree it ran
-  from (the row is gone here). The ECO post stage of fb74bbd mends both
-  pins by the flow's own extraction; finish, fill and a whole
-  `signoff run` of its database are still to come.
-- Timing: setup +0.046 ns and hold +0.093 ns in every mode (0fc458f). The
+- Not signed off. The whole run of 226d648 gives SIGNOFF PASS
+  (`runs/post_pass.rst`), but the project's SRAM pin antenna check fails
+  on its database: 13 SRAM input pins are over the antenna limit once the
+  SRAMs' own wiring is counted (worst u_ring[0] A_ADDR[8], 264.65 against
+  200 on Metal4, of which 191.84 is routed). Sign-off's antenna check and
+  the flow's `check_antennas` read only a macro pin's gate area, so
+  neither sees it; the stricter copy of the kit's antenna deck, run on the
+  unfilled GDS of 0fc458f (1 h 44 min), marks the same gates inside the
+  SRAMs and no standard cell.
+- Timing: setup +0.047 ns and hold +0.077 ns in every mode (226d648). The
   ECO stage's second round routes every signal net again, clock nets
   included, because incremental routes of its changes stopped on pins
-  without access (DRT-1231, `runs/eco_hold.rst`), a cause not found. The two
-  pins went over their limits in the routes after the second round had
-  judged them; the post stage judges them after the last route.
+  without access (DRT-1231, `runs/eco_hold.rst`), a cause not found.
 - Antenna: after the second round's route, one net at a time stayed over
   the antenna limit (203 to 226 against 200) on the collars' read and
   write enables; the antenna stage of 0fc458f took three rounds of diodes
   and incremental routes (about 50 minutes) to leave none.
-- Not run on this GDS: the kit's extra DRC rules. A stricter copy of the
-  kit's antenna deck, which counts no driver joined only by a higher
-  metal, was started on the GDS of 0fc458f and stopped unfinished after
-  2 h 25 min (it had reached the cumulative ratios after Metal2), so it
-  has no result. Sign-off's antenna check passes every net.
-- Bench time: the bench took 131 s against 40 s in the whole run of
-  0fc458f (153 s in f3d9f19's, 119 s in a run of lock, design, bench and
-  mutants). The bench itself is now about
+- Not run on this GDS: the kit's extra DRC rules.
+- Bench time: the bench took 89 s against 40 s in the whole run of
+  226d648 (131 s in 0fc458f's, with the flow busy beside it; 119 s in a
+  run of lock, design, bench and mutants). The bench itself is now about
   5% of the time; the RTL's shift rings and gated
   clocks set the rest (doc/verification.rst). Mutants: 26 of 30 caught by
   the design's own bench, with both the old and the new bench.
