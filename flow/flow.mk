@@ -22,7 +22,7 @@ ECO_HOLD_INPUTS  = $(addprefix flow/scripts/,eco_hold.tcl eco_procs.tcl eco_extr
                    flow/sdc/eam_chip_func.sdc
 ECO_ANTENNA_INPUTS = $(addprefix flow/scripts/,eco_antenna.tcl eco_procs.tcl eco_load.tcl layer_adjust.tcl) \
                    flow/sdc/eam_chip_func.sdc
-ECO_POST_INPUTS  = $(addprefix flow/scripts/,eco_post.tcl eco_procs.tcl eco_extract.tcl eco_load.tcl layer_adjust.tcl) \
+ECO_POST_INPUTS  = $(addprefix flow/scripts/,eco_post.tcl eco_procs.tcl pin_diodes.tcl eco_extract.tcl eco_load.tcl layer_adjust.tcl) \
                    flow/sdc/eam_chip_func.sdc
 FINISH_INPUTS    = flow/finish.mk
 

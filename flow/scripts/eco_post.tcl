@@ -17,16 +17,30 @@
 # aside, which drive the board load), and a clock pin over 0.19 ns at the
 # slow corner gets a buffer beside it. Only the nets on changed cells are
 # routed again.
+#
+# The stage also puts an antenna diode on each SRAM input pin that comes
+# within 5% of the antenna limit once the macro's own wiring is counted,
+# which check_antennas leaves out. On the post stage's database of fb74bbd,
+# 13 pins were over the limit that way, up to 264.65 against 200 (u_ring[0]
+# A_ADDR[8], Metal4). A diode joins the net on Metal1, so the limit with
+# diffusion applies on every layer above it.
 
 source flow/scripts/eco_load.tcl
 read_spef -corner slow $::env(OBJECTS_DIR)/eco_routed_slow.spef
 read_spef -corner fast $::env(OBJECTS_DIR)/eco_routed_fast.spef
 source flow/scripts/eco_procs.tcl
+source flow/scripts/pin_diodes.tcl
 source flow/scripts/layer_adjust.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set report [open $::env(REPORTS_DIR)/5_7_eco_post.rpt w]
+
+# SRAM pins near the antenna limit with the macros' own wiring, read
+# before any change
+set pin_folder $::env(REPORTS_DIR)/macro_antenna
+file mkdir $pin_folder
+set macro_pins [macro_antenna_pins 0.95 $pin_folder]
 
 set routed [placed_cells]
 foreach inst [$block getInsts] {
@@ -116,6 +130,16 @@ foreach entry $slow_pins {
     -buffer_name eco_postclk -net_name eco_postclknet
   puts $report [format "clock pin %s: %.3f ns at the slow corner, a buffer beside it" [get_full_name $pin] $slew]
 }
+
+# Diodes at those SRAM pins
+set diode_pins {}
+foreach entry $macro_pins {
+  lassign $entry iterm layer total required
+  lappend diode_pins $iterm
+  puts $report [format "macro pin %s/%s: %.2f on %s with the macro's own wiring, against %.2f; a diode beside it" \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] $total $layer $required]
+}
+place_pin_diodes $diode_pins
 flush $report
 
 legalise_changed $routed $report
@@ -149,4 +173,5 @@ if {$violations > 0} {
   detailed_route {*}$route_args
   puts $report "nets over the antenna limit after the diodes: [check_antennas]"
 }
+puts $report "macro pins over the antenna limit with their own wiring: [llength [macro_antenna_pins 1.0 $pin_folder]]"
 write_routed $report $::env(REPORTS_DIR)/5_7_eco_post_antennas.log
