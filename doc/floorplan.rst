@@ -247,6 +247,19 @@ On the rebuilt database the whole route is clean and moves slack by under
 holds the figures before, between and after the rounds, and
 ``5_5_eco_hold.rpt`` the second round's steps.
 
+Two short stages follow the rounds. The antenna stage
+(``flow/scripts/eco_antenna.tcl``) checks the antenna rule on the routed
+database and, in up to three rounds, places diodes for the nets still over
+it, with every routed cell locked, and routes incrementally. The post stage
+(``flow/scripts/eco_post.tcl``) reads the antenna stage's own extraction
+and applies the second round's slew, capacitance and clock pin rules once
+more, because the whole routes after the second round can move a pin over
+its limit. It also puts a diode on each SRAM input pin whose antenna ratio
+comes within 5% of the limit once the SRAM's own wiring is counted. The
+LEF gives that wiring's ratio for each pin (ANTENNAMAXAREACAR), but
+``check_antennas`` reads only the pin's gate area, so a net that it passes
+at 192 can stand at 265. Only the nets on changed cells are routed again.
+
 The GDS gets the kit's metal fill on Metal1 to TopMetal2, and then the
 project's fill (``flow/scripts/fill.py``). Tiles of a 3.4 um Activ square
 and a 1.9 x 3.4 um GatPoly bar, 1.1 um apart, go wherever they keep 1.5 um

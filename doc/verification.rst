@@ -610,28 +610,30 @@ above were not run again with the present version.
 Layout and timing checks
 ------------------------
 
-Three short scripts hold the final layout to the targets that ``signoff``
-does not measure. ``make checks`` runs all three and fails if any of them
+Four short scripts hold the final layout to the targets that ``signoff``
+does not measure. ``make checks`` runs all four and fails if any of them
 fails, and each has its own target. They read
 ``build/flow/results/ihp-sg13g2/eam_chip/base/6_final.odb`` and the output
 of the full sign-off run in ``build/signoff/full``. Each prints one PASS or
 FAIL line per item and a summary line, and exits with an error when an item
 fails or when an input is missing or cannot be read.
 
-=================  ===========================  ==========================================
-target             script                       passes when
-=================  ===========================  ==========================================
-check-keepout      checks/keepout_routed.tcl    no instance and no signal wire or via
-                                                overlaps the keep-out, and the only supply
-                                                shapes over it are TopMetal1 and TopMetal2
-                                                straps and the TopVia2 between them
-check-macro-slack  checks/macro_slack.tcl       every path into an input pin and out of an
-                                                output pin of each RM_IHPSG13_* macro keeps
-                                                0.2 ns of setup slack in func mode at the
-                                                slow corner
-check-em           checks/em_check.py           no supply segment or via carries more DC
-                                                current than the technology LEF allows
-=================  ===========================  ==========================================
+===================  ===========================  ==========================================
+target               script                       passes when
+===================  ===========================  ==========================================
+check-keepout        checks/keepout_routed.tcl    no instance and no signal wire or via
+                                                  overlaps the keep-out, and the only supply
+                                                  shapes over it are TopMetal1 and TopMetal2
+                                                  straps and the TopVia2 between them
+check-macro-slack    checks/macro_slack.tcl       every path into an input pin and out of an
+                                                  output pin of each RM_IHPSG13_* macro keeps
+                                                  0.2 ns of setup slack in func mode at the
+                                                  slow corner
+check-em             checks/em_check.py           no supply segment or via carries more DC
+                                                  current than the technology LEF allows
+check-macro-antenna  checks/macro_antenna.tcl     no SRAM input pin is over the antenna
+                                                  limit with the SRAM's own wiring counted
+===================  ===========================  ==========================================
 
 The keep-out check finds the keep-out as the hard placement blockage at the
 core's south-east corner, which must be 300 um square and carry routing
@@ -662,58 +664,42 @@ the same figure in mA per cut. A row that lies on no shape of the net is
 held to the layer's minimum width or to one cut, and the line says how many
 were. The check prints the worst ratio to the limit for each net and layer.
 
+The SRAM pin antenna check runs ``check_antennas -net -verbose`` on the net
+of every input pin of every SRAM. That report gives a macro pin's
+cumulative ratio on each layer from the routed metal and the pin's gate
+area alone. The check adds the ratio that the SRAM's LEF gives for its own
+wiring behind the pin (ANTENNAMAXAREACAR) to the pin's layer and every
+layer above, and holds the sum to the limit that the report gives for that
+layer: 200 without diffusion, or the kit's limit with diffusion once a
+driver or diode joins the net. A pin missing from its net's report, or a
+LEF line that it does not understand, fails the check.
+
 Results so far
 ~~~~~~~~~~~~~~
 
-The checks have not yet run on ``6_final.odb`` or on the output of a full
-sign-off run. These are the runs on the routed database ``5_route.odb`` and
-on the earlier stages.
+On the final database of the whole sign-off run of 226d648, with its
+parasitics and currents (``runs/post_pass.rst``):
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 38 40
+   :widths: 22 78
 
    * - check
-     - input
      - result
    * - check-keepout
-     - ``5_route.odb``
-     - passes. 86,104 of 86,148 signal nets are routed, and none of their
-       segments or vias, no instance and no supply shape but the 48
-       TopMetal ones lies in the keep-out
+     - passes. No instance, signal segment or via lies in the keep-out, and
+       no supply shape but the 48 TopMetal ones
    * - check-macro-slack
-     - ``5_route.odb``, parasitics estimated from placement
-     - passes. Worst into macro pins 0.700 ns (estimate), from
-       ``u_mbist/bist_port_b`` to ``u_ring[3]/u_sram/A_BIST_MEN``. Worst
-       out of macro pins 1.474 ns (estimate), from ``u_deint``
-       ``A_DOUT[63]``
+     - passes. Worst into macro pins 1.332 ns, into ``u_ring[3]``'s B_MEN;
+       worst out of them 1.171 ns, from ``u_ring[0]``'s A_DOUT[1]
    * - check-em
-     - currents from OpenROAD's ``analyze_power_grid`` run directly on
-       ``5_route.odb`` with parasitics estimated from placement and a
-       uniform activity of 0.2 (258 mW at the typical corner), not from
-       sign-off
-     - passes. Worst 0.124 of the limit, on the Metal4 pin strips of
-       ``u_survivors`` (VDD). Metal1 reaches 0.085
-   * - check-keepout
-     - ``3_place.odb`` and ``4_cts.odb``
-     - no instance in the keep-out, 48 TopMetal supply shapes over it and
-       no other supply shape. ``routed`` fails, as there are no wires
-   * - check-macro-slack
-     - ``4_cts.odb``, parasitics estimated from placement
-     - worst into macro pins 0.104 ns (estimate), from
-       ``u_mbist/bist_port_b`` to ``u_ring[3]/u_sram/A_BIST_MEN``, and
-       0.134 ns into ``u_ring[2]``. Worst out of macro pins 1.474 ns
-       (estimate), from ``u_deint`` ``A_DOUT[63]``. Two items fail
-   * - check-macro-slack
-     - ``3_place.odb``, estimated parasitics, ideal clocks
-     - worst into macro pins -0.333 ns (estimate), from
-       ``u_regs/datapath_hold`` to ``u_ring[3]/u_sram/B_MEN``, before the
-       placement's setup repair
-   * - check-em
-     - currents from OpenROAD's ``analyze_power_grid`` run directly on
-       ``3_place.odb`` at a uniform activity of 0.2, not from sign-off
-     - every via and every layer from Metal2 up at most 0.2 of the
-       limit. Metal1 fails at the supply pins of the clock gates of lanes
-       2 and 3 (2.6 times the limit), which drive their clock nets
-       unbuffered before the clock tree. The routed run above, with the
-       tree in, does not show it
+     - passes. Worst 0.915 of the limit, on VDD Metal1
+   * - check-macro-antenna
+     - fails. 13 SRAM input pins are over the limit, worst
+       ``u_ring[0]`` A_ADDR[8] at 264.65 on Metal4 (191.84 routed). On
+       the post stage's database of 2bc32d7, which adds a diode at each
+       such pin, it passes, worst 187.75
+
+The stricter copy of the kit's antenna deck, run on the unfilled GDS of
+0fc458f and of 226d648, marks gates inside the SRAMs at 11 of those 13
+pins and no standard cell.

@@ -83,8 +83,16 @@ the gate area of a macro pin, leaving out the cumulative ratio that the
 LEF gives for the wiring inside (ANTENNAMAXAREACAR, 66.97 at
 ``A_ADDR[5]``). For that pin it reads 175.26 on Metal2; with the inner part,
 242.23 on the database of 226d648, which is the deck's figure on the GDS
-of 0fc458f within 0.3%. Sign-off's antenna check
-passes the same nets, so it cannot judge this.
+of 0fc458f within 0.3%. Sign-off's antenna check passes the same nets, so
+it cannot judge this.
+
+The deck was run again on the unfilled GDS of 226d648 (1 h 21 min). It
+marks 11 gates, again all inside SRAMs, with cumulative ratios from 201.98
+to 264.99. Each lies at one of the 13 pins that the check below finds over
+the limit, and its ratio is the check's sum for that pin plus 0.33 to 0.35.
+The check's two other pins, ``u_ring[1]`` A_ADDR[2] (201.37) and
+``u_ring[3]`` A_ADDR[3] (210.46), the deck does not mark; why was not
+traced.
 
 SRAM pin antenna check
 ----------------------
@@ -107,3 +115,32 @@ survivor memory. Each
 routed ratio sits under 200, where the flow's antenna repair stops. That
 failure on the signed-off database is the check's failing input; it
 stands in ``signoff/pending`` as ``macro_antenna``.
+
+Diodes at the SRAM pins
+-----------------------
+
+The post stage of 2bc32d7 reads the same sums before it changes anything,
+and puts an ``sg13g2_antennanp`` on the net of each SRAM input pin whose
+sum comes within 5% of the limit, which then joins diffusion on Metal1.
+legalise_changed moves each diode from the pin to the nearest free site,
+42 to 75 um away, beyond the macro's halo. Run on the antenna stage's
+database of 226d648, in a build folder of its own (8 threads,
+``5_7_eco_post.rpt``)::
+
+    macro pin u_core/u_ring\[0\]/u_sram/A_ADDR[8]: 264.65 on Metal4 with the macro's own wiring, against 200.00; a diode beside it
+    ... (one such line for each of 19 pins)
+    cells new, resized or moved: 21; nets rerouted: 25
+    nets over the antenna limit after the route: 0
+    macro pins over the antenna limit with their own wiring: 0
+
+The 19 pins are the 13 over the limit and six between 190 and 200. The
+incremental route ended with 0 violations in 22 minutes, and the SRAM pin
+antenna check passes on the result (worst ``u_fft_bank[1]`` A_DIN[8],
+187.75 on Metal3, 177.91 of it routed). The stage's extraction::
+
+    final   slow  setup wns   0.0465 tns     0.0000  hold wns   0.1964
+    final   fast  setup wns   4.6304 tns     0.0000  hold wns   0.0796
+    final   slew 17 capacitance 13 fanout over 8 0
+
+The 17 slew and 13 capacitance misses are the output pads' board-facing
+pins alone.

@@ -24,7 +24,9 @@ reset checks pass on it too. The SRAM pin antenna check
 (`make check-macro-antenna`) fails: counted with the wiring inside the
 SRAMs that their LEF gives, which sign-off's antenna check leaves out,
 13 SRAM input pins are over the antenna limit, worst 264.65 against 200.
-It stands in `signoff/pending`. The chip is one flat level, so its flat
+It stands in `signoff/pending`. The post stage of 2bc32d7 puts a diode at
+each such pin; its route is clean and the check passes on its database
+(worst 187.75), which has not yet been through a whole `signoff run`. The chip is one flat level, so its flat
 timing is the level's own timing. The RTL was frozen at 9be943c
 (`runs/rtl_freeze.rst`); b6ea327 is the one change since, for the stale
 channel estimates that the gate-level workload found.
@@ -112,9 +114,9 @@ Every item not yet met stands in `signoff/pending` with its figure.
   SRAMs' own wiring is counted (worst u_ring[0] A_ADDR[8], 264.65 against
   200 on Metal4, of which 191.84 is routed). Sign-off's antenna check and
   the flow's `check_antennas` read only a macro pin's gate area, so
-  neither sees it; the stricter copy of the kit's antenna deck, run on the
-  unfilled GDS of 0fc458f (1 h 44 min), marks the same gates inside the
-  SRAMs and no standard cell.
+  neither sees it. The stricter copy of the kit's antenna deck, run on
+  the unfilled GDS (1 h 21 min), marks gates inside the SRAMs at 11 of
+  those 13 pins, within 0.35 of the check's sums, and no standard cell.
 - Timing: setup +0.047 ns and hold +0.077 ns in every mode (226d648). The
   ECO stage's second round routes every signal net again, clock nets
   included, because incremental routes of its changes stopped on pins
