@@ -677,7 +677,7 @@ LEF line that it does not understand, fails the check.
 Results so far
 ~~~~~~~~~~~~~~
 
-On the final database of the whole sign-off run of 226d648, with its
+On the final database of the whole sign-off run of 2bc32d7, with its
 parasitics and currents (``runs/post_pass.rst``):
 
 .. list-table::
@@ -690,15 +690,15 @@ parasitics and currents (``runs/post_pass.rst``):
      - passes. No instance, signal segment or via lies in the keep-out, and
        no supply shape but the 48 TopMetal ones
    * - check-macro-slack
-     - passes. Worst into macro pins 1.332 ns, into ``u_ring[3]``'s B_MEN;
-       worst out of them 1.171 ns, from ``u_ring[0]``'s A_DOUT[1]
+     - passes. Worst into macro pins 1.333 ns, into ``u_ring[3]``'s B_MEN;
+       worst out of them 1.170 ns, from ``u_ring[0]``'s A_DOUT[1]
    * - check-em
      - passes. Worst 0.915 of the limit, on VDD Metal1
    * - check-macro-antenna
-     - fails. 13 SRAM input pins are over the limit, worst
-       ``u_ring[0]`` A_ADDR[8] at 264.65 on Metal4 (191.84 routed). On
-       the post stage's database of 2bc32d7, which adds a diode at each
-       such pin, it passes, worst 187.75
+     - passes. Worst ``u_fft_bank[1]`` A_DIN[8] at 187.75 on Metal3
+       (177.91 routed). On the database of 226d648, before the post
+       stage's diodes at the SRAM pins, it failed: 13 pins over the
+       limit, worst ``u_ring[0]`` A_ADDR[8] at 264.65 on Metal4
 
 The stricter copy of the kit's antenna deck, run on the unfilled GDS of
 0fc458f and of 226d648, marks gates inside the SRAMs at 11 of those 13

@@ -144,3 +144,50 @@ antenna check passes on the result (worst ``u_fft_bank[1]`` A_DIN[8],
 
 The 17 slew and 13 capacitance misses are the output pads' board-facing
 pins alone.
+
+Whole sign-off run of 2bc32d7
+-----------------------------
+
+The post stage's database above came from its run in a build folder of
+its own, with the same command as the make rule and the scripts of
+2bc32d7. It was copied into a copy of the build folder of 226d648, the
+stage's stamp was renewed and the stage's final extraction run there, so
+that ``make signoff SIGNOFF_ARGS=--record`` (14 threads) went on from
+finish: finish, GDS and fill took 36 minutes, ``signoff run`` 90 minutes
+and the project's checks a few more. Its verdict::
+
+    PASS  antenna      1 of 1 items passed, 146 s
+    PASS  electrical   28 of 28 items passed, 322 s
+    PASS  slack        63 of 63 items passed, 351 s
+    PASS  clocks       21 of 21 items passed, 478 s
+    PASS  gatesim      18 of 18 items passed, 3142 s
+    PASS  lvs          26 of 26 items passed, 4855 s
+    PASS  drc          3 of 3 items passed, 5389 s
+    SIGNOFF PASS eam_chip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+and the project's checks after it::
+
+    keep-out check: all passed
+    macro slack check: all passed        (worst 1.333 ns into u_ring[3] B_MEN, 1.170 ns out of u_ring[0])
+    PASS ratio: 0 pins over the limit; worst u_core/u_fft_bank[1]/g_macro.u_sram/A_DIN[8] Metal3 187.75 (177.91 routed) against 200.00
+    em check: all passed                 (worst VDD Metal1 at 0.915 of the limit)
+    SCAN PASS 4 chains, 13187 flops, 3553 bits a chain
+    XCHECK PASS: 46499 core clock edges with every output known
+
+==========================  ====================  ====================
+figure                      226d648               2bc32d7
+==========================  ====================  ====================
+setup, slow corner          +0.0465 ns            +0.0465 ns
+hold, fast corner           +0.0766 ns            +0.0763 ns
+SRAM pins over the antenna  13, worst 264.65      0, worst 187.75
+limit, own wiring counted
+wire                        3.7406 m              3.7407 m
+cell area                   1.56687 mm2           1.56697 mm2
+power, typical              142.50 mW             142.50 mW
+static IR drop, VDD / VSS   0.87% / 1.06%         0.87% / 1.06%
+bench on the RTL            89 s                  98 s
+==========================  ====================  ====================
+
+With this run the design is signed off at its targets. Not run: the kit's
+extra DRC rules (sign-off leaves them out above 10,000 cells) and the
+stricter antenna deck on this GDS.

@@ -28,6 +28,8 @@ ECO antenna stage        0fc458f  ECO, own STA    +0.047    0.00      +0.089    
 whole sign-off run       0fc458f  GDS, signoff    +0.046    0.00      +0.093    0         pass      routed, 3.74 m wire
 ECO post stage           fb74bbd  ECO, own STA    +0.047    0.00      +0.080    0         0 (DRT)   routed, 3.74 m wire
 whole sign-off run       226d648  GDS, signoff    +0.047    0.00      +0.077    0         pass      routed, 3.74 m wire
+ECO post, SRAM diodes    2bc32d7  ECO, own STA    +0.047    0.00      +0.080    0         0 (DRT)   routed, 3.74 m wire
+whole sign-off run       2bc32d7  GDS, signoff    +0.047    0.00      +0.076    0         pass      routed, 3.74 m wire
 =======================  =======  ==============  ========  ========  ========  ========  ========  ==============================
 
 Records: ``lane_size.rst`` (first synthesis and the lane), ``station0_loop.rst``
@@ -72,5 +74,7 @@ stages' rows their own extraction after their routes. The whole run of
 one slew pin and one clock pin (``adder_pass.rst``).
 The whole run of 226d648 is sign-off's too; it gave SIGNOFF PASS, and the
 project's SRAM pin antenna check failed on its database
-(``post_pass.rst``).
+(``post_pass.rst``). The post stage of 2bc32d7 adds diodes at those pins;
+its row is its own extraction, and the whole run after it is sign-off's,
+which gave SIGNOFF PASS with every own check passing.
 

@@ -11,30 +11,25 @@ chains, in a QFN-64 pad ring.
 
 ![routed layout](runs/routed.png)
 
-The design is **not signed off**, by one of the project's own checks.
-The routed, filled GDS of the flow of 226d648 (RTL b6ea327; synthesis
-with Kogge-Stone carry trees only from 33 bits, 63,811 logic cells; both
-ECO rounds, the antenna stage and the post stage routed) gives **SIGNOFF
-PASS** in a whole `signoff run` in every mode and at every corner
-(`runs/post_pass.rst`): timing, electrical and clock limits, the bench on
-both netlists, DRC (main and density rules), LVS, routing, antenna,
-power, IR, crossings, equivalence, coverage and the mutants. The
-project's keep-out, macro slack, DC current, scan shift and four-state
-reset checks pass on it too. The SRAM pin antenna check
-(`make check-macro-antenna`) fails: counted with the wiring inside the
-SRAMs that their LEF gives, which sign-off's antenna check leaves out,
-13 SRAM input pins are over the antenna limit, worst 264.65 against 200.
-It stands in `signoff/pending`. The post stage of 2bc32d7 puts a diode at
-each such pin; its route is clean and the check passes on its database
-(worst 187.75), which has not yet been through a whole `signoff run`. The chip is one flat level, so its flat
-timing is the level's own timing. The RTL was frozen at 9be943c
+The design is **signed off**. The routed, filled GDS of the flow of
+2bc32d7 (RTL b6ea327; synthesis with Kogge-Stone carry trees only from 33
+bits, 63,811 logic cells; both ECO rounds, the antenna stage and the post
+stage routed) gives **SIGNOFF PASS** in a whole `signoff run` in every
+mode and at every corner (`runs/post_pass.rst`): timing, electrical and
+clock limits, the bench on both netlists, DRC (main and density rules),
+LVS, routing, antenna, power, IR, crossings, equivalence, coverage and the
+mutants. The project's own checks pass on the same database: keep-out,
+macro slack, DC currents, antenna ratios at the SRAM pins with the
+SRAMs' own wiring counted, scan shift through every chain and the
+four-state reset check. The chip is one flat level, so its flat timing is
+the level's own timing. The RTL was frozen at 9be943c
 (`runs/rtl_freeze.rst`); b6ea327 is the one change since, for the stale
 channel estimates that the gate-level workload found.
 
 ## Targets and results
 
 Rows marked full run are from the whole sign-off run of the flow of
-226d648 (RTL b6ea327, synthesis of 665e3cb, `runs/post_pass.rst`); the others are from the second routed pass (RTL 9be943c,
+2bc32d7 (RTL b6ea327, synthesis of 665e3cb, `runs/post_pass.rst`); the others are from the second routed pass (RTL 9be943c,
 flow d3bede7, `runs/second_pass.rst`) or the bench of ab03a84. SRAM timing rests on the kit's Liberty, so figures
 near the macros are estimates of that kind.
 
@@ -53,20 +48,20 @@ near the macros are estimates of that kind.
 | scan shift through every chain | pass | pass on the routed netlist, 13,187 flops | `make check-scan-shift`, full run |
 | keep-out: no cell, no signal wire | none | none | `make check-keepout`, full run |
 | setup, every mode, slow corner | met | +0.047 ns | signoff slack, full run |
-| hold, every mode, slow and fast | met | +0.077 ns | signoff slack, full run |
+| hold, every mode, slow and fast | met | +0.076 ns | signoff slack, full run |
 | slew, capacitance, fanout | within limits | met in every mode and corner (the output pads' board-facing pins are held to their delay tables) | signoff electrical, full run |
 | clock tree: pin slew 150 ps (typical), port registers near the mean | met | met in every mode; worst clock slew 119.6 ps | signoff clocks, full run |
 | constraints: sdc, constrained, exceptions | pass | pass in every mode | signoff, full run |
 | macros: placement, grid, views agree | pass | pass | signoff macros, grid, full run |
 | routing, antenna | clean | pass: no router marker, open, short or wire outside the die, 3.74 m of wire; every net passes sign-off's antenna rule | signoff routing, antenna, full run |
-| antenna at the SRAM pins, the macros' own wiring counted | within the limit | 13 pins over, worst 264.65 against 200 (u_ring[0] A_ADDR[8], Metal4) | `make check-macro-antenna`, full run |
+| antenna at the SRAM pins, the macros' own wiring counted | within the limit | met; worst 187.75 against 200 (u_fft_bank[1] A_DIN[8], Metal3), with 19 diodes at the SRAM pins | `make check-macro-antenna`, full run |
 | crossings, equivalence, netlist against RTL | pass | pass (188 of 41,904 compare points against the RTL rest on 20,000 random cycles) | signoff crossings, equiv, rtl, full run |
 | DRC, with density | clean | pass: the kit's main and density rules (extra rules not run, as at a release) | signoff drc, full run |
 | LVS | clean | pass | signoff lvs, full run |
 | power | reported | 142 mW, typical corner, the workload's first 34 ms | signoff power, full run |
 | static IR drop | 3% per rail | 0.87% VDD, 1.06% VSS | signoff ir, full run |
 | DC currents within EM limits | pass | pass; worst VDD Metal1 at 0.915 of its limit | `make check-em`, full run |
-| macro I/O setup slack with BIST | 0.2 ns | 1.332 ns into u_ring[3]'s B_MEN; 1.171 ns out of the macros | `make check-macro-slack`, full run |
+| macro I/O setup slack with BIST | 0.2 ns | 1.333 ns into u_ring[3]'s B_MEN; 1.170 ns out of the macros | `make check-macro-slack`, full run |
 | RTL coverage | 90% lines and branches | 98.5% lines, 97.1% branches | signoff coverage, full run |
 | mutants caught | signoff's bar | 26 of 30 (86.7%) | signoff mutants, full run |
 
@@ -106,18 +101,20 @@ committed files.
 
 ## Open items
 
-Every item not yet met stands in `signoff/pending` with its figure.
+`signoff/pending` lists every check that misses, with its figure; it is
+empty at 2bc32d7. The items below are known weaknesses, and targets that
+no check holds.
 
-- Not signed off. The whole run of 226d648 gives SIGNOFF PASS
-  (`runs/post_pass.rst`), but the project's SRAM pin antenna check fails
-  on its database: 13 SRAM input pins are over the antenna limit once the
-  SRAMs' own wiring is counted (worst u_ring[0] A_ADDR[8], 264.65 against
-  200 on Metal4, of which 191.84 is routed). Sign-off's antenna check and
-  the flow's `check_antennas` read only a macro pin's gate area, so
-  neither sees it. The stricter copy of the kit's antenna deck, run on
-  the unfilled GDS (1 h 21 min), marks gates inside the SRAMs at 11 of
-  those 13 pins, within 0.35 of the check's sums, and no standard cell.
-- Timing: setup +0.047 ns and hold +0.077 ns in every mode (226d648). The
+- Antenna at the SRAM pins: sign-off's antenna check and the flow's
+  `check_antennas` read only a macro pin's gate area, and pass nets whose
+  ratio, with the SRAM's own wiring that its LEF gives, was up to 264.65
+  against 200 (13 pins on the database of 226d648). The project's check
+  (`make check-macro-antenna`) counts that wiring, and the post stage of
+  2bc32d7 puts a diode at each pin within 5% of the limit. The stricter
+  copy of the kit's antenna deck marked 11 of those 13 pins' gates on the
+  GDS of 226d648, within 0.35 of the check's sums, and no standard cell;
+  it has not been run on the GDS of 2bc32d7 (1 h 21 min unfilled).
+- Timing: setup +0.047 ns and hold +0.076 ns in every mode (2bc32d7). The
   ECO stage's second round routes every signal net again, clock nets
   included, because incremental routes of its changes stopped on pins
   without access (DRT-1231, `runs/eco_hold.rst`), a cause not found.
@@ -126,9 +123,9 @@ Every item not yet met stands in `signoff/pending` with its figure.
   write enables; the antenna stage of 0fc458f took three rounds of diodes
   and incremental routes (about 50 minutes) to leave none.
 - Not run on this GDS: the kit's extra DRC rules.
-- Bench time: the bench took 89 s against 40 s in the whole run of
-  226d648 (131 s in 0fc458f's, with the flow busy beside it; 119 s in a
-  run of lock, design, bench and mutants). The bench itself is now about
+- Bench time: the bench took 98 s against 40 s in the whole run of
+  2bc32d7 (89 s in 226d648's, 131 s in 0fc458f's with the flow busy
+  beside it). The bench itself is now about
   5% of the time; the RTL's shift rings and gated
   clocks set the rest (doc/verification.rst). Mutants: 26 of 30 caught by
   the design's own bench, with both the old and the new bench.
