@@ -21,7 +21,8 @@ LVS, routing, antenna, power, IR, crossings, equivalence, coverage and the
 mutants. The project's own checks pass on the same database: keep-out,
 macro slack, DC currents, antenna ratios at the SRAM pins with the
 SRAMs' own wiring counted, scan shift through every chain and the
-four-state reset check. The chip is one flat level, so its flat timing is
+four-state reset check. The bench still runs longer than its 40 s goal
+(see the open items). The chip is one flat level, so its flat timing is
 the level's own timing. The RTL was frozen at 9be943c
 (`runs/rtl_freeze.rst`); b6ea327 is the one change since, for the stale
 channel estimates that the gate-level workload found.
