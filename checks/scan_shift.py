@@ -195,7 +195,7 @@ parser.add_argument("--margin", default="256", help="pattern bits beyond the lon
 arguments = parser.parse_args()
 
 start = time.time()
-root = Path("/work/main")
+root = Path(__file__).resolve().parent.parent
 netlist = Path(arguments.netlist).resolve()
 out = Path(arguments.out).resolve()
 os.chdir(root)
