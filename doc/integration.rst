@@ -14,8 +14,13 @@ Package and pad order
 The die has 16 pads per side, 44 signal pads and 20 supply pads. Places are
 counted from the north end on the west and east sides and from the west end
 on the north and south sides, and every pad instance is named
-``u_pad_SIDE_NN_SIGNAL`` after its place. The lead map, which joins each pad
-to its package lead, is delivered with the layout.
+``u_pad_SIDE_NN_SIGNAL`` after its place. Each pad is bonded to the lead in
+front of it. Leads count anticlockwise seen from the top, from lead 1 at the
+north end of the west side, so the west side holds leads 1 to 16 (places 1
+to 16), the south side 17 to 32 (places 1 to 16), the east side 33 to 48
+(places 16 to 1) and the north side 49 to 64 (places 16 to 1). The lead map
+(``eam_chip_leads.csv``) gives each lead with its side, place, signal, pad
+and bond pad centre, read from the final layout.
 
 =====  =====================================================================
 side   places 1 to 16
@@ -135,8 +140,10 @@ latch sits at each hop between the clock branches.
 5. Lower test_mode only with rst_n low, and reset the chip before functional
    use.
 
-The chain order is written by the stitching step of the flow, and the scan
-description for the test house is built from it.
+The chain order is stitched by the flow and traced again from the final
+database into ``eam_chip_scan_chains.txt``, position 1 being the element next
+to scan_in. On the signed-off layout (flow of 2bc32d7) the chains hold 3,297, 3,297, 3,297 and
+3,296 flops with 0, 4, 4 and 2 lockup latches.
 
 Hand-off views
 --------------
@@ -149,11 +156,17 @@ LEF                    the chip's abstract
 Liberty                the chip's timing model at the sign-off corners
 netlist                the Verilog netlist with pads, scan and lockup latches
 SPEF                   the extracted parasitics of the routed chip
-SDC                    the constraints of the func, bist and scan modes
-lead map               each pad joined to its package lead
-BIST and scan          the procedures above and the chain order
+SDC                    the constraints of the func, bist and scan modes, one
+                       file each
+lead map               ``eam_chip_leads.csv``, each package lead with its pad
+scan chain order       ``eam_chip_scan_chains.txt``, every flop and lockup
+                       latch of each chain from scan_in to scan_out
+BIST and scan          the procedures above
 description
 =====================  ======================================================
 
-In this checkout the Makefile runs the flow through placement, so these views
-are not built yet.
+``make handoff`` builds these views in ``build/out/`` from the final
+database. The lead map and the chain order are traced from the database by
+``flow/scripts/handoff_test.tcl``, which stops when a bond pad does not face
+the pad that its name gives, or when a step of a chain does not reach
+exactly one scan input.

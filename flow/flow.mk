@@ -141,7 +141,8 @@ build/out/eam_chip.gds: build/flow/kit_fill.gds $(foreach p,$(FILL_PARTS),build/
 	mkdir -p build/out
 	klayout -zz -r flow/scripts/fill.py -rd input=$< -rd parts="$(wordlist 2,99,$^)" -rd output=$@
 
-# Hand-off views
+# Hand-off views. The BIST SDC takes the func SDC's text in place of its
+# source line, so that each view stands alone.
 HANDOFF      = build/out
 KIT_LIBS     = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_LIBS    = $(foreach m,$(SRAM_MACROS),$(KIT_LIBS)/sg13g2_sram/lib/$(m)_$(1).lib)
@@ -155,10 +156,19 @@ VIEW_RUN     = RESULTS_DIR=$(FLOW_RESULTS) OUT_DIR=$(HANDOFF) VIEW_SDC=flow/sdc/
                openroad -exit -no_init -no_splash flow/scripts/handoff_views.tcl
 
 .PHONY: handoff
-handoff: build/out/eam_chip.gds $(HANDOFF)/eam_chip.lef $(foreach c,slow typ fast,$(HANDOFF)/eam_chip_$(c).lib)
+handoff: build/out/eam_chip.gds $(HANDOFF)/eam_chip.lef $(foreach c,slow typ fast,$(HANDOFF)/eam_chip_$(c).lib) \
+         $(HANDOFF)/eam_chip_leads.csv
 	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/eam_chip.v
 	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/eam_chip.spef
-	cp flow/sdc/eam_chip_func.sdc flow/sdc/eam_chip_bist.sdc flow/sdc/eam_chip_scan.sdc $(HANDOFF)/
+	cp flow/sdc/eam_chip_func.sdc flow/sdc/eam_chip_scan.sdc $(HANDOFF)/
+	sed -e '\|^source flow/sdc/eam_chip_func.sdc$$|{r flow/sdc/eam_chip_func.sdc' -e 'd}' \
+	  flow/sdc/eam_chip_bist.sdc > $(HANDOFF)/eam_chip_bist.sdc
+	! grep -n '^ *source' $(HANDOFF)/eam_chip_bist.sdc
+
+# The lead map and the scan chain order, traced from the final database
+$(HANDOFF)/eam_chip_leads.csv: $(FLOW_RESULTS)/6_final.odb flow/scripts/handoff_test.tcl
+	mkdir -p $(HANDOFF)
+	RESULTS_DIR=$(FLOW_RESULTS) OUT_DIR=$(HANDOFF) openroad -exit -no_init -no_splash flow/scripts/handoff_test.tcl
 
 $(HANDOFF)/eam_chip.lef: $(FLOW_RESULTS)/6_final.odb
 	mkdir -p $(HANDOFF)

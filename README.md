@@ -79,7 +79,7 @@ in `$FLOW_HOME`, KLayout, Python 3 with numpy, and the IHP SG13G2 kit in
 | `make ci` | the test command: the sign-off tool's lock, design, bench, mutant and coverage checks, the four-state reset check, the flow through detailed placement, `signoff run --early` on the placed database, and the floorplan check |
 | `make cases` | rewrites `tests/cases/` from the model (byte-identical) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco-first`, `eco`, `final`, `gds` | the flow stages; each saves its database under `build/flow/`, and each is redone when the content of its inputs changes |
-| `make handoff` | the hand-off views in `build/out/`: filled GDS with seal ring, LEF, Liberty at three corners, netlist, SPEF and the SDC of each mode |
+| `make handoff` | the hand-off views in `build/out/`: filled GDS with seal ring, LEF, Liberty at three corners, netlist, SPEF, the SDC of each mode, the lead map and the scan chain order |
 | `make checks`, `make check-scan-shift` | the project's own checks of the routed chip: keep-out, macro path slack, DC currents, antenna ratios at the SRAM pins, scan shift |
 | `make bench` | the bench on the RTL through `signoff` |
 | `make signoff` | the whole chip from RTL to hand-off views, `signoff run` whole, then the own checks; takes several hours |
@@ -133,5 +133,3 @@ no check holds.
 - Symbol timing moves on a single result, the FIFO flush steps its read
   pointer over up to eight cycles, five or six lanes are not buildable with
   the listed memories, and the survivor SRAM is fed by stacked vias.
-- The hand-off views hold the BIST SDC as a file that sources the func
-  SDC by its project path.
