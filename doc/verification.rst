@@ -226,7 +226,21 @@ with the same messages and figures. A profile of the workload then put
 about 5% of the time in the bench; the rest is the RTL (the halfband and
 CIC shift rings of the four lanes about 28%, the gated clocks' scheduling
 about 15%, sync's per-lane arrays 7%, the SRAM models 6%). So the main
-runs stay well over 40 s (119 s in one sign-off run on a loaded machine).
+runs stay well over 40 s (98 s in the whole sign-off run of 2bc32d7, 131 s in
+one on a loaded machine).
+
+The main runs cannot reach 40 s with this RTL and these checks. Verilator
+simulates about 190,000 core cycles a second with all four lanes running
+(1.6 ms of simulated time a second in that run), so 40 s holds about 7.6
+million cycles, or eleven symbol periods of 691,200 cycles. The workload's
+checks alone need about 84 ms, or 14.5 symbol periods, because the loop check
+reads lanes 2 and 3 from sample 311,000 and the retuned lane takes up to
+160,000 samples to its first frame. ``retune_cancel`` needs 6.5 symbol periods
+(38 ms) for a block lock and the block's last commit. Lanes without turning
+rings would save at most the 28% that the rings take. Moving the retune, the
+loop check and ``retune_cancel`` to the extra bench would take them out of
+gatesim, and the four cold starts (47.6 ms, about 30 s) with the short runs
+(about 10 s) would still come to about 40 s.
 
 The testbench acts as the board and the host.
 

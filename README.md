@@ -128,8 +128,12 @@ no check holds.
   2bc32d7 (89 s in 226d648's, 131 s in 0fc458f's with the flow busy
   beside it). The bench itself is now about
   5% of the time; the RTL's shift rings and gated
-  clocks set the rest (doc/verification.rst). Mutants: 26 of 30 caught by
-  the design's own bench, with both the old and the new bench.
+  clocks set the rest. At about 190,000 core cycles a second, 40 s holds
+  eleven symbol periods, while the workload's own checks (four cold
+  starts, a retune to its first frame, the loop check after 12 symbols of
+  tracking) need 14.5, so the goal needs both a faster RTL model and
+  fewer checks in the main runs (doc/verification.rst). Mutants: 26 of 30
+  caught by the design's own bench, with both the old and the new bench.
 - Symbol timing moves on a single result, the FIFO flush steps its read
   pointer over up to eight cycles, five or six lanes are not buildable with
   the listed memories, and the survivor SRAM is fed by stacked vias.
