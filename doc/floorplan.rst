@@ -6,7 +6,7 @@ Floorplan
 
 The floorplan is derived by the flow's scripts from the synthesised
 netlist and the macros' LEF sizes, so the figures below are those of the
-first full synthesis and move with the RTL. All coordinates are in um from
+signed-off flow of 2bc32d7 (synthesis of 665e3cb) and move with the RTL. All coordinates are in um from
 the core's south-west corner unless the die is named.
 
 Core and die
@@ -21,14 +21,14 @@ floorplan splits ties per load.
 ==============================  ====================================
 quantity                        value
 ==============================  ====================================
-cells (13,153 flops)            70,800, 1.339 mm2 with scan flops
+cells (13,187 flops)            66,406, 1.309 mm2 with scan flops
 macros (nine SRAMs)             1.025 mm2
 keep-out                        300 x 300 um, 0.090 mm2
-core area needed                (1.339 + 1.025) / 0.53 + 0.090
-                                = 4.55 mm2
-core                            2,132.64 x 2,131.92 um
+core area needed                (1.309 + 1.025) / 0.53 + 0.090
+                                = 4.49 mm2
+core                            2,119.68 x 2,120.58 um
 starting utilisation            53.0% (checked within 0.5 points)
-die                             2,897 um square
+die                             2,885 um square
 ==============================  ====================================
 
 The core's width is a whole number of sites (0.48 um) and its height a whole
@@ -36,11 +36,11 @@ number of rows (3.78 um), so its sides differ by less than a row. The die
 adds, on each side, 70 um of seal ring, the 70 um bond pads, the 180 um pad
 cells and 62 um for the core ring and its straps to the pads, rounded up to
 whole microns for the 1 um pad sites. The core's corner sits on the site
-grid in x and the row grid in y, at (382.08, 381.78) on the die.
+grid in x and the row grid in y, at (382.56, 381.78) on the die.
 
-The synthesised design is larger than planned (70,800 cells against about
-32,000, 13,153 flops against 8,000), mostly in the lanes (about 2,100 flops
-and 190,000 um2 each). The core therefore came out at 2,133 um rather than
+The synthesised design is larger than planned (66,406 cells against about
+32,000, 13,187 flops against 8,000), mostly in the lanes (2,044 flops and
+about 175,000 um2 each). The core therefore came out at 2,120 um rather than
 1,900 um.
 
 Pads
@@ -85,15 +85,15 @@ north to the decoder in the south.
 =======================  ======  ======================  ====================
 macro                    orient  lower-left corner       pins face
 =======================  ======  ======================  ====================
-u_ring[0], u_ring[1]     R0      (721.0, 1912.1),        south, into the lane
-                                 (1446.7, 1912.1)        channel
-u_ring[2], u_ring[3]     MX      (721.0, 980.5),         north, into the lane
-                                 (1446.7, 980.5)         channel
-u_fft_bank[0], [1]       R0      (721.0, 821.6),         south, into the
-                                 (1177.9, 821.6)         demodulator
-u_estimates              R0      (1634.9, 749.1)         south
-u_deint                  MX      (583.2, 0.0)            north
-u_survivors              R90     (0.0, 155.8)            east, into the
+u_ring[0], u_ring[1]     R0      (708.0, 1900.6),        south, into the lane
+                                 (1433.8, 1900.6)        channel
+u_ring[2], u_ring[3]     MX      (708.0, 970.4),         north, into the lane
+                                 (1433.8, 970.4)         channel
+u_fft_bank[0], [1]       R0      (708.0, 811.5),         south, into the
+                                 (1165.0, 811.5)         demodulator
+u_estimates              R0      (1621.9, 739.0)         south
+u_deint                  MX      (577.0, 0.0)            north
+u_survivors              R90     (0.0, 145.7)            east, into the
                                                          decoder
 =======================  ======  ======================  ====================
 
@@ -103,12 +103,12 @@ tops level, and the survivor memory stands on the west edge with its top
 level with them. The deinterleaver memory sits on the south edge, centred
 between the survivor memory's halo and the keep-out's.
 
-The height of rings 2 and 3 (the bottom at y = 980.5, 1,362.2 on the die)
+The height of rings 2 and 3 (the bottom at y = 970.4, 1,352.2 on the die)
 is chosen so that the cells north of it (the lanes, their ring wrappers,
-adc_capture, adc_fifo and agc: 0.747 mm2) and those south of it (0.591
+adc_capture, adc_fifo and agc: 0.735 mm2) and those south of it (0.574
 mm2) see the same density, 44%, over the rows left outside the halos and the
-keep-out. This leaves the lane channel 632 um of rows between the two ring
-rows' halos; after placement it is 49% full, of which 60% is lane and ring
+keep-out. This leaves the lane channel 630 um of rows between the two ring
+rows' halos. After placement it is 49% full, of which 60% is lane and ring
 logic, and the area west of the rings (the ADC corner) is 51% full.
 
 A soft placement blockage one halo deep closes each open end of a channel
@@ -120,7 +120,7 @@ filling the mouths and leave room for repair buffers.
 Keep-out
 ~~~~~~~~
 
-The keep-out is the core's south-east corner, x 1,832.6 to 2,132.6 and y 0
+The keep-out is the core's south-east corner, x 1,819.7 to 2,119.7 and y 0
 to 300. It has a hard placement blockage, no rows, and routing blockages on
 Metal1 to Metal5. TopMetal1 and TopMetal2 straps pass over it.
 
@@ -165,8 +165,8 @@ already gives the next rising edge half a cycle, and a latch there would
 open on the capturing edge itself. A synchroniser's first stage may feed
 nothing but its second stage, so the chain takes each second stage right
 after its first, and the strips count such a pair as two flops. The chains
-are within one flop of each other (3,295 or 3,296 flops with the retune
-cancel RTL).
+are within one flop of each other (3,296 or 3,297 flops in the flow of
+2bc32d7).
 
 Clock tree
 ~~~~~~~~~~
