@@ -122,7 +122,8 @@ the plusargs of ``design.json`` and of the extra bench in
      - first synthesis with scan (area per lane, ``runs/lane_size.rst``);
        density over the lane channel at placement (49%) and a global route
        with no overflow (``runs/placement.rst``). The chip came out about
-       twice the planned size, so the core is 2,135 um, not 1,900 um
+       twice the planned size, so the core of the signed-off flow (2bc32d7)
+       is 2,120 um square, not 1,900 um
    * - R10
      - The SRAM's input hold is 0.92 ns at the slow corner, so 0.3 ns of skew
        leaves -0.30 ns on about 1,100 macro pins.

@@ -108,8 +108,9 @@ is chosen so that the cells north of it (the lanes, their ring wrappers,
 adc_capture, adc_fifo and agc: 0.735 mm2) and those south of it (0.574
 mm2) see the same density, 44%, over the rows left outside the halos and the
 keep-out. This leaves the lane channel 630 um of rows between the two ring
-rows' halos. After placement it is 49% full, of which 60% is lane and ring
-logic, and the area west of the rings (the ADC corner) is 51% full.
+rows' halos. On the placement of 2bc32d7's flow it is 49% full, of which
+60% is lane and ring logic, and the area west of the rings (the ADC corner)
+is 51% full, counted by cell centres.
 
 A soft placement blockage one halo deep closes each open end of a channel
 between two macros: south of the gap between rings 0 and 1, north of the gap
@@ -236,7 +237,7 @@ parasitics, so its hold repair works against estimates there. The second
 round (``flow/scripts/eco_hold.tcl``) reads the first round's extracted
 parasitics, gives every register or macro clock pin over 190 ps at the slow
 corner a buffer of its own, repeats step 3 with margins of 0.12 ns (setup)
-and 0.18 ns (hold), the hold repair keeping 0.08 ns of setup slack, and
+and 0.1 ns (hold), the hold repair keeping 0.08 ns of setup slack, and
 puts a delay cell at any hold endpoint that the repair leaves, where setup
 allows. It then destroys every signal wire, clock nets included, and
 routes the design whole in its guides. A route of only its changes, and

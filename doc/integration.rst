@@ -133,7 +133,7 @@ latch sits at each hop between the clock branches.
 3. Hold scan_en high to shift and low to capture. Inputs are applied 12 ns
    after the clk edge and held 2 ns, and outputs are strobed 12 ns before
    the next rising edge. spi_miso comes from a falling-edge flop, the head
-   of chain 2, so it is strobed 12 ns before the next falling edge instead,
+   of chain 1, so it is strobed 12 ns before the next falling edge instead,
    which gives it the same 28 ns from its launching edge.
 4. Keep rst_n high while shifting, and use it as a controlled reset in
    capture if the patterns need it.

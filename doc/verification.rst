@@ -138,9 +138,10 @@ fifth station's first good frame is due ten symbol periods after the retune
 give the stations' first frames.
 
 The predicted SYMBOL_CYCLES comes from ``predict_symbol_cycles()`` in the
-model, the sum of the service steps (start 4, tracking 3 x 32, FFT 8 x (128 x
-2 + 8), equalize and demap 540), which gives 2,752. The chip as built gives
-2,698 (the specification's throughput section).
+model. It adds 6 cycles for selection and the starts, 45 for the tracking
+search, 2,112 for the FFT and 535 to equalize and demap, which gives 2,698
+(the specification's throughput section). The workload fails on any other
+value.
 
 Reference receiver
 ~~~~~~~~~~~~~~~~~~
@@ -501,9 +502,10 @@ frame at 33.36 ms. At 33.6 ms the testbench restarts lane 1 after that first
 frame, as the workload requires, so lane 1 does not track again until 47.5
 ms. Every lane therefore tracks with the FFT and equalizer at work from 30.1
 ms, and the decoder first runs at 33.3 ms. ``+power_ms=34`` is the shortest
-whole number of milliseconds that covers both. On the RTL (Verilator) that run
-took 31.6 s and the whole workload 90.5 s, one after the other on the same
-shared machine. The same window on the routed netlist of the second pass
+whole number of milliseconds that covers both. With the bench of 31f9b17 the
+window took 31.6 s on the RTL (Verilator) and the whole workload 90.5 s. With
+the present bench the whole workload took 65 s in the sign-off run of
+2bc32d7. The same window on the routed netlist of the second pass
 (``runs/second_pass.rst``) passed in 943 s on one thread, at 38 us of
 simulated time per second.
 
@@ -556,8 +558,8 @@ The script works out each chain's shift delay from the clock edges of its
 cells: it traces every flop's clock and every latch's gate back to the clk
 pad through buffers, inverters, clock gates and the clock muxes, and steps
 a bit through the chain in half cycles. A falling-edge flop moves the bit
-half a cycle ahead, so chain 2, which starts at the falling-edge MISO flop,
-shifts its 3,296 flops in 3,295 cycles. A lockup latch that opens on the
+half a cycle ahead. Chain 1 starts at the falling-edge MISO flop, so on the
+routed netlist of 2bc32d7 it shifts its 3,297 flops in 3,296 cycles. A lockup latch that opens on the
 edge at which the next flop samples fails the chain, since a run without
 delays cannot show that race.
 
@@ -588,12 +590,16 @@ in building the model.
    * - netlist
      - chains (scan_in[0] to [3])
      - result
+   * - routed, ``6_final.v`` of 2bc32d7, present version
+     - 3,297, 3,297, 3,297 and 3,296 flops, with 0, 4, 4 and 2 lockup
+       latches, shift delays of 3,297, 3,296, 3,297 and 3,296 cycles
+     - pass. In capture all 13,187 flops were clocked and 5,170 changed
    * - placed, written from ``3_place.odb``
      - 3,296, 3,295, 3,296 and 3,295 flops, with 0, 5, 4 and 2 lockup
        latches, each measured at its traced length
      - pass. In capture 12,910 of 13,182 flops were clocked and 4,770
        changed. 174 s
-   * - after the clock tree, ``5_1_grt.odb``
+   * - after global routing, ``5_1_grt.odb``
      - as placed
      - pass, 182 s
    * - placed, chain 2 cut at its 1,500th flop
@@ -612,7 +618,8 @@ in building the model.
      - shift passes
      - fail, 24 flops did not take D in capture
 
-These runs were made with the first version of the check, which expected
+The rows after the first were run on a placed database from before the
+second pass (d46c31d), with the first version of the check, which expected
 one cycle a flop and took a 0.1 ns delay in the latch model for the latch
 then placed behind the MISO flop. On the routed netlist of the second pass
 (``runs/second_pass.rst``) that version failed chain 2 (3,295 cycles for

@@ -30,21 +30,22 @@ channel estimates that the gate-level workload found.
 ## Targets and results
 
 Rows marked full run are from the whole sign-off run of the flow of
-2bc32d7 (RTL b6ea327, synthesis of 665e3cb, `runs/post_pass.rst`); the others are from the second routed pass (RTL 9be943c,
-flow d3bede7, `runs/second_pass.rst`) or the bench of ab03a84. SRAM timing rests on the kit's Liberty, so figures
-near the macros are estimates of that kind.
+2bc32d7 (RTL b6ea327, synthesis of 665e3cb, `runs/post_pass.rst`), and
+the starting utilisation from the floorplan check of the same flow's
+placement. SRAM timing rests on the kit's Liberty, so figures near the
+macros are estimates of that kind.
 
 | target | required | measured | from |
 |---|---|---|---|
 | stations (NUM_LANES) | 2 to 6, four planned | 4 | design |
 | cells | about 32,000 (estimate), at most 64,000 | 63,811 cells, buffers and ties aside (sign-off's synth_cells 68,647) | `signoff run --only size` on the synthesis of 665e3cb; size items pass, full run |
-| SYMBOL_CYCLES, one station symbol through the shared path | under 8,000 | 2,698 | bench `test=workload` |
-| ADC samples lost at full rate | 0 | 0 | bench `test=workload` |
-| BIST of all nine macros | under 12,000 cycles, pass | 10,264, pass on the RTL | bench `test=bist`, `test=workload` |
+| SYMBOL_CYCLES, one station symbol through the shared path | under 8,000 | 2,698 | bench `test=workload`, full run |
+| ADC samples lost at full rate | 0 | 0 | bench `test=workload`, full run |
+| BIST of all nine macros | under 12,000 cycles, pass | 10,264, pass on the RTL | bench `test=bist`, `test=workload`, full run |
 | BIST on the final netlist | pass | pass on the synthesised and the final netlist | signoff gatesim, full run |
 | bench on the netlists (gatesim) | pass | 18 of 18 on the synthesised and the final netlist | signoff gatesim, full run |
-| cold start to first good frame | within 10 symbol periods (216,000 ADC samples) | 124,947 to 177,161 samples | bench `test=workload` |
-| starting utilisation | 53% | 52.99% | floorplan check, flow of 082430b |
+| cold start to first good frame | within 10 symbol periods (216,000 ADC samples) | 124,991 to 177,204 samples | bench `test=workload`, full run |
+| starting utilisation | 53% | 52.99% | floorplan check |
 | scan chain lengths | within 10% | 3,296 to 3,297 flops | floorplan and scan shift checks, full run |
 | scan shift through every chain | pass | pass on the routed netlist, 13,187 flops | `make check-scan-shift`, full run |
 | keep-out: no cell, no signal wire | none | none | `make check-keepout`, full run |
@@ -56,7 +57,7 @@ near the macros are estimates of that kind.
 | macros: placement, grid, views agree | pass | pass | signoff macros, grid, full run |
 | routing, antenna | clean | pass: no router marker, open, short or wire outside the die, 3.74 m of wire; every net passes sign-off's antenna rule | signoff routing, antenna, full run |
 | antenna at the SRAM pins, the macros' own wiring counted | within the limit | met; worst 187.75 against 200 (u_fft_bank[1] A_DIN[8], Metal3), with 19 diodes at the SRAM pins | `make check-macro-antenna`, full run |
-| crossings, equivalence, netlist against RTL | pass | pass (188 of 41,904 compare points against the RTL rest on 20,000 random cycles) | signoff crossings, equiv, rtl, full run |
+| crossings, equivalence, netlist against RTL | pass | pass (193 of 41,904 compare points against the RTL rest on 20,000 random cycles) | signoff crossings, equiv, rtl, full run |
 | DRC, with density | clean | pass: the kit's main and density rules (extra rules not run, as at a release) | signoff drc, full run |
 | LVS | clean | pass | signoff lvs, full run |
 | power | reported | 142 mW, typical corner, the workload's first 34 ms | signoff power, full run |
@@ -92,10 +93,10 @@ committed files.
 | path | content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `eam_chip` is the top with its pads, `eam_core` the core |
-| `tb/` | the self-checking testbench and the four-state reset bench |
+| `tb/` | the self-checking testbench, the four-state reset bench and the scan shift bench |
 | `model/` | the reference model and the generator of `tests/cases/` |
 | `flow/` | ORFS settings, SDC by mode, the project's floorplan, grid, scan and placement scripts |
-| `checks/` | the project's own checks (floorplan and scan targets, four-state reset) |
+| `checks/` | the project's own checks: floorplan and scan targets, four-state reset, scan shift, keep-out, macro path slack, DC currents and the SRAM pin antennas |
 | `signoff/` | the sign-off configuration, the specification's limits and the open items |
 | `doc/` | specification, interface, verification, integration notes, design review |
 | `runs/` | the table of runs and a record of each run that decided something |
