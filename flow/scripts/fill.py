@@ -138,6 +138,9 @@ else:
             continue
         metal = pya.Region(top.begin_shapes_rec_touching(drawn, around))
         metal += pya.Region(top.begin_shapes_rec_touching(filler, around))
+        # The fill of the windows done so far counts as metal, so that squares
+        # on either side of a window's edge keep their space too.
+        metal += pya.Region(fill_top.begin_shapes_rec_touching(fill.layer(number, FILL_DATATYPE), around))
         blocked = metal.sized(margin)
         whole = (pya.Region(window) - allowed).is_empty()
         for index, size in enumerate((4.0, 2.0, 1.0)):
