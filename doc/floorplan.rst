@@ -267,7 +267,9 @@ and a 1.9 x 3.4 um GatPoly bar, 1.1 um apart, go wherever they keep 1.5 um
 from every cell's outline, mostly between the pad ring and the core and in
 the macro halos. On Metal2 to Metal5, squares of 4.0 um, then 2.0 um and
 1.0 um go wherever they keep 0.45 um from any metal of their layer, outside
-macros and pads. The kit's own metal fill uses 5 x 2 um shapes, which find little room
+macros and pads. The squares are placed in windows of 400 um, and each
+window counts the squares of the windows before it as metal, so that
+squares on either side of a window's edge keep that space too. The kit's own metal fill uses 5 x 2 um shapes, which find little room
 between the core's wires, and its Activ and GatPoly fill does not finish on
 this die.
 

@@ -11,18 +11,22 @@ chains, in a QFN-64 pad ring.
 
 ![routed layout](runs/routed.png)
 
-The design is **signed off**. The routed, filled GDS of the flow of
-2bc32d7 (RTL b6ea327; synthesis with Kogge-Stone carry trees only from 33
-bits, 63,811 logic cells; both ECO rounds, the antenna stage and the post
-stage routed) gives **SIGNOFF PASS** in a whole `signoff run` in every
-mode and at every corner (`runs/post_pass.rst`): timing, electrical and
+The design is **signed off**. The routed database of the flow of 2bc32d7
+(RTL b6ea327; synthesis with Kogge-Stone carry trees only from 33 bits,
+63,811 logic cells; both ECO rounds, the antenna stage and the post stage
+routed), in the GDS filled by the metal fill of 42b374b, gives **SIGNOFF
+PASS** in a whole `signoff run` in every mode and at every corner
+(`runs/extra_rules.rst`; the run of the same database with the earlier
+fill in `runs/post_pass.rst`): timing, electrical and
 clock limits, the bench on both netlists, DRC (main and density rules),
 LVS, routing, antenna, power, IR, crossings, equivalence, coverage and the
 mutants. The project's own checks pass on the same database: keep-out,
 macro slack, DC currents, antenna ratios at the SRAM pins with the
 SRAMs' own wiring counted, scan shift through every chain and the
-four-state reset check. The bench still runs longer than its 40 s goal
-(see the open items). The chip is one flat level, so its flat timing is
+four-state reset check. On the GDS of 2bc32d7 the kit's extra DRC rules
+found six fill squares too close at an edge of the fill's windows, which
+the fill of 42b374b removes, and the stricter antenna deck found nothing.
+The bench still runs longer than its 40 s goal (see the open items). The chip is one flat level, so its flat timing is
 the level's own timing. The RTL was frozen at 9be943c
 (`runs/rtl_freeze.rst`); b6ea327 is the one change since, for the stale
 channel estimates that the gate-level workload found.
@@ -30,7 +34,8 @@ channel estimates that the gate-level workload found.
 ## Targets and results
 
 Rows marked full run are from the whole sign-off run of the flow of
-2bc32d7 (RTL b6ea327, synthesis of 665e3cb, `runs/post_pass.rst`), and
+2bc32d7 with the fill of 42b374b (RTL b6ea327, synthesis of 665e3cb,
+`runs/extra_rules.rst`), and
 the starting utilisation from the floorplan check of the same flow's
 placement. SRAM timing rests on the kit's Liberty, so figures near the
 macros are estimates of that kind.
@@ -58,7 +63,7 @@ macros are estimates of that kind.
 | routing, antenna | clean | pass: no router marker, open, short or wire outside the die, 3.74 m of wire; every net passes sign-off's antenna rule | signoff routing, antenna, full run |
 | antenna at the SRAM pins, the macros' own wiring counted | within the limit | met; worst 187.75 against 200 (u_fft_bank[1] A_DIN[8], Metal3), with 19 diodes at the SRAM pins | `make check-macro-antenna`, full run |
 | crossings, equivalence, netlist against RTL | pass | pass (193 of 41,904 compare points against the RTL rest on 20,000 random cycles) | signoff crossings, equiv, rtl, full run |
-| DRC, with density | clean | pass: the kit's main and density rules (extra rules not run, as at a release) | signoff drc, full run |
+| DRC, with density | clean | pass: the kit's main and density rules; the extra rules, run apart on the GDS of 2bc32d7, found six fill squares 0.30 um apart (0.42 um required), and their metal deck finds none on the refilled GDS | signoff drc, full run; `runs/extra_rules.rst` |
 | LVS | clean | pass | signoff lvs, full run |
 | power | reported | 142 mW, typical corner, the workload's first 34 ms | signoff power, full run |
 | static IR drop | 3% per rail | 0.87% VDD, 1.06% VSS | signoff ir, full run |
@@ -104,7 +109,7 @@ committed files.
 ## Open items
 
 `signoff/pending` lists every check that misses, with its figure; it is
-empty at 2bc32d7. The items below are known weaknesses, and targets that
+empty. The items below are known weaknesses, and targets that
 no check holds.
 
 - Antenna at the SRAM pins: sign-off's antenna check and the flow's
@@ -114,8 +119,9 @@ no check holds.
   (`make check-macro-antenna`) counts that wiring, and the post stage of
   2bc32d7 puts a diode at each pin within 5% of the limit. The stricter
   copy of the kit's antenna deck marked 11 of those 13 pins' gates on the
-  GDS of 226d648, within 0.35 of the check's sums, and no standard cell;
-  it has not been run on the GDS of 2bc32d7 (1 h 21 min unfilled).
+  GDS of 226d648, within 0.35 of the check's sums, and no standard cell.
+  On the GDS of 2bc32d7, with the diodes, it marks nothing (1 h 25 min
+  unfilled).
 - Timing: setup +0.047 ns and hold +0.076 ns in every mode (2bc32d7). The
   ECO stage's second round routes every signal net again, clock nets
   included, because incremental routes of its changes stopped on pins
@@ -124,10 +130,17 @@ no check holds.
   the antenna limit (203 to 226 against 200) on the collars' read and
   write enables; the antenna stage of 0fc458f took three rounds of diodes
   and incremental routes (about 50 minutes) to leave none.
-- Not run on this GDS: the kit's extra DRC rules.
+- The kit's extra DRC rules ran whole on the GDS of 2bc32d7 only. On the
+  refilled GDS only their metal deck, the one that the fill can change,
+  was run again.
+- Clean rebuild: `make signoff` from an empty build folder with
+  `--release` gave databases equal byte for byte to those of 2bc32d7
+  through both ECO rounds. Its antenna and post stages, GDS and sign-off
+  were still to run when these records were written, so the release run
+  has no verdict yet.
 - Bench time: the bench took 98 s against 40 s in the whole run of
-  2bc32d7 (89 s in 226d648's, 131 s in 0fc458f's with the flow busy
-  beside it). The bench itself is now about
+  2bc32d7 (89 s in 226d648's, 114 s in the refill's and 131 s in
+  0fc458f's with the flow busy beside it). The bench itself is now about
   5% of the time; the RTL's shift rings and gated
   clocks set the rest. At about 190,000 core cycles a second, 40 s holds
   eleven symbol periods, while the workload's own checks (four cold
