@@ -108,9 +108,10 @@ committed files.
 
 ## Open items
 
-`signoff/pending` lists every check that misses, with its figure; it is
-empty. The items below are known weaknesses, and targets that
-no check holds.
+`signoff/pending` lists every check that misses, with its figure. Its one
+row is the project's own, for the bench time below; no sign-off check
+misses. The items below are known weaknesses, and targets that no check
+holds.
 
 - Antenna at the SRAM pins: sign-off's antenna check and the flow's
   `check_antennas` read only a macro pin's gate area, and pass nets whose
