@@ -50,9 +50,20 @@ that this run prepared for its DRC, reports no marker::
     Number of DRC errors for maximum rule set: 0
     KLayout DRC run for maximum ruleSet completed in 1617.24 seconds
 
-The other five extra decks were not run again on the refilled GDS. The
-refill moves only Metal2 and Metal3 fill, whose rules lie in the sixth
-(the first holds the front-end rules, the other four latch-up).
+The refill moves only Metal2 and Metal3 fill, whose rules lie in the
+sixth deck (the first holds the front-end rules, the other four
+latch-up). All six ran again afterwards, in a second ``signoff run --only
+drc`` with ``extra_rules = true`` on the refilled GDS, from the clone of
+42b374b with ``-j 3``. It took 9,251 s beside the clean rebuild and found
+nothing::
+
+    PASS  drc          3 of 3 items passed, 9251 s
+            note: not counted: 813 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+
+Its deck item reads ``ran 863 KLayout rules, density``, as in the run on
+2bc32d7, against 591 for the main rules alone. The markers that it does not
+count lie inside the kit's pad cells, and the whole run of the refill
+reports the same 813.
 
 The whole run on the refilled GDS, from a clone of 42b374b whose build
 folder is that copy, ended::

@@ -33,6 +33,7 @@ whole sign-off run       2bc32d7  GDS, signoff    +0.047    0.00      +0.076    
 extra DRC rules          2bc32d7  GDS, drc only   n/a       n/a       n/a       n/a       6 (fill)  same database
 clean rebuild            e7a9942  ECO, running    n/a       n/a       n/a       0         0 (DRT)   equal to 2bc32d7's so far
 whole sign-off, refill   42b374b  GDS, signoff    +0.047    0.00      +0.076    0         pass      routed, 3.74 m wire
+extra DRC rules, refill  42b374b  GDS, drc only   n/a       n/a       n/a       n/a       0         same database
 =======================  =======  ==============  ========  ========  ========  ========  ========  ==============================
 
 Records: ``lane_size.rst`` (first synthesis and the lane), ``station0_loop.rst``
@@ -84,7 +85,7 @@ its row is its own extraction, and the whole run after it is sign-off's,
 which gave SIGNOFF PASS with every own check passing. The extra rules row
 is signoff drc with the kit's extra rules on that run's GDS, and the
 refill's whole run is sign-off's on the same database with the metal fill
-of 42b374b (``extra_rules.rst``). The clean rebuild's row gives the
+of 42b374b, followed by the extra rules on that GDS (``extra_rules.rst``). The clean rebuild's row gives the
 stage it had reached; its databases were equal to those of 2bc32d7 byte for
 byte through both ECO rounds.
 

@@ -25,7 +25,8 @@ macro slack, DC currents, antenna ratios at the SRAM pins with the
 SRAMs' own wiring counted, scan shift through every chain and the
 four-state reset check. On the GDS of 2bc32d7 the kit's extra DRC rules
 found six fill squares too close at an edge of the fill's windows, which
-the fill of 42b374b removes, and the stricter antenna deck found nothing.
+the fill of 42b374b removes (all six extra decks find nothing on the
+refilled GDS), and the stricter antenna deck found nothing.
 The bench still runs longer than its 40 s goal (see the open items). The chip is one flat level, so its flat timing is
 the level's own timing. The RTL was frozen at 9be943c
 (`runs/rtl_freeze.rst`); b6ea327 is the one change since, for the stale
@@ -63,7 +64,7 @@ macros are estimates of that kind.
 | routing, antenna | clean | pass: no router marker, open, short or wire outside the die, 3.74 m of wire; every net passes sign-off's antenna rule | signoff routing, antenna, full run |
 | antenna at the SRAM pins, the macros' own wiring counted | within the limit | met; worst 187.75 against 200 (u_fft_bank[1] A_DIN[8], Metal3), with 19 diodes at the SRAM pins | `make check-macro-antenna`, full run |
 | crossings, equivalence, netlist against RTL | pass | pass (193 of 41,904 compare points against the RTL rest on 20,000 random cycles) | signoff crossings, equiv, rtl, full run |
-| DRC, with density | clean | pass: the kit's main and density rules; the extra rules, run apart on the GDS of 2bc32d7, found six fill squares 0.30 um apart (0.42 um required), and their metal deck finds none on the refilled GDS | signoff drc, full run; `runs/extra_rules.rst` |
+| DRC, with density | clean | pass: the kit's main and density rules, and its extra rules run apart on the same GDS (on the GDS of 2bc32d7 they had found six fill squares 0.30 um apart, 0.42 um required) | signoff drc, full run; `signoff run --only drc` with the extra rules, `runs/extra_rules.rst` |
 | LVS | clean | pass | signoff lvs, full run |
 | power | reported | 142 mW, typical corner, the workload's first 34 ms | signoff power, full run |
 | static IR drop | 3% per rail | 0.87% VDD, 1.06% VSS | signoff ir, full run |
@@ -131,9 +132,6 @@ holds.
   the antenna limit (203 to 226 against 200) on the collars' read and
   write enables; the antenna stage of 0fc458f took three rounds of diodes
   and incremental routes (about 50 minutes) to leave none.
-- The kit's extra DRC rules ran whole on the GDS of 2bc32d7 only. On the
-  refilled GDS only their metal deck, the one that the fill can change,
-  was run again.
 - Clean rebuild: `make signoff` from an empty build folder with
   `--release` gave databases equal byte for byte to those of 2bc32d7
   through both ECO rounds. Its antenna and post stages, GDS and sign-off
