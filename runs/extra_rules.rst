@@ -1,5 +1,5 @@
-Extra DRC rules, the strict antenna deck and the refill
-=======================================================
+Extra DRC rules, the strict antenna deck, the refill and the release run
+=========================================================================
 
 Two checks had not been run on the signed-off GDS of 2bc32d7: the kit's
 extra DRC rules, which ``signoff`` leaves out for a design of over 10,000
@@ -113,6 +113,55 @@ database            2bc32d7       clean rebuild
 
 The first 12 hex digits of each file's SHA-1 are given. The global
 route's database differs while the detailed route that reads it does not.
-What differs was not looked into. The antenna and post stages, the GDS
-and the sign-off of the rebuild were still to run when this record was
-written (the antenna stage had started).
+What differs was not looked into.
+
+The rebuild was stopped in its antenna stage and resumed in the same
+folder at 0349745, whose changes since e7a9942 are documents and the fill
+of 42b374b. The remaining stages came out equal as well:
+
+====================  ============  ============
+result                2bc32d7       clean rebuild
+====================  ============  ============
+5_6_eco_antenna.odb   e180cc9b2061  e180cc9b2061
+6_final.odb           31d7f73078b1  31d7f73078b1
+6_final.v             a3e65f8555b2  a3e65f8555b2
+====================  ============  ============
+
+``6_final.gds``, the kit's fill and the filled ``eam_chip.gds`` are not
+equal byte for byte to the files of 2bc32d7 and of the refill, but
+KLayout's ``strmcmp`` finds no difference between the layouts. So the
+extra rules' pass above holds for the rebuild's GDS too. ``6_final.spef``
+differs only in its date line.
+
+``signoff run --release`` on the rebuild then gave the release verdict::
+
+    PASS  drc          3 of 3 items passed, 7201 s
+    PASS  mutants      2 of 2 items passed, 7327 s
+    SIGNOFF PASS eam_chip: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Its lock check had no lock beside the clone, as in the refill's run.
+Every figure equals that of the refill's run except two. The RTL runs
+took 146.5 s (114.4 s before) beside the other checks. Mutants in control
+logic were 14 of 20 (70%) against 15 of 20, exactly the bar. With the RTL
+and the bench unchanged, control mutant 112 of the draw was
+another one: ``sync_search.sv:91``, where ``start`` stuck at 0 keeps
+``pair_second`` from being cleared at a search's start, survived, while
+the refill's run had drawn an equalizer mutant there and caught it. Why
+the draw differed was not looked into. The project's own checks ran after
+the sign-off on the rebuilt database, and every one passed with the
+figures of 2bc32d7:
+
+======================  =====================================================
+check                   rebuild
+======================  =====================================================
+keep-out                no cell, signal wire or via inside
+macro slack with BIST   1.333 ns into u_ring[3]'s B_MEN, 1.170 ns out of u_ring[0]
+DC currents             pass, worst VDD Metal1 at 0.915 of its limit
+SRAM pin antennas       pass, worst 187.75 against 200 (u_fft_bank[1] A_DIN[8])
+scan shift              pass, 4 chains of 3,296 and 3,297 flops, 13,187 in all
+four-state reset        pass, 46,499 core clock edges with every output known
+======================  =====================================================
+
+The hand-off views (filled GDS, LEF, Liberty at three corners, netlist,
+SPEF, the SDC of each mode, the lead map and the scan chain order) were
+all written by the same ``make signoff``.

@@ -31,7 +31,7 @@ whole sign-off run       226d648  GDS, signoff    +0.047    0.00      +0.077    
 ECO post, SRAM diodes    2bc32d7  ECO, own STA    +0.047    0.00      +0.080    0         0 (DRT)   routed, 3.74 m wire
 whole sign-off run       2bc32d7  GDS, signoff    +0.047    0.00      +0.076    0         pass      routed, 3.74 m wire
 extra DRC rules          2bc32d7  GDS, drc only   n/a       n/a       n/a       n/a       6 (fill)  same database
-clean rebuild            e7a9942  ECO, running    n/a       n/a       n/a       0         0 (DRT)   equal to 2bc32d7's so far
+clean rebuild, release   0349745  GDS, signoff    +0.047    0.00      +0.076    0         pass      equal to 2bc32d7's
 whole sign-off, refill   42b374b  GDS, signoff    +0.047    0.00      +0.076    0         pass      routed, 3.74 m wire
 extra DRC rules, refill  42b374b  GDS, drc only   n/a       n/a       n/a       n/a       0         same database
 =======================  =======  ==============  ========  ========  ========  ========  ========  ==============================
@@ -52,7 +52,7 @@ rounds), ``eco_reroute.rst`` (the second round routed whole), ``synthesis_size.r
 margin and the pass of the new adder map), ``post_pass.rst`` (the sign-off
 of the post stage and the SRAM pins' antennas), ``extra_rules.rst`` (the
 kit's extra DRC rules and the strict antenna deck on 2bc32d7, the refill,
-and the clean rebuild).
+and the clean rebuild with its release run).
 The trial's WNS, TNS and hold are sign-off's, func mode at the slow corner
 (setup) and all modes at the slow corner (hold), on the first clock tree. WNS and TNS of
 the placements are at the slow corner with ideal clocks and estimated
@@ -85,7 +85,8 @@ its row is its own extraction, and the whole run after it is sign-off's,
 which gave SIGNOFF PASS with every own check passing. The extra rules row
 is signoff drc with the kit's extra rules on that run's GDS, and the
 refill's whole run is sign-off's on the same database with the metal fill
-of 42b374b, followed by the extra rules on that GDS (``extra_rules.rst``). The clean rebuild's row gives the
-stage it had reached; its databases were equal to those of 2bc32d7 byte for
-byte through both ECO rounds.
+of 42b374b, followed by the extra rules on that GDS (``extra_rules.rst``).
+The clean rebuild started from an empty build folder at e7a9942 and ended
+at 0349745 with ``signoff run --release``. Its databases are equal to those
+of 2bc32d7 byte for byte, and its filled layout to the refill's.
 

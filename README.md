@@ -26,9 +26,13 @@ SRAMs' own wiring counted, scan shift through every chain and the
 four-state reset check. On the GDS of 2bc32d7 the kit's extra DRC rules
 found six fill squares too close at an edge of the fill's windows, which
 the fill of 42b374b removes (all six extra decks find nothing on the
-refilled GDS), and the stricter antenna deck found nothing.
-The bench still runs longer than its 40 s goal (see the open items). The chip is one flat level, so its flat timing is
-the level's own timing. The RTL was frozen at 9be943c
+refilled GDS), and the stricter antenna deck found nothing. A clean
+rebuild, `make signoff SIGNOFF_ARGS=--release` from an empty build folder
+(ending at 0349745), made the same databases byte for byte and the same
+filled layout, gave **SIGNOFF PASS** at the release bars, and passed every
+own check. The bench still runs longer than its 40 s goal (see the open
+items). The chip is one flat level, so its flat timing is the level's own
+timing. The RTL was frozen at 9be943c
 (`runs/rtl_freeze.rst`); b6ea327 is the one change since, for the stale
 channel estimates that the gate-level workload found.
 
@@ -71,7 +75,7 @@ macros are estimates of that kind.
 | DC currents within EM limits | pass | pass; worst VDD Metal1 at 0.915 of its limit | `make check-em`, full run |
 | macro I/O setup slack with BIST | 0.2 ns | 1.333 ns into u_ring[3]'s B_MEN; 1.170 ns out of the macros | `make check-macro-slack`, full run |
 | RTL coverage | 90% lines and branches | 98.5% lines, 97.1% branches | signoff coverage, full run |
-| mutants caught | signoff's bar | 26 of 30 (86.7%) | signoff mutants, full run |
+| mutants caught | signoff's bar | 26 of 30 (86.7%); control logic 15 of 20, 14 of 20 in the release run | signoff mutants, full run and release run |
 
 ## Building
 
@@ -132,16 +136,16 @@ holds.
   the antenna limit (203 to 226 against 200) on the collars' read and
   write enables; the antenna stage of 0fc458f took three rounds of diodes
   and incremental routes (about 50 minutes) to leave none.
-- Clean rebuild: `make signoff` from an empty build folder with
-  `--release` gave databases equal byte for byte to those of 2bc32d7
-  through both ECO rounds. Its antenna and post stages, GDS and sign-off
-  were still to run when these records were written, so the release run
-  has no verdict yet.
+- Mutants in control logic: 15 of 20 in the refill's run, but 14 of 20
+  (70%, exactly the bar) in the release run of the same RTL and bench,
+  whose draw put a surviving `sync_search` mutant where the earlier draw
+  had a caught equalizer one. The survivors of both draws have no better
+  test yet.
 - Bench time: the bench took 98 s against 40 s in the whole run of
-  2bc32d7 (89 s in 226d648's, 114 s in the refill's and 131 s in
-  0fc458f's with the flow busy beside it). The bench itself is now about
-  5% of the time; the RTL's shift rings and gated
-  clocks set the rest. At about 190,000 core cycles a second, 40 s holds
+  2bc32d7 and 89 s in 226d648's. Runs beside other work took longer: 114 s
+  in the refill's, 147 s in the release run's and 131 s in 0fc458f's. The
+  bench itself is now about 5% of the time; the RTL's shift rings and
+  gated clocks set the rest. At about 190,000 core cycles a second, 40 s holds
   eleven symbol periods, while the workload's own checks (four cold
   starts, a retune to its first frame, the loop check after 12 symbols of
   tracking) need 14.5, so the goal needs both a faster RTL model and
