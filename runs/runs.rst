@@ -87,6 +87,7 @@ is signoff drc with the kit's extra rules on that run's GDS, and the
 refill's whole run is sign-off's on the same database with the metal fill
 of 42b374b, followed by the extra rules on that GDS (``extra_rules.rst``).
 The clean rebuild started from an empty build folder at e7a9942 and ended
-at 0349745 with ``signoff run --release``. Its databases are equal to those
-of 2bc32d7 byte for byte, and its filled layout to the refill's.
+at 0349745 with ``signoff run --release``. Its databases but the global
+route's are equal to those of 2bc32d7 byte for byte, and its filled layout
+to the refill's.
 

@@ -28,8 +28,8 @@ found six fill squares too close at an edge of the fill's windows, which
 the fill of 42b374b removes (all six extra decks find nothing on the
 refilled GDS), and the stricter antenna deck found nothing. A clean
 rebuild, `make signoff SIGNOFF_ARGS=--release` from an empty build folder
-(ending at 0349745), made the same databases byte for byte and the same
-filled layout, gave **SIGNOFF PASS** at the release bars, and passed every
+(ending at 0349745), made the same databases byte for byte (the global
+route's aside, `runs/extra_rules.rst`) and the same filled layout, gave **SIGNOFF PASS** at the release bars, and passed every
 own check. The bench still runs longer than its 40 s goal (see the open
 items). The chip is one flat level, so its flat timing is the level's own
 timing. The RTL was frozen at 9be943c
