@@ -16,25 +16,25 @@ The design is **signed off**. The routed database of the flow of 2bc32d7
 63,811 logic cells; both ECO rounds, the antenna stage and the post stage
 routed), in the GDS filled by the metal fill of 42b374b, gives **SIGNOFF
 PASS** in a whole `signoff run` in every mode and at every corner
-(`runs/extra_rules.rst`; the run of the same database with the earlier
-fill in `runs/post_pass.rst`): timing, electrical and
-clock limits, the bench on both netlists, DRC (main and density rules),
-LVS, routing, antenna, power, IR, crossings, equivalence, coverage and the
-mutants. The project's own checks pass on the same database: keep-out,
-macro slack, DC currents, antenna ratios at the SRAM pins with the
-SRAMs' own wiring counted, scan shift through every chain and the
-four-state reset check. On the GDS of 2bc32d7 the kit's extra DRC rules
-found six fill squares too close at an edge of the fill's windows, which
-the fill of 42b374b removes (all six extra decks find nothing on the
-refilled GDS), and the stricter antenna deck found nothing. A clean
-rebuild, `make signoff SIGNOFF_ARGS=--release` from an empty build folder
-(ending at 0349745), made the same databases byte for byte (the global
-route's aside, `runs/extra_rules.rst`) and the same filled layout, gave **SIGNOFF PASS** at the release bars, and passed every
-own check. The bench still runs longer than its 40 s goal (see the open
-items). The chip is one flat level, so its flat timing is the level's own
-timing. The RTL was frozen at 9be943c
-(`runs/rtl_freeze.rst`); b6ea327 is the one change since, for the stale
-channel estimates that the gate-level workload found.
+(`runs/extra_rules.rst`; the run of the same database with the earlier fill
+in `runs/post_pass.rst`): timing, electrical and clock limits, the bench on
+both netlists, DRC (main and density rules), LVS, routing, antenna, power,
+IR, crossings, equivalence, coverage and the mutants. The project's own
+checks pass on the same database: keep-out, macro slack, DC currents,
+antenna ratios at the SRAM pins with the SRAMs' own wiring counted, scan
+shift through every chain and the four-state reset check. On the GDS of
+2bc32d7 the kit's extra DRC rules found six fill squares too close at an
+edge of the fill's windows, which the fill of 42b374b removes (all six
+extra decks find nothing on the refilled GDS), and the stricter antenna
+deck found nothing. A clean rebuild, `make signoff SIGNOFF_ARGS=--release`
+from an empty build folder (ending at 0349745), made the same databases
+byte for byte (the global route's aside, `runs/extra_rules.rst`) and the
+same filled layout, gave **SIGNOFF PASS** at the release bars, and passed
+every own check. The bench still runs longer than its 40 s goal (see the
+open items). The chip is one flat level, so its flat timing is the level's
+own timing. The RTL was frozen at 9be943c (`runs/rtl_freeze.rst`); b6ea327
+is the one change since, for the stale channel estimates that the gate-
+level workload found.
 
 ## Targets and results
 
