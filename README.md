@@ -33,8 +33,8 @@ same filled layout, gave **SIGNOFF PASS** at the release bars, and passed
 every own check. The bench still runs longer than its 40 s goal (see the
 open items). The chip is one flat level, so its flat timing is the level's
 own timing. The RTL was frozen at 9be943c (`runs/rtl_freeze.rst`); b6ea327
-is the one change since, for the stale channel estimates that the gate-
-level workload found.
+is the one change since, for the stale channel estimates that the
+gate-level workload found.
 
 ## Targets and results
 
