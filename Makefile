@@ -54,9 +54,10 @@ SCAN_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 check-scan-shift:
 	$(PYTHON) checks/scan_shift.py $(SCAN_NETLIST) --out $(BUILD)/scan_shift
 
-# Small picture of the routed layout for the README
+# Small picture of the routed chip for the README: SRAMs, each unit's cells,
+# the pad ring and the keep-out
 picture: $(FINAL_ODB)
-	klayout -zz -r flow/scripts/layout_picture.py -rd def_file=$(FLOW_RESULTS)/6_final.def -rd png_file=runs/routed.png
+	klayout -zz -r flow/scripts/placement_picture.py -rd def_file=$(FLOW_RESULTS)/6_final.def -rd png_file=runs/routed.png
 
 # The set that CI runs on every landing
 ci: bench-mutants xcheck place early check-floorplan

@@ -243,6 +243,16 @@ loop check and ``retune_cancel`` to the extra bench would take them out of
 gatesim, and the four cold starts (47.6 ms, about 30 s) with the short runs
 (about 10 s) would still come to about 40 s.
 
+We therefore keep the retune, the loop check and ``retune_cancel`` in the
+main runs, so that both netlists see them, and the RTL is not changed after
+sign-off for simulation speed alone. The 40 s is the sign-off command's
+advice, printed as a note under a bench check that passes (``the runs took
+132 s in all; over 40 s makes gatesim and mutants slow`` in the run of the
+lock, bench and goals on 9574d49, beside a flow run). It is not a limit of
+the specification, so it has no row in ``signoff/pending``. The miss stands
+as a known limitation, with the figures above, and its main cost is the
+time of the mutant check in CI.
+
 The testbench acts as the board and the host.
 
 * The SPI host runs mode 0 at 10 MHz, changes MOSI 5 ns after each falling

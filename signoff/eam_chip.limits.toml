@@ -95,3 +95,9 @@ max = 0
 [[goal]]
 figure = "bench_bist_cycles"
 max = 11999
+
+# Outline at RTL freeze: the square core at 53% starting utilisation
+# (2,120 um a side) and its pad ring give a die of 2,885 um square.
+[[goal]]
+figure = "die_area_um2"
+max = 8323225

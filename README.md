@@ -11,6 +11,11 @@ chains, in a QFN-64 pad ring.
 
 ![routed layout](runs/routed.png)
 
+The routed chip (`make picture`): SRAMs in dark purple, the cells of the
+lanes in blue, the sync in orange, the demodulator in red, the decoder in
+green, the host interface and ADC input in teal, memory wrappers and BIST
+in light purple, the pad ring in grey and the keep-out outlined in red.
+
 The design is **signed off**. The routed database of the flow of 2bc32d7
 (RTL b6ea327; synthesis with Kogge-Stone carry trees only from 33 bits,
 63,811 logic cells; both ECO rounds, the antenna stage and the post stage
@@ -56,6 +61,7 @@ macros are estimates of that kind.
 | bench on the netlists (gatesim) | pass | 18 of 18 on the synthesised and the final netlist | signoff gatesim, full run |
 | cold start to first good frame | within 10 symbol periods (216,000 ADC samples) | 124,991 to 177,204 samples | bench `test=workload`, full run |
 | starting utilisation | 53% | 52.99% | floorplan check |
+| die area, the outline fixed at RTL freeze | at most 8,323,225 um2 (2,885 um square) | 8,323,225 um2 | signoff goals, on the database of 2bc32d7 (run of lock, bench, placement and goals at 9574d49) |
 | scan chain lengths | within 10% | 3,296 to 3,297 flops | floorplan and scan shift checks, full run |
 | scan shift through every chain | pass | pass on the routed netlist, 13,187 flops | `make check-scan-shift`, full run |
 | keep-out: no cell, no signal wire | none | none | `make check-keepout`, full run |
@@ -113,10 +119,9 @@ committed files.
 
 ## Open items
 
-`signoff/pending` lists every check that misses, with its figure. Its one
-row is the project's own, for the bench time below; no sign-off check
-misses. The items below are known weaknesses, and targets that no check
-holds.
+`signoff/pending` lists every check that misses, with its figure. It is
+empty: no sign-off check misses. The items below are known weaknesses, and
+targets that no check holds.
 
 - Antenna at the SRAM pins: sign-off's antenna check and the flow's
   `check_antennas` read only a macro pin's gate area, and pass nets whose
@@ -141,16 +146,17 @@ holds.
   whose draw put a surviving `sync_search` mutant where the earlier draw
   had a caught equalizer one. The survivors of both draws have no better
   test yet.
-- Bench time: the bench took 98 s against 40 s in the whole run of
-  2bc32d7 and 89 s in 226d648's. Runs beside other work took longer: 114 s
-  in the refill's, 147 s in the release run's and 131 s in 0fc458f's. The
-  bench itself is now about 5% of the time; the RTL's shift rings and
-  gated clocks set the rest. At about 190,000 core cycles a second, 40 s holds
-  eleven symbol periods, while the workload's own checks (four cold
-  starts, a retune to its first frame, the loop check after 12 symbols of
-  tracking) need 14.5, so the goal needs both a faster RTL model and
-  fewer checks in the main runs (doc/verification.rst). Mutants: 26 of 30
-  caught by the design's own bench, with both the old and the new bench.
+- Bench time: the nine main runs take 98 s in the whole run of 2bc32d7
+  and 89 s in 226d648's, and longer beside other work (132 s beside a CI
+  run at 9574d49, 147 s in the release run), against the 40 s that the
+  sign-off command advises in a note. The bench itself is about 5% of the
+  time; the RTL's shift rings and gated clocks set the rest. At about
+  190,000 core cycles a second, 40 s holds eleven symbol periods, while the
+  workload's own checks (four cold starts, a retune to its first frame, the
+  loop check after 12 symbols of tracking) need 14.5. The retune, the loop
+  check and `retune_cancel` stay in the main runs so that both netlists
+  see them, and the RTL is not changed after sign-off for simulation speed
+  (doc/verification.rst). The cost is the mutant check's time in CI.
 - Symbol timing moves on a single result, the FIFO flush steps its read
   pointer over up to eight cycles, five or six lanes are not buildable with
   the listed memories, and the survivor SRAM is fed by stacked vias.
