@@ -301,9 +301,12 @@ Runs
        stations from ``workload.expect.hex``, lane 2 first, then the
        440,000 workload samples at the nominal rate. Registers are polled
        every 1,024 samples. At the retune sample lane 0 is retuned to the
-       fifth station. After the fifth station's first frame a soft reset is
-       written. At every poll, each lane that has held its timing lock for
-       12 symbol periods reads CORR.
+       fifth station. Near the end lane 3 is restarted by a LANE_CTRL
+       write whose 24th edge comes 220 cycles after the ADC edge of stream
+       sample 370,987, about 210 cycles into the service of its last
+       marker symbol, while the FFT reads the window. After the fifth
+       station's first frame a soft reset is written. At every poll, each
+       lane that has held its timing lock for 12 symbol periods reads CORR.
      - CHIP_ID and CHIP_INFO (2 to 6 lanes). BIST ends with bist_done and
        without bist_fail, BIST_FAIL_MAP reads 0, and BIST_CYCLES is non-zero
        and under 12,000 (``FIGURE bist_cycles``). Each station's first good frame
@@ -325,9 +328,13 @@ Runs
        pair shows as a lock one output period early and a lost held pair as
        one period late. The soft reset at the end, which follows the fifth
        station's last soft values, changes no SIS_INFO, ALERT or IRQ_STATUS
-       over the next 25,590 cycles.
+       over the next 25,590 cycles. SYMBOL_CYCLES reads 2,698 before lane
+       3's restart and, after a clear, 2,698 again, because the restarted
+       pass keeps its marker and writes its soft values. CORR and
+       LANE_STATUS of lane 3 then read 0.
    * - retune_cancel
-     - Power-on reset, then lanes 0 to 3 leave a standby hold together on
+     - Power-on reset, then BIST started and cut by rst_n 1,000 cycles
+       later, then lanes 0 to 3 leave a standby hold together on
        the first station whose first frames carry the alert flag, with the
        workload's samples from sample 59,000 and 600 counts rms of added
        noise (see below). The first marker symbol is
@@ -339,7 +346,9 @@ Runs
        1's waits. One symbol period later, when lane 2's next commit is
        seen, BIST is started 2,010 cycles after it, while lane 3's symbol
        is being equalized.
-     - alert[1:0] and irq never rise (IRQ_MASK 0x0003), and 42,650 cycles
+     - Outputs at their reset levels and STATUS 0 after the cut BIST,
+       whose memories must return to the datapath for the decoding below.
+       alert[1:0] and irq never rise (IRQ_MASK 0x0003), and 42,650 cycles
        after the retune ALERT and IRQ_STATUS read 0x000C, SIS_ID and
        SIS_INFO of lanes 0 and 1 read 0, their LANE_STATUS bit 2 and CORR
        are 0, and FREQ reads the new words. Lanes 2 and 3, which kept the
@@ -446,10 +455,11 @@ A frequency error of 0.05 rad per symbol period (5.805 ms) is 1.37 Hz, or
 most 0.05 x 2^15 = 1,638 counts of proportional term. CORR read 12 or more
 symbol periods after a lane's timing lock must therefore lie within 3,220
 counts of the station's offset. Lane 0 is retuned and lane 1 restarted
-before they have tracked that long, so the workload checks lanes 2 and 3,
-from about sample 311,000 to the end. The case gives no offset for the
-fifth station, so lane 0 is not checked after the retune. In the workload
-on the RTL, 136 such reads were at most 203 counts from the offset. In
+before they have tracked that long, so the workload checks lane 2 from
+about sample 311,000 to the end and lane 3 from there up to its restart at
+sample 370,987. The case gives no offset for the fifth station, so lane 0
+is not checked after the retune. In the workload on the RTL, 127 such reads
+were at most 203 counts from the offset. In
 sign-off's mutant check, bit 14 of the loop's error register stuck at 0
 turns a small negative error into about -16,400 counts, and the workload
 then fails at sample 311,336, where lane 2 reads 14,904 counts.
@@ -479,6 +489,180 @@ move with the ADC clock as they would on a board (300 ppm moves a carrier at
 1,690 kHz by about 500 Hz). The drift runs therefore check the crossing and
 the lanes' sample rate, not the carrier loop's range or the drift of the
 symbol window.
+
+Mutants
+~~~~~~~
+
+Sign-off's mutant check draws 30 mutants from the whole RTL and 20 more from
+its control logic, and a run of the nine main runs (the drift runs too,
+outside a release) must catch 26 and 14 of them. The draw is not the same
+in every run of the same sources. The check first builds a pool of 150
+numbered mutants (0 to 89 for the whole RTL, 90 to 149 for control logic)
+into one netlist, and takes the draw and its replacements from the front of
+each part. Between runs of the same checkout the control part comes in one
+of two orders. In one, mutant 112 is the equalizer's ``phase == 2'd0``
+stuck at 0 (``equalizer.sv:411``). In the other, that mutant is missing
+from the pool, every later one moves up a place, and 112 is the sync
+search's ``start`` stuck at 0 (``sync_search.sv:91``). The draw uses 112
+only as a replacement, here for mutant 95, which is set aside, so the two
+orders differ in that one mutant. The refill's run drew the first order and
+the release run the second, and the two ``mutants.csv`` files differ in
+that row alone. The netlists that the two runs' pools were built into
+(``mutants/mutated.v``) differ only where the numbers of those mutation
+points move. Starting the check 13 times on one checkout, with no change of
+input, gave the first order 6 times and the second 7 times. The cause lies
+inside the check, so the bench must catch the survivors of both orders.
+
+The survivors of both orders, and what now catches each, are below. A run
+that catches one is named; otherwise the steps show that no output of the
+chip changes, in the kit's SRAM models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - survivor
+     - test or reason
+   * - ``bist_collar.sv:58``, the estimates collar's ``macro_enable`` never
+       reset (7)
+     - ``retune_cancel`` now starts BIST and cuts it by rst_n after 1,000
+       cycles. The collars run on the sequencer's gated clock, which stops
+       with the reset, so without its reset the flop holds BIST_EN high on
+       u_estimates. The memory then ignores the equalizer, and lanes 2 and 3
+       lose the block at the run's noise level (ALERT reads 0x0000, expected
+       0x000C). The check rests on the decoder's margin: with the cut at
+       2,500 to 4,400 cycles the block still decoded with the memory held.
+   * - ``ram_ring.sv:49``, ``~bist_port_b`` stuck at 1 in ring 0's
+       BIST_MEN_A (13)
+     - No output changes. (1) BIST_MEN_A then follows the collar's enable
+       in both passes, so in the port B pass port A repeats every access.
+       (2) Both ports take the same collar outputs (BIST_WEN, BIST_REN,
+       BIST_ADDR, BIST_DIN, and BIST_BM all ones), so a write puts the same
+       word at the same address twice, and the kit's two-port model stores
+       one word. (3) A read on port A changes only A_DOUT, which
+       ``read_data_a`` registers. (4) ``read_data_a`` reaches the collar's
+       comparator only while ``bist_port_b`` is low (line 53), in the port A
+       pass, where the mutant changes nothing, and each compare there uses
+       the word that port A read two cycles before. (5) The functional path never
+       reads port A (A_REN is tied low). On silicon the two ports would
+       meet on one address in every cycle of the pass, which the model does
+       not show.
+   * - ``fft.sv:129``, bit 1 of ``rd_en_q`` stuck at 1 in the
+       ``soft_rst || !advance`` branch (25)
+     - No output changes. (1) The branch loads ``rd_en_q[1]`` only in a
+       cycle with ``soft_rst`` high, or with ``running`` and ``fft_start``
+       both low (line 82). (2) In the first case line 90 clears
+       ``running`` at the same edge, and in the second ``running`` stays
+       low, so after either edge ``running`` is 0. (3) ``rd_en_q[1]`` is
+       read only at line 205, through ``running ? rd_en_q[1] :
+       bin_rd_en``, so while ``running`` is 0 the bank reads
+       ``bin_rd_en``. (4) ``running`` rises only at an edge with
+       ``advance`` high and ``soft_rst`` low (lines 93 to 100), and at that
+       edge ``rd_en_q[1]`` is loaded from the normal branch (line 137).
+       So every cycle that uses ``rd_en_q[1]`` sees the value of the normal
+       branch.
+   * - ``adc_fifo.sv:111``, ``sample_ovr`` never reset (101)
+     - No output changes. (1) ``sample_ovr`` is loaded only at an edge with
+       ``deliver`` (lines 143 to 147), the same edge at which
+       ``sample_valid`` takes ``deliver``, and ``sample_valid`` keeps its
+       reset. So whenever ``sample_valid`` is high, ``sample_ovr`` holds
+       the delivered word's bit in both designs. (2) Its only load is the
+       AGC (``eam_core.sv:304``), which reads it only inside ``else if
+       (sample_valid)`` (``agc.sv:36`` to 56). (3) The AGC's state and
+       ``tuner_gain`` are therefore the same in every cycle, from any start
+       state.
+   * - ``equalizer.sv:204``, ``accept`` stuck at 1 in the load of
+       ``station_q`` (102)
+     - No output changes. (1) ``station_q`` is read only during a pass,
+       for the estimate address (lines 432 and 433) and for
+       ``carrier_station`` (line 544), which the demapper stores only with
+       ``carrier_valid``. (2) A pass starts only with ``accept``, and
+       ``soft_rst`` ends it. (3) The sync changes ``eq_station`` only at
+       the edge that raises the one-cycle ``eq_start`` (``sync.sv:340``
+       and 341), and ``eq_start`` never comes while the equalizer is busy,
+       because the sync waits in S_EQUALIZE for ``eq_done``. So the cycle
+       after each change of ``eq_station`` is an ``accept``, unless
+       ``soft_rst`` is high. (4) Without ``soft_rst``, both designs load
+       the same value at the same edge. With ``soft_rst``, only the mutant
+       loads it, no pass runs, and the next ``accept`` loads both alike.
+   * - ``fft_butterfly.sv:81``, ``arrive_a`` stuck at 1 in the load of
+       ``a_re`` (104)
+     - No output changes. (1) ``a_re`` is used only through terms that are
+       stored under ``arrive_b`` (lines 92 to 111), so only its value in an
+       ``arrive_b`` cycle matters. (2) ``arrive_b`` in one cycle means that
+       ``count`` was at least 3 in the cycle before (``fft.sv:110``, 159
+       and 160). (3) A non-zero ``count`` goes with ``running``, so it
+       steps by one every cycle, and two cycles before the ``arrive_b``
+       cycle ``count`` was one lower, in the same stage. That even slot
+       set ``arrive_a`` for the cycle just before. (4) So every
+       ``arrive_b`` cycle follows an ``arrive_a`` cycle at once, and both
+       designs load ``a_re`` from the same ``in_data`` at that edge. A
+       reset clears ``count``, ``arrive_a`` and ``arrive_b`` together.
+   * - ``sync.sv:254``, ``busy`` stuck at 1 in the count of
+       ``service_cycles`` (93)
+     - No output changes. (1) ``service_cycles`` is read only for the
+       SYMBOL_CYCLES update (lines 437 to 441), in S_EQUALIZE. (2) Every
+       path to S_EQUALIZE starts in S_IDLE with ``grant_valid``, where line
+       263 sets ``service_cycles`` to 2 after the count in the same block,
+       so it wins in both designs. (3) From the grant to S_EQUALIZE the
+       state is never S_IDLE, so ``busy`` is 1 and the mutant counts as the
+       design does. A soft reset leaves the register alone and returns to
+       S_IDLE, so step 2 comes again before the next read. Only the idle
+       value differs, and it is never read.
+   * - ``sync_search.sv:91``, ``start`` stuck at 0 in the logic of
+       ``pair_second`` (112 in the second order only)
+     - No output changes, because ``pair_second`` is already 0 whenever a
+       start arrives. (1) ``pair_second`` is set only at lines 126 to 128,
+       with ``steps_left`` non-zero, and ``steps_left`` moves only in the
+       cycle that clears it (line 132). (2) ``running`` falls only through
+       ``done_next``, which needs ``steps_left`` at zero (lines 136 to 138
+       and 251), so ``pair_second`` is 0 whenever ``running`` is 0. (3)
+       ``search_start`` is raised only in S_LOAD and at the end of
+       S_CARRIER (``sync.sv:277`` and 297), which the sync reaches only from
+       S_IDLE, and it leaves S_SEARCH only on ``search_done``, a cycle
+       after ``running`` fell, or on a soft reset, which clears the search
+       as well. (4) So every start finds ``running`` and ``pair_second``
+       at 0, and the mutant writes the 0 that the design writes.
+   * - ``sis_check.sv:37``, ``in_frame`` stuck at 1 (0)
+     - No output changes, because ``in_frame`` is 1 at every ``bit_last``.
+       (1) Bits come only from the traceback's output mode, 64 a trace,
+       with ``bit_first`` on the first output of a block's first window
+       trace and ``bit_last`` on the last output of its final long trace
+       (``viterbi.sv:145``, 275 to 278 and 319 to 326). (2) No trace start
+       is lost. A block enters DECODE only from IDLE, with the traceback
+       idle, windows are at least 512 cycles apart against about 215 cycles
+       for a trace, and the final states wait for ``trace_idle``. (3) So
+       every block sends exactly 1,024 bits, first ``bit_first`` and last
+       ``bit_last``, and blocks never overlap. (4) ``in_frame`` is set by
+       ``bit_first`` and cleared only by ``bit_last`` or a soft reset. (5)
+       A soft reset also returns the decoder, the traceback and the
+       best-state search to idle, so the next ``bit_last`` belongs to a
+       block whose ``bit_first`` came after it.
+   * - ``sync.sv:481``, ``state == S_LOAD`` stuck at 1 in the load of
+       ``held_im`` (108)
+     - The workload now restarts lane 3 in the service of its last marker
+       symbol, while the FFT reads the window, and expects SYMBOL_CYCLES
+       to take that service (see the workload row). The mutant lets
+       ``held_im`` follow the lane's stored carrier, which the restart
+       clears, so the rest of the window keeps Im(C)/4 of the analog
+       carrier. In the first FFT stage that constant reaches only the even
+       bins, where the references at plus and minus 20 grow, and the pass
+       then finds no marker, writes no soft values and leaves
+       SYMBOL_CYCLES at 0. The check hits one cycle. With the mutant in,
+       restarts at 216, 218, 220 and 222 cycles after that ADC edge lose
+       the marker and 221 and 224 keep it. Without it, every tried point
+       keeps it. A change to the workload's timing before 100 ms would
+       move the band, so the point must then be found again. The restart
+       also ends the loop check of lane 3 at sample 370,987.
+
+Where the steps say that no output changes, the sign-off check's own proof
+stayed undecided within its time, so the mutant counts as a survivor. For
+101, 102 and 104 the steps were also checked by a SymbiYosys proof on copies
+of the RTL, outside the repository, in which a copy of the mutated register
+must equal the real one wherever it is read. Each passed, and each failed
+once its premise was taken away (the comparison made without
+``sample_valid``, one cycle late, or with the equalizer's handshake inputs
+left free). The other arguments rest on the steps alone.
 
 Power window
 ~~~~~~~~~~~~

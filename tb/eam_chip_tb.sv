@@ -87,6 +87,15 @@ module eam_chip_tb;
   // cycle 2,170 to 2,690. The commit is seen 190 to 570 cycles late.
   localparam int EQUALIZE_BIST_CYCLES = 2010;
 
+  // Workload: lane 3's marker symbol of station 3's block from stream sample
+  // 348,700 is granted about 12 cycles after the ADC edge of stream sample
+  // 370,987, and its FFT reads the window from cycle 50 of the service. The
+  // restart lands in those reads, about 210 cycles into the service. These
+  // figures hold at the nominal ADC rate.
+  localparam int MARKER_GRANT_SAMPLE = 370987;
+  localparam int MARKER_RESTART_CYCLES = 220;
+  localparam int MARKER_LEAD_SAMPLES = 600;
+
   // Pins
   logic clk;
   logic adc_dclk;
@@ -916,6 +925,35 @@ module eam_chip_tb;
     end
   endtask
 
+  // A restart in the FFT of a marker symbol still lets the pass write its
+  // soft values, so SYMBOL_CYCLES takes that service's length
+  task automatic marker_restart(input int lane, input string when);
+    logic [15:0] status;
+    logic [15:0] value;
+    logic [31:0] correction;
+    real restart_ns;
+    reg_read(station_reg(lane, LANE_STATUS), status);
+    if (status[1:0] !== 2'b11)
+      fail($sformatf("%s: LANE_STATUS of lane %0d reads 0x%04h before the restart", when, lane, status));
+    reg_read(SYMBOL_CYCLES, value);
+    if (value != SERVICE_CYCLES)
+      fail($sformatf("%s: SYMBOL_CYCLES reads %0d before the restart, expected %0d", when, value, SERVICE_CYCLES));
+    reg_write(SYMBOL_CYCLES, 16'h0000);
+    while (stream_index < MARKER_GRANT_SAMPLE - 16)
+      @(adc_edge);
+    restart_ns = adc_rise_ns + 16.0 * adc_period_ns + MARKER_RESTART_CYCLES * period_ns;
+    reg_write_at(restart_ns, station_reg(lane, LANE_CTRL), shadow[station_reg(lane, LANE_CTRL)]);
+    #((SERVICE_CYCLES + 300) * period_ns);
+    reg_read(SYMBOL_CYCLES, value);
+    if (value != SERVICE_CYCLES)
+      fail($sformatf("%s: SYMBOL_CYCLES reads %0d, expected %0d from the restarted pass that wrote its soft values",
+                     when, value, SERVICE_CYCLES));
+    read_correction(lane, correction);
+    reg_read(station_reg(lane, LANE_STATUS), status);
+    if (correction !== 32'd0 || status[2:0] !== 3'b000)
+      fail($sformatf("%s: CORR 0x%08h and LANE_STATUS 0x%04h of lane %0d after the write", when, correction, status, lane));
+  endtask
+
   // Workload: four stations from a cold start, then a retune of lane 0
   task automatic run_workload();
     int predicted;
@@ -931,6 +969,7 @@ module eam_chip_tb;
     bit old_flag;
     bit lock_checked;
     int lock_check_index;
+    bit marker_restarted;
     int window_index;
     string skipped;
     logic [15:0] info [0:5];
@@ -990,6 +1029,7 @@ module eam_chip_tb;
     window_index = (power_ms > 0) ? int'(power_ms * 1.0e6 / adc_period_ns) : sample_count + 1;
 
     retuned = 0;
+    marker_restarted = !(lanes > 3 && stations > 3 && adc_ppm == 0);
     fifth_seen = 0;
     retune_index = 0;
     poll_at = POLL_SAMPLES;
@@ -1004,6 +1044,8 @@ module eam_chip_tb;
         next = retune_index + RETUNE_SAMPLES;
       if (!lock_checked && lock_check_index < next)
         next = lock_check_index;
+      if (!marker_restarted && MARKER_GRANT_SAMPLE - MARKER_LEAD_SAMPLES < next)
+        next = MARKER_GRANT_SAMPLE - MARKER_LEAD_SAMPLES;
       if (window_index < next)
         next = window_index;
       while (stream_index < next && !stream_ended)
@@ -1012,6 +1054,15 @@ module eam_chip_tb;
         fail($sformatf("the workload's %0d samples ran out", sample_count));
       if (stream_index >= poll_at)
         poll_at = stream_index + POLL_SAMPLES;
+
+      // Lane 3 restarted in the FFT of its last marker symbol
+      if (!marker_restarted && stream_index >= MARKER_GRANT_SAMPLE - MARKER_LEAD_SAMPLES) begin
+        if (!seen[3])
+          fail("bench: station 3 has no good frame before its marker restart");
+        marker_restart(3, "LANE_CTRL write to lane 3 in the FFT of a marker symbol");
+        tracked_from[3] = -1;
+        marker_restarted = 1;
+      end
 
       // Lane 2 starts clean after the gated resets, lane 3 with its held samples
       if (!lock_checked && stream_index >= lock_check_index) begin
@@ -1099,6 +1150,8 @@ module eam_chip_tb;
         skipped = {skipped, "lock times of lanes 2 and 3, "};
       if (!retuned)
         skipped = {skipped, "retune of lane 0, "};
+      if (!marker_restarted)
+        skipped = {skipped, "restart of lane 3 in a marker symbol, "};
       skipped = {skipped, "first frame of the fifth station, loop corrections after 12 symbols of tracking, soft reset at the end, end flags, SYMBOL_CYCLES, SAMPLES_LOST"};
       $display("power window: the stream stopped %0d ms after its start, at sample %0d. Not checked: %s",
                power_ms, stream_index, skipped);
@@ -1186,6 +1239,15 @@ module eam_chip_tb;
     start_watchdog((CANCEL_SYMBOLS + 5) * SYMBOL_SAMPLES * adc_period_ns);
     power_on_reset();
     kept = (lanes < 4) ? lanes : 4;
+
+    // rst_n in mid-BIST hands every memory back to the datapath, which the
+    // decoded block below shows
+    reg_write(CONTROL, 16'h0008);
+    cycles(1000);
+    apply_reset(RESET_NS);
+    cycles(4);
+    check_outputs_idle("after rst_n in mid-BIST");
+    expect_reg(STATUS, 16'h0000, "status after rst_n in mid-BIST");
     kept_alerts = 16'((1 << kept) - 4);
 
     // An alert station from its first frame, a quiet one, and an empty channel
