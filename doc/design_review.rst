@@ -60,7 +60,7 @@ the plusargs of ``design.json`` and of the extra bench in
        269- and 271-sample symbols.
      - bench ``test=drift`` with ``+adc_ppm=300`` and ``+adc_ppm=-300``,
        run as an extra bench outside the main runs, which they would push
-       further over the sign-off budget of 40 s:
+       further over the sign-off command's advice of 40 s:
        every lane locks when its sample count at the drifted rate allows and
        keeps its timing lock for 500 output samples, and SAMPLES_LOST stays 0,
        as the read side's 30-cycle spacing predicts. The case's carriers and

@@ -333,7 +333,7 @@ Runs
        pass keeps its marker and writes its soft values. CORR and
        LANE_STATUS of lane 3 then read 0.
    * - retune_cancel
-     - Power-on reset, then BIST started and cut by rst_n 1,000 cycles
+     - Power-on reset, then BIST started and cut by rst_n 6,000 cycles
        later, then lanes 0 to 3 leave a standby hold together on
        the first station whose first frames carry the alert flag, with the
        workload's samples from sample 59,000 and 600 counts rms of added
@@ -525,13 +525,17 @@ chip changes, in the kit's SRAM models.
      - test or reason
    * - ``bist_collar.sv:58``, the estimates collar's ``macro_enable`` never
        reset (7)
-     - ``retune_cancel`` now starts BIST and cuts it by rst_n after 1,000
+     - ``retune_cancel`` now starts BIST and cuts it by rst_n after 6,000
        cycles. The collars run on the sequencer's gated clock, which stops
        with the reset, so without its reset the flop holds BIST_EN high on
        u_estimates. The memory then ignores the equalizer, and lanes 2 and 3
        lose the block at the run's noise level (ALERT reads 0x0000, expected
-       0x000C). The check rests on the decoder's margin: with the cut at
-       2,500 to 4,400 cycles the block still decoded with the memory held.
+       0x000C). The check rests on the decoder's margin, and so does the
+       catch of a Viterbi path-metric mutant in the same run (below the
+       runs table). Of the cut points tried, 6,000 and 7,000 cycles catch
+       both, while 500, 1,000, 1,500, 5,000, 5,500, 6,500, 8,000 and 9,000
+       catch one or the other. Without a mutant the run passed at every cut
+       tried (1,000, 2,000, 5,000, 6,000, 6,500 and 7,000).
    * - ``ram_ring.sv:49``, ``~bist_port_b`` stuck at 1 in ring 0's
        BIST_MEN_A (13)
      - No output changes. (1) BIST_MEN_A then follows the collar's enable

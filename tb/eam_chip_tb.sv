@@ -1243,7 +1243,7 @@ module eam_chip_tb;
     // rst_n in mid-BIST hands every memory back to the datapath, which the
     // decoded block below shows
     reg_write(CONTROL, 16'h0008);
-    cycles(1000);
+    cycles(6000);
     apply_reset(RESET_NS);
     cycles(4);
     check_outputs_idle("after rst_n in mid-BIST");
