@@ -659,6 +659,12 @@ chip changes, in the kit's SRAM models.
        move the band, so the point must then be found again. The restart
        also ends the loop check of lane 3 at sample 370,987.
 
+With these checks the mutant check of 3083327 caught 27 of 30 mutants over
+the whole RTL and 15 of 20 in control logic, in the release run's order.
+In the refill's order the control draw's 112, the equalizer mutant, fails
+``retune_cancel`` on that order's netlist with the same bench, which gives
+16 of 20 (``runs/mutant_draws.rst``).
+
 Where the steps say that no output changes, the sign-off check's own proof
 stayed undecided within its time, so the mutant counts as a survivor. For
 101, 102 and 104 the steps were also checked by a SymbiYosys proof on copies

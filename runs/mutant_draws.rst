@@ -106,4 +106,27 @@ The nine main runs with both checks pass on the RTL (``signoff run
 Scores
 ------
 
-Figures to follow from the runs of daccff8 below.
+``signoff run --only mutants -j 10`` from the project's checkout, alone on
+the machine (the release run's flow stopped meanwhile), and CI's own
+mutant check beside its flow run. The bars are 26 of 30 and 14 of 20.
+
+=====================  =============  ================  ============  ==============  ======
+run                    commit         pool order        all           control         time
+=====================  =============  ================  ============  ==============  ======
+refill's whole run     42b374b        refill's          26 (86.7%)    15 (75%)        7,420 s
+release run            0349745        release run's     26 (86.7%)    14 (70%)        7,327 s
+CI                     9574d49        refill's          26 (86.7%)    15 (75%)        1,608 s
+quiet, cut at 1,000    daccff8        release run's     26 (86.7%)    15 (75%)        1,328 s
+quiet                  3083327        release run's     27 (90.0%)    15 (75%)        1,241 s
+=====================  =============  ================  ============  ==============  ======
+
+At daccff8 mutant 7 was caught, but 18 survived, so the whole-RTL score did
+not move. At 3083327 both are caught. In the refill's order the control
+draw's 112 is the equalizer mutant. On the refill's ``mutated.v``, built
+with the bench of 3083327, it fails ``retune_cancel`` (``register 0x06 reads
+0x0000, expected 0x000c``), so the control score in that order is 16 of
+20. The control score is two clear of the bar
+in the refill's order only. In the release run's order it stays one clear,
+because its 112 is one of the mutants that change no output. The
+whole-RTL score is one clear of the bar in both orders, with three
+survivors that change no output (0, 13 and 25).

@@ -34,6 +34,10 @@ extra DRC rules          2bc32d7  GDS, drc only   n/a       n/a       n/a       
 clean rebuild, release   0349745  GDS, signoff    +0.047    0.00      +0.076    0         pass      equal to 2bc32d7's
 whole sign-off, refill   42b374b  GDS, signoff    +0.047    0.00      +0.076    0         pass      routed, 3.74 m wire
 extra DRC rules, refill  42b374b  GDS, drc only   n/a       n/a       n/a       n/a       0         same database
+outline goal             bf64c00  goals           n/a       n/a       n/a       n/a       n/a       die 8,323,225 um2, pass
+CI, before               9574d49  CI              n/a       n/a       n/a       n/a       n/a       1,610 s; mutants 26/30, 15/20
+mutants, BIST cut 1,000  daccff8  RTL mutants     n/a       n/a       n/a       n/a       n/a       26/30, 15/20; 1,328 s
+mutants, alone           3083327  RTL mutants     n/a       n/a       n/a       n/a       n/a       27/30, 15/20; 1,241 s
 =======================  =======  ==============  ========  ========  ========  ========  ========  ==============================
 
 Records: ``lane_size.rst`` (first synthesis and the lane), ``station0_loop.rst``
@@ -52,7 +56,9 @@ rounds), ``eco_reroute.rst`` (the second round routed whole), ``synthesis_size.r
 margin and the pass of the new adder map), ``post_pass.rst`` (the sign-off
 of the post stage and the SRAM pins' antennas), ``extra_rules.rst`` (the
 kit's extra DRC rules and the strict antenna deck on 2bc32d7, the refill,
-and the clean rebuild with its release run).
+and the clean rebuild with its release run), ``mutant_draws.rst`` (why
+the mutant draws differ, and the survivors' tests) and ``ci_time.rst``
+(the time of CI before and after its cores were shared out).
 The trial's WNS, TNS and hold are sign-off's, func mode at the slow corner
 (setup) and all modes at the slow corner (hold), on the first clock tree. WNS and TNS of
 the placements are at the slow corner with ideal clocks and estimated

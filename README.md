@@ -35,8 +35,10 @@ deck found nothing. A clean rebuild, `make signoff SIGNOFF_ARGS=--release`
 from an empty build folder (ending at 0349745), made the same databases
 byte for byte (the global route's aside, `runs/extra_rules.rst`) and the
 same filled layout, gave **SIGNOFF PASS** at the release bars, and passed
-every own check. The bench still runs longer than its 40 s goal (see the
-open items). The chip is one flat level, so its flat timing is the level's
+every own check. The bench still runs longer than the 40 s that sign-off
+advises (see the open items). Since then the bench has two more checks
+(3083327), which have run on the RTL and in the mutant check but not yet
+on the two netlists; the release run of 1.0 will run them there. The chip is one flat level, so its flat timing is the level's
 own timing. The RTL was frozen at 9be943c (`runs/rtl_freeze.rst`); b6ea327
 is the one change since, for the stale channel estimates that the
 gate-level workload found.
@@ -81,7 +83,7 @@ macros are estimates of that kind.
 | DC currents within EM limits | pass | pass; worst VDD Metal1 at 0.915 of its limit | `make check-em`, full run |
 | macro I/O setup slack with BIST | 0.2 ns | 1.333 ns into u_ring[3]'s B_MEN; 1.170 ns out of the macros | `make check-macro-slack`, full run |
 | RTL coverage | 90% lines and branches | 98.5% lines, 97.1% branches | signoff coverage, full run |
-| mutants caught | signoff's bar | 26 of 30 (86.7%); control logic 15 of 20, 14 of 20 in the release run | signoff mutants, full run and release run |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30 (90%); control logic 15 of 20 in one order of the check's pool, 16 of 20 in the other | `signoff run --only mutants` at 3083327 (`runs/mutant_draws.rst`) |
 
 ## Building
 
@@ -141,11 +143,15 @@ targets that no check holds.
   the antenna limit (203 to 226 against 200) on the collars' read and
   write enables; the antenna stage of 0fc458f took three rounds of diodes
   and incremental routes (about 50 minutes) to leave none.
-- Mutants in control logic: 15 of 20 in the refill's run, but 14 of 20
-  (70%, exactly the bar) in the release run of the same RTL and bench,
-  whose draw put a surviving `sync_search` mutant where the earlier draw
-  had a caught equalizer one. The survivors of both draws have no better
-  test yet.
+- Mutants: the mutant check builds its pool in one of two orders from
+  run to run, with no change of input, and the two orders differ in one
+  control-logic mutant (`runs/mutant_draws.rst`). Eight survivors change
+  no output of the chip, by the steps in doc/verification.rst, and no test
+  can catch them. So the whole-RTL score is 27 of 30, one clear of the bar,
+  and control logic 15 of 20 in one order (one clear) and 16 of 20 in the
+  other. The two checks added for survivors 7 and 108 rest on narrow
+  margins, a BIST cut point in `retune_cancel` and one restart cycle in the
+  workload, and a change to either run's timing can lose them.
 - Bench time: the nine main runs take 98 s in the whole run of 2bc32d7
   and 89 s in 226d648's, and longer beside other work (132 s beside a CI
   run at 9574d49, 147 s in the release run), against the 40 s that the
