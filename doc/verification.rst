@@ -662,8 +662,8 @@ chip changes, in the kit's SRAM models.
 With these checks the mutant check of 3083327 caught 27 of 30 mutants over
 the whole RTL and 15 of 20 in control logic, in the release run's order.
 In the refill's order the control draw's 112, the equalizer mutant, fails
-``retune_cancel`` on that order's netlist with the same bench, which gives
-16 of 20 (``runs/mutant_draws.rst``).
+``retune_cancel`` on that order's netlist with the same bench, and CI's
+runs of that order gave 16 of 20 (``runs/mutant_draws.rst``).
 
 Where the steps say that no output changes, the sign-off check's own proof
 stayed undecided within its time, so the mutant counts as a survivor. For

@@ -118,15 +118,22 @@ release run            0349745        release run's     26 (86.7%)    14 (70%)  
 CI                     9574d49        refill's          26 (86.7%)    15 (75%)        1,608 s
 quiet, cut at 1,000    daccff8        release run's     26 (86.7%)    15 (75%)        1,328 s
 quiet                  3083327        release run's     27 (90.0%)    15 (75%)        1,241 s
+CI, beside its flow    3083327        release run's     27 (90.0%)    15 (75%)        1,519 s
+CI, beside its flow    46232a0        refill's          27 (90.0%)    16 (80%)        1,117 s
 =====================  =============  ================  ============  ==============  ======
 
 At daccff8 mutant 7 was caught, but 18 survived, so the whole-RTL score did
-not move. At 3083327 both are caught. In the refill's order the control
-draw's 112 is the equalizer mutant. On the refill's ``mutated.v``, built
+not move. At 3083327 both are caught. The bench is the same at 46232a0,
+which changed only CI's cores. The load moved no verdict. In the release
+run's order the run alone and CI's run beside its flow give the same
+verdict for every mutant, and so do CI's two runs of 46232a0 in the
+refill's order, one of them beside the release run's detailed route. No run
+of the refill's order was made alone. In that order the control draw's 112
+is the equalizer mutant. On the refill's ``mutated.v``, built
 with the bench of 3083327, it fails ``retune_cancel`` (``register 0x06 reads
 0x0000, expected 0x000c``), so the control score in that order is 16 of
-20. The control score is two clear of the bar
-in the refill's order only. In the release run's order it stays one clear,
+20, as both CI runs of 46232a0 found. The control score is two clear of
+the bar in the refill's order only. In the release run's order it stays one clear,
 because its 112 is one of the mutants that change no output. The
 whole-RTL score is one clear of the bar in both orders, with three
 survivors that change no output (0, 13 and 25).

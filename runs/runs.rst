@@ -38,6 +38,9 @@ outline goal             bf64c00  goals           n/a       n/a       n/a       
 CI, before               9574d49  CI              n/a       n/a       n/a       n/a       n/a       1,610 s; mutants 26/30, 15/20
 mutants, BIST cut 1,000  daccff8  RTL mutants     n/a       n/a       n/a       n/a       n/a       26/30, 15/20; 1,328 s
 mutants, alone           3083327  RTL mutants     n/a       n/a       n/a       n/a       n/a       27/30, 15/20; 1,241 s
+CI, cores 10 and 5       3083327  CI              n/a       n/a       n/a       n/a       n/a       1,520 s; mutants 27/30, 15/20
+CI, cores 12 and 3       46232a0  CI              n/a       n/a       n/a       n/a       n/a       1,119 s; mutants 27/30, 16/20
+CI, beside a route       46232a0  CI              n/a       n/a       n/a       n/a       n/a       1,570 s; mutants 27/30, 16/20
 =======================  =======  ==============  ========  ========  ========  ========  ========  ==============================
 
 Records: ``lane_size.rst`` (first synthesis and the lane), ``station0_loop.rst``

@@ -83,7 +83,7 @@ macros are estimates of that kind.
 | DC currents within EM limits | pass | pass; worst VDD Metal1 at 0.915 of its limit | `make check-em`, full run |
 | macro I/O setup slack with BIST | 0.2 ns | 1.333 ns into u_ring[3]'s B_MEN; 1.170 ns out of the macros | `make check-macro-slack`, full run |
 | RTL coverage | 90% lines and branches | 98.5% lines, 97.1% branches | signoff coverage, full run |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30 (90%); control logic 15 of 20 in one order of the check's pool, 16 of 20 in the other | `signoff run --only mutants` at 3083327 (`runs/mutant_draws.rst`) |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30 (90%); control logic 15 of 20 in one order of the check's pool, 16 of 20 in the other | `signoff run --only mutants` at 3083327 (15 of 20), CI at 46232a0 (16 of 20), `runs/mutant_draws.rst` |
 
 ## Building
 
@@ -102,6 +102,11 @@ in `$FLOW_HOME`, KLayout, Python 3 with numpy, and the IHP SG13G2 kit in
 | `make checks`, `make check-scan-shift` | the project's own checks of the routed chip: keep-out, macro path slack, DC currents, antenna ratios at the SRAM pins, scan shift |
 | `make bench` | the bench on the RTL through `signoff` |
 | `make signoff` | the whole chip from RTL to hand-off views, `signoff run` whole, then the own checks; takes several hours |
+
+On this 15-core machine `make ci` (through `.ci/run`) took 1,119 s at
+46232a0, in the order of the mutant check's pool that catches its last
+replacement at once. In the other order it would take about 1,400 s, an
+estimate (`runs/ci_time.rst`), against the 20 minutes that CI aims at.
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
 committed files.
@@ -152,6 +157,10 @@ targets that no check holds.
   other. The two checks added for survivors 7 and 108 rest on narrow
   margins, a BIST cut point in `retune_cancel` and one restart cycle in the
   workload, and a change to either run's timing can lose them.
+- CI time: 1,119 s at 46232a0, but about 1,400 s (an estimate) when the
+  mutant check draws the pool order in which a replacement that changes no
+  output must run every run after the mutant it replaces
+  (`runs/ci_time.rst`).
 - Bench time: the nine main runs take 98 s in the whole run of 2bc32d7
   and 89 s in 226d648's, and longer beside other work (132 s beside a CI
   run at 9574d49, 147 s in the release run), against the 40 s that the
