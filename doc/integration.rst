@@ -34,7 +34,8 @@ south  VSS, IOVDD, bist_fail, test_mode, scan_en, scan_in[3:0],
        scan_out[3:0], VDD, IOVSS, VSS
 =====  =====================================================================
 
-The ADC bus runs in order round the north-west corner, so the ADC should sit
+Each side carries five supply pads, as the package requires. The ADC bus
+runs in order round the north-west corner, so the ADC should sit
 on that corner of the board. The core's south-east corner is kept free of
 cells and signal routing for a process monitor and a later band ADC, so the
 pads that face it (east places 14 to 16 and south places 14 to 16) are supply
@@ -107,6 +108,10 @@ is started over SPI.
    to 3, the FFT banks in bits 4 and 5, the estimates in bit 6, the
    deinterleaver in bit 7 and the survivors in bit 8. BIST_CYCLES (address
    0x0A) gives the run's length.
+
+In the clean rebuild of the flow of 2bc32d7 (0349745) the ``bist`` run
+passed on the synthesised and on the final netlist, from three random
+starts and from all ones (sign-off's gatesim), with BIST_CYCLES at 10,264.
 
 The sequencer runs March C- on all nine macros in parallel, in two passes.
 The first tests port A of the rings with a solid background and the second
