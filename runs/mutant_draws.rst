@@ -99,9 +99,14 @@ survivors. For 101, 102 and 104 a SymbiYosys proof on copies of the RTL,
 run outside the repository, agreed with the steps, and failed once its
 premise was removed.
 
-The nine main runs with both checks pass on the RTL (``signoff run
---only lock,design,bench`` at daccff8): 127 s in all beside a flow run
-(110 s for the runs before the workload check was added).
+The nine main runs with both checks pass on the RTL in every mutant
+check's runs without a mutant (3083327 and 46232a0). Sign-off's gatesim
+has not yet run the new bench. Its build of the two netlists of 2bc32d7
+(synthesised and final, from the clean rebuild's run folder) was made again
+with the bench of 46232a0 and run by hand from one random start
+(``+verilator+rand+reset+2``): ``retune_cancel`` and the workload ended
+with BENCH PASS on both, the workload in 2,339 s on the final netlist, with
+127 loop reads and SYMBOL_CYCLES 2,698 as on the RTL.
 
 Scores
 ------

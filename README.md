@@ -37,9 +37,9 @@ byte for byte (the global route's aside, `runs/extra_rules.rst`) and the
 same filled layout, gave **SIGNOFF PASS** at the release bars, and passed
 every own check. The bench still runs longer than the 40 s that sign-off
 advises (see the open items). Since then the bench has two more checks
-(3083327), which have run on the RTL and in the mutant check but not yet
-in sign-off's runs on the two netlists; the release run of 1.0 will run
-them there. The chip is one flat level, so its flat timing is the level's
+(3083327), which have run on the RTL and in the mutant check, and by hand
+on both netlists from one random start, but not yet in sign-off's gatesim;
+the release run of 1.0 will run them there. The chip is one flat level, so its flat timing is the level's
 own timing. The RTL was frozen at 9be943c (`runs/rtl_freeze.rst`); b6ea327
 is the one change since, for the stale channel estimates that the
 gate-level workload found.
