@@ -149,8 +149,13 @@ targets that no check holds.
   the antenna limit (203 to 226 against 200) on the collars' read and
   write enables; the antenna stage of 0fc458f took three rounds of diodes
   and incremental routes (about 50 minutes) to leave none.
+- Release 1.0 is not made yet. Its clean run from an empty build folder
+  has passed the detailed route, whose database equals 2bc32d7's byte for
+  byte, and goes on with the ECO stage before sign-off at the release
+  commit. doc/release_notes.rst is a draft until then.
 - Mutants: the mutant check builds its pool in one of two orders from
-  run to run, with no change of input, and the two orders differ in one
+  run to run, with no change of input, although its help says that the
+  draw follows each expression's own text. The two orders differ in one
   control-logic mutant (`runs/mutant_draws.rst`). Eight survivors change
   no output of the chip, by the steps in doc/verification.rst, and no test
   can catch them. So the whole-RTL score is 27 of 30, one clear of the bar,
