@@ -150,9 +150,9 @@ targets that no check holds.
   write enables; the antenna stage of 0fc458f took three rounds of diodes
   and incremental routes (about 50 minutes) to leave none.
 - Release 1.0 is not made yet. Its clean run from an empty build folder
-  has passed the detailed route, whose database equals 2bc32d7's byte for
-  byte, and goes on with the ECO stage before sign-off at the release
-  commit. doc/release_notes.rst is a draft until then.
+  has reached the ECO stage, with a detailed route equal to 2bc32d7's byte
+  for byte; sign-off follows at the release commit. doc/release_notes.rst
+  is a draft until then.
 - Mutants: the mutant check builds its pool in one of two orders from
   run to run, with no change of input, although its help says that the
   draw follows each expression's own text. The two orders differ in one
