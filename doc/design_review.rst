@@ -7,7 +7,12 @@ the plan was changed for every one. The last column names the test or run
 that shows the fix holds. R14 and R15 came from a second reading of the
 plan against the requirements, after the RTL was written. Bench runs are
 the plusargs of ``design.json`` and of the extra bench in
-``signoff/eam_chip.toml`` (``test=NAME``), and runs are recorded under
+``signoff/eam_chip.toml`` (``test=NAME``). Each bench run named below
+passed on the RTL (sign-off's bench check) and on the synthesised and final
+netlists (its gatesim check) in the whole sign-off run of the clean rebuild
+at 0349745, which gave SIGNOFF PASS at the release bars, and so did each
+sign-off item named. That run is called the release-bar run below, and its
+record is ``runs/extra_rules.rst``. Earlier runs are recorded under
 ``runs/``.
 
 .. list-table::
@@ -63,9 +68,13 @@ the plusargs of ``design.json`` and of the extra bench in
        further over the sign-off command's advice of 40 s:
        every lane locks when its sample count at the drifted rate allows and
        keeps its timing lock for 500 output samples, and SAMPLES_LOST stays 0,
-       as the read side's 30-cycle spacing predicts. The case's carriers and
-       symbol clock do not move with adc_dclk, so the window's drift against
-       a transmitter and a 500 Hz carrier shift are not exercised
+       as the read side's 30-cycle spacing predicts. A release run leaves
+       the extra bench out. Both runs passed without a mutant, twice, in
+       CI's mutant check at 46232a0, whose RTL and bench are the release
+       commit's, and once in its coverage check. They run on the RTL only.
+       The case's carriers and symbol clock do not move with adc_dclk, so
+       the window's drift against a transmitter and a 500 Hz carrier shift
+       are not exercised
    * - R5
      - A flush that resets the Gray write pointer can show 7 stale words and
        a false occupancy of 9, and a flush with adc_dclk stopped never
@@ -84,18 +93,11 @@ the plusargs of ``design.json`` and of the extra bench in
        and 2 ns, adc_dclk and spi_sck are not defined, and the flow's SDC
        leaves test_mode and scan_en free so shift paths get hold repair.
        Lockup latches sit at hops between clock branches.
-     - ``signoff run --early`` in every mode in CI (sdc, constrained and
-       exceptions pass in scan); the whole run on the routed pass: hold met
-       in scan at the slow, typical and fast corners, six lockup latches
-       listed (``runs/second_pass.rst``); no unconstrained endpoint in the
-       trial pass's constrained check (``runs/first_route.rst``). In the
-       whole run of the third pass, sdc, constrained and exceptions pass in
-       scan, and hold in scan misses by 0.067 ns on 3 flop inputs at the
-       fast corner, the worst behind a clock buffer of the ECO stage (open,
-       ``runs/full_signoff.rst``). On the first ECO round of 972420d it
-       misses by 0.054 ns on one scan input (``runs/eco_hold.rst``). On the
-       flow of f3d9f19, with both ECO rounds routed, sign-off's hold passes
-       in every mode (+0.157 ns, ``runs/eco_reroute.rst``)
+     - ``signoff run --early`` in every mode in CI; in the release-bar
+       run, sign-off's sdc, constrained (no unconstrained endpoint) and
+       exceptions items in scan, and hold in scan met at every corner
+       (+0.277 ns slow, +0.076 ns fast); ``make check-scan-shift`` traces
+       the ten lockup latches of the chains (0, 4, 4 and 2)
    * - R7
      - Nothing keeps MEN and BIST_MEN low around a BIST_EN edge, as the SRAM
        datasheet asks.
@@ -119,41 +121,39 @@ the plusargs of ``design.json`` and of the extra bench in
      - serious
      - Cell area estimated with 63.5 um2 scan flops, core near 1,900 um, lane
        channel 380 um tall, and the floorplan script sizes from synthesis.
-     - first synthesis with scan (area per lane, ``runs/lane_size.rst``);
-       density over the lane channel at placement (49%) and a global route
-       with no overflow (``runs/placement.rst``). The chip came out about
-       twice the planned size, so the core of the signed-off flow (2bc32d7)
-       is 2,120 um square, not 1,900 um
+     - first synthesis with scan (area per lane, ``runs/lane_size.rst``) and
+       density over the lane channel at placement (49%,
+       ``runs/placement.rst``); in the release-bar run, sign-off's
+       placement and routing items, on a global route with no overflow on
+       any layer. The chip came out about twice the planned size, so its
+       core is 2,120 um square, not 1,900 um
    * - R10
      - The SRAM's input hold is 0.92 ns at the slow corner, so 0.3 ns of skew
        leaves -0.30 ns on about 1,100 macro pins.
      - minor
      - The macros' clock branch is tapped ahead of the register tree, and
        room for delay cells is kept at the pin edges.
-     - hold into the macro pins after the clock tree: +0.35 ns slow, +0.10 ns
-       fast, with 1,589 hold cells inserted in the whole design; hold met
-       at every corner in the whole run (``runs/clock_tree.rst``,
-       ``runs/second_pass.rst``); in the whole run of the third pass the
-       hold misses are at flop scan inputs, none at a macro pin
-       (``runs/full_signoff.rst``)
+     - sign-off's hold items in the release-bar run: met at every corner,
+       with the worst macro pin at +0.196 ns slow and +0.093 ns fast (both
+       on ``u_estimates``), and 1,595 hold delay cells in the final netlist.
+       Those figures rest on the kit's SRAM Liberty, so they are estimates
+       of that kind
    * - R11
      - A 10 pF board load exceeds every output pad's max_capacitance.
      - minor
      - Outputs use sg13g2_IOPadOut16mA and the pad pins are listed under
        ``[[timing.macro_pin]]`` with the board-load reason.
-     - signoff timing and electrical items in the whole run: the 17 pad
-       pins under ``[[timing.macro_pin]]`` held to their tables. spi_miso's
-       scan-mode output setup missed by 2.77 ns behind its 10 pF pad on the
-       second pass, and is met on the ECO pass with the tester strobing it
-       against the falling edge (``runs/eco_pass.rst``). In the whole run of
-       the third pass the pad pins pass; the electrical misses are two core
-       pins and one macro address pin (``runs/full_signoff.rst``)
+     - sign-off's slack and electrical items in the release-bar run, with
+       the 17 output pad pins under ``[[timing.macro_pin]]`` held to their
+       tables at 10 pF, output setup met in every mode (scan's spi_miso is
+       strobed against the falling edge, ``runs/eco_pass.rst``)
    * - R12
      - The first floorplan's coordinates collide.
      - minor
      - Every coordinate is derived by the floorplan script from LEF sizes and
        halos.
-     - the CI floorplan check: halos, overlaps, macro orientation
+     - the CI floorplan check: halos, overlaps, macro orientation; sign-off's
+       macros item in the release-bar run
    * - R13
      - Signal pads faced macros and the keep-out.
      - minor
@@ -161,7 +161,8 @@ the plusargs of ``design.json`` and of the extra bench in
        keep-out. The east side's signals run north end first, from clk down
        to bist_done, ending 10 um above the keep-out, and its three
        southern places are supply pads.
-     - the CI floorplan check: pad sides, no signal pad facing the keep-out
+     - the CI floorplan check: pad sides, no signal pad facing the keep-out;
+       ``make check-keepout`` on the routed layout after the release-bar run
    * - R14
      - Lane 0 receives a station whose frames carry the alert flag and is
        retuned just after the last symbol of a block is written. The decoder

@@ -156,11 +156,16 @@ Hand-off views
 =====================  ======================================================
 view                   content
 =====================  ======================================================
-GDS                    the chip with seal ring and fill
-LEF                    the chip's abstract
-Liberty                the chip's timing model at the sign-off corners
-netlist                the Verilog netlist with pads, scan and lockup latches
-SPEF                   the extracted parasitics of the routed chip
+GDS                    ``eam_chip.gds``, the chip with seal ring and fill
+LEF                    ``eam_chip.lef``, the chip's abstract
+Liberty                ``eam_chip_slow.lib``, ``_typ`` and ``_fast``, the
+                       chip's timing model at each sign-off corner in the
+                       func mode
+netlist                ``eam_chip.v``, the Verilog netlist with pads, scan,
+                       lockup latches and antenna diodes
+SPEF                   ``eam_chip_slow.spef``, ``_typ`` and ``_fast``, the
+                       extracted parasitics of the routed chip at each
+                       corner
 SDC                    the constraints of the func, bist and scan modes, one
                        file each
 lead map               ``eam_chip_leads.csv``, each package lead with its pad
@@ -175,3 +180,17 @@ database. The lead map and the chain order are traced from the database by
 ``flow/scripts/handoff_test.tcl``, which stops when a bond pad does not face
 the pad that its name gives, or when a step of a chain does not reach
 exactly one scan input.
+
+The extraction is nominal. The slow and fast SPEF files scale its
+capacitance by 1.12 and 0.88 in their ``*C_UNIT`` line, which are the RC
+corners that sign-off times the chip at. The netlist leaves out only fill,
+decap, pad ring spacer and bond pad cells, so every instance that the SPEF
+names is in it.
+
+Timing was signed off with the standard-cell Liberty of the flow platform
+(``$FLOW_HOME/platforms/ihp-sg13g2/lib``, revision 0.1.3), the kit's pad
+and SRAM Liberty, and these SPEF files. The timing models are built from
+the same files. The kit's own standard-cell Liberty (``libs.ref``,
+revision 0.1.4) has slower buffers. With it, an analysis of the same views
+misses setup at the slow corner by 0.080 ns on three endpoints in func.
+This is an open item of the release (doc/release_notes.rst).

@@ -4,11 +4,14 @@ Release notes
 Release 1.0
 -----------
 
-Release 1.0 is the signed-off Nowcast-EAM chip, handed to chip integration
-and the test house. It is not made yet: its clean release run from an empty
-build folder is in progress, and these notes give the figures of the whole
-sign-off run of the flow of 2bc32d7 with the fill of 42b374b, and of the
-clean rebuild at 0349745, until that run's own figures replace them.
+Release 1.0 is the Nowcast-EAM chip signed off for chip integration and the
+test house. It is not made yet. Its release run, ``make signoff
+SIGNOFF_ARGS="--release --record"`` from an empty build folder, is under
+way, and until it ends these notes give the figures of the clean rebuild
+that ended at 0349745. That rebuild made the databases of the flow of
+2bc32d7 byte for byte and gave SIGNOFF PASS at the release bars
+(``runs/extra_rules.rst``). The RTL, flow stages and constraints have not
+changed since.
 
 Contents
 ~~~~~~~~
@@ -18,15 +21,16 @@ Contents
   Viterbi decoder and SIS check, the SPI target and registers, memory BIST
   of all nine SRAMs and four scan chains.
 * The hand-off views that ``make handoff`` builds: the GDS with seal ring
-  and fill, LEF, Liberty at the three corners, the netlist, SPEF, the SDC
+  and fill, LEF, Liberty and SPEF at the three corners, the netlist, the SDC
   of each mode, the lead map and the scan chain order
   (doc/integration.rst).
+* The BIST and scan procedures for the test house (doc/integration.rst).
 
 Main figures
 ~~~~~~~~~~~~
 
 =================================  =====================  ==========================
-figure                             required               measured (2bc32d7)
+figure                             required               measured (0349745)
 =================================  =====================  ==========================
 clock                              119.07 MHz (8.398 ns)  met in every mode
 setup slack, slow corner           met                    +0.047 ns
@@ -38,24 +42,39 @@ scan chain lengths                 within 10%             3,296 to 3,297 flops
 static IR drop                     3% per rail            0.87% VDD, 1.06% VSS
 die                                at most 8,323,225 um2  2,885 um square
 power, typical corner, workload    reported               142 mW
+logic cells                        about 32,000           63,811
 =================================  =====================  ==========================
 
 Known limitations
 ~~~~~~~~~~~~~~~~~
 
+* The standard-cell Liberty that the flow and sign-off read is the flow
+  platform's copy, revision 0.1.3. The kit's own copy is revision 0.1.4,
+  whose tables differ for buffers, flops and several AND-OR cells, and
+  whose buffers are slower. The hand-off views timed
+  with revision 0.1.4 miss setup at the slow corner in func by 0.080 ns on
+  three endpoints (TNS -0.181 ns): ``u_lane[3]/u_halfband1/sum[33]``
+  (-0.08), ``u_lane[0]/u_nco/x[0]`` (-0.08) and ``u_sync/u_search/sum[6]``
+  (-0.02). Hold stays met (+0.046 ns at the fast corner). These figures
+  come from OpenROAD runs of the views of 0349745 by hand, not from
+  sign-off. The first two paths run through strings of single-fanout
+  buffers that the placement repair left (``runs/adder_pass.rst``), and
+  revision 0.1.4 makes the NCO path 0.126 ns longer.
 * The nine main bench runs take 98 s in a whole sign-off run (up to 147 s
   beside other work) against the 40 s that the sign-off command advises.
   The RTL's shift rings and gated clocks set most of the time, and the
   workload's checks need 14.5 symbol periods. The retune, the loop check
   and ``retune_cancel`` stay in the main runs so that both netlists see
-  them (doc/verification.rst).
+  them (doc/verification.rst). The cost is the mutant check's time, which
+  sets CI at 1,119 to 1,445 s against its aim of 20 minutes.
 * Timing near the SRAMs rests on the kit's Liberty for the macros, so the
   macro path slacks (1.333 ns into the macros, 1.170 ns out of them) and
-  the hold repair at their pins are estimates of that kind.
+  the hold at their pins (+0.093 ns at the fast corner) are estimates of
+  that kind.
 * The ECO stage's second round routes every signal net again, clock nets
   included, because incremental routes of its changes stopped on pins
-  without access (DRT-1231) for a cause not found
-  (``runs/eco_hold.rst``).
+  without access (DRT-1231) for a cause not found (``runs/eco_hold.rst``).
+  This costs about two and a half hours a run.
 * Sign-off's antenna check reads only a macro pin's gate area. The
   project's check of the SRAM pins, which counts the SRAMs' own wiring from
   their LEF, stands beside it (worst 187.75 against 200, with 19 diodes at
@@ -66,3 +85,6 @@ Known limitations
 * Eight surviving mutants change no output of the chip, by the steps in
   doc/verification.rst, and the order of the mutant check's pool changes
   from run to run, so the control-logic score is 15 or 16 of 20.
+* The ADC drift runs (design review R4) run on the RTL only, in CI's
+  mutant and coverage checks, since a release run leaves the extra bench
+  out.

@@ -146,20 +146,30 @@ build/out/eam_chip.gds: build/flow/kit_fill.gds $(foreach p,$(FILL_PARTS),build/
 HANDOFF      = build/out
 KIT_LIBS     = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_LIBS    = $(foreach m,$(SRAM_MACROS),$(KIT_LIBS)/sg13g2_sram/lib/$(m)_$(1).lib)
-VIEW_LIBS_slow = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+
+# The timing models take the standard-cell Liberty that the flow and
+# sign-off read, the flow platform's copy (revision 0.1.3). The kit's own
+# copy in libs.ref is revision 0.1.4, whose buffers are slower.
+CELL_LIBS    = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+VIEW_LIBS_slow = $(CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
                  $(KIT_LIBS)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib $(call SRAM_LIBS,slow_1p08V_125C)
-VIEW_LIBS_typ  = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+VIEW_LIBS_typ  = $(CELL_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib \
                  $(KIT_LIBS)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib $(call SRAM_LIBS,typ_1p20V_25C)
-VIEW_LIBS_fast = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+VIEW_LIBS_fast = $(CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
                  $(KIT_LIBS)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib $(call SRAM_LIBS,fast_1p32V_m55C)
+
+# RC corners of the SPEF: the extraction is nominal, and the slow and fast
+# corners take its capacitance 12% higher and lower, as sign-off does.
+SPEF_SCALE_slow = 1.12
+SPEF_SCALE_typ  = 1
+SPEF_SCALE_fast = 0.88
 VIEW_RUN     = RESULTS_DIR=$(FLOW_RESULTS) OUT_DIR=$(HANDOFF) VIEW_SDC=flow/sdc/eam_chip_func.sdc \
                openroad -exit -no_init -no_splash flow/scripts/handoff_views.tcl
 
 .PHONY: handoff
-handoff: build/out/eam_chip.gds $(HANDOFF)/eam_chip.lef $(foreach c,slow typ fast,$(HANDOFF)/eam_chip_$(c).lib) \
-         $(HANDOFF)/eam_chip_leads.csv
-	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/eam_chip.v
-	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/eam_chip.spef
+handoff: build/out/eam_chip.gds $(HANDOFF)/eam_chip.lef $(HANDOFF)/eam_chip.v \
+         $(foreach c,slow typ fast,$(HANDOFF)/eam_chip_$(c).lib $(HANDOFF)/eam_chip_$(c).spef) $(HANDOFF)/eam_chip_leads.csv
+	rm -f $(HANDOFF)/eam_chip.spef
 	cp flow/sdc/eam_chip_func.sdc flow/sdc/eam_chip_scan.sdc $(HANDOFF)/
 	sed -e '\|^source flow/sdc/eam_chip_func.sdc$$|{r flow/sdc/eam_chip_func.sdc' -e 'd}' \
 	  flow/sdc/eam_chip_bist.sdc > $(HANDOFF)/eam_chip_bist.sdc
@@ -174,6 +184,15 @@ $(HANDOFF)/eam_chip.lef: $(FLOW_RESULTS)/6_final.odb
 	mkdir -p $(HANDOFF)
 	VIEW_CORNER=lef $(VIEW_RUN)
 
-$(HANDOFF)/eam_chip_%.lib: $(FLOW_RESULTS)/6_final.odb
+$(HANDOFF)/eam_chip.v: $(FLOW_RESULTS)/6_final.odb flow/scripts/handoff_views.tcl
+	mkdir -p $(HANDOFF)
+	VIEW_CORNER=netlist $(VIEW_RUN)
+
+$(HANDOFF)/eam_chip_%.spef: $(FLOW_RESULTS)/6_final.odb
+	mkdir -p $(HANDOFF)
+	grep -qx '\*C_UNIT 1 PF' $(FLOW_RESULTS)/6_final.spef
+	sed '/^\*C_UNIT /s/.*/*C_UNIT $(SPEF_SCALE_$*) PF/' $(FLOW_RESULTS)/6_final.spef > $@
+
+$(HANDOFF)/eam_chip_%.lib: $(FLOW_RESULTS)/6_final.odb $(HANDOFF)/eam_chip_%.spef flow/scripts/handoff_views.tcl
 	mkdir -p $(HANDOFF)
 	VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_$*)" $(VIEW_RUN)

@@ -91,3 +91,6 @@ a survivor that runs every run after 95 is set aside, which took 293 s at
 3083327, so CI would take about 1,400 s (23 minutes), an estimate from
 that run and not a measurement. CI therefore meets the 20-minute aim in
 one of the two orders only.
+
+The machine's CI run of 637f368 (the same cores) passed in 1,445 s (24.1
+minutes). Its mutant check's pool order was not read.
