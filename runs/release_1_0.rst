@@ -1,0 +1,107 @@
+Release 1.0 run
+===============
+
+The release run builds the chip from an empty build folder in a fresh
+clone and signs it off at the release bars: ``make handoff`` for the flow
+and the hand-off views, then ``make signoff SIGNOFF_ARGS="--release
+--record"``. The clone started at bf64c00. It was moved on to later
+commits between stages, and only documents, records and the hand-off
+views' recipe changed among them, so every flow stage ran on the same
+inputs (each stage's stamp holds the SHA-256 of its inputs and did not
+change). The run has not ended at this commit.
+
+Flow stages
+-----------
+
+=====================  ==================  ========  =========================
+stage                  ended               threads   wall time
+=====================  ==================  ========  =========================
+synthesis              Dec 26 20:32        6         2 min
+floorplan, placement   Dec 26 20:38        6         6 min
+clock tree             Dec 26 20:41        6         3 min
+global route           Dec 26 21:11        6         30 min
+detailed route, fill   Dec 27 00:26        12        50 min (second start)
+=====================  ==================  ========  =========================
+
+The first detailed route ran with six threads and its violation counts
+left those of the flow of 2bc32d7 from the first iterations on. It was
+stopped, and the stage was started again with twelve threads, the count
+with which the clean rebuild of 0349745 had matched 2bc32d7. The router's
+result depends on its thread count, so the thread count is part of the
+release's inputs. From then on the databases are equal to 2bc32d7's byte
+for byte (first 12 hex digits of the SHA-1):
+
+==================  ============  ============
+database            2bc32d7       release run
+==================  ============  ============
+1_2_yosys.v         ea8df122705b  ea8df122705b
+2_floorplan.odb     d01535a2eebc  d01535a2eebc
+3_place.odb         b2060d7c1c75  b2060d7c1c75
+4_cts.odb           b45c54ba39f1  b45c54ba39f1
+5_1_grt.odb         c029346a6b08  58ac3f30823d
+5_2_route.odb       fae3b962aa0f  fae3b962aa0f
+5_3_fillcell.odb    fae3b962aa0f  fae3b962aa0f
+==================  ============  ============
+
+The global route's database differs again, as it did in the clean
+rebuild, while the detailed route that reads it does not. The ECO stages
+ran at twelve threads after this.
+
+Hand-off views, read as an integrator would
+-------------------------------------------
+
+Before the release run reached its views, the views of the clean rebuild
+(0349745) were opened once each in the tool that would read them. KLayout
+read the GDS (2,885 um square, seal ring, 2.55 million fill shapes on the
+fill layers), OpenROAD read the LEF (a 48-pin block) and the three Liberty
+models, and Yosys read the netlist against the kit's cells. The lead map
+gave 64 leads with five supply pads a side, and the chain order four
+chains of 3,297, 3,297, 3,297 and 3,296 flops.
+
+OpenROAD then timed the netlist with its SPEF and the func SDC at the slow
+corner, the way an integrator checks a block. Three faults of the views
+showed up:
+
+* The SPEF named 211 antenna diodes that the netlist did not hold (211
+  STA-1648 warnings, and STA-1650 warnings past their limit of 1,000).
+  ORFS writes its final netlist without physical-only cells, and counts
+  the diodes among them.
+* There was one SPEF, at nominal RC. Sign-off times the slow corner with
+  the capacitance 12% higher and the fast corner 12% lower, and the
+  Liberty models at those corners had been built from the nominal SPEF.
+* The views read the kit's standard-cell Liberty (revision 0.1.4), while
+  the flow and sign-off read the flow platform's copy (revision 0.1.3).
+
+With those views the slow corner read +0.119 ns of setup slack where
+sign-off had read +0.047 ns. With the SPEF's capacitance scaled to the
+slow corner, the kit's Liberty gave -0.079 ns and the platform's Liberty
++0.0465 ns, sign-off's figure. The change of d503337 writes the netlist with the diodes, an SPEF
+for each corner, and timing models from the platform's Liberty and the
+corner's SPEF. On the views that it makes from the database of 2bc32d7,
+OpenROAD reads the netlist and SPEF with no warning and gives +0.0465 ns
+setup and +0.1964 ns hold at the slow corner, sign-off's figures to the
+last digit. The release run's views come from that recipe.
+
+With the kit's revision 0.1.4 on the corrected views, func at the slow
+corner misses by 0.080 ns on three endpoints (TNS -0.181 ns)::
+
+    u_core/u_lane[3]/u_halfband1/sum[33]$_DFFE_PN0P_/D   10.72   10.80   -0.08 (VIOLATED)
+    u_core/u_lane[0]/u_nco/x[0]$_DFFE_PN0P_/D            10.09   10.17   -0.08 (VIOLATED)
+    u_core/u_sync/u_search/sum[6]$_DFFE_PN0P_/D           9.82    9.84   -0.02 (VIOLATED)
+
+Hold stays met (+0.152 ns slow, +0.046 ns fast) and typical setup is
++3.098 ns. The two revisions differ in the tables of the buffers, the
+flops and several AND-OR cells, and on the recovery path of
+``u_lane[1]/u_halfband2`` each single-fanout ``sg13g2_buf_1`` is 7 to 16 ps
+slower. The NCO and half-band paths carry strings of such buffers. Sign-off
+reads revision 0.1.3, so this is not a sign-off miss, and it stays open
+for the next release, whose flow would read the kit's Liberty and repair
+those paths again.
+
+Not run yet
+-----------
+
+At this commit the ECO stages, the finish, the GDS and fill, the hand-off
+views, the sign-off run, the project's own checks, the comparison of the
+filled layout with the refill's, and the view checks on the release's own
+views are still to come.
