@@ -60,8 +60,10 @@ margin and the pass of the new adder map), ``post_pass.rst`` (the sign-off
 of the post stage and the SRAM pins' antennas), ``extra_rules.rst`` (the
 kit's extra DRC rules and the strict antenna deck on 2bc32d7, the refill,
 and the clean rebuild with its release run), ``mutant_draws.rst`` (why
-the mutant draws differ, and the survivors' tests) and ``ci_time.rst``
-(the time of CI before and after its cores were shared out).
+the mutant draws differ, and the survivors' tests), ``ci_time.rst``
+(the time of CI before and after its cores were shared out) and
+``release_1_0.rst`` (the release run, and the hand-off views read as an
+integrator would).
 The trial's WNS, TNS and hold are sign-off's, func mode at the slow corner
 (setup) and all modes at the slow corner (hold), on the first clock tree. WNS and TNS of
 the placements are at the slow corner with ideal clocks and estimated
