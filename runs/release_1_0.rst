@@ -80,7 +80,16 @@ for each corner, and timing models from the platform's Liberty and the
 corner's SPEF. On the views that it makes from the database of 2bc32d7,
 OpenROAD reads the netlist and SPEF with no warning and gives +0.0465 ns
 setup and +0.1964 ns hold at the slow corner, sign-off's figures to the
-last digit. The release run's views come from that recipe.
+last digit. The release run's views come from that recipe. In every mode
+and corner the views give sign-off's worst slacks (ns):
+
+=====  ======================  ======================  ======================
+mode   slow setup / hold       typical setup / hold    fast setup / hold
+=====  ======================  ======================  ======================
+func   +0.0465 / +0.1964       +3.1872 / +0.1510       +4.6216 / +0.0763
+bist   +0.0465 / +0.1964       +3.1872 / +0.1510       +4.6216 / +0.0763
+scan   +4.1388 / +0.2766       +5.1868 / +0.1619       +5.7479 / +0.0763
+=====  ======================  ======================  ======================
 
 With the kit's revision 0.1.4 on the corrected views, func at the slow
 corner misses by 0.080 ns on three endpoints (TNS -0.181 ns)::
@@ -97,6 +106,72 @@ slower. The NCO and half-band paths carry strings of such buffers. Sign-off
 reads revision 0.1.3, so this is not a sign-off miss, and it stays open
 for the next release, whose flow would read the kit's Liberty and repair
 those paths again.
+
+Worst paths
+-----------
+
+These are the five worst endpoints of the core_clk group in sign-off's
+reports (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``) of the clean
+rebuild at 0349745, whose databases the release run reproduces so far.
+func and bist give the same paths, because BIST's own logic is timed in
+func too.
+
+========  =================================================  ==================================================
+slack     setup, func and bist, slow corner                  what limits it
+========  =================================================  ==================================================
++0.047    ``u_lane[0]/u_nco/iteration[0]`` to ``x[0]``       45 single-fanout ``rebuffer`` cells, 5.40 ns of
+                                                             the 7.64 ns data path
++0.110    ``u_lane[3]/u_halfband1/sum[15]`` to ``sum[33]``   a carry chain split between two clusters 720 um
+                                                             apart, three nets of 216 to 285 fF from small
+                                                             gates, slews up to 1.84 ns
++0.148    ``u_sync/u_search/phase`` to ``sum[6]``            36 ``rebuffer`` cells, 4.37 ns of 7.59 ns
++0.231    ``u_sync/lane[0]`` to ``rotated_im[17]``           the lane select's fanout buffers (14 cells,
+                                                             4.10 ns) ahead of the carrier loop's rotation
++0.267    ``u_mbist/bist_port_b`` to ``u_ring[0]`` collar    the port select's fanout over the core (8 cells,
+          ``bist_fail``                                      3.37 ns) and three hold delay cells (2.04 ns)
+========  =================================================  ==================================================
+
+The two ``rebuffer`` strings do no work. Their cells sit within 36 by 42
+um and 29 by 26 um, so they bridge no distance, and hold through the NCO
+string has 2.34 ns to spare at the fast corner. An earlier trial that took
+such strings out before the repair made setup worse
+(``adder_pass.rst``), but removing these two on the routed database, with
+an incremental route of the two nets, would give each path about 4 to 5 ns
+more. The half-band path needs its lane's cells kept together in the lane
+channel, or larger drivers on the three long nets. The lane select and
+port select paths would take a register copy of the select next to their
+loads.
+
+========  ==================================================================  ==================================================
+slack     scan, slow corner                                                   what limits it
+========  ==================================================================  ==================================================
++4.139    ``scan_en`` to ``u_spi_target/spi_miso``                            the falling-edge flop: half the 40 ns period less
+                                                                              the tester's 12 ns input delay
++7.210    ``scan_in[1]`` to ``spi_miso``                                      the same flop, on its scan input
++17.498   ``scan_lockup_1_4`` to ``u_adc_fifo/lost_count[0]``                 the same half period after a lockup latch
++17.792   ``spi_miso`` to ``u_regs/soft_count[2]``                            a falling-edge launch into a rising-edge flop
++17.798   ``scan_lockup_0_0`` to ``u_adc_capture/capture_data[4]``            as the third
+========  ==================================================================  ==================================================
+
+Scan setup has wide margins. Its least is set by the tester's timing and
+the falling-edge flop, not by logic.
+
+========  ==================================================================  ==================================================
+slack     hold, fast corner (func; scan gives the same first paths)           what limits it
+========  ==================================================================  ==================================================
++0.076    ``u_lane[3]/u_halfband2/ring_i[101]`` to ``u_ring_writer/``         a scan hop with no logic between two leaves of
+          ``sample_count[1]`` (SCD)                                           lane 3's gated tree, the capture clock 0.22 ns
+                                                                              later
++0.084    ``ring_i[24]`` to ``u_ring_writer/ring_wr_en``                      the same kind
++0.093    ``u_equalizer/est_addr[0]`` to ``u_estimates`` ``A_ADDR[0]``        the SRAM's 0.354 ns hold, less its early clock
++0.096    ``u_demapper/block_station[0]`` to ``u_viterbi/pending[1]``         a short path across the decoder
++0.099    ``u_sync/u_carrier_loop/correction[10]`` to                         a short path into the NCO's registered adder
+          ``u_lane[0]/u_nco/increment[10]``
+========  ==================================================================  ==================================================
+
+The hold repair aimed at 0.1 ns with the flow's own extraction, and these
+endpoints came out just under it. A larger hold margin in the ECO stage, or
+chain hops kept within one clock leaf, would raise them.
 
 Not run yet
 -----------
