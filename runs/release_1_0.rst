@@ -136,8 +136,9 @@ um and 29 by 26 um, so they bridge no distance, and hold through the NCO
 string has 2.34 ns to spare at the fast corner. An earlier trial that took
 such strings out before the repair made setup worse
 (``adder_pass.rst``), but removing these two on the routed database, with
-an incremental route of the two nets, would give each path about 4 to 5 ns
-more. The half-band path needs its lane's cells kept together in the lane
+an incremental route of the two nets, would give each path up to the
+strings' own delay, 4 to 5 ns at the slow corner. That is an estimate from
+the reports, not a trial. The half-band path needs its lane's cells kept together in the lane
 channel, or larger drivers on the three long nets. The lane select and
 port select paths would take a register copy of the select next to their
 loads.
