@@ -107,6 +107,19 @@ reads revision 0.1.3, so this is not a sign-off miss, and it stays open
 for the next release, whose flow would read the kit's Liberty and repair
 those paths again.
 
+Gate-level runs of the bench
+----------------------------
+
+The bench gained two checks after the clean rebuild (3083327), so
+sign-off's gate-level check was run alone on the netlists of 2bc32d7
+before the release run reached it, with the bench of 637f368 and three
+cores beside the release flow::
+
+    PASS  gatesim      18 of 18 items passed, 9306 s
+
+Every main run passed on the synthesised and the final netlist from three
+random starts and from all ones.
+
 Worst paths
 -----------
 

@@ -41,6 +41,8 @@ mutants, alone           3083327  RTL mutants     n/a       n/a       n/a       
 CI, cores 10 and 5       3083327  CI              n/a       n/a       n/a       n/a       n/a       1,520 s; mutants 27/30, 15/20
 CI, cores 12 and 3       46232a0  CI              n/a       n/a       n/a       n/a       n/a       1,119 s; mutants 27/30, 16/20
 CI, beside a route       46232a0  CI              n/a       n/a       n/a       n/a       n/a       1,570 s; mutants 27/30, 16/20
+gatesim, new bench       637f368  netlist bench   n/a       n/a       n/a       n/a       n/a       18 of 18 on 2bc32d7's netlists
+hand-off views read      d503337  views, STA      +0.0465   0.00      +0.0763   n/a       n/a       sign-off's slacks, 0 warnings
 =======================  =======  ==============  ========  ========  ========  ========  ========  ==============================
 
 Records: ``lane_size.rst`` (first synthesis and the lane), ``station0_loop.rst``

@@ -27,9 +27,9 @@ The figures below come from the clean rebuild that ended at 0349745
 made the databases of the flow of 2bc32d7 byte for byte, and gave
 **SIGNOFF PASS** at the release bars. Every own check passed on its
 database. The RTL, flow and constraints have not changed since. The bench
-has two more checks since (3083327). They have passed on the RTL, in the
-mutant check and by hand on both netlists, but not yet in sign-off's
-gate-level runs. SRAM timing rests on the kit's Liberty, so figures near the
+has two more checks since (3083327). With them, sign-off's gate-level
+runs alone (`signoff run --only gatesim` at 637f368) passed 18 of 18 on
+the synthesised and final netlists of 2bc32d7. SRAM timing rests on the kit's Liberty, so figures near the
 macros are estimates of that kind.
 
 ## Targets and results
