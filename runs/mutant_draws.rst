@@ -101,7 +101,9 @@ premise was removed.
 
 The nine main runs with both checks pass on the RTL in every mutant
 check's runs without a mutant (3083327 and 46232a0). Sign-off's gatesim
-has not yet run the new bench. Its build of the two netlists of 2bc32d7
+check alone (``signoff run --only gatesim`` at 637f368) later passed 18 of
+18 with the new bench on both netlists of 2bc32d7 (``release_1_0.rst``).
+Before that, its build of the two netlists of 2bc32d7
 (synthesised and final, from the clean rebuild's run folder) was made again
 with the bench of 46232a0 and run by hand from one random start
 (``+verilator+rand+reset+2``): ``retune_cancel`` and the workload ended
