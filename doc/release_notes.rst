@@ -55,9 +55,10 @@ Known limitations
   with revision 0.1.4 miss setup at the slow corner in func by 0.080 ns on
   three endpoints (TNS -0.181 ns): ``u_lane[3]/u_halfband1/sum[33]``
   (-0.08), ``u_lane[0]/u_nco/x[0]`` (-0.08) and ``u_sync/u_search/sum[6]``
-  (-0.02). Hold stays met (+0.046 ns at the fast corner). These figures
-  come from OpenROAD runs of the views of 0349745 by hand, not from
-  sign-off. The first two paths run through strings of single-fanout
+  (-0.02). Hold stays met (+0.046 ns at the fast corner). Sign-off's
+  slack check gives the same figures when a copy of the configuration
+  names the kit's Liberty for each corner, and its electrical check still
+  passes (a probe on the database of 2bc32d7, outside the release run). The first two paths run through strings of single-fanout
   buffers that the placement repair left (``runs/adder_pass.rst``), and
   revision 0.1.4 makes the NCO path 0.126 ns longer.
 * The nine main bench runs take 98 s in a whole sign-off run (up to 147 s

@@ -99,7 +99,17 @@ corner misses by 0.080 ns on three endpoints (TNS -0.181 ns)::
     u_core/u_sync/u_search/sum[6]$_DFFE_PN0P_/D           9.82    9.84   -0.02 (VIOLATED)
 
 Hold stays met (+0.152 ns slow, +0.046 ns fast) and typical setup is
-+3.098 ns. The two revisions differ in the tables of the buffers, the
++3.098 ns. Sign-off itself agrees. A copy of the configuration, kept
+outside the repository, names the kit's Liberty as each corner's ``lib``,
+and ``signoff run --only slack,electrical`` on the database of 2bc32d7
+gave::
+
+    PASS  electrical   28 of 28 items passed, 464 s
+    FAIL  slack        61 of 63 items passed, 465 s
+            fail setup/func/slow_1p08V_125C: -0.079813 ns (at least 0), u_core/u_lane[3]/u_halfband1/sum[15]$_DFFE_PN0P_/Q to u_core/u_lane[3]/u_halfband1/sum[33]$_DFFE_PN0P_/D; 3 of 27590 endpoints miss, by 0.181 ns in all
+            fail setup/bist/slow_1p08V_125C: -0.079813 ns (at least 0), ...
+    figures: period_ns=8.398 setup_slack_ns=-0.079813 hold_slack_ns=0.046212
+ The two revisions differ in the tables of the buffers, the
 flops and several AND-OR cells, and on the recovery path of
 ``u_lane[1]/u_halfband2`` each single-fanout ``sg13g2_buf_1`` is 7 to 16 ps
 slower. The NCO and half-band paths carry strings of such buffers. Sign-off

@@ -103,9 +103,9 @@ Open, with figures and causes in doc/release_notes.rst:
 
 - Release 1.0's own run has not ended.
 - The flow and sign-off read the flow platform's standard-cell Liberty
-  (revision 0.1.3). With the kit's newer copy (0.1.4) the slow-corner setup
-  misses by 0.080 ns on three endpoints in func, by an OpenROAD run of the
-  hand-off views outside sign-off.
+  (revision 0.1.3). With the kit's newer copy (0.1.4) in a copy of the
+  configuration, sign-off's slack check misses setup at the slow corner by
+  0.080 ns on three endpoints in func and bist.
 - The nine main bench runs take 98 to 147 s against the 40 s that sign-off
   advises. This slows the mutant check, which sets CI's time.
 - The ECO stage's second round routes every signal net again, because
