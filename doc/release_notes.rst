@@ -60,7 +60,10 @@ Known limitations
   names the kit's Liberty for each corner, and its electrical check still
   passes (a probe on the database of 2bc32d7, outside the release run). The first two paths run through strings of single-fanout
   buffers that the placement repair left (``runs/adder_pass.rst``), and
-  revision 0.1.4 makes the NCO path 0.126 ns longer.
+  revision 0.1.4 makes the NCO path 0.126 ns longer. In a timing trial
+  without a route, taking the two strings out closes both of those
+  endpoints, and the half-band endpoint, whose carry chain is placed in two
+  clusters 720 um apart, stays at -0.080 ns (``runs/release_1_0.rst``).
 * The nine main bench runs take 98 s in a whole sign-off run (up to 147 s
   beside other work) against the 40 s that the sign-off command advises.
   The RTL's shift rings and gated clocks set most of the time, and the

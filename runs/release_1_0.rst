@@ -158,10 +158,13 @@ The two ``rebuffer`` strings do no work. Their cells sit within 36 by 42
 um and 29 by 26 um, so they bridge no distance, and hold through the NCO
 string has 2.34 ns to spare at the fast corner. An earlier trial that took
 such strings out before the repair made setup worse
-(``adder_pass.rst``), but removing these two on the routed database, with
-an incremental route of the two nets, would give each path up to the
-strings' own delay, 4 to 5 ns at the slow corner. That is an estimate from
-the reports, not a trial. The half-band path needs its lane's cells kept together in the lane
+(``adder_pass.rst``). A timing trial on the routed database of 2bc32d7
+with the kit's Liberty 0.1.4 took the two strings out (72 buffers, by
+``remove_buffers`` in OpenROAD, the remaining nets keeping their extracted
+parasitics, with no route). ``u_lane[0]/u_nco/x[0]`` then has +0.95 ns and
+``u_sync/u_search/sum[6]`` +3.96 ns, and only the half-band endpoint still
+misses (-0.080 ns), among other endpoints at +0.13 ns. A routed ECO of that
+change was not tried. The half-band path needs its lane's cells kept together in the lane
 channel, or larger drivers on the three long nets. The lane select and
 port select paths would take a register copy of the select next to their
 loads.
