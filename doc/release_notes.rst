@@ -51,19 +51,20 @@ Known limitations
 * The standard-cell Liberty that the flow and sign-off read is the flow
   platform's copy, revision 0.1.3. The kit's own copy is revision 0.1.4,
   whose tables differ for buffers, flops and several AND-OR cells, and
-  whose buffers are slower. The hand-off views timed
-  with revision 0.1.4 miss setup at the slow corner in func by 0.080 ns on
-  three endpoints (TNS -0.181 ns): ``u_lane[3]/u_halfband1/sum[33]``
-  (-0.08), ``u_lane[0]/u_nco/x[0]`` (-0.08) and ``u_sync/u_search/sum[6]``
-  (-0.02). Hold stays met (+0.046 ns at the fast corner). Sign-off's
-  slack check gives the same figures when a copy of the configuration
-  names the kit's Liberty for each corner, and its electrical check still
-  passes (a probe on the database of 2bc32d7, outside the release run). The first two paths run through strings of single-fanout
-  buffers that the placement repair left (``runs/adder_pass.rst``), and
-  revision 0.1.4 makes the NCO path 0.126 ns longer. In a timing trial
-  without a route, taking the two strings out closes both of those
-  endpoints, and the half-band endpoint, whose carry chain is placed in two
-  clusters 720 um apart, stays at -0.080 ns (``runs/release_1_0.rst``).
+  whose buffers are slower. With revision 0.1.4, setup at the slow corner
+  misses in func and bist by 0.080 ns on three endpoints (TNS -0.181 ns):
+  ``u_lane[3]/u_halfband1/sum[33]`` (-0.08), ``u_lane[0]/u_nco/x[0]``
+  (-0.08) and ``u_sync/u_search/sum[6]`` (-0.02). Hold stays met (+0.046
+  ns at the fast corner). Sign-off's slack check gave these figures when a
+  copy of the configuration named the kit's Liberty for each corner, and
+  its electrical check still passed (a probe on the database of 2bc32d7,
+  outside the release run). The NCO and search paths run through strings
+  of single-fanout buffers that the placement repair left
+  (``runs/adder_pass.rst``), and revision 0.1.4 makes the NCO path 0.126
+  ns longer. In a timing trial without a route, taking the two strings out
+  closes both of those endpoints. The half-band endpoint, whose carry chain
+  is placed in two clusters 720 um apart, stays at -0.080 ns
+  (``runs/release_1_0.rst``).
 * The nine main bench runs take 98 s in a whole sign-off run (up to 147 s
   beside other work) against the 40 s that the sign-off command advises.
   The RTL's shift rings and gated clocks set most of the time, and the
