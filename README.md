@@ -26,10 +26,14 @@ The figures below come from the clean rebuild that ended at 0349745
 (`runs/extra_rules.rst`). It ran `make signoff` from an empty build folder,
 made the databases of the flow of 2bc32d7 byte for byte, and gave
 **SIGNOFF PASS** at the release bars. Every own check passed on its
-database. The RTL, flow and constraints have not changed since. The bench
-has two more checks since (3083327). With them, sign-off's gate-level
-runs alone (`signoff run --only gatesim` at 637f368) passed 18 of 18 on
-the synthesised and final netlists of 2bc32d7. SRAM timing rests on the kit's Liberty, so figures near the
+database. The RTL, the flow's stages and the constraints have not changed
+since. The hand-off views' recipe has (d503337): the views now carry an
+SPEF for each corner and timing models built as sign-off times the chip,
+and OpenROAD reading them gives sign-off's slacks in every mode and corner
+(`runs/release_1_0.rst`). The bench has two more checks since (3083327).
+With them, sign-off's gate-level runs alone (`signoff run --only gatesim`
+at 637f368) passed 18 of 18 on the synthesised and final netlists of
+2bc32d7. SRAM timing rests on the kit's Liberty, so figures near the
 macros are estimates of that kind.
 
 ## Targets and results
