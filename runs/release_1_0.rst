@@ -21,7 +21,13 @@ floorplan, placement   Dec 26 20:38        6         6 min
 clock tree             Dec 26 20:41        6         3 min
 global route           Dec 26 21:11        6         30 min
 detailed route, fill   Dec 27 00:26        12        50 min (second start)
+ECO first round        Dec 27 02:47        12        1 h 35 min
+ECO second round       Dec 27 04:19        12        1 h 31 min
+ECO antenna stage      Dec 27 05:47        12        1 h 28 min
 =====================  ==================  ========  =========================
+
+The ECO stages shared the machine with sign-off's gate-level check (three
+cores) and the view trials below.
 
 The first detailed route ran with six threads and its violation counts
 left those of the flow of 2bc32d7 from the first iterations on. It was
@@ -41,11 +47,13 @@ database            2bc32d7       release run
 5_1_grt.odb         c029346a6b08  58ac3f30823d
 5_2_route.odb       fae3b962aa0f  fae3b962aa0f
 5_3_fillcell.odb    fae3b962aa0f  fae3b962aa0f
+5_4_eco.odb         a79f46cc0b66  a79f46cc0b66
+5_5_eco_hold.odb    86166dbacb82  86166dbacb82
+5_6_eco_antenna.odb e180cc9b2061  e180cc9b2061
 ==================  ============  ============
 
 The global route's database differs again, as it did in the clean
-rebuild, while the detailed route that reads it does not. The ECO stages
-ran at twelve threads after this.
+rebuild, while the detailed route that reads it does not.
 
 Hand-off views, read as an integrator would
 -------------------------------------------
@@ -203,7 +211,7 @@ chain hops kept within one clock leaf, would raise them.
 Not run yet
 -----------
 
-At this commit the ECO stages, the finish, the GDS and fill, the hand-off
-views, the sign-off run, the project's own checks, the comparison of the
+At this commit the post stage of the ECO, the finish, the GDS and fill,
+the hand-off views, the sign-off run, the project's own checks, the comparison of the
 filled layout with the refill's, and the view checks on the release's own
 views are still to come.
