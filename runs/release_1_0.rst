@@ -37,20 +37,20 @@ result depends on its thread count, so the thread count is part of the
 release's inputs. From then on the databases are equal to 2bc32d7's byte
 for byte (first 12 hex digits of the SHA-1):
 
-==================  ============  ============
-database            2bc32d7       release run
-==================  ============  ============
-1_2_yosys.v         ea8df122705b  ea8df122705b
-2_floorplan.odb     d01535a2eebc  d01535a2eebc
-3_place.odb         b2060d7c1c75  b2060d7c1c75
-4_cts.odb           b45c54ba39f1  b45c54ba39f1
-5_1_grt.odb         c029346a6b08  58ac3f30823d
-5_2_route.odb       fae3b962aa0f  fae3b962aa0f
-5_3_fillcell.odb    fae3b962aa0f  fae3b962aa0f
-5_4_eco.odb         a79f46cc0b66  a79f46cc0b66
-5_5_eco_hold.odb    86166dbacb82  86166dbacb82
-5_6_eco_antenna.odb e180cc9b2061  e180cc9b2061
-==================  ============  ============
+====================  ============  ============
+database              2bc32d7       release run
+====================  ============  ============
+1_2_yosys.v           ea8df122705b  ea8df122705b
+2_floorplan.odb       d01535a2eebc  d01535a2eebc
+3_place.odb           b2060d7c1c75  b2060d7c1c75
+4_cts.odb             b45c54ba39f1  b45c54ba39f1
+5_1_grt.odb           c029346a6b08  58ac3f30823d
+5_2_route.odb         fae3b962aa0f  fae3b962aa0f
+5_3_fillcell.odb      fae3b962aa0f  fae3b962aa0f
+5_4_eco.odb           a79f46cc0b66  a79f46cc0b66
+5_5_eco_hold.odb      86166dbacb82  86166dbacb82
+5_6_eco_antenna.odb   e180cc9b2061  e180cc9b2061
+====================  ============  ============
 
 The global route's database differs again, as it did in the clean
 rebuild, while the detailed route that reads it does not.
@@ -117,10 +117,11 @@ gave::
             fail setup/func/slow_1p08V_125C: -0.079813 ns (at least 0), u_core/u_lane[3]/u_halfband1/sum[15]$_DFFE_PN0P_/Q to u_core/u_lane[3]/u_halfband1/sum[33]$_DFFE_PN0P_/D; 3 of 27590 endpoints miss, by 0.181 ns in all
             fail setup/bist/slow_1p08V_125C: -0.079813 ns (at least 0), ...
     figures: period_ns=8.398 setup_slack_ns=-0.079813 hold_slack_ns=0.046212
- The two revisions differ in the tables of the buffers, the
-flops and several AND-OR cells, and on the recovery path of
-``u_lane[1]/u_halfband2`` each single-fanout ``sg13g2_buf_1`` is 7 to 16 ps
-slower. The NCO and half-band paths carry strings of such buffers. Sign-off
+
+The two revisions differ in the tables of the buffers, the flops and
+several AND-OR cells, and on the recovery path of ``u_lane[1]/u_halfband2``
+each single-fanout ``sg13g2_buf_1`` is 7 to 16 ps slower. The NCO and sync
+search paths carry strings of such buffers (see the worst paths below). Sign-off
 reads revision 0.1.3, so this is not a sign-off miss, and it stays open
 for the next release, whose flow would read the kit's Liberty and repair
 those paths again.
