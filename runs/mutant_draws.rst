@@ -55,14 +55,14 @@ gives each one's test or its steps.
 Two now have a test, each tried on the bench built from the release run's
 ``mutated.v``:
 
-===================  =============  ===========================================================  ==========
-mutant               run            with the mutant                                              without
-===================  =============  ===========================================================  ==========
-7, estimates collar  retune_cancel  ``BENCH FAIL retune cancel: register 0x06 reads 0x0000,        BENCH PASS
-enable never reset                  expected 0x000c``
-108, held_im loaded  workload       ``BENCH FAIL LANE_CTRL write to lane 3 in the FFT of a marker  BENCH PASS
-in every cycle                      symbol: SYMBOL_CYCLES reads 0, expected 2698``
-===================  =============  ===========================================================  ==========
+======================================  =============  ===============================================================  ==========
+mutant                                  run            with the mutant                                                  without
+======================================  =============  ===============================================================  ==========
+7, estimates collar enable never reset  retune_cancel  ``BENCH FAIL retune cancel: register 0x06 reads 0x0000,          BENCH PASS
+                                                       expected 0x000c``
+108, held_im loaded in every cycle      workload       ``BENCH FAIL LANE_CTRL write to lane 3 in the FFT of a marker    BENCH PASS
+                                                       symbol: SYMBOL_CYCLES reads 0, expected 2698``
+======================================  =============  ===============================================================  ==========
 
 ``retune_cancel`` now starts BIST and cuts it by rst_n 6,000 cycles later.
 The collars run on the sequencer's gated clock, which stops with the reset,

@@ -78,12 +78,12 @@ density rules. The second version's row is the ECO stage's own timing
 after extraction, which read hold 0.05 ns better than sign-off on the
 whole run's worst path. The rebuild's row is sign-off's slack check
 alone on the first ECO round's database, finished by hand; the second
-round's row (marked *) is its own timing before routing, which stopped
+round's row (marked with an asterisk) is its own timing before routing, which stopped
 (``eco_hold.rst``). The rerouted second round's row is its own timing
 after extraction, and the whole run after it is sign-off's, as for
 98b422b (``eco_reroute.rst``). The adder map row is the clock tree stage's own
 repair log for the synthesis of 665e3cb, setup at the slow corner and hold
-at the fast one (``synthesis_size.rst``). The 0.1 ns round's row (marked *)
+at the fast one (``synthesis_size.rst``). The 0.1 ns round's row (marked with an asterisk)
 is its own timing before routing; its route ended clean, but the run
 stopped before writing the database. The new adder map's routed row is the
 ECO stage's extraction before its repairs, its first and second rounds'
