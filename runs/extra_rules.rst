@@ -32,14 +32,14 @@ as metal. On the same kit fill, Metal2 loses 4 one-micron squares and gains
 3 channel pieces, Metal3 loses 2 squares and 1 piece, and Metal4 and
 Metal5 keep the same counts:
 
-=======  ==========================================  ==========================================
-layer    before (2bc32d7)                            after (42b374b)
-=======  ==========================================  ==========================================
-Metal2   80, 52,993, 206,192 squares; 27,753 pieces  80, 52,993, 206,188 squares; 27,756 pieces
-Metal3   839, 60,410, 266,641 squares; 74,853 pieces 839, 60,410, 266,639 squares; 74,854 pieces
-Metal4   1,801, 80,761, 286,373; 102,283 pieces      the same
-Metal5   1,252, 63,002, 271,023; 115,298 pieces      the same
-=======  ==========================================  ==========================================
+=======  ===========================================  ==========================================
+layer    before (2bc32d7)                             after (42b374b)
+=======  ===========================================  ==========================================
+Metal2   80, 52,993, 206,192 squares; 27,753 pieces   80, 52,993, 206,188 squares; 27,756 pieces
+Metal3   839, 60,410, 266,641 squares; 74,853 pieces  839, 60,410, 266,639 squares; 74,854 pieces
+Metal4   1,801, 80,761, 286,373; 102,283 pieces       the same
+Metal5   1,252, 63,002, 271,023; 115,298 pieces       the same
+=======  ===========================================  ==========================================
 
 Squares are of 4.0, 2.0 and 1.0 um. The refilled GDS was merged by the
 make rule's command in a copy of the build folder of 2bc32d7 (the database

@@ -61,9 +61,7 @@ electrical: ``17 pins over; worst u_core/u_lane[3]/u_halfband1/_1809_/A1 2.886 n
     Repair after global routing now keeps 20% of slew and capacitance in
     hand.
 
-clocks: clock-pin slew 243 ps at the typical corner on four lane-3 flops
-(limit 150), and 64 registers on scan port paths 1.25 ns from the mean (limit
-1.2 ns)
+clocks: clock-pin slew 243 ps at the typical corner on four lane-3 flops (limit 150), and 64 registers on scan port paths 1.25 ns from the mean (limit 1.2 ns)
     Both on the 100 um tree; judged again on the 300 um tree.
 
 Passed in this run: structure, antenna, placement, grid, macros, corners,

@@ -6,15 +6,15 @@ integrated, before the lane change of commit 6482dc8) gave 57,910 cells and 13,1
 plan's 32,000 and 8,000. One lane alone was 6,644 cells with 2,115 flops, so
 the four lanes were almost half of the chip.
 
-==============  ============  =====  ======================================
-lane module     generic cells flops  cause
-==============  ============  =====  ======================================
-mixer           2,237                17 x 16 multiplier used twice a sample
-cic             1,469         640    39-bit integrator and 24-bit comb rings
-nco             1,127                CORDIC for sine and cosine
-halfband 23     1,025         ~620   delay line
-halfband 11     653           ~300   delay line
-==============  ============  =====  ======================================
+==============  =============  =====  ======================================
+lane module     generic cells  flops  cause
+==============  =============  =====  ======================================
+mixer           2,237                 17 x 16 multiplier used twice a sample
+cic             1,469          640    39-bit integrator and 24-bit comb rings
+nco             1,127                 CORDIC for sine and cosine
+halfband 23     1,025          ~620   delay line
+halfband 11     653            ~300   delay line
+==============  =============  =====  ======================================
 
 The mixer's multiplier was removed by letting the CORDIC rotate the sample
 itself (the vector (16 x, 0) rotated by minus the phase gives I and Q
