@@ -24,6 +24,8 @@ detailed route, fill   Dec 27 00:26        12        50 min (second start)
 ECO first round        Dec 27 02:47        12        1 h 35 min
 ECO second round       Dec 27 04:19        12        1 h 31 min
 ECO antenna stage      Dec 27 05:47        12        1 h 28 min
+ECO post stage         Dec 27 06:21        12        34 min
+finish                 Dec 27 06:23        12        2 min to the database
 =====================  ==================  ========  =========================
 
 The ECO stages shared the machine with sign-off's gate-level check (three
@@ -50,10 +52,13 @@ database              2bc32d7       release run
 5_4_eco.odb           a79f46cc0b66  a79f46cc0b66
 5_5_eco_hold.odb      86166dbacb82  86166dbacb82
 5_6_eco_antenna.odb   e180cc9b2061  e180cc9b2061
+6_final.odb           31d7f73078b1  31d7f73078b1
+6_final.v             a3e65f8555b2  a3e65f8555b2
 ====================  ============  ============
 
 The global route's database differs again, as it did in the clean
-rebuild, while the detailed route that reads it does not.
+rebuild, while the detailed route that reads it does not. The final
+database and netlist are those of 2bc32d7 and of the clean rebuild.
 
 Hand-off views, read as an integrator would
 -------------------------------------------
@@ -212,7 +217,7 @@ chain hops kept within one clock leaf, would raise them.
 Not run yet
 -----------
 
-At this commit the post stage of the ECO, the finish, the GDS and fill,
-the hand-off views, the sign-off run, the project's own checks, the comparison of the
+At this commit the finish's reports, the GDS and fill, the hand-off
+views, the sign-off run, the project's own checks, the comparison of the
 filled layout with the refill's, and the view checks on the release's own
 views are still to come.

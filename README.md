@@ -19,8 +19,10 @@ in light purple, the pad ring in grey and the keep-out outlined in red.
 ## Status
 
 Release 1.0 is not made yet. Its release run (`make signoff
-SIGNOFF_ARGS="--release --record"` from an empty build folder) is under
-way, and doc/release_notes.rst is a draft until it ends.
+SIGNOFF_ARGS="--release --record"` from an empty build folder) has made
+the final database, equal byte for byte to that of 2bc32d7, and its GDS,
+hand-off views and sign-off are still to run (`runs/release_1_0.rst`).
+doc/release_notes.rst is a draft until it ends.
 
 The figures below come from the clean rebuild that ended at 0349745
 (`runs/extra_rules.rst`). It ran `make signoff` from an empty build folder,
