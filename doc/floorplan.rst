@@ -300,6 +300,10 @@ crossings                    set_max_delay of one core period with
                              -ignore_clock_latency, and no hold check, both
                              ways between core_clk and each of adc_dclk and
                              spi_sck
+spi read path                set_max_delay 2 ns into ``u_request_sync`` and
+                             2 ns from ``bus_rdata`` to spi_sck, so that
+                             2 + 4 x 8.398 + 2 = 37.6 ns fits the 40 ns
+                             minimum high time of spi_sck
 rst_n, scan_in (func, bist)  set_max_delay of one core period, no hold check
 scan                         test_mode = 1, every other port 12 ns max and
                              2 ns min against core_clk (outputs -2 ns min),

@@ -70,7 +70,8 @@ constraints assume the following board conditions, which the board must meet.
   take about 4.2 ns into 10 pF at the slow corner.
 * clk runs at 119.07 MHz. adc_dclk is nominally clk / 32 (3.7209375 MHz)
   from its own crystal, within 300 ppm, and may stop (for example in
-  standby). spi_sck runs at 10 MHz at most.
+  standby). spi_sck runs at 10 MHz at most, and its high phase after the
+  eighth rising edge of a read lasts at least 40 ns.
 * alert, irq, tuner_gain, standby, bist_done and bist_fail are levels. They
   are held to 20 ns from their launching flops, and the board should read
   them as levels, not as clocked signals.

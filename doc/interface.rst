@@ -78,8 +78,10 @@ register value that the chip shifts out on MISO.
 * For a read, the chip drives the value's bit 15 on MISO from the falling
   edge after the eighth rising edge, and each later bit from the following
   falling edges. The value is taken from the register 2 to 3 core cycles
-  after the eighth rising edge (one more if the synchroniser resolves late),
-  at least 16 ns before the falling edge that puts bit 15 out.
+  after the eighth rising edge (one more if the synchroniser resolves late).
+  spi_sck must stay high for at least 40 ns after the eighth rising edge of
+  a read, so that bit 15 reaches the MISO flop before the falling edge that
+  puts it out.
 * A write takes effect within six core cycles of the 24th rising edge (2.2
   cycles measured).
 * spi_cs_n must be high for at least 400 ns between transactions. A
@@ -87,6 +89,7 @@ register value that the chip shifts out on MISO.
   effect, and a read has no side effect.
 * MISO is low whenever no read value is being shifted, and zeros follow bit
   0 of a read value.
+* Clocks after the 24th are ignored, and a read shifts out zeros on them.
 
 Registers
 ---------
@@ -128,7 +131,9 @@ addr  name             type  reset       fields
                                          estimates, deinterleaver, survivors
                                          ([8:0] at L = 4)
 0x0A  BIST_CYCLES      RO    0x0000      cycles from start to done of the
-                                         last BIST (10,264 at L = 4)
+                                         last BIST (10,264 at L = 4); counts
+                                         up during a run, then holds its
+                                         length
 0x0B  AGC_STATUS       RO    0x0008      [3:0] tuner gain in use
 ====  ===============  ====  ==========  ====================================
 
@@ -231,7 +236,8 @@ core-side request.
      - the block is abandoned, no frame is reported, and a block_ready during
        the soft reset is lost
    * - bist_start while BIST runs
-     - ignored
+     - ignored while BIST is running (STATUS bit 2); from the first cycle
+       with done high a start begins a new run
    * - SPI access during BIST
      - served as usual. A station register takes the written value at once,
        and the lane's restart is issued in the first cycle after BIST

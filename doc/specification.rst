@@ -170,7 +170,8 @@ steps down by one (not below 0). A window with none adds to a run of quiet
 windows, and the 64th quiet window in a row steps the gain up by one (not
 above 15) and starts a new run. A window with one to three over-range words
 leaves the gain and ends the run. In manual mode ``tuner_gain`` follows the
-host's value, and the window and run counts restart from zero, so automatic
+host's value, and the window and run counts are held at zero, so the first
+automatic window starts with the write that ends manual mode and automatic
 control resumes from the host's gain.
 
 The gain is 8 while the core reset is asserted and leaves reset at 8. The
@@ -716,8 +717,9 @@ counts one more good frame (modulo 256). A bad frame changes nothing, and
 neither does a good frame in the cycle of its station's ``lane_restart``,
 because it was decoded from samples taken before the host's write. When a
 station's alert flag goes from 0 to 1, its IRQ_STATUS bit is set, and the end
-of a BIST run sets IRQ_STATUS bit 8. ``irq`` is registered and follows
-IRQ_STATUS and IRQ_MASK one cycle later. ``alert[i]`` is the flag of station
+of a BIST run sets IRQ_STATUS bit 8. The bit is set in the cycle the flag
+changes, so irq rises one cycle after the alert pin. ``irq`` is registered
+and follows IRQ_STATUS and IRQ_MASK one cycle later. ``alert[i]`` is the flag of station
 i for i = 0 to 3, and 0 for a station that does not exist. The soft reset
 does not reach this unit.
 
@@ -858,16 +860,20 @@ figure                                  value
 read value registered after the eighth  2 to 3 core cycles (measured over 40
 rising edge                             phases), one more if the first stage
                                         resolves late
-bus_rdata stable before the falling     at least 16 ns (50 ns less 4 cycles)
-edge that takes bit 15
+bit 15 at the MISO flop after the        at most 37.6 ns (2 ns request leg,
+eighth rising edge                      4 cycles, 2 ns read leg), against
+                                        a minimum high time of 40 ns
 write effect after the 24th edge        2.2 core cycles measured, 6 allowed
 ======================================  =====================================
 
 The crossings are the request flag into ``u_request_sync`` (a synchroniser),
 the command and data into ``regs`` (qualified by ``bus_req``) and
 ``u_regs.bus_rdata`` into ``spi_miso`` and ``read_shift``. The last is a held
-value, taken at a fixed edge at least 16 ns after it settles, and bounded by a
-maximum delay of one core period.
+value, taken at the falling edge after the eighth rising edge. The request
+leg and the read leg are each bounded to 2 ns, and the rest of the
+crossings to one core period. The 2.4 ns left of the 40 ns high time cover
+the clock latency differences between the request flop and the MISO flop
+on spi_sck and between the synchroniser and ``bus_rdata`` on core_clk.
 
 Resets
 ------
@@ -1003,7 +1009,8 @@ cycle (after the start)    event at the sequencer's outputs
 
 BIST_CYCLES counts from the cycle in which the start pulse reaches the
 sequencer to done, which is 10,264 cycles at ``NUM_LANES`` = 4, under the
-required 12,000. A start while BIST runs is ignored. done and fail clear when
+required 12,000. A start is ignored while BIST is running (STATUS bit 2),
+and from the first cycle with done high a start begins a new run. done and fail clear when
 a run starts. The fail map has ``NUM_LANES`` + 5 bits, the rings first, then
 fft banks 0 and 1, estimates, deinterleaver and survivors. The sequencer and
 the collars run on a clock gate that is open from the start pulse until the

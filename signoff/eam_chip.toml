@@ -78,7 +78,7 @@ reason = "the FIFO pointers and the lost-sample count cross as Gray codes; synth
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_spi_target.request"]
-reason = "the SPI request is a toggle flag that changes once a transfer"
+reason = "the SPI request is a toggle flag that changes once a transfer; its path into the synchroniser is held to 2 ns, the first leg of the read path below"
 
 [[crossing]]
 scheme = "qualified"
@@ -93,7 +93,7 @@ reason = "command and write data stand still from the request's toggle to the ne
 [[crossing]]
 scheme = "other"
 from = ["u_core.u_regs.bus_rdata"]
-reason = "the read value is registered within four core cycles (34 ns) of the eighth rising SCK edge and loaded into the shift register on the falling edge 50 ns after it; set_max_delay bounds the path to one core period"
+reason = "after the eighth rising SCK edge of a read the request reaches the synchroniser within 2 ns, bus_rdata is registered at most four core cycles (33.6 ns) later and reaches the MISO flop and the shift register within 2 ns; the sum of 37.6 ns leaves 2.4 ns of the 40 ns minimum SCK high time for the clock latency differences"
 
 [[crossing]]
 scheme = "other"

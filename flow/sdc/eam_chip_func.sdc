@@ -60,6 +60,17 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to
 set_false_path -hold -from [get_clocks spi_sck] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_sck]
 
+# spi read path
+# After the eighth rising edge of a read, the request flag reaches the
+# synchroniser, bus_rdata is registered at most four core cycles later, and
+# bit 15 must reach the MISO flop before the falling edge. Both legs are
+# held to 2 ns so that 2 + 4 x 8.398 + 2 = 37.6 ns, within the 40 ns
+# minimum spi_sck high time with 2.4 ns left for the clock latency
+# differences.
+set spi_leg 2.0
+set_max_delay $spi_leg -ignore_clock_latency -from [get_clocks spi_sck] -to [get_pins u_core/u_spi_target/u_request_sync/stage1*/D]
+set_max_delay $spi_leg -ignore_clock_latency -from [get_pins u_core/u_regs/bus_rdata*/CLK] -to [get_clocks spi_sck]
+
 # core_clk: quasi-static outputs
 # The board reads these as levels, so they are bounded from their registers
 # instead of being timed against a board clock.

@@ -47,7 +47,7 @@ macros are estimates of that kind.
 | SYMBOL_CYCLES, one symbol through the shared path | under 8,000 | 2,698 | bench `test=workload` |
 | ADC samples lost at full rate | 0 | 0 | bench `test=workload` |
 | BIST of all nine macros | under 12,000 cycles, pass | 10,264 cycles, pass on the RTL, the synthesised and the final netlist | bench `test=bist`, signoff gatesim |
-| cold start to first good frame | within 10 symbol periods | 124,991 to 177,204 ADC samples of 216,000 | bench `test=workload` |
+| cold start to first good frame, from the lane's start (its FREQ_LO or LANE_CTRL write, or the end of a hold) | within 10 symbol periods | 124,991 to 177,204 ADC samples of 216,000 | bench `test=workload` |
 | starting utilisation | 53% | 52.99% | floorplan check |
 | die area, fixed at RTL freeze | at most 8,323,225 um2 | 8,323,225 um2 (2,885 um square) | signoff goals (run at 9574d49) |
 | scan chain lengths | within 10% | 3,296 to 3,297 flops | `make check-scan-shift` |
