@@ -70,6 +70,11 @@ Amplitudes are given in units of A, the 16-QAM level unit.
 * The two block markers carry +2A in the first symbol of every interleaver
   block and nothing in the other three.
 
+The testbench holds the design to stations with their carrier at 629 to
+1,100 LSB at the ADC and A at 1.05% to 1.45% of the carrier's amplitude, in
+white noise of 2 to 5 LSB rms, and to two of them decoded with 600 LSB rms
+of noise added.
+
 Each 16-QAM point carries four coded bits c0 to c3. c0 and c2 are the signs of
 I and Q (1 for positive), and c1 and c3 select the inner level (1 for
 magnitude 1, 0 for magnitude 3). Both axes are therefore Gray coded.
