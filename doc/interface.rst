@@ -112,8 +112,9 @@ addr  name             type  reset       fields
                                          bist running; [3] soft reset active;
                                          [4] datapath held (standby, BIST or
                                          soft reset)
-0x04  IRQ_STATUS       W1C   0x0000      [L-1:0] alert rose on station i;
-                                         [8] BIST finished
+0x04  IRQ_STATUS       W1C   0x0000      [L-1:0] alert rose on station i,
+                                         or came with its first good frame
+                                         after a restart; [8] BIST finished
 0x05  IRQ_MASK         RW    0x0000      [5:0], [8] as IRQ_STATUS, 1 enables;
                                          bits of absent stations are stored
                                          and have no effect
@@ -195,7 +196,9 @@ SIS_INFO keep the old station's last values until the new station's first
 good frame, and an IRQ_STATUS bit that was set before the write stays set
 until the host clears it. A host that retunes a station therefore writes
 FREQ_HI and FREQ_LO (or LANE_CTRL) and then clears the station's IRQ_STATUS
-bit. From then on only the new station can set that bit and raise irq.
+bit. From then on only the new station can set that bit and raise irq. Its
+first good frame sets the bit when it carries an alert, even if ALERT
+already reads 1 from the old station.
 
 Where requests meet
 -------------------

@@ -716,10 +716,12 @@ counts one more good frame (modulo 256). A bad frame changes nothing, and
 neither does a good frame in the cycle of its station's ``lane_restart``,
 because it was decoded from samples taken before the host's write. When a
 station's alert flag goes from 0 to 1, its IRQ_STATUS bit is set, and the end
-of a BIST run sets IRQ_STATUS bit 8. ``irq`` is registered and follows
-IRQ_STATUS and IRQ_MASK one cycle later. ``alert[i]`` is the flag of station
-i for i = 0 to 3, and 0 for a station that does not exist. The soft reset
-does not reach this unit.
+of a BIST run sets IRQ_STATUS bit 8. The flag keeps the old station's value
+across a restart of the lane (FREQ_LO or LANE_CTRL write), so the first good
+frame after the restart also sets the bit when it carries an alert. ``irq``
+is registered and follows IRQ_STATUS and IRQ_MASK one cycle later.
+``alert[i]`` is the flag of station i for i = 0 to 3, and 0 for a station
+that does not exist. The soft reset does not reach this unit.
 
 Throughput
 ----------

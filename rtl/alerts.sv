@@ -1,10 +1,12 @@
 // Per-station alert flags, SIS fields, interrupt status and the irq pin.
 // A good frame sets its station's flag, identifier, category and frame count,
-// and a flag that rises sets the station's sticky status bit. Status bit 8 is
-// set by the end of a BIST run. irq is high while any unmasked status bit is
-// set. In a cycle where the host clears a status bit that is also being set,
-// the bit stays set. A frame that ends in the cycle of its station's restart
-// was decoded from samples taken before the host's write, so it is dropped.
+// and a flag that rises sets the station's sticky status bit, as does the
+// first good frame after a restart of the lane when it carries an alert.
+// Status bit 8 is set by the end of a BIST run. irq is high while any
+// unmasked status bit is set. In a cycle where the host clears a status bit
+// that is also being set, the bit stays set. A frame that ends in the cycle of
+// its station's restart was decoded from samples taken before the host's
+// write, so it is dropped.
 module alerts #(
     parameter int NUM_LANES = 4
 ) (
@@ -34,6 +36,7 @@ module alerts #(
 );
 
   logic [NUM_LANES-1:0] update;
+  logic [NUM_LANES-1:0] restarted;
   logic [8:0]           status_set;
   logic [8:0]           status_next;
 
@@ -43,7 +46,7 @@ module alerts #(
     status_set[8] = bist_finished;
     for (int station = 0; station < NUM_LANES; station++) begin
       update[station] = frame_valid && frame_good && frame_station == 3'(station) && !lane_restart[station];
-      if (update[station] && frame_alert && !alert_flags[station]) begin
+      if (update[station] && frame_alert && (!alert_flags[station] || restarted[station])) begin
         status_set[station] = 1'b1;
       end
     end
@@ -65,6 +68,7 @@ module alerts #(
   for (genvar station = 0; station < NUM_LANES; station++) begin : g_station
     logic        flag;
     logic        good;
+    logic        fresh;
     logic [7:0]  good_frames;
     logic [15:0] identifier;
     logic [6:0]  category;
@@ -73,6 +77,7 @@ module alerts #(
       if (!rst_n) begin
         flag        <= 1'b0;
         good        <= 1'b0;
+        fresh       <= 1'b0;
         good_frames <= '0;
         identifier  <= '0;
         category    <= '0;
@@ -90,11 +95,20 @@ module alerts #(
         end else if (update[station]) begin
           good <= 1'b1;
         end
+
+        // The flag keeps the old station's value across a restart, so the
+        // new station's first good frame counts as a rise.
+        if (lane_restart[station]) begin
+          fresh <= 1'b1;
+        end else if (update[station]) begin
+          fresh <= 1'b0;
+        end
       end
     end
 
     assign alert_flags[station]       = flag;
     assign lane_good[station]         = good;
+    assign restarted[station]         = fresh;
     assign sis_id[16*station +: 16]   = identifier;
     assign sis_info[16*station +: 16] = {good_frames, category, flag};
   end
