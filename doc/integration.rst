@@ -66,8 +66,9 @@ The board timing at the pins is in the interface document. The sign-off
 constraints assume the following board conditions, which the board must meet.
 
 * Inputs arrive with a transition of 2 ns or less.
-* Outputs drive at most 10 pF. They are ``sg13g2_IOPadOut16mA`` pads, which
-  take about 4.2 ns into 10 pF at the slow corner.
+* Outputs drive at most 10 pF. They are ``sg13g2_IOPadOut16mA`` pads, and
+  spi_miso an ``sg13g2_IOPadTriOut16mA``, which take about 4.2 ns into 10 pF
+  at the slow corner.
 * clk runs at 119.07 MHz. adc_dclk is nominally clk / 32 (3.7209375 MHz)
   from its own crystal, within 300 ppm, and may stop (for example in
   standby). spi_sck runs at 10 MHz at most.
@@ -75,7 +76,9 @@ constraints assume the following board conditions, which the board must meet.
   are held to 20 ns from their launching flops, and the board should read
   them as levels, not as clocked signals.
 * spi_miso changes on the falling edge of spi_sck, so the host samples it on
-  the next rising edge.
+  the next rising edge. It is driven only while spi_cs_n is low and rst_n is
+  high (and always in test mode), so other SPI targets may share it. A pull
+  resistor on the board holds the line while no target drives it.
 
 Reset and test_mode
 -------------------
@@ -85,7 +88,8 @@ that every reset synchroniser clears. The ADC domain leaves reset only after
 two adc_dclk edges, so a board that starts the ADC clock late delays only the
 sample stream. Hold rst_n low at power-up until the supplies and clk are
 stable. While rst_n is low every output is low except tuner_gain, which is 8,
-and the first SPI access may follow at once after rst_n rises.
+and spi_miso, which is undriven. The first SPI access may follow at once after
+rst_n rises.
 
 test_mode must be tied low on the board through a pull-down, and may change
 only while rst_n is low, because it switches clock muxes between unrelated

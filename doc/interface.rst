@@ -3,8 +3,9 @@ Nowcast-EAM interface
 
 The chip is packaged in a QFN-64 with 44 signal pads and 20 supply pads. Core
 logic runs at 1.2 V and the pads at 3.3 V. Every output is an
-``sg13g2_IOPadOut16mA`` pad sized for a board load of up to 10 pF, and every
-input an ``sg13g2_IOPadIn``.
+``sg13g2_IOPadOut16mA`` pad sized for a board load of up to 10 pF, except
+spi_miso, whose ``sg13g2_IOPadTriOut16mA`` pad has the same drive and can be
+undriven. Every input is an ``sg13g2_IOPadIn``.
 
 Pins
 ----
@@ -30,7 +31,8 @@ clk                in   east 3        core clock, 119.07 MHz
 spi_sck            in   east 4        SPI clock, up to 10 MHz
 spi_cs_n           in   east 5        SPI chip select, active low
 spi_mosi           in   east 6        SPI data in
-spi_miso           out  east 7        SPI data out
+spi_miso           out  east 7        SPI data out, undriven while spi_cs_n
+                                      is high
 irq                out  east 8        interrupt, active high, quasi-static
 alert[3:0]         out  east 9 to 12  alert flag of stations 0 to 3, bit 3 at
                                       place 9, quasi-static
@@ -46,7 +48,7 @@ scan_out[3:0]      out  south 10 to   scan chain outputs, bit 3 at place 10,
 
 The other places hold the supply pads, listed with the package in the
 integration notes. While rst_n is low every output is low except tuner_gain,
-which is 8, the AGC's starting gain.
+which is 8, the AGC's starting gain, and spi_miso, which is undriven.
 
 Board timing
 ~~~~~~~~~~~~
@@ -85,8 +87,12 @@ register value that the chip shifts out on MISO.
 * spi_cs_n must be high for at least 400 ns between transactions. A
   transaction cut short by spi_cs_n rising before the 24th edge has no
   effect, and a read has no side effect.
-* MISO is low whenever no read value is being shifted, and zeros follow bit
-  0 of a read value.
+* While spi_cs_n is high the chip ignores spi_sck and spi_mosi and leaves
+  spi_miso undriven, so other targets may share the bus. MISO is driven from
+  the falling edge of spi_cs_n to its rising edge, and is undriven while
+  rst_n is low.
+* While spi_cs_n is low, MISO is low whenever no read value is being
+  shifted, and zeros follow bit 0 of a read value.
 
 Registers
 ---------

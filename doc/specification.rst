@@ -839,8 +839,9 @@ command byte and the write data in, and toggles a request flag on the eighth
 rising edge of a read or the 24th of a write. spi_cs_n high clears the count,
 the read shift register and MISO, but not the command, data or request flag,
 so the core can take a write whose spi_cs_n rises right after the last edge.
-A transaction cut short before the 24th edge makes no write, and a read has
-no side effect.
+The command and data also hold while spi_cs_n is high, when spi_sck may clock
+another target on the bus. A transaction cut short before the 24th edge makes
+no write, and a read has no side effect.
 
 The core side passes the flag through a ``sync_cell`` and a third flop and
 makes ``bus_req`` from their difference. ``bus_write``, ``bus_addr`` and
@@ -870,6 +871,13 @@ the command and data into ``regs`` (qualified by ``bus_req``) and
 ``u_regs.bus_rdata`` into ``spi_miso`` and ``read_shift``. The last is a held
 value, taken at a fixed edge at least 16 ns after it settles, and bounded by a
 maximum delay of one core period.
+
+The MISO pad is three-state, and its enable (``spi_miso_enable``) is high
+while spi_cs_n is low and the core reset is released, and always in test
+mode, where the tester strobes MISO. The enable has no register, so the pad
+is driven from the fall of spi_cs_n to its rise, and the spi_cs_n pad, the
+core reset and the test_mode pad reach the pad's ``c2p_en`` through logic
+alone.
 
 Resets
 ------
@@ -907,7 +915,7 @@ spi_cs_n high.
 
 The rst_n minimum covers three adc_dclk periods (806 ns) and the two-stage
 synchronisers. While rst_n is low every output pin is low except
-``tuner_gain``, which shows the AGC's reset value of 8, and MISO is low.
+``tuner_gain``, which shows the AGC's reset value of 8, and MISO is undriven.
 
 ``regs`` drives ``soft_rst``, one flop that is high during a soft reset,
 standby or ``bist_hold``. A soft reset holds it for exactly 16 cycles. While
@@ -1033,8 +1041,9 @@ Pads
 
 Every pad is an instance named ``u_pad_SIDE_NN_SIGNAL``, numbered along its
 side from the north end (west and east sides) or the west end (north and
-south sides), and kept by attribute. Outputs are ``sg13g2_IOPadOut16mA`` and
-inputs ``sg13g2_IOPadIn``. The supply pads take the places that no signal
+south sides), and kept by attribute. Outputs are ``sg13g2_IOPadOut16mA``,
+except spi_miso's ``sg13g2_IOPadTriOut16mA`` (same size and drive, with an
+enable), and inputs are ``sg13g2_IOPadIn``. The supply pads take the places that no signal
 needs, and the south end of the east side and the east end of the south side,
 which face the keep-out, hold three supply pads each.
 

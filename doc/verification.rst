@@ -726,8 +726,11 @@ cores, the IO pads and the standard cells. The script passes when the
 simulation prints ``XCHECK PASS``.
 
 The check starts with every flop and memory unknown. It holds rst_n low for
-1 us, releases it and, from 100 ns later, checks on every rising edge of
-core_clk that no output pin is X or Z. Meanwhile it reads CHIP_ID (0xEA01)
+1 us, with spi_cs_n low for 500 ns of it, and checks that spi_miso is
+undriven (Z) on every rising edge of core_clk in reset. It then releases
+rst_n and, from 100 ns later, checks on every rising edge that no other
+output pin is X or Z, and that spi_miso is Z while spi_cs_n is high and 0 or
+1 while it is low. Meanwhile it reads CHIP_ID (0xEA01)
 and every other address from 0x01 to 0x7F over SPI at 10 MHz and checks that
 no read value has an unknown bit. Then it enables lane 0, starts BIST and runs
 for another 20 us with random ADC data. The pass line gives the count of

@@ -17,6 +17,7 @@ module eam_core #(
     input  logic        spi_cs_n,
     input  logic        spi_mosi,
     output logic        spi_miso,
+    output logic        spi_miso_enable,
 
     output logic        irq,
     output logic [3:0]  alert,
@@ -658,17 +659,19 @@ module eam_core #(
 
   // host interface
   spi_target u_spi_target (
-      .clk       (clk),
-      .rst_n     (core_rst_n),
-      .spi_clk   (spi_clk),
-      .spi_cs_n  (spi_cs_n),
-      .spi_mosi  (spi_mosi),
-      .spi_miso  (spi_miso),
-      .bus_req   (bus_req),
-      .bus_write (bus_write),
-      .bus_addr  (bus_addr),
-      .bus_wdata (bus_wdata),
-      .bus_rdata (bus_rdata)
+      .clk             (clk),
+      .rst_n           (core_rst_n),
+      .test_mode       (test_mode),
+      .spi_clk         (spi_clk),
+      .spi_cs_n        (spi_cs_n),
+      .spi_mosi        (spi_mosi),
+      .spi_miso        (spi_miso),
+      .spi_miso_enable (spi_miso_enable),
+      .bus_req         (bus_req),
+      .bus_write       (bus_write),
+      .bus_addr        (bus_addr),
+      .bus_wdata       (bus_wdata),
+      .bus_rdata       (bus_rdata)
   );
 
   regs #(

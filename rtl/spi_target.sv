@@ -4,14 +4,18 @@
 // passes the flag through a synchroniser and turns each change into a one-cycle
 // bus_req, with the command and data held steady by the spi_sck side. A read
 // value goes out on MISO from the falling edge after the eighth rising edge.
+// MISO is driven only while the chip is selected and out of reset, and always
+// in test mode.
 module spi_target (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_mode,
 
     input  logic        spi_clk,
     input  logic        spi_cs_n,
     input  logic        spi_mosi,
     output logic        spi_miso,
+    output logic        spi_miso_enable,
 
     output logic        bus_req,
     output logic        bus_write,
@@ -32,6 +36,11 @@ module spi_target (
 
   // spi_cs_n high clears the shift state of every transaction
   assign shift_rst_n = rst_n & ~spi_cs_n;
+
+  // The pad's enable follows spi_cs_n without a register, so MISO is driven
+  // from the falling edge of spi_cs_n to its rising edge. In test mode the
+  // tester strobes MISO whatever spi_cs_n is, so the pad is driven throughout.
+  assign spi_miso_enable = shift_rst_n | test_mode;
 
   assign read_load = count == 5'd8 && !command[7];
 
@@ -55,13 +64,15 @@ module spi_target (
 
   // Command and data are not cleared by spi_cs_n, so that they stay steady
   // while the core takes a write whose spi_cs_n rises soon after the last edge.
+  // They also hold while spi_cs_n is high, when spi_sck may clock another
+  // target on the bus.
   always_ff @(posedge spi_clk or negedge rst_n) begin
     if (!rst_n) begin
       command <= '0;
       data    <= '0;
       request <= 1'b0;
     end else begin
-      if (count < 5'd8) begin
+      if (count < 5'd8 && !spi_cs_n) begin
         command <= {command[6:0], spi_mosi};
       end
 

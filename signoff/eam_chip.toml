@@ -48,7 +48,8 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 # Every output pad drives the board's 10 pF, beyond the pads' Liberty limit
-# of 2.1 pF; their delay tables reach 15 pF.
+# of 2.1 pF (2.2 pF for spi_miso's three-state pad); their delay tables reach
+# 15 pF (10 pF for the three-state pad).
 [[timing.macro_pin]]
 name = ["u_pad_*_tuner_gain*/pad", "u_pad_*_standby/pad", "u_pad_*_spi_miso/pad", "u_pad_*_irq/pad",
         "u_pad_*_alert*/pad", "u_pad_*_bist_done/pad", "u_pad_*_bist_fail/pad", "u_pad_*_scan_out*/pad"]

@@ -1,4 +1,5 @@
-// Four-state check: no output of eam_chip is unknown after reset
+// Four-state check: no output of eam_chip is unknown after reset, and spi_miso
+// is undriven in reset and while spi_cs_n is high
 `timescale 1ns/1ps
 
 module eam_chip_xcheck_tb;
@@ -45,9 +46,11 @@ module eam_chip_xcheck_tb;
     .scan_out(scan_out)
   );
 
-  wire [18:0] outputs = {tuner_gain, standby, spi_miso, irq, alert, bist_done, bist_fail, scan_out};
+  wire [17:0] outputs = {tuner_gain, standby, irq, alert, bist_done, bist_fail, scan_out};
   reg checking;
+  reg checking_reset;
   integer checks;
+  realtime select_change;
 
   always #4.199 clk = ~clk;
   always #134.375 adc_dclk = ~adc_dclk;
@@ -57,13 +60,31 @@ module eam_chip_xcheck_tb;
     adc_ovr <= 1'b0;
   end
 
-  // Every output on every core clock edge once reset has acted
+  always @(spi_cs_n)
+    select_change = $realtime;
+
+  // Every output on every core clock edge once reset has acted. MISO is
+  // looked at only when spi_cs_n has been steady for a nanosecond.
   always @(posedge clk)
     if (checking) begin
       checks = checks + 1;
       if (^outputs === 1'bx) begin
-        $display("XCHECK FAIL at %t: tuner_gain %b standby %b spi_miso %b irq %b alert %b bist_done %b bist_fail %b scan_out %b",
-                 $time, tuner_gain, standby, spi_miso, irq, alert, bist_done, bist_fail, scan_out);
+        $display("XCHECK FAIL at %t: tuner_gain %b standby %b irq %b alert %b bist_done %b bist_fail %b scan_out %b",
+                 $time, tuner_gain, standby, irq, alert, bist_done, bist_fail, scan_out);
+        $finish;
+      end
+      if ($realtime - select_change >= 1.0 && (spi_cs_n ? spi_miso !== 1'bz : spi_miso !== 1'b0 && spi_miso !== 1'b1)) begin
+        $display("XCHECK FAIL at %t: spi_miso %b with spi_cs_n %b", $time, spi_miso, spi_cs_n);
+        $finish;
+      end
+    end
+
+  // MISO undriven in reset, selected or not
+  always @(posedge clk)
+    if (checking_reset) begin
+      checks = checks + 1;
+      if (spi_miso !== 1'bz) begin
+        $display("XCHECK FAIL at %t: spi_miso %b in reset with spi_cs_n %b", $time, spi_miso, spi_cs_n);
         $finish;
       end
     end
@@ -107,12 +128,22 @@ module eam_chip_xcheck_tb;
     scan_en = 1'b0;
     scan_in = 4'h0;
     checking = 1'b0;
+    checking_reset = 1'b0;
     checks = 0;
+    select_change = 0.0;
     $timeformat(-9, 1, " ns", 1);
 
     #1;
     rst_n = 1'b0;
-    #1000;
+    #20;
+    checking_reset = 1'b1;
+    #380;
+    spi_cs_n = 1'b0;
+    #500;
+    spi_cs_n = 1'b1;
+    #99;
+    checking_reset = 1'b0;
+    #1;
     rst_n = 1'b1;
     #100;
     checking = 1'b1;
@@ -135,7 +166,7 @@ module eam_chip_xcheck_tb;
     spi_transfer({8'h92, 16'h0001}, value);
     spi_transfer({8'h81, 16'h0008}, value);
     #20000;
-    $display("XCHECK PASS: %0d core clock edges with every output known", checks);
+    $display("XCHECK PASS: %0d core clock edges with every output known and spi_miso undriven in reset and while deselected", checks);
     $finish;
   end
 
