@@ -204,6 +204,17 @@ last read falls in cycle 30 at the latest. This sets the minimum spacing of
 ``sample_valid``, so its phase and filter state hold, it writes nothing and
 its counter holds.
 
+A lane that is disabled part-way through its sequence finishes every pass
+under way before its clock stops. The lane is busy from a CORDIC start to its
+I and Q, during a CIC integrator or comb pass, and from a halfband input to
+its insertion or from an even-phase insertion to its output, each stage until
+the next has taken its output. Its clock gate stays open one cycle past the
+last cycle in which the lane was enabled or busy, which is at most about 950
+cycles after the enable falls. The results stay in the filters, and an output
+pair that completes while the lane is disabled waits in the second halfband's
+output registers and is written in the cycle after the enable rises. An
+enabled lane therefore always starts from whole passes.
+
 ``nco``
    The increment register takes the host's frequency word plus the sync's
    correction for the lane (both 32 bits, modulo 2^32) every cycle. On each
@@ -821,8 +832,9 @@ test enable is scan_en AND test_mode.
 ==================  =========================================================
 clock gate          enable
 ==================  =========================================================
-lane i              lane enable, or the enable of the cycle before (so the
-                    lane clears its ring write), or soft_rst
+lane i              lane enable, or the enable or lane busy of the cycle
+                    before (so the lane finishes its passes and clears its
+                    ring write), or soft_rst
 fft                 fft_busy or fft_start or soft_rst
 viterbi             viterbi busy or soft_rst
 mbist and collars   BIST start pulse, running, or finished

@@ -13,7 +13,8 @@ module cic (
     input  logic [1:0]  mix_round,
     output logic        out_valid,
     output logic [17:0] out_i,
-    output logic [17:0] out_q
+    output logic [17:0] out_q,
+    output logic        busy
 );
 
     localparam logic [3:0] SLOTS = 4'd10;
@@ -75,6 +76,9 @@ module cic (
     // because the largest input (53,960) gives at most 82,340 there.
     assign comb_difference = comb_value - comb_delay[0];
     assign comb_output = combing && (comb_step == 4'd5 || comb_step == 4'd10);
+
+    // A pass under way or an output not yet taken, for the lane's clock gate
+    assign busy = integrate_pending || integrating || combing || out_valid;
 
     // rings
     assign clearing = clear_count != '0;

@@ -45,7 +45,8 @@ module eam_core #(
   logic          scan_shift;
   logic [L-1:0]  lane_clk;
   logic [L-1:0]  lane_clock_on;
-  logic [L-1:0]  lane_was_enabled;
+  logic [L-1:0]  lane_busy;
+  logic [L-1:0]  lane_was_active;
   logic          fft_clk;
   logic          viterbi_clk;
   logic          mbist_clk;
@@ -229,18 +230,20 @@ module eam_core #(
       .rst_sync_n (adc_rst_n)
   );
 
-  // Clock gates of the idle units. A lane's clock runs one cycle after its
-  // enable falls so that the lane clears its ring write, and every gated unit
-  // runs during the datapath hold so that soft_rst clears it.
+  // Clock gates of the idle units. A lane's clock runs one cycle past the last
+  // cycle in which it was enabled or busy, so that a disabled lane finishes
+  // every pass of its sequence and clears its ring write before the clock
+  // stops. Every gated unit runs during the datapath hold so that soft_rst
+  // clears it.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      lane_was_enabled <= '0;
+      lane_was_active <= '0;
     end else begin
-      lane_was_enabled <= lane_enable;
+      lane_was_active <= lane_enable | lane_busy;
     end
   end
 
-  assign lane_clock_on = lane_enable | lane_was_enabled | {L{soft_rst}};
+  assign lane_clock_on = lane_enable | lane_was_active | {L{soft_rst}};
 
   clock_gate_cell u_lane_clock_gate [L-1:0] (
       .clk         (clk),
@@ -321,7 +324,8 @@ module eam_core #(
       .ring_wr_en   (ring_wr_en),
       .ring_wr_addr (ring_wr_addr),
       .ring_wr_data (ring_wr_data),
-      .sample_count (sample_count)
+      .sample_count (sample_count),
+      .busy         (lane_busy)
   );
 
   ram_ring u_ring [L-1:0] (

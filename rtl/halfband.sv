@@ -20,7 +20,8 @@ module halfband #(
     input  logic [IN_WIDTH-1:0]  in_q,
     output logic                 out_valid,
     output logic [OUT_WIDTH-1:0] out_i,
-    output logic [OUT_WIDTH-1:0] out_q
+    output logic [OUT_WIDTH-1:0] out_q,
+    output logic                 busy
 );
 
     localparam int K = (TAPS + 1) / 4;
@@ -186,6 +187,10 @@ module halfband #(
 
     // sequence
     assign start = output_pending && !insert_pending && !passing && !term_valid && !sum_ready;
+
+    // An insert or an output under way, for the lane's clock gate. Every turn
+    // of an output lies inside output_pending.
+    assign busy = insert_pending || output_pending || out_valid;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -15,7 +15,8 @@ module lane (
     output logic        ring_wr_en,
     output logic [8:0]  ring_wr_addr,
     output logic [31:0] ring_wr_data,
-    output logic [15:0] sample_count
+    output logic [15:0] sample_count,
+    output logic        busy
 );
 
     // The first stage's coefficients are scaled by 0.79593 to take out the
@@ -25,6 +26,7 @@ module lane (
     localparam logic [95:0] HALFBAND2_COEFFICIENTS = {-16'sd299, 16'sd497, -16'sd915, 16'sd1640, -16'sd3194, 16'sd10463};
 
     logic        start;
+    logic        cordic_busy;
     logic        mix_valid;
     logic [16:0] mix_i;
     logic [16:0] mix_q;
@@ -38,6 +40,9 @@ module lane (
     logic        second_valid;
     logic [15:0] second_i;
     logic [15:0] second_q;
+    logic        cic_busy;
+    logic        first_busy;
+    logic        second_busy;
 
     // The FIFO holds sample_data until its next sample_valid, so the CORDIC
     // loads it without a copy.
@@ -57,6 +62,19 @@ module lane (
         .mix_round(mix_round)
     );
 
+    // from the CORDIC's start to its I and Q, for the clock gate
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cordic_busy <= 1'b0;
+        end else if (soft_rst) begin
+            cordic_busy <= 1'b0;
+        end else if (start) begin
+            cordic_busy <= 1'b1;
+        end else if (mix_valid) begin
+            cordic_busy <= 1'b0;
+        end
+    end
+
     cic u_cic (
         .clk(clk),
         .rst_n(rst_n),
@@ -67,7 +85,8 @@ module lane (
         .mix_round(mix_round),
         .out_valid(cic_valid),
         .out_i(cic_i),
-        .out_q(cic_q)
+        .out_q(cic_q),
+        .busy(cic_busy)
     );
 
     // The first stage's sum starts at 0.892 of an output LSB, half to round
@@ -89,7 +108,8 @@ module lane (
         .in_q(cic_q),
         .out_valid(first_valid),
         .out_i(first_i),
-        .out_q(first_q)
+        .out_q(first_q),
+        .busy(first_busy)
     );
 
     halfband #(
@@ -109,7 +129,8 @@ module lane (
         .in_q(first_q),
         .out_valid(second_valid),
         .out_i(second_i),
-        .out_q(second_q)
+        .out_q(second_q),
+        .busy(second_busy)
     );
 
     ring_writer u_ring_writer (
@@ -125,5 +146,8 @@ module lane (
         .ring_wr_data(ring_wr_data),
         .sample_count(sample_count)
     );
+
+    // The lane's clock must run until every pass of its sequence is done.
+    assign busy = cordic_busy || cic_busy || first_busy || second_busy;
 
 endmodule

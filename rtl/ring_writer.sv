@@ -13,15 +13,22 @@ module ring_writer (
     output logic [15:0] sample_count
 );
 
+    logic held;
+
+    // A pair that the halfband finishes while the lane is disabled waits in
+    // its output registers and is written when the lane is enabled again.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ring_wr_en <= 1'b0;
+            held <= 1'b0;
             sample_count <= '0;
         end else if (soft_rst) begin
             ring_wr_en <= 1'b0;
+            held <= 1'b0;
             sample_count <= '0;
         end else begin
-            ring_wr_en <= in_valid && enable;
+            ring_wr_en <= (in_valid || held) && enable;
+            held <= (in_valid || held) && !enable;
             if (ring_wr_en) begin
                 sample_count <= sample_count + 16'd1;
             end
