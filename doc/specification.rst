@@ -851,9 +851,8 @@ command byte and the write data in, and toggles a request flag on the eighth
 rising edge of a read or the 24th of a write. spi_cs_n high clears the count,
 the read shift register and MISO, but not the command, data or request flag,
 so the core can take a write whose spi_cs_n rises right after the last edge.
-The command and data also hold while spi_cs_n is high, when spi_sck may clock
-another target on the bus. A transaction cut short before the 24th edge makes
-no write, and a read has no side effect.
+A transaction cut short before the 24th edge makes no write, and a read has
+no side effect.
 
 The core side passes the flag through a ``sync_cell`` and a third flop and
 makes ``bus_req`` from their difference. ``bus_write``, ``bus_addr`` and

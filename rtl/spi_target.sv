@@ -64,15 +64,13 @@ module spi_target (
 
   // Command and data are not cleared by spi_cs_n, so that they stay steady
   // while the core takes a write whose spi_cs_n rises soon after the last edge.
-  // They also hold while spi_cs_n is high, when spi_sck may clock another
-  // target on the bus.
   always_ff @(posedge spi_clk or negedge rst_n) begin
     if (!rst_n) begin
       command <= '0;
       data    <= '0;
       request <= 1'b0;
     end else begin
-      if (count < 5'd8 && !spi_cs_n) begin
+      if (count < 5'd8) begin
         command <= {command[6:0], spi_mosi};
       end
 
