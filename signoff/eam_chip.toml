@@ -99,8 +99,8 @@ reason = "the read value is registered within four core cycles (34 ns) of the ei
 [[crossing]]
 scheme = "other"
 from = ["u_core.u_core_reset.u_release.q"]
-to = ["u_core.u_spi_target.*"]
-reason = "the synchronised core reset clears the SPI shift logic; the host clocks no transfer while the chip is in reset, and spi_cs_n holds the counter in reset between transfers"
+to = ["u_core.u_spi_target.*", "spi_miso"]
+reason = "the synchronised core reset clears the SPI shift logic and keeps spi_miso's pad undriven; the host clocks no transfer while the chip is in reset, and spi_cs_n holds the counter in reset between transfers"
 
 [[crossing]]
 scheme = "reset"
