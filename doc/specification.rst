@@ -210,6 +210,17 @@ last read falls in cycle 30 at the latest. This sets the minimum spacing of
 ``sample_valid``, so its phase and filter state hold, it writes nothing and
 its counter holds.
 
+A lane that is disabled part-way through its sequence finishes every pass
+under way before its clock stops. The lane is busy from a CORDIC start to its
+I and Q, during a CIC integrator or comb pass, and from a halfband input to
+its insertion or from an even-phase insertion to its output, each stage until
+the next has taken its output. Its clock gate stays open one cycle past the
+last cycle in which the lane was enabled or busy, which is at most about 950
+cycles after the enable falls. The results stay in the filters, and an output
+pair that completes while the lane is disabled waits in the second halfband's
+output registers and is written in the cycle after the enable rises. An
+enabled lane therefore always starts from whole passes.
+
 ``nco``
    The increment register takes the host's frequency word plus the sync's
    correction for the lane (both 32 bits, modulo 2^32) every cycle. On each
@@ -722,11 +733,13 @@ counts one more good frame (modulo 256). A bad frame changes nothing, and
 neither does a good frame in the cycle of its station's ``lane_restart``,
 because it was decoded from samples taken before the host's write. When a
 station's alert flag goes from 0 to 1, its IRQ_STATUS bit is set, and the end
-of a BIST run sets IRQ_STATUS bit 8. The bit is set in the cycle the flag
-changes, so irq rises one cycle after the alert pin. ``irq`` is registered
-and follows IRQ_STATUS and IRQ_MASK one cycle later. ``alert[i]`` is the flag of station
-i for i = 0 to 3, and 0 for a station that does not exist. The soft reset
-does not reach this unit.
+of a BIST run sets IRQ_STATUS bit 8. The flag keeps the old station's value
+across a restart of the lane (FREQ_LO or LANE_CTRL write), so the first good
+frame after the restart also sets the bit when it carries an alert. The bit
+is set in the cycle the flag takes the frame, so irq rises one cycle after
+the alert pin. ``irq`` is registered and follows IRQ_STATUS and IRQ_MASK one
+cycle later. ``alert[i]`` is the flag of station i for i = 0 to 3, and 0 for
+a station that does not exist. The soft reset does not reach this unit.
 
 Throughput
 ----------
@@ -826,8 +839,9 @@ test enable is scan_en AND test_mode.
 ==================  =========================================================
 clock gate          enable
 ==================  =========================================================
-lane i              lane enable, or the enable of the cycle before (so the
-                    lane clears its ring write), or soft_rst
+lane i              lane enable, or the enable or lane busy of the cycle
+                    before (so the lane finishes its passes and clears its
+                    ring write), or soft_rst
 fft                 fft_busy or fft_start or soft_rst
 viterbi             viterbi busy or soft_rst
 mbist and collars   BIST start pulse, running, or finished
@@ -880,6 +894,13 @@ crossings to one core period. The 2.4 ns left of the 40 ns high time cover
 the clock latency differences between the request flop and the MISO flop
 on spi_sck and between the synchroniser and ``bus_rdata`` on core_clk.
 
+The MISO pad is three-state, and its enable (``spi_miso_enable``) is high
+while spi_cs_n is low and the core reset is released, and always in test
+mode, where the tester strobes MISO. The enable has no register, so the pad
+is driven from the fall of spi_cs_n to its rise, and the spi_cs_n pad, the
+core reset and the test_mode pad reach the pad's ``c2p_en`` through logic
+alone.
+
 Resets
 ------
 
@@ -916,7 +937,7 @@ spi_cs_n high.
 
 The rst_n minimum covers three adc_dclk periods (806 ns) and the two-stage
 synchronisers. While rst_n is low every output pin is low except
-``tuner_gain``, which shows the AGC's reset value of 8, and MISO is low.
+``tuner_gain``, which shows the AGC's reset value of 8, and MISO is undriven.
 
 ``regs`` drives ``soft_rst``, one flop that is high during a soft reset,
 standby or ``bist_hold``. A soft reset holds it for exactly 16 cycles. While
@@ -1043,8 +1064,9 @@ Pads
 
 Every pad is an instance named ``u_pad_SIDE_NN_SIGNAL``, numbered along its
 side from the north end (west and east sides) or the west end (north and
-south sides), and kept by attribute. Outputs are ``sg13g2_IOPadOut16mA`` and
-inputs ``sg13g2_IOPadIn``. The supply pads take the places that no signal
+south sides), and kept by attribute. Outputs are ``sg13g2_IOPadOut16mA``,
+except spi_miso's ``sg13g2_IOPadTriOut16mA`` (same size and drive, with an
+enable), and inputs are ``sg13g2_IOPadIn``. The supply pads take the places that no signal
 needs, and the south end of the east side and the east end of the south side,
 which face the keep-out, hold three supply pads each.
 
