@@ -141,7 +141,8 @@ record is ``runs/extra_rules.rst``. Earlier runs are recorded under
    * - R11
      - A 10 pF board load exceeds every output pad's max_capacitance.
      - minor
-     - Outputs use sg13g2_IOPadOut16mA and the pad pins are listed under
+     - Outputs use sg13g2_IOPadOut16mA (spi_miso the three-state
+       sg13g2_IOPadTriOut16mA) and the pad pins are listed under
        ``[[timing.macro_pin]]`` with the board-load reason.
      - sign-off's slack and electrical items in the release-bar run, with
        the 17 output pad pins under ``[[timing.macro_pin]]`` held to their

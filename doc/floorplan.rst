@@ -304,6 +304,10 @@ spi read path                set_max_delay 2 ns into ``u_request_sync`` and
                              2 ns from ``bus_rdata`` to spi_sck, so that
                              2 + 4 x 8.398 + 2 = 37.6 ns fits the 40 ns
                              minimum high time of spi_sck
+spi_miso pad enable          set_max_delay of one core period from the
+                             released core reset to the pad's c2p_en, and
+                             no setup check from core_clk beyond it to the
+                             port
 rst_n, scan_in (func, bist)  set_max_delay of one core period, no hold check
 scan                         test_mode = 1, every other port 12 ns max and
                              2 ns min against core_clk (outputs -2 ns min),
@@ -324,4 +328,5 @@ by clock groups in the flow alone. The flow times the scan pins against
 core_clk with the tester's 2 ns of hold and no setup delay, since its
 core_clk runs at the functional period. The output pads' pins are listed
 for sign-off as macro pins, because the board's 10 pF exceeds their Liberty
-limit of 2.1 pF while their delay tables reach 15 pF.
+limit of 2.1 pF (2.2 pF for spi_miso's three-state pad) while their delay
+tables reach 15 pF (10 pF for spi_miso's).
