@@ -61,23 +61,23 @@ set_false_path -hold -from [get_clocks spi_sck] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_sck]
 
 # spi read path
+set spi_leg 2.0
 # After the eighth rising edge of a read, the request flag reaches the
 # synchroniser, bus_rdata is registered at most four core cycles later, and
 # bit 15 must reach the MISO flop before the falling edge. Both legs are
 # held to 2 ns so that 2 + 4 x 8.398 + 2 = 37.6 ns, within the 40 ns
 # minimum spi_sck high time with 2.4 ns left for the clock latency
 # differences.
-set spi_leg 2.0
 set_max_delay $spi_leg -ignore_clock_latency -from [get_clocks spi_sck] -to [get_pins u_core/u_spi_target/u_request_sync/stage1*/D]
 set_max_delay $spi_leg -ignore_clock_latency -from [get_pins u_core/u_regs/bus_rdata*/CLK] -to [get_clocks spi_sck]
 
 # spi_miso pad enable
+set miso_enable [get_pins u_pad_east_07_spi_miso/c2p_en]
 # The released core reset enables the MISO pad while spi_cs_n is low. It
 # changes only at the end of a reset, at least 750 ns before the host can
 # sample a read value, so its path is bounded to one core period up to the
 # pad's enable pin and is not timed against the host's SCK beyond it, where
 # MISO's 25 ns output delay would leave it no time.
-set miso_enable [get_pins u_pad_east_07_spi_miso/c2p_en]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to $miso_enable
 set_false_path -setup -from [get_clocks core_clk] -through $miso_enable -to [get_ports spi_miso]
 
