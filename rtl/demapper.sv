@@ -29,6 +29,8 @@ module demapper (
   logic signed [32:0] carrier_re_value;
   logic signed [32:0] carrier_im_value;
   logic signed [33:0] power_value;
+  logic               add_re;
+  logic               add_im;
   logic signed [32:0] level_re_now;
   logic signed [32:0] level_im_now;
   logic [4:0]         leading_one;
@@ -63,8 +65,13 @@ module demapper (
   assign carrier_re_value = carrier_re;
   assign carrier_im_value = carrier_im;
   assign power_value = {2'b00, carrier_power};
-  assign level_re_now = 33'(carrier_re_value[32] ? power_value + 34'(carrier_re_value) : power_value - 34'(carrier_re_value));
-  assign level_im_now = 33'(carrier_im_value[32] ? power_value + 34'(carrier_im_value) : power_value - 34'(carrier_im_value));
+
+  // P less the magnitude of an axis in one adder: a positive axis is
+  // subtracted as its complement plus one.
+  assign add_re = carrier_re_value[32];
+  assign add_im = carrier_im_value[32];
+  assign level_re_now = 33'(power_value + (34'(carrier_re_value) ^ {34{!add_re}}) + 34'(!add_re));
+  assign level_im_now = 33'(power_value + (34'(carrier_im_value) ^ {34{!add_im}}) + 34'(!add_im));
 
   always_comb begin
     leading_one = 5'd0;
