@@ -138,8 +138,9 @@ module equalizer #(
   logic signed [32:0] z_re;
   logic signed [32:0] z_im;
   logic [31:0]        z_power;
-  logic [32:0]        marker_energy;
-  logic [32:0]        reference_energy;
+  logic               margin_subtract;
+  logic [34:0]        margin_operand;
+  logic signed [34:0] marker_margin;
   logic [6:0]         index_window1;
   logic [6:0]         index_window2;
   logic               carrier_valid_q;
@@ -174,7 +175,7 @@ module equalizer #(
   // pass control
   assign accept = eq_start && !busy;
   assign decide = (prologue_count == DECIDE_CYCLE);
-  assign marker_now = {marker_energy, 1'b0} > {1'b0, reference_energy};
+  assign marker_now = !marker_margin[34];
   assign write_symbol = block_lock_q || marker_now;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -488,18 +489,18 @@ module equalizer #(
   end
 
   // marker rule
+  // One accumulator takes twice the two marker powers and then the two
+  // reference powers as complements, the last with a carry in. It ends at
+  // 2 (P1 + P2) - (P3 + P4) - 1, whose sign bit alone decides the rule.
+  assign margin_subtract = (prologue_count == 4'd8) || (prologue_count == 4'd9);
+  assign margin_operand = margin_subtract ? {3'b111, ~z_power} : {2'b00, z_power, 1'b0};
+
   always_ff @(posedge clk) begin
     if (prologue_count == 4'd6) begin
-      marker_energy <= {1'b0, z_power};
+      marker_margin <= {2'b00, z_power, 1'b0};
     end
-    if (prologue_count == 4'd7) begin
-      marker_energy <= marker_energy + {1'b0, z_power};
-    end
-    if (prologue_count == 4'd8) begin
-      reference_energy <= {1'b0, z_power};
-    end
-    if (prologue_count == 4'd9) begin
-      reference_energy <= reference_energy + {1'b0, z_power};
+    if (prologue_count >= 4'd7 && prologue_count <= 4'd9) begin
+      marker_margin <= marker_margin + margin_operand + 35'(prologue_count == 4'd9);
     end
   end
 
