@@ -69,7 +69,6 @@ module equalizer #(
   logic [6:0] data_magnitude;
   logic [7:0] data_k;
   logic [6:0] data_index;
-  logic [7:0] interp_weight_now;
   logic       ref_wanted;
   logic       ref_side;
   logic [4:0] ref_number;
@@ -102,7 +101,11 @@ module equalizer #(
 
   // interpolation
   logic signed [16:0] interp_diff;
-  logic [7:0]         interp_weight;
+  logic               interp_double;
+  logic               interp_negate;
+  logic [17:0]        interp_scaled;
+  logic [17:0]        interp_term;
+  logic [25:0]        interp_row [6];
   logic signed [25:0] interp_product;
   logic signed [17:0] interp_step;
   logic signed [15:0] low_re;
@@ -160,16 +163,6 @@ module equalizer #(
     end else begin
       negate_saturated = 16'd0 - value;
     end
-  endfunction
-
-  // interpolation weights j/5 in 1/256 steps
-  function automatic logic [7:0] weight(input logic [1:0] offset_minus_one);
-    case (offset_minus_one)
-      2'd0: weight = 8'd51;
-      2'd1: weight = 8'd102;
-      2'd2: weight = 8'd154;
-      default: weight = 8'd205;
-    endcase
   endfunction
 
   // pass control
@@ -255,7 +248,6 @@ module equalizer #(
   assign data_magnitude = 7'd21 + {1'b0, group, 2'b00} + {3'd0, group} + {5'd0, offset};
   assign data_k = side ? {1'b0, data_magnitude} : 8'd0 - {1'b0, data_magnitude};
   assign data_index = side ? {1'b1, slot[5:0]} : {1'b0, ~slot[5:0]};
-  assign interp_weight_now = weight(offset);
 
   // The first slot of a group reads the reference that the next group needs.
   // The last group of the negative side also reads the first two references
@@ -379,14 +371,32 @@ module equalizer #(
   always_ff @(posedge clk) begin
     if (phase == 2'd0) begin
       interp_diff <= high_re - low_re;
-      interp_weight <= interp_weight_now;
+      interp_double <= offset[0] ^ offset[1];
+      interp_negate <= offset[1];
     end else if (phase == 2'd1) begin
       interp_diff <= high_im - low_im;
     end
   end
 
+  // The weights j/5 in 1/256 steps are 51, 102, 154 and 205, and the last
+  // two are 256 less the first two. The product is therefore the difference
+  // times 51 (1 + 2 + 16 + 32) or 102, as four shifted copies, which for
+  // j = 3 and 4 are complemented and joined by 256 times the difference and
+  // the four ones that complete the negations.
+  assign interp_scaled = interp_double ? {interp_diff, 1'b0} : {interp_diff[16], interp_diff};
+  assign interp_term = interp_scaled ^ {18{interp_negate}};
+
+  always_comb begin
+    interp_row[0] = 26'($signed(interp_term));
+    interp_row[1] = (26'($signed(interp_term)) << 1) | 26'(interp_negate);
+    interp_row[2] = (26'($signed(interp_term)) << 4) | 26'({4{interp_negate}});
+    interp_row[3] = (26'($signed(interp_term)) << 5) | 26'({5{interp_negate}});
+    interp_row[4] = interp_negate ? 26'(interp_diff) << 8 : 26'd0;
+    interp_row[5] = interp_negate ? 26'd4 : 26'd0;
+  end
+
   always_ff @(posedge clk) begin
-    interp_product <= interp_diff * $signed({1'b0, interp_weight});
+    interp_product <= interp_row[0] + interp_row[1] + interp_row[2] + interp_row[3] + interp_row[4] + interp_row[5];
   end
 
   assign interp_step = 18'((interp_product + 26'sd128) >>> 8);
