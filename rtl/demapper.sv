@@ -36,10 +36,7 @@ module demapper (
   logic [4:0]         leading_one;
   logic [4:0]         shift_now;
 
-  logic signed [32:0] sign_re;
-  logic signed [32:0] level_re;
-  logic signed [32:0] sign_im;
-  logic signed [32:0] level_im;
+  logic signed [32:0] value_queue [4];
   logic [4:0]         shift;
   logic [6:0]         index;
   logic               last;
@@ -85,12 +82,24 @@ module demapper (
   assign shift_now = (leading_one > 5'd2) ? leading_one - 5'd2 : 5'd0;
 
   // A level value lies between -2^31 and 2^31, so 33 bits hold it.
+  // The four values of a subcarrier enter a queue in the order c0 to c3,
+  // which moves on every cycle without a new subcarrier, so its head is the
+  // value of the current bit.
   always_ff @(posedge clk) begin
     if (carrier_valid) begin
-      sign_re <= carrier_re_value;
-      level_re <= level_re_now;
-      sign_im <= carrier_im_value;
-      level_im <= level_im_now;
+      value_queue[0] <= carrier_re_value;
+      value_queue[1] <= level_re_now;
+      value_queue[2] <= carrier_im_value;
+      value_queue[3] <= level_im_now;
+    end else begin
+      value_queue[0] <= value_queue[1];
+      value_queue[1] <= value_queue[2];
+      value_queue[2] <= value_queue[3];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (carrier_valid) begin
       shift <= shift_now;
       index <= carrier_index;
       last <= carrier_last;
@@ -116,14 +125,7 @@ module demapper (
   end
 
   // one soft value per cycle in the order c0 to c3
-  always_comb begin
-    case (bit_number)
-      2'd0: selected = sign_re;
-      2'd1: selected = level_re;
-      2'd2: selected = sign_im;
-      default: selected = level_im;
-    endcase
-  end
+  assign selected = value_queue[0];
 
   // scaled holds twice the value, so adding one before the final halving
   // rounds to nearest. Clamping it to -15..14 keeps the result in -7..+7.
