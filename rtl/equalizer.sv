@@ -378,8 +378,8 @@ module equalizer #(
     end
   end
 
-  // The weights j/5 in 1/256 steps are 51, 102, 154 and 205, and the last
-  // two are 256 less the first two. The product is therefore the difference
+  // The weights j/5 in 1/256 steps are 51, 102, 154 and 205, where 154 is
+  // 256 - 102 and 205 is 256 - 51. The product is therefore the difference
   // times 51 (1 + 2 + 16 + 32) or 102, as four shifted copies, which for
   // j = 3 and 4 are complemented and joined by 256 times the difference and
   // the four ones that complete the negations.

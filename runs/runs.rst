@@ -43,6 +43,7 @@ CI, cores 12 and 3       46232a0  CI              n/a       n/a       n/a       
 CI, beside a route       46232a0  CI              n/a       n/a       n/a       n/a       n/a       1,570 s; mutants 27/30, 16/20
 gatesim, new bench       637f368  netlist bench   n/a       n/a       n/a       n/a       n/a       18 of 18 on 2bc32d7's netlists
 hand-off views read      d503337  views, STA      +0.0465   0.00      +0.0763   n/a       n/a       sign-off's slacks, 0 warnings
+demodulator cell saving  49e24c5  synthesis       n/a       n/a       n/a       n/a       n/a       62,798 logic cells
 =======================  =======  ==============  ========  ========  ========  ========  ========  ==============================
 
 Records: ``lane_size.rst`` (first synthesis and the lane), ``station0_loop.rst``

@@ -72,3 +72,51 @@ and constraints find cells by their hierarchical names.
 
 Not run here: global and detailed routing, the ECO stage and sign-off for
 the new synthesis. Those are the next physical pass.
+
+Savings in the demodulator's RTL
+--------------------------------
+
+The repairs of the lanes, sync and host interface add logic, so four
+changes in the equalizer and demapper took cells out without changing what
+any register or output does. Each commit (cfde89e, 4a2e5da, acf19f0,
+49e24c5) gives its figures and its proof. Every change was proved with
+Yosys (``equiv_make``, ``equiv_simple``, ``equiv_induct``) against the
+version before it, and each proof script was seen to fail on a version
+with a deliberate fault.
+
+==============================================================  ===========  ===============
+change                                                          logic cells  proof
+==============================================================  ===========  ===============
+before (97e18b3)                                                63,811
+demapper level, one adder per axis                              63,668       454 of 454
+equalizer marker rule, one 35-bit accumulator and a sign bit    63,275       1,144 of 1,144
+equalizer interpolation product as shifted differences          62,875       two steps, all
+demapper value queue instead of four registers and a mux        62,800       247 of 247
+``signoff run --only size`` on the result                       62,798       pass
+==============================================================  ===========  ===============
+
+The interpolation weights are 51, 102, 154 and 205 in 1/256 steps, and
+the last two are 256 less the first two, so a general 17 by 9 multiplier
+gave way to four shifted copies of the difference. A direct proof of that
+change against the multiplier did not finish in 30 minutes, so it was
+proved through an intermediate version that keeps the multiplier and
+rebuilds the weight from the two new register bits. Flops went from
+13,187 to 13,152.
+
+Timing was judged on each synthesised module alone at the slow corner
+(OpenSTA, no wires, 0.4 ns input delay). The changed paths into
+interp_product moved from 5.06 to 5.07 ns and into the demapper's queue
+from 3.52 to 3.68 ns, and the paths that follow the marker decision and
+the demapper's soft value got shorter. No changed path comes near the
+chip's critical paths, which are in the lanes and the sync.
+
+Tried and not kept: one adder for the butterfly's sum and difference with
+the second product complemented in step 3 (more cells, not fewer, since
+synthesis already shares part of the two), ``SYNTH_OPT_HIER`` (63,951
+against 63,811 at 97e18b3), and a hand-written Booth multiplier for the
+butterfly and equalizer products (about 320 cells fewer for each 17 by 8
+product alone, but 0.4 to 1.2 ns slower as mapped, and its equivalence
+with the multiplier was not proved in 20 minutes).
+
+Not run here: placement, the clock tree and sign-off's timing on the new
+netlist.
