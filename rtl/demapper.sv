@@ -29,15 +29,14 @@ module demapper (
   logic signed [32:0] carrier_re_value;
   logic signed [32:0] carrier_im_value;
   logic signed [33:0] power_value;
+  logic               add_re;
+  logic               add_im;
   logic signed [32:0] level_re_now;
   logic signed [32:0] level_im_now;
   logic [4:0]         leading_one;
   logic [4:0]         shift_now;
 
-  logic signed [32:0] sign_re;
-  logic signed [32:0] level_re;
-  logic signed [32:0] sign_im;
-  logic signed [32:0] level_im;
+  logic signed [32:0] value_queue [4];
   logic [4:0]         shift;
   logic [6:0]         index;
   logic               last;
@@ -63,8 +62,13 @@ module demapper (
   assign carrier_re_value = carrier_re;
   assign carrier_im_value = carrier_im;
   assign power_value = {2'b00, carrier_power};
-  assign level_re_now = 33'(carrier_re_value[32] ? power_value + 34'(carrier_re_value) : power_value - 34'(carrier_re_value));
-  assign level_im_now = 33'(carrier_im_value[32] ? power_value + 34'(carrier_im_value) : power_value - 34'(carrier_im_value));
+
+  // P less the magnitude of an axis in one adder: a positive axis is
+  // subtracted as its complement plus one.
+  assign add_re = carrier_re_value[32];
+  assign add_im = carrier_im_value[32];
+  assign level_re_now = 33'(power_value + (34'(carrier_re_value) ^ {34{!add_re}}) + 34'(!add_re));
+  assign level_im_now = 33'(power_value + (34'(carrier_im_value) ^ {34{!add_im}}) + 34'(!add_im));
 
   always_comb begin
     leading_one = 5'd0;
@@ -78,12 +82,24 @@ module demapper (
   assign shift_now = (leading_one > 5'd2) ? leading_one - 5'd2 : 5'd0;
 
   // A level value lies between -2^31 and 2^31, so 33 bits hold it.
+  // The four values of a subcarrier enter a queue in the order c0 to c3,
+  // which moves on every cycle without a new subcarrier, so its head is the
+  // value of the current bit.
   always_ff @(posedge clk) begin
     if (carrier_valid) begin
-      sign_re <= carrier_re_value;
-      level_re <= level_re_now;
-      sign_im <= carrier_im_value;
-      level_im <= level_im_now;
+      value_queue[0] <= carrier_re_value;
+      value_queue[1] <= level_re_now;
+      value_queue[2] <= carrier_im_value;
+      value_queue[3] <= level_im_now;
+    end else begin
+      value_queue[0] <= value_queue[1];
+      value_queue[1] <= value_queue[2];
+      value_queue[2] <= value_queue[3];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (carrier_valid) begin
       shift <= shift_now;
       index <= carrier_index;
       last <= carrier_last;
@@ -109,14 +125,7 @@ module demapper (
   end
 
   // one soft value per cycle in the order c0 to c3
-  always_comb begin
-    case (bit_number)
-      2'd0: selected = sign_re;
-      2'd1: selected = level_re;
-      2'd2: selected = sign_im;
-      default: selected = level_im;
-    endcase
-  end
+  assign selected = value_queue[0];
 
   // scaled holds twice the value, so adding one before the final halving
   // rounds to nearest. Clamping it to -15..14 keeps the result in -7..+7.

@@ -69,7 +69,6 @@ module equalizer #(
   logic [6:0] data_magnitude;
   logic [7:0] data_k;
   logic [6:0] data_index;
-  logic [7:0] interp_weight_now;
   logic       ref_wanted;
   logic       ref_side;
   logic [4:0] ref_number;
@@ -102,7 +101,11 @@ module equalizer #(
 
   // interpolation
   logic signed [16:0] interp_diff;
-  logic [7:0]         interp_weight;
+  logic               interp_double;
+  logic               interp_negate;
+  logic [17:0]        interp_scaled;
+  logic [17:0]        interp_term;
+  logic [25:0]        interp_row [6];
   logic signed [25:0] interp_product;
   logic signed [17:0] interp_step;
   logic signed [15:0] low_re;
@@ -138,8 +141,9 @@ module equalizer #(
   logic signed [32:0] z_re;
   logic signed [32:0] z_im;
   logic [31:0]        z_power;
-  logic [32:0]        marker_energy;
-  logic [32:0]        reference_energy;
+  logic               margin_subtract;
+  logic [34:0]        margin_operand;
+  logic signed [34:0] marker_margin;
   logic [6:0]         index_window1;
   logic [6:0]         index_window2;
   logic               carrier_valid_q;
@@ -161,20 +165,10 @@ module equalizer #(
     end
   endfunction
 
-  // interpolation weights j/5 in 1/256 steps
-  function automatic logic [7:0] weight(input logic [1:0] offset_minus_one);
-    case (offset_minus_one)
-      2'd0: weight = 8'd51;
-      2'd1: weight = 8'd102;
-      2'd2: weight = 8'd154;
-      default: weight = 8'd205;
-    endcase
-  endfunction
-
   // pass control
   assign accept = eq_start && !busy;
   assign decide = (prologue_count == DECIDE_CYCLE);
-  assign marker_now = {marker_energy, 1'b0} > {1'b0, reference_energy};
+  assign marker_now = !marker_margin[34];
   assign write_symbol = block_lock_q || marker_now;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -254,7 +248,6 @@ module equalizer #(
   assign data_magnitude = 7'd21 + {1'b0, group, 2'b00} + {3'd0, group} + {5'd0, offset};
   assign data_k = side ? {1'b0, data_magnitude} : 8'd0 - {1'b0, data_magnitude};
   assign data_index = side ? {1'b1, slot[5:0]} : {1'b0, ~slot[5:0]};
-  assign interp_weight_now = weight(offset);
 
   // The first slot of a group reads the reference that the next group needs.
   // The last group of the negative side also reads the first two references
@@ -378,14 +371,32 @@ module equalizer #(
   always_ff @(posedge clk) begin
     if (phase == 2'd0) begin
       interp_diff <= high_re - low_re;
-      interp_weight <= interp_weight_now;
+      interp_double <= offset[0] ^ offset[1];
+      interp_negate <= offset[1];
     end else if (phase == 2'd1) begin
       interp_diff <= high_im - low_im;
     end
   end
 
+  // The weights j/5 in 1/256 steps are 51, 102, 154 and 205, where 154 is
+  // 256 - 102 and 205 is 256 - 51. The product is therefore the difference
+  // times 51 (1 + 2 + 16 + 32) or 102, as four shifted copies, which for
+  // j = 3 and 4 are complemented and joined by 256 times the difference and
+  // the four ones that complete the negations.
+  assign interp_scaled = interp_double ? {interp_diff, 1'b0} : {interp_diff[16], interp_diff};
+  assign interp_term = interp_scaled ^ {18{interp_negate}};
+
+  always_comb begin
+    interp_row[0] = 26'($signed(interp_term));
+    interp_row[1] = (26'($signed(interp_term)) << 1) | 26'(interp_negate);
+    interp_row[2] = (26'($signed(interp_term)) << 4) | 26'({4{interp_negate}});
+    interp_row[3] = (26'($signed(interp_term)) << 5) | 26'({5{interp_negate}});
+    interp_row[4] = interp_negate ? 26'(interp_diff) << 8 : 26'd0;
+    interp_row[5] = interp_negate ? 26'd4 : 26'd0;
+  end
+
   always_ff @(posedge clk) begin
-    interp_product <= interp_diff * $signed({1'b0, interp_weight});
+    interp_product <= interp_row[0] + interp_row[1] + interp_row[2] + interp_row[3] + interp_row[4] + interp_row[5];
   end
 
   assign interp_step = 18'((interp_product + 26'sd128) >>> 8);
@@ -488,18 +499,18 @@ module equalizer #(
   end
 
   // marker rule
+  // One accumulator takes twice the two marker powers and then the two
+  // reference powers as complements, the last with a carry in. It ends at
+  // 2 (P1 + P2) - (P3 + P4) - 1, whose sign bit alone decides the rule.
+  assign margin_subtract = (prologue_count == 4'd8) || (prologue_count == 4'd9);
+  assign margin_operand = margin_subtract ? {3'b111, ~z_power} : {2'b00, z_power, 1'b0};
+
   always_ff @(posedge clk) begin
     if (prologue_count == 4'd6) begin
-      marker_energy <= {1'b0, z_power};
+      marker_margin <= {2'b00, z_power, 1'b0};
     end
-    if (prologue_count == 4'd7) begin
-      marker_energy <= marker_energy + {1'b0, z_power};
-    end
-    if (prologue_count == 4'd8) begin
-      reference_energy <= {1'b0, z_power};
-    end
-    if (prologue_count == 4'd9) begin
-      reference_energy <= reference_energy + {1'b0, z_power};
+    if (prologue_count >= 4'd7 && prologue_count <= 4'd9) begin
+      marker_margin <= marker_margin + margin_operand + 35'(prologue_count == 4'd9);
     end
   end
 
