@@ -309,11 +309,16 @@ def station_frames(station, first_block, last_block):
     return frames
 
 
-def station_baseband(station, count):
-    """Complex baseband b(n) of a station at the ADC rate, in ADC counts."""
+def station_baseband(station, count, drift=0.0):
+    """Complex baseband b(n) of a station at the ADC rate, in ADC counts.
+
+    An ADC clock that is drift fast (a fraction, 300 ppm is 3e-4) takes sample n
+    at n / (1 + drift) nominal sample periods of the transmitter's clock.
+    """
     margin = (INTERPOLATION_SPAN + 2) * DECIMATION
+    span_end = int(np.ceil(count / (1.0 + drift)))
     first_symbol = (-margin - station.symbol_offset) // SYMBOL_ADC_SAMPLES - 1
-    last_symbol = (count + margin - station.symbol_offset) // SYMBOL_ADC_SAMPLES + 1
+    last_symbol = (span_end + margin - station.symbol_offset) // SYMBOL_ADC_SAMPLES + 1
     first_block = station.block_of(first_symbol)[0]
     last_block = station.block_of(last_symbol)[0]
     station.frames = station_frames(station, first_block, last_block)
@@ -324,30 +329,52 @@ def station_baseband(station, count):
         points = station.frames[block]["points"][position]
         stream.append(symbol_samples(symbol_spectrum(points, position)))
     stream = np.concatenate(stream) * station.level
+    stream_origin = station.symbol_start(first_symbol)
+    digital = np.zeros(count, dtype=np.complex128)
 
     # interpolation by 80
-    stream_origin = station.symbol_start(first_symbol)
-    relative = np.arange(count, dtype=np.int64) - stream_origin
-    quotient = relative // DECIMATION
-    remainder = relative % DECIMATION
-    table = interpolation_table()
-    digital = np.zeros(count, dtype=np.complex128)
-    for row, lag in enumerate(range(-INTERPOLATION_SPAN, INTERPOLATION_SPAN + 1)):
-        digital += stream[quotient - lag] * table[row, remainder]
+    if drift == 0.0:
+        relative = np.arange(count, dtype=np.int64) - stream_origin
+        quotient = relative // DECIMATION
+        remainder = relative % DECIMATION
+        table = interpolation_table()
+        for row, lag in enumerate(range(-INTERPOLATION_SPAN, INTERPOLATION_SPAN + 1)):
+            digital += stream[quotient - lag] * table[row, remainder]
+        n = np.arange(count, dtype=np.float64)
+    else:
+        n = np.arange(count, dtype=np.float64) / (1.0 + drift)
+        relative = n - stream_origin
+        quotient = np.floor(relative / DECIMATION).astype(np.int64)
+        remainder = relative - quotient * DECIMATION
+        for lag in range(-INTERPOLATION_SPAN, INTERPOLATION_SPAN + 1):
+            digital += stream[quotient - lag] * interpolation_taps(lag * DECIMATION + remainder)
 
     # analog host
-    n = np.arange(count, dtype=np.float64)
     envelope = station.carrier * (1.0 + station.modulation *
                                   np.cos(2 * np.pi * station.audio_hz / ADC_HZ * n + station.audio_phase))
     return envelope + digital
 
 
-def station_signal(station, count):
-    """Real ADC-rate signal Re(b(n) exp(j (2 pi (f + offset) n / f_adc + phase)))."""
-    baseband = station_baseband(station, count)
-    n = np.arange(count, dtype=np.int64)
-    cycles = (n * (2 * (station.frequency_hz + station.offset_hz))) % ADC_HZ_TWICE
-    angle = 2 * np.pi * cycles.astype(np.float64) / ADC_HZ_TWICE + station.carrier_phase
+def interpolation_taps(offsets):
+    """Windowed-sinc taps at any offsets in ADC samples, as interpolation_table() gives at whole ones."""
+    half = INTERPOLATION_SPAN * DECIMATION + 1
+    inside = np.abs(offsets) < half
+    window = np.zeros_like(offsets)
+    window[inside] = np.i0(INTERPOLATION_BETA * np.sqrt(1.0 - (offsets[inside] / half) ** 2)) / np.i0(INTERPOLATION_BETA)
+    return np.sinc(offsets / DECIMATION) * window
+
+
+def station_signal(station, count, drift=0.0):
+    """Real ADC-rate signal Re(b(n) exp(j (2 pi (f + offset) t / f_adc + phase))), t = n / (1 + drift)."""
+    baseband = station_baseband(station, count, drift)
+    if drift == 0.0:
+        n = np.arange(count, dtype=np.int64)
+        cycles = (n * (2 * (station.frequency_hz + station.offset_hz))) % ADC_HZ_TWICE
+        angle = 2 * np.pi * cycles.astype(np.float64) / ADC_HZ_TWICE + station.carrier_phase
+    else:
+        t = np.arange(count, dtype=np.float64) / (1.0 + drift)
+        cycles = np.mod(t * ((station.frequency_hz + station.offset_hz) / ADC_HZ), 1.0)
+        angle = 2 * np.pi * cycles + station.carrier_phase
     return baseband.real * np.cos(angle) - baseband.imag * np.sin(angle)
 
 

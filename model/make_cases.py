@@ -3,6 +3,7 @@
 
 import argparse
 import os
+from dataclasses import replace
 import sys
 
 import numpy as np
@@ -36,12 +37,83 @@ STATIONS = [
 ]
 
 
+# Drift: the host's words are for the nominal f_adc, while the board's ADC
+# clock runs 300 ppm fast or slow and the stations keep their own clocks
+DRIFT_PPM = (300, -300)
+DRIFT_SAMPLES = 220_000
+DRIFT_STATIONS = [
+    m.Station("530 kHz", 530_000, 0x1A53, 0x13, 1, 1, 1 << 40, 7_300, 2,
+              carrier_phase=0.4, audio_phase=1.7, seed=21),
+    m.Station("1,030 kHz", 1_030_000, 0x2B03, 0x24, 0, 0, 1 << 40, 15_000, 1, carrier=791.0, level=8.3,
+              carrier_phase=2.2, audio_phase=0.6, seed=22),
+    m.Station("1,370 kHz", 1_370_000, 0x3C37, 0x35, 0, 0, 1 << 40, 11_700, 3,
+              carrier_phase=3.9, audio_phase=2.8, seed=23),
+    m.Station("1,700 kHz", 1_700_000, 0x4D70, 0x46, 1, 1, 1 << 40, 3_100, 0,
+              carrier_phase=5.1, audio_phase=4.4, seed=24),
+]
+
+# Recovery: lane 0's transmitter restarts 9,000 samples late with a new
+# carrier phase, lane 1's station comes on the air 93,000 samples in, lane
+# 2's first block starts 59,188 samples after its write, lane 3 retunes from
+# one alert station to another (the header's station). After the clock stop
+# the stream resumes 9,000 and 22,188 samples before blocks of lanes 0 and 2.
+RECOVERY_SAMPLES = 650_000
+RECOVERY_NOISE_RMS = 5.0
+RESTART_INDEX = 200_000
+RESTART_SHIFT = 9_000
+RESTART_PHASE = 4.0
+ON_AIR_INDEX = 93_000
+COLD_BLOCK_INDEX = 62_188
+COLD_PHASE = 0.225
+RESUME_PHASE = 40_000
+RECOVERY_STATIONS = [
+    m.Station("700 kHz", 700_000, 0x5A17, 0x19, 0, 0, 1 << 40, 18_400, 1,
+              carrier_phase=1.3, audio_phase=0.9, seed=31),
+    m.Station("1,240 kHz", 1_240_000, 0x6B28, 0x2A, 0, 0, 1 << 40, 5_000, 1,
+              carrier_phase=2.6, audio_phase=3.1, seed=32),
+    m.Station("890 kHz", 890_000, 0x3C39, 0x33, 0, 0, 1 << 40, COLD_BLOCK_INDEX % m.SYMBOL_ADC_SAMPLES,
+              COLD_BLOCK_INDEX // m.SYMBOL_ADC_SAMPLES, carrier=629.0, level=8.3,
+              carrier_phase=COLD_PHASE, audio_phase=1.5, seed=33),
+    m.Station("1,600 kHz", 1_600_000, 0x4D4A, 0x44, 1, 1, 1 << 40, 1_800, 2,
+              carrier_phase=5.3, audio_phase=4.7, seed=34),
+]
+RETUNE_STATION = m.Station("1,420 kHz", 1_420_000, 0x2E5B, 0x55, 1, 1, 1 << 40, 13_300, 0,
+                           carrier_phase=0.8, audio_phase=2.2, seed=35)
+
+
 def adc_stream(count):
     total = np.zeros(count)
     for station in STATIONS:
         total += m.station_signal(station, count)
     total += NOISE_RMS * m.BitSource([SEED, 0x4E01]).normal(count)
     return m.quantize_adc(total)
+
+
+def drift_stream(ppm):
+    total = np.zeros(DRIFT_SAMPLES)
+    for station in DRIFT_STATIONS:
+        total += m.station_signal(station, DRIFT_SAMPLES, ppm * 1.0e-6)
+    total += NOISE_RMS * m.BitSource([SEED, 0x4E02, ppm & 0xFFFF]).normal(DRIFT_SAMPLES)
+    return m.quantize_adc(total)
+
+
+def recovery_stream():
+    count = RECOVERY_SAMPLES
+    index = np.arange(count)
+    restarted = replace(RECOVERY_STATIONS[0], symbol_offset=RECOVERY_STATIONS[0].symbol_offset + RESTART_SHIFT,
+                        carrier_phase=RESTART_PHASE)
+    total = np.where(index < RESTART_INDEX, m.station_signal(RECOVERY_STATIONS[0], count),
+                     m.station_signal(restarted, count))
+    total += np.where(index < ON_AIR_INDEX, 0.0, m.station_signal(RECOVERY_STATIONS[1], count))
+    for station in RECOVERY_STATIONS[2:] + [RETUNE_STATION]:
+        total += m.station_signal(station, count)
+    total += RECOVERY_NOISE_RMS * m.BitSource([SEED, 0x4E03]).normal(count)
+    return m.quantize_adc(total)
+
+
+def station_row(station, deadline, event):
+    return [m.frequency_word(station.frequency_hz), station.station_id, station.alert_last, station.category,
+            deadline, station.alert_first, station.offset_hz & 0xFFFFFFFF, event]
 
 
 def block_end(station, block):
@@ -94,6 +166,28 @@ def main():
         m.write_hex(os.path.join(args.out, name + ".adc.hex"), words[:count], 4, COMMAND)
         expect = expect_words(count, RETUNE_INDEX, short)
         m.write_hex(os.path.join(args.out, name + ".expect.hex"), expect, 8, COMMAND)
+
+    # Deadlines count from the lane's last restart (its LANE_CTRL write, the
+    # transmitter's restart or the station coming on the air)
+    deadline = DEADLINE_SYMBOLS * m.SYMBOL_ADC_SAMPLES
+    for ppm in DRIFT_PPM:
+        name = "drift_fast" if ppm > 0 else "drift_slow"
+        data, ovr = drift_stream(ppm)
+        m.write_hex(os.path.join(args.out, name + ".adc.hex"), m.adc_words(data, ovr), 4, COMMAND)
+        expect = [len(DRIFT_STATIONS), DRIFT_SAMPLES, m.SYMBOL_CYCLES, NONE_WORD, ppm & 0xFFFFFFFF, 0, 0, 0]
+        for station in DRIFT_STATIONS:
+            expect += station_row(station, deadline, 0)
+        m.write_hex(os.path.join(args.out, name + ".expect.hex"), expect, 8, COMMAND)
+
+    data, ovr = recovery_stream()
+    m.write_hex(os.path.join(args.out, "recovery.adc.hex"), m.adc_words(data, ovr), 4, COMMAND)
+    retune = RETUNE_STATION
+    expect = [len(RECOVERY_STATIONS), RECOVERY_SAMPLES, m.SYMBOL_CYCLES, RESUME_PHASE,
+              m.frequency_word(retune.frequency_hz), retune.station_id, retune.alert_last, retune.category]
+    events = (RESTART_INDEX, ON_AIR_INDEX, COLD_BLOCK_INDEX, retune.block_start(0))
+    for station, event in zip(RECOVERY_STATIONS, events):
+        expect += station_row(station, deadline, event)
+    m.write_hex(os.path.join(args.out, "recovery.expect.hex"), expect, 8, COMMAND)
 
 
 if __name__ == "__main__":
