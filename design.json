@@ -85,12 +85,15 @@
       "+test=workload",
       "+test=retune_cancel",
       "+test=bist",
-      "+test=spi +seed=1",
+      "+test=spi +seed=1 +shared_bus",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=phases +seed=3",
       "+test=fifo +seed=4",
-      "+test=test_mode +seed=5"
+      "+test=test_mode +seed=5",
+      "+test=drift +adc_ppm=300",
+      "+test=drift +adc_ppm=-300",
+      "+test=recovery"
     ]
   },
   "spec": "doc/specification.rst",

@@ -6,8 +6,8 @@ requirements and the plan. Each finding below came with a failing case, and
 the plan was changed for every one. The last column names the test or run
 that shows the fix holds. R14 and R15 came from a second reading of the
 plan against the requirements, after the RTL was written. Bench runs are
-the plusargs of ``design.json`` and of the extra bench in
-``signoff/eam_chip.toml`` (``test=NAME``). Each bench run named below
+the plusargs of ``design.json`` (``test=NAME``). Each bench run named below,
+except R4's drift runs, which are newer,
 passed on the RTL (sign-off's bench check) and on the synthesised and final
 netlists (its gatesim check) in the whole sign-off run of the clean rebuild
 at 0349745, which gave SIGNOFF PASS at the release bars, and so did each
@@ -63,18 +63,13 @@ record is ``runs/extra_rules.rst``. Earlier runs are recorded under
      - minor
      - adc_dclk is nominally core_clk / 32 and the sync absorbs drift with
        269- and 271-sample symbols.
-     - bench ``test=drift`` with ``+adc_ppm=300`` and ``+adc_ppm=-300``,
-       run as an extra bench outside the main runs, which they would push
-       further over the sign-off command's advice of 40 s:
-       every lane locks when its sample count at the drifted rate allows and
-       keeps its timing lock for 500 output samples, and SAMPLES_LOST stays 0,
-       as the read side's 30-cycle spacing predicts. A release run leaves
-       the extra bench out. Both runs passed without a mutant, twice, in
-       CI's mutant check at 46232a0, whose RTL and bench are the release
-       commit's, and once in its coverage check. They run on the RTL only.
-       The case's carriers and symbol clock do not move with adc_dclk, so
-       the window's drift against a transmitter and a 500 Hz carrier shift
-       are not exercised
+     - bench ``test=drift`` with ``+adc_ppm=300`` and ``+adc_ppm=-300``
+       in the main runs, on cases of four stations from 530 to 1,700 kHz
+       sampled by an ADC clock 300 ppm off, so the window drifts against
+       each transmitter and the carriers move by up to 510 Hz: every
+       station's first good frame within the cold start figure, lock times
+       at the drifted rate and SAMPLES_LOST as the read side's 30-cycle
+       spacing predicts
    * - R5
      - A flush that resets the Gray write pointer can show 7 stale words and
        a false occupancy of 9, and a flush with adc_dclk stopped never

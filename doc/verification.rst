@@ -51,6 +51,14 @@ summed, white Gaussian noise of 2 counts rms is added, and the sum is rounded
 to 14 bits. A sample outside -8,192 to 8,191 is clipped and flagged with
 adc_ovr.
 
+An ADC clock that runs e fast (``drift`` in the model, 300 ppm is 3e-4)
+takes sample n at time n / (f_adc (1 + e)). The model then evaluates b and the
+carrier at t = n / (1 + e) nominal sample periods, with the interpolator's
+taps computed at the fractional offset, so the carrier sits at (f + offset)
+/ (1 + e) in the lane's view and a symbol takes 21,600 (1 + e) ADC samples.
+At e = 0 the model takes the exact integer path above, so the workload does
+not change.
+
 The frame follows the specification. The model fixes these conventions,
 which the specification now records.
 
@@ -97,6 +105,27 @@ per bin against a 16-QAM level of about 49 bin counts.
 Test-case files
 ~~~~~~~~~~~~~~~
 
+Besides the workload and its short cut, the model writes the cases of the
+drift and recovery runs, with the workload's noise of 2 counts rms unless
+stated.
+
+==========  =======  ==========================================================
+case        samples  content
+==========  =======  ==========================================================
+drift_fast  220,000  four stations (530, 1,030, 1,370 and 1,700 kHz) sampled
+                     with the ADC clock 300 ppm fast. The 1,030 kHz station
+                     has a carrier of 791 and A = 8.3, and the 530 and 1,700
+                     kHz stations carry alert 1
+drift_slow  220,000  the same stations with the ADC clock 300 ppm slow
+recovery    650,000  700 kHz (lane 0), whose transmitter restarts at sample
+                     200,000 with its symbols 9,000 samples later and a
+                     carrier phase of 4.0 rad; 1,240 kHz (lane 1), on the air
+                     from sample 93,000; 890 kHz (lane 2), carrier 629 and A
+                     = 8.3, a block starting at sample 62,188; 1,600 kHz
+                     (lane 3) and 1,420 kHz, both with alert 1. 5 counts rms
+                     of noise
+==========  =======  ==========================================================
+
 ``tests/cases/workload.adc.hex`` holds 440,000 samples and
 ``tests/cases/short.adc.hex`` the first 20,000 of them, one sample per line
 as four hex digits. Bit 14 is adc_ovr and bits 13 to 0 are adc_data in two's
@@ -130,6 +159,16 @@ word     content
 14 + 8i  carrier offset in Hz, signed
 15 + 8i  0
 =======  ===============================================================
+
+In the drift and recovery cases the station rows hold the same words, with
+word 12 + 8i the cold start figure (216,000 ADC samples) counted from the
+lane's restart and word 15 + 8i a sample index: in the recovery case the
+transmitter's restart (lane 0), the station's start of transmission (lane 1)
+and a block start (lanes 2 and 3, of the 1,420 kHz station for lane 3). Word
+4 of a drift case is the ADC clock's error in ppm. In the recovery case word
+3 is the phase, modulo a block of 86,400 samples, at which the stream
+resumes after the clock stop, and words 4 to 7 describe the 1,420 kHz
+station.
 
 The deadline of stations 0 to 3 is 216,000, ten symbol periods after sample
 0, so the time the testbench takes to enable the lanes counts against it. The
@@ -198,23 +237,26 @@ plusarg           default   effect
 +test=NAME        workload  the run below
 +seed=N           1         seed of the testbench's random choices
 +adc_ppm=N        0         adc_dclk faster by N ppm (slower if negative)
++shared_bus       off       the second SPI target's checks in ``spi``
++parts=N          63        the parts of ``recovery`` that run, one bit
+                            each: 1 transmitter restart, 2 station on the
+                            air after noise, 4 clock stop, 8 retune between
+                            alert stations, 16 lane disabled and enabled, 32
+                            cold start after a large first correction
 +period_ns=X      8.398     core clock period
 +power_ms=N       off       the workload ends N ms after its stream starts
                             (see the power window below)
 ================  ========  ===================================================
 
 The sign-off runs, listed in ``design.json``, are ``workload``,
-``retune_cancel``, ``bist``, ``spi``, ``resets`` (seeds 1 and 2),
-``phases``, ``fifo`` and ``test_mode``. The two ``drift`` runs (at +300 and
--300 ppm) are listed apart, as an extra bench of the same testbench in
-``signoff/eam_chip.toml``. The main runs already take far longer than the
-sign-off command's budget of 40 s, and the design review's finding R4
-allows the drift runs to leave them for that reason. The extra bench still
-counts for the mutant and coverage checks, but not at a release.
+``retune_cancel``, ``bist``, ``spi`` (with ``+shared_bus``), ``resets``
+(seeds 1 and 2), ``phases``, ``fifo``, ``test_mode``, ``drift`` at +300 and
+-300 ppm, and ``recovery``, twelve in all.
 Each run prints ``BENCH PASS``, or ``BENCH FAIL`` with the first failing
 check and stops there. A watchdog fails a run that is still going after 20
 or 40 ms of simulated time, the workload's length plus 20 ms for the
-workload, and nine symbol periods (52 ms) for ``retune_cancel``. It looks
+workload, nine symbol periods (52 ms) for ``retune_cancel``, and the case's
+length plus 8 ms (``drift``) or 10 ms (``recovery``). It looks
 at the time every 0.1 ms, so it fires at most 0.1 ms late.
 
 The bench waits on only three events (an ADC edge, the ADC clock's run
@@ -259,13 +301,21 @@ The testbench acts as the board and the host.
   edge, keeps spi_cs_n high for at least 400 ns between transfers and starts
   each transfer at a random fraction of a core period. At every rising edge
   where no read value is due it checks that MISO is low, unless test_mode
-  has been high at some point since the transfer began. The rule that MISO
+  has been high or rst_n low at some point since the transfer began. With
+  spi_cs_n low and rst_n high MISO must be driven. Outside a transfer it may
+  be low or undriven, except in the shared bus checks. The rule that MISO
   is low outside a read value holds in functional mode only. With test_mode
   high the SPI clock branch runs on clk, and on the netlist scan_en then
   makes the MISO flop, the first flop of a scan chain, take its scan input.
   MISO therefore shows scan data in a transfer that test mode interrupts.
   The RTL has no chains and keeps MISO low there.
-* adc_dclk runs at 268.75 ns (changed by +adc_ppm), and the ADC data changes
+* A second SPI target shares SCK, MOSI and MISO and has its own chip
+  select. It sends a status byte and a 16-bit value, and drives MISO only
+  while selected. The bench resolves the shared line from the chip's pin and
+  this driver itself, because Verilator resolves two enabled drivers of one
+  net as the OR of their values and would hide a fight.
+* adc_dclk runs at 268.75 ns (changed by +adc_ppm), in the drift runs at
+  32 x 8.398 ns / (1 + e), and the ADC data changes
   50 ns after each rising edge. The testbench can stop the clock between
   whole periods, give an exact count of edges, and drive adc_ovr from the
   case, low, or high.
@@ -384,8 +434,14 @@ Runs
      - Register sweeps of all 128 addresses after reset and after writes,
        CONTROL fields, writes to read-only and unmapped addresses, transfers
        cut after 1, 7, 8, 9, 16 and 23 edges, and back-to-back transfers at
-       the shortest gap.
-     - Reset values, RW fields of every station, unmapped addresses reading
+       the shortest gap. First, with ``+shared_bus``, 14 reads of the second
+       SPI target with spi_cs_n high, two of them with rst_n low, its MOSI
+       frames being writes of standby, and chip reads between them at the
+       shortest gap.
+     - The second target's bits read exactly, with the chip's MISO pin
+       undriven (z) at every rising edge of its reads and between transfers,
+       and standby and CONTROL unchanged by its frames. Reset values, RW
+       fields of every station, unmapped addresses reading
        0. standby rises within six core cycles of the 24th edge, and STATUS
        reads 0x0010 in standby. The manual gain drives tuner_gain and
        AGC_STATUS. Read-only and unmapped addresses ignore writes, and a cut
@@ -433,20 +489,51 @@ Runs
        mode interrupts.
    * - drift
      - Power-on reset with adc_dclk 300 ppm fast (``+adc_ppm=300``) or slow
-       (``+adc_ppm=-300``). The four stations of the workload are set up,
-       lane 0 first, and the workload's samples are streamed from sample 0
-       for 40,000 ADC samples (500 output samples) after the last lane
-       locks, about 25 ms in all. A tracked lane that the sync never serves
-       drops its lock within 494 output samples of locking.
+       (``+adc_ppm=-300``) against clk / 32, and the case ``drift_fast`` or
+       ``drift_slow`` streamed from sample 0. Then the four stations are set
+       up with the host's words for the nominal f_adc, lane 0 first, and run
+       until every station has decoded a frame, at most 220,000 samples
+       (59 ms).
      - LANE_STATUS bit 0 of each lane rises no earlier than its 647th
-       written sample allows at the drifted rate. It rises at most 2,000
-       cycles later, plus one search and one tracked service (1,264 and
-       2,698 cycles) for each lane enabled before it, since the sync serves
-       one lane at a time. Every lane then keeps bit 0, read every eight
-       output periods, to the end. SAMPLES_LOST rises by the ADC words in
-       excess of one per 30 core cycles, give or take the FIFO's eight words
-       and one more, and never below 0. At 300 ppm either way a word takes
-       31.99 or 32.01 cycles, so no word may be lost.
+       written sample allows at the drifted rate, and at most 2,000 cycles
+       later, plus one search and one tracked service (1,264 and 2,698
+       cycles) for each lane enabled before it. Every lane keeps bit 0,
+       read every 1,024 samples. Each station's first good frame within
+       216,000 samples of its LANE_CTRL write, with SIS_ID, SIS_INFO, ALERT
+       and its pin and the IRQ_STATUS bit as the case gives them.
+       SAMPLES_LOST rises by the ADC words in excess of one per 30 core
+       cycles, give or take the FIFO's eight words and one more, and never
+       below 0. At 300 ppm either way a word takes 31.99 or 32.01 cycles,
+       so no word may be lost.
+   * - recovery
+     - Power-on reset, IRQ_MASK 0x0008, the ``recovery`` case from sample 0.
+       Each lane is enabled and then tuned, lane 2's FREQ_LO written
+       59,188 samples before its station's block, which gives a first loop
+       correction of about 28,700 counts (24.9 Hz). Lane 0's transmitter
+       restarts at sample 200,000. Lane 1 is enabled on its station's
+       channel 93,000 samples before the station comes on the air, and
+       after its first frame adc_dclk stops for 48 samples. Lane 3 is
+       retuned from its alert station to the 1,420 kHz one 45,000 samples
+       before a block of it, then IRQ_STATUS is cleared. After its first
+       frame lane 2 is disabled at each of the 43 cycles after an ADC edge
+       and enabled 345 to 3,871 cycles later at each of the 32 cycles of
+       the ADC period (1,376 pairs), then restarted 45,000 samples before a
+       block. Last, adc_dclk stops for 1.2 ms while the stations go on
+       sending, and the stream resumes 4,465 samples on, 9,000 and 22,188
+       samples before blocks of lanes 0 and 2.
+     - Every station's first good frame within 216,000 samples of its write
+       (lane 2's cold start included). After each disturbance the lane's
+       next good frame with its station's identifier within 216,000
+       samples of the station being back, without a host write, and frames
+       are counted from 2,000 samples after it. Lane 1 reads LANE_STATUS
+       bits 0 and 1 clear at every poll before its station comes on the
+       air, and keeps 0b111 after the 48-sample stop with its next frame
+       within a block and 4,000 samples. Lane 3 reads ALERT bit 3 and the
+       alert pin high until the new station's first frame, IRQ_STATUS 0
+       with irq low after the clear and until then, and bit 3 set with irq
+       high with that frame. No assertion fires in the re-enable sweep, and
+       SAMPLES_LOST does not move over the clock stop. ``+parts`` selects
+       the disturbances.
 
 The workload's loop check rests on the specification's figure for the
 carrier loop, which stays within 0.05 rad per symbol after 5 to 12 symbols.
@@ -483,19 +570,18 @@ with what the memory holds. With the sync as it was before that fix, the
 workload fails, because station 0 has no good frame by its deadline (sample
 216,000, LANE_STATUS 0x0003).
 
-``+adc_ppm`` moves adc_dclk against clk and nothing else. The samples come
-from the same case file, so the stations' carriers and symbol timing do not
-move with the ADC clock as they would on a board (300 ppm moves a carrier at
-1,690 kHz by about 500 Hz). The drift runs therefore check the crossing and
-the lanes' sample rate, not the carrier loop's range or the drift of the
-symbol window.
+The drift cases model a board's ADC crystal, so the stations' carriers and
+symbol timing move with adc_dclk. At 300 ppm a carrier at 1,700 kHz sits
+510 Hz off in its lane, one at 530 kHz 159 Hz off, and the symbol window
+drifts one OFDM sample in about 12 symbols. The other runs keep 268.75 ns,
+52 ppm slower than 32 x 8.398 ns, with cases sampled at the nominal rate.
 
 Mutants
 ~~~~~~~
 
 Sign-off's mutant check draws 30 mutants from the whole RTL and 20 more from
-its control logic, and a run of the nine main runs (the drift runs too,
-outside a release) must catch 26 and 14 of them. The draw is not the same
+its control logic, and a run of the twelve main runs must catch 26 and 14
+of them. The draw is not the same
 in every run of the same sources. The check first builds a pool of 150
 numbered mutants (0 to 89 for the whole RTL, 90 to 149 for control logic)
 into one netlist, and takes the draw and its replacements from the front of

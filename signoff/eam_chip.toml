@@ -113,13 +113,6 @@ from = ["rst_n"]
 modes = ["scan"]
 reason = "test mode bypasses the reset synchronisers so that the tester controls rst_n directly"
 
-# The ADC drift runs do not fit the main bench's 40 s, so they run as a
-# second bench of the same testbench. They still count for mutants and coverage.
-[[extra_bench]]
-top = "eam_chip_tb"
-files = ["tb/eam_chip_tb.sv"]
-plusargs = ["+test=drift +adc_ppm=300", "+test=drift +adc_ppm=-300"]
-
 # Activity for power: the workload's first 34 ms, by which all four lanes
 # track and the Viterbi decoder has started. The whole workload takes over
 # 40 minutes on the routed netlist.

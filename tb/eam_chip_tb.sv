@@ -96,6 +96,32 @@ module eam_chip_tb;
   localparam int MARKER_RESTART_CYCLES = 220;
   localparam int MARKER_LEAD_SAMPLES = 600;
 
+  // Recovery run. A frame decoded from samples before a disturbance is
+  // reported within about four decodes (1,100 samples), so frame counts are
+  // taken 2,000 samples after it. The restarted lane must find its station
+  // within the cold start figure of the station being back.
+  localparam int COLD_START_SAMPLES = 10 * SYMBOL_SAMPLES;
+  localparam int OLD_FRAME_SAMPLES = 2000;
+  localparam int SMALL_STOP_SAMPLES = 48;
+  localparam int BLOCK_SAMPLES = 4 * SYMBOL_SAMPLES;
+  localparam int FOLLOW_SLACK_SAMPLES = 4000;
+  localparam real CLOCK_STOP_NS = 1.2e6;
+  localparam int COLD_WRITE_LEAD = 59188;
+  localparam int WRITE_LEAD = 45000;
+  localparam int SEQUENCE_CYCLES = 43;
+  localparam int ENABLE_PHASES = 32;
+  localparam int LEAD_PERIODS = 12;
+  localparam int GAP_PERIODS = 12;
+  localparam int LONG_GAP_PERIODS = 120;
+
+  // Parts of the recovery run, selected by +parts
+  localparam int PART_RESTART = 1;
+  localparam int PART_ON_AIR = 2;
+  localparam int PART_CLOCK_STOP = 4;
+  localparam int PART_ALERT_RETUNE = 8;
+  localparam int PART_REENABLE = 16;
+  localparam int PART_FIRST_CORRECTION = 32;
+
   // Pins
   logic clk;
   logic adc_dclk;
@@ -158,8 +184,36 @@ module eam_chip_tb;
     .scan_out(scan_out)
   );
 
+  // A second SPI target on the same SCK, MOSI and MISO, with its own chip
+  // select. It shifts out a status byte during the command and then its
+  // 16-bit value, each bit from a falling edge, and drives MISO only while
+  // selected. The bench resolves the shared MISO line from the chip's pin and
+  // this driver, and takes both driving at once as a fight.
+  logic other_cs_n;
+  logic [23:0] other_word;
+  logic other_drive;
+  logic other_bit;
+  int other_edges;
+
+  always @(negedge other_cs_n) begin
+    other_edges = 0;
+    other_bit = other_word[23];
+    other_drive = 1'b1;
+  end
+
+  always @(posedge other_cs_n)
+    other_drive = 1'b0;
+
+  always @(negedge spi_sck)
+    if (!other_cs_n) begin
+      other_edges = other_edges + 1;
+      other_bit = (other_edges < 24) ? other_word[23 - other_edges] : 1'b0;
+    end
+
   // Run settings
   string test_name;
+  bit shared_bus;
+  int parts;
   int seed;
   int adc_ppm;
   int power_ms;
@@ -377,16 +431,22 @@ module eam_chip_tb;
       #(gap);
     if (spi_jitter)
       #($urandom_range(0, 999) * period_ns / 1000.0);
-    if (spi_miso !== 1'b0)
+    if (spi_miso === 1'b1)
       fail($sformatf("spi_miso is %b with spi_cs_n high", spi_miso));
     spi_mosi = frame[23];
     spi_cs_n = 1'b0;
     test_mode_in_transfer = (test_mode !== 1'b0);
+    reset_in_transfer = 0;
     for (int k = 1; k <= edges; k++) begin
       #((k == 1) ? SPI_HALF_NS : SPI_HALF_NS - MOSI_DELAY_NS);
+      if (other_drive)
+        fail($sformatf("the other SPI target drives MISO at rising edge %0d of a transfer with the chip", k));
+      if (!test_mode_in_transfer && !reset_in_transfer && spi_miso === 1'bz)
+        fail($sformatf("spi_miso is undriven at rising edge %0d of a %s of 0x%02h with spi_cs_n low",
+                       k, write ? "write" : "read", addr));
       if (!write && k >= 9)
-        rdata = {rdata[14:0], spi_miso};
-      else if (!test_mode_in_transfer && spi_miso !== 1'b0)
+        rdata = {rdata[14:0], spi_miso === 1'b1};
+      else if (!test_mode_in_transfer && !reset_in_transfer && spi_miso !== 1'b0)
         fail($sformatf("spi_miso is %b at rising edge %0d of a %s of 0x%02h, where no read value is shifted",
                        spi_miso, k, write ? "write" : "read", addr));
       spi_sck = 1'b1;
@@ -406,6 +466,52 @@ module eam_chip_tb;
     spi_cs_n = 1'b1;
     spi_mosi = 1'b0;
     spi_cs_rise_ns = $realtime;
+  endtask
+
+  // While rst_n is low the chip leaves MISO undriven, in a transfer too
+  bit reset_in_transfer;
+
+  always @(negedge rst_n)
+    reset_in_transfer = 1;
+
+  // Host transfer with the other target while the chip's spi_cs_n stays high.
+  // MOSI carries a write of standby, which the chip must ignore.
+  task automatic other_xfer(input logic [23:0] word, input string when);
+    logic [23:0] frame;
+    logic [23:0] rdata;
+    real gap;
+    frame = {1'b1, CONTROL, 16'h0002};
+    other_word = word;
+    rdata = 24'h000000;
+    gap = CS_GAP_NS - ($realtime - spi_cs_rise_ns);
+    if (gap > 0.0)
+      #(gap);
+    spi_mosi = frame[23];
+    other_cs_n = 1'b0;
+    for (int k = 1; k <= 24; k++) begin
+      #((k == 1) ? SPI_HALF_NS : SPI_HALF_NS - MOSI_DELAY_NS);
+      if (spi_miso !== 1'bz)
+        fail($sformatf("%s: spi_miso pin is %b at rising edge %0d of a read of the other SPI target (spi_cs_n %b, rst_n %b), so the chip drives the shared line against it",
+                       when, spi_miso, k, spi_cs_n, rst_n));
+      rdata = {rdata[22:0], other_drive ? other_bit : 1'b0};
+      spi_sck = 1'b1;
+      #(SPI_HALF_NS);
+      spi_sck = 1'b0;
+      #(MOSI_DELAY_NS);
+      if (k < 24)
+        spi_mosi = frame[23 - k];
+    end
+    #(SPI_HALF_NS - MOSI_DELAY_NS);
+    other_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    spi_cs_rise_ns = $realtime;
+    if (rdata !== word)
+      fail($sformatf("%s: the other SPI target read as 0x%06h, it sent 0x%06h", when, rdata, word));
+  endtask
+
+  task automatic expect_miso_released(input string when);
+    if (spi_miso !== 1'bz)
+      fail($sformatf("%s: spi_miso pin is %b with spi_cs_n %b and rst_n %b, expected undriven", when, spi_miso, spi_cs_n, rst_n));
   endtask
 
   // Rising edge 8 or 24 of the next transfer
@@ -525,13 +631,13 @@ module eam_chip_tb;
 
   // Output pins
   task automatic check_outputs_low(input string when);
-    if (tuner_gain !== 4'd8 || {standby, spi_miso, irq, alert, bist_done, bist_fail, scan_out} !== 13'd0)
+    if (tuner_gain !== 4'd8 || {standby, spi_miso === 1'b1, irq, alert, bist_done, bist_fail, scan_out} !== 13'd0)
       fail($sformatf("outputs not at their reset levels %s: tuner_gain %b standby %b spi_miso %b irq %b alert %b bist_done %b bist_fail %b scan_out %b",
                      when, tuner_gain, standby, spi_miso, irq, alert, bist_done, bist_fail, scan_out));
   endtask
 
   task automatic check_outputs_idle(input string when);
-    if (tuner_gain !== 4'd8 || {standby, spi_miso, irq, alert, bist_done, bist_fail, scan_out} !== 13'd0)
+    if (tuner_gain !== 4'd8 || {standby, spi_miso === 1'b1, irq, alert, bist_done, bist_fail, scan_out} !== 13'd0)
       fail($sformatf("outputs not at their reset levels %s: tuner_gain %b standby %b spi_miso %b irq %b alert %b bist_done %b bist_fail %b scan_out %b",
                      when, tuner_gain, standby, spi_miso, irq, alert, bist_done, bist_fail, scan_out));
   endtask
@@ -1507,6 +1613,43 @@ module eam_chip_tb;
     fifo_burst_check(96, 16, "after the gated lane resets");
   endtask
 
+  // A second target on the bus: read while the chip is deselected and while
+  // rst_n is low, with chip transfers between them at the shortest gap
+  task automatic shared_bus_check();
+    logic [15:0] value;
+    expect_miso_released("shared bus, after the power-on reset");
+    for (int n = 0; n < 8; n++) begin
+      other_xfer(24'($urandom), $sformatf("shared bus, read %0d", n));
+      expect_miso_released($sformatf("shared bus, after read %0d of the other target", n));
+      if (n % 2 == 1) begin
+        expect_reg(CHIP_ID, 16'hEA01, "shared bus, chip read between reads of the other target");
+        expect_miso_released("shared bus, after a chip read");
+      end
+    end
+    other_xfer(24'hFFFFFF, "shared bus, all ones");
+    other_xfer(24'h000000, "shared bus, all zeros");
+    if (standby !== 1'b0)
+      fail("shared bus: standby rose, so the chip took a write meant for the other target");
+    expect_reg(CONTROL, 16'h0000, "shared bus, after the other target's transfers");
+
+    // rst_n low: reads of the other target stay exact
+    rst_n = 1'b0;
+    #(20.0);
+    expect_miso_released("shared bus, 20 ns after rst_n fell");
+    other_xfer(24'($urandom), "shared bus, read with rst_n low");
+    other_xfer(24'h5A5A5A, "shared bus, second read with rst_n low");
+    expect_miso_released("shared bus, at the end of rst_n");
+    rst_n = 1'b1;
+    clear_shadow();
+    first_access("shared bus, first access after rst_n");
+    other_xfer(24'($urandom), "shared bus, read after rst_n");
+    reg_read(CHIP_INFO, value);
+    if (value != 16'(lanes))
+      fail($sformatf("shared bus: CHIP_INFO reads 0x%04h after the other target's reads", value));
+    expect_miso_released("shared bus, at the end");
+    $display("shared bus: 14 reads of the other target exact, the chip's MISO undriven while deselected and in reset");
+  endtask
+
   // SPI and register map
   task automatic run_spi();
     logic [15:0] value;
@@ -1515,6 +1658,8 @@ module eam_chip_tb;
     start_watchdog(20.0e6);
     power_on_reset();
     ovr_mode = 1;
+    if (shared_bus)
+      shared_bus_check();
     check_registers(1, 0, "reset value");
 
     // adc_dclk stops, so standby below drops no samples
@@ -1971,12 +2116,34 @@ module eam_chip_tb;
     ovr_mode = 1;
   endtask
 
-  // ADC clock off nominal. The read side takes a word every 30 cycles at
-  // most, so the FIFO drops words only when adc_dclk outruns that.
+  // First good frame of a station, read at a poll: identifier, alert and
+  // category as the case gives them, LANE_STATUS, ALERT and its pin, and the
+  // station's IRQ_STATUS bit with irq
+  task automatic check_first_frame(input int i, input logic [15:0] info, input logic [15:0] mask, input string when);
+    logic [15:0] value;
+    bit flag;
+    flag = station_word(i, 5);
+    check_frame(i, 16'(station_word(i, 1)), flag, 7'(station_word(i, 3)), info, when);
+    reg_read(station_reg(i, LANE_STATUS), value);
+    if (value[2:0] !== 3'b111)
+      fail($sformatf("%s: LANE_STATUS 0x%04h after a good frame", when, value));
+    check_alert(i, flag, when);
+    check_irq_bit(i, flag, 1'b0, mask, when);
+  endtask
+
+  // ADC clock off nominal, as from a board's crystal: the case holds the
+  // stations sampled at f_adc (1 + e), and adc_dclk runs e fast against
+  // clk / 32. The read side takes a word every 30 cycles at most, so the FIFO
+  // drops words only when adc_dclk outruns that.
   task automatic run_drift();
     int first_edge;
     int edges;
-    int held_until;
+    int found;
+    int deadline;
+    int poll_at;
+    int enable_index [0:5];
+    int locked_from [0:5];
+    bit seen [0:5];
     real start_ns;
     real cycles_run;
     real excess;
@@ -1985,38 +2152,81 @@ module eam_chip_tb;
     logic [15:0] lost_start;
     logic [15:0] lost_end;
     logic [15:0] value;
+    logic [15:0] mask;
+    logic [31:0] correction;
 
-    load_case("workload");
-    start_watchdog(40.0e6);
+    load_case((adc_ppm > 0) ? "drift_fast" : "drift_slow");
+    if ($signed(expected[4]) != adc_ppm)
+      fail($sformatf("bench: the drift case is for %0d ppm, the run for %0d ppm", $signed(expected[4]), adc_ppm));
+    start_watchdog(sample_count * adc_period_ns + 8.0e6);
     power_on_reset();
     if (stations > lanes)
-      fail($sformatf("the workload has %0d stations for %0d lanes", stations, lanes));
+      fail($sformatf("the drift case has %0d stations for %0d lanes", stations, lanes));
     reg_read(SAMPLES_LOST, lost_start);
     first_edge = adc_edges;
     start_ns = $realtime;
+    mask = 16'((1 << stations) - 1);
+    shadow_write(IRQ_MASK, mask);
 
-    configure_stations(0);
+    // The stream runs from sample 0, and each lane's deadline counts from its
+    // LANE_CTRL write
     ovr_mode = 0;
     stream_loop = 0;
     stream_index = 0;
     stream_on = 1;
+    for (int i = 0; i < stations; i++) begin
+      shadow_write(station_reg(i, FREQ_HI), station_word(i, 0) >> 16);
+      shadow_write(station_reg(i, FREQ_LO), station_word(i, 0) & 32'hFFFF);
+      shadow_write(station_reg(i, LANE_CTRL), 16'h0001);
+      lane_enable_ns[i] = spi_t24_ns;
+      enable_index[i] = stream_index;
+      seen[i] = 0;
+      locked_from[i] = -1;
+    end
+    check_rw_registers("station set-up");
 
     // Lock after 647 written samples at the drifted ADC rate. A lane may wait
     // behind a search and a tracked service of every lane enabled before it.
     #(lock_ns(0, 0) - OUTPUT_CYCLES * period_ns - $realtime);
-    for (int i = 0; i < stations; i++)
+    for (int i = 0; i < stations; i++) begin
       check_lock_time(i, 0, LOCK_SLACK_CYCLES + i * (SEARCH_CYCLES + SERVICE_CYCLES));
+      locked_from[i] = stream_index;
+    end
 
-    // Every lane stays in tracking
-    held_until = stream_index + LOCK_KEEP_SAMPLES;
-    while (stream_index < held_until) begin
+    // Every station's first good frame within the cold start figure, and
+    // every lane keeps its timing lock meanwhile
+    found = 0;
+    poll_at = stream_index;
+    while (found < stations) begin
+      while (stream_index < poll_at && !stream_ended)
+        @(adc_edge);
+      if (stream_ended)
+        fail($sformatf("the drift case's %0d samples ran out", sample_count));
+      poll_at = stream_index + POLL_SAMPLES;
       for (int i = 0; i < stations; i++) begin
         reg_read(station_reg(i, LANE_STATUS), value);
         if (value[0] !== 1'b1)
-          fail($sformatf("drift %0d ppm: lane %0d lost timing lock at sample %0d (LANE_STATUS 0x%04h)",
-                         adc_ppm, i, stream_index, value));
+          fail($sformatf("drift %0d ppm: lane %0d lost timing lock at sample %0d, %0d after its enable (LANE_STATUS 0x%04h)",
+                         adc_ppm, i, stream_index, stream_index - enable_index[i], value));
+        if (seen[i])
+          continue;
+        deadline = enable_index[i] + station_word(i, 4);
+        reg_read(station_reg(i, SIS_INFO), value);
+        if (value[15:8] != 8'd0) begin
+          $display("drift %0d ppm: station %0d (%0d kHz) id 0x%04h first good frame %0d samples after its enable (%0d allowed)",
+                   adc_ppm, i, int'(station_word(i, 0) * 3720.9375 / 4294967296.0 + 0.5), station_word(i, 1) & 16'hFFFF,
+                   stream_index - enable_index[i], station_word(i, 4));
+          check_first_frame(i, value, mask, $sformatf("drift %0d ppm, station %0d", adc_ppm, i));
+          seen[i] = 1;
+          found++;
+        end else if (stream_index >= deadline) begin
+          reg_read(station_reg(i, LANE_STATUS), value);
+          read_correction(i, correction);
+          fail($sformatf("drift %0d ppm: station %0d (%0d kHz) has no good frame %0d samples after its enable (LANE_STATUS 0x%04h, CORR 0x%08h, %0d Hz)",
+                         adc_ppm, i, int'(station_word(i, 0) * 3720.9375 / 4294967296.0 + 0.5), stream_index - enable_index[i],
+                         value, correction, $rtoi($signed(correction) * CORRECTION_HZ)));
+        end
       end
-      #(8 * OUTPUT_CYCLES * period_ns);
     end
 
     // Lost words against the clock ratio
@@ -2031,6 +2241,343 @@ module eam_chip_tb;
     if (16'(lost_end - lost_start) < low || 16'(lost_end - lost_start) > high)
       fail($sformatf("drift %0d ppm: SAMPLES_LOST rose by %0d, expected %0d to %0d",
                      adc_ppm, 16'(lost_end - lost_start), low, high));
+    stream_on = 0;
+  endtask
+
+  // Recovery: lanes that lose their station find it again without the host.
+  // Lane 0's transmitter restarts, lane 1 is enabled on noise before its
+  // station comes on the air, lane 2 starts after a large first loop
+  // correction and is then disabled and enabled at every phase of its sample
+  // sequence, lane 3 is retuned from one alert station to another, and at the
+  // end adc_dclk stops while the stations go on sending.
+  int recovery_id [0:3];
+  int recovery_back [0:3];
+  int recovery_limit [0:3];
+  int recovery_count [0:3];
+  bit recovery_counted [0:3];
+  bit recovery_found [0:3];
+  bit recovery_lanes [0:3];
+  string recovery_what [0:3];
+
+  function automatic int recovery_deadline(input int lane);
+    return recovery_back[lane] + recovery_limit[lane];
+  endfunction
+
+  // The station is back from sample index on; frames are counted from
+  // OLD_FRAME_SAMPLES later, unless a host write restarted the lane
+  task automatic recovery_expect(input int lane, input int station_id, input int index, input bit restarted, input string what);
+    recovery_id[lane] = station_id;
+    recovery_back[lane] = index;
+    recovery_limit[lane] = COLD_START_SAMPLES;
+    recovery_found[lane] = 0;
+    recovery_counted[lane] = restarted;
+    recovery_count[lane] = 0;
+    recovery_what[lane] = what;
+    recovery_lanes[lane] = 1;
+    if (restarted) begin
+      logic [15:0] info;
+      reg_read(station_reg(lane, SIS_INFO), info);
+      recovery_count[lane] = info[15:8];
+    end
+  endtask
+
+  // One poll of a lane: a new good frame of the awaited station, or a miss
+  // of its deadline
+  task automatic recovery_poll(input int lane);
+    logic [15:0] info;
+    logic [15:0] id;
+    logic [15:0] status;
+    logic [31:0] correction;
+    if (!recovery_lanes[lane] || recovery_found[lane])
+      return;
+    if (!recovery_counted[lane]) begin
+      if (stream_index < recovery_back[lane] + OLD_FRAME_SAMPLES)
+        return;
+      reg_read(station_reg(lane, SIS_INFO), info);
+      recovery_count[lane] = info[15:8];
+      recovery_counted[lane] = 1;
+      return;
+    end
+    reg_read(station_reg(lane, SIS_INFO), info);
+    if (info[15:8] != 8'(recovery_count[lane])) begin
+      reg_read(station_reg(lane, SIS_ID), id);
+      if (id == 16'(recovery_id[lane])) begin
+        $display("recovery, lane %0d: %s, good frame of id 0x%04h %0d samples after the station was back at sample %0d",
+                 lane, recovery_what[lane], id, stream_index - recovery_back[lane], recovery_back[lane]);
+        recovery_found[lane] = 1;
+        return;
+      end
+      recovery_count[lane] = info[15:8];
+    end
+    if (stream_index >= recovery_deadline(lane)) begin
+      reg_read(station_reg(lane, LANE_STATUS), status);
+      read_correction(lane, correction);
+      fail($sformatf("recovery, lane %0d: %s, no good frame of id 0x%04h within %0d samples of sample %0d (LANE_STATUS 0x%04h, CORR 0x%08h, SIS_INFO 0x%04h)",
+                     lane, recovery_what[lane], recovery_id[lane], recovery_limit[lane], recovery_back[lane], status, correction, info));
+    end
+  endtask
+
+  // Wait for the stream to reach index, polling every lane on the way
+  task automatic recovery_run_to(input int index);
+    int next;
+    while (stream_index < index) begin
+      next = stream_index + POLL_SAMPLES;
+      if (next > index)
+        next = index;
+      while (stream_index < next && !stream_ended)
+        @(adc_edge);
+      if (stream_ended)
+        fail($sformatf("the recovery case's %0d samples ran out", sample_count));
+      for (int lane = 0; lane < 4; lane++)
+        recovery_poll(lane);
+    end
+  endtask
+
+  // First stream index from index on that lies lead samples before a block
+  // start of the given phase
+  function automatic int block_lead_index(input int index, input int phase, input int lead);
+    int at;
+    at = phase - lead;
+    while (at < index)
+      at = at + BLOCK_SAMPLES;
+    return at;
+  endfunction
+
+  task automatic recovery_wait_found(input int lane);
+    while (!recovery_found[lane])
+      recovery_run_to(stream_index + POLL_SAMPLES);
+  endtask
+
+  // Lane disabled at each cycle of a sample's sequence and enabled at each
+  // phase of the next sample, 345 to 708 cycles later and once per disable
+  // offset about 3,840 cycles later. Each write's 24th edge is placed against
+  // an ADC edge.
+  task automatic reenable_sweep(input int lane);
+    int gap;
+    real base;
+    for (int k = 0; k < SEQUENCE_CYCLES; k++)
+      for (int j = 0; j < ENABLE_PHASES; j++) begin
+        gap = (j == 0) ? LONG_GAP_PERIODS : GAP_PERIODS + (k * 7 + j) % 10;
+        @(adc_edge);
+        base = adc_rise_ns;
+        reg_write_at(base + LEAD_PERIODS * adc_period_ns + k * period_ns, station_reg(lane, LANE_CTRL), 16'h0000);
+        reg_write_at(base + (LEAD_PERIODS + gap) * adc_period_ns + j * period_ns, station_reg(lane, LANE_CTRL), 16'h0001);
+      end
+  endtask
+
+  task automatic run_recovery();
+    int write_index [0:3];
+    int restart_index;
+    int on_air_index;
+    int cold_write_index;
+    int stop_samples;
+    int follow_index;
+    bit restart_done;
+    bit on_air_done;
+    bit follow_done;
+    bit retuned;
+    bit retune_done;
+    bit sweep_done;
+    bit first_correction;
+    int retune_at;
+    int enable_at;
+    int resume_at;
+    logic [15:0] value;
+    logic [15:0] status;
+    logic [15:0] info;
+    logic [31:0] correction;
+    logic [31:0] word;
+    string when;
+
+    load_case("recovery");
+    start_watchdog(sample_count * adc_period_ns + 10.0e6);
+    power_on_reset();
+    if (lanes < 4 || stations != 4) begin
+      $display("note: the recovery run needs four lanes, the chip has %0d", lanes);
+      return;
+    end
+    restart_index = station_word(0, 7);
+    on_air_index = station_word(1, 7);
+    cold_write_index = station_word(2, 7) - COLD_WRITE_LEAD;
+    $display("recovery: parts 0x%02h", parts);
+    for (int lane = 0; lane < 4; lane++)
+      recovery_lanes[lane] = 0;
+
+    // Lanes enabled, then tuned, so the FREQ_LO write is each lane's restart.
+    // Lane 3's alert station raises irq through its mask.
+    reg_write(IRQ_MASK, 16'h0008);
+    ovr_mode = 0;
+    stream_loop = 0;
+    stream_index = 0;
+    stream_on = 1;
+    for (int lane = 0; lane < 4; lane++) begin
+      word = station_word(lane, 0);
+      reg_write(station_reg(lane, LANE_CTRL), 16'h0001);
+      reg_write(station_reg(lane, FREQ_HI), word[31:16]);
+      if (lane == 2) begin
+        while (stream_index < cold_write_index - 20)
+          @(adc_edge);
+        reg_write_at(adc_rise_ns + (cold_write_index - stream_index - 1) * adc_period_ns + 10.0 * period_ns,
+                     station_reg(lane, FREQ_LO), word[15:0]);
+      end else begin
+        reg_write(station_reg(lane, FREQ_LO), word[15:0]);
+      end
+      write_index[lane] = stream_index;
+    end
+    $display("recovery: lanes written at samples %0d, %0d, %0d and %0d; lane 2's first block starts %0d samples after its write",
+             write_index[0], write_index[1], write_index[2], write_index[3], station_word(2, 7) - write_index[2]);
+    recovery_expect(0, station_word(0, 1), write_index[0], 1, "cold start");
+    if (parts & PART_ON_AIR)
+      recovery_expect(1, station_word(1, 1), on_air_index, 0, "station on the air after noise");
+    recovery_expect(2, station_word(2, 1), write_index[2], 1, "cold start after a large first loop correction");
+    if (!(parts & PART_FIRST_CORRECTION))
+      recovery_limit[2] = COLD_START_SAMPLES + BLOCK_SAMPLES;
+    recovery_expect(3, station_word(3, 1), write_index[3], 1, "cold start on an alert station");
+
+    restart_done = !(parts & PART_RESTART);
+    on_air_done = !(parts & PART_ON_AIR);
+    follow_done = !(parts & PART_ON_AIR);
+    retuned = !(parts & PART_ALERT_RETUNE);
+    retune_done = retuned;
+    sweep_done = !(parts & PART_REENABLE);
+    first_correction = 0;
+    follow_index = 0;
+    retune_at = -1;
+    enable_at = -1;
+    while (!(restart_done && on_air_done && follow_done && retune_done && sweep_done
+             && recovery_found[0] && recovery_found[2] && recovery_found[3])) begin
+      recovery_run_to(stream_index + POLL_SAMPLES);
+
+      // Lane 2's first loop correction, as read after the first commit
+      if (!first_correction) begin
+        read_correction(2, correction);
+        if (correction != 0) begin
+          $display("recovery, lane 2: first loop correction %0d counts (%0.2f Hz) at sample %0d, %0d samples after its write",
+                   $signed(correction), $signed(correction) * CORRECTION_HZ, stream_index, stream_index - write_index[2]);
+          first_correction = 1;
+        end
+      end
+
+      // Lane 1 on noise claims no timing or block lock
+      if ((parts & PART_ON_AIR) && stream_index < on_air_index) begin
+        reg_read(station_reg(1, LANE_STATUS), status);
+        if (status[1:0] !== 2'b00)
+          fail($sformatf("recovery, lane 1: LANE_STATUS 0x%04h at sample %0d, %0d samples after its enable, with only noise on its channel (the station comes on the air at sample %0d)",
+                         status, stream_index, stream_index - write_index[1], on_air_index));
+      end
+
+      // Lane 0's transmitter restarts at a sample of the case
+      if (!restart_done && stream_index >= restart_index - POLL_SAMPLES) begin
+        if (!recovery_found[0])
+          fail($sformatf("bench: lane 0 has no good frame before its transmitter restarts at sample %0d", restart_index));
+        recovery_run_to(restart_index);
+        recovery_expect(0, station_word(0, 1), restart_index, 0,
+                        "transmitter restarted with its symbols 9,000 samples later and a new carrier phase");
+        restart_done = 1;
+      end
+
+      // Lane 1 follows a stop of 48 samples after its first frame
+      if (!on_air_done && recovery_found[1]) begin
+        on_air_done = 1;
+        adc_stop();
+        #((SMALL_STOP_SAMPLES - 1) * adc_period_ns);
+        stream_index = stream_index + SMALL_STOP_SAMPLES;
+        adc_run = 1;
+        follow_index = stream_index;
+        recovery_expect(1, station_word(1, 1), follow_index, 0, "adc_dclk stopped for 48 samples");
+        recovery_limit[1] = BLOCK_SAMPLES + FOLLOW_SLACK_SAMPLES;
+      end
+      if (!follow_done && on_air_done) begin
+        reg_read(station_reg(1, LANE_STATUS), status);
+        if (status[2:0] !== 3'b111)
+          fail($sformatf("recovery, lane 1: LANE_STATUS 0x%04h %0d samples after a stop of 48 samples, which must be followed",
+                         status, stream_index - follow_index));
+        follow_done = recovery_found[1];
+      end
+
+      // Lane 3 retuned from one alert station to another, 45,000 samples
+      // before a block of the new station starts
+      if (!retuned && recovery_found[3] && retune_at < 0)
+        retune_at = block_lead_index(stream_index + POLL_SAMPLES, station_word(3, 7), WRITE_LEAD);
+      if (!retuned && retune_at >= 0 && stream_index >= retune_at - POLL_SAMPLES) begin
+        recovery_run_to(retune_at);
+        when = "recovery, lane 3 retuned between alert stations";
+        check_alert(3, 1'b1, {when, ", before the retune"});
+        reg_read(IRQ_STATUS, value);
+        if (value[3] !== 1'b1 || irq !== 1'b1)
+          fail($sformatf("%s: IRQ_STATUS 0x%04h and irq %b before the retune", when, value, irq));
+        reg_write(station_reg(3, FREQ_HI), expected[4] >> 16);
+        reg_write(station_reg(3, FREQ_LO), expected[4] & 32'hFFFF);
+        reg_write(IRQ_STATUS, 16'h0008);
+        if (irq !== 1'b0)
+          fail($sformatf("%s: irq %b after IRQ_STATUS was cleared", when, irq));
+        recovery_expect(3, expected[5], stream_index, 1, "retuned from an alert station to another");
+        retuned = 1;
+      end
+      if (retuned && !retune_done) begin
+        when = "recovery, lane 3 retuned between alert stations";
+        reg_read(IRQ_STATUS, value);
+        reg_read(station_reg(3, SIS_ID), info);
+        if (info !== expected[5][15:0]) begin
+          if (value[3] !== 1'b0 || irq !== 1'b0)
+            fail($sformatf("%s: IRQ_STATUS 0x%04h and irq %b before the new station's first frame", when, value, irq));
+          check_alert(3, 1'b1, {when, ", until the new station's first frame"});
+        end else begin
+          reg_read(station_reg(3, SIS_INFO), info);
+          check_frame(3, expected[5][15:0], expected[6][0], expected[7][6:0], info, when);
+          check_alert(3, 1'b1, {when, ", with the new station's first frame"});
+          reg_read(IRQ_STATUS, value);
+          if (value[3] !== 1'b1 || irq !== 1'b1)
+            fail($sformatf("%s: IRQ_STATUS 0x%04h and irq %b with the new station's first frame, which carries alert 1", when, value, irq));
+          $display("%s: IRQ_STATUS 0x%04h and irq %b with the new station's first frame", when, value, irq);
+          recovery_found[3] = 1;
+          retune_done = 1;
+        end
+      end
+
+      // Lane 2 disabled and enabled at every phase after its first frame,
+      // then restarted 45,000 samples before one of its blocks starts
+      if (!sweep_done && recovery_found[2] && enable_at < 0) begin
+        reenable_sweep(2);
+        enable_at = block_lead_index(stream_index + POLL_SAMPLES, station_word(2, 7), WRITE_LEAD);
+      end
+      if (!sweep_done && enable_at >= 0 && stream_index >= enable_at - POLL_SAMPLES) begin
+        recovery_run_to(enable_at);
+        reg_write(station_reg(2, LANE_CTRL), 16'h0001);
+        recovery_expect(2, station_word(2, 1), stream_index, 1, "disabled and enabled at every phase of its sample sequence");
+        reg_read(station_reg(2, LANE_STATUS), status);
+        if (status[2] !== 1'b0)
+          fail($sformatf("recovery, lane 2: LANE_STATUS 0x%04h after the last LANE_CTRL write", status));
+        sweep_done = 1;
+      end
+    end
+
+    // adc_dclk stops for 1.2 ms while the stations go on sending. The
+    // stream resumes 9,000 and 22,188 samples before blocks of lanes 0 and 2.
+    if (parts & PART_CLOCK_STOP) begin
+      stop_samples = $rtoi(CLOCK_STOP_NS / adc_period_ns);
+      resume_at = block_lead_index(stream_index + stop_samples + POLL_SAMPLES, expected[3], 0);
+      recovery_run_to(resume_at - stop_samples);
+      for (int lane = 0; lane < 3; lane += 2) begin
+        reg_read(station_reg(lane, LANE_STATUS), status);
+        if (status[2:0] !== 3'b111)
+          fail($sformatf("bench: lane %0d reads LANE_STATUS 0x%04h before the clock stop", lane, status));
+      end
+      reg_read(SAMPLES_LOST, value);
+      adc_stop();
+      #(CLOCK_STOP_NS - 2.0 * adc_period_ns);
+      stream_index = stream_index + stop_samples;
+      adc_run = 1;
+      $display("recovery: adc_dclk stopped for %0.1f us, the stream resumes %0d samples on at sample %0d",
+               CLOCK_STOP_NS / 1.0e3, stop_samples, stream_index);
+      recovery_lanes[1] = 0;
+      recovery_lanes[3] = 0;
+      for (int lane = 0; lane < 3; lane += 2)
+        recovery_expect(lane, station_word(lane, 1), stream_index, 0, "adc_dclk stopped for 1.2 ms");
+      recovery_wait_found(0);
+      recovery_wait_found(2);
+      expect_reg(SAMPLES_LOST, value, "recovery, after the clock stop");
+    end
     stream_on = 0;
   endtask
 
@@ -2070,6 +2617,12 @@ module eam_chip_tb;
     cancel_retuned = 0;
     cancel_retune_ns = 0.0;
     test_mode_in_transfer = 0;
+    reset_in_transfer = 0;
+    other_cs_n = 1'b1;
+    other_drive = 1'b0;
+    other_bit = 1'b0;
+    other_word = 24'h000000;
+    other_edges = 0;
     clear_shadow();
 
     test_name = "workload";
@@ -2082,8 +2635,15 @@ module eam_chip_tb;
     void'($value$plusargs("adc_ppm=%d", adc_ppm));
     void'($value$plusargs("power_ms=%d", power_ms));
     void'($value$plusargs("period_ns=%f", period_ns));
+    shared_bus = $test$plusargs("shared_bus");
+    parts = PART_RESTART | PART_ON_AIR | PART_CLOCK_STOP | PART_ALERT_RETUNE | PART_REENABLE | PART_FIRST_CORRECTION;
+    void'($value$plusargs("parts=%d", parts));
     void'($urandom(seed));
     adc_period_ns = ADC_NOMINAL_NS / (1.0 + adc_ppm * 1.0e-6);
+
+    // The drift runs take the board's nominal, clk / 32, as the case does
+    if (test_name == "drift")
+      adc_period_ns = 32.0 * period_ns / (1.0 + adc_ppm * 1.0e-6);
     adc_set_period(adc_period_ns);
     $display("test %s, seed %0d, core clock %0.3f ns, adc_dclk %0.3f ns", test_name, seed, period_ns, adc_period_ns);
 
@@ -2103,6 +2663,7 @@ module eam_chip_tb;
       "fifo": run_fifo();
       "test_mode": run_test_mode();
       "drift": run_drift();
+      "recovery": run_recovery();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
