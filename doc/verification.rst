@@ -237,7 +237,8 @@ plusarg           default   effect
 +test=NAME        workload  the run below
 +seed=N           1         seed of the testbench's random choices
 +adc_ppm=N        0         adc_dclk faster by N ppm (slower if negative)
-+shared_bus       off       the second SPI target's checks in ``spi``
++shared_bus       off       the second SPI target's checks in ``spi``,
+                            with MISO pulled up
 +parts=N          63        the parts of ``recovery`` that run, one bit
                             each: 1 transmitter restart, 2 station on the
                             air after noise, 4 clock stop, 8 retune between
@@ -309,11 +310,20 @@ The testbench acts as the board and the host.
   makes the MISO flop, the first flop of a scan chain, take its scan input.
   MISO therefore shows scan data in a transfer that test mode interrupts.
   The RTL has no chains and keeps MISO low there.
+* MISO has a pull resistor on the board, a weak driver that any pad
+  overrides. It pulls down, and up in the ``+shared_bus`` run. Verilator has
+  no z value, so an undriven MISO shows only as the pull's level. Outside a
+  transfer MISO must read the pull's level, and 25 ns after spi_cs_n rises
+  (or in reset) the shared bus checks also move the pull down and up for
+  1 ns and require the line to follow it. At every rising edge of a
+  transfer the bench makes the same 1 ns test just before the edge, which
+  shows whether the chip drives MISO there.
 * A second SPI target shares SCK, MOSI and MISO and has its own chip
   select. It sends a status byte and a 16-bit value, and drives MISO only
-  while selected. The bench resolves the shared line from the chip's pin and
-  this driver itself, because Verilator resolves two enabled drivers of one
-  net as the OR of their values and would hide a fight.
+  while selected. Verilator resolves two enabled drivers of one net as the
+  OR of their values, so a fight of the chip's low with the other target's
+  high reads as 1. The chip driving MISO outside its transfers therefore
+  shows on the idle line, not in the other target's bits.
 * adc_dclk runs at 268.75 ns (changed by +adc_ppm), in the drift runs at
   32 x 8.398 ns / (1 + e), and the ADC data changes
   50 ns after each rising edge. The testbench can stop the clock between
@@ -438,9 +448,10 @@ Runs
        SPI target with spi_cs_n high, two of them with rst_n low, its MOSI
        frames being writes of standby, and chip reads between them at the
        shortest gap.
-     - The second target's bits read exactly, with the chip's MISO pin
-       undriven (z) at every rising edge of its reads and between transfers,
-       and standby and CONTROL unchanged by its frames. Reset values, RW
+     - The second target's bits read exactly on the line. In reset and
+       between transfers the line reads 1 and follows the pull both ways, so
+       the chip leaves it undriven. standby and CONTROL are unchanged by the
+       second target's frames. Reset values, RW
        fields of every station, unmapped addresses reading
        0. standby rises within six core cycles of the 24th edge, and STATUS
        reads 0x0010 in standby. The manual gain drives tuner_gain and

@@ -31,6 +31,7 @@ module eam_chip_tb;
   localparam real SPI_HALF_NS = 50.0;
   localparam real MOSI_DELAY_NS = 5.0;
   localparam real CS_GAP_NS = 400.0;
+  localparam real MISO_RELEASE_NS = 25.0;
   localparam real RESET_NS = 1000.0;
   localparam real ADC_NOMINAL_NS = 268.75;
   localparam real ADC_DRIVE_NS = 50.0;
@@ -187,13 +188,22 @@ module eam_chip_tb;
   // A second SPI target on the same SCK, MOSI and MISO, with its own chip
   // select. It shifts out a status byte during the command and then its
   // 16-bit value, each bit from a falling edge, and drives MISO only while
-  // selected. The bench resolves the shared MISO line from the chip's pin and
-  // this driver, and takes both driving at once as a fight.
+  // selected.
   logic other_cs_n;
   logic [23:0] other_word;
   logic other_drive;
   logic other_bit;
   int other_edges;
+
+  assign spi_miso = other_drive ? other_bit : 1'bz;
+
+  // Board resistor on MISO, a weak driver that every pad overrides. It pulls
+  // up with the shared bus and down otherwise. Verilator has two states and
+  // resolves two strong drivers as the OR of their values, so an undriven
+  // line shows only as the pull's level, and a fight not at all.
+  logic miso_pull;
+
+  assign (weak0, weak1) spi_miso = miso_pull;
 
   always @(negedge other_cs_n) begin
     other_edges = 0;
@@ -249,6 +259,26 @@ module eam_chip_tb;
 
   // Register shadow for the RW fields
   logic [15:0] shadow [0:127];
+
+  function automatic string pull_name();
+    return miso_pull ? "up" : "down";
+  endfunction
+
+  // The line is undriven when it follows the pull both ways. The probe takes
+  // 1 ns and leaves the pull as it was.
+  task automatic miso_probe(output bit driven, output logic low, output logic high);
+    logic pull;
+    pull = miso_pull;
+    miso_pull = 1'b0;
+    #(0.25);
+    low = spi_miso;
+    miso_pull = 1'b1;
+    #(0.25);
+    high = spi_miso;
+    miso_pull = pull;
+    #(0.5);
+    driven = (low === high);
+  endtask
 
   // Pass and fail
   task automatic fail(input string reason);
@@ -424,6 +454,11 @@ module eam_chip_tb;
                           input int edges, output logic [15:0] rdata);
     logic [23:0] frame;
     real gap;
+    bit driven;
+    logic low;
+    logic high;
+    string kind;
+    kind = write ? "write" : "read";
     frame = {write, addr, wdata};
     rdata = 16'h0000;
     gap = CS_GAP_NS - ($realtime - spi_cs_rise_ns);
@@ -431,24 +466,26 @@ module eam_chip_tb;
       #(gap);
     if (spi_jitter)
       #($urandom_range(0, 999) * period_ns / 1000.0);
-    if (spi_miso === 1'b1)
-      fail($sformatf("spi_miso is %b with spi_cs_n high", spi_miso));
+    if (spi_miso !== miso_pull)
+      fail($sformatf("spi_miso reads %b with spi_cs_n high and the board pulling it %s",
+                     spi_miso, pull_name()));
     spi_mosi = frame[23];
     spi_cs_n = 1'b0;
     test_mode_in_transfer = (test_mode !== 1'b0);
-    reset_in_transfer = 0;
+    reset_in_transfer = (rst_n !== 1'b1);
     for (int k = 1; k <= edges; k++) begin
-      #((k == 1) ? SPI_HALF_NS : SPI_HALF_NS - MOSI_DELAY_NS);
+      #(((k == 1) ? SPI_HALF_NS : SPI_HALF_NS - MOSI_DELAY_NS) - 1.0);
+      miso_probe(driven, low, high);
       if (other_drive)
         fail($sformatf("the other SPI target drives MISO at rising edge %0d of a transfer with the chip", k));
-      if (!test_mode_in_transfer && !reset_in_transfer && spi_miso === 1'bz)
-        fail($sformatf("spi_miso is undriven at rising edge %0d of a %s of 0x%02h with spi_cs_n low",
-                       k, write ? "write" : "read", addr));
+      if (!test_mode_in_transfer && !reset_in_transfer && !driven)
+        fail($sformatf("spi_miso is undriven at rising edge %0d of a %s of 0x%02h with spi_cs_n low (%b pulled down, %b pulled up)",
+                       k, kind, addr, low, high));
       if (!write && k >= 9)
         rdata = {rdata[14:0], spi_miso === 1'b1};
       else if (!test_mode_in_transfer && !reset_in_transfer && spi_miso !== 1'b0)
         fail($sformatf("spi_miso is %b at rising edge %0d of a %s of 0x%02h, where no read value is shifted",
-                       spi_miso, k, write ? "write" : "read", addr));
+                       spi_miso, k, kind, addr));
       spi_sck = 1'b1;
       if (k == 24)
         spi_t24_ns = $realtime;
@@ -490,10 +527,10 @@ module eam_chip_tb;
     other_cs_n = 1'b0;
     for (int k = 1; k <= 24; k++) begin
       #((k == 1) ? SPI_HALF_NS : SPI_HALF_NS - MOSI_DELAY_NS);
-      if (spi_miso !== 1'bz)
-        fail($sformatf("%s: spi_miso pin is %b at rising edge %0d of a read of the other SPI target (spi_cs_n %b, rst_n %b), so the chip drives the shared line against it",
-                       when, spi_miso, k, spi_cs_n, rst_n));
-      rdata = {rdata[22:0], other_drive ? other_bit : 1'b0};
+      if (spi_miso !== other_bit)
+        fail($sformatf("%s: MISO reads %b at rising edge %0d of a read of the other SPI target, which sends %b (spi_cs_n %b, rst_n %b)",
+                       when, spi_miso, k, other_bit, spi_cs_n, rst_n));
+      rdata = {rdata[22:0], spi_miso};
       spi_sck = 1'b1;
       #(SPI_HALF_NS);
       spi_sck = 1'b0;
@@ -509,9 +546,20 @@ module eam_chip_tb;
       fail($sformatf("%s: the other SPI target read as 0x%06h, it sent 0x%06h", when, rdata, word));
   endtask
 
+  // The pad lets go of MISO within MISO_RELEASE_NS of spi_cs_n rising
   task automatic expect_miso_released(input string when);
-    if (spi_miso !== 1'bz)
-      fail($sformatf("%s: spi_miso pin is %b with spi_cs_n %b and rst_n %b, expected undriven", when, spi_miso, spi_cs_n, rst_n));
+    bit driven;
+    logic low;
+    logic high;
+    if ($realtime < spi_cs_rise_ns + MISO_RELEASE_NS)
+      #(spi_cs_rise_ns + MISO_RELEASE_NS - $realtime);
+    if (spi_miso !== miso_pull)
+      fail($sformatf("%s: MISO reads %b with spi_cs_n %b, rst_n %b and the board pulling it %s, so the chip drives it",
+                     when, spi_miso, spi_cs_n, rst_n, pull_name()));
+    miso_probe(driven, low, high);
+    if (driven)
+      fail($sformatf("%s: MISO reads %b pulled down and %b pulled up with spi_cs_n %b and rst_n %b, so the chip drives it",
+                     when, low, high, spi_cs_n, rst_n));
   endtask
 
   // Rising edge 8 or 24 of the next transfer
@@ -631,15 +679,21 @@ module eam_chip_tb;
 
   // Output pins
   task automatic check_outputs_low(input string when);
-    if (tuner_gain !== 4'd8 || {standby, spi_miso === 1'b1, irq, alert, bist_done, bist_fail, scan_out} !== 13'd0)
-      fail($sformatf("outputs not at their reset levels %s: tuner_gain %b standby %b spi_miso %b irq %b alert %b bist_done %b bist_fail %b scan_out %b",
-                     when, tuner_gain, standby, spi_miso, irq, alert, bist_done, bist_fail, scan_out));
+    if (tuner_gain !== 4'd8 || {standby, irq, alert, bist_done, bist_fail, scan_out} !== 12'd0)
+      fail($sformatf("outputs not at their reset levels %s: tuner_gain %b standby %b irq %b alert %b bist_done %b bist_fail %b scan_out %b",
+                     when, tuner_gain, standby, irq, alert, bist_done, bist_fail, scan_out));
+    if (spi_miso !== miso_pull)
+      fail($sformatf("%s: MISO reads %b with spi_cs_n %b, rst_n %b and the board pulling it %s, so the chip drives it",
+                     when, spi_miso, spi_cs_n, rst_n, pull_name()));
   endtask
 
   task automatic check_outputs_idle(input string when);
-    if (tuner_gain !== 4'd8 || {standby, spi_miso === 1'b1, irq, alert, bist_done, bist_fail, scan_out} !== 13'd0)
-      fail($sformatf("outputs not at their reset levels %s: tuner_gain %b standby %b spi_miso %b irq %b alert %b bist_done %b bist_fail %b scan_out %b",
-                     when, tuner_gain, standby, spi_miso, irq, alert, bist_done, bist_fail, scan_out));
+    if (tuner_gain !== 4'd8 || {standby, irq, alert, bist_done, bist_fail, scan_out} !== 12'd0)
+      fail($sformatf("outputs not at their reset levels %s: tuner_gain %b standby %b irq %b alert %b bist_done %b bist_fail %b scan_out %b",
+                     when, tuner_gain, standby, irq, alert, bist_done, bist_fail, scan_out));
+    if (spi_miso !== miso_pull)
+      fail($sformatf("%s: MISO reads %b with spi_cs_n %b, rst_n %b and the board pulling it %s, so the chip drives it",
+                     when, spi_miso, spi_cs_n, rst_n, pull_name()));
   endtask
 
   // rst_n low for the given time; outputs are low throughout
@@ -2636,6 +2690,7 @@ module eam_chip_tb;
     void'($value$plusargs("power_ms=%d", power_ms));
     void'($value$plusargs("period_ns=%f", period_ns));
     shared_bus = $test$plusargs("shared_bus");
+    miso_pull = shared_bus;
     parts = PART_RESTART | PART_ON_AIR | PART_CLOCK_STOP | PART_ALERT_RETUNE | PART_REENABLE | PART_FIRST_CORRECTION;
     void'($value$plusargs("parts=%d", parts));
     void'($urandom(seed));
