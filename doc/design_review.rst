@@ -5,7 +5,8 @@ The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan. Each finding below came with a failing case, and
 the plan was changed for every one. The last column names the test or run
 that shows the fix holds. R14 and R15 came from a second reading of the
-plan against the requirements, after the RTL was written. Bench runs are
+plan against the requirements, after the RTL was written, and R16 to R22
+from testing the laid-out design at its pins against the documents. Bench runs are
 the plusargs of ``design.json`` (``test=NAME``). Each bench run named below,
 except R4's drift runs, which are newer,
 passed on the RTL (sign-off's bench check) and on the synthesised and final
@@ -178,7 +179,8 @@ record is ``runs/extra_rules.rst``. Earlier runs are recorded under
        soft reset or BIST that follows does not clear it, and when enabled
        again it writes a pair computed from samples taken before the reset.
      - minor
-     - The lane's clock runs one cycle after its enable falls, and every
+     - The lane's clock runs until one cycle after the last cycle in which
+       the lane was enabled or had a pass of its sequence running, and every
        gated unit runs while soft_rst is high so that the reset clears it.
      - bench ``test=bist``: lane 2 disabled in each cycle from 30 before to
        5 after its first ring write and at four other points, each time
@@ -186,3 +188,45 @@ record is ``runs/extra_rules.rst``. Earlier runs are recorded under
        R7 assertions active; ``test=workload``: lane 2's timing
        lock after such a reset comes no earlier than a clean start allows,
        and lane 3, disabled without a reset, writes the pair it held
+   * - R18
+     - Lane i decodes station A with alert 1 (IRQ_MASK = 1 << i). The host
+       retunes it to station B, which also carries alert 1, and clears
+       IRQ_STATUS bit i. B's first good frame leaves IRQ_STATUS at 0 and irq
+       low, because the flag keeps A's 1 and the bit was set only on a rise.
+     - serious
+     - The first good frame after a restart of the lane sets the bit when it
+       carries an alert. ALERT and the pin keep their values until then.
+     - bench ``test=recovery``: lane 3 retuned from one alert station to
+       another, IRQ_STATUS bit 3 and irq with the new station's first frame
+   * - R19
+     - A lane disabled within 42 cycles of a sample freezes its CORDIC, CIC
+       and halfband passes, and when it is enabled again the next sample can
+       start while the CORDIC is busy (about one try in ten).
+     - serious
+     - The lane's clock runs until every pass of its sequence is done, and a
+       pair that finishes while the lane is disabled is written in the cycle
+       after it is enabled again.
+     - bench ``test=recovery``: lane 2 disabled at each cycle of a sample's
+       sequence and enabled at each phase of the next, 1,376 pairs, with the
+       nco and cic assertions active, then decoding again
+   * - R20
+     - A second SPI target shares SCK, MOSI and MISO. While the chip is not
+       selected it drives MISO low, so the other target's ones read as 0 and
+       the two drivers fight.
+     - serious
+     - MISO is an sg13g2_IOPadTriOut16mA whose enable is the released core
+       reset with spi_cs_n low, or test_mode.
+     - bench ``test=spi +shared_bus``: a second target read while spi_cs_n
+       is high and while rst_n is low, and the pulled-up idle line; the
+       four-state reset check expects MISO undriven in reset
+   * - R21
+     - With both SPI crossing legs at their bound of one core period, bit 15
+       can settle 8.398 + 4 x 8.398 + 8.398 = 50.4 ns after the eighth
+       rising edge of a read, after the falling edge that takes it at
+       10 MHz, and no minimum SCK high time is stated.
+     - serious
+     - The request leg and the read leg are bounded to 2 ns each, 37.6 ns in
+       all, and the interface asks for SCK high for at least 40 ns after the
+       eighth rising edge of a read.
+     - sign-off's slack item on the two legs, with the sum in the crossing's
+       reason
