@@ -236,7 +236,8 @@ plusarg           default   effect
 ================  ========  ===================================================
 +test=NAME        workload  the run below
 +seed=N           1         seed of the testbench's random choices
-+adc_ppm=N        0         adc_dclk faster by N ppm (slower if negative)
++adc_ppm=N        0         adc_dclk faster than clk / 32 by N ppm (slower
+                            if negative)
 +shared_bus       off       the second SPI target's checks in ``spi``,
                             with MISO pulled up
 +parts=N          63        the parts of ``recovery`` that run, one bit
@@ -324,15 +325,18 @@ The testbench acts as the board and the host.
   OR of their values, so a fight of the chip's low with the other target's
   high reads as 1. The chip driving MISO outside its transfers therefore
   shows on the idle line, not in the other target's bits.
-* adc_dclk runs at 268.75 ns (changed by +adc_ppm), in the drift runs at
-  32 x 8.398 ns / (1 + e), and the ADC data changes
-  50 ns after each rising edge. The testbench can stop the clock between
+* adc_dclk runs at 32 core clock periods / (1 + e), with e from +adc_ppm,
+  so the cases, which are sampled at clk / 32, keep their stations on
+  frequency (268.736 ns at e = 0). Its phase against clk then stays fixed
+  between stops of the clock, and the ``phases`` run and the random ADC rates
+  of the ``resets`` run move it. The ADC data changes 50 ns after each rising
+  edge. The testbench can stop the clock between
   whole periods, give an exact count of edges, and drive adc_ovr from the
   case, low, or high.
 * Every reset of rst_n lasts 1 us, the specified minimum, unless stated. The
   testbench checks that every output is low 20 ns after rst_n falls and at
   its end, and that after reset every output is low except tuner_gain, which
-  is 8.
+  is 8, and spi_miso, which reads the pull's level.
 * A register shadow holds the RW fields, so register sweeps compare every
   address with its reset value or the last value written.
 * The FIFO burst check stops adc_dclk, gives it a burst of fast edges (one
@@ -584,8 +588,11 @@ workload fails, because station 0 has no good frame by its deadline (sample
 The drift cases model a board's ADC crystal, so the stations' carriers and
 symbol timing move with adc_dclk. At 300 ppm a carrier at 1,700 kHz sits
 510 Hz off in its lane, one at 530 kHz 159 Hz off, and the symbol window
-drifts one OFDM sample in about 12 symbols. The other runs keep 268.75 ns,
-52 ppm slower than 32 x 8.398 ns, with cases sampled at the nominal rate.
+drifts one OFDM sample in about 12 symbols. The other runs play cases
+sampled at the nominal rate with adc_dclk at exactly 32 x 8.398 ns. A clock
+off nominal there would put every station off frequency by the same ratio,
+so a design that corrects its lanes by the measured adc_dclk would mistune
+them.
 
 Mutants
 ~~~~~~~

@@ -33,7 +33,6 @@ module eam_chip_tb;
   localparam real CS_GAP_NS = 400.0;
   localparam real MISO_RELEASE_NS = 25.0;
   localparam real RESET_NS = 1000.0;
-  localparam real ADC_NOMINAL_NS = 268.75;
   localparam real ADC_DRIVE_NS = 50.0;
   localparam int SYMBOL_SAMPLES = 21600;
   localparam int RETUNE_SAMPLES = 10 * SYMBOL_SAMPLES;
@@ -2694,11 +2693,9 @@ module eam_chip_tb;
     parts = PART_RESTART | PART_ON_AIR | PART_CLOCK_STOP | PART_ALERT_RETUNE | PART_REENABLE | PART_FIRST_CORRECTION;
     void'($value$plusargs("parts=%d", parts));
     void'($urandom(seed));
-    adc_period_ns = ADC_NOMINAL_NS / (1.0 + adc_ppm * 1.0e-6);
 
-    // The drift runs take the board's nominal, clk / 32, as the case does
-    if (test_name == "drift")
-      adc_period_ns = 32.0 * period_ns / (1.0 + adc_ppm * 1.0e-6);
+    // The cases are sampled at clk / 32, the board's nominal ADC rate
+    adc_period_ns = 32.0 * period_ns / (1.0 + adc_ppm * 1.0e-6);
     adc_set_period(adc_period_ns);
     $display("test %s, seed %0d, core clock %0.3f ns, adc_dclk %0.3f ns", test_name, seed, period_ns, adc_period_ns);
 
