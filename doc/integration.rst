@@ -68,9 +68,14 @@ constraints assume the following board conditions, which the board must meet.
 * Inputs arrive with a transition of 2 ns or less.
 * Outputs drive at most 10 pF. They are ``sg13g2_IOPadOut16mA`` pads, which
   take about 4.2 ns into 10 pF at the slow corner.
-* clk runs at 119.07 MHz. adc_dclk is nominally clk / 32 (3.7209375 MHz)
-  from its own crystal, within 300 ppm, and may stop (for example in
-  standby). spi_sck runs at 10 MHz at most.
+* clk runs at 119.07 MHz within 5 ppm. adc_dclk is nominally clk / 32
+  (3.7209375 MHz) from its own crystal, within 300 ppm, and may stop (for
+  example in standby). spi_sck runs at 10 MHz at most.
+* The chip measures adc_dclk against clk and corrects every lane for it, so
+  an error of clk moves each station in its lane by f times that error, 8.6
+  Hz at 1,710 kHz for 5 ppm. With the measurement's own 3.8 Hz there, this
+  leaves 12 Hz of the carrier loop's pull-in of about 25 Hz for the
+  transmitter's offset.
 * alert, irq, tuner_gain, standby, bist_done and bist_fail are levels. They
   are held to 20 ns from their launching flops, and the board should read
   them as levels, not as clocked signals.
