@@ -126,6 +126,11 @@ recovery    650,000  700 kHz (lane 0), whose transmitter restarts at sample
                      of noise
 ==========  =======  ==========================================================
 
+``check_cases.py`` reads the drift cases like the others. Its reference
+receiver tunes with the nominal f_adc and has no correction for the ADC
+clock, so it decodes no good frame of any station in ``drift_fast`` or
+``drift_slow`` (one bad frame at most per lane), while it passes the workload.
+
 ``tests/cases/workload.adc.hex`` holds 440,000 samples and
 ``tests/cases/short.adc.hex`` the first 20,000 of them, one sample per line
 as four hex digits. Bit 14 is adc_ovr and bits 13 to 0 are adc_data in two's
