@@ -6,15 +6,19 @@ requirements and the plan. Each finding below came with a failing case, and
 the plan was changed for every one. The last column names the test or run
 that shows the fix holds. R14 and R15 came from a second reading of the
 plan against the requirements, after the RTL was written, and R16 to R22
-from testing the laid-out design at its pins against the documents. Bench runs are
-the plusargs of ``design.json`` (``test=NAME``). Each bench run named below,
-except R4's drift runs, which are newer,
+from testing the laid-out design at its pins against the documents. R16,
+R17 and R22 are not fixed yet. Bench runs are the plusargs of
+``design.json`` (``test=NAME``). Each bench run named in R1 to R15 but R4
 passed on the RTL (sign-off's bench check) and on the synthesised and final
 netlists (its gatesim check) in the whole sign-off run of the clean rebuild
 at 0349745, which gave SIGNOFF PASS at the release bars, and so did each
 sign-off item named. That run is called the release-bar run below, and its
 record is ``runs/extra_rules.rst``. Earlier runs are recorded under
-``runs/``.
+``runs/``. The runs of R4 and R16 to R22 are newer and have been run on the
+RTL alone (``runs/repairs.rst``). Of those, ``drift`` and ``recovery`` fail
+until the sync repairs land. ``recovery`` also holds the checks of R18 and
+R19, which pass when it is run with only their parts (``+parts=24``). R21's
+sign-off item waits for the repaired design's layout.
 
 .. list-table::
    :header-rows: 1
@@ -188,6 +192,29 @@ record is ``runs/extra_rules.rst``. Earlier runs are recorded under
        R7 assertions active; ``test=workload``: lane 2's timing
        lock after such a reset comes no earlier than a clean start allows,
        and lane 3, disabled without a reset, writes the pair it held
+   * - R16
+     - adc_dclk runs 128 ppm slow. The NCO word is f / f_adc x 2^32 for the
+       nominal f_adc, so a station at 1,030 kHz sits 132 Hz off in its lane
+       and its symbols stretch by 128 ppm. The lane locks but decodes no
+       frame. At 300 ppm the offset reaches 513 Hz at 1,710 kHz, against a
+       loop pull-in of about 25 Hz.
+     - serious
+     - Open: the lanes are to be corrected for the ADC clock's error, and
+       the tracking search follows the symbol drift.
+     - bench ``test=drift`` at +300 and -300 ppm (listed in
+       ``signoff/pending`` until the repair)
+   * - R17
+     - A decoded station's transmitter restarts (its symbols 6,000 to
+       18,000 samples later), adc_dclk stops for 0.3 to 2 ms, or a lane is
+       enabled on a channel of noise. The lane stays in tracking with
+       LANE_STATUS 0x0007, or claims timing and block lock on the noise,
+       and decodes nothing until the host restarts it.
+     - serious
+     - Open: acquisition is to need a symbol start that stands out, and a
+       tracked lane that no longer holds its station is to go back to
+       acquisition by itself.
+     - bench ``test=recovery`` (listed in ``signoff/pending`` until the
+       repair)
    * - R18
      - Lane i decodes station A with alert 1 (IRQ_MASK = 1 << i). The host
        retunes it to station B, which also carries alert 1, and clears
@@ -230,3 +257,14 @@ record is ``runs/extra_rules.rst``. Earlier runs are recorded under
        eighth rising edge of a read.
      - sign-off's slack item on the two legs, with the sum in the crossing's
        reason
+   * - R22
+     - One station at 890 kHz, written 59,188 samples before its next
+       block. The first loop update applies a start phase 45 degrees from
+       the nearest quarter turn as a 25 Hz frequency step, the block's
+       marker symbol is smeared, and the first good frame comes a block
+       later than the cold start figure allows.
+     - serious
+     - Open: the first update is to step the NCO's phase rather than its
+       frequency.
+     - bench ``test=recovery`` (listed in ``signoff/pending`` until the
+       repair)

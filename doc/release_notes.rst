@@ -5,13 +5,13 @@ Release 1.0
 -----------
 
 Release 1.0 is the Nowcast-EAM chip signed off for chip integration and the
-test house. It is not made yet. Its release run, ``make signoff
-SIGNOFF_ARGS="--release --record"`` from an empty build folder, is under
-way, and until it ends these notes give the figures of the clean rebuild
-that ended at 0349745. That rebuild made the databases of the flow of
+test house. It is not made yet. These notes give the figures of the clean
+rebuild that ended at 0349745, which made the databases of the flow of
 2bc32d7 byte for byte and gave SIGNOFF PASS at the release bars
-(``runs/extra_rules.rst``). The RTL, flow stages and constraints have not
-changed since.
+(``runs/extra_rules.rst``). The RTL and constraints have been repaired
+since (the README lists the repairs), and the release waits for the sync
+repairs that the drift and recovery runs need, then for a new layout and
+its release run.
 
 Contents
 ~~~~~~~~
@@ -90,6 +90,6 @@ Known limitations
 * Eight surviving mutants change no output of the chip, by the steps in
   doc/verification.rst, and the order of the mutant check's pool changes
   from run to run, so the control-logic score is 15 or 16 of 20.
-* The ADC drift runs (design review R4) run on the RTL only, in CI's
-  mutant and coverage checks, since a release run leaves the extra bench
-  out.
+* The ADC drift runs (design review R4) now play stations sampled by an
+  ADC clock 300 ppm off and run among the main runs. They fail until the
+  sync corrects the lanes for the ADC clock's error (``signoff/pending``).

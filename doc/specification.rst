@@ -829,7 +829,7 @@ clock       pad            period        reaches
 ==========  =============  ============  ====================================
 core_clk    clk            8.398 ns      all else, every macro
                            40 ns (scan)
-adc_dclk    adc_dclk       268.75 ns     adc_capture, FIFO write side
+adc_dclk    adc_dclk       268.736 ns    adc_capture, FIFO write side
 spi_sck     spi_sck        100 ns        spi_target shift logic
 ==========  =============  ============  ====================================
 

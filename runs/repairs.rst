@@ -1,0 +1,108 @@
+Repairs found at the pins
+=========================
+
+Testing the laid-out design at its pins against the README, the interface,
+the integration notes and the specification found seven faults (design
+review R16 to R22). This record gives, for each, the bench run that shows
+it on the RTL of 97e18b3 and the result after the repair. Every "before"
+line is from the new checks built on that RTL, every "after" line from the
+bench of 06a3e47 (``signoff run --only lock,design,bench``) or a single run
+of its binary. No layout of the repaired RTL has been made, so nothing here
+was placed, routed or signed off beyond the bench and the size check.
+
+Alerts, lane gate and MISO
+--------------------------
+
+=====================  ===============================================  ===============================================
+fault                  before (97e18b3)                                 after (06a3e47)
+=====================  ===============================================  ===============================================
+retune between two     ``recovery +parts=8``: IRQ_STATUS 0x0000 and     ``recovery +parts=24``: IRQ_STATUS 0x0008 and
+alert stations (R18)   irq 0 with the new station's first frame         irq 1 with the new station's first frame,
+                                                                        142,377 samples after the retune
+lane enabled again     ``recovery +parts=16``: ``nco.sv:126``           1,376 disable and enable phases with no
+(R19)                  ``!(start && busy)`` fails during the sweep      assertion, then a good frame 133,290 samples
+                                                                        after the sweep
+MISO on a shared bus   ``spi +shared_bus``: MISO reads 0 with           ``spi +seed=1 +shared_bus`` passes (14 reads of
+(R20)                  spi_cs_n 1, rst_n 0 and the board pulling it     the other target exact), and the four-state
+                       up, at the end of the power-on reset             check expects MISO undriven in reset
+=====================  ===============================================  ===============================================
+
+The MISO pad's enable comes from the released core reset and spi_cs_n
+without a register. Timed to the port, the reset's path fell under the
+core_clk to spi_sck bound with MISO's 25 ns output delay on top (slack
+-29.07 ns on the placed database of the repair). The func SDC now bounds it
+to one core period up to the pad's ``c2p_en`` pin, 4.93 ns there (slack
++3.47 ns, placed), and the spi_cs_n path through the same pin keeps its
+timing against spi_sck (+19.0 ns).
+
+SPI read path
+-------------
+
+Both crossing legs of a read were bounded only by one core period, so bit
+15 could settle 8.398 + 4 x 8.398 + 8.398 = 50.4 ns after the eighth rising
+edge. They are now held to 2 ns each, and the interface asks for SCK high
+for 40 ns after that edge. On the placed database of 97e18b3, with
+placement parasitics at the slow corner::
+
+    u_core/u_spi_target/u_request_sync/stage1$_DFF_PN0_/D  1.78  0.25  1.53 (MET)
+    u_core/u_spi_target/spi_miso$_DFF_NN0_/D                1.77  0.43  1.34 (MET)
+
+The clock latency differences that the remaining 2.4 ns must cover come
+from the layout and are still to be read from the repaired design's
+routed timing.
+
+Logic cells
+-----------
+
+=====================================================  ===========
+RTL                                                    logic cells
+=====================================================  ===========
+97e18b3                                                63,811
+equalizer and demapper savings (c084073)               62,798
+with the alerts, lane gate and MISO repairs (8f52112)  62,870
+with the reverted sync repair (65bb7e4 merged)         64,112
+=====================================================  ===========
+
+The savings are four rewrites of the demodulator, each proved equal to the
+old module by Yosys (``runs/synthesis_size.rst``). The count is
+sign-off's size check on ORFS synthesis of each commit.
+
+Sync
+----
+
+On 97e18b3 the new runs fail as follows.
+
+====================  ===================================================================
+run                   first failure
+====================  ===================================================================
+drift +300 ppm        530 kHz station: no good frame 216,873 samples after its enable
+                      (LANE_STATUS 0x0001, CORR 14 Hz)
+drift -300 ppm        the same station at 216,874 samples (LANE_STATUS 0x0003, CORR -6 Hz)
+recovery +parts=1     lane 0: no good frame within 216,000 samples of the transmitter's
+                      restart (LANE_STATUS 0x0007)
+recovery +parts=2     lane 1: LANE_STATUS 0x0001 at sample 51,979 with only noise on its
+                      channel
+recovery +parts=4     lane 0: no good frame within 216,000 samples after a 1.2 ms stop of
+                      adc_dclk (LANE_STATUS 0x0007)
+recovery +parts=32    890 kHz cold start: CORR 28,866 counts (25.01 Hz) after the first
+                      commit, and no good frame within 216,000 samples (LANE_STATUS 0x0003)
+====================  ===================================================================
+
+A repair of the sync (65bb7e4) measures adc_dclk against clk over windows of
+2^14 samples and loads each restarted lane's loop with the correction for
+its word, acquires only from a search whose largest metric is 16 times its
+smallest, sends a tracked lane whose window no longer stands out back to
+acquisition, and turns the first loop update into a timed phase step. Merged
+with the other repairs, its ``recovery`` run decoded the restarted station
+127,971 samples after the restart, claimed no lock on noise and decoded the
+station 194,379 samples after it came on the air, and decoded the 890 kHz
+cold start 147,211 samples after the write. It then sent lane 1 back to
+acquisition after a 48-sample stop of adc_dclk, which the run requires to
+be followed. Its lanes' timing lock also follows the first rate load, up to
+2^14 samples after reset, so ``workload``, ``retune_cancel`` and both drift
+runs failed the lock-time rule that the bench checks, and it took the
+design to 64,112 logic cells. It was therefore reverted (573d271), and the
+drift and recovery runs stand in ``signoff/pending`` with the mutant check.
+
+Not run: gate-level simulation, coverage and mutants of the new runs, and
+any flow stage past placement for the repaired RTL.

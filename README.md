@@ -18,36 +18,51 @@ in light purple, the pad ring in grey and the keep-out outlined in red.
 
 ## Status
 
-Release 1.0 is not made yet. Its release run (`make signoff
-SIGNOFF_ARGS="--release --record"` from an empty build folder) has made
-the final database, equal byte for byte to that of 2bc32d7, and its GDS,
-hand-off views and sign-off are still to run (`runs/release_1_0.rst`).
-doc/release_notes.rst is a draft until it ends.
+Release 1.0 is not made, and the present RTL is not signed off. Since the
+last layout (the flow of 2bc32d7, whose clean rebuild ending at 0349745
+gave **SIGNOFF PASS** at the release bars, `runs/extra_rules.rst`), the
+design has been repaired:
 
-The figures below come from the clean rebuild that ended at 0349745
-(`runs/extra_rules.rst`). It ran `make signoff` from an empty build folder,
-made the databases of the flow of 2bc32d7 byte for byte, and gave
-**SIGNOFF PASS** at the release bars. Every own check passed on its
-database. The RTL, the flow's stages and the constraints have not changed
-since. The hand-off views' recipe has (d503337): the views now carry an
-SPEF for each corner and timing models built as sign-off times the chip,
-and OpenROAD reading them gives sign-off's slacks in every mode and corner
-(`runs/release_1_0.rst`). The bench has two more checks since (3083327).
-With them, sign-off's gate-level runs alone (`signoff run --only gatesim`
-at 637f368) passed 18 of 18 on the synthesised and final netlists of
-2bc32d7. SRAM timing rests on the kit's Liberty, so figures near the
-macros are estimates of that kind.
+- the first good frame after a lane's restart raises the station's
+  interrupt when it carries an alert, even if the old station's did;
+- a disabled lane's clock runs until every pass of its sample sequence is
+  done, so a lane enabled again never starts a sample on a busy CORDIC;
+- spi_miso is a three-state pad, undriven while spi_cs_n is high or the
+  chip is in reset, so other SPI targets may share the bus;
+- the SPI read path is held to 37.6 ns after the eighth rising edge of a
+  read, and the interface asks for a SCK high time of 40 ns there;
+- the equalizer and demapper take 1,013 fewer logic cells, each change
+  proved equal by Yosys.
+
+The bench has three new runs: `drift` at +300 and -300 ppm, which play
+stations across the band sampled by an ADC clock that far off, and
+`recovery`, with a transmitter restart, a station coming on the air after
+noise, adc_dclk stopped for 1.2 ms, and the checks of the repairs above.
+The sync does not yet decode a station whose ADC clock is more than about
+15 ppm (at 1,710 kHz) to 48 ppm (at 520 kHz) off nominal, claims timing lock
+on noise, and never sends a lost lane back to acquisition. Those runs
+therefore fail and stand in `signoff/pending`, and so does the mutant check,
+which needs every run to pass. A repair of the sync (ADC rate measured
+against clk, acquisition by contrast, loss of station, the first loop
+update as a phase step) is in the history at 65bb7e4 and reverted, because
+it exceeded the cell ceiling and missed the bench's lock-time rule.
+
+The repaired design has not been laid out. The layout and sign-off rows
+below are those of the clean rebuild at 0349745, of the RTL before these
+repairs, and the bench and synthesis rows name the commit they come from.
+SRAM timing rests on the kit's Liberty, so figures near the macros are
+estimates of that kind.
 
 ## Targets and results
 
 | target | required | measured | run |
 |---|---|---|---|
 | stations (NUM_LANES) | 2 to 6, four planned | 4 | design |
-| cells | about 32,000 (estimate) | 63,811 logic cells (68,647 with buffers and ties) | signoff size |
-| SYMBOL_CYCLES, one symbol through the shared path | under 8,000 | 2,698 | bench `test=workload` |
-| ADC samples lost at full rate | 0 | 0 | bench `test=workload` |
-| BIST of all nine macros | under 12,000 cycles, pass | 10,264 cycles, pass on the RTL, the synthesised and the final netlist | bench `test=bist`, signoff gatesim |
-| cold start to first good frame, from the lane's start (its FREQ_LO or LANE_CTRL write, or the end of a hold) | within 10 symbol periods | 124,991 to 177,204 ADC samples of 216,000 | bench `test=workload` |
+| cells | about 32,000 (estimate) | 62,870 logic cells (67,468 with buffers and ties) | signoff size at 8f52112 |
+| SYMBOL_CYCLES, one symbol through the shared path | under 8,000 | 2,698 | bench `test=workload` at 06a3e47 |
+| ADC samples lost at full rate | 0 | 0 | bench `test=workload` at 06a3e47 |
+| BIST of all nine macros | under 12,000 cycles, pass | 10,264 cycles, pass on the RTL (06a3e47), and at 0349745 on the synthesised and the final netlist | bench `test=bist`, signoff gatesim |
+| cold start to first good frame, from the lane's start (its FREQ_LO or LANE_CTRL write, or the end of a hold) | within 10 symbol periods | 124,991 to 177,204 ADC samples of 216,000 for the workload, none in the drift runs and three of the recovery run's (R16, R17, R22) | bench `test=workload` at 06a3e47, `drift`, `recovery` |
 | starting utilisation | 53% | 52.99% | floorplan check |
 | die area, fixed at RTL freeze | at most 8,323,225 um2 | 8,323,225 um2 (2,885 um square) | signoff goals (run at 9574d49) |
 | scan chain lengths | within 10% | 3,296 to 3,297 flops | `make check-scan-shift` |
@@ -102,17 +117,20 @@ minutes that CI aims at (`runs/ci_time.rst`). `build/` may be a link to a cache 
 
 ## Closed and open
 
-Closed: every sign-off check passes at the release bars, and so does every
-own check. `signoff/pending` is empty.
+Closed at 0349745, for the RTL before the repairs: every sign-off check at
+the release bars and every own check.
 
-Open, with figures and causes in doc/release_notes.rst:
+Open, with figures and causes in doc/release_notes.rst and
+`signoff/pending`:
 
-- Release 1.0's own run has not ended.
+- The sync repairs above, and with them the drift and recovery runs and
+  the mutant check.
+- The layout and sign-off of the repaired design.
 - The flow and sign-off read the flow platform's standard-cell Liberty
   (revision 0.1.3). With the kit's newer copy (0.1.4) in a copy of the
   configuration, sign-off's slack check misses setup at the slow corner by
   0.080 ns on three endpoints in func and bist.
-- The nine main bench runs take 98 to 147 s against the 40 s that sign-off
+- The twelve bench runs take 64 to 220 s against the 40 s that sign-off
   advises. This slows the mutant check, which sets CI's time.
 - The ECO stage's second round routes every signal net again, because
   incremental routes stopped on DRT-1231 for a cause not found.
