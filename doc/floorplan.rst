@@ -305,9 +305,8 @@ spi read path                set_max_delay 2 ns into ``u_request_sync`` and
                              2 + 4 x 8.398 + 2 = 37.6 ns fits the 40 ns
                              minimum high time of spi_sck
 spi_miso pad enable          set_max_delay of one core period from the
-                             released core reset to the pad's c2p_en, and
-                             no setup check from core_clk beyond it to the
-                             port
+                             released core reset to the pad's c2p_en, where
+                             its path ends
 rst_n, scan_in (func, bist)  set_max_delay of one core period, no hold check
 scan                         test_mode = 1, every other port 12 ns max and
                              2 ns min against core_clk (outputs -2 ns min),

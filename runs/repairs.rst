@@ -30,10 +30,13 @@ MISO on a shared bus   ``spi +shared_bus``: MISO reads 0 with           ``spi +s
 The MISO pad's enable comes from the released core reset and spi_cs_n
 without a register. Timed to the port, the reset's path fell under the
 core_clk to spi_sck bound with MISO's 25 ns output delay on top (slack
--29.07 ns on the placed database of the repair). The func SDC now bounds it
-to one core period up to the pad's ``c2p_en`` pin, 4.93 ns there (slack
-+3.47 ns, placed), and the spi_cs_n path through the same pin keeps its
-timing against spi_sck (+19.0 ns).
+-29.07 ns on the placed database of the repair). The func SDC now ends it
+at the pad's ``c2p_en`` pin with a bound of one core period, 4.93 ns there
+(slack +3.47 ns, placed), and the spi_cs_n path through the same pin keeps
+its timing against spi_sck to the port (+19.0 ns). A false path from
+core_clk through the pin to the port, tried first, matched no path in
+sign-off's early run, because the bound already ends those paths at the
+pin.
 
 SPI read path
 -------------

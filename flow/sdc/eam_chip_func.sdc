@@ -75,11 +75,10 @@ set_max_delay $spi_leg -ignore_clock_latency -from [get_pins u_core/u_regs/bus_r
 set miso_enable [get_pins u_pad_east_07_spi_miso/c2p_en]
 # The released core reset enables the MISO pad while spi_cs_n is low. It
 # changes only at the end of a reset, at least 750 ns before the host can
-# sample a read value, so its path is bounded to one core period up to the
-# pad's enable pin and is not timed against the host's SCK beyond it, where
-# MISO's 25 ns output delay would leave it no time.
+# sample a read value, so its path ends at the pad's enable pin with a bound
+# of one core period. Timed on to the port against the host's SCK, MISO's
+# 25 ns output delay would leave it no time.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to $miso_enable
-set_false_path -setup -from [get_clocks core_clk] -through $miso_enable -to [get_ports spi_miso]
 
 # core_clk: quasi-static outputs
 # The board reads these as levels, so they are bounded from their registers
