@@ -94,3 +94,11 @@ one of the two orders only.
 
 The machine's CI run of 637f368 (the same cores) passed in 1,445 s (24.1
 minutes). Its mutant check's pool order was not read.
+
+``.ci/run`` from a clean clone of f7dace2, with an empty HOME, passed in
+729 s (12.1 minutes). Its mutant and coverage checks stopped at once,
+because the failing drift run stands in ``signoff/pending`` and neither
+check runs with a failing run, so the time is that of the bench's twelve
+runs, the four-state check and the flow to placement with
+``signoff --early``. It says nothing of CI's time once the mutant check
+runs again with the new runs.

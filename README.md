@@ -99,8 +99,11 @@ KLayout, Python 3 with numpy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make checks`, `make check-scan-shift` | the own checks of the routed chip |
 | `make cases` | rewrites `tests/cases/` from the model |
 
-`make ci` took 1,119 to 1,445 s on this 15-core machine, against the 20
-minutes that CI aims at (`runs/ci_time.rst`). `build/` may be a link to a cache folder.
+`make ci` took 1,119 to 1,445 s on this 15-core machine with the nine
+earlier runs and the mutant check, against the 20 minutes that CI aims at,
+and 729 s at f7dace2, where the mutant and coverage checks stop at the
+failing drift run (`runs/ci_time.rst`). `build/` may be a link to a cache
+folder.
 
 ## Layout
 
@@ -130,7 +133,8 @@ Open, with figures and causes in doc/release_notes.rst and
   (revision 0.1.3). With the kit's newer copy (0.1.4) in a copy of the
   configuration, sign-off's slack check misses setup at the slow corner by
   0.080 ns on three endpoints in func and bist.
-- The twelve bench runs take 64 to 220 s against the 40 s that sign-off
+- The twelve bench runs took 233 s together in CI at f7dace2, three of
+  them stopping at their first failure, against the 40 s that sign-off
   advises. This slows the mutant check, which sets CI's time.
 - The ECO stage's second round routes every signal net again, because
   incremental routes stopped on DRT-1231 for a cause not found.
