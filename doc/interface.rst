@@ -163,7 +163,7 @@ offset  name         type  reset  fields
                                   a good frame decoded since the last
                                   LANE_CTRL write
 +4      CORR_HI      RO    0      loop correction bits 31:16, the sign
-                                  extension of a 21-bit value
+                                  extension of a 22-bit value
 +5      CORR_LO      RO    0      loop correction bits 15:0
 +6      SIS_ID       RO    0      station identifier of the last good frame
 +7      SIS_INFO     RO    0      [0] alert flag; [7:1] category; [15:8]
@@ -175,6 +175,14 @@ FREQ_HI returns the value last written to FREQ_HI, and reading FREQ_LO the
 low half of the word in use, so the pair reads back the host's word once
 FREQ_LO has been written after FREQ_HI, and never the sum. SIS_ID and
 SIS_INFO change only on a good frame.
+
+After a restart CORR reads 0 until the lane's correction for the measured
+adc_dclk rate is loaded, normally within 2^14 ADC samples, and the lane's
+acquisition starts again from the load. LANE_STATUS bit 0
+is set only when an acquisition has found a symbol start that stands out, so
+a channel without a station leaves it 0. A lane that loses its station (the
+transmitter restarts, adc_dclk stops, the station leaves the air) clears
+bits 0 and 1 and acquires again by itself.
 
 Retuning a station
 ------------------

@@ -35,7 +35,12 @@ stations                      ``NUM_LANES``, default 4, range 2 to 6  L
 ============================  ======================================  ======
 
 The board's adc_dclk is nominally f_core / 32. It is not locked to the core
-clock and may differ by the crystals' tolerance (we design for 300 ppm).
+clock and may differ by the crystals' tolerance (we design for 300 ppm). An
+ADC clock that is e fast puts a station at f about -e x f off in its lane
+(513 Hz at 1,710 kHz and 300 ppm) and stretches each symbol to 21,600 (1 +
+e) ADC samples. The sync measures adc_dclk against core_clk and starts each
+lane's carrier loop from the correction that this needs (see ADC rate), and
+its tracking search follows the symbol timing.
 
 The received frame
 ------------------
@@ -359,25 +364,30 @@ carrier            2 x 18  carrier estimate C, in quarters of an input step.
                            search's metric (28 bits) and offset (8 bits)
 symbol_index       2       position in the interleaver block
 block_lock         1       a marker has been seen since acquisition
-slipped            1       set by acquisition, cleared by the next commit
-integrator         20      loop integrator, saturating
-correction         21      registered correction, sign-extended to 32 bits
+slipped            1       set by acquisition, cleared by the next commit.
+                           Between the two searches it holds the first
+                           search's contrast
+stepped            3       shifts in slipped at every tracked commit, so
+                           its bits mark the second to fourth services
+reference          5       leading one of the acquisition's largest metric
+integrator         21      loop integrator, saturating
+correction         22      registered correction, sign-extended to 32 bits
 =================  ======  ==================================================
 
 A lane whose enable is low, or which gets ``lane_restart``, is cleared in that
-cycle. Its integrator and correction read 0, and its mode becomes first
-search (idle if disabled) with next_start = count + 1. The clear wins over a
-commit in the same cycle. A restart during the lane's own service lets the
-FFT and equalizer finish (the equalizer gets ``eq_block_lock`` = 0 and
+cycle. Its integrator and correction read 0, and its mode becomes first search
+(idle if disabled) with next_start = count + 1. The load of its rate
+correction (see ADC rate) clears it once more in the same way. The clear wins
+over a commit in the same cycle. A restart during the lane's own service lets
+the FFT and equalizer finish (the equalizer gets ``eq_block_lock`` = 0 and
 ``eq_replace`` = 1 if it has not started), and nothing of that service is
 committed. ``block_cancel`` is high from the cycle after such a restart up to
 the next grant, so the decoder drops the ``block_ready`` that the pass may
-raise. A pass that had already started writes its soft values, which are
-never decoded. The restart clears the lane's block lock, and the lane's next
-block is ready only when all four of its symbols have been written again
-after a marker.
-``soft_rst`` returns the sync to idle, clears every lane and stops ring reads
-in its first cycle. ``SYMBOL_CYCLES`` is kept across a soft reset.
+raise. A pass that had already started writes its soft values, which are never
+decoded. The restart clears the lane's block lock, and the lane's next block
+is ready only when all four of its symbols have been written again after a
+marker. ``soft_rst`` returns the sync to idle, clears every lane and stops
+ring reads in its first cycle. ``SYMBOL_CYCLES`` is kept across a soft reset.
 
 Readiness and order of service
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -385,12 +395,13 @@ Readiness and order of service
 With d = count - next_start (16 bits, taken as signed), a tracked lane is
 ready for 258 <= d < 480 and an acquiring lane for d >= 511. A tracked lane
 that reaches d >= 480 without service has lost samples of its window and goes
-back to the first search. Readiness is registered, and a lane can be granted
-once it has been ready for a full cycle. An age matrix grants the lane that
-became ready first, and among lanes that became ready in the same cycle the
-lowest. Symbols of several stations that complete together wait in their
-rings. Three services ahead of a symbol take about 3 x 2,700 cycles, less
-than four output samples against a ring's 242 spare entries.
+back to the first search, and so does a tracked lane whose window no longer
+holds its station (see Tracking). Readiness is registered, and a lane can be
+granted once it has been ready for a full cycle. An age matrix grants the lane
+that became ready first, and among lanes that became ready in the same cycle
+the lowest. Symbols of several stations that complete together wait in their
+rings. Three services ahead of a symbol take about 3 x 2,700 cycles, less than
+four output samples against a ring's 242 spare entries.
 
 Timing metric
 ^^^^^^^^^^^^^
@@ -408,6 +419,16 @@ minimum stays at the true start. Each difference d is saturated to 16 bits,
 each square is shifted right by 6, and the sum is kept in 29 bits, which
 cannot overflow.
 
+The leading one of each D(t) (bit 0 to 27 of the 28-bit metric) is kept
+for the smallest and the largest D of a search. A search has contrast when
+the largest's leading one is at least five places above the smallest's, so
+the largest is 16 times the smallest or more. In simulation of single
+stations with 2 to 5 LSB of noise, searches that held a symbol start gave 4
+to 10 places, searches over noise alone gave none, and searches over
+another symbol's samples or a fraction of a symbol gave at most 4. A search
+whose window holds noise and then the first samples of a station that has
+just come on can also show contrast.
+
 A product metric M(t), the correlation of the prefix with the symbol's end,
 was not used. Over a 14-sample prefix, noise
 products at other starts exceed the peak at the true start, and the host
@@ -423,25 +444,53 @@ Acquisition
 A search service starts with base = count - 511, so samples base to base +
 510 are in the ring. It sums the raw samples base + 128 to base + 383 to form
 C for the search, then evaluates D(t) for t = base + 14 to base + 255. The
-first search stores its minimum and offset and sets the next base to base +
-135. The second search keeps the smaller of the two minima (the first on a
-tie), sets next_start = t_best + 270, keeps its own C, and starts tracking
-with slipped set.
+first search stores its minimum and offset, keeps its contrast in slipped
+and sets the next base to base + 135. The second search takes the smaller
+of the two minima (the first on a tie). If that search had contrast, it sets
+next_start = t_best + 270, keeps its own C, stores the leading one of its own
+largest metric as the lane's reference, and starts tracking with slipped
+set. Otherwise it becomes the first search of the next pair, so a lane on a
+channel without a station searches every 135 samples and claims no timing
+lock, and takes its station within two searches of the station's samples
+filling the ring.
 
 Tracking
 ^^^^^^^^
 
 The service evaluates D at next_start - 1, next_start and next_start + 1 and
-moves the window to the smallest (the earliest on a tie). The window starts at the minimum of D without a back-off into the
-prefix, because D is near zero only at the true start. A window move on a
-single result is noisy: the sync's unit bench sees one false move in a run of
-slips with the quarter-turn loop. Two same-way votes before a move were tried
-and lost the retuned station of the workload, so they are not built. The FFT then reads
-the window from that start. ``eq_replace`` is 1 when the window moved or
-slipped is set. At the commit next_start becomes the window start + 270, C
+moves the window to the smallest (the earliest on a tie). The window starts at
+the minimum of D without a back-off into the prefix, because D is near zero
+only at the true start. A window move on a single result is noisy: the sync's
+unit bench sees one false move in a run of slips with the quarter-turn loop.
+Two same-way votes before a move were tried and lost the retuned station of
+the workload, so they are not built. The FFT then reads the window from that
+start. ``eq_replace`` is 1 when the window moved or slipped is set, and in the
+third service. At the commit next_start becomes the window start + 270, C
 becomes the mean of the window, symbol_index becomes 0 on a marker and
-otherwise advances, and block_lock is set on a marker. Soft values are
-written only once block_lock is set or the symbol carries a marker.
+otherwise advances, and block_lock is set on a marker. Soft values are written
+only once block_lock is set or the symbol carries a marker.
+
+The window holds the station while the smallest D of the service has its
+leading one three places or more below the lane's reference, that is below an
+eighth to a quarter of the acquisition's largest metric. In the simulations
+above a tracked window's D sat 2 to 10 places below the reference, moving with
+the fraction of a sample by which the window misses the true start and rising
+after a proportional term of 10 Hz or more, and windows of other samples 0 to
+2 places below it. A lost window can therefore pass and is then found at a
+later service, and a lane still pulling in a carrier offset can be sent back
+to acquisition by a window that holds its station. A service that fails this is committed as
+lost: the lane goes back to the first search with next_start = window start +
+270 - 511, so its search runs on the 511 samples up to the end of that symbol
+as soon as they are written, and its loop keeps its integrator. The first
+service's phase step falls inside the third window's prefix, so the third
+service is not judged and does not move the window, and the fourth is not
+judged either, because the first proportional term after the step (the
+third service's) falls inside its prefix. A transmitter restart, a stop of adc_dclk or a station
+that leaves the air is found at the next service after its samples reach the
+window, and the lane takes the station again as in a cold start. Right after a
+loss the ring still holds samples from before it, so the first search can
+return the old timing, which the next service finds lost in turn. Moves of
+less than a sample are followed by the search.
 
 Canceller and carrier estimate
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -464,16 +513,65 @@ or 2 when abs(Re) >= abs(Im), by the sign of Re, else 1 or 3 by the sign of
 Im) and from then on forms D = C x (-j)^q, a swap and a negation. With D =
 (Re, Im) and p the position of the leading one of abs(Re) (0 if Re = 0), the
 error is e = saturate16((Im x 2^14) >>> p), limited to plus or minus 32,767.
-A lane_restart, a disable or soft_rst clears the integrator, the correction
-and q. Then integrator = saturate20(integrator + (e >>> 4)) and correction =
-integrator + e, computed over four cycles after ``fft_done`` and written at
-the commit. The NCO adds the new correction from its next sample on. One
+The loop finds p by shifting abs(Re), with bit 0 set, and Im left together
+one place per cycle until abs(Re) reaches bit 17, so e is ready 1 to 18
+cycles after ``fft_done``. A lane_restart, a disable or soft_rst clears the
+integrator, the correction and q and marks the lane for its rate load (see
+ADC rate). Then integrator = saturate21(integrator + (e >>>
+4)) and correction = integrator + e follow in one cycle each and are
+written at the commit, which waits for them (at most 21 cycles after
+``fft_done``). The NCO adds the new correction from its next sample on. One
 correction count is f_adc / 2^32 = 0.866 mHz, so the integrator spans plus or
-minus 454 Hz. The proportional gain is 0.5 to 1.0 of the phase error per
+minus 908 Hz. The proportional gain is 0.5 to 1.0 of the phase error per
 symbol, depending on where abs(Re) lies within its power of two. In the
 testbench the loop pulls in 12 Hz either way from any starting phase and
 stays within 0.05 rad per symbol after 5 to 12 symbols, and loop simulation
 gives pull-in up to about 25 Hz.
+
+The first tracked service sets the correction to the integrator, which it
+leaves as it is, and turns its error into a phase step instead: a step of
+k/64 turn with k = round(5 e / 2^14), which is the turn that e gives as a
+frequency over one symbol (21,600 e / 2^32) and at most 56 degrees. A
+frequency step of up to 30 Hz in the symbols after the first commit would
+smear them, and a marker among them would be lost with its block. The step
+waits until the lane has written sample window start + 525, so that after
+the filters' delay it falls in the prefix of the window after next, clear of
+both bodies, whenever the first service is done. It is added to bits 31:26
+of the lane's correction from that cycle to the first ``sample_valid`` after
+a cycle in which the NCO's increment register took it, so it enters the
+phase for one sample. The second service's window comes before the step, so
+that service too sets the correction to the integrator and leaves both, and
+so does a service committed as lost (see Tracking), which drops the last
+proportional term. The third service replaces the channel estimates. CORR
+reads the correction without the step.
+
+ADC rate
+^^^^^^^^
+
+The loop counts core cycles less 32 per ADC sample over windows of 2^14
+samples, each from one ``sample_valid`` to another. The count at the end is
+r = 2^19 (f_core / 32 - f_adc) / f_adc in cycles, about -157 at 300 ppm
+fast, in steps of 1.9 ppm. A window gives r only if it began at a sample, saw
+no ``soft_rst``, kept the count within 10 bits and ended with r within 9 bits
+(plus or minus 486 ppm). A stopped adc_dclk breaks the count, and the
+window after a reset or soft reset begins at the eighth sample.
+
+Every lane that is cleared is marked for a load. At the end of each good
+window the loop takes the marked, enabled lanes one at a time, outside a
+tracked service's FFT, equalizer and commit, and writes word[31:18] x r / 2
+into the lane's integrator and correction. The product takes 14 cycles (one
+per bit of the word, least significant first) and the write one more, and r is
+held until the marked lanes are loaded. The load is -e x word within 0.5 Hz
+plus r's step and the window's timing, which is a cycle either way (1.9 ppm,
+3.3 Hz at 1,710 kHz). A lane is normally loaded within 2^14 samples of its
+restart, and CORR reads 0 until then. The load clears the lane's sync state as
+a restart does (a service of the lane in progress is dropped), so its first
+search reads only samples mixed with the loaded correction, and its timing
+lock and first frame come up to 2^14 samples (0.76 symbol periods) later than
+after the restart alone. After the load the integrator follows the drift of
+either clock. The correction rests on core_clk's accuracy, so a station is off
+in its lane by its transmitter's offset plus f x (the clock's error), which
+the loop's pull-in must cover (see the integration notes).
 
 Service cycles
 ^^^^^^^^^^^^^^
@@ -491,7 +589,8 @@ equalizer start                               ``eq_start`` one cycle after
                                               ``fft_done``
 equalize and demap                            T_eq, from ``eq_start`` to
                                               ``eq_done``
-commit                                        the cycle after ``eq_done``,
+commit                                        the cycle after ``eq_done``
+                                              once the loop update is ready,
                                               and the next grant can be taken
                                               one cycle later
 ============================================  ================================

@@ -2,9 +2,12 @@
 // correction from each new carrier estimate. At a lane's first service the loop
 // stores the quarter turn nearest the phase of C, and later rotates C back by it
 // to form D. The phase error is Im(D) scaled by 2^14 and divided by the power of
-// two at the leading one of abs(Re(D)), so a small error e is about 2^14 to 2^15
-// times the phase in radians. The update is computed over four cycles and
-// written only when the sync commits the service.
+// two at the leading one of abs(Re(D)), found by shifting both left until
+// abs(Re(D)) fills 18 bits, one place per cycle. The first service turns its
+// error into a one-sample phase step, timed into the prefix of the window after
+// next, instead of a frequency step. The loop also measures adc_dclk against
+// clk and starts every cleared lane from the correction that the measured rate
+// needs at its frequency word.
 module carrier_loop #(
     parameter int NUM_LANES = 4,
     parameter int LANE_BITS = 3
@@ -14,22 +17,40 @@ module carrier_loop #(
     input  logic                    soft_rst,
     input  logic [NUM_LANES-1:0]    lane_enable,
     input  logic [NUM_LANES-1:0]    lane_restart,
+    input  logic                    sample_valid,
+    input  logic [32*NUM_LANES-1:0] freq_word,
+    input  logic                    rate_allowed,
     input  logic                    compute,
     input  logic                    commit,
     input  logic                    first,
+    input  logic                    hold,
+    input  logic [8:0]              step_at,
+    input  logic [16*NUM_LANES-1:0] sample_count,
     input  logic [LANE_BITS-1:0]    lane,
     input  logic [17:0]             carrier_re,
     input  logic [17:0]             carrier_im,
-    output logic [32*NUM_LANES-1:0] correction
+    output logic                    busy,
+    output logic [NUM_LANES-1:0]    loaded,
+    output logic [32*NUM_LANES-1:0] correction,
+    output logic [32*NUM_LANES-1:0] correction_value
 );
 
-    logic [19:0] integrator [NUM_LANES];
-    logic [20:0] lane_correction [NUM_LANES];
-    logic [1:0]  lane_quarter [NUM_LANES];
+    localparam int WINDOW_BITS = 14;
+    localparam logic [WINDOW_BITS-1:0] WINDOW_START = 14'h3ff8;
 
-    // Stage 1: quarter turn, D = C rotated back by it, leading one of abs(Re(D))
-    // and the lane's integrator; the estimate stays still until the commit
-    logic [3:0]  stage;
+    logic [20:0] integrator [NUM_LANES];
+    logic [21:0] lane_correction [NUM_LANES];
+    logic [1:0]  lane_quarter [NUM_LANES];
+    logic [NUM_LANES-1:0] clear;
+
+    always_comb begin
+        for (int i = 0; i < NUM_LANES; i++) begin
+            clear[i] = soft_rst || lane_restart[i] || !lane_enable[i];
+        end
+    end
+
+    // Stage 1: quarter turn, D = C rotated back by it, abs(Re(D)) and the
+    // lane's integrator; the estimate stays still until the commit
     logic [17:0] magnitude_re;
     logic [17:0] magnitude_im;
     logic [1:0]  nearest_quarter;
@@ -37,10 +58,7 @@ module carrier_loop #(
     logic [1:0]  quarter_next;
     logic [1:0]  quarter;
     logic [18:0] rotated_im_next;
-    logic [18:0] rotated_im;
     logic [17:0] magnitude;
-    logic [4:0]  leading;
-    logic [4:0]  leading_next;
 
     assign magnitude_re = carrier_re[17] ? 18'(-carrier_re) : carrier_re;
     assign magnitude_im = carrier_im[17] ? 18'(-carrier_im) : carrier_im;
@@ -76,40 +94,43 @@ module carrier_loop #(
 
     assign magnitude = quarter_next[0] ? magnitude_im : magnitude_re;
 
-    always_comb begin
-        leading_next = 5'd0;
-        for (int b = 0; b < 18; b++) begin
-            if (magnitude[b]) begin
-                leading_next = 5'(b);
-            end
-        end
-    end
-
-    // Stage 2: normalised error, saturated to 16 bits
-    logic signed [32:0] scaled;
-    logic [32:0]        shifted;
+    // Stage 2: normalisation. Bit 0 of the magnitude is set so that 0 and 1
+    // both take 17 shifts, as a leading one at bit 0 would. Im(D) x 2^k stays
+    // within 19 bits unless the error saturates.
+    logic        normalising;
+    logic [17:0] denominator;
+    logic [18:0] numerator;
+    logic        numerator_negative;
+    logic        numerator_overflow;
     logic [15:0] error_next;
-    logic [15:0] error;
-
-    assign scaled  = {rotated_im, 14'd0};
-    assign shifted = scaled >>> leading;
 
     always_comb begin
-        if (shifted[32:15] == {18{shifted[32]}}) begin
-            error_next = shifted[15:0];
-        end else if (shifted[32]) begin
-            error_next = 16'h8001;
+        if (numerator_overflow) begin
+            error_next = numerator_negative ? 16'h8001 : 16'h7fff;
         end else begin
-            error_next = 16'h7fff;
+            error_next = numerator[18:3];
         end
     end
 
-    // Stage 3: integrator, saturated to 20 bits
-    logic [20:0] integrator_sum;
-    logic [19:0] integrator_next;
+    // Phase step of the first service, in 64ths of a turn: the turn that the
+    // error would give in one symbol as a frequency, 21,600 x e / 2^32, here
+    // 5 x e / 2^14, rounded
+    logic signed [5:0] step_twice;
+    logic signed [5:0] step_next;
 
-    logic [19:0] integrator_current;
-    logic [19:0] integrator_held;
+    assign step_twice = 6'(signed'(error_next) >>> 11) + 6'(signed'(error_next) >>> 13);
+    assign step_next  = (step_twice + 6'sd1) >>> 1;
+
+    // Stages 3 and 4: integrator, saturated to 21 bits, then correction
+    logic [15:0] error;
+    logic [1:0]  stage;
+    logic [21:0] integrator_sum;
+    logic [20:0] integrator_next;
+    logic [20:0] integrator_current;
+    logic [20:0] integrator_held;
+    logic [20:0] integrator_update;
+    logic [21:0] correction_update;
+    logic [5:0]  step;
 
     always_comb begin
         integrator_current = integrator[0];
@@ -120,75 +141,242 @@ module carrier_loop #(
         end
     end
 
-    assign integrator_sum = {integrator_held[19], integrator_held}
-                          + {{9{error[15]}}, error[15:4]};
+    assign integrator_sum = {integrator_held[20], integrator_held}
+                          + {{10{error[15]}}, error[15:4]};
 
     always_comb begin
-        if (integrator_sum[20] != integrator_sum[19]) begin
-            integrator_next = integrator_sum[20] ? 20'h80000 : 20'h7ffff;
+        if (integrator_sum[21] != integrator_sum[20]) begin
+            integrator_next = integrator_sum[21] ? 21'h100000 : 21'h0fffff;
         end else begin
-            integrator_next = integrator_sum[19:0];
+            integrator_next = integrator_sum[20:0];
         end
     end
 
-    // Stage 4: correction
-    logic [19:0] integrator_update;
-    logic [20:0] correction_update;
+    assign busy = normalising || stage != 2'd0;
+
+    // ADC rate: core cycles less 32 per sample over windows of 2^14 samples.
+    // A window ends at a sample and gives the rate only when it began at one,
+    // saw no soft reset and stayed within range, which a stopped adc_dclk
+    // breaks. The rate is held in the count while cleared lanes are loaded.
+    logic [WINDOW_BITS-1:0] window_samples;
+    logic [9:0]             rate_count;
+    logic [10:0]            rate_next;
+    logic                   window_clean;
+    logic                   window_end;
+    logic                   rate_held;
+
+    assign rate_next  = {rate_count[9], rate_count} + (sample_valid ? 11'h7e1 : 11'h001);
+    assign window_end = sample_valid && window_samples == '1;
+
+    // Load of a cleared lane: word[31:18] x rate / 2, least significant word
+    // bit first. The sum keeps 9 bits, and each step shifts its lowest bit
+    // into the product's low bits below it.
+    logic [NUM_LANES-1:0]   pending;
+    logic [NUM_LANES-1:0]   candidates;
+    logic                   loading;
+    logic                   load_write;
+    logic [LANE_BITS-1:0]   load_lane;
+    logic [LANE_BITS-1:0]   candidate_lane;
+    logic [3:0]             load_bit;
+    logic [13:0]            load_word;
+    logic [9:0]             load_rate;
+    logic [9:0]             load_addend;
+    logic [9:0]             load_partial;
+    logic [9:0]             load_step;
+    logic [21:0]            load_sum;
+
+    logic                   load_cleared;
+
+    assign candidates = pending & ~clear;
+
+    always_comb begin
+        load_cleared = clear[0];
+        for (int i = 1; i < NUM_LANES; i++) begin
+            if (load_lane == LANE_BITS'(i)) begin
+                load_cleared = clear[i];
+            end
+        end
+    end
+
+    always_comb begin
+        candidate_lane = '0;
+        for (int i = NUM_LANES - 1; i >= 0; i--) begin
+            if (candidates[i]) begin
+                candidate_lane = LANE_BITS'(i);
+            end
+        end
+    end
+
+    always_comb begin
+        load_word = freq_word[18 +: 14];
+        for (int i = 1; i < NUM_LANES; i++) begin
+            if (load_lane == LANE_BITS'(i)) begin
+                load_word = freq_word[32*i + 18 +: 14];
+            end
+        end
+    end
+
+    // the word's sign bit, the last, weighs -2^13
+    assign load_rate    = {rate_count[8], rate_count[8:0]};
+    assign load_addend  = (load_bit == 4'd13) ? 10'(-load_rate) : load_rate;
+    assign load_partial = (load_bit == 4'd0) ? 10'd0 : {correction_update[21], correction_update[21:13]};
+    assign load_step    = load_partial + (load_word[load_bit] ? load_addend : 10'd0);
+    assign load_sum     = {load_step, correction_update[12:1]};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            stage             <= '0;
-            quarter           <= '0;
-            rotated_im        <= '0;
-            leading           <= '0;
-            integrator_held   <= '0;
-            error             <= '0;
-            integrator_update <= '0;
-            correction_update <= '0;
+            window_samples <= WINDOW_START;
+            rate_count     <= '0;
+            window_clean   <= 1'b0;
+            rate_held      <= 1'b0;
+            loading        <= 1'b0;
+            load_write     <= 1'b0;
+            load_lane      <= '0;
+            load_bit       <= '0;
         end else if (soft_rst) begin
-            stage <= '0;
+            window_samples <= WINDOW_START;
+            window_clean   <= 1'b0;
+            rate_held      <= 1'b0;
+            loading        <= 1'b0;
+            load_write     <= 1'b0;
         end else begin
-            if (commit) begin
-                assert (stage == 4'd0);
-            end
-            stage <= {stage[2:0], compute};
-            if (compute) begin
-                quarter         <= quarter_next;
-                rotated_im      <= rotated_im_next;
-                leading         <= leading_next;
-                integrator_held <= integrator_current;
-            end
-            if (stage[0]) begin
-                error <= error_next;
-            end
-            if (stage[1]) begin
-                integrator_update <= integrator_next;
-            end
-            if (stage[2]) begin
-                correction_update <= {integrator_update[19], integrator_update}
-                                   + {{5{error[15]}}, error};
+            load_write <= loading && load_bit == 4'd13 && !load_cleared;
+
+            if (rate_held) begin
+                if (loading) begin
+                    // a lane cleared while it is loaded stays pending
+                    load_bit <= load_bit + 4'd1;
+                    if (load_bit == 4'd13 || load_cleared) begin
+                        loading <= 1'b0;
+                    end
+                end else if (!load_write && candidates != '0 && rate_allowed) begin
+                    loading   <= 1'b1;
+                    load_lane <= candidate_lane;
+                    load_bit  <= 4'd0;
+                end else if (!load_write && candidates == '0) begin
+                    // the next window begins at a sample
+                    rate_held      <= 1'b0;
+                    window_samples <= '1;
+                    window_clean   <= 1'b0;
+                end
+            end else begin
+                if (sample_valid) begin
+                    window_samples <= window_samples + 1'b1;
+                end
+                if (window_end) begin
+                    if (window_clean && rate_next[10] == rate_next[9] && rate_next[9] == rate_next[8]) begin
+                        rate_count <= rate_next[9:0];
+                        rate_held  <= 1'b1;
+                    end else begin
+                        rate_count   <= '0;
+                        window_clean <= 1'b1;
+                    end
+                end else begin
+                    rate_count <= rate_next[9:0];
+                    if (rate_next[10] != rate_next[9]) begin
+                        window_clean <= 1'b0;
+                    end
+                end
             end
         end
     end
 
-    // Per-lane state; a host restart or disable wins over a same-cycle commit
+    // Loop pipeline and the load's accumulator, which never overlap: a load
+    // starts only outside a tracked service's FFT, equalizer and commit
+    logic                 step_armed;
+    logic                 step_active;
+    logic                 step_seen;
+    logic [LANE_BITS-1:0] step_lane;
+    logic [8:0]           step_target;
+    logic [8:0]           step_count;
+    logic                 step_cleared;
+    logic [5:0]           step_minus;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage              <= '0;
+            normalising        <= 1'b0;
+            quarter            <= '0;
+            denominator        <= '0;
+            numerator          <= '0;
+            numerator_negative <= 1'b0;
+            numerator_overflow <= 1'b0;
+            integrator_held    <= '0;
+            error              <= '0;
+            step               <= '0;
+            integrator_update  <= '0;
+            correction_update  <= '0;
+        end else if (soft_rst) begin
+            stage       <= '0;
+            normalising <= 1'b0;
+        end else begin
+            if (commit) begin
+                assert (!busy);
+            end
+            stage <= {stage[0], 1'b0};
+            if (compute) begin
+                quarter            <= quarter_next;
+                denominator        <= magnitude | 18'd1;
+                numerator          <= rotated_im_next;
+                numerator_negative <= rotated_im_next[18];
+                numerator_overflow <= 1'b0;
+                integrator_held    <= integrator_current;
+                normalising        <= 1'b1;
+            end else if (normalising) begin
+                if (denominator[17]) begin
+                    // The first error is a phase, taken by the step alone.
+                    // The second window still has it, since the step comes
+                    // after it, and a lost window's error is noise. Each is
+                    // dropped together with the last proportional term.
+                    error       <= (first || hold) ? 16'd0 : error_next;
+                    step        <= step_next;
+                    normalising <= 1'b0;
+                    stage[0]    <= 1'b1;
+                end else begin
+                    denominator        <= {denominator[16:0], 1'b0};
+                    numerator          <= {numerator[17:0], 1'b0};
+                    numerator_overflow <= numerator_overflow || (numerator[18] != numerator[17]);
+                end
+            end
+            if (stage[0]) begin
+                integrator_update <= integrator_next;
+            end
+            if (stage[1]) begin
+                correction_update <= {integrator_update[20], integrator_update}
+                                   + {{6{error[15]}}, error};
+            end
+            if (loading) begin
+                correction_update <= load_sum;
+                integrator_update <= load_sum[20:0];
+            end
+        end
+    end
+
+    // Per-lane state; a host restart or a disable wins over a same-cycle
+    // commit or load
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int i = 0; i < NUM_LANES; i++) begin
                 integrator[i]      <= '0;
                 lane_correction[i] <= '0;
                 lane_quarter[i]    <= '0;
+                pending[i]         <= 1'b1;
             end
         end else begin
             for (int i = 0; i < NUM_LANES; i++) begin
-                if (soft_rst || lane_restart[i] || !lane_enable[i]) begin
+                if (clear[i]) begin
                     integrator[i]      <= '0;
                     lane_correction[i] <= '0;
                     lane_quarter[i]    <= '0;
+                    pending[i]         <= 1'b1;
                 end else if (commit && lane == LANE_BITS'(i)) begin
                     integrator[i]      <= integrator_update;
                     lane_correction[i] <= correction_update;
                     lane_quarter[i]    <= quarter;
+                end else if (load_write && load_lane == LANE_BITS'(i)) begin
+                    integrator[i]      <= integrator_update;
+                    lane_correction[i] <= correction_update;
+                    pending[i]         <= 1'b0;
                 end
             end
         end
@@ -196,7 +384,59 @@ module carrier_loop #(
 
     always_comb begin
         for (int i = 0; i < NUM_LANES; i++) begin
-            correction[32*i +: 32] = {{11{lane_correction[i][20]}}, lane_correction[i]};
+            loaded[i] = load_write && load_lane == LANE_BITS'(i) && !clear[i];
+        end
+    end
+
+    // The step waits for the lane's count to reach step_at, which puts it
+    // in the prefix of the window after next, clear of both windows' bodies.
+    // It reaches the phase through the increment register, which takes the
+    // correction in every cycle, so it is held until the first sample after a
+    // cycle in which the register took it.
+    always_comb begin
+        step_count   = sample_count[8:0];
+        step_cleared = clear[0];
+        for (int i = 1; i < NUM_LANES; i++) begin
+            if (step_lane == LANE_BITS'(i)) begin
+                step_count   = sample_count[16*i +: 9];
+                step_cleared = clear[i];
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            step_armed  <= 1'b0;
+            step_active <= 1'b0;
+            step_seen   <= 1'b0;
+            step_lane   <= '0;
+            step_target <= '0;
+        end else if (step_cleared || (step_active && sample_valid && step_seen)) begin
+            step_armed  <= 1'b0;
+            step_active <= 1'b0;
+            step_seen   <= 1'b0;
+        end else if (commit && first && !hold) begin
+            step_armed  <= 1'b1;
+            step_lane   <= lane;
+            step_target <= step_at;
+        end else begin
+            step_seen <= step_active;
+            if (step_armed && step_count == step_target) begin
+                step_armed  <= 1'b0;
+                step_active <= 1'b1;
+            end
+        end
+    end
+
+    assign step_minus = step - 6'd1;
+
+    always_comb begin
+        for (int i = 0; i < NUM_LANES; i++) begin
+            correction_value[32*i +: 32] = {{10{lane_correction[i][21]}}, lane_correction[i]};
+            correction[32*i +: 32]       = correction_value[32*i +: 32];
+            if (step_active && step_lane == LANE_BITS'(i)) begin
+                correction[32*i + 26 +: 6] = lane_correction[i][21] ? step_minus : step;
+            end
         end
     end
 

@@ -71,6 +71,7 @@ module eam_core #(
   logic [32*L-1:0] freq_word;
   logic [L-1:0]    lane_restart;
   logic [32*L-1:0] correction;
+  logic [32*L-1:0] correction_value;
   logic [16*L-1:0] sample_count;
   logic [L-1:0]    ring_wr_en;
   logic [9*L-1:0]  ring_wr_addr;
@@ -362,6 +363,8 @@ module eam_core #(
       .lane_enable         (lane_enable),
       .lane_restart        (lane_restart),
       .sample_count        (sample_count),
+      .sample_valid        (sample_valid),
+      .freq_word           (freq_word),
       .ring_rd_en          (ring_rd_en),
       .ring_rd_addr        (ring_rd_addr),
       .ring_rd_data        (ring_rd_data),
@@ -379,6 +382,7 @@ module eam_core #(
       .eq_marker           (eq_marker),
       .block_cancel        (block_cancel),
       .correction          (correction),
+      .correction_value    (correction_value),
       .lane_timing_locked  (lane_timing_locked),
       .lane_block_locked   (lane_block_locked),
       .symbol_cycles_clear (symbol_cycles_clear),
@@ -710,7 +714,7 @@ module eam_core #(
       .freq_word           (freq_word),
       .lane_restart        (lane_restart),
       .lane_good_clear     (lane_good_clear),
-      .correction          (correction),
+      .correction          (correction_value),
       .lane_timing_locked  (lane_timing_locked),
       .lane_block_locked   (lane_block_locked),
       .lane_good           (lane_good),

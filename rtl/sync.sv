@@ -1,9 +1,11 @@
 // Shared symbol synchronisation for all lanes, one service at a time. A lane in
-// acquisition gets two cyclic-prefix searches over 242 window starts, 135
-// samples apart, and tracks from the better of the two. A tracked lane is served
-// once per symbol: a three-position search, the FFT reading the window through
-// the host canceller, the equalizer, and then the carrier-loop and timing
-// updates, which are written to the lane's state in one commit cycle.
+// acquisition gets pairs of cyclic-prefix searches over 242 window starts, 135
+// samples apart, and tracks from the better of a pair once that one stands out.
+// A tracked lane is served once per symbol: a three-position search, the FFT
+// reading the window through the host canceller, the equalizer, and then the
+// carrier-loop and timing updates, which are written to the lane's state in one
+// commit cycle. A tracked window that no longer holds the station sends the
+// lane back to acquisition.
 module sync #(
     parameter int NUM_LANES = 4
 ) (
@@ -14,6 +16,8 @@ module sync #(
     input  logic [NUM_LANES-1:0]    lane_enable,
     input  logic [NUM_LANES-1:0]    lane_restart,
     input  logic [16*NUM_LANES-1:0] sample_count,
+    input  logic                    sample_valid,
+    input  logic [32*NUM_LANES-1:0] freq_word,
 
     output logic [NUM_LANES-1:0]    ring_rd_en,
     output logic [9*NUM_LANES-1:0]  ring_rd_addr,
@@ -35,6 +39,7 @@ module sync #(
     output logic                    block_cancel,
 
     output logic [32*NUM_LANES-1:0] correction,
+    output logic [32*NUM_LANES-1:0] correction_value,
     output logic [NUM_LANES-1:0]    lane_timing_locked,
     output logic [NUM_LANES-1:0]    lane_block_locked,
 
@@ -77,6 +82,9 @@ module sync #(
 
     assign busy = (state != S_IDLE);
 
+    // A lane starts its acquisition again once its rate correction is loaded
+    logic [NUM_LANES-1:0] lane_loaded;
+
     // Lane state
     logic [1:0]  lane_mode [NUM_LANES];
     logic [15:0] lane_next_start [NUM_LANES];
@@ -85,6 +93,8 @@ module sync #(
     logic        lane_block_lock [NUM_LANES];
     logic        lane_slipped [NUM_LANES];
     logic        lane_stale [NUM_LANES];
+    logic [4:0]  lane_reference [NUM_LANES];
+    logic [2:0]  lane_stepped [NUM_LANES];
 
     logic [1:0]  current_mode;
     logic [15:0] current_next_start;
@@ -93,6 +103,8 @@ module sync #(
     logic        current_block_lock;
     logic        current_slipped;
     logic        current_stale;
+    logic [4:0]  current_reference;
+    logic [2:0]  current_stepped;
     logic [15:0] current_count;
     logic        current_stop;
 
@@ -104,8 +116,10 @@ module sync #(
         current_block_lock   = lane_block_lock[0];
         current_slipped      = lane_slipped[0];
         current_stale        = lane_stale[0];
+        current_reference    = lane_reference[0];
+        current_stepped      = lane_stepped[0];
         current_count        = sample_count[15:0];
-        current_stop         = lane_restart[0] || !lane_enable[0];
+        current_stop         = lane_restart[0] || !lane_enable[0] || lane_loaded[0];
         for (int i = 1; i < NUM_LANES; i++) begin
             if (lane == LANE_BITS'(i)) begin
                 current_mode         = lane_mode[i];
@@ -115,8 +129,10 @@ module sync #(
                 current_block_lock   = lane_block_lock[i];
                 current_slipped      = lane_slipped[i];
                 current_stale        = lane_stale[i];
+                current_reference    = lane_reference[i];
+                current_stepped      = lane_stepped[i];
                 current_count        = sample_count[16*i +: 16];
-                current_stop         = lane_restart[i] || !lane_enable[i];
+                current_stop         = lane_restart[i] || !lane_enable[i] || lane_loaded[i];
             end
         end
     end
@@ -151,7 +167,7 @@ module sync #(
             ready <= '0;
             late  <= '0;
         end else begin
-            ready <= (track_ready | acquire_ready) & ~serving & lane_enable & ~lane_restart;
+            ready <= (track_ready | acquire_ready) & ~serving & lane_enable & ~lane_restart & ~lane_loaded;
             late  <= track_late & ~serving;
         end
     end
@@ -199,6 +215,12 @@ module sync #(
     logic        search_done;
     logic [7:0]  search_offset;
     logic [27:0] search_metric;
+    logic [4:0]  search_exponent;
+    logic [4:0]  search_top;
+    logic        search_contrast;
+    logic        acquired;
+    logic        lost;
+    logic        loop_busy;
 
     logic        stop;
     assign stop = aborted || current_stop;
@@ -300,9 +322,14 @@ module sync #(
                 end
 
                 S_SEARCH: begin
-                    if (search_done && !service_acquire) begin
+                    // The third window's prefix holds the first service's
+                    // phase step, so its search is not followed
+                    if (search_done && !service_acquire && !current_stepped[1]) begin
                         window_start <= window_start + 16'(search_offset);
                         moved        <= (search_offset != 8'd1);
+                    end else if (search_done && !service_acquire) begin
+                        window_start <= window_start + 16'd1;
+                        moved        <= 1'b0;
                     end
                     if (search_done) begin
                         if (stop) begin
@@ -324,7 +351,7 @@ module sync #(
 
                 // Next search base, or the first tracked window start
                 S_PLACE: begin
-                    if (!service_second) begin
+                    if (!service_second || !acquired) begin
                         window_start <= window_start + SEARCH_GAP;
                     end else if (second_better) begin
                         window_start <= window_start + 16'd284 + 16'(search_offset);
@@ -354,7 +381,9 @@ module sync #(
                 end
 
                 S_COMMIT: begin
-                    state <= S_IDLE;
+                    if (!loop_busy || stop) begin
+                        state <= S_IDLE;
+                    end
                 end
 
                 default: begin
@@ -366,7 +395,27 @@ module sync #(
 
     // Lane state updates
     logic commit;
-    assign commit = (state == S_COMMIT) && !stop;
+    assign commit = (state == S_COMMIT) && !stop && !loop_busy;
+
+    // Between the searches slipped holds the first search's contrast. The
+    // acquisition tracks from the better search only if that one stood out,
+    // and otherwise takes the second search as the first of the next pair.
+    assign acquired = second_better ? search_contrast : current_slipped;
+
+    // A tracked window holds the station while its metric's leading one
+    // stays three places or more below that of the acquisition's largest
+    // metric. The third and fourth services are not judged: the first one's
+    // phase step falls inside the third window's prefix, and the third one's
+    // proportional term, the first after the step, into the fourth's. A lane
+    // that fails goes back to the first search at once, on the samples in its
+    // ring.
+    assign lost = current_stepped[2:1] == 2'd0 && {1'b0, search_exponent} + 6'd2 >= {1'b0, current_reference};
+
+    logic [15:0] window_next;
+
+    // A lost lane searches the 511 samples up to the end of its window's
+    // symbol as soon as they are written
+    assign window_next = window_start + (lost ? SYMBOL_LENGTH - ACQUIRE_READY : SYMBOL_LENGTH);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -378,10 +427,12 @@ module sync #(
                 lane_block_lock[i]   <= 1'b0;
                 lane_slipped[i]      <= 1'b0;
                 lane_stale[i]        <= 1'b0;
+                lane_reference[i]    <= '0;
+                lane_stepped[i]      <= '0;
             end
         end else begin
             for (int i = 0; i < NUM_LANES; i++) begin
-                if (soft_rst || lane_restart[i] || !lane_enable[i]) begin
+                if (soft_rst || lane_restart[i] || !lane_enable[i] || lane_loaded[i]) begin
                     lane_mode[i]         <= (!soft_rst && lane_enable[i]) ? MODE_FIRST : MODE_IDLE;
                     lane_next_start[i]   <= sample_count[16*i +: 16] + 16'd1;
                     lane_carrier[i]      <= '0;
@@ -389,21 +440,34 @@ module sync #(
                     lane_block_lock[i]   <= 1'b0;
                     lane_slipped[i]      <= 1'b0;
                     lane_stale[i]        <= 1'b0;
+                    lane_stepped[i]      <= '0;
                 end else if (commit && lane == LANE_BITS'(i)) begin
-                    if (!service_acquire) begin
-                        lane_next_start[i]   <= window_start + SYMBOL_LENGTH;
+                    if (!service_acquire && lost) begin
+                        lane_mode[i]         <= MODE_FIRST;
+                        lane_next_start[i]   <= window_next;
+                        lane_symbol_index[i] <= '0;
+                        lane_block_lock[i]   <= 1'b0;
+                        lane_slipped[i]      <= 1'b0;
+                        lane_stale[i]        <= 1'b0;
+                    end else if (!service_acquire) begin
+                        lane_next_start[i]   <= window_next;
                         lane_carrier[i]      <= {estimate_re, estimate_im};
                         lane_symbol_index[i] <= marker ? 2'd0 : lane_symbol_index[i] + 2'd1;
                         lane_block_lock[i]   <= lane_block_lock[i] || marker;
                         lane_slipped[i]      <= 1'b0;
+                        lane_stepped[i]      <= {lane_stepped[i][1:0], lane_slipped[i]};
                         // Only a marker or block-locked pass writes estimates, so
-                        // the memory stays stale across the passes before it.
-                        lane_stale[i]        <= (lane_stale[i] || moved) && !(lane_block_lock[i] || marker);
-                    end else if (!service_second) begin
+                        // the memory stays stale across the passes before it. The
+                        // first service's phase step falls in the window after
+                        // next, so that pass replaces.
+                        lane_stale[i]        <= ((lane_stale[i] || moved) && !(lane_block_lock[i] || marker))
+                                             || lane_stepped[i][0];
+                    end else if (!service_second || !acquired) begin
                         // The carrier slot keeps the first search's metric and offset until tracking starts
                         lane_mode[i]       <= MODE_SECOND;
                         lane_next_start[i] <= window_start;
                         lane_carrier[i]    <= {search_metric, search_offset};
+                        lane_slipped[i]    <= search_contrast;
                     end else begin
                         lane_mode[i]         <= MODE_TRACK;
                         lane_next_start[i]   <= window_start;
@@ -412,6 +476,8 @@ module sync #(
                         lane_block_lock[i]   <= 1'b0;
                         lane_slipped[i]      <= 1'b1;
                         lane_stale[i]        <= 1'b1;
+                        lane_stepped[i]      <= '0;
+                        lane_reference[i]    <= search_top;
                     end
                 end else if (lane_mode[i] == MODE_IDLE || late[i]) begin
                     lane_mode[i]       <= MODE_FIRST;
@@ -506,36 +572,48 @@ module sync #(
     );
 
     sync_search u_search (
-        .clk         (clk),
-        .rst_n       (rst_n),
-        .soft_rst    (soft_rst),
-        .start       (search_start),
-        .base        (search_base),
-        .steps       (search_steps),
-        .sample      (src_data),
-        .rd_en       (search_rd_en),
-        .rd_addr     (search_rd_addr),
-        .done        (search_done),
-        .best_offset (search_offset),
-        .best_metric (search_metric)
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .soft_rst      (soft_rst),
+        .start         (search_start),
+        .base          (search_base),
+        .steps         (search_steps),
+        .sample        (src_data),
+        .rd_en         (search_rd_en),
+        .rd_addr       (search_rd_addr),
+        .done          (search_done),
+        .best_offset   (search_offset),
+        .best_metric   (search_metric),
+        .best_exponent (search_exponent),
+        .top_exponent  (search_top),
+        .contrast      (search_contrast)
     );
 
     carrier_loop #(
         .NUM_LANES (NUM_LANES),
         .LANE_BITS (LANE_BITS)
     ) u_carrier_loop (
-        .clk          (clk),
-        .rst_n        (rst_n),
-        .soft_rst     (soft_rst),
-        .lane_enable  (lane_enable),
-        .lane_restart (lane_restart),
-        .compute      (loop_compute),
-        .commit       (commit && !service_acquire),
-        .first        (current_slipped),
-        .lane         (lane),
-        .carrier_re   (estimate_re),
-        .carrier_im   (estimate_im),
-        .correction   (correction)
+        .clk              (clk),
+        .rst_n            (rst_n),
+        .soft_rst         (soft_rst),
+        .lane_enable      (lane_enable),
+        .lane_restart     (lane_restart),
+        .sample_valid     (sample_valid),
+        .freq_word        (freq_word),
+        .rate_allowed     (state != S_FFT && state != S_EQUALIZE && state != S_COMMIT),
+        .compute          (loop_compute),
+        .commit           (commit && !service_acquire),
+        .first            (current_slipped),
+        .hold             (lost || current_stepped[0]),
+        .step_at          (window_next[8:0] + 9'd255),
+        .sample_count     (sample_count),
+        .lane             (lane),
+        .carrier_re       (estimate_re),
+        .carrier_im       (estimate_im),
+        .busy             (loop_busy),
+        .loaded           (lane_loaded),
+        .correction       (correction),
+        .correction_value (correction_value)
     );
 
 endmodule

@@ -17,7 +17,10 @@ module sync_search (
     output logic [8:0]  rd_addr,
     output logic        done,
     output logic [7:0]  best_offset,
-    output logic [27:0] best_metric
+    output logic [27:0] best_metric,
+    output logic [4:0]  best_exponent,
+    output logic [4:0]  top_exponent,
+    output logic        contrast
 );
 
     localparam int INITIAL_TERMS = 14;
@@ -242,20 +245,33 @@ module sync_search (
         end
     end
 
-    // Smallest metric and its position, at stage 9 of a position's last term
+    // Smallest metric and its position, at stage 9 of a position's last term.
+    // The leading one of each metric is kept for the smallest and the largest.
     logic        compare;
     logic [7:0]  position;
     logic [28:0] best_sum;
+    logic [4:0]  exponent;
+
+    always_comb begin
+        exponent = 5'd0;
+        for (int b = 0; b < 28; b++) begin
+            if (sum[b + 1]) begin
+                exponent = 5'(b);
+            end
+        end
+    end
 
     assign compare   = phase && slot_valid[4] && slot_last[4];
     assign done_next = compare && (slot_valid[3:0] == 4'd0) && !term_more;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            position    <= '0;
-            best_offset <= '0;
-            best_sum    <= '0;
-            done        <= 1'b0;
+            position      <= '0;
+            best_offset   <= '0;
+            best_sum      <= '0;
+            best_exponent <= '0;
+            top_exponent  <= '0;
+            done          <= 1'b0;
         end else if (soft_rst) begin
             position <= '0;
             done     <= 1'b0;
@@ -268,8 +284,12 @@ module sync_search (
             if (compare) begin
                 position <= position + 8'd1;
                 if (position == 8'd0 || sum < best_sum) begin
-                    best_sum    <= sum;
-                    best_offset <= position;
+                    best_sum      <= sum;
+                    best_offset   <= position;
+                    best_exponent <= exponent;
+                end
+                if (position == 8'd0 || exponent > top_exponent) begin
+                    top_exponent <= exponent;
                 end
             end
             done <= done_next;
@@ -277,5 +297,9 @@ module sync_search (
     end
 
     assign best_metric = best_sum[28:1];
+
+    // A station's window start stands out: the largest metric has its
+    // leading one at least five places above the smallest's (16 times or more)
+    assign contrast = {1'b0, top_exponent} >= {1'b0, best_exponent} + 6'd5;
 
 endmodule
