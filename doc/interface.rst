@@ -177,8 +177,10 @@ FREQ_LO has been written after FREQ_HI, and never the sum. SIS_ID and
 SIS_INFO change only on a good frame.
 
 After a restart CORR reads 0 until the lane's correction for the measured
-adc_dclk rate is loaded, normally within 2^14 ADC samples, and the lane's
-acquisition starts again from the load. LANE_STATUS bit 0
+adc_dclk rate is loaded, and the lane's acquisition starts from the load. The
+first rate is measured 16,392 ADC samples after a reset or soft reset; a lane
+restarted before then is loaded then, and a lane restarted later within
+16 x NUM_LANES core cycles (see the specification's ADC rate). LANE_STATUS bit 0
 is set only when an acquisition has found a symbol start that stands out, so
 a channel without a station leaves it 0. A lane that loses its station (the
 transmitter restarts, adc_dclk stops, the station leaves the air) clears

@@ -370,14 +370,16 @@ slipped            1       set by acquisition, cleared by the next commit.
 stepped            3       shifts in slipped at every tracked commit, so
                            its bits mark the second to fourth services
 reference          5       leading one of the acquisition's largest metric
+doubt              1       the last tracked window failed the station test
 integrator         21      loop integrator, saturating
 correction         22      registered correction, sign-extended to 32 bits
 =================  ======  ==================================================
 
 A lane whose enable is low, or which gets ``lane_restart``, is cleared in that
-cycle. Its integrator and correction read 0, and its mode becomes first search
-(idle if disabled) with next_start = count + 1. The load of its rate
-correction (see ADC rate) clears it once more in the same way. The clear wins
+cycle. Its correction reads 0, and its mode becomes first search (idle if
+disabled) with next_start = count + 1. It is not served until its rate load
+(see ADC rate), which writes its integrator and clears it once more in the
+same way. The clear wins
 over a commit in the same cycle. A restart during the lane's own service lets
 the FFT and equalizer finish (the equalizer gets ``eq_block_lock`` = 0 and
 ``eq_replace`` = 1 if it has not started), and nothing of that service is
@@ -478,16 +480,23 @@ the fraction of a sample by which the window misses the true start and rising
 after a proportional term of 10 Hz or more, and windows of other samples 0 to
 2 places below it. A lost window can therefore pass and is then found at a
 later service, and a lane still pulling in a carrier offset can be sent back
-to acquisition by a window that holds its station. A service that fails this is committed as
-lost: the lane goes back to the first search with next_start = window start +
-270 - 511, so its search runs on the 511 samples up to the end of that symbol
+to acquisition by a window that holds its station. A window that fails this
+is doubtful: its search does not move the window, its loop update drops the
+proportional term and leaves the integrator, C is kept, the next service
+replaces the channel estimates, and doubt is set. A stop or jump
+of adc_dclk of a few dozen samples spoils only the window whose prefix and
+body it falls between, and the window after it holds the station again,
+which clears doubt. A service that fails with doubt set, the second failing
+window in a row, is committed as lost: the lane goes back to the first search
+with next_start = window start + 270 - 511, so its search runs on the 511 samples up to the end of that symbol
 as soon as they are written, and its loop keeps its integrator. The first
 service's phase step falls inside the third window's prefix, so the third
 service is not judged and does not move the window, and the fourth is not
 judged either, because the first proportional term after the step (the
-third service's) falls inside its prefix. A transmitter restart, a stop of adc_dclk or a station
-that leaves the air is found at the next service after its samples reach the
-window, and the lane takes the station again as in a cold start. Right after a
+third service's) falls inside its prefix. Either of them whose window fails
+the test still drops its proportional term. A transmitter restart, a stop of
+adc_dclk of more than a few dozen samples or a station that leaves the air is
+found at the second service after its samples reach the window, and the lane takes the station again as in a cold start. Right after a
 loss the ring still holds samples from before it, so the first search can
 return the old timing, which the next service finds lost in turn. Moves of
 less than a sample are followed by the search.
@@ -516,11 +525,12 @@ error is e = saturate16((Im x 2^14) >>> p), limited to plus or minus 32,767.
 The loop finds p by shifting abs(Re), with bit 0 set, and Im left together
 one place per cycle until abs(Re) reaches bit 17, so e is ready 1 to 18
 cycles after ``fft_done``. A lane_restart, a disable or soft_rst clears the
-integrator, the correction and q and marks the lane for its rate load (see
-ADC rate). Then integrator = saturate21(integrator + (e >>>
-4)) and correction = integrator + e follow in one cycle each and are
-written at the commit, which waits for them (at most 21 cycles after
-``fft_done``). The NCO adds the new correction from its next sample on. One
+correction and marks the lane for its rate load (see ADC rate), which writes
+the integrator before the lane is served again; q is set at the lane's next
+first tracked service. Then integrator =
+saturate21(integrator + (e >>> 4)) takes one cycle, and correction =
+integrator + e is formed at the commit, which waits for them and for a rate
+load's write (at most 21 cycles after ``fft_done``). The NCO adds the new correction from its next sample on. One
 correction count is f_adc / 2^32 = 0.866 mHz, so the integrator spans plus or
 minus 908 Hz. The proportional gain is 0.5 to 1.0 of the phase error per
 symbol, depending on where abs(Re) lies within its power of two. In the
@@ -549,29 +559,37 @@ ADC rate
 ^^^^^^^^
 
 The loop counts core cycles less 32 per ADC sample over windows of 2^14
-samples, each from one ``sample_valid`` to another. The count at the end is
-r = 2^19 (f_core / 32 - f_adc) / f_adc in cycles, about -157 at 300 ppm
-fast, in steps of 1.9 ppm. A window gives r only if it began at a sample, saw
-no ``soft_rst``, kept the count within 10 bits and ended with r within 9 bits
-(plus or minus 486 ppm). A stopped adc_dclk breaks the count, and the
-window after a reset or soft reset begins at the eighth sample.
+samples, one after another, each from one ``sample_valid`` to another. The
+count at the end is r = 2^19 (f_core / 32 - f_adc) / f_adc in cycles, about
+-157 at 300 ppm fast, in steps of 1.9 ppm. A window gives r only if it began
+at a sample, saw no ``soft_rst`` and kept its count within 9 bits, which
+holds r within -256 to about 224 (488 ppm fast to 427 ppm slow). A stopped
+adc_dclk breaks the count. The window after a reset or soft reset begins at
+the eighth sample, so the first good r is taken at FIFO sample 16,392
+counted from the end of the reset or soft reset. The loop holds the last
+good r until a soft reset.
 
-Every lane that is cleared is marked for a load. At the end of each good
-window the loop takes the marked, enabled lanes one at a time, outside a
-tracked service's FFT, equalizer and commit, and writes word[31:18] x r / 2
-into the lane's integrator and correction. The product takes 14 cycles (one
-per bit of the word, least significant first) and the write one more, and r is
-held until the marked lanes are loaded. The load is -e x word within 0.5 Hz
-plus r's step and the window's timing, which is a cycle either way (1.9 ppm,
-3.3 Hz at 1,710 kHz). A lane is normally loaded within 2^14 samples of its
-restart, and CORR reads 0 until then. The load clears the lane's sync state as
-a restart does (a service of the lane in progress is dropped), so its first
-search reads only samples mixed with the loaded correction, and its timing
-lock and first frame come up to 2^14 samples (0.76 symbol periods) later than
-after the restart alone. After the load the integrator follows the drift of
-either clock. The correction rests on core_clk's accuracy, so a station is off
-in its lane by its transmitter's offset plus f x (the clock's error), which
-the loop's pull-in must cover (see the integration notes).
+Every lane that is cleared is marked for a load. While the loop holds a good
+r it takes the marked, enabled lanes one at a time, lowest first, and writes
+word[31:18] x r / 2 into the lane's integrator and correction. The product
+runs in an accumulator of its own, one cycle per bit of the word (least
+significant first, 14 cycles), and the write takes the next cycle, which a
+commit of the loop waits for. A lane's load is therefore written in the
+16th cycle after its mark, or up to 16 cycles later for each other lane ahead
+of it: a lane marked after the first good r is loaded within 16 x NUM_LANES
+cycles of its restart (64 with four lanes), and a lane marked before it
+within as many cycles of FIFO sample 16,392. A lane cleared again during its
+load stays marked. The load is -e x word within 0.5 Hz plus r's step and the
+window's timing, which is a cycle either way (1.9 ppm, 3.3 Hz at 1,710 kHz).
+CORR reads 0 until the load, and a marked lane is not served. The load clears the lane's sync state as a
+restart does (a service of the lane in progress is dropped), so its first
+search reads only samples mixed with the loaded correction. A lane's start
+is the later of its restart and its rate load, and its timing lock and first
+frame come as after a restart, counted from that start. After the load the
+integrator follows the drift of either clock. The correction rests on
+core_clk's accuracy, so a station is off in its lane by its transmitter's
+offset plus f x (the clock's error), which the loop's pull-in must cover
+(see the integration notes).
 
 Service cycles
 ^^^^^^^^^^^^^^

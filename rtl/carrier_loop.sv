@@ -19,18 +19,17 @@ module carrier_loop #(
     input  logic [NUM_LANES-1:0]    lane_restart,
     input  logic                    sample_valid,
     input  logic [32*NUM_LANES-1:0] freq_word,
-    input  logic                    rate_allowed,
     input  logic                    compute,
     input  logic                    commit,
     input  logic                    first,
     input  logic                    hold,
-    input  logic [8:0]              step_at,
-    input  logic [16*NUM_LANES-1:0] sample_count,
+    input  logic [NUM_LANES-1:0]    step_due,
     input  logic [LANE_BITS-1:0]    lane,
     input  logic [17:0]             carrier_re,
     input  logic [17:0]             carrier_im,
     output logic                    busy,
     output logic [NUM_LANES-1:0]    loaded,
+    output logic [NUM_LANES-1:0]    pending,
     output logic [32*NUM_LANES-1:0] correction,
     output logic [32*NUM_LANES-1:0] correction_value
 );
@@ -82,15 +81,14 @@ module carrier_loop #(
 
     assign quarter_next = first ? nearest_quarter : stored_quarter;
 
-    // D = C x (-j)^quarter, a swap and a negation
-    always_comb begin
-        case (quarter_next)
-            2'd0:    rotated_im_next = {carrier_im[17], carrier_im};
-            2'd1:    rotated_im_next = -{carrier_re[17], carrier_re};
-            2'd2:    rotated_im_next = -{carrier_im[17], carrier_im};
-            default: rotated_im_next = {carrier_re[17], carrier_re};
-        endcase
-    end
+    // D = C x (-j)^quarter, a swap and a negation: Im(D) is Im, -Re, -Im
+    // or Re for quarters 0 to 3
+    logic [18:0] rotated_source;
+    logic        rotated_negate;
+
+    assign rotated_source  = quarter_next[0] ? {carrier_re[17], carrier_re} : {carrier_im[17], carrier_im};
+    assign rotated_negate  = quarter_next[0] ^ quarter_next[1];
+    assign rotated_im_next = rotated_negate ? 19'(-rotated_source) : rotated_source;
 
     assign magnitude = quarter_next[0] ? magnitude_im : magnitude_re;
 
@@ -121,13 +119,23 @@ module carrier_loop #(
     assign step_twice = 6'(signed'(error_next) >>> 11) + 6'(signed'(error_next) >>> 13);
     assign step_next  = (step_twice + 6'sd1) >>> 1;
 
-    // Stages 3 and 4: integrator, saturated to 21 bits, then correction
+    // Stage 3: integrator, saturated to 21 bits. The lane's integrator is
+    // read in place, since nothing but the commit or a clear, which drops the
+    // service, writes it during the lane's service. The correction is formed
+    // from the stage's result at the write.
     logic [15:0] error;
-    logic [1:0]  stage;
+    logic        stage;
+
+    // The error is read from the normaliser, which holds it until the next
+    // service's compute. The first error is a phase, taken by the step
+    // alone. The second window still has it, since the step comes after it,
+    // and a doubtful window's error is noise. Each is dropped together with
+    // the last proportional term.
+    assign error = (first || hold) ? 16'd0 : error_next;
+
     logic [21:0] integrator_sum;
     logic [20:0] integrator_next;
     logic [20:0] integrator_current;
-    logic [20:0] integrator_held;
     logic [20:0] integrator_update;
     logic [21:0] correction_update;
     logic [5:0]  step;
@@ -141,7 +149,7 @@ module carrier_loop #(
         end
     end
 
-    assign integrator_sum = {integrator_held[20], integrator_held}
+    assign integrator_sum = {integrator_current[20], integrator_current}
                           + {{10{error[15]}}, error[15:4]};
 
     always_comb begin
@@ -152,28 +160,67 @@ module carrier_loop #(
         end
     end
 
-    assign busy = normalising || stage != 2'd0;
+    assign correction_update = {integrator_update[20], integrator_update} + {{6{error[15]}}, error};
 
-    // ADC rate: core cycles less 32 per sample over windows of 2^14 samples.
-    // A window ends at a sample and gives the rate only when it began at one,
-    // saw no soft reset and stayed within range, which a stopped adc_dclk
-    // breaks. The rate is held in the count while cleared lanes are loaded.
+    assign busy = normalising || stage || load_ready;
+
+    // ADC rate: core cycles less 32 per sample over windows of 2^14 samples,
+    // one after another. A window ends at a sample and gives the rate when it
+    // began at one, saw no soft reset and its count stayed within 9 bits,
+    // which a stopped adc_dclk breaks. The last good rate is held until a
+    // soft reset.
     logic [WINDOW_BITS-1:0] window_samples;
-    logic [9:0]             rate_count;
-    logic [10:0]            rate_next;
+    logic [8:0]             rate_count;
+    logic [9:0]             rate_next;
+    logic                   rate_overflow;
     logic                   window_clean;
     logic                   window_end;
-    logic                   rate_held;
+    logic [8:0]             rate;
+    logic                   rate_valid;
 
-    assign rate_next  = {rate_count[9], rate_count} + (sample_valid ? 11'h7e1 : 11'h001);
-    assign window_end = sample_valid && window_samples == '1;
+    assign rate_next     = {rate_count[8], rate_count} + (sample_valid ? 10'h3e1 : 10'h001);
+    assign rate_overflow = rate_next[9] != rate_next[8];
+    assign window_end    = sample_valid && window_samples == '1;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            window_samples <= WINDOW_START;
+            rate_count     <= '0;
+            window_clean   <= 1'b0;
+            rate           <= '0;
+            rate_valid     <= 1'b0;
+        end else if (soft_rst) begin
+            window_samples <= WINDOW_START;
+            window_clean   <= 1'b0;
+            rate_valid     <= 1'b0;
+        end else begin
+            if (sample_valid) begin
+                window_samples <= window_samples + 1'b1;
+            end
+            if (window_end) begin
+                rate_count   <= '0;
+                window_clean <= 1'b1;
+                if (window_clean && !rate_overflow) begin
+                    rate       <= rate_next[8:0];
+                    rate_valid <= 1'b1;
+                end
+            end else begin
+                rate_count <= rate_next[8:0];
+                if (rate_overflow) begin
+                    window_clean <= 1'b0;
+                end
+            end
+        end
+    end
 
     // Load of a cleared lane: word[31:18] x rate / 2, least significant word
-    // bit first. The sum keeps 9 bits, and each step shifts its lowest bit
-    // into the product's low bits below it.
-    logic [NUM_LANES-1:0]   pending;
+    // bit first, in an accumulator of its own, so a load never waits for a
+    // service. The sum keeps 9 bits, and each step shifts its lowest bit into
+    // the product's low bits below it. A finished product is written in the
+    // next cycle, which a commit waits for.
     logic [NUM_LANES-1:0]   candidates;
     logic                   loading;
+    logic                   load_ready;
     logic                   load_write;
     logic [LANE_BITS-1:0]   load_lane;
     logic [LANE_BITS-1:0]   candidate_lane;
@@ -184,16 +231,18 @@ module carrier_loop #(
     logic [9:0]             load_partial;
     logic [9:0]             load_step;
     logic [21:0]            load_sum;
-
+    logic [21:0]            load_product;
     logic                   load_cleared;
 
     assign candidates = pending & ~clear;
 
     always_comb begin
         load_cleared = clear[0];
+        load_word    = freq_word[18 +: 14];
         for (int i = 1; i < NUM_LANES; i++) begin
             if (load_lane == LANE_BITS'(i)) begin
                 load_cleared = clear[i];
+                load_word    = freq_word[32*i + 18 +: 14];
             end
         end
     end
@@ -207,88 +256,47 @@ module carrier_loop #(
         end
     end
 
-    always_comb begin
-        load_word = freq_word[18 +: 14];
-        for (int i = 1; i < NUM_LANES; i++) begin
-            if (load_lane == LANE_BITS'(i)) begin
-                load_word = freq_word[32*i + 18 +: 14];
-            end
-        end
-    end
-
     // the word's sign bit, the last, weighs -2^13
-    assign load_rate    = {rate_count[8], rate_count[8:0]};
+    assign load_rate    = {rate[8], rate};
     assign load_addend  = (load_bit == 4'd13) ? 10'(-load_rate) : load_rate;
-    assign load_partial = (load_bit == 4'd0) ? 10'd0 : {correction_update[21], correction_update[21:13]};
+    assign load_partial = (load_bit == 4'd0) ? 10'd0 : {load_product[21], load_product[21:13]};
     assign load_step    = load_partial + (load_word[load_bit] ? load_addend : 10'd0);
-    assign load_sum     = {load_step, correction_update[12:1]};
+    assign load_sum     = {load_step, load_product[12:1]};
+    assign load_write   = load_ready;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            window_samples <= WINDOW_START;
-            rate_count     <= '0;
-            window_clean   <= 1'b0;
-            rate_held      <= 1'b0;
-            loading        <= 1'b0;
-            load_write     <= 1'b0;
-            load_lane      <= '0;
-            load_bit       <= '0;
-        end else if (soft_rst) begin
-            window_samples <= WINDOW_START;
-            window_clean   <= 1'b0;
-            rate_held      <= 1'b0;
-            loading        <= 1'b0;
-            load_write     <= 1'b0;
-        end else begin
-            load_write <= loading && load_bit == 4'd13 && !load_cleared;
-
-            if (rate_held) begin
-                if (loading) begin
-                    // a lane cleared while it is loaded stays pending
-                    load_bit <= load_bit + 4'd1;
-                    if (load_bit == 4'd13 || load_cleared) begin
-                        loading <= 1'b0;
-                    end
-                end else if (!load_write && candidates != '0 && rate_allowed) begin
-                    loading   <= 1'b1;
-                    load_lane <= candidate_lane;
-                    load_bit  <= 4'd0;
-                end else if (!load_write && candidates == '0) begin
-                    // the next window begins at a sample
-                    rate_held      <= 1'b0;
-                    window_samples <= '1;
-                    window_clean   <= 1'b0;
-                end
-            end else begin
-                if (sample_valid) begin
-                    window_samples <= window_samples + 1'b1;
-                end
-                if (window_end) begin
-                    if (window_clean && rate_next[10] == rate_next[9] && rate_next[9] == rate_next[8]) begin
-                        rate_count <= rate_next[9:0];
-                        rate_held  <= 1'b1;
-                    end else begin
-                        rate_count   <= '0;
-                        window_clean <= 1'b1;
-                    end
-                end else begin
-                    rate_count <= rate_next[9:0];
-                    if (rate_next[10] != rate_next[9]) begin
-                        window_clean <= 1'b0;
-                    end
-                end
+            loading      <= 1'b0;
+            load_ready   <= 1'b0;
+            load_lane    <= '0;
+            load_bit     <= '0;
+            load_product <= '0;
+        end else if (soft_rst || ((loading || load_ready) && load_cleared)) begin
+            // a lane cleared while it is loaded stays pending
+            loading    <= 1'b0;
+            load_ready <= 1'b0;
+        end else if (loading) begin
+            load_bit     <= load_bit + 4'd1;
+            load_product <= load_sum;
+            if (load_bit == 4'd13) begin
+                loading    <= 1'b0;
+                load_ready <= 1'b1;
             end
+        end else if (load_ready) begin
+            load_ready <= 1'b0;
+        end else if (rate_valid && candidates != '0) begin
+            loading   <= 1'b1;
+            load_lane <= candidate_lane;
+            load_bit  <= 4'd0;
         end
     end
 
-    // Loop pipeline and the load's accumulator, which never overlap: a load
-    // starts only outside a tracked service's FFT, equalizer and commit
+    // Loop pipeline
     logic                 step_armed;
     logic                 step_active;
     logic                 step_seen;
     logic [LANE_BITS-1:0] step_lane;
-    logic [8:0]           step_target;
-    logic [8:0]           step_count;
+    logic                 step_now;
     logic                 step_cleared;
     logic [5:0]           step_minus;
 
@@ -301,59 +309,51 @@ module carrier_loop #(
             numerator          <= '0;
             numerator_negative <= 1'b0;
             numerator_overflow <= 1'b0;
-            integrator_held    <= '0;
-            error              <= '0;
             step               <= '0;
             integrator_update  <= '0;
-            correction_update  <= '0;
         end else if (soft_rst) begin
-            stage       <= '0;
+            stage       <= 1'b0;
             normalising <= 1'b0;
         end else begin
             if (commit) begin
                 assert (!busy);
             end
-            stage <= {stage[0], 1'b0};
+            stage <= 1'b0;
             if (compute) begin
                 quarter            <= quarter_next;
                 denominator        <= magnitude | 18'd1;
                 numerator          <= rotated_im_next;
                 numerator_negative <= rotated_im_next[18];
                 numerator_overflow <= 1'b0;
-                integrator_held    <= integrator_current;
                 normalising        <= 1'b1;
             end else if (normalising) begin
                 if (denominator[17]) begin
-                    // The first error is a phase, taken by the step alone.
-                    // The second window still has it, since the step comes
-                    // after it, and a lost window's error is noise. Each is
-                    // dropped together with the last proportional term.
-                    error       <= (first || hold) ? 16'd0 : error_next;
                     step        <= step_next;
                     normalising <= 1'b0;
-                    stage[0]    <= 1'b1;
+                    stage       <= 1'b1;
                 end else begin
                     denominator        <= {denominator[16:0], 1'b0};
                     numerator          <= {numerator[17:0], 1'b0};
                     numerator_overflow <= numerator_overflow || (numerator[18] != numerator[17]);
                 end
             end
-            if (stage[0]) begin
+            if (stage) begin
                 integrator_update <= integrator_next;
-            end
-            if (stage[1]) begin
-                correction_update <= {integrator_update[20], integrator_update}
-                                   + {{6{error[15]}}, error};
-            end
-            if (loading) begin
-                correction_update <= load_sum;
-                integrator_update <= load_sum[20:0];
             end
         end
     end
 
     // Per-lane state; a host restart or a disable wins over a same-cycle
-    // commit or load
+    // commit or load. A cleared lane is not served until its load writes its
+    // integrator, and its first tracked service sets its quarter, so neither
+    // is cleared. A commit and a load never share a cycle, so both take
+    // one multiplexer.
+    logic [20:0] integrator_write;
+    logic [21:0] correction_write;
+
+    assign integrator_write = load_write ? load_product[20:0] : integrator_update;
+    assign correction_write = load_write ? load_product : correction_update;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int i = 0; i < NUM_LANES; i++) begin
@@ -365,17 +365,15 @@ module carrier_loop #(
         end else begin
             for (int i = 0; i < NUM_LANES; i++) begin
                 if (clear[i]) begin
-                    integrator[i]      <= '0;
                     lane_correction[i] <= '0;
-                    lane_quarter[i]    <= '0;
                     pending[i]         <= 1'b1;
                 end else if (commit && lane == LANE_BITS'(i)) begin
-                    integrator[i]      <= integrator_update;
-                    lane_correction[i] <= correction_update;
+                    integrator[i]      <= integrator_write;
+                    lane_correction[i] <= correction_write;
                     lane_quarter[i]    <= quarter;
                 end else if (load_write && load_lane == LANE_BITS'(i)) begin
-                    integrator[i]      <= integrator_update;
-                    lane_correction[i] <= correction_update;
+                    integrator[i]      <= integrator_write;
+                    lane_correction[i] <= correction_write;
                     pending[i]         <= 1'b0;
                 end
             end
@@ -388,17 +386,18 @@ module carrier_loop #(
         end
     end
 
-    // The step waits for the lane's count to reach step_at, which puts it
-    // in the prefix of the window after next, clear of both windows' bodies.
+    // The step waits for step_due of its lane (the lane's count at next_start
+    // + 255), which puts it in the prefix of the window after next, clear of
+    // both windows' bodies.
     // It reaches the phase through the increment register, which takes the
     // correction in every cycle, so it is held until the first sample after a
     // cycle in which the register took it.
     always_comb begin
-        step_count   = sample_count[8:0];
+        step_now     = step_due[0];
         step_cleared = clear[0];
         for (int i = 1; i < NUM_LANES; i++) begin
             if (step_lane == LANE_BITS'(i)) begin
-                step_count   = sample_count[16*i +: 9];
+                step_now     = step_due[i];
                 step_cleared = clear[i];
             end
         end
@@ -410,7 +409,6 @@ module carrier_loop #(
             step_active <= 1'b0;
             step_seen   <= 1'b0;
             step_lane   <= '0;
-            step_target <= '0;
         end else if (step_cleared || (step_active && sample_valid && step_seen)) begin
             step_armed  <= 1'b0;
             step_active <= 1'b0;
@@ -418,10 +416,9 @@ module carrier_loop #(
         end else if (commit && first && !hold) begin
             step_armed  <= 1'b1;
             step_lane   <= lane;
-            step_target <= step_at;
         end else begin
             step_seen <= step_active;
-            if (step_armed && step_count == step_target) begin
+            if (step_armed && step_now) begin
                 step_armed  <= 1'b0;
                 step_active <= 1'b1;
             end

@@ -82,8 +82,10 @@ module sync #(
 
     assign busy = (state != S_IDLE);
 
-    // A lane starts its acquisition again once its rate correction is loaded
+    // A lane starts its acquisition again once its rate correction is loaded,
+    // and is not served while its load is pending
     logic [NUM_LANES-1:0] lane_loaded;
+    logic [NUM_LANES-1:0] lane_pending;
 
     // Lane state
     logic [1:0]  lane_mode [NUM_LANES];
@@ -95,6 +97,7 @@ module sync #(
     logic        lane_stale [NUM_LANES];
     logic [4:0]  lane_reference [NUM_LANES];
     logic [2:0]  lane_stepped [NUM_LANES];
+    logic        lane_doubt [NUM_LANES];
 
     logic [1:0]  current_mode;
     logic [15:0] current_next_start;
@@ -105,6 +108,7 @@ module sync #(
     logic        current_stale;
     logic [4:0]  current_reference;
     logic [2:0]  current_stepped;
+    logic        current_doubt;
     logic [15:0] current_count;
     logic        current_stop;
 
@@ -118,6 +122,7 @@ module sync #(
         current_stale        = lane_stale[0];
         current_reference    = lane_reference[0];
         current_stepped      = lane_stepped[0];
+        current_doubt        = lane_doubt[0];
         current_count        = sample_count[15:0];
         current_stop         = lane_restart[0] || !lane_enable[0] || lane_loaded[0];
         for (int i = 1; i < NUM_LANES; i++) begin
@@ -131,6 +136,7 @@ module sync #(
                 current_stale        = lane_stale[i];
                 current_reference    = lane_reference[i];
                 current_stepped      = lane_stepped[i];
+                current_doubt        = lane_doubt[i];
                 current_count        = sample_count[16*i +: 16];
                 current_stop         = lane_restart[i] || !lane_enable[i] || lane_loaded[i];
             end
@@ -145,6 +151,7 @@ module sync #(
     logic [NUM_LANES-1:0] track_late;
     logic [NUM_LANES-1:0] ready;
     logic [NUM_LANES-1:0] late;
+    logic [NUM_LANES-1:0] step_due;
 
     always_comb begin
         for (int i = 0; i < NUM_LANES; i++) begin
@@ -156,6 +163,8 @@ module sync #(
                              && distance[i] >= TRACK_LATE;
             acquire_ready[i] = (lane_mode[i] == MODE_FIRST || lane_mode[i] == MODE_SECOND)
                              && !distance[i][15] && distance[i] >= ACQUIRE_READY;
+            // the carrier loop's phase step of a first tracked service
+            step_due[i]      = distance[i][8:0] == 9'd255;
         end
     end
 
@@ -167,7 +176,8 @@ module sync #(
             ready <= '0;
             late  <= '0;
         end else begin
-            ready <= (track_ready | acquire_ready) & ~serving & lane_enable & ~lane_restart & ~lane_loaded;
+            ready <= (track_ready | acquire_ready) & ~serving & lane_enable & ~lane_restart & ~lane_loaded
+                   & ~lane_pending;
             late  <= track_late & ~serving;
         end
     end
@@ -219,6 +229,8 @@ module sync #(
     logic [4:0]  search_top;
     logic        search_contrast;
     logic        acquired;
+    logic        failing;
+    logic        doubtful;
     logic        lost;
     logic        loop_busy;
 
@@ -323,8 +335,9 @@ module sync #(
 
                 S_SEARCH: begin
                     // The third window's prefix holds the first service's
-                    // phase step, so its search is not followed
-                    if (search_done && !service_acquire && !current_stepped[1]) begin
+                    // phase step, and a doubtful window's metric is noise, so
+                    // neither search is followed
+                    if (search_done && !service_acquire && !current_stepped[1] && !doubtful) begin
                         window_start <= window_start + 16'(search_offset);
                         moved        <= (search_offset != 8'd1);
                     end else if (search_done && !service_acquire) begin
@@ -406,10 +419,14 @@ module sync #(
     // stays three places or more below that of the acquisition's largest
     // metric. The third and fourth services are not judged: the first one's
     // phase step falls inside the third window's prefix, and the third one's
-    // proportional term, the first after the step, into the fourth's. A lane
-    // that fails goes back to the first search at once, on the samples in its
-    // ring.
-    assign lost = current_stepped[2:1] == 2'd0 && {1'b0, search_exponent} + 6'd2 >= {1'b0, current_reference};
+    // proportional term, the first after the step, into the fourth's. A
+    // window that fails is doubtful: a stop or move of adc_dclk of a few
+    // dozen samples spoils the one window whose prefix and body it falls
+    // between. A lane whose second window in a row fails goes back to the
+    // first search at once, on the samples in its ring.
+    assign failing  = {1'b0, search_exponent} + 6'd2 >= {1'b0, current_reference};
+    assign doubtful = current_stepped[2:1] == 2'd0 && failing;
+    assign lost     = doubtful && current_doubt;
 
     logic [15:0] window_next;
 
@@ -429,6 +446,7 @@ module sync #(
                 lane_stale[i]        <= 1'b0;
                 lane_reference[i]    <= '0;
                 lane_stepped[i]      <= '0;
+                lane_doubt[i]        <= 1'b0;
             end
         end else begin
             for (int i = 0; i < NUM_LANES; i++) begin
@@ -441,6 +459,7 @@ module sync #(
                     lane_slipped[i]      <= 1'b0;
                     lane_stale[i]        <= 1'b0;
                     lane_stepped[i]      <= '0;
+                    lane_doubt[i]        <= 1'b0;
                 end else if (commit && lane == LANE_BITS'(i)) begin
                     if (!service_acquire && lost) begin
                         lane_mode[i]         <= MODE_FIRST;
@@ -449,9 +468,13 @@ module sync #(
                         lane_block_lock[i]   <= 1'b0;
                         lane_slipped[i]      <= 1'b0;
                         lane_stale[i]        <= 1'b0;
+                        lane_doubt[i]        <= 1'b0;
                     end else if (!service_acquire) begin
                         lane_next_start[i]   <= window_next;
-                        lane_carrier[i]      <= {estimate_re, estimate_im};
+                        lane_doubt[i]        <= doubtful;
+                        if (!doubtful) begin
+                            lane_carrier[i] <= {estimate_re, estimate_im};
+                        end
                         lane_symbol_index[i] <= marker ? 2'd0 : lane_symbol_index[i] + 2'd1;
                         lane_block_lock[i]   <= lane_block_lock[i] || marker;
                         lane_slipped[i]      <= 1'b0;
@@ -459,9 +482,10 @@ module sync #(
                         // Only a marker or block-locked pass writes estimates, so
                         // the memory stays stale across the passes before it. The
                         // first service's phase step falls in the window after
-                        // next, so that pass replaces.
+                        // next, so that pass replaces, and so does the pass
+                        // after a doubtful window.
                         lane_stale[i]        <= ((lane_stale[i] || moved) && !(lane_block_lock[i] || marker))
-                                             || lane_stepped[i][0];
+                                             || lane_stepped[i][0] || doubtful;
                     end else if (!service_second || !acquired) begin
                         // The carrier slot keeps the first search's metric and offset until tracking starts
                         lane_mode[i]       <= MODE_SECOND;
@@ -477,6 +501,7 @@ module sync #(
                         lane_slipped[i]      <= 1'b1;
                         lane_stale[i]        <= 1'b1;
                         lane_stepped[i]      <= '0;
+                        lane_doubt[i]        <= 1'b0;
                         lane_reference[i]    <= search_top;
                     end
                 end else if (lane_mode[i] == MODE_IDLE || late[i]) begin
@@ -600,18 +625,17 @@ module sync #(
         .lane_restart     (lane_restart),
         .sample_valid     (sample_valid),
         .freq_word        (freq_word),
-        .rate_allowed     (state != S_FFT && state != S_EQUALIZE && state != S_COMMIT),
         .compute          (loop_compute),
         .commit           (commit && !service_acquire),
         .first            (current_slipped),
-        .hold             (lost || current_stepped[0]),
-        .step_at          (window_next[8:0] + 9'd255),
-        .sample_count     (sample_count),
+        .hold             (failing || current_stepped[0]),
+        .step_due         (step_due),
         .lane             (lane),
         .carrier_re       (estimate_re),
         .carrier_im       (estimate_im),
         .busy             (loop_busy),
         .loaded           (lane_loaded),
+        .pending          (lane_pending),
         .correction       (correction),
         .correction_value (correction_value)
     );
