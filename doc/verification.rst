@@ -162,7 +162,7 @@ word     content
 
 In the drift and recovery cases the station rows hold the same words, with
 word 12 + 8i the cold start figure (216,000 ADC samples) counted from the
-lane's restart and word 15 + 8i a sample index: in the recovery case the
+lane's start and word 15 + 8i a sample index: in the recovery case the
 transmitter's restart (lane 0), the station's start of transmission (lane 1)
 and a block start (lanes 2 and 3, of the 1,420 kHz station for lane 3). Word
 4 of a drift case is the ADC clock's error in ppm. In the recovery case word
@@ -171,10 +171,32 @@ resumes after the clock stop, and words 4 to 7 describe the 1,420 kHz
 station.
 
 The deadline of stations 0 to 3 is 216,000, ten symbol periods after sample
-0, so the time the testbench takes to enable the lanes counts against it. The
-fifth station's first good frame is due ten symbol periods after the retune
-(sample 436,000). In the short case no frame completes, so its alert words
-give the stations' first frames.
+0 or after the lane's start if that comes later. The fifth station's first
+good frame is due ten symbol periods after the retune (sample 436,000). In
+the short case no frame completes, so its alert words give the stations'
+first frames.
+
+Lane start
+~~~~~~~~~~
+
+A lane's start is the later of its restart (a FREQ_LO or LANE_CTRL write,
+or the end of a hold) and the load of its rate correction. After a reset or
+soft reset, including the end of a standby or BIST hold, the first good rate
+comes at the end of the first window of 2^14 samples, which begins at the
+eighth sample, so a lane restarted before then starts with the 16,392nd
+sample. A lane restarted later is loaded a few tens of cycles after its
+write. The testbench counts the ADC edges that it sends after each reset
+and takes the start from one edge before to four edges after the 16,392nd
+(the adc domain's reset release and the FIFO's latency), plus 100 cycles
+for the loads of every lane.
+
+Every timing lock, block lock and first-frame deadline counts from the
+start. The load clears the lane's sync state, so its 647 written samples
+count from the last pair written before the load. The first-frame deadline
+of 216,000 samples therefore counts from the rate load for lanes enabled
+before the first good window, and from the host's write for lanes
+restarted after it (the workload's retune, the recovery run's retune,
+re-enable and lane 2's cold start).
 
 The predicted SYMBOL_CYCLES comes from ``predict_symbol_cycles()`` in the
 model. It adds 6 cycles for selection and the starts, 45 for the tracking
@@ -257,7 +279,7 @@ The sign-off runs, listed in ``design.json``, are ``workload``,
 Each run prints ``BENCH PASS``, or ``BENCH FAIL`` with the first failing
 check and stops there. A watchdog fails a run that is still going after 20
 or 40 ms of simulated time, the workload's length plus 20 ms for the
-workload, nine symbol periods (52 ms) for ``retune_cancel``, and the case's
+workload, nine symbol periods and 16,392 samples (57 ms) for ``retune_cancel``, and the case's
 length plus 8 ms (``drift``) or 10 ms (``recovery``). It looks
 at the time every 0.1 ms, so it fires at most 0.1 ms late.
 
@@ -386,11 +408,13 @@ Runs
        alert that rose has its IRQ_STATUS bit, and irq follows status and
        mask. ``FIGURE symbol_cycles`` must equal the model's prediction and
        ``FIGURE samples_lost`` must be 0. LANE_STATUS bit 0 of lanes 2 and
-       3 rises no earlier than their 647th written sample allows (sample
-       80 x 647 - 1 after the enable, less the 99 samples that lane 3
-       holds, plus 2,186 cycles) and at most 2,000 cycles later, so a stale
-       pair shows as a lock one output period early and a lost held pair as
-       one period late. The soft reset at the end, which follows the fifth
+       3 rises no earlier than their 647th written sample after their start
+       allows (pair m is written from sample 80m + 79 after the enable, less
+       the 99 samples that lane 3 holds, plus 916 cycles, and the search
+       takes 1,264 more) and at most 2,000 cycles after the latest start, so
+       a stale pair shows as a lock one output period early and a lost held
+       pair as one period late. Every first-frame deadline counts from the
+       lane's start (see Lane start). The soft reset at the end, which follows the fifth
        station's last soft values, changes no SIS_INFO, ALERT or IRQ_STATUS
        over the next 25,590 cycles. SYMBOL_CYCLES reads 2,698 before lane
        3's restart and, after a clear, 2,698 again, because the restarted
@@ -400,9 +424,10 @@ Runs
      - Power-on reset, then BIST started and cut by rst_n 6,000 cycles
        later, then lanes 0 to 3 leave a standby hold together on
        the first station whose first frames carry the alert flag, with the
-       workload's samples from sample 59,000 and 600 counts rms of added
-       noise (see below). The first marker symbol is
-       seen as LANE_STATUS bit 1. Three symbol periods later the commit of
+       workload's samples from sample 42,608, so that the lanes start at
+       their rate load at about sample 59,000, and 600 counts rms of added
+       noise from sample 59,000 (see below). The first marker symbol is
+       seen as LANE_STATUS bit 1, within four symbol periods of the start. Three symbol periods later the commit of
        the block's last symbol is seen as a change of CORR_LO on lanes 0
        and 1, and lane 0 is retuned at once to an empty channel midway
        between stations 0 and 1, lane 1 to a station without alerts, and
@@ -510,11 +535,11 @@ Runs
        until every station has decoded a frame, at most 220,000 samples
        (59 ms).
      - LANE_STATUS bit 0 of each lane rises no earlier than its 647th
-       written sample allows at the drifted rate, and at most 2,000 cycles
-       later, plus one search and one tracked service (1,264 and 2,698
-       cycles) for each lane enabled before it. Every lane keeps bit 0,
-       read every 1,024 samples. Each station's first good frame within
-       216,000 samples of its LANE_CTRL write, with SIS_ID, SIS_INFO, ALERT
+       written sample after its start (the rate load) allows at the drifted
+       rate, and at most 2,000 cycles later, plus one search and one tracked
+       service (1,264 and 2,698 cycles) for each lane enabled before it.
+       Every lane keeps bit 0, read every 1,024 samples. Each station's
+       first good frame within 216,000 samples of its start, with SIS_ID, SIS_INFO, ALERT
        and its pin and the IRQ_STATUS bit as the case gives them.
        SAMPLES_LOST rises by the ADC words in excess of one per 30 core
        cycles, give or take the FIFO's eight words and one more, and never
@@ -522,9 +547,11 @@ Runs
        so no word may be lost.
    * - recovery
      - Power-on reset, IRQ_MASK 0x0008, the ``recovery`` case from sample 0.
-       Each lane is enabled and then tuned, lane 2's FREQ_LO written
-       59,188 samples before its station's block, which gives a first loop
-       correction of about 28,700 counts (24.9 Hz). Lane 0's transmitter
+       Each lane is enabled and then tuned. Lanes 0, 1 and 3 start at the
+       first rate load. Lane 2's FREQ_LO is written 59,188 samples before
+       the first block of its station after that load (sample 89,400),
+       which gives a first loop correction of about 28,700 counts (24.9
+       Hz). Lane 0's transmitter
        restarts at sample 200,000. Lane 1 is enabled on its station's
        channel 93,000 samples before the station comes on the air, and
        after its first frame adc_dclk stops for 48 samples. Lane 3 is
@@ -536,8 +563,8 @@ Runs
        block. Last, adc_dclk stops for 1.2 ms while the stations go on
        sending, and the stream resumes 4,465 samples on, 9,000 and 22,188
        samples before blocks of lanes 0 and 2.
-     - Every station's first good frame within 216,000 samples of its write
-       (lane 2's cold start included). After each disturbance the lane's
+     - Every station's first good frame within 216,000 samples of its
+       start (lane 2's cold start included). After each disturbance the lane's
        next good frame with its station's identifier within 216,000
        samples of the station being back, without a host write, and frames
        are counted from 2,000 samples after it. Lane 1 reads LANE_STATUS

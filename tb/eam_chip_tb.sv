@@ -63,6 +63,17 @@ module eam_chip_tb;
   localparam int SERVICE_CYCLES = 2698;
   localparam int LOCK_SAMPLE_CYCLES = 2 + 920 + SEARCH_CYCLES;
   localparam int LOCK_SLACK_CYCLES = 2000;
+  localparam int WRITE_SPREAD_CYCLES = 30;
+
+  // Rate load. The first good rate comes with the 16,392nd sample after a
+  // reset or soft reset, and a lane cleared before it starts there. The
+  // bench counts ADC edges, so it allows one sample early for where a soft
+  // reset ends against adc_dclk, four late for the adc domain's reset and
+  // the FIFO, and 100 cycles for the loads of every lane.
+  localparam int RATE_SAMPLES = 8 + (1 << 14);
+  localparam int RATE_EARLY_SAMPLES = 1;
+  localparam int RATE_LATE_SAMPLES = 4;
+  localparam int RATE_LOAD_CYCLES = 100;
 
   // A tracked lane that the sync never serves drops its lock at most 494
   // output samples after the lock
@@ -571,6 +582,8 @@ module eam_chip_tb;
   task automatic reg_write(input logic [6:0] addr, input logic [15:0] value);
     logic [15:0] unused;
     spi_xfer(1'b1, addr, value, 24, unused);
+    if (addr == CONTROL)
+      rate_control(value);
   endtask
 
   task automatic reg_read(input logic [6:0] addr, output logic [15:0] value);
@@ -1033,28 +1046,114 @@ module eam_chip_tb;
     reg_write_at(adc_rise_ns + HELD_OFFSET * period_ns, station_reg(3, LANE_CTRL), 16'h0000);
   endtask
 
+  // Rate measurement, started again by every reset and soft reset and by
+  // the end of a standby or BIST hold
+  int rate_epoch_edge;
+  real rate_good_ns;
+  bit rate_standby;
+  bit rate_bist;
+
+  task automatic rate_restart(input real end_ns);
+    rate_epoch_edge = (adc_rise_ns > end_ns) ? adc_edges - 1 : adc_edges;
+    rate_good_ns = -1.0;
+  endtask
+
+  always @(posedge rst_n) begin
+    rate_standby = 0;
+    rate_bist = 0;
+    rate_restart($realtime);
+  end
+
+  always @(posedge bist_done)
+    if (rate_bist) begin
+      rate_bist = 0;
+      rate_restart($realtime);
+    end
+
+  always @(adc_edge)
+    if (adc_edges == rate_epoch_edge + RATE_SAMPLES)
+      rate_good_ns = adc_rise_ns;
+
+  task automatic rate_control(input logic [15:0] value);
+    if (value[0])
+      rate_restart(spi_t24_ns + 18.0 * period_ns);
+    else if (rate_standby && !value[1])
+      rate_restart(spi_t24_ns);
+    rate_standby = value[1];
+    if (value[3])
+      rate_bist = 1;
+  endtask
+
+  // Time of the first good rate's window end, ahead of it while adc_dclk runs
+  function automatic real rate_ns();
+    if (rate_good_ns >= 0.0)
+      return rate_good_ns;
+    return adc_rise_ns + (rate_epoch_edge + RATE_SAMPLES - adc_edges) * adc_period_ns;
+  endfunction
+
+  // A lane starts at the later of its restart and its rate load
+  function automatic real start_early_ns(input int lane);
+    real rate;
+    rate = rate_ns() - RATE_EARLY_SAMPLES * adc_period_ns;
+    return (lane_enable_ns[lane] > rate) ? lane_enable_ns[lane] : rate;
+  endfunction
+
+  function automatic real start_late_ns(input int lane);
+    real rate;
+    real load;
+    rate = rate_ns() + RATE_LATE_SAMPLES * adc_period_ns + RATE_LOAD_CYCLES * period_ns;
+    load = lane_enable_ns[lane] + RATE_LOAD_CYCLES * period_ns;
+    return (load > rate) ? load : rate;
+  endfunction
+
+  // Stream index at a time, while adc_dclk runs
+  function automatic int index_at(input real time_ns);
+    return stream_index + $rtoi($ceil((time_ns - adc_rise_ns) / adc_period_ns));
+  endfunction
+
+  function automatic int start_index(input int lane);
+    return index_at(start_late_ns(lane));
+  endfunction
+
   // An enabled lane enters tracking once it has written 647 samples after
-  // its restart. A stale sample brings the lock one output period early, and
-  // a lost one brings it one period late.
-  function automatic real lock_ns(input int lane, input int held);
-    return lane_enable_ns[lane] + (LOCK_SAMPLE_CYCLES - 6) * period_ns + (80 * 647 - 1 - held) * adc_period_ns;
+  // its start. Pair m is written from 80m + 79 - held samples after the
+  // restart, and a load clears the lane's sync state with the pairs written
+  // so far, so its lock comes 647 pairs after the last of them. A stale
+  // sample brings the lock one output period early, and a lost one brings
+  // it one period late.
+  function automatic real pair_ns(input int lane, input int held, input int count);
+    return lane_enable_ns[lane] + (LOCK_SAMPLE_CYCLES - SEARCH_CYCLES - 6) * period_ns + (80 * count - 1 - held) * adc_period_ns;
+  endfunction
+
+  function automatic real lock_ns(input int lane, input int held, input bit late);
+    real start;
+    real spread;
+    int count;
+    start = late ? start_late_ns(lane) : start_early_ns(lane);
+    spread = late ? 0.0 : WRITE_SPREAD_CYCLES * period_ns;
+    count = 0;
+    while (pair_ns(lane, held, count + 1) + spread < start)
+      count++;
+    return pair_ns(lane, held, count + 647) + SEARCH_CYCLES * period_ns;
   endfunction
 
   task automatic check_lock_time(input int lane, input int held, input int slack);
     logic [15:0] value;
     real earliest;
-    earliest = lock_ns(lane, held);
+    real latest;
+    earliest = lock_ns(lane, held, 0);
+    latest = lock_ns(lane, held, 1);
     reg_read(station_reg(lane, LANE_STATUS), value);
     while (value[0] !== 1'b1) begin
-      if ($realtime > earliest + slack * period_ns)
-        fail($sformatf("lane %0d: no timing lock %0d cycles after its earliest time, so samples were lost (%0d held)",
-                       lane, slack, held));
+      if ($realtime > latest + slack * period_ns)
+        fail($sformatf("lane %0d: no timing lock %0d cycles after its latest time from its start, so samples were lost (%0d held, start %0d cycles after the write)",
+                       lane, slack, held, int'((start_late_ns(lane) - lane_enable_ns[lane]) / period_ns)));
       reg_read(station_reg(lane, LANE_STATUS), value);
     end
-    $display("lane %0d: timing locked by %0d cycles after its earliest time (%0d samples held)",
-             lane, int'(($realtime - earliest) / period_ns), held);
+    $display("lane %0d: timing locked by %0d cycles after its earliest time (%0d samples held, start %0d cycles after the write)",
+             lane, int'(($realtime - earliest) / period_ns), held, int'((start_early_ns(lane) - lane_enable_ns[lane]) / period_ns));
     if ($realtime < earliest)
-      fail($sformatf("lane %0d: timing locked %0d cycles before its earliest time, so it used samples from before its enable or soft reset",
+      fail($sformatf("lane %0d: timing locked %0d cycles before its earliest time, so it used samples from before its start",
                      lane, int'((earliest - $realtime) / period_ns)));
   endtask
 
@@ -1122,6 +1221,7 @@ module eam_chip_tb;
     int next;
     int poll_at;
     int offsets;
+    int start_at [0:5];
     bit seen [0:5];
     bit retuned;
     bit fifth_seen;
@@ -1184,7 +1284,15 @@ module eam_chip_tb;
     stream_loop = 0;
     stream_index = 0;
     stream_on = 1;
-    lock_check_index = int'((lock_ns(3, HELD_SAMPLES) - $realtime) / adc_period_ns) - 3 * 80;
+    lock_check_index = int'((lock_ns(3, HELD_SAMPLES, 0) - $realtime) / adc_period_ns) - 3 * 80;
+
+    // Deadlines count from sample 0 or from a later start
+    for (int i = 0; i < stations; i++) begin
+      start_at[i] = start_index(i);
+      if (start_at[i] < 0)
+        start_at[i] = 0;
+      $display("station %0d: lane started by sample %0d", i, start_at[i]);
+    end
     window_index = (power_ms > 0) ? int'(power_ms * 1.0e6 / adc_period_ns) : sample_count + 1;
 
     retuned = 0;
@@ -1195,8 +1303,8 @@ module eam_chip_tb;
     forever begin
       next = poll_at;
       for (int i = 0; i < stations; i++)
-        if (!seen[i] && station_word(i, 4) < next)
-          next = station_word(i, 4);
+        if (!seen[i] && start_at[i] + station_word(i, 4) < next)
+          next = start_at[i] + station_word(i, 4);
       if (!retuned && retune_at < next)
         next = retune_at;
       if (retuned && retune_index + RETUNE_SAMPLES < next)
@@ -1260,11 +1368,11 @@ module eam_chip_tb;
       for (int i = 0; i < stations; i++) begin
         if (seen[i])
           continue;
-        deadline = station_word(i, 4);
+        deadline = start_at[i] + station_word(i, 4);
         reg_read(station_reg(i, SIS_INFO), value);
         if (value[15:8] != 8'd0) begin
-          $display("station %0d: id 0x%04h first good frame by sample %0d (deadline %0d)",
-                   i, station_word(i, 1) & 16'hFFFF, stream_index, deadline);
+          $display("station %0d: id 0x%04h first good frame by sample %0d, %0d after its start (deadline %0d)",
+                   i, station_word(i, 1) & 16'hFFFF, stream_index, stream_index - start_at[i], deadline);
           check_station(i, value, mask);
           seen[i] = 1;
           if (i == 1)
@@ -1378,7 +1486,7 @@ module eam_chip_tb;
   task automatic run_retune_cancel();
     int alert_station;
     int quiet_station;
-    int enable_index;
+    int started_at;
     int kept;
     logic [31:0] alert_word;
     logic [31:0] quiet_word;
@@ -1391,11 +1499,12 @@ module eam_chip_tb;
     bit committed [0:1];
     real commit_ns [0:1];
     real block_lock_ns;
+    int timing_locked_at;
     real first_ns;
     real last_ns;
 
     load_case("workload");
-    start_watchdog((CANCEL_SYMBOLS + 5) * SYMBOL_SAMPLES * adc_period_ns);
+    start_watchdog(((CANCEL_SYMBOLS + 5) * SYMBOL_SAMPLES + RATE_SAMPLES) * adc_period_ns);
     power_on_reset();
     kept = (lanes < 4) ? lanes : 4;
 
@@ -1432,7 +1541,8 @@ module eam_chip_tb;
         fail($sformatf("bench: channel word 0x%08h lies within 50 kHz of a station", empty_word));
     end
 
-    // The lanes leave the standby hold together on the alert station
+    // The lanes leave the standby hold together on the alert station and
+    // start at their rate load, at about sample CANCEL_START
     reg_write(IRQ_MASK, 16'h0003);
     for (int lane = 0; lane < kept; lane++) begin
       reg_write(station_reg(lane, FREQ_HI), alert_word[31:16]);
@@ -1440,26 +1550,37 @@ module eam_chip_tb;
     end
     ovr_mode = 0;
     stream_loop = 0;
-    stream_index = CANCEL_START;
-    noise_rms = CANCEL_NOISE_RMS;
+    stream_index = CANCEL_START - RATE_SAMPLES;
     stream_on = 1;
     reg_write(CONTROL, 16'h0002);
     for (int lane = 0; lane < kept; lane++)
       reg_write(station_reg(lane, LANE_CTRL), 16'h0001);
     reg_write(CONTROL, 16'h0000);
-    enable_index = stream_index;
+    for (int lane = 0; lane < kept; lane++)
+      lane_enable_ns[lane] = spi_t24_ns;
+    started_at = start_index(0);
     cancel_watch = 1;
+
+    // Noise from the same sample and generator state as with the lanes
+    // started at CANCEL_START
+    while (stream_index < CANCEL_START)
+      @(adc_edge);
+    noise_rms = CANCEL_NOISE_RMS;
 
     // Block lock marks the commit of a block's first symbol
     value = 16'h0000;
+    timing_locked_at = -1;
     while (value[1] !== 1'b1) begin
-      if (stream_index > enable_index + CANCEL_SYMBOLS * SYMBOL_SAMPLES)
-        fail($sformatf("retune cancel: lane 0 has no block lock %0d symbols after its enable", CANCEL_SYMBOLS));
+      if (stream_index > started_at + CANCEL_SYMBOLS * SYMBOL_SAMPLES)
+        fail($sformatf("retune cancel: lane 0 has no block lock %0d symbols after its start at sample %0d (LANE_STATUS 0x%04h, timing lock at sample %0d)",
+                       CANCEL_SYMBOLS, started_at, value, timing_locked_at));
       reg_read(station_reg(0, LANE_STATUS), value);
+      if (value[0] && timing_locked_at < 0)
+        timing_locked_at = stream_index;
     end
     block_lock_ns = $realtime;
-    $display("retune cancel: lane 0 on station id 0x%04h block locked at sample %0d, enabled at %0d",
-             station_word(alert_station, 1) & 16'hFFFF, stream_index, enable_index);
+    $display("retune cancel: lane 0 on station id 0x%04h timing locked by sample %0d and block locked at sample %0d, started by %0d",
+             station_word(alert_station, 1) & 16'hFFFF, timing_locked_at, stream_index, started_at);
     value = 16'h0000;
     while (value[1] !== 1'b1) begin
       if ($realtime > block_lock_ns + COMMIT_SLACK_CYCLES * period_ns)
@@ -2195,6 +2316,7 @@ module eam_chip_tb;
     int deadline;
     int poll_at;
     int enable_index [0:5];
+    int start_at [0:5];
     int locked_from [0:5];
     bit seen [0:5];
     real start_ns;
@@ -2222,7 +2344,7 @@ module eam_chip_tb;
     shadow_write(IRQ_MASK, mask);
 
     // The stream runs from sample 0, and each lane's deadline counts from its
-    // LANE_CTRL write
+    // start, the later of its LANE_CTRL write and its rate load
     ovr_mode = 0;
     stream_loop = 0;
     stream_index = 0;
@@ -2233,14 +2355,16 @@ module eam_chip_tb;
       shadow_write(station_reg(i, LANE_CTRL), 16'h0001);
       lane_enable_ns[i] = spi_t24_ns;
       enable_index[i] = stream_index;
+      start_at[i] = start_index(i);
       seen[i] = 0;
       locked_from[i] = -1;
     end
     check_rw_registers("station set-up");
 
-    // Lock after 647 written samples at the drifted ADC rate. A lane may wait
-    // behind a search and a tracked service of every lane enabled before it.
-    #(lock_ns(0, 0) - OUTPUT_CYCLES * period_ns - $realtime);
+    // Lock after 647 written samples from the start at the drifted ADC rate.
+    // A lane may wait behind a search and a tracked service of every lane
+    // enabled before it.
+    #(lock_ns(0, 0, 0) - OUTPUT_CYCLES * period_ns - $realtime);
     for (int i = 0; i < stations; i++) begin
       check_lock_time(i, 0, LOCK_SLACK_CYCLES + i * (SEARCH_CYCLES + SERVICE_CYCLES));
       locked_from[i] = stream_index;
@@ -2263,20 +2387,20 @@ module eam_chip_tb;
                          adc_ppm, i, stream_index, stream_index - enable_index[i], value));
         if (seen[i])
           continue;
-        deadline = enable_index[i] + station_word(i, 4);
+        deadline = start_at[i] + station_word(i, 4);
         reg_read(station_reg(i, SIS_INFO), value);
         if (value[15:8] != 8'd0) begin
-          $display("drift %0d ppm: station %0d (%0d kHz) id 0x%04h first good frame %0d samples after its enable (%0d allowed)",
+          $display("drift %0d ppm: station %0d (%0d kHz) id 0x%04h first good frame %0d samples after its start at sample %0d (%0d allowed)",
                    adc_ppm, i, int'(station_word(i, 0) * 3720.9375 / 4294967296.0 + 0.5), station_word(i, 1) & 16'hFFFF,
-                   stream_index - enable_index[i], station_word(i, 4));
+                   stream_index - start_at[i], start_at[i], station_word(i, 4));
           check_first_frame(i, value, mask, $sformatf("drift %0d ppm, station %0d", adc_ppm, i));
           seen[i] = 1;
           found++;
         end else if (stream_index >= deadline) begin
           reg_read(station_reg(i, LANE_STATUS), value);
           read_correction(i, correction);
-          fail($sformatf("drift %0d ppm: station %0d (%0d kHz) has no good frame %0d samples after its enable (LANE_STATUS 0x%04h, CORR 0x%08h, %0d Hz)",
-                         adc_ppm, i, int'(station_word(i, 0) * 3720.9375 / 4294967296.0 + 0.5), stream_index - enable_index[i],
+          fail($sformatf("drift %0d ppm: station %0d (%0d kHz) has no good frame %0d samples after its start (LANE_STATUS 0x%04h, CORR 0x%08h, %0d Hz)",
+                         adc_ppm, i, int'(station_word(i, 0) * 3720.9375 / 4294967296.0 + 0.5), stream_index - start_at[i],
                          value, correction, $rtoi($signed(correction) * CORRECTION_HZ)));
         end
       end
@@ -2420,6 +2544,7 @@ module eam_chip_tb;
 
   task automatic run_recovery();
     int write_index [0:3];
+    int start_at [0:3];
     int restart_index;
     int on_air_index;
     int cold_write_index;
@@ -2432,6 +2557,7 @@ module eam_chip_tb;
     bit retune_done;
     bit sweep_done;
     bit first_correction;
+    bit cold_written;
     int retune_at;
     int enable_at;
     int resume_at;
@@ -2451,41 +2577,38 @@ module eam_chip_tb;
     end
     restart_index = station_word(0, 7);
     on_air_index = station_word(1, 7);
-    cold_write_index = station_word(2, 7) - COLD_WRITE_LEAD;
     $display("recovery: parts 0x%02h", parts);
     for (int lane = 0; lane < 4; lane++)
       recovery_lanes[lane] = 0;
 
     // Lanes enabled, then tuned, so the FREQ_LO write is each lane's restart.
-    // Lane 3's alert station raises irq through its mask.
+    // Lanes 0, 1 and 3 start at the first rate load, and lane 2 at its write
+    // after it. Lane 3's alert station raises irq through its mask.
     reg_write(IRQ_MASK, 16'h0008);
     ovr_mode = 0;
     stream_loop = 0;
     stream_index = 0;
     stream_on = 1;
+    cold_write_index = index_at(rate_ns() + RATE_LATE_SAMPLES * adc_period_ns + RATE_LOAD_CYCLES * period_ns);
+    cold_write_index = block_lead_index(cold_write_index + POLL_SAMPLES, station_word(2, 7), COLD_WRITE_LEAD);
     for (int lane = 0; lane < 4; lane++) begin
       word = station_word(lane, 0);
       reg_write(station_reg(lane, LANE_CTRL), 16'h0001);
       reg_write(station_reg(lane, FREQ_HI), word[31:16]);
-      if (lane == 2) begin
-        while (stream_index < cold_write_index - 20)
-          @(adc_edge);
-        reg_write_at(adc_rise_ns + (cold_write_index - stream_index - 1) * adc_period_ns + 10.0 * period_ns,
-                     station_reg(lane, FREQ_LO), word[15:0]);
-      end else begin
-        reg_write(station_reg(lane, FREQ_LO), word[15:0]);
-      end
+      if (lane == 2)
+        continue;
+      reg_write(station_reg(lane, FREQ_LO), word[15:0]);
+      lane_enable_ns[lane] = spi_t24_ns;
       write_index[lane] = stream_index;
+      start_at[lane] = start_index(lane);
     end
-    $display("recovery: lanes written at samples %0d, %0d, %0d and %0d; lane 2's first block starts %0d samples after its write",
-             write_index[0], write_index[1], write_index[2], write_index[3], station_word(2, 7) - write_index[2]);
-    recovery_expect(0, station_word(0, 1), write_index[0], 1, "cold start");
+    $display("recovery: lanes 0, 1 and 3 written at samples %0d, %0d and %0d and started by %0d, %0d and %0d",
+             write_index[0], write_index[1], write_index[3], start_at[0], start_at[1], start_at[3]);
+    recovery_expect(0, station_word(0, 1), start_at[0], 1, "cold start");
     if (parts & PART_ON_AIR)
-      recovery_expect(1, station_word(1, 1), on_air_index, 0, "station on the air after noise");
-    recovery_expect(2, station_word(2, 1), write_index[2], 1, "cold start after a large first loop correction");
-    if (!(parts & PART_FIRST_CORRECTION))
-      recovery_limit[2] = COLD_START_SAMPLES + BLOCK_SAMPLES;
-    recovery_expect(3, station_word(3, 1), write_index[3], 1, "cold start on an alert station");
+      recovery_expect(1, station_word(1, 1), (on_air_index > start_at[1]) ? on_air_index : start_at[1], 0, "station on the air after noise");
+    recovery_expect(3, station_word(3, 1), start_at[3], 1, "cold start on an alert station");
+    cold_written = 0;
 
     restart_done = !(parts & PART_RESTART);
     on_air_done = !(parts & PART_ON_AIR);
@@ -2501,8 +2624,27 @@ module eam_chip_tb;
              && recovery_found[0] && recovery_found[2] && recovery_found[3])) begin
       recovery_run_to(stream_index + POLL_SAMPLES);
 
+      // Lane 2 tuned at a fixed lead to a block of its station
+      if (!cold_written && stream_index >= cold_write_index - 2 * POLL_SAMPLES) begin
+        recovery_run_to(cold_write_index - 400);
+        while (stream_index < cold_write_index - 20)
+          @(adc_edge);
+        word = station_word(2, 0);
+        reg_write_at(adc_rise_ns + (cold_write_index - stream_index - 1) * adc_period_ns + 10.0 * period_ns,
+                     station_reg(2, FREQ_LO), word[15:0]);
+        lane_enable_ns[2] = spi_t24_ns;
+        write_index[2] = stream_index;
+        start_at[2] = start_index(2);
+        $display("recovery: lane 2 written at sample %0d and started by %0d, %0d samples before a block of its station",
+                 write_index[2], start_at[2], cold_write_index + COLD_WRITE_LEAD - write_index[2]);
+        recovery_expect(2, station_word(2, 1), start_at[2], 1, "cold start after a large first loop correction");
+        if (!(parts & PART_FIRST_CORRECTION))
+          recovery_limit[2] = COLD_START_SAMPLES + BLOCK_SAMPLES;
+        cold_written = 1;
+      end
+
       // Lane 2's first loop correction, as read after the first commit
-      if (!first_correction) begin
+      if (cold_written && !first_correction) begin
         read_correction(2, correction);
         if (correction != 0) begin
           $display("recovery, lane 2: first loop correction %0d counts (%0.2f Hz) at sample %0d, %0d samples after its write",
