@@ -550,7 +550,7 @@ Runs
        Each lane is enabled and then tuned. Lanes 0, 1 and 3 start at the
        first rate load. Lane 2's FREQ_LO is written 59,188 samples before
        the first block of its station after that load (sample 89,400),
-       which gives a first loop correction of about 28,700 counts (24.9
+       which gives a first loop correction of about -26,400 counts (-22.8
        Hz). Lane 0's transmitter
        restarts at sample 200,000. Lane 1 is enabled on its station's
        channel 93,000 samples before the station comes on the air, and
