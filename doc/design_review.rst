@@ -6,8 +6,8 @@ requirements and the plan. Each finding below came with a failing case, and
 the plan was changed for every one. The last column names the test or run
 that shows the fix holds. R14 and R15 came from a second reading of the
 plan against the requirements, after the RTL was written, and R16 to R22
-from testing the laid-out design at its pins against the documents. R16,
-R17 and R22 are not fixed yet. Bench runs are the plusargs of
+from testing the laid-out design at its pins against the documents. Bench
+runs are the plusargs of
 ``design.json`` (``test=NAME``). Each bench run named in R1 to R15 but R4
 passed on the RTL (sign-off's bench check) and on the synthesised and final
 netlists (its gatesim check) in the whole sign-off run of the clean rebuild
@@ -15,9 +15,9 @@ at 0349745, which gave SIGNOFF PASS at the release bars, and so did each
 sign-off item named. That run is called the release-bar run below, and its
 record is ``runs/extra_rules.rst``. Earlier runs are recorded under
 ``runs/``. The runs of R4 and R16 to R22 are newer and have been run on the
-RTL alone (``runs/repairs.rst``). Of those, ``drift`` and ``recovery`` fail
-until the sync repairs land. ``recovery`` also holds the checks of R18 and
-R19, which pass when it is run with only their parts (``+parts=24``). R21's
+RTL alone (``runs/repairs.rst``). Of those, ``recovery`` still fails at its
+last check, a retune after a 48-sample stop of adc_dclk, so its later checks
+and the mutant and coverage checks wait (``signoff/pending``). R21's
 sign-off item waits for the repaired design's layout.
 
 .. list-table::
@@ -199,10 +199,13 @@ sign-off item waits for the repaired design's layout.
        frame. At 300 ppm the offset reaches 513 Hz at 1,710 kHz, against a
        loop pull-in of about 25 Hz.
      - serious
-     - Open: the lanes are to be corrected for the ADC clock's error, and
-       the tracking search follows the symbol drift.
-     - bench ``test=drift`` at +300 and -300 ppm (listed in
-       ``signoff/pending`` until the repair)
+     - The sync measures adc_dclk against clk over windows of 2^14 samples
+       and loads each restarted lane's loop with the correction for its
+       word. The tracking search follows the symbol drift. The board gives
+       clk within 5 ppm.
+     - bench ``test=drift`` at +300 and -300 ppm: stations at 530 to 1,701
+       kHz, first good frames 122,557 to 194,249 samples after each lane's
+       start
    * - R17
      - A decoded station's transmitter restarts (its symbols 6,000 to
        18,000 samples later), adc_dclk stops for 0.3 to 2 ms, or a lane is
@@ -210,11 +213,14 @@ sign-off item waits for the repaired design's layout.
        LANE_STATUS 0x0007, or claims timing and block lock on the noise,
        and decodes nothing until the host restarts it.
      - serious
-     - Open: acquisition is to need a symbol start that stands out, and a
-       tracked lane that no longer holds its station is to go back to
+     - Acquisition tracks only from a search whose largest metric is 16
+       times its smallest. A tracked window that no longer stands out is
+       doubtful, and a second one in a row sends the lane back to
        acquisition by itself.
-     - bench ``test=recovery`` (listed in ``signoff/pending`` until the
-       repair)
+     - bench ``test=recovery``: the restarted station 110,406 samples after
+       the restart, no lock claimed on noise and the station 194,332
+       samples after it came on, a 48-sample stop followed (listed in
+       ``signoff/pending`` for the retune after it)
    * - R18
      - Lane i decodes station A with alert 1 (IRQ_MASK = 1 << i). The host
        retunes it to station B, which also carries alert 1, and clears
@@ -264,7 +270,7 @@ sign-off item waits for the repaired design's layout.
        marker symbol is smeared, and the first good frame comes a block
        later than the cold start figure allows.
      - serious
-     - Open: the first update is to step the NCO's phase rather than its
-       frequency.
-     - bench ``test=recovery`` (listed in ``signoff/pending`` until the
-       repair)
+     - The first update steps the NCO's phase, in the prefix of the window
+       after next, and leaves the frequency at the integrator.
+     - bench ``test=recovery``: a first correction of -25.34 Hz, and the
+       first good frame 146,966 samples after the write

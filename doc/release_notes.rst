@@ -9,9 +9,8 @@ test house. It is not made yet. These notes give the figures of the clean
 rebuild that ended at 0349745, which made the databases of the flow of
 2bc32d7 byte for byte and gave SIGNOFF PASS at the release bars
 (``runs/extra_rules.rst``). The RTL and constraints have been repaired
-since (the README lists the repairs), and the release waits for the sync
-repairs that the drift and recovery runs need, then for a new layout and
-its release run.
+since (the README lists the repairs), and the release waits for the
+recovery run to pass, then for a new layout and its release run.
 
 Contents
 ~~~~~~~~
@@ -91,5 +90,5 @@ Known limitations
   doc/verification.rst, and the order of the mutant check's pool changes
   from run to run, so the control-logic score is 15 or 16 of 20.
 * The ADC drift runs (design review R4) now play stations sampled by an
-  ADC clock 300 ppm off and run among the main runs. They fail until the
-  sync corrects the lanes for the ADC clock's error (``signoff/pending``).
+  ADC clock 300 ppm off and run among the main runs. The lanes' correction
+  for the ADC clock rests on clk, which the board must hold within 5 ppm.

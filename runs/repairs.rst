@@ -5,9 +5,10 @@ Testing the laid-out design at its pins against the README, the interface,
 the integration notes and the specification found seven faults (design
 review R16 to R22). This record gives, for each, the bench run that shows
 it on the RTL of 97e18b3 and the result after the repair. Every "before"
-line is from the new checks built on that RTL, every "after" line from the
-bench of 06a3e47 (``signoff run --only lock,design,bench``) or a single run
-of its binary. No layout of the repaired RTL has been made, so nothing here
+line is from the new checks built on that RTL, and every "after" line of
+the first table from the bench of 06a3e47 (``signoff run --only
+lock,design,bench``) or a single run of its binary, before the sync
+repairs. No layout of the repaired RTL has been made, so nothing here
 was placed, routed or signed off beyond the bench and the size check.
 
 Alerts, lane gate and MISO
@@ -63,7 +64,8 @@ RTL                                                    logic cells
 97e18b3                                                63,811
 equalizer and demapper savings (c084073)               62,798
 with the alerts, lane gate and MISO repairs (8f52112)  62,870
-with the reverted sync repair (65bb7e4 merged)         64,112
+with the first sync round (65bb7e4 merged)             64,112
+with the second sync round (76f8533)                   63,809
 =====================================================  ===========
 
 The savings are four rewrites of the demodulator, each proved equal to the
@@ -91,21 +93,54 @@ recovery +parts=32    890 kHz cold start: CORR 28,866 counts (25.01 Hz) after th
                       commit, and no good frame within 216,000 samples (LANE_STATUS 0x0003)
 ====================  ===================================================================
 
-A repair of the sync (65bb7e4) measures adc_dclk against clk over windows of
-2^14 samples and loads each restarted lane's loop with the correction for
-its word, acquires only from a search whose largest metric is 16 times its
-smallest, sends a tracked lane whose window no longer stands out back to
-acquisition, and turns the first loop update into a timed phase step. Merged
-with the other repairs, its ``recovery`` run decoded the restarted station
-127,971 samples after the restart, claimed no lock on noise and decoded the
-station 194,379 samples after it came on the air, and decoded the 890 kHz
-cold start 147,211 samples after the write. It then sent lane 1 back to
-acquisition after a 48-sample stop of adc_dclk, which the run requires to
-be followed. Its lanes' timing lock also follows the first rate load, up to
-2^14 samples after reset, so ``workload``, ``retune_cancel`` and both drift
-runs failed the lock-time rule that the bench checks, and it took the
-design to 64,112 logic cells. It was therefore reverted (573d271), and the
-drift and recovery runs stand in ``signoff/pending`` with the mutant check.
+The sync repair came in two rounds. The first (65bb7e4) measures adc_dclk
+against clk over windows of 2^14 samples and loads each restarted lane's
+loop with the correction for its word, acquires only from a search whose
+largest metric is 16 times its smallest, sends a tracked lane whose window
+no longer stands out back to acquisition, and turns the first loop update
+into a timed phase step. It was merged and reverted (573d271), because it
+took the design to 64,112 logic cells, a restarted lane waited up to 2^14
+samples for its load, and a 48-sample stop of adc_dclk sent the recovery
+run's lane 1 back to acquisition. The second round (ce04637) loads a lane
+from the last good rate within 16 cycles a lane, treats one failing window
+as doubtful and only a second in a row as lost, and takes out three of the
+loop's registers and a negation. The bench's lock times, block lock and
+deadlines now count from the lane's start, the later of its restart and
+its rate load (c6b1b57), which for lanes enabled at power-up is FIFO
+sample 16,392.
 
-Not run: gate-level simulation, coverage and mutants of the new runs, and
-any flow stage past placement for the repaired RTL.
+On 76f8533 (``signoff run --only lock,design,bench``):
+
+====================  ===================================================================
+run                   result
+====================  ===================================================================
+drift +300 ppm        pass, first good frames 122,557 to 194,249 samples after the
+                      lanes' start at sample 16,359
+drift -300 ppm        pass, the same within a sample
+workload              pass, first good frames 122,570 to 195,274 samples after the start
+                      (138,584 to 211,288 after the writes), the retuned lane 160,431
+                      after its retune
+retune_cancel         pass
+recovery              restarted transmitter found again, good frame 110,406 samples
+                      after the restart; no lock on noise, and a good frame 194,332
+                      samples after the station came on; 48-sample stop followed, good
+                      frame 86,366 samples after it; first correction -25.34 Hz, good
+                      frame 146,966 samples after the write; then FAIL: lane 3,
+                      retuned between two alert stations at sample 227,584, has no good
+                      frame of the new station within 216,000 samples
+                      (LANE_STATUS 0x0007)
+other seven runs      pass
+====================  ===================================================================
+
+With only the retune part (``+parts=8``) lane 3 decodes the new station
+133,146 samples after the retune, so the 48-sample stop, which falls about
+60,000 samples into that lane's acquisition, is what spoils it. Its cause
+is not found. Because the recovery run stops there, its re-enable sweep and
+its 1.2 ms stop are not judged in the full run, and the mutant and coverage
+checks, which need every run to pass, wait with it in ``signoff/pending``.
+Lane 3's cold start in the same run came 202,832 samples after its start.
+
+Not run: gate-level simulation, coverage and mutants of the new runs,
+timing of the new sync logic (each new path is at most one 22-bit adder
+and its multiplexers), and any flow stage past placement for the repaired
+RTL.

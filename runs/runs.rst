@@ -30,6 +30,7 @@ ECO post stage           fb74bbd  ECO, own STA    +0.047    0.00      +0.080    
 whole sign-off run       226d648  GDS, signoff    +0.047    0.00      +0.077    0         pass      routed, 3.74 m wire
 repairs, RTL and bench   06a3e47  RTL bench       n/a       n/a       n/a       n/a       n/a       62,870 logic cells (8f52112)
 sync repair, reverted    65bb7e4  RTL bench       n/a       n/a       n/a       n/a       n/a       64,112 logic cells
+sync repair, 2nd round   76f8533  RTL bench       n/a       n/a       n/a       n/a       n/a       63,809 logic cells
 ECO post, SRAM diodes    2bc32d7  ECO, own STA    +0.047    0.00      +0.080    0         0 (DRT)   routed, 3.74 m wire
 whole sign-off run       2bc32d7  GDS, signoff    +0.047    0.00      +0.076    0         pass      routed, 3.74 m wire
 extra DRC rules          2bc32d7  GDS, drc only   n/a       n/a       n/a       n/a       6 (fill)  same database

@@ -23,6 +23,14 @@ last layout (the flow of 2bc32d7, whose clean rebuild ending at 0349745
 gave **SIGNOFF PASS** at the release bars, `runs/extra_rules.rst`), the
 design has been repaired:
 
+- the sync measures adc_dclk against clk and corrects every lane for it,
+  so stations across the band decode with the ADC clock 300 ppm off
+  (the board must give clk within 5 ppm);
+- acquisition needs a symbol start that stands out, so a channel of noise
+  claims no lock, and a tracked lane that loses its station (a transmitter
+  restart, a stop of adc_dclk) acquires it again by itself;
+- the first carrier loop update steps the NCO's phase instead of its
+  frequency, so the block after it is not lost;
 - the first good frame after a lane's restart raises the station's
   interrupt when it carries an alert, even if the old station's did;
 - a disabled lane's clock runs until every pass of its sample sequence is
@@ -37,15 +45,11 @@ design has been repaired:
 The bench has three new runs: `drift` at +300 and -300 ppm, which play
 stations across the band sampled by an ADC clock that far off, and
 `recovery`, with a transmitter restart, a station coming on the air after
-noise, adc_dclk stopped for 1.2 ms, and the checks of the repairs above.
-The sync does not yet decode a station whose ADC clock is more than about
-15 ppm (at 1,710 kHz) to 48 ppm (at 520 kHz) off nominal, claims timing lock
-on noise, and never sends a lost lane back to acquisition. Those runs
-therefore fail and stand in `signoff/pending`, and so does the mutant check,
-which needs every run to pass. A repair of the sync (ADC rate measured
-against clk, acquisition by contrast, loss of station, the first loop
-update as a phase step) is in the history at 65bb7e4 and reverted, because
-it exceeded the cell ceiling and missed the bench's lock-time rule.
+noise, stops of adc_dclk, and the checks of the repairs above. Both drift
+runs pass. The recovery run fails at its retune between two alert stations,
+which comes after a 48-sample stop of adc_dclk, so it stands in
+`signoff/pending`, and so do the mutant and coverage checks, which need
+every run to pass (`runs/repairs.rst`).
 
 The repaired design has not been laid out. The layout and sign-off rows
 below are those of the clean rebuild at 0349745, of the RTL before these
@@ -58,11 +62,11 @@ estimates of that kind.
 | target | required | measured | run |
 |---|---|---|---|
 | stations (NUM_LANES) | 2 to 6, four planned | 4 | design |
-| cells | about 32,000 (estimate) | 62,870 logic cells (67,468 with buffers and ties) | signoff size at 8f52112 |
-| SYMBOL_CYCLES, one symbol through the shared path | under 8,000 | 2,698 | bench `test=workload` at 06a3e47 |
-| ADC samples lost at full rate | 0 | 0 | bench `test=workload` at 06a3e47 |
-| BIST of all nine macros | under 12,000 cycles, pass | 10,264 cycles, pass on the RTL (06a3e47), and at 0349745 on the synthesised and the final netlist | bench `test=bist`, signoff gatesim |
-| cold start to first good frame, from the lane's start (its FREQ_LO or LANE_CTRL write, or the end of a hold) | within 10 symbol periods | 124,991 to 177,204 ADC samples of 216,000 for the workload, none in the drift runs and three of the recovery run's (R16, R17, R22) | bench `test=workload` at 06a3e47, `drift`, `recovery` |
+| cells | about 32,000 (estimate) | 63,809 logic cells (68,600 with buffers and ties) | signoff size at 76f8533 |
+| SYMBOL_CYCLES, one symbol through the shared path | under 8,000 | 2,698 | bench `test=workload` at 76f8533 |
+| ADC samples lost at full rate | 0 | 0 | bench `test=workload` at 76f8533 |
+| BIST of all nine macros | under 12,000 cycles, pass | 10,264 cycles, pass on the RTL (76f8533), and at 0349745 on the synthesised and the final netlist | bench `test=bist`, signoff gatesim |
+| cold start to first good frame, from the lane's start (its FREQ_LO or LANE_CTRL write, or the end of a hold) | within 10 symbol periods | 122,557 to 195,274 ADC samples of 216,000 after the lane's start in the workload and drift runs (the start of a lane enabled at power-up is the first rate load, FIFO sample 16,392; from the host's write, up to 211,288) | bench `test=workload`, `drift` at 76f8533 |
 | starting utilisation | 53% | 52.99% | floorplan check |
 | die area, fixed at RTL freeze | at most 8,323,225 um2 | 8,323,225 um2 (2,885 um square) | signoff goals (run at 9574d49) |
 | scan chain lengths | within 10% | 3,296 to 3,297 flops | `make check-scan-shift` |
@@ -101,8 +105,8 @@ KLayout, Python 3 with numpy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 `make ci` took 1,119 to 1,445 s on this 15-core machine with the nine
 earlier runs and the mutant check, against the 20 minutes that CI aims at,
-and 729 s at f7dace2, where the mutant and coverage checks stop at the
-failing drift run (`runs/ci_time.rst`). `build/` may be a link to a cache
+and 729 s at f7dace2, where the mutant and coverage checks stop at a
+failing run (`runs/ci_time.rst`). `build/` may be a link to a cache
 folder.
 
 ## Layout
@@ -126,16 +130,18 @@ the release bars and every own check.
 Open, with figures and causes in doc/release_notes.rst and
 `signoff/pending`:
 
-- The sync repairs above, and with them the drift and recovery runs and
-  the mutant check.
+- The recovery run's retune after a 48-sample stop of adc_dclk, and with
+  it the mutant and coverage checks.
+- The board must give clk within 5 ppm, since the lanes' correction for
+  the ADC clock rests on it (doc/integration.rst).
 - The layout and sign-off of the repaired design.
 - The flow and sign-off read the flow platform's standard-cell Liberty
   (revision 0.1.3). With the kit's newer copy (0.1.4) in a copy of the
   configuration, sign-off's slack check misses setup at the slow corner by
   0.080 ns on three endpoints in func and bist.
 - The twelve bench runs took 233 s together in CI at f7dace2, three of
-  them stopping at their first failure, against the 40 s that sign-off
-  advises. This slows the mutant check, which sets CI's time.
+  them stopping at their first failure (279 s at 76f8533, one stopping),
+  against the 40 s that sign-off advises. This slows the mutant check, which sets CI's time.
 - The ECO stage's second round routes every signal net again, because
   incremental routes stopped on DRT-1231 for a cause not found.
 - Sign-off's antenna check reads only a macro pin's gate area, so the
