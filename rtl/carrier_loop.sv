@@ -162,8 +162,6 @@ module carrier_loop #(
 
     assign correction_update = {integrator_update[20], integrator_update} + {{6{error[15]}}, error};
 
-    assign busy = normalising || stage || load_ready;
-
     // ADC rate: core cycles less 32 per sample over windows of 2^14 samples,
     // one after another. A window ends at a sample and gives the rate when it
     // began at one, saw no soft reset and its count stayed within 9 bits,
@@ -233,6 +231,8 @@ module carrier_loop #(
     logic [21:0]            load_sum;
     logic [21:0]            load_product;
     logic                   load_cleared;
+
+    assign busy = normalising || stage || load_ready;
 
     assign candidates = pending & ~clear;
 
