@@ -56,6 +56,14 @@ set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # The synchronisers take the release, so rst_n has no hold requirement.
 set_false_path -hold -from [get_ports rst_n]
 
+# spi_miso pad enable
+set miso_enable [get_pins u_pad_east_07_spi_miso/c2p_en]
+# With test_mode free the reset bypass takes rst_n straight to the MISO pad's
+# enable, where MISO's 25 ns output delay would leave the bound no time. As
+# in the func mode, the reset's path ends at the enable pin with a bound of
+# one core period.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n] -to $miso_enable
+
 # test pins
 # test_mode changes only while rst_n is low, so its paths never switch
 # against a clock edge.
