@@ -37,7 +37,11 @@ at the pad's ``c2p_en`` pin with a bound of one core period, 4.93 ns there
 its timing against spi_sck to the port (+19.0 ns). A false path from
 core_clk through the pin to the port, tried first, matched no path in
 sign-off's early run, because the bound already ends those paths at the
-pin.
+pin. The flow's own SDC, which leaves test_mode free, needed the same
+bound from rst_n: the first layout run of the repaired RTL (at b55b2fc)
+chased spi_miso at -29.1 ns in its post-tree repair, through the reset
+bypass, and was stopped. With the bound the path ends at the pin with
++2.30 ns (placed), and spi_miso's worst path is the MISO flop's, +19.04 ns.
 
 SPI read path
 -------------
