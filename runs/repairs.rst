@@ -144,7 +144,14 @@ its 1.2 ms stop are not judged in the full run, and the mutant and coverage
 checks, which need every run to pass, wait with it in ``signoff/pending``.
 Lane 3's cold start in the same run came 202,832 samples after its start.
 
-Not run: gate-level simulation, coverage and mutants of the new runs,
-timing of the new sync logic (each new path is at most one 22-bit adder
-and its multiplexers), and any flow stage past placement for the repaired
-RTL.
+A layout run of c638749 (``make signoff``, twelve threads) reached the
+clock tree stage before this record was written and was stopped there. Its
+post-tree repair started at -5.763 ns on the carrier loop's correction and
+integrator paths (1,209 violating endpoints) and stood at -0.941 ns after
+330 iterations, the worst endpoint then in the sync search
+(``u_core/u_sync/u_search/square[23]``). The frozen RTL's flow had reached
+-0.255 ns at the same stage (``runs/synthesis_size.rst``), so the new sync
+logic needs pipelining before the layout can close.
+
+Not run: gate-level simulation, coverage and mutants of the new runs, and
+every flow stage after the clock tree for the repaired RTL.

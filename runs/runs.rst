@@ -28,9 +28,6 @@ ECO antenna stage        0fc458f  ECO, own STA    +0.047    0.00      +0.089    
 whole sign-off run       0fc458f  GDS, signoff    +0.046    0.00      +0.093    0         pass      routed, 3.74 m wire
 ECO post stage           fb74bbd  ECO, own STA    +0.047    0.00      +0.080    0         0 (DRT)   routed, 3.74 m wire
 whole sign-off run       226d648  GDS, signoff    +0.047    0.00      +0.077    0         pass      routed, 3.74 m wire
-repairs, RTL and bench   06a3e47  RTL bench       n/a       n/a       n/a       n/a       n/a       62,870 logic cells (8f52112)
-sync repair, reverted    65bb7e4  RTL bench       n/a       n/a       n/a       n/a       n/a       64,112 logic cells
-sync repair, 2nd round   76f8533  RTL bench       n/a       n/a       n/a       n/a       n/a       63,809 logic cells
 ECO post, SRAM diodes    2bc32d7  ECO, own STA    +0.047    0.00      +0.080    0         0 (DRT)   routed, 3.74 m wire
 whole sign-off run       2bc32d7  GDS, signoff    +0.047    0.00      +0.076    0         pass      routed, 3.74 m wire
 extra DRC rules          2bc32d7  GDS, drc only   n/a       n/a       n/a       n/a       6 (fill)  same database
@@ -47,6 +44,10 @@ CI, beside a route       46232a0  CI              n/a       n/a       n/a       
 gatesim, new bench       637f368  netlist bench   n/a       n/a       n/a       n/a       n/a       18 of 18 on 2bc32d7's netlists
 hand-off views read      d503337  views, STA      +0.0465   0.00      +0.0763   n/a       n/a       sign-off's slacks, 0 warnings
 demodulator cell saving  49e24c5  synthesis       n/a       n/a       n/a       n/a       n/a       62,798 logic cells
+repairs, RTL and bench   06a3e47  RTL bench       n/a       n/a       n/a       n/a       n/a       62,870 logic cells (8f52112)
+sync repair, reverted    65bb7e4  RTL bench       n/a       n/a       n/a       n/a       n/a       64,112 logic cells
+sync repair, 2nd round   76f8533  RTL bench       n/a       n/a       n/a       n/a       n/a       63,809 logic cells
+repaired RTL, layout     c638749  clock tree      -0.941 *  n/a       n/a       n/a       n/a       stopped in the tree's repair
 =======================  =======  ==============  ========  ========  ========  ========  ========  ==============================
 
 Records: ``lane_size.rst`` (first synthesis and the lane), ``station0_loop.rst``
@@ -108,3 +109,7 @@ at 0349745 with ``signoff run --release``. Its databases but the global
 route's are equal to those of 2bc32d7 byte for byte, and its filled layout
 to the refill's.
 
+
+The repaired RTL's layout row (asterisk) is the clock tree stage's own
+repair log, setup at the slow corner after 330 iterations, when the run
+was stopped (``repairs.rst``).

@@ -134,7 +134,10 @@ Open, with figures and causes in doc/release_notes.rst and
   it the mutant and coverage checks.
 - The board must give clk within 5 ppm, since the lanes' correction for
   the ADC clock rests on it (doc/integration.rst).
-- The layout and sign-off of the repaired design.
+- The layout and sign-off of the repaired design. Its first layout run,
+  stopped after the clock tree, started that stage's repair at -5.763 ns
+  on the new carrier loop paths and stood at -0.941 ns (`runs/repairs.rst`),
+  so the sync's new logic needs pipelining first.
 - The flow and sign-off read the flow platform's standard-cell Liberty
   (revision 0.1.3). With the kit's newer copy (0.1.4) in a copy of the
   configuration, sign-off's slack check misses setup at the slow corner by
