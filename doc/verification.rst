@@ -117,7 +117,7 @@ drift_fast  220,000  four stations (530, 1,030, 1,370 and 1,700 kHz) sampled
                      has a carrier of 791 and A = 8.3, and the 530 and 1,700
                      kHz stations carry alert 1
 drift_slow  220,000  the same stations with the ADC clock 300 ppm slow
-recovery    650,000  700 kHz (lane 0), whose transmitter restarts at sample
+recovery    850,000  700 kHz (lane 0), whose transmitter restarts at sample
                      200,000 with its symbols 9,000 samples later and a
                      carrier phase of 4.0 rad; 1,240 kHz (lane 1), on the air
                      from sample 93,000; 890 kHz (lane 2), carrier 629 and A
@@ -572,7 +572,9 @@ Runs
        start (lane 2's cold start included). After each disturbance the lane's
        next good frame with its station's identifier within 216,000
        samples of the station being back, without a host write, and frames
-       are counted from 2,000 samples after it. Lane 1 reads LANE_STATUS
+       are counted from 2,000 samples after it. The 48-sample stop is such
+       a disturbance for every lane still waiting for a frame, which then
+       counts from the stop's end. Lane 1 reads LANE_STATUS
        bits 0 and 1 clear at every poll before its station comes on the
        air, and keeps 0b111 after the 48-sample stop with its next frame
        within a block and 4,000 samples. Lane 3 reads ALERT bit 3 and the

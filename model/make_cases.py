@@ -57,7 +57,7 @@ DRIFT_STATIONS = [
 # 2's first block starts 59,188 samples after its write, lane 3 retunes from
 # one alert station to another (the header's station). After the clock stop
 # the stream resumes 9,000 and 22,188 samples before blocks of lanes 0 and 2.
-RECOVERY_SAMPLES = 650_000
+RECOVERY_SAMPLES = 850_000
 RECOVERY_NOISE_RMS = 5.0
 RESTART_INDEX = 200_000
 RESTART_SHIFT = 9_000

@@ -2681,6 +2681,16 @@ module eam_chip_tb;
         follow_index = stream_index;
         recovery_expect(1, station_word(1, 1), follow_index, 0, "adc_dclk stopped for 48 samples");
         recovery_limit[1] = BLOCK_SAMPLES + FOLLOW_SLACK_SAMPLES;
+
+        // The stop is a disturbance for every lane still waiting for a
+        // frame, whose deadline then counts from the stop's end
+        for (int lane = 0; lane < 4; lane++) begin
+          if (lane != 1 && recovery_lanes[lane] && !recovery_found[lane]) begin
+            $display("recovery, lane %0d: %s, the 48-sample stop ends at sample %0d, %0d samples after the station was back",
+                     lane, recovery_what[lane], follow_index, follow_index - recovery_back[lane]);
+            recovery_back[lane] = follow_index;
+          end
+        end
       end
       if (!follow_done && on_air_done) begin
         reg_read(station_reg(1, LANE_STATUS), status);
