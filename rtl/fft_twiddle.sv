@@ -1,4 +1,4 @@
-// Twiddle factor of angle 2*pi*exponent/256 as -32768 times (cos, sin), from a quarter-wave table
+// Twiddle factor of angle 2*pi*exponent/256 as -32768 times (cos, sin), from an eighth-wave table
 module fft_twiddle (
   input  logic [6:0]  exponent,
   output logic [15:0] cos_negated,
@@ -6,15 +6,16 @@ module fft_twiddle (
 );
 
   logic [5:0]  index;
-  logic [5:0]  mirror_index;
-  logic [15:0] cos_entry;
-  logic [15:0] mirror_entry;
-  logic [15:0] sin_entry;
+  logic [5:0]  octant_index;
+  logic [15:0] cos_octant;
+  logic [15:0] sin_octant;
+  logic        swap;
+  logic [15:0] cos_magnitude;
+  logic [15:0] sin_magnitude;
 
   assign index = exponent[5:0];
-  assign mirror_index = 6'd0 - index;
 
-  // cos(2*pi*i/256) times 32768, i = 0 to 63
+  // cos(2*pi*i/256) times 32768, i = 0 to 32
   function automatic logic [15:0] cos_table(input logic [5:0] i);
     case (i)
       6'd0: cos_table = 16'd32768;
@@ -50,50 +51,63 @@ module fft_twiddle (
       6'd30: cos_table = 16'd24279;
       6'd31: cos_table = 16'd23732;
       6'd32: cos_table = 16'd23170;
-      6'd33: cos_table = 16'd22595;
-      6'd34: cos_table = 16'd22006;
-      6'd35: cos_table = 16'd21403;
-      6'd36: cos_table = 16'd20788;
-      6'd37: cos_table = 16'd20160;
-      6'd38: cos_table = 16'd19520;
-      6'd39: cos_table = 16'd18868;
-      6'd40: cos_table = 16'd18205;
-      6'd41: cos_table = 16'd17531;
-      6'd42: cos_table = 16'd16846;
-      6'd43: cos_table = 16'd16151;
-      6'd44: cos_table = 16'd15447;
-      6'd45: cos_table = 16'd14733;
-      6'd46: cos_table = 16'd14010;
-      6'd47: cos_table = 16'd13279;
-      6'd48: cos_table = 16'd12540;
-      6'd49: cos_table = 16'd11793;
-      6'd50: cos_table = 16'd11039;
-      6'd51: cos_table = 16'd10279;
-      6'd52: cos_table = 16'd9512;
-      6'd53: cos_table = 16'd8740;
-      6'd54: cos_table = 16'd7962;
-      6'd55: cos_table = 16'd7180;
-      6'd56: cos_table = 16'd6393;
-      6'd57: cos_table = 16'd5602;
-      6'd58: cos_table = 16'd4808;
-      6'd59: cos_table = 16'd4011;
-      6'd60: cos_table = 16'd3212;
-      6'd61: cos_table = 16'd2411;
-      6'd62: cos_table = 16'd1608;
-      6'd63: cos_table = 16'd804;
       default: cos_table = 16'd0;
     endcase
   endfunction
 
-  assign cos_entry = cos_table(index);
-  assign mirror_entry = cos_table(mirror_index);
+  // sin(2*pi*i/256) times 32768, i = 0 to 32
+  function automatic logic [15:0] sin_table(input logic [5:0] i);
+    case (i)
+      6'd0: sin_table = 16'd0;
+      6'd1: sin_table = 16'd804;
+      6'd2: sin_table = 16'd1608;
+      6'd3: sin_table = 16'd2411;
+      6'd4: sin_table = 16'd3212;
+      6'd5: sin_table = 16'd4011;
+      6'd6: sin_table = 16'd4808;
+      6'd7: sin_table = 16'd5602;
+      6'd8: sin_table = 16'd6393;
+      6'd9: sin_table = 16'd7180;
+      6'd10: sin_table = 16'd7962;
+      6'd11: sin_table = 16'd8740;
+      6'd12: sin_table = 16'd9512;
+      6'd13: sin_table = 16'd10279;
+      6'd14: sin_table = 16'd11039;
+      6'd15: sin_table = 16'd11793;
+      6'd16: sin_table = 16'd12540;
+      6'd17: sin_table = 16'd13279;
+      6'd18: sin_table = 16'd14010;
+      6'd19: sin_table = 16'd14733;
+      6'd20: sin_table = 16'd15447;
+      6'd21: sin_table = 16'd16151;
+      6'd22: sin_table = 16'd16846;
+      6'd23: sin_table = 16'd17531;
+      6'd24: sin_table = 16'd18205;
+      6'd25: sin_table = 16'd18868;
+      6'd26: sin_table = 16'd19520;
+      6'd27: sin_table = 16'd20160;
+      6'd28: sin_table = 16'd20788;
+      6'd29: sin_table = 16'd21403;
+      6'd30: sin_table = 16'd22006;
+      6'd31: sin_table = 16'd22595;
+      6'd32: sin_table = 16'd23170;
+      default: sin_table = 16'd0;
+    endcase
+  endfunction
 
-  // sin(2*pi*i/256) is the entry at 64 - i, which is outside the table only for i = 0
-  assign sin_entry = (index == 6'd0) ? 16'd0 : mirror_entry;
+  // The second octant reads the table at 64 - i with cos and sin swapped,
+  // and the second quadrant swaps them again, since there cos is minus the
+  // first quadrant's sin and sin its cos.
+  assign octant_index = (index ^ {6{index[5]}}) + 6'(index[5]);
+  assign cos_octant = cos_table(octant_index);
+  assign sin_octant = sin_table(octant_index);
+  assign swap = exponent[6] ^ index[5];
+  assign cos_magnitude = swap ? sin_octant : cos_octant;
+  assign sin_magnitude = swap ? cos_octant : sin_octant;
 
-  // Both values are negated so that a twiddle of 1 is exactly -32768. In the
-  // second quadrant cos is minus the first quadrant's sin, and sin its cos.
-  assign cos_negated = exponent[6] ? sin_entry : 16'd0 - cos_entry;
-  assign sin_negated = 16'd0 - (exponent[6] ? cos_entry : sin_entry);
+  // Both values are negated so that a twiddle of 1 is exactly -32768. The
+  // cosine keeps its sign in the second quadrant.
+  assign cos_negated = (cos_magnitude ^ {16{!exponent[6]}}) + 16'(!exponent[6]);
+  assign sin_negated = 16'd0 - sin_magnitude;
 
 endmodule
