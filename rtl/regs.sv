@@ -91,6 +91,7 @@ module regs #(
   logic [NUM_LANES-1:0]    restart_write;
   logic [NUM_LANES-1:0]    restart_pending;
   logic [15:0]             read_value;
+  logic [15:0]             station_value [8];
 
   assign write = bus_req & bus_write;
   assign read  = bus_req & ~bus_write;
@@ -232,19 +233,26 @@ module regs #(
       default:            read_value = '0;
     endcase
 
+    if (station_hit != '0) begin
+      read_value = station_value[offset];
+    end
+  end
+
+  // station fields, gathered before the offset select
+  always_comb begin
+    for (int field = 0; field < 8; field++) begin
+      station_value[field] = '0;
+    end
     for (int station = 0; station < NUM_LANES; station++) begin
       if (station_hit[station]) begin
-        case (offset)
-          OFFSET_FREQ_HI:     read_value = freq_staged[station];
-          OFFSET_FREQ_LO:     read_value = freq_word[32*station +: 16];
-          OFFSET_LANE_CTRL:   read_value = {15'd0, lane_enable[station]};
-          OFFSET_LANE_STATUS: read_value = {13'd0, lane_good[station], lane_block_locked[station], lane_timing_locked[station]};
-          OFFSET_CORR_HI:     read_value = correction[32*station + 16 +: 16];
-          OFFSET_CORR_LO:     read_value = correction[32*station +: 16];
-          OFFSET_SIS_ID:      read_value = sis_id[16*station +: 16];
-          OFFSET_SIS_INFO:    read_value = sis_info[16*station +: 16];
-          default:            read_value = '0;
-        endcase
+        station_value[OFFSET_FREQ_HI]     = freq_staged[station];
+        station_value[OFFSET_FREQ_LO]     = freq_word[32*station +: 16];
+        station_value[OFFSET_LANE_CTRL]   = {15'd0, lane_enable[station]};
+        station_value[OFFSET_LANE_STATUS] = {13'd0, lane_good[station], lane_block_locked[station], lane_timing_locked[station]};
+        station_value[OFFSET_CORR_HI]     = correction[32*station + 16 +: 16];
+        station_value[OFFSET_CORR_LO]     = correction[32*station +: 16];
+        station_value[OFFSET_SIS_ID]      = sis_id[16*station +: 16];
+        station_value[OFFSET_SIS_INFO]    = sis_info[16*station +: 16];
       end
     end
   end
