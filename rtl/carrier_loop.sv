@@ -130,8 +130,12 @@ module carrier_loop #(
     // service's compute. The first error is a phase, taken by the step
     // alone. The second window still has it, since the step comes after it,
     // and a doubtful window's error is noise. Each is dropped together with
-    // the last proportional term.
-    assign error = (first || hold) ? 16'd0 : error_next;
+    // the last proportional term. first and hold belong to the served lane
+    // and stay still from the compute to the commit, so they are registered
+    // at the compute, away from the lane select.
+    logic drop_error;
+
+    assign error = drop_error ? 16'd0 : error_next;
 
     logic [21:0] integrator_sum;
     logic [20:0] integrator_next;
@@ -298,6 +302,7 @@ module carrier_loop #(
     logic [LANE_BITS-1:0] step_lane;
     logic                 step_now;
     logic                 step_cleared;
+    logic                 served_cleared;
     logic [5:0]           step_minus;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -310,6 +315,7 @@ module carrier_loop #(
             numerator_negative <= 1'b0;
             numerator_overflow <= 1'b0;
             step               <= '0;
+            drop_error         <= 1'b0;
             integrator_update  <= '0;
         end else if (soft_rst) begin
             stage       <= 1'b0;
@@ -325,6 +331,7 @@ module carrier_loop #(
                 numerator          <= rotated_im_next;
                 numerator_negative <= rotated_im_next[18];
                 numerator_overflow <= 1'b0;
+                drop_error         <= first || hold;
                 normalising        <= 1'b1;
             end else if (normalising) begin
                 if (denominator[17]) begin
@@ -403,6 +410,16 @@ module carrier_loop #(
         end
     end
 
+    // a commit can meet a clear of its own lane
+    always_comb begin
+        served_cleared = clear[0];
+        for (int i = 1; i < NUM_LANES; i++) begin
+            if (lane == LANE_BITS'(i)) begin
+                served_cleared = clear[i];
+            end
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             step_armed  <= 1'b0;
@@ -413,7 +430,7 @@ module carrier_loop #(
             step_armed  <= 1'b0;
             step_active <= 1'b0;
             step_seen   <= 1'b0;
-        end else if (commit && first && !hold) begin
+        end else if (commit && first && !hold && !served_cleared) begin
             step_armed  <= 1'b1;
             step_lane   <= lane;
         end else begin

@@ -406,9 +406,11 @@ module sync #(
         end
     end
 
-    // Lane state updates
+    // Lane state updates. A lane cleared in the commit cycle takes its clear,
+    // which wins in every lane register, so the commit leaves out that
+    // cycle's stop and its lane select.
     logic commit;
-    assign commit = (state == S_COMMIT) && !stop && !loop_busy;
+    assign commit = (state == S_COMMIT) && !aborted && !loop_busy;
 
     // Between the searches slipped holds the first search's contrast. The
     // acquisition tracks from the better search only if that one stood out,
@@ -428,11 +430,36 @@ module sync #(
     assign doubtful = current_stepped[2:1] == 2'd0 && failing;
     assign lost     = doubtful && current_doubt;
 
+    // The commit and the loop come at least a cycle after the search and the
+    // placement, and their inputs stay still until then, so they take these
+    // decisions registered, away from the lane select
+    logic held_acquired;
+    logic held_doubtful;
+    logic held_lost;
+    logic held_hold;
+    logic held_first;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            held_acquired <= 1'b0;
+            held_doubtful <= 1'b0;
+            held_lost     <= 1'b0;
+            held_hold     <= 1'b0;
+            held_first    <= 1'b0;
+        end else begin
+            held_acquired <= acquired;
+            held_doubtful <= doubtful;
+            held_lost     <= lost;
+            held_hold     <= failing || current_stepped[0];
+            held_first    <= current_slipped;
+        end
+    end
+
     logic [15:0] window_next;
 
     // A lost lane searches the 511 samples up to the end of its window's
     // symbol as soon as they are written
-    assign window_next = window_start + (lost ? SYMBOL_LENGTH - ACQUIRE_READY : SYMBOL_LENGTH);
+    assign window_next = window_start + (held_lost ? SYMBOL_LENGTH - ACQUIRE_READY : SYMBOL_LENGTH);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -461,7 +488,7 @@ module sync #(
                     lane_stepped[i]      <= '0;
                     lane_doubt[i]        <= 1'b0;
                 end else if (commit && lane == LANE_BITS'(i)) begin
-                    if (!service_acquire && lost) begin
+                    if (!service_acquire && held_lost) begin
                         lane_mode[i]         <= MODE_FIRST;
                         lane_next_start[i]   <= window_next;
                         lane_symbol_index[i] <= '0;
@@ -471,8 +498,8 @@ module sync #(
                         lane_doubt[i]        <= 1'b0;
                     end else if (!service_acquire) begin
                         lane_next_start[i]   <= window_next;
-                        lane_doubt[i]        <= doubtful;
-                        if (!doubtful) begin
+                        lane_doubt[i]        <= held_doubtful;
+                        if (!held_doubtful) begin
                             lane_carrier[i] <= {estimate_re, estimate_im};
                         end
                         lane_symbol_index[i] <= marker ? 2'd0 : lane_symbol_index[i] + 2'd1;
@@ -485,8 +512,8 @@ module sync #(
                         // next, so that pass replaces, and so does the pass
                         // after a doubtful window.
                         lane_stale[i]        <= ((lane_stale[i] || moved) && !(lane_block_lock[i] || marker))
-                                             || lane_stepped[i][0] || doubtful;
-                    end else if (!service_second || !acquired) begin
+                                             || lane_stepped[i][0] || held_doubtful;
+                    end else if (!service_second || !held_acquired) begin
                         // The carrier slot keeps the first search's metric and offset until tracking starts
                         lane_mode[i]       <= MODE_SECOND;
                         lane_next_start[i] <= window_start;
@@ -627,8 +654,8 @@ module sync #(
         .freq_word        (freq_word),
         .compute          (loop_compute),
         .commit           (commit && !service_acquire),
-        .first            (current_slipped),
-        .hold             (failing || current_stepped[0]),
+        .first            (held_first),
+        .hold             (held_hold),
         .step_due         (step_due),
         .lane             (lane),
         .carrier_re       (estimate_re),
