@@ -15,10 +15,8 @@ at 0349745, which gave SIGNOFF PASS at the release bars, and so did each
 sign-off item named. That run is called the release-bar run below, and its
 record is ``runs/extra_rules.rst``. Earlier runs are recorded under
 ``runs/``. The runs of R4 and R16 to R22 are newer and have been run on the
-RTL alone (``runs/repairs.rst``). Of those, ``recovery`` still fails at its
-last check, a retune after a 48-sample stop of adc_dclk, so its later checks
-and the mutant and coverage checks wait (``signoff/pending``). R21's
-sign-off item waits for the repaired design's layout.
+RTL alone (``runs/repairs.rst``), where every one of them passes at
+c36fbe6. R21's sign-off item waits for the repaired design's layout.
 
 .. list-table::
    :header-rows: 1
@@ -219,8 +217,8 @@ sign-off item waits for the repaired design's layout.
        acquisition by itself.
      - bench ``test=recovery``: the restarted station 110,406 samples after
        the restart, no lock claimed on noise and the station 194,332
-       samples after it came on, a 48-sample stop followed (listed in
-       ``signoff/pending`` for the retune after it)
+       samples after it came on, a 48-sample stop followed, and lanes 0
+       and 2 found again 182,976 and 110,655 samples after a 1.2 ms stop
    * - R18
      - Lane i decodes station A with alert 1 (IRQ_MASK = 1 << i). The host
        retunes it to station B, which also carries alert 1, and clears

@@ -10,7 +10,7 @@ rebuild that ended at 0349745, which made the databases of the flow of
 2bc32d7 byte for byte and gave SIGNOFF PASS at the release bars
 (``runs/extra_rules.rst``). The RTL and constraints have been repaired
 since (the README lists the repairs), and the release waits for the
-recovery run to pass, then for a new layout and its release run.
+layout of the repaired RTL and its release run.
 
 Contents
 ~~~~~~~~
@@ -83,8 +83,8 @@ Known limitations
   project's check of the SRAM pins, which counts the SRAMs' own wiring from
   their LEF, stands beside it (worst 187.75 against 200, with 19 diodes at
   the SRAM pins).
-* The design has 63,811 logic cells against the planned 32,000 (an
-  estimate). The lanes' CIC and half-band delay lines, 2,044 flops a lane,
+* The repaired design has 63,762 logic cells (c36fbe6) against the
+  planned 32,000 (an estimate). The lanes' CIC and half-band delay lines, 2,044 flops a lane,
   make most of the difference (doc/floorplan.rst).
 * Eight surviving mutants change no output of the chip, by the steps in
   doc/verification.rst, and the order of the mutant check's pool changes
@@ -92,3 +92,11 @@ Known limitations
 * The ADC drift runs (design review R4) now play stations sampled by an
   ADC clock 300 ppm off and run among the main runs. The lanes' correction
   for the ADC clock rests on clk, which the board must hold within 5 ppm.
+* A lane keeps the quarter turn that its carrier loop chose at its first
+  tracked service. When a short stop of adc_dclk turns the carrier by more
+  than 45 degrees, the loop turns it back through the frequency, up to half
+  a turn. In the recovery run a stop turned lane 3's carrier by about 95
+  degrees two windows after its first tracked service, C then moved about
+  35 degrees a symbol for five symbols, and the lane's first good frame
+  still came with the first block after the spoiled one
+  (``runs/repairs.rst``).

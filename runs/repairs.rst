@@ -8,8 +8,9 @@ it on the RTL of 97e18b3 and the result after the repair. Every "before"
 line is from the new checks built on that RTL, and every "after" line of
 the first table from the bench of 06a3e47 (``signoff run --only
 lock,design,bench``) or a single run of its binary, before the sync
-repairs. No layout of the repaired RTL has been made, so nothing here
-was placed, routed or signed off beyond the bench and the size check.
+repairs. The repaired RTL has been taken through the global route in a
+trial of the flow (last section), and nothing of it is yet routed or
+signed off.
 
 Alerts, lane gate and MISO
 --------------------------
@@ -70,6 +71,8 @@ equalizer and demapper savings (c084073)               62,798
 with the alerts, lane gate and MISO repairs (8f52112)  62,870
 with the first sync round (65bb7e4 merged)             64,112
 with the second sync round (76f8533)                   63,809
+the same after b55b2fc, counted again at 4ba3d72       63,879
+with the sync pipelining and two savings (c36fbe6)     63,762
 =====================================================  ===========
 
 The savings are four rewrites of the demodulator, each proved equal to the
@@ -136,22 +139,83 @@ recovery              restarted transmitter found again, good frame 110,406 samp
 other seven runs      pass
 ====================  ===================================================================
 
-With only the retune part (``+parts=8``) lane 3 decodes the new station
-133,146 samples after the retune, so the 48-sample stop, which falls about
-60,000 samples into that lane's acquisition, is what spoils it. Its cause
-is not found. Because the recovery run stops there, its re-enable sweep and
-its 1.2 ms stop are not judged in the full run, and the mutant and coverage
-checks, which need every run to pass, wait with it in ``signoff/pending``.
-Lane 3's cold start in the same run came 202,832 samples after its start.
+With only the retune part (``+parts=8``) lane 3 decoded the new station
+133,146 samples after the retune.
 
-A layout run of c638749 (``make signoff``, twelve threads) reached the
-clock tree stage before this record was written and was stopped there. Its
-post-tree repair started at -5.763 ns on the carrier loop's correction and
-integrator paths (1,209 violating endpoints) and stood at -0.941 ns after
-330 iterations, the worst endpoint then in the sync search
-(``u_core/u_sync/u_search/square[23]``). The frozen RTL's flow had reached
--0.255 ns at the same stage (``runs/synthesis_size.rst``), so the new sync
-logic needs pipelining before the layout can close.
+The recovery run's last failure
+-------------------------------
 
-Not run: gate-level simulation, coverage and mutants of the new runs, and
-every flow stage after the clock tree for the repaired RTL.
+A monitor of lane 3's commits in the full run (a bench build of 76f8533's
+RTL with a bound module, not kept) showed the cause. The 48-sample stop of
+adc_dclk ends at sample 287,391, 59,807 samples after the retune, and falls
+in the new station's second tracked window. That window fails the search
+test and is doubtful, as the specification's tracking section has it, and
+it also carries the block's marker, so the block it starts is decoded with
+one spoiled symbol and fails its CRC. The first good frame can then come
+only with the next block, which ends at about sample 446,000, after the
+deadline of 227,584 + 216,000 counted from the retune. The bench counted
+the deadline from the disturbance for lane 1 alone, although the run's
+documented check counts it from the station being back after each
+disturbance. The bench now moves that point to the stop's end for every
+lane still waiting for a frame (fba3e79).
+
+The run then went on for the first time past the retune and the re-enable
+sweep, and its case ran out 91,569 samples after the 1.2 ms clock stop,
+before the deadline of the lanes it checks. The case now holds 850,000
+samples. The full run on the RTL of 76f8533 with that bench (a build of
+its own) passed::
+
+    recovery, lane 3: retuned from an alert station to another, the 48-sample stop ends at sample 287391, 59807 samples after the station was back
+    recovery, lane 3: retuned from an alert station to another, good frame of id 0x2e5b 159577 samples after the station was back at sample 287391
+    recovery, lane 2: disabled and enabled at every phase of its sample sequence, good frame of id 0x3c39 132774 samples after the station was back at sample 362819
+    recovery, lane 2: adc_dclk stopped for 1.2 ms, good frame of id 0x3c39 110655 samples after the station was back at sample 558431
+    recovery, lane 0: adc_dclk stopped for 1.2 ms, good frame of id 0x5a17 182976 samples after the station was back at sample 558431
+    BENCH PASS
+
+The same monitor showed a weakness that the run does not fail on. The stop
+turned lane 3's carrier by about 95 degrees, and the loop, whose quarter
+turn was fixed at the first tracked service, turned it back through the
+frequency: C moved by about 35 degrees a symbol for five symbols, with
+corrections of up to 31,560 counts (27 Hz). Taking the nearest quarter
+again after a doubtful window settled C within three symbols in a trial,
+but the frame came 159,577 samples after the stop either way, so no test
+shows the need, and the change was not kept. It is listed in the release
+notes.
+
+Pipelining for the layout
+-------------------------
+
+At placement of c638749 (slow corner, placement parasitics, no repair) the
+worst paths started at the sync's lane register and ran through its lane
+select into the service's decisions::
+
+    u_core/u_sync/u_carrier_loop/correction[114]$_DFFE_PN0P_/D        7.78   13.33   -5.55 (VIOLATED)
+    u_core/u_sync/u_carrier_loop/integrator_update[15]$_DFFE_PN0P_/D  7.78   12.85   -5.07 (VIOLATED)
+
+With the loop's error gate registered, the next were the commit's branches
+of the lane state (-4.98 ns into ``lane_stepped``). The loop now registers
+first || hold at its compute, the sync holds acquired, doubtful, lost,
+hold and first in registers read a cycle or more after they settle, and the
+commit leaves out the served lane's same-cycle stop, whose clear wins in
+every lane register anyway (c36fbe6). The flow of that RTL, with one more
+input on the loop's quarter select that was later taken out, gave:
+
+==========================  ========  ========  =========  ========
+stage                       WNS (ns)  TNS (ns)  hold (ns)  overflow
+==========================  ========  ========  =========  ========
+placement, flow's repair    -0.549    -1.3      n/a        n/a
+clock tree, its repair      -0.409    -0.7      -0.106     n/a
+global route, its repair    -0.135    -0.6      met        0
+==========================  ========  ========  =========  ========
+
+Each worst endpoint after the placement is a scan data input (the
+registers' ``soft_count`` and ``bus_rdata``) or, at the global route, the
+sync search's sum, and no loop or lane-state path is among them. The
+clock tree's hold miss is the SPI request synchroniser's first stage. The
+same RTL with two more savings proved equal by Yosys, an eighth-wave
+twiddle table (ce677ed) and the register read select (61504a8), is at
+63,762 logic cells.
+
+Not run here: gate-level simulation of the new runs, and every flow stage
+after the global route for the repaired RTL. The whole ``make signoff`` of
+c36fbe6 was started in a clean clone.

@@ -48,6 +48,10 @@ repairs, RTL and bench   06a3e47  RTL bench       n/a       n/a       n/a       
 sync repair, reverted    65bb7e4  RTL bench       n/a       n/a       n/a       n/a       n/a       64,112 logic cells
 sync repair, 2nd round   76f8533  RTL bench       n/a       n/a       n/a       n/a       n/a       63,809 logic cells
 repaired RTL, layout     c638749  clock tree      -0.941 *  n/a       n/a       n/a       n/a       stopped in the tree's repair
+sync decisions held      c36fbe6  place repair    -0.549    -1.3      n/a       n/a       n/a       trial, see below
+sync decisions held      c36fbe6  clock tree      -0.409    -0.7      -0.106    n/a       n/a       trial, see below
+sync decisions held      c36fbe6  global route    -0.135    -0.6      met       0         n/a       trial, 5.31 m wire estimate
+two more savings         c36fbe6  synthesis       n/a       n/a       n/a       n/a       n/a       63,762 logic cells
 =======================  =======  ==============  ========  ========  ========  ========  ========  ==============================
 
 Records: ``lane_size.rst`` (first synthesis and the lane), ``station0_loop.rst``
@@ -113,3 +117,8 @@ to the refill's.
 The repaired RTL's layout row (asterisk) is the clock tree stage's own
 repair log, setup at the slow corner after 330 iterations, when the run
 was stopped (``repairs.rst``).
+
+The three trial rows ran the flow on the RTL of c36fbe6 with one more
+input on the carrier loop's quarter select, taken out before that commit,
+and without its two cell savings (``repairs.rst``). Each figure is the
+stage's own repair log at the slow corner.

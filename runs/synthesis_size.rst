@@ -120,3 +120,29 @@ with the multiplier was not proved in 20 minutes).
 
 Not run here: placement, the clock tree and sign-off's timing on the new
 netlist.
+
+Savings for the sync's pipelining
+---------------------------------
+
+The registers that the sync's pipelining adds (``repairs.rst``) left 49
+cells of margin under the ceiling, so two more rewrites took cells out
+without changing any register or output, each proved with Yosys as above
+and each proof seen to fail on a version with a deliberate fault.
+
+===========================================  ===========  ==========  ================
+change                                       logic cells  proof       slowest changed
+                                                                      path (module)
+===========================================  ===========  ==========  ================
+before (4ba3d72)                             63,879
+FFT twiddle, eighth-wave table (ce677ed)     63,741       38 of 38    2.41 to 2.66 ns
+register read, fields then offset (61504a8)  63,670       292 of 292  1.65 to 1.77 ns
+with the pipelining (c36fbe6)                63,762
+===========================================  ===========  ==========  ================
+
+Both changed paths keep more than 5 ns of slack and are not among the
+chip's tight paths. Tried and not kept: the FFT's input select as AND and
+OR terms (61 cells fewer, but the bank read paths 0.16 to 0.21 ns
+slower), the register read wholly as AND and OR terms (fewer cells alone,
+more in the chip), a carry-select CIC integrator (79 cells a lane fewer,
+0.32 ns slower), and the enable as the carry of the ring writer's count
+(7 a lane fewer, 0.35 ns slower).

@@ -39,34 +39,35 @@ design has been repaired:
   chip is in reset, so other SPI targets may share the bus;
 - the SPI read path is held to 37.6 ns after the eighth rising edge of a
   read, and the interface asks for a SCK high time of 40 ns there;
-- the equalizer and demapper take 1,013 fewer logic cells, each change
-  proved equal by Yosys.
+- the sync's service decisions and the loop's error gate are registered,
+  so the new logic no longer sets the clock's critical paths;
+- the equalizer, demapper, FFT twiddle table and register read select take
+  1,222 fewer logic cells, each change proved equal by Yosys.
 
 The bench has three new runs: `drift` at +300 and -300 ppm, which play
 stations across the band sampled by an ADC clock that far off, and
 `recovery`, with a transmitter restart, a station coming on the air after
-noise, stops of adc_dclk, and the checks of the repairs above. Both drift
-runs pass. The recovery run fails at its retune between two alert stations,
-which comes after a 48-sample stop of adc_dclk, so it stands in
-`signoff/pending`, and so do the mutant and coverage checks, which need
-every run to pass (`runs/repairs.rst`).
+noise, stops of adc_dclk of 48 samples and 1.2 ms, and the checks of the
+repairs above. All twelve runs pass at c36fbe6 (`runs/repairs.rst`).
 
-The repaired design has not been laid out. The layout and sign-off rows
-below are those of the clean rebuild at 0349745, of the RTL before these
-repairs, and the bench and synthesis rows name the commit they come from.
-SRAM timing rests on the kit's Liberty, so figures near the macros are
-estimates of that kind.
+The repaired design has been taken through the global route in a trial
+(no overflow, -0.135 ns after that stage's repair), and its whole
+`make signoff` has been started, but nothing of it is routed or signed
+off yet. The layout and sign-off rows below are those of the clean
+rebuild at 0349745, of the RTL before these repairs, and the bench and
+synthesis rows name the commit they come from. SRAM timing rests on the
+kit's Liberty, so figures near the macros are estimates of that kind.
 
 ## Targets and results
 
 | target | required | measured | run |
 |---|---|---|---|
 | stations (NUM_LANES) | 2 to 6, four planned | 4 | design |
-| cells | about 32,000 (estimate) | 63,809 logic cells (68,600 with buffers and ties) | signoff size at 76f8533 |
-| SYMBOL_CYCLES, one symbol through the shared path | under 8,000 | 2,698 | bench `test=workload` at 76f8533 |
-| ADC samples lost at full rate | 0 | 0 | bench `test=workload` at 76f8533 |
-| BIST of all nine macros | under 12,000 cycles, pass | 10,264 cycles, pass on the RTL (76f8533), and at 0349745 on the synthesised and the final netlist | bench `test=bist`, signoff gatesim |
-| cold start to first good frame, from the lane's start (its FREQ_LO or LANE_CTRL write, or the end of a hold) | within 10 symbol periods | 122,557 to 195,274 ADC samples of 216,000 after the lane's start in the workload and drift runs (the start of a lane enabled at power-up is the first rate load, FIFO sample 16,392; from the host's write, up to 211,288) | bench `test=workload`, `drift` at 76f8533 |
+| cells | about 32,000 (estimate) | 63,762 logic cells (68,513 with buffers and ties) | signoff size at c36fbe6 |
+| SYMBOL_CYCLES, one symbol through the shared path | under 8,000 | 2,698 | bench `test=workload` at c36fbe6 |
+| ADC samples lost at full rate | 0 | 0 | bench `test=workload` at c36fbe6 |
+| BIST of all nine macros | under 12,000 cycles, pass | 10,264 cycles, pass on the RTL (c36fbe6), and at 0349745 on the synthesised and the final netlist | bench `test=bist`, signoff gatesim |
+| cold start to first good frame, from the lane's start (its FREQ_LO or LANE_CTRL write, or the end of a hold) | within 10 symbol periods | 122,557 to 195,274 ADC samples of 216,000 after the lane's start in the workload and drift runs (the start of a lane enabled at power-up is the first rate load, FIFO sample 16,392; from the host's write, up to 211,288) | bench `test=workload`, `drift` at c36fbe6 |
 | starting utilisation | 53% | 52.99% | floorplan check |
 | die area, fixed at RTL freeze | at most 8,323,225 um2 | 8,323,225 um2 (2,885 um square) | signoff goals (run at 9574d49) |
 | scan chain lengths | within 10% | 3,296 to 3,297 flops | `make check-scan-shift` |
@@ -127,24 +128,25 @@ folder.
 Closed at 0349745, for the RTL before the repairs: every sign-off check at
 the release bars and every own check.
 
-Open, with figures and causes in doc/release_notes.rst and
-`signoff/pending`:
+Open, with figures and causes in doc/release_notes.rst:
 
-- The recovery run's retune after a 48-sample stop of adc_dclk, and with
-  it the mutant and coverage checks.
 - The board must give clk within 5 ppm, since the lanes' correction for
   the ADC clock rests on it (doc/integration.rst).
-- The layout and sign-off of the repaired design. Its first layout run,
-  stopped after the clock tree, started that stage's repair at -5.763 ns
-  on the new carrier loop paths and stood at -0.941 ns (`runs/repairs.rst`),
-  so the sync's new logic needs pipelining first.
+- The layout and sign-off of the repaired design. Its trial reached the
+  global route with no overflow and -0.135 ns after that stage's repair
+  (`runs/repairs.rst`), and the whole `make signoff` of c36fbe6 is under
+  way.
+- A short stop of adc_dclk that turns a lane's carrier by more than 45
+  degrees is taken back through the loop's frequency, up to half a turn,
+  because the loop keeps the quarter turn of its first tracked service
+  (doc/release_notes.rst).
 - The flow and sign-off read the flow platform's standard-cell Liberty
   (revision 0.1.3). With the kit's newer copy (0.1.4) in a copy of the
   configuration, sign-off's slack check misses setup at the slow corner by
   0.080 ns on three endpoints in func and bist.
-- The twelve bench runs took 233 s together in CI at f7dace2, three of
-  them stopping at their first failure (279 s at 76f8533, one stopping),
-  against the 40 s that sign-off advises. This slows the mutant check, which sets CI's time.
+- The twelve bench runs took 437 s together at c36fbe6, all passing,
+  against the 40 s that sign-off advises. This slows the mutant check,
+  which sets CI's time.
 - The ECO stage's second round routes every signal net again, because
   incremental routes stopped on DRT-1231 for a cause not found.
 - Sign-off's antenna check reads only a macro pin's gate area, so the
