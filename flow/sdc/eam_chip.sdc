@@ -64,6 +64,17 @@ set miso_enable [get_pins u_pad_east_07_spi_miso/c2p_en]
 # one core period.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n] -to $miso_enable
 
+# spi read path
+# Sign-off's func mode holds both legs of a read to 2 ns. With test_mode
+# free the same flops meet through the spi clock mux as core_clk paths,
+# whose hold repair put 1.36 ns of delay cells on the request's leg. The
+# legs keep the func bound here, so that repair stays within it.
+set spi_leg 2.0
+set_max_delay $spi_leg -ignore_clock_latency -from [get_pins u_core/u_spi_target/request*/CLK] \
+  -to [get_pins u_core/u_spi_target/u_request_sync/stage1*/D]
+set_max_delay $spi_leg -ignore_clock_latency -from [get_pins u_core/u_regs/bus_rdata*/CLK] \
+  -to [get_pins {u_core/u_spi_target/read_shift*/D u_core/u_spi_target/spi_miso*/D}]
+
 # test pins
 # test_mode changes only while rst_n is low, so its paths never switch
 # against a clock edge.
