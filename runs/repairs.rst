@@ -56,9 +56,28 @@ placement parasitics at the slow corner::
     u_core/u_spi_target/u_request_sync/stage1$_DFF_PN0_/D  1.78  0.25  1.53 (MET)
     u_core/u_spi_target/spi_miso$_DFF_NN0_/D                1.77  0.43  1.34 (MET)
 
-The clock latency differences that the remaining 2.4 ns must cover come
-from the layout and are still to be read from the repaired design's
-routed timing.
+The clock latency differences that the remaining 2.4 ns must cover were
+read on the trial's global route database (last section), with the func
+SDC, propagated clocks and global-route parasitics at the slow corner, so
+they are estimates until the routed design gives them:
+
+==================================  ==============  ===========
+clock pin                           clock           latency (ns)
+==================================  ==============  ===========
+request flop                        spi_sck, rise   1.169
+MISO flop                           spi_sck, fall   2.905
+request synchroniser, first stage   core_clk        2.837
+bus_rdata[15]                       core_clk        2.701
+==================================  ==============  ===========
+
+The MISO flop's clock comes 1.736 ns after the request flop's, and
+bus_rdata's 0.136 ns before the synchroniser's, so the latencies give
+1.87 ns back instead of taking from the 2.4 ns: with both legs at their
+bounds bit 15 settles 35.73 ns after the eighth rising edge. The same
+database had the request leg at 1.794 ns against 1.646 required, over its
+bound, because the flow's hold repair had put 1.36 ns of delay cells on it.
+The flow's SDC now carries both legs' bounds (dec8263), and the whole run
+started after that change is the first to be built with them.
 
 Logic cells
 -----------
@@ -218,4 +237,4 @@ twiddle table (ce677ed) and the register read select (61504a8), is at
 
 Not run here: gate-level simulation of the new runs, and every flow stage
 after the global route for the repaired RTL. The whole ``make signoff`` of
-c36fbe6 was started in a clean clone.
+dec8263 was started in a clean clone.

@@ -134,7 +134,7 @@ Open, with figures and causes in doc/release_notes.rst:
   the ADC clock rests on it (doc/integration.rst).
 - The layout and sign-off of the repaired design. Its trial reached the
   global route with no overflow and -0.135 ns after that stage's repair
-  (`runs/repairs.rst`), and the whole `make signoff` of c36fbe6 is under
+  (`runs/repairs.rst`), and the whole `make signoff` of dec8263 is under
   way.
 - A short stop of adc_dclk that turns a lane's carrier by more than 45
   degrees is taken back through the loop's frequency, up to half a turn,
