@@ -86,9 +86,12 @@ Known limitations
 * The repaired design has 63,762 logic cells (c36fbe6) against the
   planned 32,000 (an estimate). The lanes' CIC and half-band delay lines, 2,044 flops a lane,
   make most of the difference (doc/floorplan.rst).
-* Eight surviving mutants change no output of the chip, by the steps in
-  doc/verification.rst, and the order of the mutant check's pool changes
-  from run to run, so the control-logic score is 15 or 16 of 20.
+* The mutant check of c36fbe6 caught 22 of 30 mutants over the whole RTL,
+  against 26, and 14 of 20 in control logic. Four survivors change the
+  NCO's, the loop's, the equalizer's or the decoder's values without losing
+  a frame, and the bench has no test that sees them yet
+  (doc/verification.rst, Mutants). The order of the check's control-logic
+  pool changes from run to run.
 * The ADC drift runs (design review R4) now play stations sampled by an
   ADC clock 300 ppm off and run among the main runs. The lanes' correction
   for the ADC clock rests on clk, which the board must hold within 5 ppm.

@@ -653,7 +653,18 @@ inside the check, so the bench must catch the survivors of both orders.
 
 The survivors of both orders, and what now catches each, are below. A run
 that catches one is named; otherwise the steps show that no output of the
-chip changes, in the kit's SRAM models.
+chip changes, in the kit's SRAM models. The table is for the draw of the
+RTL before the sync's pipelining. The RTL of c36fbe6 moved the draw, and
+its check caught 22 of 30 and 14 of 20. Its whole-RTL survivors are 0
+(``sis_check.sv:37``, ``in_frame`` stuck at 1), 7 (``carrier_loop.sv:107``,
+bit 1 of the saturated error stuck at 1), 11 (``equalizer.sv:371``,
+``interp_double`` inverted), 15 (ring 0's ``~bist_port_b``, as 13 below),
+19 (``viterbi_butterfly.sv:23``, bit 2 of lane 0's ``low_from_odd`` stuck
+at 0), 20 (``nco.sv:52``, bit 10 of lane 0's ``x_shifted`` stuck at 1), 22
+(lane 3's clock gate with its test enable inverted) and 25 (as below).
+Those that change the decoded signal without losing a frame need tests
+that see the lanes' and the decoder's values, which are not yet written,
+and the check stands in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1

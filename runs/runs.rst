@@ -52,6 +52,8 @@ sync decisions held      c36fbe6  place repair    -0.549    -1.3      n/a       
 sync decisions held      c36fbe6  clock tree      -0.409    -0.7      -0.106    n/a       n/a       trial, see below
 sync decisions held      c36fbe6  global route    -0.135    -0.6      met       0         n/a       trial, 5.31 m wire estimate
 two more savings         c36fbe6  synthesis       n/a       n/a       n/a       n/a       n/a       63,762 logic cells
+mutants, pipelined RTL   c36fbe6  RTL mutants     n/a       n/a       n/a       n/a       n/a       22/30, 14/20; 9,180 s, 3 cores
+whole run, repaired RTL  dec8263  detailed route  +0.010    0.00      n/a       0         0 (DRT)   routed, 3.78 m wire
 =======================  =======  ==============  ========  ========  ========  ========  ========  ==============================
 
 Records: ``lane_size.rst`` (first synthesis and the lane), ``station0_loop.rst``
@@ -118,7 +120,11 @@ The repaired RTL's layout row (asterisk) is the clock tree stage's own
 repair log, setup at the slow corner after 330 iterations, when the run
 was stopped (``repairs.rst``).
 
-The three trial rows ran the flow on the RTL of c36fbe6 with one more
+The detailed route row of dec8263 is the ECO stage's timing of the routed
+database before any change (func SDC, extracted parasitics, slow corner);
+its global route had no overflow, -0.340 ns of setup and -0.493 ns of hold
+at the fast corner on one scan data input, and the stage after it repairs
+hold. The three trial rows ran the flow on the RTL of c36fbe6 with one more
 input on the carrier loop's quarter select, taken out before that commit,
 and without its two cell savings (``repairs.rst``). Each figure is the
 stage's own repair log at the slow corner.

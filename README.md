@@ -83,8 +83,8 @@ kit's Liberty, so figures near the macros are estimates of that kind.
 | static IR drop | 3% per rail | 0.87% VDD, 1.06% VSS | signoff ir |
 | DC currents within EM limits | pass | worst 0.915 of the limit (VDD Metal1) | `make check-em` |
 | power, typical corner, workload | reported | 142 mW | signoff power |
-| RTL coverage | 90% lines and branches | 98.5% lines, 97.1% branches | signoff coverage |
-| mutants caught | 26 of 30, 14 of 20 in control logic | 27 of 30, 15 of 20 (16 of 20 in the other pool order) | signoff mutants at 3083327, CI at 46232a0 |
+| RTL coverage | 90% lines and branches | 98.8% lines, 97.2% branches | signoff coverage at c36fbe6 |
+| mutants caught | 26 of 30, 14 of 20 in control logic | **22 of 30**, 14 of 20 (missed, `signoff/pending`) | signoff mutants at c36fbe6 |
 
 The rows without a named commit are from the clean rebuild at 0349745.
 
@@ -105,10 +105,11 @@ KLayout, Python 3 with numpy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make cases` | rewrites `tests/cases/` from the model |
 
 `make ci` took 1,119 to 1,445 s on this 15-core machine with the nine
-earlier runs and the mutant check, against the 20 minutes that CI aims at,
-and 729 s at f7dace2, where the mutant and coverage checks stop at a
-failing run (`runs/ci_time.rst`). `build/` may be a link to a cache
-folder.
+earlier runs and the mutant check, against the 20 minutes that CI aims at
+(`runs/ci_time.rst`). With the twelve runs all passing, the mutant check
+alone took 9,180 s at c36fbe6 with three cores beside a layout run, and
+CI's time with the machine to itself is not yet measured. `build/` may be
+a link to a cache folder.
 
 ## Layout
 
@@ -128,7 +129,15 @@ folder.
 Closed at 0349745, for the RTL before the repairs: every sign-off check at
 the release bars and every own check.
 
-Open, with figures and causes in doc/release_notes.rst:
+Open, with figures and causes in doc/release_notes.rst and
+`signoff/pending`:
+
+- The mutant check catches 22 of 30 mutants over the whole RTL against 26,
+  since the RTL changes moved its draw. Four of the eight survivors change
+  the NCO's, the loop's, the equalizer's or the decoder's values without
+  losing a frame, and the bench has no test that sees them yet. Two change
+  no output by the steps in doc/verification.rst (Mutants), and lane 3's
+  clock-gate test enable and sis_check's in_frame are not yet analysed.
 
 - The board must give clk within 5 ppm, since the lanes' correction for
   the ADC clock rests on it (doc/integration.rst).
@@ -153,10 +162,9 @@ Open, with figures and causes in doc/release_notes.rst:
   project's SRAM pin check stands beside it.
 - The chip has twice the planned 32,000 cells, mostly the lanes' filter
   delay lines.
-- Eight surviving mutants change no output. The mutant check builds its
-  pool in one of two orders from run to run, so the control-logic score is
-  15 or 16 of 20, one or two above the bar. Two tests that catch earlier
-  survivors sit on narrow timing margins.
+- The mutant check builds its control-logic pool in one of two orders
+  from run to run. Two tests that catch earlier survivors sit on narrow
+  timing margins.
 - Symbol timing moves on a single result, the FIFO flush steps its read
   pointer over up to eight cycles, five or six lanes are not buildable with
   the listed memories (doc/specification.rst), and the survivor SRAM's
