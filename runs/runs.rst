@@ -54,6 +54,7 @@ sync decisions held      c36fbe6  global route    -0.135    -0.6      met       
 two more savings         c36fbe6  synthesis       n/a       n/a       n/a       n/a       n/a       63,762 logic cells
 mutants, pipelined RTL   c36fbe6  RTL mutants     n/a       n/a       n/a       n/a       n/a       22/30, 14/20; 9,180 s, 3 cores
 whole run, repaired RTL  dec8263  detailed route  +0.010    0.00      n/a       0         0 (DRT)   routed, 3.78 m wire
+whole run, ECO 1st       dec8263  ECO, rerouted   -0.06     -0.06     +0.101 *  0         0 (DRT)   routed
 =======================  =======  ==============  ========  ========  ========  ========  ========  ==============================
 
 Records: ``lane_size.rst`` (first synthesis and the lane), ``station0_loop.rst``
@@ -124,7 +125,10 @@ The detailed route row of dec8263 is the ECO stage's timing of the routed
 database before any change (func SDC, extracted parasitics, slow corner);
 its global route had no overflow, -0.340 ns of setup and -0.493 ns of hold
 at the fast corner on one scan data input, and the stage after it repairs
-hold. The three trial rows ran the flow on the RTL of c36fbe6 with one more
+hold. Its ECO row is the stage's timing after the reroute, with the hold
+figure (asterisk) from its repair before the reroute; the second round,
+which repairs against these routed parasitics, reached +0.125 ns of setup
+and +0.100 ns of hold in its repair, before its own reroute. The three trial rows ran the flow on the RTL of c36fbe6 with one more
 input on the carrier loop's quarter select, taken out before that commit,
 and without its two cell savings (``repairs.rst``). Each figure is the
 stage's own repair log at the slow corner.
