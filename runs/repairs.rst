@@ -235,6 +235,7 @@ same RTL with two more savings proved equal by Yosys, an eighth-wave
 twiddle table (ce677ed) and the register read select (61504a8), is at
 63,762 logic cells.
 
-Not run here: gate-level simulation of the new runs, and every flow stage
-after the global route for the repaired RTL. The whole ``make signoff`` of
-dec8263 was started in a clean clone.
+Not run here: gate-level simulation of the new runs. The whole ``make
+signoff`` of dec8263, in a clean clone, was stopped in the second round
+of its ECO stage (``runs.rst``), before that round's database was written
+and before the GDS and sign-off.

@@ -50,10 +50,9 @@ stations across the band sampled by an ADC clock that far off, and
 noise, stops of adc_dclk of 48 samples and 1.2 ms, and the checks of the
 repairs above. All twelve runs pass at c36fbe6 (`runs/repairs.rst`).
 
-The repaired design has been taken through the global route in a trial
-(no overflow, -0.135 ns after that stage's repair), and its whole
-`make signoff` has been started, but nothing of it is routed or signed
-off yet. The layout and sign-off rows below are those of the clean
+The repaired design has been routed by the whole `make signoff` of
+dec8263, which was stopped in its ECO stage (`runs/runs.rst`), so nothing
+of it is signed off yet. The layout and sign-off rows below are those of the clean
 rebuild at 0349745, of the RTL before these repairs, and the bench and
 synthesis rows name the commit they come from. SRAM timing rests on the
 kit's Liberty, so figures near the macros are estimates of that kind.
@@ -141,10 +140,10 @@ Open, with figures and causes in doc/release_notes.rst and
 
 - The board must give clk within 5 ppm, since the lanes' correction for
   the ADC clock rests on it (doc/integration.rst).
-- The layout and sign-off of the repaired design. Its trial reached the
-  global route with no overflow and -0.135 ns after that stage's repair
-  (`runs/repairs.rst`), and the whole `make signoff` of dec8263 is under
-  way.
+- The layout and sign-off of the repaired design. The whole `make
+  signoff` of dec8263 was stopped in the second round of its ECO stage,
+  before that round's database was written and before the GDS and
+  sign-off (`runs/runs.rst`).
 - A short stop of adc_dclk that turns a lane's carrier by more than 45
   degrees is taken back through the loop's frequency, up to half a turn,
   because the loop keeps the quarter turn of its first tracked service
