@@ -86,14 +86,14 @@
       "+test=retune_cancel",
       "+test=bist",
       "+test=spi +seed=1 +shared_bus",
-      "+test=resets +seed=1",
-      "+test=resets +seed=2",
-      "+test=phases +seed=3",
-      "+test=fifo +seed=4",
-      "+test=test_mode +seed=5",
+      "+test=resets,resets +seed=1",
+      "+test=phases,fifo,test_mode +seed=3",
       "+test=drift +adc_ppm=300",
       "+test=drift +adc_ppm=-300",
-      "+test=recovery"
+      "+test=drift +clk_ppm=300",
+      "+test=drift +clk_ppm=-300",
+      "+test=recovery",
+      "+test=starts"
     ]
   },
   "spec": "doc/specification.rst",

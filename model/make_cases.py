@@ -38,9 +38,13 @@ STATIONS = [
 
 
 # Drift: the host's words are for the nominal f_adc, while the board's ADC
-# clock runs 300 ppm fast or slow and the stations keep their own clocks
-DRIFT_PPM = (300, -300)
+# clock runs 300 ppm fast or slow and the stations keep their own clocks. The
+# nominal case has the same stations with adc_dclk exact, and the first
+# block start of each, for the runs with the error on clk and the lane
+# start runs, which need 263,400 samples.
+DRIFT_PPM = (300, -300, 0)
 DRIFT_SAMPLES = 220_000
+NOMINAL_SAMPLES = 270_000
 DRIFT_STATIONS = [
     m.Station("530 kHz", 530_000, 0x1A53, 0x13, 1, 1, 1 << 40, 7_300, 2,
               carrier_phase=0.4, audio_phase=1.7, seed=21),
@@ -50,6 +54,21 @@ DRIFT_STATIONS = [
               carrier_phase=3.9, audio_phase=2.8, seed=23),
     m.Station("1,700 kHz", 1_700_000, 0x4D70, 0x46, 1, 1, 1 << 40, 3_100, 0,
               carrier_phase=5.1, audio_phase=4.4, seed=24),
+]
+
+# Lanes started together: four stations on frequency with the same symbol
+# timing and block phase, so that their lanes' first tracked services come
+# one after another in the same symbol
+TOGETHER_SAMPLES = 270_000
+TOGETHER_STATIONS = [
+    m.Station("620 kHz", 620_000, 0x1B62, 0x16, 0, 0, 1 << 40, 8_400, 2,
+              carrier_phase=0.9, audio_phase=2.3, seed=41),
+    m.Station("960 kHz", 960_000, 0x2C96, 0x27, 1, 1, 1 << 40, 8_400, 2,
+              carrier_phase=3.4, audio_phase=0.2, seed=42),
+    m.Station("1,280 kHz", 1_280_000, 0x3D28, 0x38, 0, 0, 1 << 40, 8_400, 2,
+              carrier_phase=5.0, audio_phase=4.1, seed=43),
+    m.Station("1,590 kHz", 1_590_000, 0x4E59, 0x49, 1, 1, 1 << 40, 8_400, 2,
+              carrier_phase=1.6, audio_phase=5.6, seed=44),
 ]
 
 # Recovery: lane 0's transmitter restarts 9,000 samples late with a new
@@ -89,11 +108,28 @@ def adc_stream(count):
     return m.quantize_adc(total)
 
 
+def drift_name(ppm):
+    return "drift_fast" if ppm > 0 else "drift_slow" if ppm < 0 else "drift_nominal"
+
+
+def drift_samples(ppm):
+    return DRIFT_SAMPLES if ppm else NOMINAL_SAMPLES
+
+
 def drift_stream(ppm):
-    total = np.zeros(DRIFT_SAMPLES)
+    count = drift_samples(ppm)
+    total = np.zeros(count)
     for station in DRIFT_STATIONS:
-        total += m.station_signal(station, DRIFT_SAMPLES, ppm * 1.0e-6)
-    total += NOISE_RMS * m.BitSource([SEED, 0x4E02, ppm & 0xFFFF]).normal(DRIFT_SAMPLES)
+        total += m.station_signal(station, count, ppm * 1.0e-6)
+    total += NOISE_RMS * m.BitSource([SEED, 0x4E02, ppm & 0xFFFF]).normal(count)
+    return m.quantize_adc(total)
+
+
+def together_stream():
+    total = np.zeros(TOGETHER_SAMPLES)
+    for station in TOGETHER_STATIONS:
+        total += m.station_signal(station, TOGETHER_SAMPLES)
+    total += NOISE_RMS * m.BitSource([SEED, 0x4E04]).normal(TOGETHER_SAMPLES)
     return m.quantize_adc(total)
 
 
@@ -171,13 +207,20 @@ def main():
     # transmitter's restart or the station coming on the air)
     deadline = DEADLINE_SYMBOLS * m.SYMBOL_ADC_SAMPLES
     for ppm in DRIFT_PPM:
-        name = "drift_fast" if ppm > 0 else "drift_slow"
+        name = drift_name(ppm)
         data, ovr = drift_stream(ppm)
         m.write_hex(os.path.join(args.out, name + ".adc.hex"), m.adc_words(data, ovr), 4, COMMAND)
-        expect = [len(DRIFT_STATIONS), DRIFT_SAMPLES, m.SYMBOL_CYCLES, NONE_WORD, ppm & 0xFFFFFFFF, 0, 0, 0]
+        expect = [len(DRIFT_STATIONS), drift_samples(ppm), m.SYMBOL_CYCLES, NONE_WORD, ppm & 0xFFFFFFFF, 0, 0, 0]
         for station in DRIFT_STATIONS:
-            expect += station_row(station, deadline, 0)
+            expect += station_row(station, deadline, 0 if ppm else station.block_start(0))
         m.write_hex(os.path.join(args.out, name + ".expect.hex"), expect, 8, COMMAND)
+
+    data, ovr = together_stream()
+    m.write_hex(os.path.join(args.out, "together.adc.hex"), m.adc_words(data, ovr), 4, COMMAND)
+    expect = [len(TOGETHER_STATIONS), TOGETHER_SAMPLES, m.SYMBOL_CYCLES, NONE_WORD, 0, 0, 0, 0]
+    for station in TOGETHER_STATIONS:
+        expect += station_row(station, deadline, station.block_start(0))
+    m.write_hex(os.path.join(args.out, "together.expect.hex"), expect, 8, COMMAND)
 
     data, ovr = recovery_stream()
     m.write_hex(os.path.join(args.out, "recovery.adc.hex"), m.adc_words(data, ovr), 4, COMMAND)

@@ -125,6 +125,28 @@ module eam_chip_tb;
   localparam int GAP_PERIODS = 12;
   localparam int LONG_GAP_PERIODS = 120;
 
+  // Lane start run. A block that starts about 44,000 samples after the lane's
+  // restart is the first that the lane can decode, and the next one ends
+  // past the cold start figure. Lanes started together by a hold take
+  // stations whose blocks start 70,000 to 122,900 samples after it.
+  localparam int START_STATION = 2;
+  localparam int WRITE_BLOCK_LEAD = 44273;
+  localparam int SOFT_BLOCK_LEAD = 44919;
+  localparam int STANDBY_BLOCK_LEAD = 43348;
+  localparam int BIST_BLOCK_LEAD = 43546;
+  localparam int STANDBY_SAMPLES = 500;
+  localparam int JUMP_LEAD_SAMPLES = 40;
+  localparam int TOGETHER_BLOCK_LEAD = 88058;
+  localparam int ESTIMATE_CHECK_SAMPLES = 40000;
+
+  // Parts of the lane start run, selected by +parts
+  localparam int PART_WRITE = 1;
+  localparam int PART_SOFT_RESET = 2;
+  localparam int PART_STANDBY = 4;
+  localparam int PART_BIST = 8;
+  localparam int PART_TOGETHER_SOFT = 16;
+  localparam int PART_TOGETHER_BIST = 32;
+
   // Parts of the recovery run, selected by +parts
   localparam int PART_RESTART = 1;
   localparam int PART_ON_AIR = 2;
@@ -236,7 +258,9 @@ module eam_chip_tb;
   int parts;
   int seed;
   int adc_ppm;
+  int clk_ppm;
   int power_ms;
+  real nominal_ns;
   real period_ns;
   real adc_period_ns;
   bit failed;
@@ -324,17 +348,33 @@ module eam_chip_tb;
   // Pin events timed by the checks
   real standby_rise_ns;
   real bist_done_rise_ns;
+  int bist_done_index;
 
   always @(posedge standby)
     standby_rise_ns = $realtime;
 
-  always @(posedge bist_done)
+  always @(posedge bist_done) begin
     bist_done_rise_ns = $realtime;
+    bist_done_index = stream_index;
+  end
 
-  // Core clock, rising at odd multiples of its half period from time 0. The
-  // half period is rounded to the time precision as the delay is, so rising
-  // edges can be counted from the time alone.
+  // Core clock, rising at odd multiples of its half period from time 0, so
+  // rising edges can be counted from the time alone. At the nominal period
+  // the half period is rounded to the time precision. Off nominal it is
+  // kept exact and each edge is rounded to the precision, since a rounded
+  // half period would move the clock by up to 120 ppm.
   real clk_half_ns;
+
+  initial begin : core_clock
+    longint halves;
+    wait (clk_half_ns > 0.0);
+    halves = 0;
+    forever begin
+      halves++;
+      #(halves * clk_half_ns - $realtime);
+      clk = ~clk;
+    end
+  end
 
   task automatic cycles(input int count);
     real period;
@@ -582,8 +622,10 @@ module eam_chip_tb;
   task automatic reg_write(input logic [6:0] addr, input logic [15:0] value);
     logic [15:0] unused;
     spi_xfer(1'b1, addr, value, 24, unused);
-    if (addr == CONTROL)
+    if (addr == CONTROL) begin
       rate_control(value);
+      hold_control(value);
+    end
   endtask
 
   task automatic reg_read(input logic [6:0] addr, output logic [15:0] value);
@@ -1157,6 +1199,84 @@ module eam_chip_tb;
                      lane, int'((earliest - $realtime) / period_ns)));
   endtask
 
+  // Holds of the datapath. A lane restarts at its FREQ_LO or LANE_CTRL write
+  // and at the end of every hold (rst_n, a soft reset 18 cycles after its
+  // write, standby, BIST), and its samples then start again with the FIFO's
+  // first word, from one sample before the end to four after it.
+  localparam int SOFT_RESET_CYCLES = 18;
+  localparam int HOLD_EARLY_SAMPLES = 1;
+  localparam int HOLD_LATE_SAMPLES = 4;
+  localparam int RESTART_CYCLES = 100;
+
+  real hold_end_ns;
+  bit hold_standby;
+  bit hold_bist;
+
+  always @(posedge rst_n) begin
+    hold_standby = 0;
+    hold_bist = 0;
+    hold_end_ns = $realtime;
+  end
+
+  always @(posedge bist_done)
+    if (hold_bist) begin
+      hold_bist = 0;
+      if (!hold_standby)
+        hold_end_ns = $realtime;
+    end
+
+  task automatic hold_control(input logic [15:0] value);
+    if (!value[1] && !hold_bist && !value[3]) begin
+      if (value[0])
+        hold_end_ns = spi_t24_ns + SOFT_RESET_CYCLES * period_ns;
+      else if (hold_standby)
+        hold_end_ns = spi_t24_ns;
+    end
+    hold_standby = value[1];
+    if (value[3])
+      hold_bist = 1;
+  endtask
+
+  function automatic bit restarted_by_hold(input int lane);
+    return hold_end_ns > lane_enable_ns[lane];
+  endfunction
+
+  function automatic real restart_ns(input int lane);
+    return restarted_by_hold(lane) ? hold_end_ns : lane_enable_ns[lane];
+  endfunction
+
+  // Lock 647 pairs after the restart, plus pairs lanes whose acquisition
+  // starts again later
+  function automatic real restart_lock_ns(input int lane, input int held, input int pairs, input bit late);
+    real base;
+    base = restart_ns(lane);
+    if (restarted_by_hold(lane))
+      base = base + (late ? HOLD_LATE_SAMPLES : -HOLD_EARLY_SAMPLES) * adc_period_ns;
+    if (!late)
+      base = base - WRITE_SPREAD_CYCLES * period_ns;
+    return base + (LOCK_SAMPLE_CYCLES - 6) * period_ns + (80 * (pairs + 647) - 1 - held) * adc_period_ns;
+  endfunction
+
+  task automatic check_restart_lock(input int lane, input int held, input int pairs, input int slack, input string when);
+    logic [15:0] value;
+    real earliest;
+    real latest;
+    earliest = restart_lock_ns(lane, held, pairs, 0);
+    latest = restart_lock_ns(lane, held, pairs, 1);
+    reg_read(station_reg(lane, LANE_STATUS), value);
+    while (value[0] !== 1'b1) begin
+      if ($realtime > latest + slack * period_ns)
+        fail($sformatf("%s: lane %0d has no timing lock %0d cycles after its latest time, %0d samples after its restart",
+                       when, lane, slack, int'(($realtime - restart_ns(lane)) / adc_period_ns)));
+      reg_read(station_reg(lane, LANE_STATUS), value);
+    end
+    $display("%s: lane %0d timing locked %0d samples after its restart, by %0d cycles after its earliest time",
+             when, lane, int'(($realtime - restart_ns(lane)) / adc_period_ns), int'(($realtime - earliest) / period_ns));
+    if ($realtime < earliest)
+      fail($sformatf("%s: lane %0d timing locked %0d cycles before its earliest time, so it used samples from before its restart",
+                     when, lane, int'((earliest - $realtime) / period_ns)));
+  endtask
+
   // Loop correction of a lane tracked for 12 symbols against its carrier offset
   int loop_checks;
   int loop_worst;
@@ -1296,7 +1416,7 @@ module eam_chip_tb;
     window_index = (power_ms > 0) ? int'(power_ms * 1.0e6 / adc_period_ns) : sample_count + 1;
 
     retuned = 0;
-    marker_restarted = !(lanes > 3 && stations > 3 && adc_ppm == 0);
+    marker_restarted = !(lanes > 3 && stations > 3 && adc_ppm == 0 && clk_ppm == 0);
     fifth_seen = 0;
     retune_index = 0;
     poll_at = POLL_SAMPLES;
@@ -2308,7 +2428,9 @@ module eam_chip_tb;
   // ADC clock off nominal, as from a board's crystal: the case holds the
   // stations sampled at f_adc (1 + e), and adc_dclk runs e fast against
   // clk / 32. The read side takes a word every 30 cycles at most, so the FIFO
-  // drops words only when adc_dclk outruns that.
+  // drops words only when adc_dclk outruns that. With the error on clk
+  // instead, adc_dclk is exact and the case holds the same stations sampled
+  // at f_adc.
   task automatic run_drift();
     int first_edge;
     int edges;
@@ -2329,10 +2451,12 @@ module eam_chip_tb;
     logic [15:0] value;
     logic [15:0] mask;
     logic [31:0] correction;
+    string what;
 
-    load_case((adc_ppm > 0) ? "drift_fast" : "drift_slow");
+    load_case((adc_ppm > 0) ? "drift_fast" : (adc_ppm < 0) ? "drift_slow" : "drift_nominal");
     if ($signed(expected[4]) != adc_ppm)
       fail($sformatf("bench: the drift case is for %0d ppm, the run for %0d ppm", $signed(expected[4]), adc_ppm));
+    what = (clk_ppm != 0) ? $sformatf("drift, clk %0d ppm", clk_ppm) : $sformatf("drift %0d ppm", adc_ppm);
     start_watchdog(sample_count * adc_period_ns + 8.0e6);
     power_on_reset();
     if (stations > lanes)
@@ -2383,24 +2507,24 @@ module eam_chip_tb;
       for (int i = 0; i < stations; i++) begin
         reg_read(station_reg(i, LANE_STATUS), value);
         if (value[0] !== 1'b1)
-          fail($sformatf("drift %0d ppm: lane %0d lost timing lock at sample %0d, %0d after its enable (LANE_STATUS 0x%04h)",
-                         adc_ppm, i, stream_index, stream_index - enable_index[i], value));
+          fail($sformatf("%s: lane %0d lost timing lock at sample %0d, %0d after its enable (LANE_STATUS 0x%04h)",
+                         what, i, stream_index, stream_index - enable_index[i], value));
         if (seen[i])
           continue;
         deadline = start_at[i] + station_word(i, 4);
         reg_read(station_reg(i, SIS_INFO), value);
         if (value[15:8] != 8'd0) begin
-          $display("drift %0d ppm: station %0d (%0d kHz) id 0x%04h first good frame %0d samples after its start at sample %0d (%0d allowed)",
-                   adc_ppm, i, int'(station_word(i, 0) * 3720.9375 / 4294967296.0 + 0.5), station_word(i, 1) & 16'hFFFF,
+          $display("%s: station %0d (%0d kHz) id 0x%04h first good frame %0d samples after its start at sample %0d (%0d allowed)",
+                   what, i, int'(station_word(i, 0) * 3720.9375 / 4294967296.0 + 0.5), station_word(i, 1) & 16'hFFFF,
                    stream_index - start_at[i], start_at[i], station_word(i, 4));
-          check_first_frame(i, value, mask, $sformatf("drift %0d ppm, station %0d", adc_ppm, i));
+          check_first_frame(i, value, mask, $sformatf("%s, station %0d", what, i));
           seen[i] = 1;
           found++;
         end else if (stream_index >= deadline) begin
           reg_read(station_reg(i, LANE_STATUS), value);
           read_correction(i, correction);
-          fail($sformatf("drift %0d ppm: station %0d (%0d kHz) has no good frame %0d samples after its start (LANE_STATUS 0x%04h, CORR 0x%08h, %0d Hz)",
-                         adc_ppm, i, int'(station_word(i, 0) * 3720.9375 / 4294967296.0 + 0.5), stream_index - start_at[i],
+          fail($sformatf("%s: station %0d (%0d kHz) has no good frame %0d samples after its start (LANE_STATUS 0x%04h, CORR 0x%08h, %0d Hz)",
+                         what, i, int'(station_word(i, 0) * 3720.9375 / 4294967296.0 + 0.5), stream_index - start_at[i],
                          value, correction, $rtoi($signed(correction) * CORRECTION_HZ)));
         end
       end
@@ -2413,11 +2537,221 @@ module eam_chip_tb;
     excess = edges - cycles_run / READ_GAP_CYCLES;
     low = (excess > FIFO_WORDS + 1) ? int'($floor(excess)) - FIFO_WORDS - 1 : 0;
     high = (excess > -(FIFO_WORDS + 1)) ? int'($ceil(excess)) + FIFO_WORDS + 1 : 0;
-    $display("drift %0d ppm: %0d ADC words in %0d core cycles (%0.3f cycles a word), %0d lost, %0d to %0d expected",
-             adc_ppm, edges, int'(cycles_run), cycles_run / edges, 16'(lost_end - lost_start), low, high);
+    $display("%s: %0d ADC words in %0d core cycles (%0.3f cycles a word), %0d lost, %0d to %0d expected",
+             what, edges, int'(cycles_run), cycles_run / edges, 16'(lost_end - lost_start), low, high);
     if (16'(lost_end - lost_start) < low || 16'(lost_end - lost_start) > high)
-      fail($sformatf("drift %0d ppm: SAMPLES_LOST rose by %0d, expected %0d to %0d",
-                     adc_ppm, 16'(lost_end - lost_start), low, high));
+      fail($sformatf("%s: SAMPLES_LOST rose by %0d, expected %0d to %0d",
+                     what, 16'(lost_end - lost_start), low, high));
+    stream_on = 0;
+  endtask
+
+  // Lane starts: one station, whose block starts about 44,000 samples after
+  // the lane's restart, taken after a LANE_CTRL write at power-up, a soft
+  // reset, standby and BIST. Then four stations whose lanes start together
+  // at the end of a soft reset, or of standby and BIST together, so their
+  // first tracked services fall in one another's wait for the phase step.
+  task automatic write_at_index(input int index, input logic [6:0] addr, input logic [15:0] value);
+    while (stream_index < index - 20)
+      @(adc_edge);
+    reg_write_at(adc_rise_ns + (index - stream_index - 1) * adc_period_ns + 10.0 * period_ns, addr, value);
+  endtask
+
+  function automatic int next_block(input int station, input int index);
+    int at;
+    at = station_word(station, 7);
+    while (at < index)
+      at = at + BLOCK_SAMPLES;
+    return at;
+  endfunction
+
+  // Lanes cleared by their restart, then each lane's lock and first good frame
+  task automatic starts_expect(input int first, input int last, input int start_at, input int limit, input bit lock_checked,
+                               input string when);
+    logic [15:0] status;
+    logic [15:0] info;
+    logic [15:0] mask;
+    logic [31:0] correction;
+    int count [0:5];
+    bit seen [0:5];
+    int found;
+    int deadline;
+    int next;
+    for (int lane = first; lane <= last; lane++) begin
+      reg_read(station_reg(lane, LANE_STATUS), status);
+      read_correction(lane, correction);
+      if (status[1:0] !== 2'b00 || (status[2] && !restarted_by_hold(lane)) || correction !== 32'd0)
+        fail($sformatf("%s: LANE_STATUS 0x%04h and CORR 0x%08h of lane %0d after its restart", when, status, correction, lane));
+      reg_read(station_reg(lane, SIS_INFO), info);
+      count[lane] = info[15:8];
+      seen[lane] = 0;
+    end
+    reg_read(IRQ_MASK, mask);
+
+    // A station on frequency gives no carrier estimate, so CORR stays 0 until
+    // the first tracked service
+    if (lock_checked) begin
+      while (stream_index < start_at + ESTIMATE_CHECK_SAMPLES)
+        @(adc_edge);
+      for (int lane = first; lane <= last; lane++) begin
+        read_correction(lane, correction);
+        if (correction !== 32'd0)
+          fail($sformatf("%s: CORR of lane %0d reads 0x%08h %0d samples after its restart, on a station on frequency",
+                         when, lane, correction, stream_index - start_at));
+      end
+      for (int lane = first; lane <= last; lane++)
+        check_restart_lock(lane, 0, 0, LOCK_SLACK_CYCLES + (lane - first) * (SEARCH_CYCLES + SERVICE_CYCLES), when);
+    end else begin
+      status = 16'h0000;
+      while (status[0] !== 1'b1 && stream_index < start_at + COLD_START_SAMPLES)
+        reg_read(station_reg(first, LANE_STATUS), status);
+      $display("%s: lane %0d timing locked by sample %0d, %0d after its restart", when, first, stream_index, stream_index - start_at);
+    end
+
+    found = 0;
+    deadline = start_at + limit;
+    while (found <= last - first) begin
+      for (int lane = first; lane <= last; lane++) begin
+        if (seen[lane])
+          continue;
+        reg_read(station_reg(lane, SIS_INFO), info);
+        if (info[15:8] != 8'(count[lane])) begin
+          $display("%s: lane %0d (station id 0x%04h, block %0d samples after the restart) first good frame by sample %0d, %0d after its restart at sample %0d (%0d allowed)",
+                   when, lane, station_word(lane, 1) & 16'hFFFF, next_block(lane, start_at) - start_at, stream_index,
+                   stream_index - start_at, start_at, limit);
+          check_first_frame(lane, info, mask, $sformatf("%s, lane %0d", when, lane));
+          seen[lane] = 1;
+          found++;
+        end else if (stream_index >= deadline) begin
+          reg_read(station_reg(lane, LANE_STATUS), status);
+          read_correction(lane, correction);
+          fail($sformatf("%s: lane %0d has no good frame %0d samples after its restart at sample %0d, its block started %0d samples after it (LANE_STATUS 0x%04h, CORR 0x%08h)",
+                         when, lane, stream_index - start_at, start_at, next_block(lane, start_at) - start_at, status, correction));
+        end
+      end
+      next = (stream_index + POLL_SAMPLES < deadline) ? stream_index + POLL_SAMPLES : deadline;
+      while (found <= last - first && stream_index < next && !stream_ended)
+        @(adc_edge);
+      if (stream_ended)
+        fail($sformatf("%s: the case's %0d samples ran out", when, sample_count));
+    end
+  endtask
+
+  // Lanes started together by a soft reset, or by standby and a BIST run
+  // during which standby ends, with the stream at the block's lead when the
+  // hold ends
+  task automatic starts_together(input bit with_bist, input int bist_cycles);
+    int target;
+    real bist_end_ns;
+    logic [31:0] word;
+    string when;
+    when = with_bist ? "lanes started together by standby and BIST" : "lanes started together by a soft reset";
+    load_case("together");
+    target = next_block(0, TOGETHER_BLOCK_LEAD) - TOGETHER_BLOCK_LEAD;
+    reg_write(IRQ_MASK, 16'((1 << stations) - 1));
+    for (int lane = 0; lane < stations; lane++) begin
+      word = station_word(lane, 0);
+      reg_write(station_reg(lane, FREQ_HI), word[31:16]);
+      reg_write(station_reg(lane, FREQ_LO), word[15:0]);
+      reg_write(station_reg(lane, LANE_CTRL), 16'h0001);
+      lane_enable_ns[lane] = spi_t24_ns;
+    end
+    stream_on = 1;
+    if (!with_bist) begin
+      stream_index = target - JUMP_LEAD_SAMPLES;
+      write_at_index(target, CONTROL, 16'h0001);
+      target = index_at(hold_end_ns);
+    end else begin
+      reg_write(CONTROL, 16'h0002);
+      reg_write(CONTROL, 16'h000A);
+      bist_end_ns = spi_t24_ns + bist_cycles * period_ns;
+      stream_index = target - $rtoi((bist_end_ns - $realtime) / adc_period_ns);
+      reg_write(CONTROL, 16'h0000);
+      bist_wait(when);
+      reg_write(IRQ_STATUS, 16'h0100);
+      target = bist_done_index;
+    end
+    starts_expect(0, stations - 1, target, COLD_START_SAMPLES, 0, when);
+  endtask
+
+  // One station, restarted by a LANE_CTRL write right after the power-on
+  // reset, then by a soft reset, standby and BIST, each ending at its lead
+  // to the same block. The stream jumps back to that lead just before each
+  // hold.
+  task automatic starts_one_station(input int bist_cycles);
+    int target;
+    int block;
+    real bist_end_ns;
+    logic [31:0] word;
+    load_case("drift_nominal");
+    word = station_word(START_STATION, 0);
+    reg_write(station_reg(START_STATION, FREQ_HI), word[31:16]);
+    reg_write(station_reg(START_STATION, FREQ_LO), word[15:0]);
+    reg_write(IRQ_MASK, 16'h0001 << START_STATION);
+    block = next_block(START_STATION, WRITE_BLOCK_LEAD);
+    target = block - WRITE_BLOCK_LEAD;
+    stream_index = target - JUMP_LEAD_SAMPLES;
+    stream_on = 1;
+    write_at_index(target, station_reg(START_STATION, LANE_CTRL), 16'h0001);
+    lane_enable_ns[START_STATION] = spi_t24_ns;
+    if (parts & PART_WRITE)
+      starts_expect(START_STATION, START_STATION, target, COLD_START_SAMPLES, 1, "lane starts, LANE_CTRL write after the power-on reset");
+    else
+      starts_expect(START_STATION, START_STATION, target, COLD_START_SAMPLES + BLOCK_SAMPLES, 0, "lane starts, station decoded first");
+
+    if (parts & PART_SOFT_RESET) begin
+      target = block - SOFT_BLOCK_LEAD;
+      stream_index = target - JUMP_LEAD_SAMPLES;
+      write_at_index(target, CONTROL, 16'h0001);
+      starts_expect(START_STATION, START_STATION, index_at(hold_end_ns), COLD_START_SAMPLES, 1, "lane starts, soft reset");
+    end
+
+    // adc_dclk runs through standby
+    if (parts & PART_STANDBY) begin
+      target = block - STANDBY_BLOCK_LEAD;
+      reg_write(CONTROL, 16'h0002);
+      stream_index = target - STANDBY_SAMPLES;
+      write_at_index(target, CONTROL, 16'h0000);
+      $display("lane starts: standby for %0d cycles", int'((hold_end_ns - standby_rise_ns) / period_ns));
+      starts_expect(START_STATION, START_STATION, target, COLD_START_SAMPLES, 1, "lane starts, standby");
+    end
+
+    if (parts & PART_BIST) begin
+      target = block - BIST_BLOCK_LEAD;
+      reg_write(CONTROL, 16'h0008);
+      bist_end_ns = spi_t24_ns + bist_cycles * period_ns;
+      stream_index = target - $rtoi((bist_end_ns - $realtime) / adc_period_ns);
+      bist_wait("lane starts, BIST");
+      reg_write(IRQ_STATUS, 16'h0100);
+      starts_expect(START_STATION, START_STATION, bist_done_index, COLD_START_SAMPLES, 1, "lane starts, BIST");
+    end
+  endtask
+
+  task automatic run_starts();
+    int bist_cycles;
+    real start;
+    start_watchdog(120.0e6);
+    power_on_reset();
+    if (lanes < 4) begin
+      $display("note: the lane start run needs four lanes, the chip has %0d", lanes);
+      return;
+    end
+    $display("lane starts: parts 0x%02h", parts);
+
+    // BIST as at power-up, which times the BIST holds below
+    reg_write(CONTROL, 16'h0008);
+    start = spi_t24_ns;
+    bist_wait("lane starts, BIST at power-up");
+    bist_cycles = int'((bist_done_rise_ns - start) / period_ns);
+    reg_write(IRQ_STATUS, 16'h0100);
+    ovr_mode = 0;
+    stream_loop = 0;
+
+    if (parts & (PART_WRITE | PART_SOFT_RESET | PART_STANDBY | PART_BIST))
+      starts_one_station(bist_cycles);
+    if (parts & PART_TOGETHER_SOFT)
+      starts_together(0, bist_cycles);
+    if (parts & PART_TOGETHER_BIST)
+      starts_together(1, bist_cycles);
     stream_on = 0;
   endtask
 
@@ -2786,22 +3120,15 @@ module eam_chip_tb;
     stream_on = 0;
   endtask
 
-  // Main
-  initial begin
-    clk = 1'b0;
+  // Bench state at the start of each test of a run
+  task automatic bench_defaults();
     adc_data = 14'd0;
     adc_ovr = 1'b0;
-    rst_n = 1'b1;
     spi_sck = 1'b0;
     spi_cs_n = 1'b1;
     spi_mosi = 1'b0;
-    failed = 0;
-    lanes = 4;
     stations = 0;
     sample_count = 0;
-    adc_run = 0;
-    adc_edges = 0;
-    adc_rise_ns = 0.0;
     stream_on = 0;
     stream_loop = 0;
     stream_ended = 0;
@@ -2828,36 +3155,12 @@ module eam_chip_tb;
     other_bit = 1'b0;
     other_word = 24'h000000;
     other_edges = 0;
-    clear_shadow();
-
-    test_name = "workload";
-    seed = 1;
-    adc_ppm = 0;
-    power_ms = 0;
-    period_ns = 8.398;
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("adc_ppm=%d", adc_ppm));
-    void'($value$plusargs("power_ms=%d", power_ms));
-    void'($value$plusargs("period_ns=%f", period_ns));
-    shared_bus = $test$plusargs("shared_bus");
     miso_pull = shared_bus;
-    parts = PART_RESTART | PART_ON_AIR | PART_CLOCK_STOP | PART_ALERT_RETUNE | PART_REENABLE | PART_FIRST_CORRECTION;
-    void'($value$plusargs("parts=%d", parts));
-    void'($urandom(seed));
+    clear_shadow();
+  endtask
 
-    // The cases are sampled at clk / 32, the board's nominal ADC rate
-    adc_period_ns = 32.0 * period_ns / (1.0 + adc_ppm * 1.0e-6);
-    adc_set_period(adc_period_ns);
-    $display("test %s, seed %0d, core clock %0.3f ns, adc_dclk %0.3f ns", test_name, seed, period_ns, adc_period_ns);
-
-    clk_half_ns = $rtoi(period_ns * 500.0 + 0.5) / 1000.0;
-    fork
-      forever #(clk_half_ns) clk = ~clk;
-    join_none
-    adc_run = 1;
-
-    case (test_name)
+  task automatic run_test(input string name);
+    case (name)
       "workload": run_workload();
       "retune_cancel": run_retune_cancel();
       "bist": run_bist();
@@ -2868,8 +3171,66 @@ module eam_chip_tb;
       "test_mode": run_test_mode();
       "drift": run_drift();
       "recovery": run_recovery();
-      default: fail($sformatf("unknown test %s", test_name));
+      "starts": run_starts();
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // Main. +test may name several tests, separated by commas, which run one
+  // after another from their own power-on reset with seeds counting up
+  // from +seed.
+  initial begin
+    string names [$];
+    int first;
+    clk = 1'b0;
+    rst_n = 1'b1;
+    failed = 0;
+    lanes = 4;
+    adc_run = 0;
+    adc_edges = 0;
+    adc_rise_ns = 0.0;
+    test_name = "workload";
+    seed = 1;
+    adc_ppm = 0;
+    clk_ppm = 0;
+    power_ms = 0;
+    nominal_ns = 8.398;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("adc_ppm=%d", adc_ppm));
+    void'($value$plusargs("clk_ppm=%d", clk_ppm));
+    void'($value$plusargs("power_ms=%d", power_ms));
+    void'($value$plusargs("period_ns=%f", nominal_ns));
+    shared_bus = $test$plusargs("shared_bus");
+    bench_defaults();
+    parts = (test_name == "starts") ? PART_WRITE | PART_SOFT_RESET | PART_STANDBY | PART_BIST | PART_TOGETHER_SOFT | PART_TOGETHER_BIST
+          : PART_RESTART | PART_ON_AIR | PART_CLOCK_STOP | PART_ALERT_RETUNE | PART_REENABLE | PART_FIRST_CORRECTION;
+    void'($value$plusargs("parts=%d", parts));
+
+    // The cases are sampled at the nominal clk / 32. +clk_ppm moves the core
+    // clock alone and +adc_ppm adc_dclk alone.
+    period_ns = nominal_ns / (1.0 + clk_ppm * 1.0e-6);
+    adc_period_ns = 32.0 * nominal_ns / (1.0 + adc_ppm * 1.0e-6);
+    adc_set_period(adc_period_ns);
+    clk_half_ns = (clk_ppm == 0) ? $rtoi(period_ns * 500.0 + 0.5) / 1000.0 : period_ns / 2.0;
+    adc_run = 1;
+
+    first = 0;
+    for (int k = 0; k <= test_name.len(); k++)
+      if (k == test_name.len() || test_name[k] == ",") begin
+        names.push_back(test_name.substr(first, k - 1));
+        first = k + 1;
+      end
+    foreach (names[n]) begin
+      if (n > 0) begin
+        bench_defaults();
+        adc_set_period(adc_period_ns);
+        set_test_pins(1'b0, 1'b0, 4'h0);
+      end
+      void'($urandom(seed + n));
+      $display("test %s, seed %0d, core clock %0.5f ns, adc_dclk %0.4f ns", names[n], seed + n, period_ns, adc_period_ns);
+      run_test(names[n]);
+    end
 
     if (!failed)
       $display("BENCH PASS");
