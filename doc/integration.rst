@@ -69,15 +69,17 @@ constraints assume the following board conditions, which the board must meet.
 * Outputs drive at most 10 pF. They are ``sg13g2_IOPadOut16mA`` pads, and
   spi_miso an ``sg13g2_IOPadTriOut16mA``, which take about 4.2 ns into 10 pF
   at the slow corner.
-* clk runs at 119.07 MHz within 5 ppm. adc_dclk is nominally clk / 32
-  (3.7209375 MHz) from its own crystal, within 300 ppm, and may stop (for
-  example in standby). spi_sck runs at 10 MHz at most, and its high phase
-  after the eighth rising edge of a read lasts at least 40 ns.
-* The chip measures adc_dclk against clk and corrects every lane for it, so
-  an error of clk moves each station in its lane by f times that error, 8.6
-  Hz at 1,710 kHz for 5 ppm. With the measurement's own 3.8 Hz there, this
-  leaves 12 Hz of the carrier loop's pull-in of about 25 Hz for the
-  transmitter's offset.
+* clk runs at 119.07 MHz and adc_dclk nominally at clk / 32 (3.7209375
+  MHz), each from its own crystal. adc_dclk may stop (for example in
+  standby). spi_sck runs at 10 MHz at most, and its high phase after the
+  eighth rising edge of a read lasts at least 40 ns.
+* Tuning rests on adc_dclk alone. The chip measures every station's carrier
+  in its lane, so the stations decode with adc_dclk up to 300 ppm off
+  against the transmitters, and clk's own error does not matter for
+  tuning. The two clocks may differ by up to 300 ppm either way, however
+  that is split between the crystals. A station more than 7.6 Hz off in its
+  lane starts about 11,600 ADC samples later than one on frequency, since
+  its lane acquires after the measurement is loaded.
 * alert, irq, tuner_gain, standby, bist_done and bist_fail are levels. They
   are held to 20 ns from their launching flops, and the board should read
   them as levels, not as clocked signals.

@@ -176,11 +176,16 @@ low half of the word in use, so the pair reads back the host's word once
 FREQ_LO has been written after FREQ_HI, and never the sum. SIS_ID and
 SIS_INFO change only on a good frame.
 
-After a restart CORR reads 0 until the lane's correction for the measured
-adc_dclk rate is loaded, and the lane's acquisition starts from the load. The
-first rate is measured 16,392 ADC samples after a reset or soft reset; a lane
-restarted before then is loaded then, and a lane restarted later within
-16 x NUM_LANES core cycles (see the specification's ADC rate). LANE_STATUS bit 0
+A lane starts at its restart (a FREQ_LO or LANE_CTRL write) or at the end
+of a hold (soft reset, standby or BIST), and CORR reads 0 from then. About
+145 output samples (11,600 ADC samples) after the start the chip measures
+the station's carrier in the lane. When it is 7.6 Hz or more off, the
+measured offset is loaded, CORR reads it (-e x f for an ADC clock e fast
+against the transmitter, within a few hertz), and the lane's acquisition
+starts again from the load, so its timing lock comes about 11,600 ADC
+samples later than for a station on frequency. A channel without a station
+is not loaded. The carrier loop then tracks the rest (see the
+specification's Carrier frequency estimate). LANE_STATUS bit 0
 is set only when an acquisition has found a symbol start that stands out, so
 a channel without a station leaves it 0. A lane that loses its station (the
 transmitter restarts, adc_dclk stops, the station leaves the air) clears

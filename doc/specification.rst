@@ -36,11 +36,13 @@ stations                      ``NUM_LANES``, default 4, range 2 to 6  L
 
 The board's adc_dclk is nominally f_core / 32. It is not locked to the core
 clock and may differ by the crystals' tolerance (we design for 300 ppm). An
-ADC clock that is e fast puts a station at f about -e x f off in its lane
-(513 Hz at 1,710 kHz and 300 ppm) and stretches each symbol to 21,600 (1 +
-e) ADC samples. The sync measures adc_dclk against core_clk and starts each
-lane's carrier loop from the correction that this needs (see ADC rate), and
-its tracking search follows the symbol timing.
+ADC clock that is e fast against the transmitters puts a station at f about
+-e x f off in its lane (513 Hz at 1,710 kHz and 300 ppm) and stretches each
+symbol to 21,600 (1 + e) ADC samples. Only the received signal shows e, so
+the sync measures each station's carrier in its lane before the lane
+acquires and starts the lane's carrier loop from it (see Carrier frequency
+estimate), and its tracking search follows the symbol timing. Nothing in a
+lane depends on the accuracy of core_clk.
 
 The received frame
 ------------------
@@ -371,16 +373,19 @@ stepped            3       shifts in slipped at every tracked commit, so
                            its bits mark the second to fourth services
 reference          5       leading one of the acquisition's largest metric
 doubt              1       the last tracked window failed the station test
+estimate_due       1       a carrier frequency estimate is due
 integrator         21      loop integrator, saturating
 correction         22      registered correction, sign-extended to 32 bits
 =================  ======  ==================================================
 
 A lane whose enable is low, or which gets ``lane_restart``, is cleared in that
-cycle. Its correction reads 0, and its mode becomes first search (idle if
-disabled) with next_start = count + 1. It is not served until its rate load
-(see ADC rate), which writes its integrator and clears it once more in the
-same way. The clear wins
-over a commit in the same cycle. A restart during the lane's own service lets
+cycle. Its integrator and correction read 0, its estimate becomes due, and
+its mode becomes first search (idle if disabled) with next_start = count +
+17, so that neither its estimate nor its searches read the 16 output samples
+in which the filters settle after a restart. The lane's start is this clear,
+or the end of a hold (see Soft reset and the clock gates). A load of its
+carrier frequency estimate clears its sync state in the same way and leaves
+its estimate due. The clear wins over a commit in the same cycle. A restart during the lane's own service lets
 the FFT and equalizer finish (the equalizer gets ``eq_block_lock`` = 0 and
 ``eq_replace`` = 1 if it has not started), and nothing of that service is
 committed. ``block_cancel`` is high from the cycle after such a restart up to
@@ -395,7 +400,8 @@ Readiness and order of service
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 With d = count - next_start (16 bits, taken as signed), a tracked lane is
-ready for 258 <= d < 480 and an acquiring lane for d >= 511. A tracked lane
+ready for 258 <= d < 480, an acquiring lane whose estimate is due for d >=
+128, and any other acquiring lane for d >= 511. A tracked lane
 that reaches d >= 480 without service has lost samples of its window and goes
 back to the first search, and so does a tracked lane whose window no longer
 holds its station (see Tracking). Readiness is registered, and a lane can be
@@ -525,12 +531,10 @@ error is e = saturate16((Im x 2^14) >>> p), limited to plus or minus 32,767.
 The loop finds p by shifting abs(Re), with bit 0 set, and Im left together
 one place per cycle until abs(Re) reaches bit 17, so e is ready 1 to 18
 cycles after ``fft_done``. A lane_restart, a disable or soft_rst clears the
-correction and marks the lane for its rate load (see ADC rate), which writes
-the integrator before the lane is served again; q is set at the lane's next
-first tracked service. Then integrator =
-saturate21(integrator + (e >>> 4)) takes one cycle, and correction =
-integrator + e is formed at the commit, which waits for them and for a rate
-load's write (at most 21 cycles after ``fft_done``). The NCO adds the new correction from its next sample on. One
+integrator and the correction, and q is set at the lane's next first
+tracked service. Then integrator = saturate21(integrator + (e >>> 4)) takes
+one cycle, and correction = integrator + e is formed at the commit, which
+waits for them (at most 21 cycles after ``fft_done``). The NCO adds the new correction from its next sample on. One
 correction count is f_adc / 2^32 = 0.866 mHz, so the integrator spans plus or
 minus 908 Hz. The proportional gain is 0.5 to 1.0 of the phase error per
 symbol, depending on where abs(Re) lies within its power of two. In the
@@ -549,47 +553,59 @@ the filters' delay it falls in the prefix of the window after next, clear of
 both bodies, whenever the first service is done. It is added to bits 31:26
 of the lane's correction from that cycle to the first ``sample_valid`` after
 a cycle in which the NCO's increment register took it, so it enters the
-phase for one sample. The second service's window comes before the step, so
+phase for one sample. Each lane keeps its own armed step and its own k, so
+other lanes' services in between change neither. Steps are applied one at a
+time, the lowest lane first when two are due in one cycle. A step takes at
+most two ADC samples and the condition above holds for a whole output
+sample, so a step that waits still falls in its prefix. The second service's window comes before the step, so
 that service too sets the correction to the integrator and leaves both, and
 so does a service committed as lost (see Tracking), which drops the last
 proportional term. The third service replaces the channel estimates. CORR
 reads the correction without the step.
 
-ADC rate
-^^^^^^^^
+Carrier frequency estimate
+^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The loop counts core cycles less 32 per ADC sample over windows of 2^14
-samples, one after another, each from one ``sample_valid`` to another. The
-count at the end is r = 2^19 (f_core / 32 - f_adc) / f_adc in cycles, about
--157 at 300 ppm fast, in steps of 1.9 ppm. A window gives r only if it began
-at a sample, saw no ``soft_rst`` and kept its count within 9 bits, which
-holds r within -256 to about 224 (488 ppm fast to 427 ppm slow). A stopped
-adc_dclk breaks the count. The window after a reset or soft reset begins at
-the eighth sample, so the first good r is taken at FIFO sample 16,392
-counted from the end of the reset or soft reset. The loop holds the last
-good r until a soft reset.
+A lane's carrier can sit hundreds of hertz off in its lane (see Numbers used
+everywhere), and the search needs it within about 10 Hz, because the cyclic
+prefix it compares turns by the offset over 256 samples. So before a lane
+acquires, the sync measures the turn of its carrier and loads it into the
+loop. An estimate is due after every clear of the lane and after an
+acquisition pair that did not take the station, so a station that comes on
+the air later is measured again.
 
-Every lane that is cleared is marked for a load. While the loop holds a good
-r it takes the marked, enabled lanes one at a time, lowest first, and writes
-word[31:18] x r / 2 into the lane's integrator and correction. The product
-runs in an accumulator of its own, one cycle per bit of the word (least
-significant first, 14 cycles), and the write takes the next cycle, which a
-commit of the loop waits for. A lane's load is therefore written in the
-16th cycle after its mark, or up to 16 cycles later for each other lane ahead
-of it: a lane marked after the first good r is loaded within 16 x NUM_LANES
-cycles of its restart (64 with four lanes), and a lane marked before it
-within as many cycles of FIFO sample 16,392. A lane cleared again during its
-load stays marked. The load is -e x word within 0.5 Hz plus r's step and the
-window's timing, which is a cycle either way (1.9 ppm, 3.3 Hz at 1,710 kHz).
-CORR reads 0 until the load, and a marked lane is not served. The load clears the lane's sync state as a
-restart does (a service of the lane in progress is dropped), so its first
-search reads only samples mixed with the loaded correction. A lane's start
-is the later of its restart and its rate load, and its timing lock and first
-frame come as after a restart, counted from that start. After the load the
-integrator follows the drift of either clock. The correction rests on
-core_clk's accuracy, so a station is off in its lane by its transmitter's
-offset plus f x (the clock's error), which the loop's pull-in must cover
-(see the integration notes).
+The estimate service reads the lane's latest 128 ring samples, raw, as four
+blocks of 32 and sums each block in the canceller's accumulator. For each
+block sum the loop takes the nearest quarter turn q and D as in Carrier
+loop, divides abs(Im(D)) by abs(Re(D)) (restoring division, 11 quotient
+bits with 10 below the point, after the normaliser's shifts) and forms the
+angle q x 2^12 plus or minus atan of the quotient, in 2^-14 turn. atan is
+twice the quotient plus a correction from a 16-entry table on the
+quotient's top four fraction bits, within 22 units (0.48 degree). The turns
+between consecutive angles, each taken within half a turn (14-bit
+wrap-around), are summed into s (16 bits). The span is 96 samples, so one
+unit of s is f_ofdm / (96 x 2^14) = 0.0296 Hz and 34.13 correction counts,
+and the estimate covers plus or minus 726 Hz (half a turn in 32 samples).
+
+The carrier is present when abs(Re(D)) of every block reaches 64, that is
+a block mean of 128 ring counts. Stations at the carriers the testbench uses
+give 500 to 1,200, and noise alone far less. When the carrier is present and
+s is 256 or more either way (7.6 Hz), the loop adds s x 273 / 8 (34.125
+counts, in three passes through its integrator adder) to the lane's
+integrator and writes the sum to its correction, and the lane's sync state
+is cleared as at a restart (see Lane state), which leaves the estimate due.
+The next estimate, 128 samples later, then measures what is left, so an
+error of the first does not stay. Otherwise nothing changes: the estimate
+is no longer due and the acquisition goes on. Each block's angle takes the
+normaliser's shifts (1 to 18 cycles) and 11 division cycles after the
+block's 32 reads and 4 cycles for the sum, so the whole service takes 230
+to 290 cycles from the grant to the commit.
+
+The audio on the analog host weights the samples of a block unevenly, and
+with the carrier turning across the block this moves the block's angle. In
+the testbench's signal (20% at 1 kHz) the sum moved by up to 4 Hz at a 510
+Hz offset, well inside the loop's pull-in, and the estimate after the load
+is then small. Deeper modulation moves it further in proportion.
 
 Service cycles
 ^^^^^^^^^^^^^^
@@ -617,7 +633,8 @@ commit                                        the cycle after ``eq_done``
 included, for services whose equalizer writes soft values (``eq_block_lock``
 or ``eq_marker``). It is T_fft + T_eq + 51. A write of the register in the
 same cycle as an update takes the new value. An acquisition service occupies
-the back end for 1,264 cycles and is not counted.
+the back end for 1,264 cycles and an estimate service for 230 to 290, and
+neither is counted.
 
 fft
 ~~~

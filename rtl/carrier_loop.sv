@@ -5,9 +5,9 @@
 // two at the leading one of abs(Re(D)), found by shifting both left until
 // abs(Re(D)) fills 18 bits, one place per cycle. The first service turns its
 // error into a one-sample phase step, timed into the prefix of the window after
-// next, instead of a frequency step. The loop also measures adc_dclk against
-// clk and starts every cleared lane from the correction that the measured rate
-// needs at its frequency word.
+// next, instead of a frequency step. Before a lane acquires, the same shifter
+// and a divider give the angles of four block sums of its carrier, and a
+// large, consistent turn between them is added to the lane's correction.
 module carrier_loop #(
     parameter int NUM_LANES = 4,
     parameter int LANE_BITS = 3
@@ -18,24 +18,22 @@ module carrier_loop #(
     input  logic [NUM_LANES-1:0]    lane_enable,
     input  logic [NUM_LANES-1:0]    lane_restart,
     input  logic                    sample_valid,
-    input  logic [32*NUM_LANES-1:0] freq_word,
     input  logic                    compute,
     input  logic                    commit,
     input  logic                    first,
     input  logic                    hold,
+    input  logic                    angle,
+    input  logic                    angle_first,
+    input  logic                    estimate_load,
     input  logic [NUM_LANES-1:0]    step_due,
     input  logic [LANE_BITS-1:0]    lane,
     input  logic [17:0]             carrier_re,
     input  logic [17:0]             carrier_im,
     output logic                    busy,
     output logic [NUM_LANES-1:0]    loaded,
-    output logic [NUM_LANES-1:0]    pending,
     output logic [32*NUM_LANES-1:0] correction,
     output logic [32*NUM_LANES-1:0] correction_value
 );
-
-    localparam int WINDOW_BITS = 14;
-    localparam logic [WINDOW_BITS-1:0] WINDOW_START = 14'h3ff8;
 
     logic [20:0] integrator [NUM_LANES];
     logic [21:0] lane_correction [NUM_LANES];
@@ -58,6 +56,7 @@ module carrier_loop #(
     logic [1:0]  quarter;
     logic [18:0] rotated_im_next;
     logic [17:0] magnitude;
+    logic [17:0] magnitude_other;
 
     assign magnitude_re = carrier_re[17] ? 18'(-carrier_re) : carrier_re;
     assign magnitude_im = carrier_im[17] ? 18'(-carrier_im) : carrier_im;
@@ -79,7 +78,7 @@ module carrier_loop #(
         end
     end
 
-    assign quarter_next = first ? nearest_quarter : stored_quarter;
+    assign quarter_next = (first || angle) ? nearest_quarter : stored_quarter;
 
     // D = C x (-j)^quarter, a swap and a negation: Im(D) is Im, -Re, -Im
     // or Re for quarters 0 to 3
@@ -90,11 +89,13 @@ module carrier_loop #(
     assign rotated_negate  = quarter_next[0] ^ quarter_next[1];
     assign rotated_im_next = rotated_negate ? 19'(-rotated_source) : rotated_source;
 
-    assign magnitude = quarter_next[0] ? magnitude_im : magnitude_re;
+    assign magnitude       = quarter_next[0] ? magnitude_im : magnitude_re;
+    assign magnitude_other = quarter_next[0] ? magnitude_re : magnitude_im;
 
     // Stage 2: normalisation. Bit 0 of the magnitude is set so that 0 and 1
     // both take 17 shifts, as a leading one at bit 0 would. Im(D) x 2^k stays
-    // within 19 bits unless the error saturates.
+    // within 19 bits unless the error saturates. An angle shifts abs(Im(D)),
+    // which never exceeds abs(Re(D)), and keeps its sign apart.
     logic        normalising;
     logic [17:0] denominator;
     logic [18:0] numerator;
@@ -119,6 +120,83 @@ module carrier_loop #(
     assign step_twice = 6'(signed'(error_next) >>> 11) + 6'(signed'(error_next) >>> 13);
     assign step_next  = (step_twice + 6'sd1) >>> 1;
 
+    // Angle of a block sum: abs(Im(D)) / abs(Re(D)) by restoring division,
+    // 11 quotient bits with 10 below the point, then atan as twice the
+    // quotient plus a correction for each 16th of it, in 2^-14 turn. The
+    // correction's error is at most 22 units (0.48 degree).
+    logic        dividing;
+    logic [3:0]  divide_count;
+    logic [10:0] quotient;
+    logic [19:0] divide_difference;
+    logic        angle_mode;
+    logic        angle_ready;
+    logic [7:0]  atan_correction;
+    logic [11:0] atan_value;
+    logic [13:0] angle_value;
+
+    assign divide_difference = {1'b0, numerator} - {2'b00, denominator};
+
+    always_comb begin
+        case (quotient[9:6])
+            4'd0:    atan_correction = 8'd17;
+            4'd1:    atan_correction = 8'd52;
+            4'd2:    atan_correction = 8'd84;
+            4'd3:    atan_correction = 8'd113;
+            4'd4:    atan_correction = 8'd138;
+            4'd5:    atan_correction = 8'd159;
+            4'd6:    atan_correction = 8'd173;
+            4'd7:    atan_correction = 8'd182;
+            4'd8:    atan_correction = 8'd185;
+            4'd9:    atan_correction = 8'd180;
+            4'd10:   atan_correction = 8'd170;
+            4'd11:   atan_correction = 8'd152;
+            4'd12:   atan_correction = 8'd129;
+            4'd13:   atan_correction = 8'd99;
+            4'd14:   atan_correction = 8'd63;
+            default: atan_correction = 8'd22;
+        endcase
+    end
+
+    // a quotient of 1 is exactly 45 degrees
+    assign atan_value  = quotient[10] ? 12'd2048 : {1'b0, quotient[9:0], 1'b0} + {4'd0, atan_correction};
+    assign angle_value = numerator_negative ? {quarter, 12'd0} - {2'b00, atan_value}
+                                            : {quarter, 12'd0} + {2'b00, atan_value};
+
+    // Estimate: the turns between consecutive block angles, each within half a
+    // turn, summed. A carrier is present when every block sum reaches the
+    // level below, which noise alone stays under.
+    localparam int LEVEL_BIT = 6;
+
+    logic [13:0] angle_previous;
+    logic [13:0] turn;
+    logic [15:0] estimate_sum;
+    logic        estimate_present;
+    logic        estimate_large;
+    logic        block_present;
+
+    assign angle_ready = angle_mode && stage;
+    assign turn        = angle_value - angle_previous;
+
+    // 256 units over 96 samples is 7.6 Hz
+    assign estimate_large = estimate_sum[15:8] != {8{estimate_sum[15]}};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            angle_previous   <= '0;
+            estimate_sum     <= '0;
+            estimate_present <= 1'b0;
+        end else if (angle_ready) begin
+            angle_previous <= angle_value;
+            if (angle_first) begin
+                estimate_sum     <= '0;
+                estimate_present <= block_present;
+            end else begin
+                estimate_sum     <= estimate_sum + {{2{turn[13]}}, turn};
+                estimate_present <= estimate_present && block_present;
+            end
+        end
+    end
+
     // Stage 3: integrator, saturated to 21 bits. The lane's integrator is
     // read in place, since nothing but the commit or a clear, which drops the
     // service, writes it during the lane's service. The correction is formed
@@ -137,9 +215,17 @@ module carrier_loop #(
 
     assign error = drop_error ? 16'd0 : error_next;
 
+    // The estimate is added as sum x 273 / 8 (34.125 counts for each 2^-14
+    // turn over 96 samples, against 34.133), in three passes through the
+    // integrator's adder: sum x 32, sum x 2 and sum / 8
+    logic [1:0]  loading;
+    logic        load_write;
+    logic [21:0] load_addend;
+
     logic [21:0] integrator_sum;
     logic [20:0] integrator_next;
     logic [20:0] integrator_current;
+    logic [20:0] integrator_base;
     logic [20:0] integrator_update;
     logic [21:0] correction_update;
     logic [5:0]  step;
@@ -153,8 +239,17 @@ module carrier_loop #(
         end
     end
 
-    assign integrator_sum = {integrator_current[20], integrator_current}
-                          + {{10{error[15]}}, error[15:4]};
+    always_comb begin
+        case (loading)
+            2'd1:    load_addend = {estimate_sum[15], estimate_sum, 5'd0};
+            2'd2:    load_addend = {{5{estimate_sum[15]}}, estimate_sum, 1'b0};
+            2'd3:    load_addend = {{9{estimate_sum[15]}}, estimate_sum[15:3]};
+            default: load_addend = {{10{error[15]}}, error[15:4]};
+        endcase
+    end
+
+    assign integrator_base = (loading == 2'd1 || loading == 2'd0) ? integrator_current : integrator_update;
+    assign integrator_sum  = {integrator_base[20], integrator_base} + load_addend;
 
     always_comb begin
         if (integrator_sum[21] != integrator_sum[20]) begin
@@ -166,149 +261,18 @@ module carrier_loop #(
 
     assign correction_update = {integrator_update[20], integrator_update} + {{6{error[15]}}, error};
 
-    // ADC rate: core cycles less 32 per sample over windows of 2^14 samples,
-    // one after another. A window ends at a sample and gives the rate when it
-    // began at one, saw no soft reset and its count stayed within 9 bits,
-    // which a stopped adc_dclk breaks. The last good rate is held until a
-    // soft reset.
-    logic [WINDOW_BITS-1:0] window_samples;
-    logic [8:0]             rate_count;
-    logic [9:0]             rate_next;
-    logic                   rate_overflow;
-    logic                   window_clean;
-    logic                   window_end;
-    logic [8:0]             rate;
-    logic                   rate_valid;
-
-    assign rate_next     = {rate_count[8], rate_count} + (sample_valid ? 10'h3e1 : 10'h001);
-    assign rate_overflow = rate_next[9] != rate_next[8];
-    assign window_end    = sample_valid && window_samples == '1;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            window_samples <= WINDOW_START;
-            rate_count     <= '0;
-            window_clean   <= 1'b0;
-            rate           <= '0;
-            rate_valid     <= 1'b0;
-        end else if (soft_rst) begin
-            window_samples <= WINDOW_START;
-            window_clean   <= 1'b0;
-            rate_valid     <= 1'b0;
-        end else begin
-            if (sample_valid) begin
-                window_samples <= window_samples + 1'b1;
-            end
-            if (window_end) begin
-                rate_count   <= '0;
-                window_clean <= 1'b1;
-                if (window_clean && !rate_overflow) begin
-                    rate       <= rate_next[8:0];
-                    rate_valid <= 1'b1;
-                end
-            end else begin
-                rate_count <= rate_next[8:0];
-                if (rate_overflow) begin
-                    window_clean <= 1'b0;
-                end
-            end
-        end
-    end
-
-    // Load of a cleared lane: word[31:18] x rate / 2, least significant word
-    // bit first, in an accumulator of its own, so a load never waits for a
-    // service. The sum keeps 9 bits, and each step shifts its lowest bit into
-    // the product's low bits below it. A finished product is written in the
-    // next cycle, which a commit waits for.
-    logic [NUM_LANES-1:0]   candidates;
-    logic                   loading;
-    logic                   load_ready;
-    logic                   load_write;
-    logic [LANE_BITS-1:0]   load_lane;
-    logic [LANE_BITS-1:0]   candidate_lane;
-    logic [3:0]             load_bit;
-    logic [13:0]            load_word;
-    logic [9:0]             load_rate;
-    logic [9:0]             load_addend;
-    logic [9:0]             load_partial;
-    logic [9:0]             load_step;
-    logic [21:0]            load_sum;
-    logic [21:0]            load_product;
-    logic                   load_cleared;
-
-    assign busy = normalising || stage || load_ready;
-
-    assign candidates = pending & ~clear;
-
-    always_comb begin
-        load_cleared = clear[0];
-        load_word    = freq_word[18 +: 14];
-        for (int i = 1; i < NUM_LANES; i++) begin
-            if (load_lane == LANE_BITS'(i)) begin
-                load_cleared = clear[i];
-                load_word    = freq_word[32*i + 18 +: 14];
-            end
-        end
-    end
-
-    always_comb begin
-        candidate_lane = '0;
-        for (int i = NUM_LANES - 1; i >= 0; i--) begin
-            if (candidates[i]) begin
-                candidate_lane = LANE_BITS'(i);
-            end
-        end
-    end
-
-    // the word's sign bit, the last, weighs -2^13
-    assign load_rate    = {rate[8], rate};
-    assign load_addend  = (load_bit == 4'd13) ? 10'(-load_rate) : load_rate;
-    assign load_partial = (load_bit == 4'd0) ? 10'd0 : {load_product[21], load_product[21:13]};
-    assign load_step    = load_partial + (load_word[load_bit] ? load_addend : 10'd0);
-    assign load_sum     = {load_step, load_product[12:1]};
-    assign load_write   = load_ready;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            loading      <= 1'b0;
-            load_ready   <= 1'b0;
-            load_lane    <= '0;
-            load_bit     <= '0;
-            load_product <= '0;
-        end else if (soft_rst || ((loading || load_ready) && load_cleared)) begin
-            // a lane cleared while it is loaded stays pending
-            loading    <= 1'b0;
-            load_ready <= 1'b0;
-        end else if (loading) begin
-            load_bit     <= load_bit + 4'd1;
-            load_product <= load_sum;
-            if (load_bit == 4'd13) begin
-                loading    <= 1'b0;
-                load_ready <= 1'b1;
-            end
-        end else if (load_ready) begin
-            load_ready <= 1'b0;
-        end else if (rate_valid && candidates != '0) begin
-            loading   <= 1'b1;
-            load_lane <= candidate_lane;
-            load_bit  <= 4'd0;
-        end
-    end
+    assign busy = normalising || dividing || stage || loading != 2'd0 || load_write;
 
     // Loop pipeline
-    logic                 step_armed;
-    logic                 step_active;
-    logic                 step_seen;
-    logic [LANE_BITS-1:0] step_lane;
-    logic                 step_now;
-    logic                 step_cleared;
-    logic                 served_cleared;
-    logic [5:0]           step_minus;
-
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stage              <= '0;
             normalising        <= 1'b0;
+            dividing           <= 1'b0;
+            divide_count       <= '0;
+            quotient           <= '0;
+            angle_mode         <= 1'b0;
+            block_present      <= 1'b0;
             quarter            <= '0;
             denominator        <= '0;
             numerator          <= '0;
@@ -317,24 +281,36 @@ module carrier_loop #(
             step               <= '0;
             drop_error         <= 1'b0;
             integrator_update  <= '0;
+            loading            <= '0;
+            load_write         <= 1'b0;
         end else if (soft_rst) begin
             stage       <= 1'b0;
             normalising <= 1'b0;
+            dividing    <= 1'b0;
+            loading     <= '0;
+            load_write  <= 1'b0;
         end else begin
             if (commit) begin
                 assert (!busy);
             end
-            stage <= 1'b0;
-            if (compute) begin
+            stage       <= 1'b0;
+            load_write  <= 1'b0;
+            if (compute || angle) begin
                 quarter            <= quarter_next;
                 denominator        <= magnitude | 18'd1;
-                numerator          <= rotated_im_next;
+                numerator          <= angle ? {1'b0, magnitude_other} : rotated_im_next;
                 numerator_negative <= rotated_im_next[18];
                 numerator_overflow <= 1'b0;
                 drop_error         <= first || hold;
+                angle_mode         <= angle;
+                block_present      <= magnitude[17:LEVEL_BIT] != '0;
                 normalising        <= 1'b1;
             end else if (normalising) begin
-                if (denominator[17]) begin
+                if (denominator[17] && angle_mode) begin
+                    normalising  <= 1'b0;
+                    dividing     <= 1'b1;
+                    divide_count <= '0;
+                end else if (denominator[17]) begin
                     step        <= step_next;
                     normalising <= 1'b0;
                     stage       <= 1'b1;
@@ -343,23 +319,36 @@ module carrier_loop #(
                     numerator          <= {numerator[17:0], 1'b0};
                     numerator_overflow <= numerator_overflow || (numerator[18] != numerator[17]);
                 end
+            end else if (dividing) begin
+                divide_count <= divide_count + 4'd1;
+                quotient     <= {quotient[9:0], !divide_difference[19]};
+                numerator    <= divide_difference[19] ? {numerator[17:0], 1'b0} : {divide_difference[17:0], 1'b0};
+                if (divide_count == 4'd10) begin
+                    dividing <= 1'b0;
+                    stage    <= 1'b1;
+                end
             end
-            if (stage) begin
+            if (stage && !angle_mode) begin
                 integrator_update <= integrator_next;
+            end
+            // the load's passes, then its write, which a clear of the lane drops
+            if (estimate_load && estimate_present && estimate_large) begin
+                loading <= 2'd1;
+            end else if (loading != 2'd0) begin
+                integrator_update <= integrator_next;
+                loading           <= loading + 2'd1;
+                load_write        <= (loading == 2'd3);
             end
         end
     end
 
     // Per-lane state; a host restart or a disable wins over a same-cycle
-    // commit or load. A cleared lane is not served until its load writes its
-    // integrator, and its first tracked service sets its quarter, so neither
-    // is cleared. A commit and a load never share a cycle, so both take
-    // one multiplexer.
-    logic [20:0] integrator_write;
+    // commit or load. A lane's first tracked service sets its quarter, so
+    // it is not cleared. A commit and a load never share a cycle, so both
+    // take one multiplexer.
     logic [21:0] correction_write;
 
-    assign integrator_write = load_write ? load_product[20:0] : integrator_update;
-    assign correction_write = load_write ? load_product : correction_update;
+    assign correction_write = load_write ? {integrator_update[20], integrator_update} : correction_update;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -367,21 +356,18 @@ module carrier_loop #(
                 integrator[i]      <= '0;
                 lane_correction[i] <= '0;
                 lane_quarter[i]    <= '0;
-                pending[i]         <= 1'b1;
             end
         end else begin
             for (int i = 0; i < NUM_LANES; i++) begin
                 if (clear[i]) begin
+                    integrator[i]      <= '0;
                     lane_correction[i] <= '0;
-                    pending[i]         <= 1'b1;
-                end else if (commit && lane == LANE_BITS'(i)) begin
-                    integrator[i]      <= integrator_write;
+                end else if ((commit || load_write) && lane == LANE_BITS'(i)) begin
+                    integrator[i]      <= integrator_update;
                     lane_correction[i] <= correction_write;
-                    lane_quarter[i]    <= quarter;
-                end else if (load_write && load_lane == LANE_BITS'(i)) begin
-                    integrator[i]      <= integrator_write;
-                    lane_correction[i] <= correction_write;
-                    pending[i]         <= 1'b0;
+                    if (commit) begin
+                        lane_quarter[i] <= quarter;
+                    end
                 end
             end
         end
@@ -389,67 +375,91 @@ module carrier_loop #(
 
     always_comb begin
         for (int i = 0; i < NUM_LANES; i++) begin
-            loaded[i] = load_write && load_lane == LANE_BITS'(i) && !clear[i];
+            loaded[i] = load_write && lane == LANE_BITS'(i) && !clear[i];
         end
     end
 
-    // The step waits for step_due of its lane (the lane's count at next_start
-    // + 255), which puts it in the prefix of the window after next, clear of
-    // both windows' bodies.
-    // It reaches the phase through the increment register, which takes the
-    // correction in every cycle, so it is held until the first sample after a
-    // cycle in which the register took it.
+    // Phase steps. Each lane arms its own step and keeps its own value, and
+    // an armed step waits for step_due of its lane (the lane's count at
+    // next_start + 255), which puts it in the prefix of the window after
+    // next, clear of both windows' bodies. The step reaches the phase
+    // through the increment register, which takes the correction in every
+    // cycle, so it is held until the first sample after a cycle in which
+    // the register took it. One step is applied at a time: step_due lasts
+    // a whole output sample, and a step ends within two ADC samples.
+    logic [NUM_LANES-1:0] step_armed;
+    logic [5:0]           step_value [NUM_LANES];
+    logic                 step_active;
+    logic                 step_seen;
+    logic [LANE_BITS-1:0] step_lane;
+    logic                 step_cleared;
+    logic                 step_start;
+    logic [LANE_BITS-1:0] step_start_lane;
+    logic [5:0]           step_applied;
+    logic [5:0]           step_minus;
+
     always_comb begin
-        step_now     = step_due[0];
         step_cleared = clear[0];
+        step_applied = step_value[0];
         for (int i = 1; i < NUM_LANES; i++) begin
             if (step_lane == LANE_BITS'(i)) begin
-                step_now     = step_due[i];
                 step_cleared = clear[i];
+                step_applied = step_value[i];
             end
         end
     end
 
-    // a commit can meet a clear of its own lane
     always_comb begin
-        served_cleared = clear[0];
-        for (int i = 1; i < NUM_LANES; i++) begin
-            if (lane == LANE_BITS'(i)) begin
-                served_cleared = clear[i];
+        step_start      = 1'b0;
+        step_start_lane = '0;
+        for (int i = NUM_LANES - 1; i >= 0; i--) begin
+            if (step_armed[i] && step_due[i] && !clear[i]) begin
+                step_start      = 1'b1;
+                step_start_lane = LANE_BITS'(i);
             end
         end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            step_armed  <= 1'b0;
+            step_armed  <= '0;
             step_active <= 1'b0;
             step_seen   <= 1'b0;
             step_lane   <= '0;
-        end else if (step_cleared || (step_active && sample_valid && step_seen)) begin
-            step_armed  <= 1'b0;
-            step_active <= 1'b0;
-            step_seen   <= 1'b0;
-        end else if (commit && first && !hold && !served_cleared) begin
-            step_armed  <= 1'b1;
-            step_lane   <= lane;
+            for (int i = 0; i < NUM_LANES; i++) begin
+                step_value[i] <= '0;
+            end
         end else begin
-            step_seen <= step_active;
-            if (step_armed && step_now) begin
-                step_armed  <= 1'b0;
+            for (int i = 0; i < NUM_LANES; i++) begin
+                if (clear[i]) begin
+                    step_armed[i] <= 1'b0;
+                end else if (commit && first && !hold && lane == LANE_BITS'(i)) begin
+                    step_armed[i] <= 1'b1;
+                    step_value[i] <= step;
+                end else if (!step_active && step_start && step_start_lane == LANE_BITS'(i)) begin
+                    step_armed[i] <= 1'b0;
+                end
+            end
+            if (step_active && (step_cleared || (sample_valid && step_seen))) begin
+                step_active <= 1'b0;
+                step_seen   <= 1'b0;
+            end else if (step_active) begin
+                step_seen <= 1'b1;
+            end else if (step_start) begin
                 step_active <= 1'b1;
+                step_lane   <= step_start_lane;
             end
         end
     end
 
-    assign step_minus = step - 6'd1;
+    assign step_minus = step_applied - 6'd1;
 
     always_comb begin
         for (int i = 0; i < NUM_LANES; i++) begin
             correction_value[32*i +: 32] = {{10{lane_correction[i][21]}}, lane_correction[i]};
             correction[32*i +: 32]       = correction_value[32*i +: 32];
             if (step_active && step_lane == LANE_BITS'(i)) begin
-                correction[32*i + 26 +: 6] = lane_correction[i][21] ? step_minus : step;
+                correction[32*i + 26 +: 6] = lane_correction[i][21] ? step_minus : step_applied;
             end
         end
     end

@@ -364,7 +364,6 @@ module eam_core #(
       .lane_restart        (lane_restart),
       .sample_count        (sample_count),
       .sample_valid        (sample_valid),
-      .freq_word           (freq_word),
       .ring_rd_en          (ring_rd_en),
       .ring_rd_addr        (ring_rd_addr),
       .ring_rd_data        (ring_rd_data),

@@ -17,7 +17,6 @@ module sync #(
     input  logic [NUM_LANES-1:0]    lane_restart,
     input  logic [16*NUM_LANES-1:0] sample_count,
     input  logic                    sample_valid,
-    input  logic [32*NUM_LANES-1:0] freq_word,
 
     output logic [NUM_LANES-1:0]    ring_rd_en,
     output logic [9*NUM_LANES-1:0]  ring_rd_addr,
@@ -58,15 +57,24 @@ module sync #(
     localparam logic [15:0] TRACK_READY   = 16'd258;
     localparam logic [15:0] TRACK_LATE    = 16'd480;
     localparam logic [15:0] ACQUIRE_READY = 16'd511;
+    localparam logic [15:0] ESTIMATE_READY = 16'd128;
+
+    // A restarted lane's filters settle within 16 output samples, which the
+    // lane's first search and estimate leave out
+    localparam logic [15:0] START_SKIP = 16'd17;
 
     localparam logic [15:0] SYMBOL_LENGTH  = 16'd270;
     localparam logic [15:0] SEARCH_GAP     = 16'd135;
     localparam logic [8:0]  CARRIER_OFFSET = 9'd128;
+    localparam logic [8:0]  ESTIMATE_SAMPLES = 9'd128;
 
     typedef enum logic [3:0] {
         S_IDLE,
         S_LOAD,
         S_CARRIER,
+        S_BLOCK,
+        S_BLOCK_SUM,
+        S_ANGLE,
         S_SEARCH,
         S_DECIDE,
         S_PLACE,
@@ -82,10 +90,9 @@ module sync #(
 
     assign busy = (state != S_IDLE);
 
-    // A lane starts its acquisition again once its rate correction is loaded,
-    // and is not served while its load is pending
+    // A lane starts its acquisition again when the loop loads its carrier
+    // frequency estimate
     logic [NUM_LANES-1:0] lane_loaded;
-    logic [NUM_LANES-1:0] lane_pending;
 
     // Lane state
     logic [1:0]  lane_mode [NUM_LANES];
@@ -98,6 +105,7 @@ module sync #(
     logic [4:0]  lane_reference [NUM_LANES];
     logic [2:0]  lane_stepped [NUM_LANES];
     logic        lane_doubt [NUM_LANES];
+    logic        lane_estimate_due [NUM_LANES];
 
     logic [1:0]  current_mode;
     logic [15:0] current_next_start;
@@ -109,6 +117,7 @@ module sync #(
     logic [4:0]  current_reference;
     logic [2:0]  current_stepped;
     logic        current_doubt;
+    logic        current_estimate_due;
     logic [15:0] current_count;
     logic        current_stop;
 
@@ -123,6 +132,7 @@ module sync #(
         current_reference    = lane_reference[0];
         current_stepped      = lane_stepped[0];
         current_doubt        = lane_doubt[0];
+        current_estimate_due = lane_estimate_due[0];
         current_count        = sample_count[15:0];
         current_stop         = lane_restart[0] || !lane_enable[0] || lane_loaded[0];
         for (int i = 1; i < NUM_LANES; i++) begin
@@ -137,6 +147,7 @@ module sync #(
                 current_reference    = lane_reference[i];
                 current_stepped      = lane_stepped[i];
                 current_doubt        = lane_doubt[i];
+                current_estimate_due = lane_estimate_due[i];
                 current_count        = sample_count[16*i +: 16];
                 current_stop         = lane_restart[i] || !lane_enable[i] || lane_loaded[i];
             end
@@ -148,6 +159,7 @@ module sync #(
     logic [NUM_LANES-1:0] serving;
     logic [NUM_LANES-1:0] track_ready;
     logic [NUM_LANES-1:0] acquire_ready;
+    logic [NUM_LANES-1:0] estimate_ready;
     logic [NUM_LANES-1:0] track_late;
     logic [NUM_LANES-1:0] ready;
     logic [NUM_LANES-1:0] late;
@@ -163,6 +175,8 @@ module sync #(
                              && distance[i] >= TRACK_LATE;
             acquire_ready[i] = (lane_mode[i] == MODE_FIRST || lane_mode[i] == MODE_SECOND)
                              && !distance[i][15] && distance[i] >= ACQUIRE_READY;
+            estimate_ready[i] = (lane_mode[i] == MODE_FIRST || lane_mode[i] == MODE_SECOND)
+                              && lane_estimate_due[i] && !distance[i][15] && distance[i] >= ESTIMATE_READY;
             // the carrier loop's phase step of a first tracked service
             step_due[i]      = distance[i][8:0] == 9'd255;
         end
@@ -176,8 +190,8 @@ module sync #(
             ready <= '0;
             late  <= '0;
         end else begin
-            ready <= (track_ready | acquire_ready) & ~serving & lane_enable & ~lane_restart & ~lane_loaded
-                   & ~lane_pending;
+            ready <= (track_ready | acquire_ready | estimate_ready) & ~serving & lane_enable & ~lane_restart
+                   & ~lane_loaded;
             late  <= track_late & ~serving;
         end
     end
@@ -200,6 +214,8 @@ module sync #(
     // Service registers
     logic        service_acquire;
     logic        service_second;
+    logic        service_estimate;
+    logic [1:0]  estimate_block;
     logic        aborted;
     logic [15:0] window_start;
     logic        carrier_read;
@@ -213,6 +229,9 @@ module sync #(
     logic        marker;
     logic        estimate_clear;
     logic        loop_compute;
+    logic        loop_angle;
+    logic        loop_angle_first;
+    logic        loop_estimate_load;
     logic [15:0] service_cycles;
 
     logic [17:0] estimate_re;
@@ -246,6 +265,8 @@ module sync #(
             lane            <= '0;
             service_acquire <= 1'b0;
             service_second  <= 1'b0;
+            service_estimate <= 1'b0;
+            estimate_block  <= '0;
             aborted         <= 1'b0;
             window_start    <= '0;
             carrier_read    <= 1'b0;
@@ -259,6 +280,9 @@ module sync #(
             marker          <= 1'b0;
             estimate_clear  <= 1'b0;
             loop_compute    <= 1'b0;
+            loop_angle      <= 1'b0;
+            loop_angle_first <= 1'b0;
+            loop_estimate_load <= 1'b0;
             fft_start       <= 1'b0;
             eq_start        <= 1'b0;
             eq_station      <= '0;
@@ -273,12 +297,16 @@ module sync #(
             search_start   <= 1'b0;
             estimate_clear <= 1'b0;
             loop_compute   <= 1'b0;
+            loop_angle     <= 1'b0;
+            loop_estimate_load <= 1'b0;
             fft_start      <= 1'b0;
             eq_start       <= 1'b0;
         end else begin
             search_start   <= 1'b0;
             estimate_clear <= 1'b0;
             loop_compute   <= 1'b0;
+            loop_angle     <= 1'b0;
+            loop_estimate_load <= 1'b0;
             fft_start      <= 1'b0;
             eq_start       <= 1'b0;
 
@@ -300,10 +328,18 @@ module sync #(
                 end
 
                 S_LOAD: begin
-                    service_acquire <= (current_mode != MODE_TRACK);
-                    service_second  <= (current_mode == MODE_SECOND);
+                    service_acquire  <= (current_mode != MODE_TRACK);
+                    service_second   <= (current_mode == MODE_SECOND);
+                    service_estimate <= (current_mode != MODE_TRACK) && current_estimate_due;
                     if (current_mode == MODE_IDLE || stop) begin
                         state <= S_IDLE;
+                    end else if (current_mode != MODE_TRACK && current_estimate_due) begin
+                        carrier_address <= current_count[8:0] - ESTIMATE_SAMPLES;
+                        carrier_left    <= 8'd31;
+                        carrier_read    <= 1'b1;
+                        estimate_clear  <= 1'b1;
+                        estimate_block  <= '0;
+                        state           <= S_BLOCK;
                     end else if (current_mode == MODE_TRACK) begin
                         window_start <= current_next_start - 16'd1;
                         search_base  <= current_next_start[8:0] - 9'd15;
@@ -330,6 +366,43 @@ module sync #(
                         search_steps <= 8'd241;
                         search_start <= 1'b1;
                         state        <= S_SEARCH;
+                    end
+                end
+
+                // Carrier frequency estimate: the latest 128 samples in four
+                // blocks of 32. A block's sum is complete four cycles after
+                // its last read, and the loop takes it in the fifth.
+                S_BLOCK: begin
+                    carrier_address <= carrier_address + 9'd1;
+                    carrier_left    <= carrier_left - 8'd1;
+                    if (carrier_left == 8'd0) begin
+                        carrier_read <= 1'b0;
+                        carrier_left <= 8'd3;
+                        state        <= S_BLOCK_SUM;
+                    end
+                end
+
+                S_BLOCK_SUM: begin
+                    carrier_left <= carrier_left - 8'd1;
+                    if (carrier_left == 8'd0) begin
+                        loop_angle       <= 1'b1;
+                        loop_angle_first <= (estimate_block == 2'd0);
+                        state            <= S_ANGLE;
+                    end
+                end
+
+                S_ANGLE: begin
+                    if (stop) begin
+                        state <= S_IDLE;
+                    end else if (!loop_busy && !loop_angle && estimate_block == 2'd3) begin
+                        loop_estimate_load <= 1'b1;
+                        state              <= S_COMMIT;
+                    end else if (!loop_busy && !loop_angle) begin
+                        estimate_block <= estimate_block + 2'd1;
+                        estimate_clear <= 1'b1;
+                        carrier_left   <= 8'd31;
+                        carrier_read   <= 1'b1;
+                        state          <= S_BLOCK;
                     end
                 end
 
@@ -394,7 +467,7 @@ module sync #(
                 end
 
                 S_COMMIT: begin
-                    if (!loop_busy || stop) begin
+                    if ((!loop_busy && !loop_estimate_load) || stop) begin
                         state <= S_IDLE;
                     end
                 end
@@ -410,7 +483,7 @@ module sync #(
     // which wins in every lane register, so the commit leaves out that
     // cycle's stop and its lane select.
     logic commit;
-    assign commit = (state == S_COMMIT) && !aborted && !loop_busy;
+    assign commit = (state == S_COMMIT) && !aborted && !loop_busy && !loop_estimate_load;
 
     // Between the searches slipped holds the first search's contrast. The
     // acquisition tracks from the better search only if that one stood out,
@@ -474,12 +547,13 @@ module sync #(
                 lane_reference[i]    <= '0;
                 lane_stepped[i]      <= '0;
                 lane_doubt[i]        <= 1'b0;
+                lane_estimate_due[i] <= 1'b1;
             end
         end else begin
             for (int i = 0; i < NUM_LANES; i++) begin
                 if (soft_rst || lane_restart[i] || !lane_enable[i] || lane_loaded[i]) begin
                     lane_mode[i]         <= (!soft_rst && lane_enable[i]) ? MODE_FIRST : MODE_IDLE;
-                    lane_next_start[i]   <= sample_count[16*i +: 16] + 16'd1;
+                    lane_next_start[i]   <= sample_count[16*i +: 16] + START_SKIP;
                     lane_carrier[i]      <= '0;
                     lane_symbol_index[i] <= '0;
                     lane_block_lock[i]   <= 1'b0;
@@ -487,8 +561,11 @@ module sync #(
                     lane_stale[i]        <= 1'b0;
                     lane_stepped[i]      <= '0;
                     lane_doubt[i]        <= 1'b0;
+                    lane_estimate_due[i] <= 1'b1;
                 end else if (commit && lane == LANE_BITS'(i)) begin
-                    if (!service_acquire && held_lost) begin
+                    if (service_estimate) begin
+                        lane_estimate_due[i] <= 1'b0;
+                    end else if (!service_acquire && held_lost) begin
                         lane_mode[i]         <= MODE_FIRST;
                         lane_next_start[i]   <= window_next;
                         lane_symbol_index[i] <= '0;
@@ -514,11 +591,13 @@ module sync #(
                         lane_stale[i]        <= ((lane_stale[i] || moved) && !(lane_block_lock[i] || marker))
                                              || lane_stepped[i][0] || held_doubtful;
                     end else if (!service_second || !held_acquired) begin
-                        // The carrier slot keeps the first search's metric and offset until tracking starts
-                        lane_mode[i]       <= MODE_SECOND;
-                        lane_next_start[i] <= window_start;
-                        lane_carrier[i]    <= {search_metric, search_offset};
-                        lane_slipped[i]    <= search_contrast;
+                        // The carrier slot keeps the first search's metric and offset until tracking
+                        // starts. A pair that did not take the station is followed by a new estimate.
+                        lane_mode[i]         <= MODE_SECOND;
+                        lane_next_start[i]   <= window_start;
+                        lane_carrier[i]      <= {search_metric, search_offset};
+                        lane_slipped[i]      <= search_contrast;
+                        lane_estimate_due[i] <= service_second;
                     end else begin
                         lane_mode[i]         <= MODE_TRACK;
                         lane_next_start[i]   <= window_start;
@@ -533,7 +612,7 @@ module sync #(
                     end
                 end else if (lane_mode[i] == MODE_IDLE || late[i]) begin
                     lane_mode[i]       <= MODE_FIRST;
-                    lane_next_start[i] <= sample_count[16*i +: 16] + 16'd1;
+                    lane_next_start[i] <= sample_count[16*i +: 16] + START_SKIP;
                     lane_block_lock[i] <= 1'b0;
                     lane_slipped[i]    <= 1'b0;
                     lane_stale[i]      <= 1'b0;
@@ -651,18 +730,19 @@ module sync #(
         .lane_enable      (lane_enable),
         .lane_restart     (lane_restart),
         .sample_valid     (sample_valid),
-        .freq_word        (freq_word),
         .compute          (loop_compute),
         .commit           (commit && !service_acquire),
         .first            (held_first),
         .hold             (held_hold),
+        .angle            (loop_angle),
+        .angle_first      (loop_angle_first),
+        .estimate_load    (loop_estimate_load),
         .step_due         (step_due),
         .lane             (lane),
         .carrier_re       (estimate_re),
         .carrier_im       (estimate_im),
         .busy             (loop_busy),
         .loaded           (lane_loaded),
-        .pending          (lane_pending),
         .correction       (correction),
         .correction_value (correction_value)
     );
