@@ -179,8 +179,27 @@ module sync_search (
     end
 
     // Squarer with registered input and output
+    // Synthesis builds a full multiplier for operand * operand, so we sum the
+    // square's own rows instead. With the operand as m - s 2^15 (s the sign
+    // bit), the square is m^2 - s m 2^16 in the bits kept, all below bit 30.
+    // Row i holds m_i at bit 2i and m_i m_j at bit i + j + 1 for each j > i.
     logic signed [15:0] operand;
     logic        [23:0] square;
+    logic        [29:0] square_row [15];
+    logic        [29:0] square_sum;
+
+    always_comb begin
+        for (int i = 0; i < 15; i++) begin
+            square_row[i] = operand[i] ? {28'(operand[14:0] >> (i + 1)), 2'b01} << (2 * i) : 30'd0;
+        end
+    end
+
+    always_comb begin
+        square_sum = operand[15] ? 30'd0 - {operand[13:0], 16'd0} : 30'd0;
+        for (int i = 0; i < 15; i++) begin
+            square_sum = square_sum + square_row[i];
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -217,7 +236,7 @@ module sync_search (
                 operand <= delta_q;
             end
 
-            square <= 24'(32'(operand * operand) >>> 6);
+            square <= square_sum[29:6];
         end
     end
 
