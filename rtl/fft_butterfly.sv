@@ -38,8 +38,9 @@ module fft_butterfly (
   logic signed [24:0] product1_high;
   logic signed [25:0] product1_low;
 
-  logic signed [33:0] product_sum;
-  logic signed [33:0] product_diff;
+  logic signed [33:0] product_first;
+  logic signed [33:0] product_second;
+  logic signed [33:0] product_total;
   logic signed [18:0] turned_re;
   logic signed [18:0] turned_im;
   logic               sticky_re;
@@ -129,17 +130,20 @@ module fft_butterfly (
   end
 
   // products summed, kept from bit 15 with a sticky bit for the rest
-  assign product_sum = (34'(product0_high) <<< 8) + 34'(product0_low) + (34'(product1_high) <<< 8) + 34'(product1_low);
-  assign product_diff = (34'(product0_high) <<< 8) + 34'(product0_low) - (34'(product1_high) <<< 8) - 34'(product1_low);
+  // One adder serves both parts and subtracts in step 3. Step 3 never meets
+  // step 2, because B points arrive at least two cycles apart.
+  assign product_first = (34'(product0_high) <<< 8) + 34'(product0_low);
+  assign product_second = (34'(product1_high) <<< 8) + 34'(product1_low);
+  assign product_total = product_first + (product_second ^ {34{step3}}) + 34'(step3);
 
   always_ff @(posedge clk) begin
     if (step2) begin
-      turned_re <= product_sum[33:15];
-      sticky_re <= |product_sum[14:0];
+      turned_re <= product_total[33:15];
+      sticky_re <= |product_total[14:0];
     end
     if (step3) begin
-      turned_im <= product_diff[33:15];
-      sticky_im <= |product_diff[14:0];
+      turned_im <= product_total[33:15];
+      sticky_im <= |product_total[14:0];
     end
   end
 
@@ -167,6 +171,12 @@ module fft_butterfly (
       result <= half_sum;
     end else if (step4) begin
       result <= {saturate(rounded_re), saturate(rounded_im)};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!soft_rst) begin
+      assert (!(arrive_b && step1));
     end
   end
 
