@@ -28,9 +28,14 @@ module demapper (
 
   logic signed [32:0] carrier_re_value;
   logic signed [32:0] carrier_im_value;
-  logic signed [33:0] power_value;
   logic               add_re;
   logic               add_im;
+  logic        [31:0] operand_re;
+  logic        [31:0] operand_im;
+  logic        [31:0] level_re_low;
+  logic        [31:0] level_im_low;
+  logic               carry_re;
+  logic               carry_im;
   logic signed [32:0] level_re_now;
   logic signed [32:0] level_im_now;
   logic [4:0]         leading_one;
@@ -61,14 +66,22 @@ module demapper (
   // level values and scale
   assign carrier_re_value = carrier_re;
   assign carrier_im_value = carrier_im;
-  assign power_value = {2'b00, carrier_power};
 
   // P less the magnitude of an axis in one adder: a positive axis is
-  // subtracted as its complement plus one.
+  // subtracted as its complement plus one. The operand then has its bit 32
+  // set, and P has it clear, so the adder stops at 32 bits, below the width
+  // that synthesis maps to a Kogge-Stone tree. Bit 32 of the level is the
+  // inverse of the carry out of bit 31, found from that bit's inputs and sum.
   assign add_re = carrier_re_value[32];
   assign add_im = carrier_im_value[32];
-  assign level_re_now = 33'(power_value + (34'(carrier_re_value) ^ {34{!add_re}}) + 34'(!add_re));
-  assign level_im_now = 33'(power_value + (34'(carrier_im_value) ^ {34{!add_im}}) + 34'(!add_im));
+  assign operand_re = carrier_re_value[31:0] ^ {32{!add_re}};
+  assign operand_im = carrier_im_value[31:0] ^ {32{!add_im}};
+  assign level_re_low = carrier_power + operand_re + 32'(!add_re);
+  assign level_im_low = carrier_power + operand_im + 32'(!add_im);
+  assign carry_re = (carrier_power[31] & operand_re[31]) | ((carrier_power[31] ^ operand_re[31]) & !level_re_low[31]);
+  assign carry_im = (carrier_power[31] & operand_im[31]) | ((carrier_power[31] ^ operand_im[31]) & !level_im_low[31]);
+  assign level_re_now = {!carry_re, level_re_low};
+  assign level_im_now = {!carry_im, level_im_low};
 
   always_comb begin
     leading_one = 5'd0;
