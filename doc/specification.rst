@@ -678,8 +678,9 @@ below about 32,760 never saturate. Inputs at the full 16-bit magnitude in
 both parts can saturate in the first stages. The result is the DFT divided
 by 256, so a subcarrier's bin holds its phasor amplitude.
 
-The twiddles come from a 64-entry quarter-wave table of round(32768 cos(2 pi
-i / 256)). The FFT multiplies by -W (both parts negated) and takes the
+The twiddles come from two 33-entry eighth-wave tables, round(32768 cos(2
+pi i / 256)) and round(32768 sin(2 pi i / 256)) for i = 0 to 32, read at the
+octant's index and swapped or negated for the other octants. The FFT multiplies by -W (both parts negated) and takes the
 difference as B - A, so a twiddle of 1 is exactly -32,768 and stays within 16
 bits. Each of the two time-shared multipliers forms its 17 x 16 product as
 two registered half products (against the twiddle's high and low byte) that
