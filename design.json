@@ -86,14 +86,14 @@
       "+test=retune_cancel",
       "+test=bist",
       "+test=spi +seed=1 +shared_bus",
-      "+test=resets,resets +seed=1",
-      "+test=phases,fifo,test_mode +seed=3",
+      "+test=resets,resets,phases,fifo,test_mode +seed=1",
       "+test=drift +adc_ppm=300",
       "+test=drift +adc_ppm=-300",
       "+test=drift +clk_ppm=300",
       "+test=drift +clk_ppm=-300",
       "+test=recovery",
-      "+test=starts"
+      "+test=starts +parts=15",
+      "+test=starts +parts=32"
     ]
   },
   "spec": "doc/specification.rst",

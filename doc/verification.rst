@@ -117,6 +117,12 @@ drift_fast  220,000  four stations (530, 1,030, 1,370 and 1,700 kHz) sampled
                      has a carrier of 791 and A = 8.3, and the 530 and 1,700
                      kHz stations carry alert 1
 drift_slow  220,000  the same stations with the ADC clock 300 ppm slow
+drift_      270,000  the same stations sampled at the nominal rate. Word 15 +
+nominal              8i gives the station's first block start
+together    270,000  four stations on frequency (620, 960, 1,280 and 1,590
+                     kHz, the second and fourth with alert 1) with one symbol
+                     timing (offset 8,400) and block phase 2, so their blocks
+                     start together, first at sample 51,600
 recovery    850,000  700 kHz (lane 0), whose transmitter restarts at sample
                      200,000 with its symbols 9,000 samples later and a
                      carrier phase of 4.0 rad; 1,240 kHz (lane 1), on the air
@@ -184,24 +190,34 @@ first frames.
 Lane start
 ~~~~~~~~~~
 
-A lane's start is the later of its restart (a FREQ_LO or LANE_CTRL write,
-or the end of a hold) and the load of its rate correction. After a reset or
-soft reset, including the end of a standby or BIST hold, the first good rate
-comes at the end of the first window of 2^14 samples, which begins at the
-eighth sample, so a lane restarted before then starts with the 16,392nd
-sample. A lane restarted later is loaded a few tens of cycles after its
-write. The testbench counts the ADC edges that it sends after each reset
-and takes the start from one edge before to four edges after the 16,392nd
-(the adc domain's reset release and the FIFO's latency), plus 100 cycles
-for the loads of every lane.
+A lane starts at its restart (a FREQ_LO or LANE_CTRL write) or at the end of
+a hold (a soft reset 18 cycles after its write, the write that ends standby,
+or bist_done). After a hold its samples start again with the FIFO's first
+word, which the testbench places from one ADC edge before the end of the hold
+to four after it. A restart leaves the 16 output samples in which the filters
+settle unread, so a lane on frequency enters tracking 663 written pairs
+after its start. Pair m is written 80m + 79 samples after the start, plus 916
+cycles, less the samples that a disabled lane held, and the search after the
+lock's pair takes 1,264 cycles more. That puts LANE_STATUS bit 0 about 53,100
+ADC samples after the start. The check allows 30 cycles early and 2,000
+late, so a stale pair shows as a lock one output period early and a lost
+pair as one period late.
 
-Every timing lock, block lock and first-frame deadline counts from the
-start. The load clears the lane's sync state, so its 647 written samples
-count from the last pair written before the load. The first-frame deadline
-of 216,000 samples therefore counts from the rate load for lanes enabled
-before the first good window, and from the host's write for lanes
-restarted after it (the workload's retune, the recovery run's retune,
-re-enable and lane 2's cold start).
+A station 7.6 Hz or more off in its lane (the workload's station 0 at +12 Hz,
+every station of a drift run with the error on adc_dclk) has its carrier
+estimate loaded 145 pairs after the start, which starts its acquisition
+again, so its lock comes 808 pairs (about 64,700 samples) after the start.
+Until the lock CORR holds the estimate alone, because a lane's first tracked
+service steps its phase and changes no correction. The testbench reads CORR
+at the lock. It must read 0 for a station on frequency, and lie within 7.6
+Hz of the carrier's offset in the lane for a loaded one, since the next
+estimate loads what is left from 7.6 Hz on and is accurate at so small an
+offset. The carrier's offset in the lane is the station's offset less f x e
+for an ADC clock e fast.
+
+Every first-frame deadline of 216,000 samples counts from the lane's start.
+The carrier estimate's load is not a start, so a loaded lane has the same
+deadline.
 
 The predicted SYMBOL_CYCLES comes from ``predict_symbol_cycles()`` in the
 model. It adds 6 cycles for selection and the starts, 45 for the tracking
@@ -263,29 +279,41 @@ plusarg           default   effect
 ================  ========  ===================================================
 +test=NAME        workload  the run below
 +seed=N           1         seed of the testbench's random choices
-+adc_ppm=N        0         adc_dclk faster than clk / 32 by N ppm (slower
-                            if negative)
++adc_ppm=N        0         adc_dclk faster than its nominal clk / 32 by N
+                            ppm (slower if negative)
++clk_ppm=N        0         clk faster than its nominal period by N ppm,
+                            with adc_dclk left at its nominal 268.736 ns
 +shared_bus       off       the second SPI target's checks in ``spi``,
                             with MISO pulled up
 +parts=N          63        the parts of ``recovery`` that run, one bit
                             each: 1 transmitter restart, 2 station on the
                             air after noise, 4 clock stop, 8 retune between
                             alert stations, 16 lane disabled and enabled, 32
-                            cold start after a large first correction
-+period_ns=X      8.398     core clock period
+                            cold start of lane 2 at a fixed lead to a block.
+                            For ``starts``: 1 LANE_CTRL write after reset, 2
+                            soft reset, 4 standby, 8 BIST, 16 four lanes
+                            started by a soft reset, 32 by standby and BIST
++period_ns=X      8.398     nominal core clock period
 +power_ms=N       off       the workload ends N ms after its stream starts
                             (see the power window below)
 ================  ========  ===================================================
 
-The sign-off runs, listed in ``design.json``, are ``workload``,
+``+test`` may name several tests separated by commas. They run one after
+another in one simulation, each from its own power-on reset and with the
+bench's state set back, and the seed counts up from ``+seed`` for each.
+
+The sign-off runs, listed in ``design.json``, are twelve: ``workload``,
 ``retune_cancel``, ``bist``, ``spi`` (with ``+shared_bus``), ``resets``
-(seeds 1 and 2), ``phases``, ``fifo``, ``test_mode``, ``drift`` at +300 and
--300 ppm, and ``recovery``, twelve in all.
+twice, ``phases``, ``fifo`` and ``test_mode`` in one run (seeds 1 to 5),
+``drift`` with adc_dclk at +300 and -300 ppm, ``drift`` with clk at +300 and
+-300 ppm, ``recovery``, and ``starts`` with parts 15 and with part 32. The
+sign-off command allows twelve runs, which is why the short runs share one.
 Each run prints ``BENCH PASS``, or ``BENCH FAIL`` with the first failing
 check and stops there. A watchdog fails a run that is still going after 20
 or 40 ms of simulated time, the workload's length plus 20 ms for the
-workload, nine symbol periods and 16,392 samples (57 ms) for ``retune_cancel``, and the case's
-length plus 8 ms (``drift``) or 10 ms (``recovery``). It looks
+workload, ten symbol periods (58 ms) for ``retune_cancel``, the case's
+length plus 8 ms (``drift``) or 10 ms (``recovery``), and for ``starts``
+216,040 samples for each part plus a block (255 ms for parts 15). It looks
 at the time every 0.1 ms, so it fires at most 0.1 ms late.
 
 The bench waits on only three events (an ADC edge, the ADC clock's run
@@ -352,9 +380,11 @@ The testbench acts as the board and the host.
   OR of their values, so a fight of the chip's low with the other target's
   high reads as 1. The chip driving MISO outside its transfers therefore
   shows on the idle line, not in the other target's bits.
-* adc_dclk runs at 32 core clock periods / (1 + e), with e from +adc_ppm,
-  so the cases, which are sampled at clk / 32, keep their stations on
-  frequency (268.736 ns at e = 0). Its phase against clk then stays fixed
+* adc_dclk runs at 32 nominal core clock periods / (1 + e), with e from
+  +adc_ppm, so the cases, which are sampled at clk / 32, keep their stations
+  on frequency (268.736 ns at e = 0). With +clk_ppm the core clock's edges
+  lie at exact multiples of its half period, each rounded to the 1 ps
+  precision, since a half period rounded once would be up to 120 ppm off. Its phase against clk then stays fixed
   between stops of the clock, and the ``phases`` run and the random ADC rates
   of the ``resets`` run move it. The ADC data changes 50 ns after each rising
   edge. The testbench can stop the clock between
@@ -413,13 +443,11 @@ Runs
        alert that rose has its IRQ_STATUS bit, and irq follows status and
        mask. ``FIGURE symbol_cycles`` must equal the model's prediction and
        ``FIGURE samples_lost`` must be 0. LANE_STATUS bit 0 of lanes 2 and
-       3 rises no earlier than their 647th written sample after their start
-       allows (pair m is written from sample 80m + 79 after the enable, less
-       the 99 samples that lane 3 holds, plus 916 cycles, and the search
-       takes 1,264 more) and at most 2,000 cycles after the latest start, so
-       a stale pair shows as a lock one output period early and a lost held
-       pair as one period late. Every first-frame deadline counts from the
-       lane's start (see Lane start). The soft reset at the end, which follows the fifth
+       3 rises at their 663rd written pair after their enable (lane 3 holds
+       99 samples), and of lane 0, whose station is 12 Hz off, at its 808th,
+       where CORR holds the carrier estimate within 7.6 Hz of 12 Hz (see
+       Lane start). Every first-frame deadline counts from the lane's
+       start. The soft reset at the end, which follows the fifth
        station's last soft values, changes no SIS_INFO, ALERT or IRQ_STATUS
        over the next 25,590 cycles. SYMBOL_CYCLES reads 2,698 before lane
        3's restart and, after a clear, 2,698 again, because the restarted
@@ -429,9 +457,9 @@ Runs
      - Power-on reset, then BIST started and cut by rst_n 6,000 cycles
        later, then lanes 0 to 3 leave a standby hold together on
        the first station whose first frames carry the alert flag, with the
-       workload's samples from sample 42,608, so that the lanes start at
-       their rate load at about sample 59,000, and 600 counts rms of added
-       noise from sample 59,000 (see below). The first marker symbol is
+       workload's samples, so that the lanes start at sample 57,720 and
+       their first search reads from sample 59,000, and 600 counts rms of
+       added noise from sample 59,000 (see below). The first marker symbol is
        seen as LANE_STATUS bit 1, within four symbol periods of the start. Three symbol periods later the commit of
        the block's last symbol is seen as a change of CORR_LO on lanes 0
        and 1, and lane 0 is retuned at once to an empty channel midway
@@ -534,16 +562,20 @@ Runs
        mode interrupts.
    * - drift
      - Power-on reset with adc_dclk 300 ppm fast (``+adc_ppm=300``) or slow
-       (``+adc_ppm=-300``) against clk / 32, and the case ``drift_fast`` or
-       ``drift_slow`` streamed from sample 0. Then the four stations are set
-       up with the host's words for the nominal f_adc, lane 0 first, and run
+       (``+adc_ppm=-300``) against its nominal rate, and the case
+       ``drift_fast`` or ``drift_slow`` streamed from sample 0. With
+       ``+clk_ppm=300`` or ``-300`` clk is off instead, adc_dclk is exact
+       and the case is ``drift_nominal``. Then the four stations are set up
+       with the host's words for the nominal f_adc, lane 0 first, and run
        until every station has decoded a frame, at most 220,000 samples
        (59 ms).
-     - LANE_STATUS bit 0 of each lane rises no earlier than its 647th
-       written sample after its start (the rate load) allows at the drifted
-       rate, and at most 2,000 cycles later, plus one search and one tracked
-       service (1,264 and 2,698 cycles) for each lane enabled before it.
-       Every lane keeps bit 0, read every 1,024 samples. Each station's
+     - LANE_STATUS bit 0 of each lane rises at its 808th written pair after
+       its write at the drifted rate (its 663rd with the error on clk),
+       within 2,000 cycles plus one search and one tracked service (1,264
+       and 2,698 cycles) for each lane enabled before it. CORR at the lock
+       lies within 7.6 Hz of -e x f (-159 to -510 Hz at +300 ppm), and reads
+       0 with the error on clk. Every lane keeps bit 0, read every 1,024
+       samples. Each station's
        first good frame within 216,000 samples of its start, with SIS_ID, SIS_INFO, ALERT
        and its pin and the IRQ_STATUS bit as the case gives them.
        SAMPLES_LOST rises by the ADC words in excess of one per 30 core
@@ -552,11 +584,9 @@ Runs
        so no word may be lost.
    * - recovery
      - Power-on reset, IRQ_MASK 0x0008, the ``recovery`` case from sample 0.
-       Each lane is enabled and then tuned. Lanes 0, 1 and 3 start at the
-       first rate load. Lane 2's FREQ_LO is written 59,188 samples before
-       the first block of its station after that load (sample 89,400),
-       which gives a first loop correction of about -26,400 counts (-22.8
-       Hz). Lane 0's transmitter
+       Each lane is enabled and then tuned, which starts it. Lane 2's
+       FREQ_LO is written at sample 89,400, 59,188 samples before a block
+       of its station, while the other lanes acquire. Lane 0's transmitter
        restarts at sample 200,000. Lane 1 is enabled on its station's
        channel 93,000 samples before the station comes on the air, and
        after its first frame adc_dclk stops for 48 samples. Lane 3 is
@@ -583,6 +613,26 @@ Runs
        high with that frame. No assertion fires in the re-enable sweep, and
        SAMPLES_LOST does not move over the clock stop. ``+parts`` selects
        the disturbances.
+   * - starts
+     - Power-on reset and BIST, whose length at the pins times the BIST
+       holds below. With ``+parts=15``, one station (1,370 kHz of
+       ``drift_nominal``) on lane 2 is enabled by a LANE_CTRL write 44,273
+       samples before a block. After its first frame the lane is restarted
+       by a soft reset, by 16,000 cycles of standby with adc_dclk running,
+       and by BIST, each ending 44,918, 43,348 and 43,546 samples before
+       that block. The stream jumps back to the block's lead just before
+       each hold. With ``+parts=32``, the four ``together`` stations are set
+       up, then standby, BIST, and the end of standby during BIST, and
+       bist_done comes 88,058 samples before a block of every station.
+       ``+parts=16`` starts them by a soft reset instead.
+     - For each start of the single lane, LANE_STATUS bits 1 and 0 and CORR
+       read 0 after it, CORR still reads 0 40,000 samples later, LANE_STATUS
+       bit 0 rises at its 663rd pair (see Lane start), and the first good
+       frame, from that block, comes within 216,000 samples of the start.
+       The next block would end past that. For the four lanes started
+       together, every first good frame within 216,000 samples of
+       bist_done, with SIS_ID, SIS_INFO, ALERT, its pin and the IRQ_STATUS
+       bit.
 
 The workload's loop check rests on the specification's figure for the
 carrier loop, which stays within 0.05 rad per symbol after 5 to 12 symbols.
@@ -623,10 +673,11 @@ The drift cases model a board's ADC crystal, so the stations' carriers and
 symbol timing move with adc_dclk. At 300 ppm a carrier at 1,700 kHz sits
 510 Hz off in its lane, one at 530 kHz 159 Hz off, and the symbol window
 drifts one OFDM sample in about 12 symbols. The other runs play cases
-sampled at the nominal rate with adc_dclk at exactly 32 x 8.398 ns. A clock
-off nominal there would put every station off frequency by the same ratio,
-so a design that corrects its lanes by the measured adc_dclk would mistune
-them.
+sampled at the nominal rate with adc_dclk at exactly 32 x 8.398 ns. The
+drift runs with ``+clk_ppm`` put the 300 ppm between the crystals on clk
+instead. The stations then sit on frequency in their lanes, and a lane that
+took its tuning from clk would put each one f x 300 ppm off, 510 Hz at
+1,700 kHz.
 
 Mutants
 ~~~~~~~
@@ -848,7 +899,14 @@ after  timing lock   block lock    FFTs so far  decoder
        3             3                          decoded
 =====  ============  ============  ===========  ===============================
 
-All four lanes lock their timing between 13.8 and 13.9 ms. Block lock comes
+The table and the figures below were logged on an earlier RTL, on which a
+lane locked 16 pairs (0.34 ms) sooner after its start and had no carrier
+estimate. On the present RTL lanes 2 and 3 lock 53,021 and 53,117 samples
+(14.2 and 14.3 ms) after their writes, lane 0, whose station is 12 Hz off,
+808 pairs after its write, and station 1's first frame is read at sample
+124,991 (33.6 ms), so ``+power_ms=34`` still takes in the decoder's first
+run. Block lock was not logged again. On the earlier RTL all four lanes
+locked their timing between 13.8 and 13.9 ms. Block lock comes
 at 15.9 ms (lane 1), 19.6 ms (lane 0), 27.4 ms (lane 2) and 30.1 ms (lane 3).
 The decoder takes its first block (station 1) at 33.29 ms and reports its
 frame at 33.36 ms. At 33.6 ms the testbench restarts lane 1 after that first

@@ -65,15 +65,13 @@ module eam_chip_tb;
   localparam int LOCK_SLACK_CYCLES = 2000;
   localparam int WRITE_SPREAD_CYCLES = 30;
 
-  // Rate load. The first good rate comes with the 16,392nd sample after a
-  // reset or soft reset, and a lane cleared before it starts there. The
-  // bench counts ADC edges, so it allows one sample early for where a soft
-  // reset ends against adc_dclk, four late for the adc domain's reset and
-  // the FIFO, and 100 cycles for the loads of every lane.
-  localparam int RATE_SAMPLES = 8 + (1 << 14);
-  localparam int RATE_EARLY_SAMPLES = 1;
-  localparam int RATE_LATE_SAMPLES = 4;
-  localparam int RATE_LOAD_CYCLES = 100;
+  // A restart leaves the 16 output samples in which the filters settle
+  // unread, so a lane on frequency locks 663 pairs after it. A station 7.6 Hz
+  // or more off in its lane is loaded by the carrier estimate after 145 pairs
+  // and starts its acquisition again from there.
+  localparam int LOCK_PAIRS = 16 + 647;
+  localparam int ESTIMATE_PAIRS = 145;
+  localparam real ESTIMATE_MIN_HZ = 7.6;
 
   // A tracked lane that the sync never serves drops its lock at most 494
   // output samples after the lock
@@ -118,6 +116,7 @@ module eam_chip_tb;
   localparam int FOLLOW_SLACK_SAMPLES = 4000;
   localparam real CLOCK_STOP_NS = 1.2e6;
   localparam int COLD_WRITE_LEAD = 59188;
+  localparam int COLD_WRITE_AFTER = 20000;
   localparam int WRITE_LEAD = 45000;
   localparam int SEQUENCE_CYCLES = 43;
   localparam int ENABLE_PHASES = 32;
@@ -622,10 +621,8 @@ module eam_chip_tb;
   task automatic reg_write(input logic [6:0] addr, input logic [15:0] value);
     logic [15:0] unused;
     spi_xfer(1'b1, addr, value, 24, unused);
-    if (addr == CONTROL) begin
-      rate_control(value);
+    if (addr == CONTROL)
       hold_control(value);
-    end
   endtask
 
   task automatic reg_read(input logic [6:0] addr, output logic [15:0] value);
@@ -1088,116 +1085,10 @@ module eam_chip_tb;
     reg_write_at(adc_rise_ns + HELD_OFFSET * period_ns, station_reg(3, LANE_CTRL), 16'h0000);
   endtask
 
-  // Rate measurement, started again by every reset and soft reset and by
-  // the end of a standby or BIST hold
-  int rate_epoch_edge;
-  real rate_good_ns;
-  bit rate_standby;
-  bit rate_bist;
-
-  task automatic rate_restart(input real end_ns);
-    rate_epoch_edge = (adc_rise_ns > end_ns) ? adc_edges - 1 : adc_edges;
-    rate_good_ns = -1.0;
-  endtask
-
-  always @(posedge rst_n) begin
-    rate_standby = 0;
-    rate_bist = 0;
-    rate_restart($realtime);
-  end
-
-  always @(posedge bist_done)
-    if (rate_bist) begin
-      rate_bist = 0;
-      rate_restart($realtime);
-    end
-
-  always @(adc_edge)
-    if (adc_edges == rate_epoch_edge + RATE_SAMPLES)
-      rate_good_ns = adc_rise_ns;
-
-  task automatic rate_control(input logic [15:0] value);
-    if (value[0])
-      rate_restart(spi_t24_ns + 18.0 * period_ns);
-    else if (rate_standby && !value[1])
-      rate_restart(spi_t24_ns);
-    rate_standby = value[1];
-    if (value[3])
-      rate_bist = 1;
-  endtask
-
-  // Time of the first good rate's window end, ahead of it while adc_dclk runs
-  function automatic real rate_ns();
-    if (rate_good_ns >= 0.0)
-      return rate_good_ns;
-    return adc_rise_ns + (rate_epoch_edge + RATE_SAMPLES - adc_edges) * adc_period_ns;
-  endfunction
-
-  // A lane starts at the later of its restart and its rate load
-  function automatic real start_early_ns(input int lane);
-    real rate;
-    rate = rate_ns() - RATE_EARLY_SAMPLES * adc_period_ns;
-    return (lane_enable_ns[lane] > rate) ? lane_enable_ns[lane] : rate;
-  endfunction
-
-  function automatic real start_late_ns(input int lane);
-    real rate;
-    real load;
-    rate = rate_ns() + RATE_LATE_SAMPLES * adc_period_ns + RATE_LOAD_CYCLES * period_ns;
-    load = lane_enable_ns[lane] + RATE_LOAD_CYCLES * period_ns;
-    return (load > rate) ? load : rate;
-  endfunction
-
   // Stream index at a time, while adc_dclk runs
   function automatic int index_at(input real time_ns);
     return stream_index + $rtoi($ceil((time_ns - adc_rise_ns) / adc_period_ns));
   endfunction
-
-  function automatic int start_index(input int lane);
-    return index_at(start_late_ns(lane));
-  endfunction
-
-  // An enabled lane enters tracking once it has written 647 samples after
-  // its start. Pair m is written from 80m + 79 - held samples after the
-  // restart, and a load clears the lane's sync state with the pairs written
-  // so far, so its lock comes 647 pairs after the last of them. A stale
-  // sample brings the lock one output period early, and a lost one brings
-  // it one period late.
-  function automatic real pair_ns(input int lane, input int held, input int count);
-    return lane_enable_ns[lane] + (LOCK_SAMPLE_CYCLES - SEARCH_CYCLES - 6) * period_ns + (80 * count - 1 - held) * adc_period_ns;
-  endfunction
-
-  function automatic real lock_ns(input int lane, input int held, input bit late);
-    real start;
-    real spread;
-    int count;
-    start = late ? start_late_ns(lane) : start_early_ns(lane);
-    spread = late ? 0.0 : WRITE_SPREAD_CYCLES * period_ns;
-    count = 0;
-    while (pair_ns(lane, held, count + 1) + spread < start)
-      count++;
-    return pair_ns(lane, held, count + 647) + SEARCH_CYCLES * period_ns;
-  endfunction
-
-  task automatic check_lock_time(input int lane, input int held, input int slack);
-    logic [15:0] value;
-    real earliest;
-    real latest;
-    earliest = lock_ns(lane, held, 0);
-    latest = lock_ns(lane, held, 1);
-    reg_read(station_reg(lane, LANE_STATUS), value);
-    while (value[0] !== 1'b1) begin
-      if ($realtime > latest + slack * period_ns)
-        fail($sformatf("lane %0d: no timing lock %0d cycles after its latest time from its start, so samples were lost (%0d held, start %0d cycles after the write)",
-                       lane, slack, held, int'((start_late_ns(lane) - lane_enable_ns[lane]) / period_ns)));
-      reg_read(station_reg(lane, LANE_STATUS), value);
-    end
-    $display("lane %0d: timing locked by %0d cycles after its earliest time (%0d samples held, start %0d cycles after the write)",
-             lane, int'(($realtime - earliest) / period_ns), held, int'((start_early_ns(lane) - lane_enable_ns[lane]) / period_ns));
-    if ($realtime < earliest)
-      fail($sformatf("lane %0d: timing locked %0d cycles before its earliest time, so it used samples from before its start",
-                     lane, int'((earliest - $realtime) / period_ns)));
-  endtask
 
   // Holds of the datapath. A lane restarts at its FREQ_LO or LANE_CTRL write
   // and at the end of every hold (rst_n, a soft reset 18 cycles after its
@@ -1245,8 +1136,17 @@ module eam_chip_tb;
     return restarted_by_hold(lane) ? hold_end_ns : lane_enable_ns[lane];
   endfunction
 
-  // Lock 647 pairs after the restart, plus pairs lanes whose acquisition
-  // starts again later
+  // Index of the lane's start, at the latest
+  function automatic int start_index(input int lane);
+    return index_at(restart_ns(lane) + (restarted_by_hold(lane) ? HOLD_LATE_SAMPLES * adc_period_ns : 0.0) + RESTART_CYCLES * period_ns);
+  endfunction
+
+  // An enabled lane's samples are counted from its enable or from the end of
+  // a hold. Pair m is written from 80m + 79 - held samples after it plus 916
+  // cycles, and the search after the lock's pair takes 1,264 more. The lock
+  // comes LOCK_PAIRS pairs after the start, plus ESTIMATE_PAIRS where the
+  // carrier estimate is loaded. A stale sample brings the lock one output
+  // period early, and a lost one brings it one period late.
   function automatic real restart_lock_ns(input int lane, input int held, input int pairs, input bit late);
     real base;
     base = restart_ns(lane);
@@ -1254,8 +1154,36 @@ module eam_chip_tb;
       base = base + (late ? HOLD_LATE_SAMPLES : -HOLD_EARLY_SAMPLES) * adc_period_ns;
     if (!late)
       base = base - WRITE_SPREAD_CYCLES * period_ns;
-    return base + (LOCK_SAMPLE_CYCLES - 6) * period_ns + (80 * (pairs + 647) - 1 - held) * adc_period_ns;
+    return base + (LOCK_SAMPLE_CYCLES - 6) * period_ns + (80 * (pairs + LOCK_PAIRS) - 1 - held) * adc_period_ns;
   endfunction
+
+  // A station's carrier in its lane: its offset less f x e for an ADC clock
+  // e fast
+  function automatic real lane_offset_hz(input int station);
+    return $signed(station_word(station, 6)) - adc_ppm * 1.0e-6 * station_word(station, 0) * 3720937.5 / 4294967296.0;
+  endfunction
+
+  function automatic int estimate_pairs(input int station);
+    real offset;
+    offset = lane_offset_hz(station);
+    return (offset >= ESTIMATE_MIN_HZ || offset <= -ESTIMATE_MIN_HZ) ? ESTIMATE_PAIRS : 0;
+  endfunction
+
+  // CORR at the lock holds the carrier estimate alone, since a lane's first
+  // tracked service steps its phase and changes no correction. A station on
+  // frequency is never loaded. An estimate that leaves 7.6 Hz or more is
+  // loaded again by the next one, which is accurate at so small an offset.
+  task automatic check_estimate(input int lane, input string when);
+    logic [31:0] correction;
+    real error_hz;
+    read_correction(lane, correction);
+    error_hz = $signed(correction) * CORRECTION_HZ - lane_offset_hz(lane);
+    $display("%s: lane %0d CORR %0d (%0.2f Hz) at its lock, the carrier is %0.2f Hz off in the lane",
+             when, lane, $signed(correction), $signed(correction) * CORRECTION_HZ, lane_offset_hz(lane));
+    if (estimate_pairs(lane) == 0 ? correction !== 32'd0 : (error_hz >= ESTIMATE_MIN_HZ || error_hz <= -ESTIMATE_MIN_HZ))
+      fail($sformatf("%s: lane %0d reads CORR 0x%08h (%0.2f Hz) at its lock, with its carrier %0.2f Hz off in the lane",
+                     when, lane, correction, $signed(correction) * CORRECTION_HZ, lane_offset_hz(lane)));
+  endtask
 
   task automatic check_restart_lock(input int lane, input int held, input int pairs, input int slack, input string when);
     logic [15:0] value;
@@ -1404,7 +1332,7 @@ module eam_chip_tb;
     stream_loop = 0;
     stream_index = 0;
     stream_on = 1;
-    lock_check_index = int'((lock_ns(3, HELD_SAMPLES, 0) - $realtime) / adc_period_ns) - 3 * 80;
+    lock_check_index = int'((restart_lock_ns(3, HELD_SAMPLES, estimate_pairs(3), 0) - $realtime) / adc_period_ns) - 3 * 80;
 
     // Deadlines count from sample 0 or from a later start
     for (int i = 0; i < stations; i++) begin
@@ -1453,8 +1381,10 @@ module eam_chip_tb;
 
       // Lane 2 starts clean after the gated resets, lane 3 with its held samples
       if (!lock_checked && stream_index >= lock_check_index) begin
-        check_lock_time(3, HELD_SAMPLES, LOCK_SLACK_CYCLES);
-        check_lock_time(2, 0, LOCK_SLACK_CYCLES);
+        check_restart_lock(3, HELD_SAMPLES, estimate_pairs(3), LOCK_SLACK_CYCLES, "workload, lane 3 enabled with held samples");
+        check_restart_lock(2, 0, estimate_pairs(2), LOCK_SLACK_CYCLES, "workload, lane 2 after its gated resets");
+        check_restart_lock(0, 0, estimate_pairs(0), LOCK_SLACK_CYCLES, "workload, lane 0 on a station 12 Hz off");
+        check_estimate(0, "workload");
         lock_checked = 1;
       end
 
@@ -1624,7 +1554,7 @@ module eam_chip_tb;
     real last_ns;
 
     load_case("workload");
-    start_watchdog(((CANCEL_SYMBOLS + 5) * SYMBOL_SAMPLES + RATE_SAMPLES) * adc_period_ns);
+    start_watchdog((CANCEL_SYMBOLS + 6) * SYMBOL_SAMPLES * adc_period_ns);
     power_on_reset();
     kept = (lanes < 4) ? lanes : 4;
 
@@ -1661,8 +1591,9 @@ module eam_chip_tb;
         fail($sformatf("bench: channel word 0x%08h lies within 50 kHz of a station", empty_word));
     end
 
-    // The lanes leave the standby hold together on the alert station and
-    // start at their rate load, at about sample CANCEL_START
+    // The lanes leave the standby hold together on the alert station, 16
+    // output samples before sample CANCEL_START, so their first search reads
+    // from there
     reg_write(IRQ_MASK, 16'h0003);
     for (int lane = 0; lane < kept; lane++) begin
       reg_write(station_reg(lane, FREQ_HI), alert_word[31:16]);
@@ -1670,12 +1601,12 @@ module eam_chip_tb;
     end
     ovr_mode = 0;
     stream_loop = 0;
-    stream_index = CANCEL_START - RATE_SAMPLES;
-    stream_on = 1;
     reg_write(CONTROL, 16'h0002);
     for (int lane = 0; lane < kept; lane++)
       reg_write(station_reg(lane, LANE_CTRL), 16'h0001);
-    reg_write(CONTROL, 16'h0000);
+    stream_index = CANCEL_START - (LOCK_PAIRS - 647) * 80 - JUMP_LEAD_SAMPLES;
+    stream_on = 1;
+    write_at_index(CANCEL_START - (LOCK_PAIRS - 647) * 80, CONTROL, 16'h0000);
     for (int lane = 0; lane < kept; lane++)
       lane_enable_ns[lane] = spi_t24_ns;
     started_at = start_index(0);
@@ -2468,7 +2399,7 @@ module eam_chip_tb;
     shadow_write(IRQ_MASK, mask);
 
     // The stream runs from sample 0, and each lane's deadline counts from its
-    // start, the later of its LANE_CTRL write and its rate load
+    // LANE_CTRL write
     ovr_mode = 0;
     stream_loop = 0;
     stream_index = 0;
@@ -2485,13 +2416,14 @@ module eam_chip_tb;
     end
     check_rw_registers("station set-up");
 
-    // Lock after 647 written samples from the start at the drifted ADC rate.
-    // A lane may wait behind a search and a tracked service of every lane
-    // enabled before it.
-    #(lock_ns(0, 0, 0) - OUTPUT_CYCLES * period_ns - $realtime);
+    // Lock from the start, or from the carrier estimate's load for a station
+    // 7.6 Hz or more off in its lane, at the drifted ADC rate. A lane may wait
+    // behind a search and a tracked service of every lane enabled before it.
+    #(restart_lock_ns(0, 0, estimate_pairs(0), 0) - OUTPUT_CYCLES * period_ns - $realtime);
     for (int i = 0; i < stations; i++) begin
-      check_lock_time(i, 0, LOCK_SLACK_CYCLES + i * (SEARCH_CYCLES + SERVICE_CYCLES));
+      check_restart_lock(i, 0, estimate_pairs(i), LOCK_SLACK_CYCLES + i * (SEARCH_CYCLES + SERVICE_CYCLES), what);
       locked_from[i] = stream_index;
+      check_estimate(i, what);
     end
 
     // Every station's first good frame within the cold start figure, and
@@ -2615,8 +2547,9 @@ module eam_chip_tb;
           continue;
         reg_read(station_reg(lane, SIS_INFO), info);
         if (info[15:8] != 8'(count[lane])) begin
-          $display("%s: lane %0d (station id 0x%04h, block %0d samples after the restart) first good frame by sample %0d, %0d after its restart at sample %0d (%0d allowed)",
-                   when, lane, station_word(lane, 1) & 16'hFFFF, next_block(lane, start_at) - start_at, stream_index,
+          $display("%s: lane %0d (station id 0x%04h) first good frame by sample %0d, from the block %0d samples after its restart, %0d after its restart at sample %0d (%0d allowed)",
+                   when, lane, station_word(lane, 1) & 16'hFFFF, stream_index,
+                   next_block(lane, stream_index - BLOCK_SAMPLES + 1) - BLOCK_SAMPLES - start_at,
                    stream_index - start_at, start_at, limit);
           check_first_frame(lane, info, mask, $sformatf("%s, lane %0d", when, lane));
           seen[lane] = 1;
@@ -2729,7 +2662,7 @@ module eam_chip_tb;
   task automatic run_starts();
     int bist_cycles;
     real start;
-    start_watchdog(120.0e6);
+    start_watchdog(($countones(parts) * (COLD_START_SAMPLES + JUMP_LEAD_SAMPLES) + BLOCK_SAMPLES) * adc_period_ns);
     power_on_reset();
     if (lanes < 4) begin
       $display("note: the lane start run needs four lanes, the chip has %0d", lanes);
@@ -2916,15 +2849,14 @@ module eam_chip_tb;
       recovery_lanes[lane] = 0;
 
     // Lanes enabled, then tuned, so the FREQ_LO write is each lane's restart.
-    // Lanes 0, 1 and 3 start at the first rate load, and lane 2 at its write
-    // after it. Lane 3's alert station raises irq through its mask.
+    // Lane 2 is written later, while the others acquire. Lane 3's alert
+    // station raises irq through its mask.
     reg_write(IRQ_MASK, 16'h0008);
     ovr_mode = 0;
     stream_loop = 0;
     stream_index = 0;
     stream_on = 1;
-    cold_write_index = index_at(rate_ns() + RATE_LATE_SAMPLES * adc_period_ns + RATE_LOAD_CYCLES * period_ns);
-    cold_write_index = block_lead_index(cold_write_index + POLL_SAMPLES, station_word(2, 7), COLD_WRITE_LEAD);
+    cold_write_index = block_lead_index(COLD_WRITE_AFTER, station_word(2, 7), COLD_WRITE_LEAD);
     for (int lane = 0; lane < 4; lane++) begin
       word = station_word(lane, 0);
       reg_write(station_reg(lane, LANE_CTRL), 16'h0001);
@@ -2971,7 +2903,7 @@ module eam_chip_tb;
         start_at[2] = start_index(2);
         $display("recovery: lane 2 written at sample %0d and started by %0d, %0d samples before a block of its station",
                  write_index[2], start_at[2], cold_write_index + COLD_WRITE_LEAD - write_index[2]);
-        recovery_expect(2, station_word(2, 1), start_at[2], 1, "cold start after a large first loop correction");
+        recovery_expect(2, station_word(2, 1), start_at[2], 1, "cold start 59,188 samples before a block");
         if (!(parts & PART_FIRST_CORRECTION))
           recovery_limit[2] = COLD_START_SAMPLES + BLOCK_SAMPLES;
         cold_written = 1;
