@@ -197,10 +197,9 @@ c36fbe6. R21's sign-off item waits for the repaired design's layout.
        frame. At 300 ppm the offset reaches 513 Hz at 1,710 kHz, against a
        loop pull-in of about 25 Hz.
      - serious
-     - The sync measures adc_dclk against clk over windows of 2^14 samples
-       and loads each restarted lane's loop with the correction for its
-       word. The tracking search follows the symbol drift. The board gives
-       clk within 5 ppm.
+     - Each lane's carrier is measured in the lane before it acquires, and
+       an offset of 7.6 Hz or more is loaded into its loop (see R23). The
+       tracking search follows the symbol drift.
      - bench ``test=drift`` at +300 and -300 ppm: stations at 530 to 1,701
        kHz, first good frames 122,557 to 194,249 samples after each lane's
        start
@@ -272,3 +271,39 @@ c36fbe6. R21's sign-off item waits for the repaired design's layout.
        after next, and leaves the frequency at the integrator.
      - bench ``test=recovery``: a first correction of -25.34 Hz, and the
        first good frame 146,966 samples after the write
+   * - R23
+     - adc_dclk exact and clk 45 ppm slow, stations at 1,300 and 900 kHz.
+       The loop, which measured adc_dclk against clk, loads CORR with
+       -57.03 and -39.47 Hz, and neither lane decodes a frame. A usual board
+       oscillator is 20 to 100 ppm.
+     - serious
+     - No measurement against clk. An estimate service takes the angles of
+       four block sums of the lane's latest 128 samples and loads a present
+       carrier's offset of 7.6 Hz or more, then measures again after the
+       lane's new start.
+     - bench ``test=drift +clk_ppm=300`` and ``-300``: the drift stations
+       sampled at the nominal rate with clk 300 ppm off, every station's
+       first frame within 216,000 samples
+   * - R24
+     - Two lanes acquire together after a hold. Lane 0's first commit arms
+       the phase step, lane 1's first commit 168 us later arms it again for
+       lane 1, lane 0's step never comes and lane 1 gets lane 0's k.
+     - serious
+     - Each lane has its own armed flag and its own k. Steps are applied
+       one at a time, lowest lane first, within the condition's whole
+       output sample.
+     - bench ``test=starts``: four stations with one symbol timing whose
+       lanes start together at the end of a soft reset, and of standby with
+       BIST, every first frame within 216,000 samples
+   * - R25
+     - Every lane waited for the first ADC rate, 16,392 samples after a
+       reset and after every hold, so a block starting about 44,000 samples
+       after the lane's start was missed and the first frame came after
+       216,000 samples.
+     - serious
+     - A lane acquires from its start at once (there is no rate). Its
+       estimate, 145 output samples on, restarts it only for a station 7.6
+       Hz or more off.
+     - bench ``test=starts``: the block 44,273, 44,919, 43,348 and 43,546
+       samples after a write at power-up, a soft reset, standby and BIST,
+       first frames within 216,000 samples

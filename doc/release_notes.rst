@@ -92,9 +92,15 @@ Known limitations
   a frame, and the bench has no test that sees them yet
   (doc/verification.rst, Mutants). The order of the check's control-logic
   pool changes from run to run.
-* The ADC drift runs (design review R4) now play stations sampled by an
-  ADC clock 300 ppm off and run among the main runs. The lanes' correction
-  for the ADC clock rests on clk, which the board must hold within 5 ppm.
+* The ADC drift runs (design review R4) play stations sampled by an ADC
+  clock 300 ppm off, and further drift runs put the 300 ppm on clk with
+  adc_dclk exact. Every lane measures its carrier before it acquires
+  (specification, Carrier frequency estimate), so tuning does not rest on
+  clk. A station 7.6 Hz or more off in its lane starts about 11,600 ADC
+  samples later than one on frequency. The audio on the analog host moves
+  the measurement in proportion to the offset and the modulation depth,
+  by up to 4 Hz at 510 Hz in the testbench's signal (20% at 1 kHz), and
+  the loop takes up the rest.
 * A lane keeps the quarter turn that its carrier loop chose at its first
   tracked service. When a short stop of adc_dclk turns the carrier by more
   than 45 degrees, the loop turns it back through the frequency, up to half

@@ -634,6 +634,14 @@ Runs
        bist_done, with SIS_ID, SIS_INFO, ALERT, its pin and the IRQ_STATUS
        bit.
 
+The four-lane part of ``starts`` does not tell the per-lane phase steps
+from the single step of the RTL before them. In about twenty stream phases
+tried on that RTL, lanes whose step another lane took over moved CORR by 13
+to 27 Hz at their third service, inside their block, but no block was
+lost, and no bound on that excursion follows from the specification (a
+single lane reached 6 Hz). The fault is therefore covered by reasoning and
+the part's frame checks, not by a run that fails without the repair.
+
 The workload's loop check rests on the specification's figure for the
 carrier loop, which stays within 0.05 rad per symbol after 5 to 12 symbols.
 A frequency error of 0.05 rad per symbol period (5.805 ms) is 1.37 Hz, or

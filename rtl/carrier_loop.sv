@@ -130,6 +130,7 @@ module carrier_loop #(
     logic [19:0] divide_difference;
     logic        angle_mode;
     logic        angle_ready;
+    logic        stage;
     logic [7:0]  atan_correction;
     logic [11:0] atan_value;
     logic [13:0] angle_value;
@@ -202,7 +203,6 @@ module carrier_loop #(
     // service, writes it during the lane's service. The correction is formed
     // from the stage's result at the write.
     logic [15:0] error;
-    logic        stage;
 
     // The error is read from the normaliser, which holds it until the next
     // service's compute. The first error is a phase, taken by the step

@@ -239,3 +239,59 @@ Not run here: gate-level simulation of the new runs. The whole ``make
 signoff`` of dec8263, in a clean clone, was stopped in the second round
 of its ECO stage (``runs.rst``), before that round's database was written
 and before the GDS and sign-off.
+
+Carrier estimate, phase steps and lane starts
+---------------------------------------------
+
+Three faults were left in the repairs above. The lanes' correction rested
+on clk, because the loop loaded -word x r from adc_dclk measured against
+clk: with adc_dclk exact and clk 45 ppm slow, CORR read -57.03 Hz at
+1,300 kHz after the load and nothing was decoded. The first service's
+phase step had one armed flag and one value register for every lane, so a
+second lane's first commit took the slot over and the value added was the
+last service's. And every lane waited for the first rate, 16,392 samples
+after a reset and after each hold of standby or BIST, which pushed a block
+that starts about 44,000 samples after the start past the deadline.
+
+The rate measurement and its load are gone (7e6f87f). An estimate service
+reads a lane's latest 128 ring samples as four blocks of 32, the loop takes
+each block sum's angle with the normaliser, an 11-bit restoring division
+and a 16-entry atan correction, and sums the turns between the blocks. A
+carrier that is present and 7.6 Hz or more off is added to the lane's
+loop, and the lane acquires again, with the estimate due once more. The
+phase step has a flag and a value for each lane. Lanes acquire from their
+start at once.
+
+With the bench of 623bc69 (its lock-time checks, which count from the old
+rate load, turned into messages) the new RTL gave:
+
+====================  =======================================  ======================================
+run                   estimates (units of 2^-14 turn / 96      first good frames, samples after the
+                      samples, 0.0296 Hz each)                 old start
+====================  =======================================  ======================================
+drift +300 ppm        -5,396, -10,460, -13,728, -17,312        108,062, 122,376, 147,997, 161,320
+                      loaded; then 40, -6, -150, 177
+drift -300 ppm        5,303, 10,474, 13,846, 17,356 loaded;    108,062, 122,377, 147,997, 161,320
+                      then 96, -38, 70, 8
+workload              lane 0 (+12 Hz) 485 loaded; then -52;    109,003 to 161,216; the retuned
+                      the others 60, 38, -123                  station 160,431 after its write
+recovery              noise-only lanes never present           BENCH PASS
+====================  =======================================  ======================================
+
+The expected offsets at 300 ppm are 159, 309, 411 and 510 Hz, and the
+first estimates read 159.7, 309.6, 406.3 and 512.5 Hz. The estimates after
+the loads, at most 177 units (5.2 Hz), show what the audio's weighting of
+each block does to the angle at the larger offsets. A first trial that
+required the three turns to agree within 1/32 turn, as a test for a
+carrier, rejected the 1,370 and 1,700 kHz stations, whose turns spread by
+up to 3,181 units of 2^-16 turn for the same reason, so the carrier test
+is now the block sums' level. A second trial let a lane's first search
+read from its start, and a noise-only lane in ``recovery`` took timing
+lock on the filters' settling (LANE_STATUS 0x0001 at sample 52,888), so a
+clear now sets next_start 17 samples on.
+
+Logic cells rose from 63,762 to 64,453 with the first version and 64,178
+after narrowing the angle to 14 bits and dropping a register stage. Three
+rewrites proved equal by Yosys (the sync search's squarer, the FFT
+butterfly's adder, the demapper's level adders, 256c07a to 6a642f5) take
+the chip to 63,486.

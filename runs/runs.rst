@@ -55,6 +55,9 @@ two more savings         c36fbe6  synthesis       n/a       n/a       n/a       
 mutants, pipelined RTL   c36fbe6  RTL mutants     n/a       n/a       n/a       n/a       n/a       22/30, 14/20; 9,180 s, 3 cores
 whole run, repaired RTL  dec8263  detailed route  +0.010    0.00      n/a       0         0 (DRT)   routed, 3.78 m wire
 whole run, ECO 1st       dec8263  ECO, rerouted   -0.06     -0.06     +0.101 *  0         0 (DRT)   routed
+carrier estimate trial   da7cfcc  clock tree      -0.292    n/a       met       n/a       n/a       63,486 logic cells
+carrier estimate trial   da7cfcc  global route    -0.246    -0.8      -0.166    0         n/a       stopped in detailed route
+mutants, estimate        fb25c1c  RTL mutants     n/a       n/a       n/a       n/a       n/a       21/30, 12/20; 5,406 s, 14 cores
 =======================  =======  ==============  ========  ========  ========  ========  ========  ==============================
 
 Records: ``lane_size.rst`` (first synthesis and the lane), ``station0_loop.rst``

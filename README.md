@@ -23,9 +23,14 @@ last layout (the flow of 2bc32d7, whose clean rebuild ending at 0349745
 gave **SIGNOFF PASS** at the release bars, `runs/extra_rules.rst`), the
 design has been repaired:
 
-- the sync measures adc_dclk against clk and corrects every lane for it,
-  so stations across the band decode with the ADC clock 300 ppm off
-  (the board must give clk within 5 ppm);
+- each lane's carrier is measured in the lane before it acquires and
+  loaded into its loop, so stations across the band decode with adc_dclk
+  300 ppm off against the transmitters, however that error is split
+  between the two crystals, and tuning no longer rests on clk;
+- every lane acquires from its start at once, after reset and after each
+  hold, with no wait for a measurement of the ADC rate;
+- each lane keeps its own first phase step, so another lane's first
+  service in between no longer takes it over;
 - acquisition needs a symbol start that stands out, so a channel of noise
   claims no lock, and a tracked lane that loses its station (a transmitter
   restart, a stop of adc_dclk) acquires it again by itself;
@@ -44,15 +49,19 @@ design has been repaired:
 - the equalizer, demapper, FFT twiddle table and register read select take
   1,222 fewer logic cells, each change proved equal by Yosys.
 
-The bench has three new runs: `drift` at +300 and -300 ppm, which play
-stations across the band sampled by an ADC clock that far off, and
-`recovery`, with a transmitter restart, a station coming on the air after
-noise, stops of adc_dclk of 48 samples and 1.2 ms, and the checks of the
-repairs above. All twelve runs pass at c36fbe6 (`runs/repairs.rst`).
+The bench's new runs: `drift` at +300 and -300 ppm on adc_dclk, which play
+stations across the band sampled by an ADC clock that far off, `drift`
+with the 300 ppm on clk and adc_dclk exact, `recovery`, with a
+transmitter restart, a station coming on the air after noise, stops of
+adc_dclk of 48 samples and 1.2 ms, and `starts`, with lane starts after a
+write, a soft reset, standby and BIST, and four lanes started together.
+All twelve sign-off runs pass at fb25c1c (`runs/repairs.rst`).
 
-The repaired design has been routed by the whole `make signoff` of
-dec8263, which was stopped in its ECO stage (`runs/runs.rst`), so nothing
-of it is signed off yet. The layout and sign-off rows below are those of the clean
+The present RTL (da7cfcc) has been taken through global routing by a
+`make signoff` in a clean clone (no overflow, -0.246 ns setup and -0.166
+ns hold before detailed routing), which was stopped in detailed routing
+to free the machine for the mutant check (`runs/runs.rst`), so nothing of
+it is signed off yet. The layout and sign-off rows below are those of the clean
 rebuild at 0349745, of the RTL before these repairs, and the bench and
 synthesis rows name the commit they come from. SRAM timing rests on the
 kit's Liberty, so figures near the macros are estimates of that kind.
@@ -62,11 +71,11 @@ kit's Liberty, so figures near the macros are estimates of that kind.
 | target | required | measured | run |
 |---|---|---|---|
 | stations (NUM_LANES) | 2 to 6, four planned | 4 | design |
-| cells | about 32,000 (estimate) | 63,762 logic cells (68,513 with buffers and ties) | signoff size at c36fbe6 |
-| SYMBOL_CYCLES, one symbol through the shared path | under 8,000 | 2,698 | bench `test=workload` at c36fbe6 |
-| ADC samples lost at full rate | 0 | 0 | bench `test=workload` at c36fbe6 |
-| BIST of all nine macros | under 12,000 cycles, pass | 10,264 cycles, pass on the RTL (c36fbe6), and at 0349745 on the synthesised and the final netlist | bench `test=bist`, signoff gatesim |
-| cold start to first good frame, from the lane's start (its FREQ_LO or LANE_CTRL write, or the end of a hold) | within 10 symbol periods | 122,557 to 195,274 ADC samples of 216,000 after the lane's start in the workload and drift runs (the start of a lane enabled at power-up is the first rate load, FIFO sample 16,392; from the host's write, up to 211,288) | bench `test=workload`, `drift` at c36fbe6 |
+| cells | about 32,000 (estimate) | 63,486 logic cells (68,211 with buffers and ties) | signoff size at da7cfcc |
+| SYMBOL_CYCLES, one symbol through the shared path | under 8,000 | 2,698 | bench `test=workload` at fb25c1c |
+| ADC samples lost at full rate | 0 | 0 | bench `test=workload` at fb25c1c |
+| BIST of all nine macros | under 12,000 cycles, pass | 10,264 cycles, pass on the RTL (fb25c1c), and at 0349745 on the synthesised and the final netlist | bench `test=bist`, signoff gatesim |
+| cold start to first good frame, from the lane's start (its FREQ_LO or LANE_CTRL write, or the end of a hold) | within 10 symbol periods | 124,341 to 177,535 ADC samples of 216,000 in the workload, the four drift runs and `starts` | bench `test=workload`, `drift`, `starts` at fb25c1c |
 | starting utilisation | 53% | 52.99% | floorplan check |
 | die area, fixed at RTL freeze | at most 8,323,225 um2 | 8,323,225 um2 (2,885 um square) | signoff goals (run at 9574d49) |
 | scan chain lengths | within 10% | 3,296 to 3,297 flops | `make check-scan-shift` |
@@ -82,8 +91,8 @@ kit's Liberty, so figures near the macros are estimates of that kind.
 | static IR drop | 3% per rail | 0.87% VDD, 1.06% VSS | signoff ir |
 | DC currents within EM limits | pass | worst 0.915 of the limit (VDD Metal1) | `make check-em` |
 | power, typical corner, workload | reported | 142 mW | signoff power |
-| RTL coverage | 90% lines and branches | 98.8% lines, 97.2% branches | signoff coverage at c36fbe6 |
-| mutants caught | 26 of 30, 14 of 20 in control logic | **22 of 30**, 14 of 20 (missed, `signoff/pending`) | signoff mutants at c36fbe6 |
+| RTL coverage | 90% lines and branches | 98.7% lines, 97.3% branches | signoff coverage at fb25c1c |
+| mutants caught | 26 of 30, 14 of 20 in control logic | **21 of 30**, **12 of 20** (missed, `signoff/pending`) | signoff mutants at fb25c1c |
 
 The rows without a named commit are from the clean rebuild at 0349745.
 
@@ -106,9 +115,10 @@ KLayout, Python 3 with numpy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 `make ci` took 1,119 to 1,445 s on this 15-core machine with the nine
 earlier runs and the mutant check, against the 20 minutes that CI aims at
 (`runs/ci_time.rst`). With the twelve runs all passing, the mutant check
-alone took 9,180 s at c36fbe6 with three cores beside a layout run, and
-CI's time with the machine to itself is not yet measured. `build/` may be
-a link to a cache folder.
+took 5,406 s at fb25c1c with 14 cores and the machine to itself, and CI
+took 6,592 s on fb25c1c, where it failed on the four-state check's
+elaboration (mended in the next commit). `build/` may be a link to a cache
+folder.
 
 ## Layout
 
@@ -131,15 +141,13 @@ the release bars and every own check.
 Open, with figures and causes in doc/release_notes.rst and
 `signoff/pending`:
 
-- The mutant check catches 22 of 30 mutants over the whole RTL against 26,
-  since the RTL changes moved its draw. Four of the eight survivors change
-  the NCO's, the loop's, the equalizer's or the decoder's values without
-  losing a frame, and the bench has no test that sees them yet. Two change
-  no output by the steps in doc/verification.rst (Mutants), and lane 3's
-  clock-gate test enable and sis_check's in_frame are not yet analysed.
+- The mutant check catches 21 of 30 mutants over the whole RTL against 26,
+  and 12 of 20 in control logic against 14, at fb25c1c. Most survivors
+  change the NCO's, the loop's, the equalizer's or the decoder's values
+  without losing a frame, or a register's value at a reset that the bench
+  does not give in mid-operation, and the bench has no test that sees them
+  yet (`signoff/pending` lists them).
 
-- The board must give clk within 5 ppm, since the lanes' correction for
-  the ADC clock rests on it (doc/integration.rst).
 - The layout and sign-off of the repaired design. The whole `make
   signoff` of dec8263 was stopped in the second round of its ECO stage,
   before that round's database was written and before the GDS and
@@ -152,7 +160,7 @@ Open, with figures and causes in doc/release_notes.rst and
   (revision 0.1.3). With the kit's newer copy (0.1.4) in a copy of the
   configuration, sign-off's slack check misses setup at the slow corner by
   0.080 ns on three endpoints in func and bist.
-- The twelve bench runs took 437 s together at c36fbe6, all passing,
+- The twelve bench runs took 731 s together at fb25c1c, all passing,
   against the 40 s that sign-off advises. This slows the mutant check,
   which sets CI's time.
 - The ECO stage's second round routes every signal net again, because
