@@ -86,10 +86,10 @@
       "+test=retune_cancel",
       "+test=bist",
       "+test=spi +seed=1 +shared_bus",
-      "+test=resets,resets,phases,fifo,test_mode +seed=1",
+      "+test=resets,resets,phases,fifo,test_mode,estimate_level +seed=1",
       "+test=drift +adc_ppm=300",
       "+test=drift +adc_ppm=-300",
-      "+test=drift +clk_ppm=300",
+      "+test=drift +clk_ppm=300 +bist_cut=6000",
       "+test=drift +clk_ppm=-300",
       "+test=recovery",
       "+test=starts +parts=15",

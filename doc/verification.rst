@@ -293,6 +293,10 @@ plusarg           default   effect
                             For ``starts``: 1 LANE_CTRL write after reset, 2
                             soft reset, 4 standby, 8 BIST, 16 four lanes
                             started by a soft reset, 32 by standby and BIST
++bist_cut=N       off       ``drift`` starts BIST after its power-on reset
+                            and cuts it by rst_n N cycles later, and
+                            ``retune_cancel`` cuts its BIST at N cycles
+                            instead of 6,000
 +period_ns=X      8.398     nominal core clock period
 +power_ms=N       off       the workload ends N ms after its stream starts
                             (see the power window below)
@@ -304,17 +308,18 @@ bench's state set back, and the seed counts up from ``+seed`` for each.
 
 The sign-off runs, listed in ``design.json``, are twelve: ``workload``,
 ``retune_cancel``, ``bist``, ``spi`` (with ``+shared_bus``), ``resets``
-twice, ``phases``, ``fifo`` and ``test_mode`` in one run (seeds 1 to 5),
-``drift`` with adc_dclk at +300 and -300 ppm, ``drift`` with clk at +300 and
--300 ppm, ``recovery``, and ``starts`` with parts 15 and with part 32. The
-sign-off command allows twelve runs, which is why the short runs share one.
-Each run prints ``BENCH PASS``, or ``BENCH FAIL`` with the first failing
-check and stops there. A watchdog fails a run that is still going after 20
-or 40 ms of simulated time, the workload's length plus 20 ms for the
-workload, ten symbol periods (58 ms) for ``retune_cancel``, the case's
-length plus 8 ms (``drift``) or 10 ms (``recovery``), and for ``starts``
-216,040 samples for each part plus a block (255 ms for parts 15). It looks
-at the time every 0.1 ms, so it fires at most 0.1 ms late.
+twice, ``phases``, ``fifo``, ``test_mode`` and ``estimate_level`` in one run
+(seeds 1 to 6), ``drift`` with adc_dclk at +300 and -300 ppm, ``drift`` with
+clk at +300 (after a BIST cut by rst_n) and -300 ppm, ``recovery``, and
+``starts`` with parts 15 and with part 32. The sign-off command allows
+twelve runs, which is why the short runs share one. Each run prints
+``BENCH PASS``, or ``BENCH FAIL`` with the first failing check and stops
+there. A watchdog fails a run that is still going after 20 or 40 ms of
+simulated time, the workload's length plus 20 ms for the workload, ten
+symbol periods (58 ms) for ``retune_cancel``, the case's length plus 8 ms
+(``drift``) or 10 ms (``recovery``), and for ``starts`` 216,040 samples for
+each part plus a block (255 ms for parts 15). It looks at the time every 0.1
+ms, so it fires at most 0.1 ms late.
 
 The bench waits on only three events (an ADC edge, the ADC clock's run
 flag and a numbered SCK edge), counts core clock edges from the time, and
@@ -396,6 +401,10 @@ The testbench acts as the board and the host.
   is 8, and spi_miso, which reads the pull's level.
 * A register shadow holds the RW fields, so register sweeps compare every
   address with its reset value or the last value written.
+* Every LANE_STATUS read in every run is checked for bit 1 without bit 0.
+  Block lock means a marker seen since the acquisition, and the lane's
+  clears, losses and acquisitions clear it, so it never stands without the
+  timing lock.
 * The FIFO burst check stops adc_dclk, gives it a burst of fast edges (one
   per 16 or 20 core cycles) and compares the rise of SAMPLES_LOST with the
   range that the read side's 30-cycle spacing allows.
@@ -560,15 +569,30 @@ Runs
        registers at their reset values, the FIFO burst check, and an AGC step
        down on over-range words. MISO is not checked in the write that test
        mode interrupts.
+   * - estimate_level
+     - Two carriers of the testbench's own instead of a case, each 300 Hz
+       above the word of its lane (880 kHz on lane 0, 1,420 kHz on lane 1),
+       with 3 counts rms of noise. Lane 1's carrier has an amplitude of
+       1,000 counts throughout. Lane 0's has 40 counts until 115 output
+       pairs after its LANE_CTRL write and 1,000 from then on, so its first
+       estimate (pairs 17 to 144) sees it only in the last of its four
+       blocks. CORR and LANE_STATUS are read 170 pairs after the start
+       (about 3.7 ms).
+     - Lane 0 reads CORR 0 and LANE_STATUS 0, because a carrier is present
+       only when every block sum reaches the level, and 40 counts give a
+       block mean of about 75 ring counts against the level of 128. Lane 1
+       reads CORR within 7.6 Hz of 300 Hz, the load of its first estimate.
    * - drift
      - Power-on reset with adc_dclk 300 ppm fast (``+adc_ppm=300``) or slow
        (``+adc_ppm=-300``) against its nominal rate, and the case
        ``drift_fast`` or ``drift_slow`` streamed from sample 0. With
        ``+clk_ppm=300`` or ``-300`` clk is off instead, adc_dclk is exact
-       and the case is ``drift_nominal``. Then the four stations are set up
-       with the host's words for the nominal f_adc, lane 0 first, and run
-       until every station has decoded a frame, at most 220,000 samples
-       (59 ms).
+       and the case is ``drift_nominal``. The run with clk 300 ppm fast
+       also starts BIST and cuts it by rst_n 6,000 cycles later
+       (``+bist_cut=6000``), in the checkerboard pass. Then the four
+       stations are set up with the host's words for the nominal f_adc,
+       lane 0 first, and run until every station has decoded a frame, at
+       most 220,000 samples (59 ms).
      - LANE_STATUS bit 0 of each lane rises at its 808th written pair after
        its write at the drifted rate (its 663rd with the error on clk),
        within 2,000 cycles plus one search and one tracked service (1,264
@@ -582,6 +606,9 @@ Runs
        cycles, give or take the FIFO's eight words and one more, and never
        below 0. At 300 ppm either way a word takes 31.99 or 32.01 cycles,
        so no word may be lost.
+       After the cut BIST the outputs are idle and STATUS reads 0, and
+       the frames show that the estimates memory is back with the
+       equalizer.
    * - recovery
      - Power-on reset, IRQ_MASK 0x0008, the ``recovery`` case from sample 0.
        Each lane is enabled and then tuned, which starts it. Lane 2's
@@ -724,6 +751,67 @@ at 0), 20 (``nco.sv:52``, bit 10 of lane 0's ``x_shifted`` stuck at 1), 22
 Those that change the decoded signal without losing a frame need tests
 that see the lanes' and the decoder's values, which are not yet written,
 and the check stands in ``signoff/pending``.
+
+The check of fb25c1c caught 12 of the 20 control mutants. The RTL of
+127bb3f differs from it only in a declaration order, so the pool is the
+same, and the survivors and what now covers each are below. The three
+runs named here fail with the mutant on the netlist of the check of
+127bb3f (``mutants/mutated.v``) and pass without it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - survivor
+     - test or reason
+   * - ``sync.sv:576``, the tracked commit's ``lane_block_lock`` stuck at 1
+       (96)
+     - The commit of an acquisition takes that branch too, so the mutant
+       sets block lock from the ``marker`` register of the last service of
+       any lane. The workload's polls then read LANE_STATUS 0x0002 on lane
+       3 at sample 42,025, before its timing lock, which every LANE_STATUS
+       read now fails. The check costs no run time.
+   * - ``carrier_loop.sv:190``, ``angle_first`` stuck at 1 in the load of
+       ``estimate_present`` (102)
+     - ``estimate_level``. The mutant judges the carrier on the last block
+       alone, so lane 0 is loaded with the turn of its weak blocks and
+       reads CORR 364,079 (315 Hz) instead of 0.
+   * - ``sync.sv:378``, bit 5 of the ``8'd3`` that S_BLOCK loads into
+       ``carrier_left`` inverted (98)
+     - Not caught. The wait for each block sum grows from 4 to 36 cycles,
+       so an estimate service takes 128 cycles longer, and the sums, the
+       angles and the load stay the same (``estimate_level`` reads the same
+       CORR on both lanes). Only the timing of later services moves. A
+       lane's lock would come one output period late if its load then fell
+       after its next pair write, which needs the load to wait behind
+       another lane's tracked service to within about 60 cycles of that
+       write. No run sets that up.
+   * - ``sync.sv:262``, ``loop_angle`` without its reset (99)
+     - No output changes. ``loop_angle`` is a one-cycle pulse whose next
+       value is 0 whenever the state is S_IDLE, which reset forces. In
+       functional mode the reset synchroniser holds the core in reset for
+       at least two core_clk edges, and the first of them clears the
+       flop. Only in test mode, with clk stopped across a reset, could the
+       pulse outlive it, and then it starts one angle in the idle loop,
+       whose results the next estimate's first block overwrites before
+       anything reads them.
+   * - ``adc_fifo.sv:111``, ``sample_ovr`` without its reset (107)
+     - No output changes, by the steps of 101 in the table below.
+   * - ``equalizer.sv:198``, ``accept`` stuck at 1 in the load of
+       ``station_q`` (108)
+     - No output changes, by the steps of 102 in the table below.
+   * - ``fft_butterfly.sv:82``, ``arrive_a`` stuck at 1 in the load of
+       ``a_re`` (110)
+     - No output changes, by the steps of 104 in the table below.
+   * - ``bist_collar.sv:58``, the estimates collar's ``macro_enable``
+       without its reset (9, whole RTL)
+     - ``drift`` with clk 300 ppm fast, after BIST cut by rst_n at 6,000
+       cycles. The cut falls in the checkerboard pass, so the estimates
+       macro stays in BIST mode with 0xAAAAAAAA or 0x55555555 on its
+       output, and every averaging pass then equalizes with an estimate of
+       about 11,000 in both parts. Station 0 has no good frame by its
+       deadline (LANE_STATUS 0x0003). ``retune_cancel``, which cuts its
+       BIST at the same point, no longer loses its block with this mutant.
 
 .. list-table::
    :header-rows: 1

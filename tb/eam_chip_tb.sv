@@ -255,6 +255,7 @@ module eam_chip_tb;
   string test_name;
   bit shared_bus;
   int parts;
+  int bist_cut;
   int seed;
   int adc_ppm;
   int clk_ppm;
@@ -429,10 +430,35 @@ module eam_chip_tb;
     return $rtoi((sum - 8190) * noise_rms / 2364.8);
   endfunction
 
+  // Two carriers without symbols, in place of a case. Carrier k runs at
+  // tone_turns[k] turns a sample and has amplitude tone_low[k] until sample
+  // tone_change of the tone's own count, tone_high[k] from there.
+  bit tone_on;
+  int tone_index;
+  int tone_change;
+  real tone_turns [0:1];
+  real tone_low [0:1];
+  real tone_high [0:1];
+
+  function automatic int tone_sample();
+    real sum;
+    real turns;
+    sum = 0.0;
+    for (int k = 0; k < 2; k++) begin
+      turns = tone_turns[k] * tone_index;
+      turns = turns - $floor(turns);
+      sum = sum + ((tone_index < tone_change) ? tone_low[k] : tone_high[k]) * $cos(2.0 * 3.14159265358979 * turns);
+    end
+    tone_index = tone_index + 1;
+    return $rtoi($floor(sum + 0.5));
+  endfunction
+
   function automatic void drive_sample();
     logic [15:0] word;
     int value;
     word = {2'b00, 14'($urandom)};
+    if (tone_on)
+      word = {2'b00, 14'(tone_sample() + ((noise_rms > 0.0) ? noise_sample() : 0))};
     if (stream_on) begin
       if (stream_index >= sample_count && stream_loop)
         stream_index = 0;
@@ -625,8 +651,12 @@ module eam_chip_tb;
       hold_control(value);
   endtask
 
+  // Block lock is a marker seen since the acquisition, so no LANE_STATUS
+  // read may show it without the timing lock
   task automatic reg_read(input logic [6:0] addr, output logic [15:0] value);
     spi_xfer(1'b0, addr, 16'h0000, 24, value);
+    if (addr >= 7'h10 && addr[2:0] == 3'(LANE_STATUS) && value[1:0] == 2'b10)
+      fail($sformatf("LANE_STATUS at 0x%02h reads 0x%04h, block locked without timing lock", addr, value));
   endtask
 
   task automatic expect_reg(input logic [6:0] addr, input logic [15:0] want, input string what);
@@ -1561,7 +1591,7 @@ module eam_chip_tb;
     // rst_n in mid-BIST hands every memory back to the datapath, which the
     // decoded block below shows
     reg_write(CONTROL, 16'h0008);
-    cycles(6000);
+    cycles((bist_cut > 0) ? bist_cut : 6000);
     apply_reset(RESET_NS);
     cycles(4);
     check_outputs_idle("after rst_n in mid-BIST");
@@ -2390,6 +2420,14 @@ module eam_chip_tb;
     what = (clk_ppm != 0) ? $sformatf("drift, clk %0d ppm", clk_ppm) : $sformatf("drift %0d ppm", adc_ppm);
     start_watchdog(sample_count * adc_period_ns + 8.0e6);
     power_on_reset();
+    if (bist_cut > 0) begin
+      reg_write(CONTROL, 16'h0008);
+      cycles(bist_cut);
+      apply_reset(RESET_NS);
+      cycles(4);
+      check_outputs_idle("after rst_n in mid-BIST");
+      expect_reg(STATUS, 16'h0000, "status after rst_n in mid-BIST");
+    end
     if (stations > lanes)
       fail($sformatf("the drift case has %0d stations for %0d lanes", stations, lanes));
     reg_read(SAMPLES_LOST, lost_start);
@@ -3052,6 +3090,59 @@ module eam_chip_tb;
     stream_on = 0;
   endtask
 
+  // Carrier estimate level: two lanes on carriers 300 Hz above their words.
+  // Lane 0's carrier stays below the level until the last of the four blocks
+  // of its first estimate, so it is not loaded, while lane 1's reaches it in
+  // every block and is.
+  localparam real TONE_OFFSET_HZ = 300.0;
+  localparam real TONE_LOW = 40.0;
+  localparam real TONE_HIGH = 1000.0;
+  localparam int TONE_RISE_PAIRS = 115;
+  localparam int TONE_READ_PAIRS = 170;
+
+  task automatic run_estimate_level();
+    longint word [0:1];
+    logic [31:0] correction [0:1];
+    logic [15:0] status;
+    real error_hz;
+    start_watchdog(20.0e6);
+    power_on_reset();
+    word[0] = longint'(880.0e3 / 3720937.5 * 4294967296.0 + 0.5);
+    word[1] = longint'(1420.0e3 / 3720937.5 * 4294967296.0 + 0.5);
+    for (int lane = 0; lane < 2; lane++) begin
+      reg_write(station_reg(lane, FREQ_HI), 16'(word[lane] >> 16));
+      reg_write(station_reg(lane, FREQ_LO), 16'(word[lane]));
+      tone_turns[lane] = word[lane] / 4294967296.0 + TONE_OFFSET_HZ / 3720937.5;
+      tone_high[lane] = TONE_HIGH;
+    end
+    tone_low[0] = TONE_LOW;
+    tone_low[1] = TONE_HIGH;
+    tone_change = MAX_SAMPLES;
+    noise_rms = 3.0;
+    tone_on = 1;
+
+    // The lanes start at their LANE_CTRL writes
+    reg_write(station_reg(0, LANE_CTRL), 16'h0001);
+    tone_change = tone_index + 80 * TONE_RISE_PAIRS;
+    reg_write(station_reg(1, LANE_CTRL), 16'h0001);
+    while (tone_index < tone_change + 80 * (TONE_READ_PAIRS - TONE_RISE_PAIRS))
+      @(adc_edge);
+
+    for (int lane = 0; lane < 2; lane++)
+      read_correction(lane, correction[lane]);
+    reg_read(station_reg(0, LANE_STATUS), status);
+    $display("estimate level: CORR %0d on lane 0, whose carrier rose in its last estimate block, and %0d (%0.2f Hz) on lane 1",
+             $signed(correction[0]), $signed(correction[1]), $signed(correction[1]) * CORRECTION_HZ);
+    if (correction[0] !== 32'd0 || status !== 16'h0000)
+      fail($sformatf("estimate level: lane 0 reads CORR 0x%08h and LANE_STATUS 0x%04h, but its carrier reached the level only in the last estimate block",
+                     correction[0], status));
+    error_hz = $signed(correction[1]) * CORRECTION_HZ - TONE_OFFSET_HZ;
+    if (error_hz >= ESTIMATE_MIN_HZ || error_hz <= -ESTIMATE_MIN_HZ)
+      fail($sformatf("estimate level: lane 1 reads CORR 0x%08h (%0.2f Hz), its carrier is %0.2f Hz off in the lane",
+                     correction[1], $signed(correction[1]) * CORRECTION_HZ, TONE_OFFSET_HZ));
+    tone_on = 0;
+  endtask
+
   // Bench state at the start of each test of a run
   task automatic bench_defaults();
     adc_data = 14'd0;
@@ -3071,6 +3162,9 @@ module eam_chip_tb;
     spi_jitter = 1;
     noise_rms = 0.0;
     noise_state = 32'h2545F491;
+    tone_on = 0;
+    tone_index = 0;
+    tone_change = 0;
     hold_drops = -1;
     short_loaded = 0;
     watchdog_armed = 0;
@@ -3104,6 +3198,7 @@ module eam_chip_tb;
       "drift": run_drift();
       "recovery": run_recovery();
       "starts": run_starts();
+      "estimate_level": run_estimate_level();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -3138,6 +3233,8 @@ module eam_chip_tb;
     parts = (test_name == "starts") ? PART_WRITE | PART_SOFT_RESET | PART_STANDBY | PART_BIST | PART_TOGETHER_SOFT | PART_TOGETHER_BIST
           : PART_RESTART | PART_ON_AIR | PART_CLOCK_STOP | PART_ALERT_RETUNE | PART_REENABLE | PART_FIRST_CORRECTION;
     void'($value$plusargs("parts=%d", parts));
+    bist_cut = 0;
+    void'($value$plusargs("bist_cut=%d", bist_cut));
 
     // The cases are sampled at the nominal clk / 32. +clk_ppm moves the core
     // clock alone and +adc_ppm adc_dclk alone.
