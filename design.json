@@ -93,7 +93,7 @@
       "+test=drift +clk_ppm=-300",
       "+test=recovery",
       "+test=starts +parts=15",
-      "+test=starts +parts=32"
+      "+test=starts +parts=96"
     ]
   },
   "spec": "doc/specification.rst",

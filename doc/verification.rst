@@ -123,6 +123,11 @@ together    270,000  four stations on frequency (620, 960, 1,280 and 1,590
                      kHz, the second and fourth with alert 1) with one symbol
                      timing (offset 8,400) and block phase 2, so their blocks
                      start together, first at sample 51,600
+steps       220,000  1,480 kHz (lane 0) and 1,660 kHz (lane 1, alert 1), on
+                     frequency, with symbol offsets of 13,000 and 13,640 and
+                     block phase 3, so lane 1's symbols come 8 output samples
+                     after lane 0's. Word 3 is the stream index (1,000) at
+                     which the testbench ends BIST
 recovery    850,000  700 kHz (lane 0), whose transmitter restarts at sample
                      200,000 with its symbols 9,000 samples later and a
                      carrier phase of 4.0 rad; 1,240 kHz (lane 1), on the air
@@ -292,7 +297,8 @@ plusarg           default   effect
                             cold start of lane 2 at a fixed lead to a block.
                             For ``starts``: 1 LANE_CTRL write after reset, 2
                             soft reset, 4 standby, 8 BIST, 16 four lanes
-                            started by a soft reset, 32 by standby and BIST
+                            started by a soft reset, 32 by standby and BIST,
+                            64 two lanes whose first commits meet
 +period_ns=X      8.398     nominal core clock period
 +power_ms=N       off       the workload ends N ms after its stream starts
                             (see the power window below)
@@ -306,8 +312,9 @@ The sign-off runs, listed in ``design.json``, are twelve: ``workload``,
 ``retune_cancel``, ``bist``, ``spi`` (with ``+shared_bus``), ``resets``
 twice, ``phases``, ``fifo`` and ``test_mode`` in one run (seeds 1 to 5),
 ``drift`` with adc_dclk at +300 and -300 ppm, ``drift`` with clk at +300 and
--300 ppm, ``recovery``, and ``starts`` with parts 15 and with part 32. The
-sign-off command allows twelve runs, which is why the short runs share one.
+-300 ppm, ``recovery``, and ``starts`` with parts 15 and with parts 32 and
+64. The sign-off command allows twelve runs, which is why the short runs
+share one.
 Each run prints ``BENCH PASS``, or ``BENCH FAIL`` with the first failing
 check and stops there. A watchdog fails a run that is still going after 20
 or 40 ms of simulated time, the workload's length plus 20 ms for the
@@ -624,7 +631,14 @@ Runs
        each hold. With ``+parts=32``, the four ``together`` stations are set
        up, then standby, BIST, and the end of standby during BIST, and
        bist_done comes 88,058 samples before a block of every station.
-       ``+parts=16`` starts them by a soft reset instead.
+       ``+parts=16`` starts them by a soft reset instead. With
+       ``+parts=64``, lanes 0 and 1 are set up on the ``steps`` stations,
+       lanes 2 and 3 are disabled, and both lanes are started by standby
+       and BIST as in part 32, with bist_done at stream sample 1,000.
+       Lane 1's symbols come 8 output samples after lane 0's, so its first
+       tracked commit falls while lane 0's phase step waits, and lane 0's
+       second service comes before lane 1's step. Part 64 runs before
+       parts 16 and 32.
      - For each start of the single lane, LANE_STATUS bits 1 and 0 and CORR
        read 0 after it, CORR still reads 0 40,000 samples later, LANE_STATUS
        bit 0 rises at its 663rd pair (see Lane start), and the first good
@@ -632,15 +646,55 @@ Runs
        The next block would end past that. For the four lanes started
        together, every first good frame within 216,000 samples of
        bist_done, with SIS_ID, SIS_INFO, ALERT, its pin and the IRQ_STATUS
-       bit.
+       bit. In those parts and in part 64, CORR of every lane is read at
+       each poll up to its first good frame and must stay within 12,315
+       counts (10.7 Hz) either way, as derived below.
 
-The four-lane part of ``starts`` does not tell the per-lane phase steps
-from the single step of the RTL before them. In about twenty stream phases
-tried on that RTL, lanes whose step another lane took over moved CORR by 13
-to 27 Hz at their third service, inside their block, but no block was
-lost, and no bound on that excursion follows from the specification (a
-single lane reached 6 Hz). The fault is therefore covered by reasoning and
-the part's frame checks, not by a run that fails without the repair.
+Part 64 of ``starts`` tells the per-lane phase steps from the single step
+of the RTL before them (623bc69), on which a first commit of another lane
+took over the one armed step, and the step added the register that every
+service's normalisation overwrites. In the ``steps`` case both lanes acquire
+together and their first tracked windows start 9 output samples apart, so
+lane 1's first commit comes 172 us after lane 0's. On 623bc69 lane 0's step
+(k = +6, for C at 36.5 degrees from its quarter turn) is never applied, and
+lane 1's step adds the +6 of lane 0's second service instead of its own -5
+(C at -26 degrees), which puts lane 1's third window at -59.7 degrees. The
+third services then write CORR of 22,219 counts on lane 0 and -32,028
+(-27.75 Hz) on lane 1, and the run fails at lane 0::
+
+    BENCH FAIL lanes whose first commits meet, started by standby and BIST: lane 0 reads CORR 0x000056cb (19.25 Hz) 121446 samples after its restart, on a station on frequency (12315 counts allowed)
+
+On that RTL both blocks still decode, lane 1's with one spoiled symbol, by
+165,936 and 166,010 samples after bist_done, so the frame checks alone do
+not catch the fault in this case. The same check fails part 16 there (lane
+0 at -25,836 counts, 22.38 Hz), while part 32 passes (5,361 counts at
+most). Part 64 runs before parts 16 and 32, because after part 32 that
+RTL's one step slot still names lane 3, which part 64 disables, and then
+neither lane's step is armed at all. On the present RTL each lane applies
+its own step, and the largest CORR before the first frame is 911 and 720
+counts in part 64, 3,576 in part 32 and 2,369 in part 16.
+
+The limit of 12,315 counts follows from the specification's carrier loop.
+At the first tracked service the phase of C lies within 45 degrees of the
+stored quarter turn, and e = 2^14 r tan(phase), where r = abs(Re)/2^p lies
+between 1 and 2. A step of round(5e / 2^14)/64 turn leaves at most 19.5
+degrees (at 42 degrees with r = 1, where k = 4). The third service's error
+is then at most 2^15 tan(19.5 degrees), and CORR, that error plus a
+sixteenth of it in the integrator, at most 12,315 counts (10.7 Hz). The
+proportional gain is at most about 1.1 per symbol, and a linear model of the
+loop with the service's half-symbol delay gives later corrections of at most
+half the third service's, so the limit holds up to the first frame. A lane
+whose step is lost or takes another lane's value can sit 45 degrees or more
+from its quarter turn, which gives up to 34,815 counts (30.2 Hz).
+
+The RTL forms k as ((e >>> 11) + (e >>> 13) + 1) >>> 1. Both shifts round
+down, so for about a quarter of all values of e it gives one less than
+round(5e / 2^14) (e = 16,383 gives 4, not 5), and its step can leave up to
+22.5 degrees, or 14,421 counts at the third service. The check keeps the
+specification's figure, so a stream phase that lands in that corner would
+fail it on the present RTL. In the runs above one first service of ten
+differed (lane 0 of part 32, e = 4,982, k = 1 against 2), and that lane's
+CORR stayed at 3,576 counts at most.
 
 The workload's loop check rests on the specification's figure for the
 carrier loop, which stays within 0.05 rad per symbol after 5 to 12 symbols.

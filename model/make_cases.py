@@ -71,6 +71,19 @@ TOGETHER_STATIONS = [
               carrier_phase=1.6, audio_phase=5.6, seed=44),
 ]
 
+# Phase steps: two stations on frequency, 640 samples apart in symbol timing,
+# so that lanes started together at STEPS_HOLD_END take their first tracked
+# windows 8 output samples apart and the second lane's first commit comes
+# while the first lane's phase step waits
+STEPS_SAMPLES = 220_000
+STEPS_HOLD_END = 1_000
+STEPS_STATIONS = [
+    m.Station("1,480 kHz", 1_480_000, 0x1D48, 0x1A, 0, 0, 1 << 40, 13_000, 3,
+              carrier_phase=0.0, audio_phase=3.0, seed=51),
+    m.Station("1,660 kHz", 1_660_000, 0x2E66, 0x2B, 1, 1, 1 << 40, 13_640, 3,
+              carrier_phase=0.0, audio_phase=1.2, seed=52),
+]
+
 # Recovery: lane 0's transmitter restarts 9,000 samples late with a new
 # carrier phase, lane 1's station comes on the air 93,000 samples in, lane
 # 2's first block starts 59,188 samples after its write, lane 3 retunes from
@@ -130,6 +143,14 @@ def together_stream():
     for station in TOGETHER_STATIONS:
         total += m.station_signal(station, TOGETHER_SAMPLES)
     total += NOISE_RMS * m.BitSource([SEED, 0x4E04]).normal(TOGETHER_SAMPLES)
+    return m.quantize_adc(total)
+
+
+def steps_stream():
+    total = np.zeros(STEPS_SAMPLES)
+    for station in STEPS_STATIONS:
+        total += m.station_signal(station, STEPS_SAMPLES)
+    total += NOISE_RMS * m.BitSource([SEED, 0x4E05]).normal(STEPS_SAMPLES)
     return m.quantize_adc(total)
 
 
@@ -221,6 +242,13 @@ def main():
     for station in TOGETHER_STATIONS:
         expect += station_row(station, deadline, station.block_start(0))
     m.write_hex(os.path.join(args.out, "together.expect.hex"), expect, 8, COMMAND)
+
+    data, ovr = steps_stream()
+    m.write_hex(os.path.join(args.out, "steps.adc.hex"), m.adc_words(data, ovr), 4, COMMAND)
+    expect = [len(STEPS_STATIONS), STEPS_SAMPLES, m.SYMBOL_CYCLES, STEPS_HOLD_END, 0, 0, 0, 0]
+    for station in STEPS_STATIONS:
+        expect += station_row(station, deadline, station.block_start(0))
+    m.write_hex(os.path.join(args.out, "steps.expect.hex"), expect, 8, COMMAND)
 
     data, ovr = recovery_stream()
     m.write_hex(os.path.join(args.out, "recovery.adc.hex"), m.adc_words(data, ovr), 4, COMMAND)

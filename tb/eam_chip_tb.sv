@@ -138,6 +138,12 @@ module eam_chip_tb;
   localparam int TOGETHER_BLOCK_LEAD = 88058;
   localparam int ESTIMATE_CHECK_SAMPLES = 40000;
 
+  // A first tracked service leaves at most 19.5 degrees after its phase
+  // step, so the third service's error is at most 2^15 tan(19.5 degrees) and
+  // CORR of a lane on frequency at most 17/16 of that. Later services pull
+  // the phase in and correct less.
+  localparam int STEP_CORRECTION_LIMIT = 12315;
+
   // Parts of the lane start run, selected by +parts
   localparam int PART_WRITE = 1;
   localparam int PART_SOFT_RESET = 2;
@@ -145,6 +151,7 @@ module eam_chip_tb;
   localparam int PART_BIST = 8;
   localparam int PART_TOGETHER_SOFT = 16;
   localparam int PART_TOGETHER_BIST = 32;
+  localparam int PART_STEPS = 64;
 
   // Parts of the recovery run, selected by +parts
   localparam int PART_RESTART = 1;
@@ -2479,9 +2486,12 @@ module eam_chip_tb;
 
   // Lane starts: one station, whose block starts about 44,000 samples after
   // the lane's restart, taken after a LANE_CTRL write at power-up, a soft
-  // reset, standby and BIST. Then four stations whose lanes start together
-  // at the end of a soft reset, or of standby and BIST together, so their
-  // first tracked services fall in one another's wait for the phase step.
+  // reset, standby and BIST. Then two stations whose symbols are 8 output
+  // samples apart, so the second lane's first commit comes before the first
+  // lane's step and the first lane's second service before the second
+  // lane's step. Last, four stations whose lanes start together at the end
+  // of a soft reset, or of standby and BIST together, so their first
+  // tracked services fall in one another's wait for the phase step.
   task automatic write_at_index(input int index, input logic [6:0] addr, input logic [15:0] value);
     while (stream_index < index - 20)
       @(adc_edge);
@@ -2498,12 +2508,13 @@ module eam_chip_tb;
 
   // Lanes cleared by their restart, then each lane's lock and first good frame
   task automatic starts_expect(input int first, input int last, input int start_at, input int limit, input bit lock_checked,
-                               input string when);
+                               input bit step_checked, input string when);
     logic [15:0] status;
     logic [15:0] info;
     logic [15:0] mask;
     logic [31:0] correction;
     int count [0:5];
+    int largest [0:5];
     bit seen [0:5];
     int found;
     int deadline;
@@ -2515,6 +2526,7 @@ module eam_chip_tb;
         fail($sformatf("%s: LANE_STATUS 0x%04h and CORR 0x%08h of lane %0d after its restart", when, status, correction, lane));
       reg_read(station_reg(lane, SIS_INFO), info);
       count[lane] = info[15:8];
+      largest[lane] = 0;
       seen[lane] = 0;
     end
     reg_read(IRQ_MASK, mask);
@@ -2545,12 +2557,23 @@ module eam_chip_tb;
       for (int lane = first; lane <= last; lane++) begin
         if (seen[lane])
           continue;
+        if (step_checked) begin
+          read_correction(lane, correction);
+          if ($signed(correction) > largest[lane] || -$signed(correction) > largest[lane])
+            largest[lane] = ($signed(correction) < 0) ? -$signed(correction) : $signed(correction);
+          if (largest[lane] > STEP_CORRECTION_LIMIT)
+            fail($sformatf("%s: lane %0d reads CORR 0x%08h (%0.2f Hz) %0d samples after its restart, on a station on frequency (%0d counts allowed)",
+                           when, lane, correction, $signed(correction) * CORRECTION_HZ, stream_index - start_at, STEP_CORRECTION_LIMIT));
+        end
         reg_read(station_reg(lane, SIS_INFO), info);
         if (info[15:8] != 8'(count[lane])) begin
           $display("%s: lane %0d (station id 0x%04h) first good frame by sample %0d, from the block %0d samples after its restart, %0d after its restart at sample %0d (%0d allowed)",
                    when, lane, station_word(lane, 1) & 16'hFFFF, stream_index,
                    next_block(lane, stream_index - BLOCK_SAMPLES + 1) - BLOCK_SAMPLES - start_at,
                    stream_index - start_at, start_at, limit);
+          if (step_checked)
+            $display("%s: lane %0d CORR at most %0d counts (%0.2f Hz) before its first good frame", when, lane, largest[lane],
+                     largest[lane] * CORRECTION_HZ);
           check_first_frame(lane, info, mask, $sformatf("%s, lane %0d", when, lane));
           seen[lane] = 1;
           found++;
@@ -2571,15 +2594,13 @@ module eam_chip_tb;
 
   // Lanes started together by a soft reset, or by standby and a BIST run
   // during which standby ends, with the stream at the block's lead when the
-  // hold ends
-  task automatic starts_together(input bit with_bist, input int bist_cycles);
+  // hold ends. The steps case gives the hold's end itself.
+  task automatic starts_together(input string name, input int lead, input bit with_bist, input int bist_cycles, input string when);
     int target;
     real bist_end_ns;
     logic [31:0] word;
-    string when;
-    when = with_bist ? "lanes started together by standby and BIST" : "lanes started together by a soft reset";
-    load_case("together");
-    target = next_block(0, TOGETHER_BLOCK_LEAD) - TOGETHER_BLOCK_LEAD;
+    load_case(name);
+    target = (lead > 0) ? next_block(0, lead) - lead : expected[3];
     reg_write(IRQ_MASK, 16'((1 << stations) - 1));
     for (int lane = 0; lane < stations; lane++) begin
       word = station_word(lane, 0);
@@ -2588,9 +2609,12 @@ module eam_chip_tb;
       reg_write(station_reg(lane, LANE_CTRL), 16'h0001);
       lane_enable_ns[lane] = spi_t24_ns;
     end
+    for (int lane = stations; lane < lanes; lane++)
+      reg_write(station_reg(lane, LANE_CTRL), 16'h0000);
     stream_on = 1;
     if (!with_bist) begin
       stream_index = target - JUMP_LEAD_SAMPLES;
+      stream_ended = 0;
       write_at_index(target, CONTROL, 16'h0001);
       target = index_at(hold_end_ns);
     end else begin
@@ -2598,12 +2622,13 @@ module eam_chip_tb;
       reg_write(CONTROL, 16'h000A);
       bist_end_ns = spi_t24_ns + bist_cycles * period_ns;
       stream_index = target - $rtoi((bist_end_ns - $realtime) / adc_period_ns);
+      stream_ended = 0;
       reg_write(CONTROL, 16'h0000);
       bist_wait(when);
       reg_write(IRQ_STATUS, 16'h0100);
       target = bist_done_index;
     end
-    starts_expect(0, stations - 1, target, COLD_START_SAMPLES, 0, when);
+    starts_expect(0, stations - 1, target, COLD_START_SAMPLES, 0, 1, when);
   endtask
 
   // One station, restarted by a LANE_CTRL write right after the power-on
@@ -2627,15 +2652,15 @@ module eam_chip_tb;
     write_at_index(target, station_reg(START_STATION, LANE_CTRL), 16'h0001);
     lane_enable_ns[START_STATION] = spi_t24_ns;
     if (parts & PART_WRITE)
-      starts_expect(START_STATION, START_STATION, target, COLD_START_SAMPLES, 1, "lane starts, LANE_CTRL write after the power-on reset");
+      starts_expect(START_STATION, START_STATION, target, COLD_START_SAMPLES, 1, 0, "lane starts, LANE_CTRL write after the power-on reset");
     else
-      starts_expect(START_STATION, START_STATION, target, COLD_START_SAMPLES + BLOCK_SAMPLES, 0, "lane starts, station decoded first");
+      starts_expect(START_STATION, START_STATION, target, COLD_START_SAMPLES + BLOCK_SAMPLES, 0, 0, "lane starts, station decoded first");
 
     if (parts & PART_SOFT_RESET) begin
       target = block - SOFT_BLOCK_LEAD;
       stream_index = target - JUMP_LEAD_SAMPLES;
       write_at_index(target, CONTROL, 16'h0001);
-      starts_expect(START_STATION, START_STATION, index_at(hold_end_ns), COLD_START_SAMPLES, 1, "lane starts, soft reset");
+      starts_expect(START_STATION, START_STATION, index_at(hold_end_ns), COLD_START_SAMPLES, 1, 0, "lane starts, soft reset");
     end
 
     // adc_dclk runs through standby
@@ -2645,7 +2670,7 @@ module eam_chip_tb;
       stream_index = target - STANDBY_SAMPLES;
       write_at_index(target, CONTROL, 16'h0000);
       $display("lane starts: standby for %0d cycles", int'((hold_end_ns - standby_rise_ns) / period_ns));
-      starts_expect(START_STATION, START_STATION, target, COLD_START_SAMPLES, 1, "lane starts, standby");
+      starts_expect(START_STATION, START_STATION, target, COLD_START_SAMPLES, 1, 0, "lane starts, standby");
     end
 
     if (parts & PART_BIST) begin
@@ -2655,7 +2680,7 @@ module eam_chip_tb;
       stream_index = target - $rtoi((bist_end_ns - $realtime) / adc_period_ns);
       bist_wait("lane starts, BIST");
       reg_write(IRQ_STATUS, 16'h0100);
-      starts_expect(START_STATION, START_STATION, bist_done_index, COLD_START_SAMPLES, 1, "lane starts, BIST");
+      starts_expect(START_STATION, START_STATION, bist_done_index, COLD_START_SAMPLES, 1, 0, "lane starts, BIST");
     end
   endtask
 
@@ -2681,10 +2706,12 @@ module eam_chip_tb;
 
     if (parts & (PART_WRITE | PART_SOFT_RESET | PART_STANDBY | PART_BIST))
       starts_one_station(bist_cycles);
+    if (parts & PART_STEPS)
+      starts_together("steps", 0, 1, bist_cycles, "lanes whose first commits meet, started by standby and BIST");
     if (parts & PART_TOGETHER_SOFT)
-      starts_together(0, bist_cycles);
+      starts_together("together", TOGETHER_BLOCK_LEAD, 0, bist_cycles, "lanes started together by a soft reset");
     if (parts & PART_TOGETHER_BIST)
-      starts_together(1, bist_cycles);
+      starts_together("together", TOGETHER_BLOCK_LEAD, 1, bist_cycles, "lanes started together by standby and BIST");
     stream_on = 0;
   endtask
 
@@ -3135,7 +3162,7 @@ module eam_chip_tb;
     void'($value$plusargs("period_ns=%f", nominal_ns));
     shared_bus = $test$plusargs("shared_bus");
     bench_defaults();
-    parts = (test_name == "starts") ? PART_WRITE | PART_SOFT_RESET | PART_STANDBY | PART_BIST | PART_TOGETHER_SOFT | PART_TOGETHER_BIST
+    parts = (test_name == "starts") ? PART_WRITE | PART_SOFT_RESET | PART_STANDBY | PART_BIST | PART_TOGETHER_SOFT | PART_TOGETHER_BIST | PART_STEPS
           : PART_RESTART | PART_ON_AIR | PART_CLOCK_STOP | PART_ALERT_RETUNE | PART_REENABLE | PART_FIRST_CORRECTION;
     void'($value$plusargs("parts=%d", parts));
 
