@@ -544,8 +544,10 @@ gives pull-in up to about 25 Hz.
 
 The first tracked service sets the correction to the integrator, which it
 leaves as it is, and turns its error into a phase step instead: a step of
-k/64 turn with k = round(5 e / 2^14), which is the turn that e gives as a
-frequency over one symbol (21,600 e / 2^32) and at most 56 degrees. A
+k/64 turn with k = ((e >>> 11) + (e >>> 13) + 1) >>> 1, which is round(5 e /
+2^14) or one less because both shifts round down. That is about the turn
+that e gives as a frequency over one symbol (21,600 e / 2^32), and at most
+56 degrees. A
 frequency step of up to 30 Hz in the symbols after the first commit would
 smear them, and a marker among them would be lost with its block. The step
 waits until the lane has written sample window start + 525, so that after
