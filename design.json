@@ -83,7 +83,7 @@
     "seconds": 90,
     "plusargs": [
       "+test=workload",
-      "+test=retune_cancel",
+      "+test=retune_cancel,lane_match,decode_margin",
       "+test=bist",
       "+test=spi +seed=1 +shared_bus",
       "+test=resets,resets,phases,fifo,test_mode +seed=1",

@@ -303,15 +303,17 @@ another in one simulation, each from its own power-on reset and with the
 bench's state set back, and the seed counts up from ``+seed`` for each.
 
 The sign-off runs, listed in ``design.json``, are twelve: ``workload``,
-``retune_cancel``, ``bist``, ``spi`` (with ``+shared_bus``), ``resets``
-twice, ``phases``, ``fifo`` and ``test_mode`` in one run (seeds 1 to 5),
-``drift`` with adc_dclk at +300 and -300 ppm, ``drift`` with clk at +300 and
--300 ppm, ``recovery``, and ``starts`` with parts 15 and with part 32. The
+``retune_cancel`` followed by ``lane_match`` and ``decode_margin``,
+``bist``, ``spi`` (with ``+shared_bus``), ``resets`` twice, ``phases``,
+``fifo`` and ``test_mode`` in one run (seeds 1 to 5), ``drift`` with
+adc_dclk at +300 and -300 ppm, ``drift`` with clk at +300 and -300 ppm,
+``recovery``, and ``starts`` with parts 15 and with part 32. The
 sign-off command allows twelve runs, which is why the short runs share one.
 Each run prints ``BENCH PASS``, or ``BENCH FAIL`` with the first failing
 check and stops there. A watchdog fails a run that is still going after 20
 or 40 ms of simulated time, the workload's length plus 20 ms for the
-workload, ten symbol periods (58 ms) for ``retune_cancel``, the case's
+workload, ten symbol periods (58 ms) for ``retune_cancel``, 36 ms for
+``lane_match`` and 35 ms for ``decode_margin``, the case's
 length plus 8 ms (``drift``) or 10 ms (``recovery``), and for ``starts``
 216,040 samples for each part plus a block (255 ms for parts 15). It looks
 at the time every 0.1 ms, so it fires at most 0.1 ms late.
@@ -480,6 +482,26 @@ Runs
        same samples from the same cycle. The BIST in mid-pass passes with
        the wrappers' assertions silent, and ALERT and IRQ_STATUS keep their
        bits.
+   * - lane_match (in the retune_cancel run)
+     - Power-on reset, then lanes 0 to 3 leave a standby hold together on
+       station 0 of ``drift_fast`` (530 kHz, 159 Hz off in the lane), with
+       the case from sample 23,000. Once lane 0's carrier estimate is seen
+       in CORR_LO, the other lanes are disabled. Lane 0 then locks and
+       tracks from symbol 3. At case sample 114,754, 580 samples before the
+       prefix of its third tracked window (symbol 5), the stream leaves out
+       two samples.
+     - After the estimate, lane 0's CORR lies within 7.6 Hz of -159 Hz and
+       every lane reads the same CORR, since the four estimate services
+       follow each other within one pair period and read the same samples.
+       Lane 0 locks at its 808th pair (within four), and its CORR keeps the
+       estimate until the skip. The third service then moves CORR by
+       exactly 34,814 (see below).
+   * - decode_margin (in the retune_cancel run)
+     - Power-on reset, then lane 1 leaves a standby hold on the alert
+       station of the workload as in ``retune_cancel``, and 800 counts rms
+       of noise are added from sample 59,000.
+     - A good frame with the station's identifier, alert and category by
+       sample 179,900, from the block that ends at sample 175,900.
    * - bist
      - Power-on reset and traffic from the short case, then two BIST runs
        started by CONTROL bit 3, the first with over-range samples fed and
@@ -670,6 +692,43 @@ decoder keeps that margin rather than a figure of the specification. In
 sign-off's mutant check, one path-metric bit of a Viterbi butterfly stuck at
 0 loses lane 2's block at this level (ALERT reads 0x0008).
 
+``decode_margin`` holds the decoder to a smaller margin on a single lane.
+With the level changed in a copy of the testbench, lane 1 decoded its block
+at 800, 850 and 900 counts rms and lost it at 950 and 1,000, so 800
+leaves 1.5 dB. In sign-off's mutant pool, bit 2 of the odd candidate of
+butterfly 0 stuck at 0 (``viterbi_butterfly.sv:23``) decodes the block at
+700 counts rms and loses it from 750 on, and the run then fails with no
+good frame (LANE_STATUS 0x0003).
+
+``lane_match`` checks the carrier loop's arithmetic at one point where the
+specification fixes it exactly. A lane's first two tracked services leave
+the integrator and CORR as the estimate left them, and the third is the
+first that adds an error. The error is saturated to plus or minus 32,767,
+so a third window whose carrier lies near 90 degrees from the quarter
+stored at the first service gives e = 32,767. The integrator then takes e
+>>> 4 = 2,047, and CORR becomes the integrator plus e, 34,814 above its
+value at the lock.
+
+The bench turns the third window's carrier by leaving ADC samples out just
+ahead of it. Each sample left out turns a carrier at f by f / f_adc of a
+turn in its lane (0.1424 of a turn at 530 kHz), so two turn it by 102.5
+degrees. The lane's filters spread an ADC sample over 591 samples either
+way, and a window whose search metric fails the station test drops its
+proportional term even in the third service. The skip therefore comes 580
+samples before the third window's prefix, where it spoils only the end of
+the second window. That window is then doubtful, which changes nothing
+here, because the second service drops its term anyway. The phase that the
+first service's step leaves is not specified. On the RTL the third service
+without a skip moved CORR by 1,583 (an error of about 1,490, a few
+degrees), so the turn puts the window well inside the saturated range
+(beyond about 63 degrees).
+
+The window positions follow from the specification's acquisition. The
+estimate loads at pair 145, and both searches after it (pairs 176 to 417
+and 311 to 552 of the lane's count) hold symbol 2 alone, whose body starts
+at pair 364, so tracking starts with symbol 3. The run fails with
+``bench:`` if the lock moves.
+
 The workload's BIST leaves the March C- pattern in the estimates memory, as
 on a chip that tests itself at power-up. The sync must therefore replace a
 lane's estimates at its first pass that writes them, and not average them
@@ -713,17 +772,14 @@ inside the check, so the bench must catch the survivors of both orders.
 The survivors of both orders, and what now catches each, are below. A run
 that catches one is named; otherwise the steps show that no output of the
 chip changes, in the kit's SRAM models. The table is for the draw of the
-RTL before the sync's pipelining. The RTL of c36fbe6 moved the draw, and
-its check caught 22 of 30 and 14 of 20. Its whole-RTL survivors are 0
-(``sis_check.sv:37``, ``in_frame`` stuck at 1), 7 (``carrier_loop.sv:107``,
-bit 1 of the saturated error stuck at 1), 11 (``equalizer.sv:371``,
-``interp_double`` inverted), 15 (ring 0's ``~bist_port_b``, as 13 below),
-19 (``viterbi_butterfly.sv:23``, bit 2 of lane 0's ``low_from_odd`` stuck
-at 0), 20 (``nco.sv:52``, bit 10 of lane 0's ``x_shifted`` stuck at 1), 22
-(lane 3's clock gate with its test enable inverted) and 25 (as below).
-Those that change the decoded signal without losing a frame need tests
-that see the lanes' and the decoder's values, which are not yet written,
-and the check stands in ``signoff/pending``.
+RTL before the sync's pipelining. The RTL of c36fbe6 moved the draw. The
+last complete check, of fb25c1c, caught 21 of 30 and 12 of 20, and the RTL
+of 127bb3f differs from it only in a declaration order. Its whole-RTL
+survivors other than the estimates collar's are in the second table, with
+the run that now fails on each, tried on the bench built from that check's
+``mutants/mutated.v`` with ``+signoff_mutant=N``, or the reason why no run
+does. The check stands in ``signoff/pending`` until a run of it shows the
+new score.
 
 .. list-table::
    :header-rows: 1
@@ -866,6 +922,72 @@ and the check stands in ``signoff/pending``.
        keeps it. A change to the workload's timing before 100 ms would
        move the band, so the point must then be found again. The restart
        also ends the loop check of lane 3 at sample 370,987.
+
+The whole-RTL survivors of fb25c1c:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - survivor
+     - test or reason
+   * - ``nco.sv:52``, bit 10 of lane 0's ``x_shifted`` stuck at 1 (20)
+     - ``lane_match``. Lane 0's CORDIC adds a bias to every rotation, so its
+       carrier estimate differs from the other lanes' (``BENCH FAIL lane
+       match: CORR of lane 1 reads 0xfffd32f9 and of lane 0 0xfffd32b5
+       after the carrier estimate``, 3.2 ms into the test).
+   * - ``carrier_loop.sv:108``, bit 1 of the saturated error's constant
+       stuck at 1 (7)
+     - ``lane_match``. Yosys builds the two constants from one 2-bit value
+       (2 for 0x8001, 1 for 0x7FFF) whose bit 1 is the sign, so the mutant
+       turns a positive saturated error into 0xFFFF, -1, and leaves the
+       negative one alone. The third service's CORR step is then -2
+       instead of 34,814 (``BENCH FAIL lane match: lane 0's CORR moves
+       from 0xfffd32f9 to 0xfffd32f7 in its third service, expected a step
+       of 34814 for a saturated error``).
+   * - ``viterbi_butterfly.sv:23``, bit 2 of butterfly 0's ``low_from_odd``
+       stuck at 0 (19)
+     - ``decode_margin``. The mutant loses the block from 750 counts rms on
+       (``BENCH FAIL decoding margin: lane 1 has no good frame by sample
+       180905 with 800 counts rms of noise (LANE_STATUS 0x0003)``).
+   * - ``equalizer.sv:374``, ``interp_double`` inverted (11)
+     - No test. The mutant swaps the interpolation weights of offsets 1
+       and 2 (51 and 102) and of 3 and 4 (154 and 205), so it changes H
+       only by a fifth of the step H_(m+1) - H_m between neighbouring
+       references. On the stations of the cases that step is noise, and the
+       swap keeps the noise of the four interpolated estimates as a set
+       ((1 - w)^2 + w^2 is 0.68 for w = 0.2 and 0.8 and 0.52 for 0.4 and
+       0.6). ``decode_margin`` passes with it at 800 counts rms. Only a
+       channel whose response changes across the 908 Hz between references
+       (an echo of a few output samples) would show it, and neither the
+       specification nor the cases have one.
+   * - lane 3's clock gate with its test enable inverted (22)
+     - No test. Lane 3's clock then never stops. Its filter rings turn with
+       their phase counters, so a disabled lane resumes in the same state,
+       and the only register that moves while the lane is disabled is the
+       NCO's increment, which takes the frequency word plus the correction
+       in every cycle. A gated lane holds the increment of its last enabled
+       cycle, so after a FREQ_LO write to a disabled lane the first sample
+       after the enable advances the phase by the old word when that sample
+       comes in the enable's first cycle. The mutant uses the new word. That
+       moves only the lane's carrier phase, which is arbitrary at a start
+       and which no register or pin shows, so no check can tell the two
+       apart.
+   * - ``sis_check.sv:37``, ``in_frame`` stuck at 1 (0)
+     - No output changes (first table).
+   * - ring 0's ``~bist_port_b`` stuck at 1 in BIST_MEN_A (15)
+     - No output changes, as for 13 in the first table.
+   * - ``fft.sv:129``, bit 1 of ``rd_en_q`` stuck at 1 (25)
+     - No output changes. The mutant holds bank 1's read enable high in
+       every cycle of a transform (``bank_rd_en[1]`` is ``rd_en_q[1]``
+       only while ``running``). In stages that write bank 1 the macro then
+       sees a read with each write, which the wrapper's assertion reports
+       in the RTL but the mutant netlist lacks, and the kit's model still
+       performs the write. The extra reads change only DOUT and the read
+       flops. The butterfly takes bank 1's data only in the stages that
+       read bank 1, at the slots whose reads the design issues as well,
+       and after ``fft_done`` the equalizer's reads through ``bin_rd_en``
+       refresh the flops two cycles before each use.
 
 With these checks the mutant check of 3083327 caught 27 of 30 mutants over
 the whole RTL and 15 of 20 in control logic, in the release run's order.

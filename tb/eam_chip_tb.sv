@@ -3052,6 +3052,193 @@ module eam_chip_tb;
     stream_on = 0;
   endtask
 
+  // Every lane on one station, started together at the end of a standby
+  // hold, so that they take the same samples from the same cycle
+  task automatic lanes_on_station(input int station, input int start);
+    logic [31:0] word;
+    word = station_word(station, 0);
+    reg_write(CONTROL, 16'h0002);
+    for (int lane = 0; lane < lanes; lane++) begin
+      shadow_write(station_reg(lane, FREQ_HI), word[31:16]);
+      shadow_write(station_reg(lane, FREQ_LO), word[15:0]);
+      shadow_write(station_reg(lane, LANE_CTRL), 16'h0001);
+    end
+    ovr_mode = 0;
+    stream_loop = 0;
+    stream_index = start - JUMP_LEAD_SAMPLES;
+    stream_on = 1;
+    write_at_index(start, CONTROL, 16'h0000);
+    for (int lane = 0; lane < lanes; lane++)
+      lane_enable_ns[lane] = spi_t24_ns;
+  endtask
+
+  // Lane match run, on station 0 of drift_fast (530 kHz, sampled with the
+  // ADC clock 300 ppm fast, so 159 Hz off in its lane). Its symbol s has its
+  // prefix of 1,120 samples at case sample (7,300 + 21,600 s)(1 + e). The
+  // lanes start MATCH_START samples into the case, so the estimate loads
+  // 145 pairs later and the lane's two searches after the load hold symbol
+  // 2 alone. The lane then locks 808 pairs after its start and tracks from
+  // symbol 3.
+  localparam int MATCH_START = 23000;
+  localparam int MATCH_STATION = 0;
+  localparam int MATCH_SYMBOL_OFFSET = 7300;
+  localparam int MATCH_FIRST_SYMBOL = 3;
+  localparam int MATCH_LOCK_PAIRS = ESTIMATE_PAIRS + LOCK_PAIRS;
+  localparam int PREFIX_SAMPLES = 1120;
+  localparam int MATCH_SPAN_SAMPLES = 125000;
+
+  // An ADC sample left out turns the 530 kHz carrier by 0.1424 of a turn in
+  // its lane. Two turn it by 102.5 degrees at the third window, whose error
+  // then saturates at 32,767, and the integrator adds its sixteenth.
+  localparam int MATCH_SKIP = 2;
+  localparam int SKIP_LEAD_SAMPLES = 580;
+  localparam int SATURATED_STEP = 32767 + 2047;
+
+  function automatic int match_symbol(input int symbol, input int offset);
+    return $rtoi((MATCH_SYMBOL_OFFSET + SYMBOL_SAMPLES * symbol + offset) * (1.0 + $signed(expected[4]) * 1.0e-6));
+  endfunction
+
+  task automatic run_lane_match();
+    logic [31:0] word;
+    logic [31:0] reference;
+    logic [31:0] correction;
+    logic [31:0] at_lock;
+    logic [15:0] status;
+    logic [15:0] low;
+    real offset_hz;
+    real error_hz;
+    int deadline;
+    int skip_at;
+
+    load_case("drift_fast");
+    word = station_word(MATCH_STATION, 0);
+    offset_hz = -$signed(expected[4]) * 1.0e-6 * word * CORRECTION_HZ;
+    start_watchdog((MATCH_SPAN_SAMPLES + 2 * JUMP_LEAD_SAMPLES) * adc_period_ns + 2.0e6);
+    power_on_reset();
+    lanes_on_station(MATCH_STATION, MATCH_START);
+
+    // Carrier estimate, the same in every lane. The four estimate services
+    // follow each other within a pair period, so they read the same samples.
+    low = 16'h0000;
+    while (low === 16'h0000) begin
+      if (stream_index > MATCH_START + 80 * (ESTIMATE_PAIRS + 10))
+        fail($sformatf("lane match: lane 0 has no carrier estimate by sample %0d, with its carrier %0.2f Hz off",
+                       stream_index, offset_hz));
+      reg_read(station_reg(0, CORR_LO), low);
+    end
+    cycles(4 * 290);
+    read_correction(0, reference);
+    error_hz = $signed(reference) * CORRECTION_HZ - offset_hz;
+    $display("lane match: lane 0 CORR %0d (%0.2f Hz) by sample %0d, the carrier is %0.2f Hz off in the lane",
+             $signed(reference), $signed(reference) * CORRECTION_HZ, stream_index, offset_hz);
+    if (error_hz >= ESTIMATE_MIN_HZ || error_hz <= -ESTIMATE_MIN_HZ)
+      fail($sformatf("lane match: lane 0 reads CORR 0x%08h (%0.2f Hz) after its carrier estimate, with its carrier %0.2f Hz off",
+                     reference, $signed(reference) * CORRECTION_HZ, offset_hz));
+    for (int lane = 1; lane < lanes; lane++) begin
+      read_correction(lane, correction);
+      if (correction !== reference)
+        fail($sformatf("lane match: CORR of lane %0d reads 0x%08h and of lane 0 0x%08h after the carrier estimate, with the same samples",
+                       lane, correction, reference));
+    end
+
+    // Lane 0 alone from here
+    for (int lane = 1; lane < lanes; lane++)
+      shadow_write(station_reg(lane, LANE_CTRL), 16'h0000);
+    status = 16'h0000;
+    deadline = MATCH_START + 80 * (MATCH_LOCK_PAIRS + 4);
+    while (status[0] !== 1'b1) begin
+      if (stream_index > deadline)
+        fail($sformatf("lane match: lane 0 has no timing lock by sample %0d", stream_index));
+      reg_read(station_reg(0, LANE_STATUS), status);
+    end
+    read_correction(0, at_lock);
+    $display("lane match: lane 0 timing locked by sample %0d with CORR %0d", stream_index, $signed(at_lock));
+    if (stream_index < MATCH_START + 80 * (MATCH_LOCK_PAIRS - 4))
+      fail($sformatf("bench: lane 0 locked by sample %0d, before its %0dth pair", stream_index, MATCH_LOCK_PAIRS));
+
+    // The first two tracked services leave CORR alone. Samples left out
+    // near the end of the second window's body turn the carrier of the
+    // whole third window, prefix included. The filters spread a sample over
+    // 591 samples either way, so the skip comes 580 samples before the
+    // third window's prefix, and only the second window, whose error is
+    // dropped anyway, sees it.
+    skip_at = match_symbol(MATCH_FIRST_SYMBOL + 2, -SKIP_LEAD_SAMPLES);
+    while (stream_index < skip_at)
+      @(adc_edge);
+    stream_index = stream_index + MATCH_SKIP;
+    read_correction(0, correction);
+    if (correction !== at_lock)
+      fail($sformatf("lane match: lane 0 reads CORR 0x%08h before its third window, 0x%08h at its lock",
+                     correction, at_lock));
+
+    // The third service saturates its error
+    deadline = match_symbol(MATCH_FIRST_SYMBOL + 3, PREFIX_SAMPLES) + 80 * 40;
+    low = at_lock[15:0];
+    while (low === at_lock[15:0]) begin
+      if (stream_index > deadline)
+        fail($sformatf("lane match: lane 0's CORR reads 0x%08h at sample %0d, unchanged since its lock", at_lock, stream_index));
+      reg_read(station_reg(0, CORR_LO), low);
+    end
+    read_correction(0, correction);
+    $display("lane match: lane 0 CORR %0d after its third service, by sample %0d (%0d samples left out at %0d), %0d from its lock",
+             $signed(correction), stream_index, MATCH_SKIP, skip_at, $signed(correction) - $signed(at_lock));
+    if ($signed(correction) - $signed(at_lock) != SATURATED_STEP)
+      fail($sformatf("lane match: lane 0's CORR moves from 0x%08h to 0x%08h in its third service, expected a step of %0d for a saturated error",
+                     at_lock, correction, SATURATED_STEP));
+    stream_on = 0;
+  endtask
+
+  // Decoding margin run. Lane 1 starts on the alert station as in the
+  // retune cancel run and decodes the block that ends at sample 175,900
+  // (station 3's blocks start at 3,100 + 86,400 b). With the added noise
+  // changed in a copy of the testbench, the lane decoded it at 800 to 900
+  // counts rms and lost it at 950 and 1,000.
+  localparam int MARGIN_LANE = 1;
+  localparam real MARGIN_NOISE_RMS = 800.0;
+  localparam int MARGIN_BLOCK_END = 175900;
+
+  task automatic run_decode_margin();
+    logic [31:0] word;
+    logic [15:0] info;
+    logic [15:0] status;
+    int station;
+    int start;
+
+    load_case("workload");
+    start_watchdog((MARGIN_BLOCK_END + FOLLOW_SLACK_SAMPLES - CANCEL_START + 2 * 80 * 16) * adc_period_ns + 2.0e6);
+    power_on_reset();
+    station = 3;
+    word = station_word(station, 0);
+    reg_write(CONTROL, 16'h0002);
+    shadow_write(station_reg(MARGIN_LANE, FREQ_HI), word[31:16]);
+    shadow_write(station_reg(MARGIN_LANE, FREQ_LO), word[15:0]);
+    shadow_write(station_reg(MARGIN_LANE, LANE_CTRL), 16'h0001);
+    ovr_mode = 0;
+    stream_loop = 0;
+    start = CANCEL_START - (LOCK_PAIRS - 647) * 80;
+    stream_index = start - JUMP_LEAD_SAMPLES;
+    stream_on = 1;
+    write_at_index(start, CONTROL, 16'h0000);
+    while (stream_index < CANCEL_START)
+      @(adc_edge);
+    noise_rms = MARGIN_NOISE_RMS;
+
+    info = 16'h0000;
+    while (info[15:8] == 8'd0) begin
+      if (stream_index > MARGIN_BLOCK_END + FOLLOW_SLACK_SAMPLES) begin
+        reg_read(station_reg(MARGIN_LANE, LANE_STATUS), status);
+        fail($sformatf("decoding margin: lane %0d has no good frame by sample %0d with %0.0f counts rms of noise (LANE_STATUS 0x%04h)",
+                       MARGIN_LANE, stream_index, MARGIN_NOISE_RMS, status));
+      end
+      repeat (POLL_SAMPLES) @(adc_edge);
+      reg_read(station_reg(MARGIN_LANE, SIS_INFO), info);
+    end
+    $display("decoding margin: lane %0d good frame by sample %0d with %0.0f counts rms of noise",
+             MARGIN_LANE, stream_index, MARGIN_NOISE_RMS);
+    check_frame(MARGIN_LANE, 16'(station_word(station, 1)), 1'b1, 7'(station_word(station, 3)), info, "decoding margin");
+    stream_on = 0;
+  endtask
+
   // Bench state at the start of each test of a run
   task automatic bench_defaults();
     adc_data = 14'd0;
@@ -3104,6 +3291,8 @@ module eam_chip_tb;
       "drift": run_drift();
       "recovery": run_recovery();
       "starts": run_starts();
+      "lane_match": run_lane_match();
+      "decode_margin": run_decode_margin();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
