@@ -62,6 +62,35 @@ proc next_size {master} {
   return ""
 }
 
+# The cells whose input pins check_antennas reports over a limit
+proc antenna_gates {report_file} {
+  set block [ord::get_db_block]
+  set gates {}
+  set pin ""
+  set in [open $report_file]
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+      continue
+    }
+    if {![string match "*VIOLATED*" $line]} {
+      continue
+    }
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "antenna report names pin $pin, whose cell is not in the design"
+    }
+    if {[lsearch -exact $gates $inst] < 0} {
+      lappend gates $inst
+    }
+  }
+  close $in
+  return $gates
+}
+
 # Drivers of the pins over their slew or capacitance limit, read before any
 # change, since a change renews the timer's figures
 set drivers [dict create]
@@ -171,7 +200,40 @@ if {$violations > 0} {
   puts $report "diodes [llength $diodes]; nets cleared over them: [clear_wires_over $diodes 300]"
   flush $report
   detailed_route {*}$route_args
-  puts $report "nets over the antenna limit after the diodes: [check_antennas]"
+  set violations [check_antennas -report_file $::env(REPORTS_DIR)/5_7_eco_post_diodes.log]
+  puts $report "nets over the antenna limit after the diodes: $violations"
+}
+
+# A gate still over the limit takes its next size, whose larger gate area
+# lowers the ratio, and its nets are routed again. A diode that the router
+# joins to the net only above the violating layer does not count for the
+# gate's own wire below it. On the post stage of 127bb3f the A input of a
+# sg13g2_buf_1 in lane 0's CIC stayed at 201.17 on Metal2 after its diode,
+# and sg13g2_buf_2's gate area (0.2132 against 0.1807 um2) takes it to
+# about 171.
+if {$violations > 0} {
+  set diode_routed [placed_cells]
+  global_route -start_incremental
+  set gates [antenna_gates $::env(REPORTS_DIR)/5_7_eco_post_diodes.log]
+  if {$gates eq ""} {
+    error "check_antennas counts $violations nets over the limit, and its report names no pin"
+  }
+  foreach inst $gates {
+    set master [[$inst getMaster] getName]
+    set wanted [next_size $master]
+    if {$wanted eq ""} {
+      error "gate [$inst getName] ($master) is over the antenna limit and has no larger size"
+    }
+    replace_cell [$inst getName] $wanted
+    puts $report "gate [$inst getName] over the antenna limit: $master to $wanted"
+  }
+  legalise_changed $diode_routed $report
+  check_placement
+  set touched [changed_cells $diode_routed]
+  destroy_wires [nets_of $touched]
+  global_route -end_incremental
+  detailed_route {*}$route_args
+  puts $report "nets over the antenna limit after the sizes: [check_antennas]"
 }
 puts $report "macro pins over the antenna limit with their own wiring: [llength [macro_antenna_pins 1.0 $pin_folder]]"
 write_routed $report $::env(REPORTS_DIR)/5_7_eco_post_antennas.log
