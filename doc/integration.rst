@@ -68,7 +68,9 @@ constraints assume the following board conditions, which the board must meet.
 * Inputs arrive with a transition of 2 ns or less.
 * Outputs drive at most 10 pF. They are ``sg13g2_IOPadOut16mA`` pads, and
   spi_miso an ``sg13g2_IOPadTriOut16mA``, which take about 4.2 ns into 10 pF
-  at the slow corner.
+  at the slow corner. The three-state pad's tables end at 10 pF including
+  its own 0.25 pF, so its timing is characterised for a MISO line of up to
+  9.75 pF.
 * clk runs at 119.07 MHz and adc_dclk nominally at clk / 32 (3.7209375
   MHz), each from its own crystal. adc_dclk may stop (for example in
   standby). spi_sck runs at 10 MHz at most, and its high phase after the

@@ -47,6 +47,13 @@ logic cells                        about 32,000           63,811
 Known limitations
 ~~~~~~~~~~~~~~~~~
 
+* spi_miso's three-state pad (``sg13g2_IOPadTriOut16mA``) sees the board's
+  10 pF and its own 0.25 pF, 10.25 pF, while its delay tables end at 10
+  pF, so sign-off's electrical check fails on that pin in every mode and
+  corner, and its delay into a full board load is extrapolated past the
+  tables' last point. Every three-state and bidirectional pad of the kit
+  is characterised only up to 10 pF. A board that keeps the MISO line
+  under 9.75 pF stays inside the tables.
 * The standard-cell Liberty that the flow and sign-off read is the flow
   platform's copy, revision 0.1.3. The kit's own copy is revision 0.1.4,
   whose tables differ for buffers, flops and several AND-OR cells, and

@@ -58,6 +58,10 @@ whole run, ECO 1st       dec8263  ECO, rerouted   -0.06     -0.06     +0.101 *  
 carrier estimate trial   da7cfcc  clock tree      -0.292    n/a       met       n/a       n/a       63,486 logic cells
 carrier estimate trial   da7cfcc  global route    -0.246    -0.8      -0.166    0         n/a       stopped in detailed route
 mutants, estimate        fb25c1c  RTL mutants     n/a       n/a       n/a       n/a       n/a       21/30, 12/20; 5,406 s, 14 cores
+mutants, estimate        127bb3f  RTL mutants     n/a       n/a       n/a       n/a       n/a       21/30, 13/20; 8,361 s, 4 cores
+repaired RTL, layout     127bb3f  global route    -0.246    -0.8      -0.166    0         n/a       5.25 m wire estimate
+repaired RTL, layout     127bb3f  ECO post        +0.041    0.00      +0.100    0         0 (DRT)   routed, final database
+repaired RTL, layout     127bb3f  signoff, part   +0.041    0.00      +0.092    0         see rec.  slack pass; 1 antenna net
 =======================  =======  ==============  ========  ========  ========  ========  ========  ==============================
 
 Records: ``lane_size.rst`` (first synthesis and the lane), ``station0_loop.rst``
@@ -119,6 +123,10 @@ at 0349745 with ``signoff run --release``. Its databases but the global
 route's are equal to those of 2bc32d7 byte for byte, and its filled layout
 to the refill's.
 
+
+The rows of 127bb3f's layout are recorded in ``repaired_layout.rst``. Its
+sign-off row is sign-off's timing, layout and antenna checks run on their
+own on the final database, before the post stage's antenna repair.
 
 The repaired RTL's layout row (asterisk) is the clock tree stage's own
 repair log, setup at the slow corner after 330 iterations, when the run

@@ -1,0 +1,72 @@
+Layout of the repaired RTL
+==========================
+
+The RTL of 127bb3f, which carries every repair of the lanes' tuning,
+recovery, starts, interrupt, lane clock and SPI pad, laid out by ``make
+signoff FLOW_CORES=10 NUM_CORES=10`` from a clean build folder on a checkout
+of that commit. The flow ran from synthesis through the four ECO stages to
+the final database in 3 hours 51 minutes. It was stopped in the GDS fill
+once sign-off's antenna check, run on its own on the final database, had
+failed on one net (below), and the ECO post stage was run again with the
+fix (70943bb). Nothing of this layout has been through a whole sign-off run
+yet. SRAM timing rests on the kit's Liberty, so the figures near the macros
+are estimates of that kind.
+
+Stages
+------
+
+Each figure is the stage's own report (slow corner for setup, fast for
+hold, the func SDC).
+
+==================  ========  ==========  ==========  ========  ==============================
+stage               time      setup (ns)  hold (ns)   overflow  notes
+==================  ========  ==========  ==========  ========  ==============================
+synthesis           1 min     n/a         n/a         n/a       same cells as the trial of
+                                                                da7cfcc
+placement           4 min     n/a         n/a         n/a
+clock tree          2 min     -0.34       met         n/a       the tree's repair log
+global route        23 min    -0.246      -0.166 *    0         5.25 m wire estimate
+detailed route      35 min    n/a         n/a         n/a       0 violations, 14 antenna nets
+                                                                left to the ECO stages
+ECO, routed         n/a       -0.709      +0.038      n/a       extracted, before any change
+ECO 1st round       53 min    +0.088      -0.005      n/a       after its reroute
+ECO hold round      44 min    +0.041      +0.100      n/a       after its reroute
+ECO antenna stage   40 min    n/a         n/a         n/a       three rounds of diodes
+ECO post stage      29 min    +0.041      +0.100      n/a       17 slew and 13 capacitance
+                                                                misses, all at the output
+                                                                pads' board-facing pins
+==================  ========  ==========  ==========  ========  ==============================
+
+The global route's hold figure (asterisk) is against the repair's margin of
+0.1 ns, on the SPI request synchroniser's first stage. The worst setup
+endpoint there was the demapper's ``value_queue``, as in the trial of
+da7cfcc. The routed database before the ECO stages missed setup by 0.709 ns
+on 11 endpoints (TNS -0.947 ns), which the first round's repair closed with
+three cell sizes before its reroute.
+
+Antenna miss and fix
+--------------------
+
+Sign-off's antenna check (``signoff run --only ...,antenna,...`` on the
+final database) failed on one net::
+
+    FAIL  antenna      0 of 1 items passed, 74 s
+            fail nets: 1 nets break an antenna rule: u_core/net9588 on Metal2 at u_core/u_lane[0]/u_cic/fanout9588/A (ratio 201.17, at most 200.00)
+
+The post stage had seen it too (``nets over the antenna limit after the
+diodes: 1``). Its diode round put a diode on the net and routed it again,
+and the Metal2 wire into that sg13g2_buf_1 input still read 201.17. The
+stage now reads check_antennas' report after the diodes and gives each gate
+that it names its next size. sg13g2_buf_2 has 0.2132 um2 of gate area
+against 0.1807, which takes the ratio to about 171, and the gate's nets are
+routed again. The report parser was tried on the sign-off report of this
+database, where it named that buffer, and on a report that names a cell
+the design lacks, where it stopped with an error.
+
+Not run
+-------
+
+The whole ``signoff run`` (drc, lvs, gatesim, power, ir, equiv, rtl,
+crossings and the rest) and the project's own checks of the routed chip
+have not run on this layout. Until they have, the README's layout and
+sign-off rows stay those of the clean rebuild at 0349745.

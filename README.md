@@ -54,17 +54,25 @@ stations across the band sampled by an ADC clock that far off, `drift`
 with the 300 ppm on clk and adc_dclk exact, `recovery`, with a
 transmitter restart, a station coming on the air after noise, stops of
 adc_dclk of 48 samples and 1.2 ms, and `starts`, with lane starts after a
-write, a soft reset, standby and BIST, and four lanes started together.
-All twelve sign-off runs pass at fb25c1c (`runs/repairs.rst`).
+write, a soft reset, standby and BIST, four lanes started together, and
+two lanes whose first loop services meet. All twelve sign-off runs pass at
+13a7fed (`runs/repairs.rst`, doc/verification.rst).
 
-The present RTL (da7cfcc) has been taken through global routing by a
-`make signoff` in a clean clone (no overflow, -0.246 ns setup and -0.166
-ns hold before detailed routing), which was stopped in detailed routing
-to free the machine for the mutant check (`runs/runs.rst`), so nothing of
-it is signed off yet. The layout and sign-off rows below are those of the clean
-rebuild at 0349745, of the RTL before these repairs, and the bench and
-synthesis rows name the commit they come from. SRAM timing rests on the
-kit's Liberty, so figures near the macros are estimates of that kind.
+The repaired RTL (127bb3f) has been laid out by `make signoff` from a clean
+build folder, through the four ECO stages to the final database, in 3 hours
+51 minutes (`runs/repaired_layout.rst`). Sign-off's checks run on their own
+on that database pass setup (+0.041 ns, func and bist, slow corner) and hold
+(+0.092 ns, fast corner) in every mode and corner, placement, the grid,
+structure, parasitics and corners. Its antenna check failed on one net
+(201.17 against 200), for which the ECO post stage now sizes the gate up
+(70943bb), and
+its electrical check fails on spi_miso's three-state pad (below). The
+whole sign-off run (DRC, LVS, gate-level simulation, power, IR drop,
+equivalence, crossings) and the own checks of the routed chip have not run
+on this layout, so it is not signed off. The layout and sign-off rows below
+without a named commit are those of the clean rebuild at 0349745, of the RTL
+before these repairs. SRAM timing rests on the kit's Liberty, so figures
+near the macros are estimates of that kind.
 
 ## Targets and results
 
@@ -81,9 +89,9 @@ kit's Liberty, so figures near the macros are estimates of that kind.
 | scan chain lengths | within 10% | 3,296 to 3,297 flops | `make check-scan-shift` |
 | scan shift through every chain | pass | pass, 13,187 flops | `make check-scan-shift` |
 | keep-out: no cell, no signal wire | none | none | `make check-keepout` |
-| setup, every mode, slow corner | met | +0.047 ns | signoff slack |
-| hold, every mode, slow and fast | met | +0.076 ns (fast corner) | signoff slack |
-| slew, capacitance, fanout | within limits | met in every mode and corner | signoff electrical |
+| setup, every mode, slow corner | met | +0.041 ns | signoff slack on the layout of 127bb3f |
+| hold, every mode, slow and fast | met | +0.092 ns (fast corner) | signoff slack on the layout of 127bb3f |
+| slew, capacitance, fanout | within limits | **spi_miso's three-state pad at 10.25 pF against its tables' 10 pF** (missed, `signoff/pending`), the rest met | signoff electrical on the layout of 127bb3f |
 | macro I/O setup slack with BIST | 0.2 ns | 1.333 ns in, 1.170 ns out (estimate) | `make check-macro-slack` |
 | antenna at the SRAM pins, their own wiring counted | at most 200 | 187.75 (estimate from the SRAM LEF) | `make check-macro-antenna` |
 | routing, antenna | clean | clean | signoff routing, antenna |
@@ -92,7 +100,7 @@ kit's Liberty, so figures near the macros are estimates of that kind.
 | DC currents within EM limits | pass | worst 0.915 of the limit (VDD Metal1) | `make check-em` |
 | power, typical corner, workload | reported | 142 mW | signoff power |
 | RTL coverage | 90% lines and branches | 98.7% lines, 97.3% branches | signoff coverage at fb25c1c |
-| mutants caught | 26 of 30, 14 of 20 in control logic | **21 of 30**, **12 of 20** (missed, `signoff/pending`) | signoff mutants at fb25c1c |
+| mutants caught | 26 of 30, 14 of 20 in control logic | **21 of 30**, **13 of 20** (missed, `signoff/pending`) | signoff mutants at 127bb3f |
 
 The rows without a named commit are from the clean rebuild at 0349745.
 
@@ -115,7 +123,8 @@ KLayout, Python 3 with numpy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 `make ci` took 1,119 to 1,445 s on this 15-core machine with the nine
 earlier runs and the mutant check, against the 20 minutes that CI aims at
 (`runs/ci_time.rst`). With the twelve runs all passing, the mutant check
-took 5,406 s at fb25c1c with 14 cores and the machine to itself, and CI
+took 5,406 s at fb25c1c with 14 cores and the machine to itself (8,361 s
+at 127bb3f with 4 cores beside a layout run), and CI
 took 6,592 s on fb25c1c, where it failed on the four-state check's
 elaboration (mended in the next commit). `build/` may be a link to a cache
 folder.
@@ -142,16 +151,20 @@ Open, with figures and causes in doc/release_notes.rst and
 `signoff/pending`:
 
 - The mutant check catches 21 of 30 mutants over the whole RTL against 26,
-  and 12 of 20 in control logic against 14, at fb25c1c. Most survivors
-  change the NCO's, the loop's, the equalizer's or the decoder's values
-  without losing a frame, or a register's value at a reset that the bench
-  does not give in mid-operation, and the bench has no test that sees them
-  yet (`signoff/pending` lists them).
-
-- The layout and sign-off of the repaired design. The whole `make
-  signoff` of dec8263 was stopped in the second round of its ECO stage,
-  before that round's database was written and before the GDS and
-  sign-off (`runs/runs.rst`).
+  and 13 of 20 in control logic against 14, at 127bb3f. Tests added since
+  then fail on six of its survivors on that check's netlist, which would
+  give 25 of 30 and 15 of 20, not yet measured by the check. The others
+  change no output, or only a lane's carrier phase or a service's timing,
+  which no pin shows (`signoff/pending`, doc/verification.rst).
+- The whole sign-off of the repaired design. Its layout (127bb3f) meets
+  setup and hold at sign-off, and the DRC, LVS, gate-level, power, IR drop,
+  equivalence and crossing checks and the own checks of the routed chip
+  have not run on it (`runs/repaired_layout.rst`).
+- spi_miso's three-state pad carries the board's 10 pF and its own 0.25 pF
+  at its pad pin, 10.25 pF against its delay tables' range of 10 pF. Every
+  three-state and bidirectional pad of the kit is characterised only up to
+  10 pF, so sign-off's electrical check fails on that pin in every mode and
+  corner (`signoff/pending`).
 - A short stop of adc_dclk that turns a lane's carrier by more than 45
   degrees is taken back through the loop's frequency, up to half a turn,
   because the loop keeps the quarter turn of its first tracked service
@@ -160,7 +173,7 @@ Open, with figures and causes in doc/release_notes.rst and
   (revision 0.1.3). With the kit's newer copy (0.1.4) in a copy of the
   configuration, sign-off's slack check misses setup at the slow corner by
   0.080 ns on three endpoints in func and bist.
-- The twelve bench runs took 731 s together at fb25c1c, all passing,
+- The twelve bench runs took 426 s together at 13a7fed, all passing,
   against the 40 s that sign-off advises. This slows the mutant check,
   which sets CI's time.
 - The ECO stage's second round routes every signal net again, because
