@@ -61,18 +61,20 @@ two lanes whose first loop services meet. All twelve sign-off runs pass at
 The repaired RTL (127bb3f) has been laid out by `make signoff` from a clean
 build folder, through the four ECO stages to the final database, in 3 hours
 51 minutes (`runs/repaired_layout.rst`). Sign-off's checks run on their own
-on that database pass setup (+0.041 ns, func and bist, slow corner) and hold
-(+0.092 ns, fast corner) in every mode and corner, placement, the grid,
-structure, parasitics and corners. Its antenna check failed on one net
-(201.17 against 200), for which the ECO post stage now sizes the gate up
-(70943bb), and
-its electrical check fails on spi_miso's three-state pad (below). The
-whole sign-off run (DRC, LVS, gate-level simulation, power, IR drop,
-equivalence, crossings) and the own checks of the routed chip have not run
-on this layout, so it is not signed off. The layout and sign-off rows below
-without a named commit are those of the clean rebuild at 0349745, of the RTL
-before these repairs. SRAM timing rests on the kit's Liberty, so figures
-near the macros are estimates of that kind.
+on that database pass setup (+0.041 ns, func and bist, slow corner) and
+hold (+0.092 ns, fast corner) in every mode and corner, routing, clocks,
+the SDC, constraint and exception checks (the SPI read legs keep their 2 ns
+bounds by 0.77 ns or more), placement, macros, the grid, structure,
+parasitics and corners. Its antenna check failed on one net (201.17 against
+200). The ECO post stage now sizes such a gate up (70943bb), and on the
+database made with it the antenna check passes. The electrical check fails
+on spi_miso's three-state pad (below). The whole sign-off run (DRC, LVS,
+gate-level simulation, power, IR drop, equivalence, crossings) and the own
+checks of the routed chip have not run on this layout, so it is not signed
+off. The layout and sign-off rows below without a named commit are those of
+the clean rebuild at 0349745, of the RTL before these repairs. SRAM timing
+rests on the kit's Liberty, so figures near the macros are estimates of
+that kind.
 
 ## Targets and results
 
