@@ -122,9 +122,17 @@ report::
 
 and its final timing is unchanged: +0.041 ns of setup at the slow corner,
 +0.100 ns of hold at the fast one.
-Sign-off's antenna check on the new final database::
+Sign-off's checks on the new final database (``--only lock,placement,
+structure,antenna,routing,slack,electrical,macros -j 8``)::
 
     PASS  antenna      1 of 1 items passed, 66 s
+    FAIL  electrical   19 of 28 items passed, 171 s
+    PASS  slack        63 of 63 items passed, 172 s
+    PASS  macros       23 of 23 items passed, 226 s
+
+with placement and structure passing too, the same slacks as before the fix
+(+0.041 ns setup, +0.092 ns hold) and the same electrical miss at spi_miso's
+pad.
 
 Not run
 -------

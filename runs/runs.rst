@@ -62,6 +62,7 @@ mutants, estimate        127bb3f  RTL mutants     n/a       n/a       n/a       
 repaired RTL, layout     127bb3f  global route    -0.246    -0.8      -0.166    0         n/a       5.25 m wire estimate
 repaired RTL, layout     127bb3f  ECO post        +0.041    0.00      +0.100    0         0 (DRT)   routed, final database
 repaired RTL, layout     127bb3f  signoff, part   +0.041    0.00      +0.092    0         see rec.  slack pass; 1 antenna net
+repaired RTL, antenna    70943bb  signoff, part   +0.041    0.00      +0.092    0         see rec.  antenna pass; electrical 1 pad
 =======================  =======  ==============  ========  ========  ========  ========  ========  ==============================
 
 Records: ``lane_size.rst`` (first synthesis and the lane), ``station0_loop.rst``
@@ -126,7 +127,8 @@ to the refill's.
 
 The rows of 127bb3f's layout are recorded in ``repaired_layout.rst``. Its
 sign-off row is sign-off's timing, layout and antenna checks run on their
-own on the final database, before the post stage's antenna repair.
+own on the final database, before and after the post stage's antenna
+repair.
 
 The repaired RTL's layout row (asterisk) is the clock tree stage's own
 repair log, setup at the slow corner after 330 iterations, when the run
