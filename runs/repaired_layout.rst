@@ -129,8 +129,10 @@ structure,antenna,routing,slack,electrical,macros -j 8``)::
     FAIL  electrical   19 of 28 items passed, 171 s
     PASS  slack        63 of 63 items passed, 172 s
     PASS  macros       23 of 23 items passed, 226 s
+    PASS  routing      6 of 6 items passed, 1109 s
 
-with placement and structure passing too, the same slacks as before the fix
+with placement and structure passing too, no router violation on 3.77 m
+of wire and 573,283 vias, the same slacks as before the fix
 (+0.041 ns setup, +0.092 ns hold) and the same electrical miss at spi_miso's
 pad.
 

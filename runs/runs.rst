@@ -62,7 +62,7 @@ mutants, estimate        127bb3f  RTL mutants     n/a       n/a       n/a       
 repaired RTL, layout     127bb3f  global route    -0.246    -0.8      -0.166    0         n/a       5.25 m wire estimate
 repaired RTL, layout     127bb3f  ECO post        +0.041    0.00      +0.100    0         0 (DRT)   routed, final database
 repaired RTL, layout     127bb3f  signoff, part   +0.041    0.00      +0.092    0         see rec.  slack pass; 1 antenna net
-repaired RTL, antenna    70943bb  signoff, part   +0.041    0.00      +0.092    0         see rec.  antenna pass; electrical 1 pad
+repaired RTL, antenna    70943bb  signoff, part   +0.041    0.00      +0.092    0         0 (DRT)   antenna pass; electrical 1 pad
 =======================  =======  ==============  ========  ========  ========  ========  ========  ==============================
 
 Records: ``lane_size.rst`` (first synthesis and the lane), ``station0_loop.rst``
