@@ -854,9 +854,10 @@ The check of 127bb3f (``signoff run --only lock,design,bench,mutants -j
 control logic. The next two tables list them with
 the run that now fails on each, tried on a bench built from that check's
 ``mutants/mutated.v`` with ``+signoff_mutant=N`` and passing without it, or
-the reason why no run fails. Counted that way the bench would catch 25 of
-30 and 15 of 20, an estimate until the check itself runs on the new bench,
-and the check stands in ``signoff/pending`` until then. Control survivors
+the reason why no run fails. The check of 13a7fed, with these tests,
+caught 25 of 30 and 15 of 20 (7,202 s with 4 cores), which meets the
+control bar and misses the whole-RTL bar by one, and it stands in
+``signoff/pending``. Control survivors
 of 127bb3f, and mutant 9 of the whole RTL:
 
 .. list-table::

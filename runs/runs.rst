@@ -59,6 +59,7 @@ carrier estimate trial   da7cfcc  clock tree      -0.292    n/a       met       
 carrier estimate trial   da7cfcc  global route    -0.246    -0.8      -0.166    0         n/a       stopped in detailed route
 mutants, estimate        fb25c1c  RTL mutants     n/a       n/a       n/a       n/a       n/a       21/30, 12/20; 5,406 s, 14 cores
 mutants, estimate        127bb3f  RTL mutants     n/a       n/a       n/a       n/a       n/a       21/30, 13/20; 8,361 s, 4 cores
+mutants, new tests       13a7fed  RTL mutants     n/a       n/a       n/a       n/a       n/a       25/30, 15/20; 7,202 s, 4 cores
 repaired RTL, layout     127bb3f  global route    -0.246    -0.8      -0.166    0         n/a       5.25 m wire estimate
 repaired RTL, layout     127bb3f  ECO post        +0.041    0.00      +0.100    0         0 (DRT)   routed, final database
 repaired RTL, layout     127bb3f  signoff, part   +0.041    0.00      +0.092    0         see rec.  slack pass; 1 antenna net

@@ -102,7 +102,7 @@ that kind.
 | DC currents within EM limits | pass | worst 0.915 of the limit (VDD Metal1) | `make check-em` |
 | power, typical corner, workload | reported | 142 mW | signoff power |
 | RTL coverage | 90% lines and branches | 98.7% lines, 97.3% branches | signoff coverage at fb25c1c |
-| mutants caught | 26 of 30, 14 of 20 in control logic | **21 of 30**, **13 of 20** (missed, `signoff/pending`) | signoff mutants at 127bb3f |
+| mutants caught | 26 of 30, 14 of 20 in control logic | **25 of 30** (missed, `signoff/pending`), 15 of 20 | signoff mutants at 13a7fed |
 
 The rows without a named commit are from the clean rebuild at 0349745.
 
@@ -126,7 +126,7 @@ KLayout, Python 3 with numpy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 earlier runs and the mutant check, against the 20 minutes that CI aims at
 (`runs/ci_time.rst`). With the twelve runs all passing, the mutant check
 took 5,406 s at fb25c1c with 14 cores and the machine to itself (8,361 s
-at 127bb3f with 4 cores beside a layout run), and CI
+at 127bb3f and 7,202 s at 13a7fed with 4 cores beside a layout run), and CI
 took 6,592 s on fb25c1c, where it failed on the four-state check's
 elaboration (mended in the next commit). `build/` may be a link to a cache
 folder.
@@ -152,12 +152,11 @@ the release bars and every own check.
 Open, with figures and causes in doc/release_notes.rst and
 `signoff/pending`:
 
-- The mutant check catches 21 of 30 mutants over the whole RTL against 26,
-  and 13 of 20 in control logic against 14, at 127bb3f. Tests added since
-  then fail on six of its survivors on that check's netlist, which would
-  give 25 of 30 and 15 of 20, not yet measured by the check. The others
-  change no output, or only a lane's carrier phase or a service's timing,
-  which no pin shows (`signoff/pending`, doc/verification.rst).
+- The mutant check catches 25 of 30 mutants over the whole RTL against 26
+  at 13a7fed (15 of 20 in control logic, which passes). The five survivors
+  change no output, or only a lane's carrier phase, or the equalizer's
+  interpolation on channels that no case varies (`signoff/pending`,
+  doc/verification.rst).
 - The whole sign-off of the repaired design. Its layout (127bb3f) meets
   setup and hold at sign-off, and the DRC, LVS, gate-level, power, IR drop,
   equivalence and crossing checks and the own checks of the routed chip
