@@ -25,6 +25,11 @@ ECO_ANTENNA_INPUTS = $(addprefix flow/scripts/,eco_antenna.tcl eco_procs.tcl eco
 ECO_POST_INPUTS  = $(addprefix flow/scripts/,eco_post.tcl eco_procs.tcl pin_diodes.tcl eco_extract.tcl eco_load.tcl layer_adjust.tcl) \
                    flow/sdc/eam_chip_func.sdc
 FINISH_INPUTS    = flow/finish.mk
+# Scripts that single make targets run, stamped so that a fresh checkout's
+# newer dates do not redo a stage whose scripts are unchanged
+SIZE_INPUTS      = flow/scripts/floorplan_size.tcl
+FILL_INPUTS      = flow/scripts/fill.py
+HANDOFF_INPUTS   = flow/scripts/handoff_views.tcl flow/scripts/handoff_test.tcl
 
 .PHONY: synth floorplan place place-repaired cts grt route eco eco-first final gds FORCE
 
@@ -49,7 +54,7 @@ $(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.sha
 
 # The core and die follow the synthesised area, so they are sized between
 # synthesis and the floorplan.
-build/flow/floorplan_size.mk: $(FLOW_RESULTS)/1_synth.odb flow/scripts/floorplan_size.tcl
+build/flow/floorplan_size.mk: $(FLOW_RESULTS)/1_synth.odb $(FLOW_STAMPS)/size.sha
 	RESULTS_DIR=$(FLOW_RESULTS) openroad -exit -no_splash -log build/flow/floorplan_size.log \
 	  flow/scripts/floorplan_size.tcl
 
@@ -134,7 +139,7 @@ build/flow/kit_fill.gds: $(FLOW_RESULTS)/6_final.gds
 
 FILL_PARTS = front 10 30 50 67
 
-build/flow/fill_%.gds: build/flow/kit_fill.gds flow/scripts/fill.py
+build/flow/fill_%.gds: build/flow/kit_fill.gds $(FLOW_STAMPS)/fill.sha
 	klayout -zz -r flow/scripts/fill.py -rd input=$< -rd part=$* -rd output=$@
 
 build/out/eam_chip.gds: build/flow/kit_fill.gds $(foreach p,$(FILL_PARTS),build/flow/fill_$(p).gds)
@@ -176,7 +181,7 @@ handoff: build/out/eam_chip.gds $(HANDOFF)/eam_chip.lef $(HANDOFF)/eam_chip.v \
 	! grep -n '^ *source' $(HANDOFF)/eam_chip_bist.sdc
 
 # The lead map and the scan chain order, traced from the final database
-$(HANDOFF)/eam_chip_leads.csv: $(FLOW_RESULTS)/6_final.odb flow/scripts/handoff_test.tcl
+$(HANDOFF)/eam_chip_leads.csv: $(FLOW_RESULTS)/6_final.odb $(FLOW_STAMPS)/handoff.sha
 	mkdir -p $(HANDOFF)
 	RESULTS_DIR=$(FLOW_RESULTS) OUT_DIR=$(HANDOFF) openroad -exit -no_init -no_splash flow/scripts/handoff_test.tcl
 
@@ -184,7 +189,7 @@ $(HANDOFF)/eam_chip.lef: $(FLOW_RESULTS)/6_final.odb
 	mkdir -p $(HANDOFF)
 	VIEW_CORNER=lef $(VIEW_RUN)
 
-$(HANDOFF)/eam_chip.v: $(FLOW_RESULTS)/6_final.odb flow/scripts/handoff_views.tcl
+$(HANDOFF)/eam_chip.v: $(FLOW_RESULTS)/6_final.odb $(FLOW_STAMPS)/handoff.sha
 	mkdir -p $(HANDOFF)
 	VIEW_CORNER=netlist $(VIEW_RUN)
 
@@ -193,6 +198,6 @@ $(HANDOFF)/eam_chip_%.spef: $(FLOW_RESULTS)/6_final.odb
 	grep -qx '\*C_UNIT 1 PF' $(FLOW_RESULTS)/6_final.spef
 	sed '/^\*C_UNIT /s/.*/*C_UNIT $(SPEF_SCALE_$*) PF/' $(FLOW_RESULTS)/6_final.spef > $@
 
-$(HANDOFF)/eam_chip_%.lib: $(FLOW_RESULTS)/6_final.odb $(HANDOFF)/eam_chip_%.spef flow/scripts/handoff_views.tcl
+$(HANDOFF)/eam_chip_%.lib: $(FLOW_RESULTS)/6_final.odb $(HANDOFF)/eam_chip_%.spef $(FLOW_STAMPS)/handoff.sha
 	mkdir -p $(HANDOFF)
 	VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_$*)" $(VIEW_RUN)
