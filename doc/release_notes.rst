@@ -9,8 +9,9 @@ test house. It is not made yet. These notes give the figures of the clean
 rebuild that ended at 0349745, which made the databases of the flow of
 2bc32d7 byte for byte and gave SIGNOFF PASS at the release bars
 (``runs/extra_rules.rst``). The RTL and constraints have been repaired
-since (the README lists the repairs), and the release waits for the
-layout of the repaired RTL and its release run.
+since (the README lists the repairs). The repaired RTL has been laid out,
+and its whole sign-off run has not passed yet (``runs/repaired_layout.rst``),
+so the release waits for that and its release run.
 
 Contents
 ~~~~~~~~

@@ -64,6 +64,8 @@ repaired RTL, layout     127bb3f  global route    -0.246    -0.8      -0.166    
 repaired RTL, layout     127bb3f  ECO post        +0.041    0.00      +0.100    0         0 (DRT)   routed, final database
 repaired RTL, layout     127bb3f  signoff, part   +0.041    0.00      +0.092    0         see rec.  slack pass; 1 antenna net
 repaired RTL, antenna    70943bb  signoff, part   +0.041    0.00      +0.092    0         0 (DRT)   antenna pass; electrical 1 pad
+whole sign-off run       7233047  GDS, signoff    +0.041    0.00      +0.092    0         pass      SIGNOFF FAIL (rtl)
+extra DRC rules          7233047  GDS, drc only   n/a       n/a       n/a       n/a       0         same database
 =======================  =======  ==============  ========  ========  ========  ========  ========  ==============================
 
 Records: ``lane_size.rst`` (first synthesis and the lane), ``station0_loop.rst``
@@ -130,6 +132,11 @@ The rows of 127bb3f's layout are recorded in ``repaired_layout.rst``. Its
 sign-off row is sign-off's timing, layout and antenna checks run on their
 own on the final database, before and after the post stage's antenna
 repair.
+The whole sign-off run of 7233047 ran on that layout's final database.
+It gave SIGNOFF FAIL on the rtl and record checks, with the electrical
+and mutant checks open under their pending rows. The
+extra rules row is signoff drc with the kit's extra rules on that run's
+GDS.
 
 The repaired RTL's layout row (asterisk) is the clock tree stage's own
 repair log, setup at the slow corner after 330 iterations, when the run

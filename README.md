@@ -55,56 +55,58 @@ with the 300 ppm on clk and adc_dclk exact, `recovery`, with a
 transmitter restart, a station coming on the air after noise, stops of
 adc_dclk of 48 samples and 1.2 ms, and `starts`, with lane starts after a
 write, a soft reset, standby and BIST, four lanes started together, and
-two lanes whose first loop services meet. All twelve sign-off runs pass at
-13a7fed (`runs/repairs.rst`, doc/verification.rst).
+two lanes whose first loop services meet. All twelve sign-off runs pass in
+the whole sign-off run at 7233047 (`runs/repairs.rst`, doc/verification.rst).
 
 The repaired RTL (127bb3f) has been laid out by `make signoff` from a clean
 build folder, through the four ECO stages to the final database, in 3 hours
-51 minutes (`runs/repaired_layout.rst`). Sign-off's checks run on their own
-on that database pass setup (+0.041 ns, func and bist, slow corner) and
-hold (+0.092 ns, fast corner) in every mode and corner, routing, clocks,
-the SDC, constraint and exception checks (the SPI read legs keep their 2 ns
-bounds by 0.77 ns or more), placement, macros, the grid, structure,
-parasitics and corners. Its antenna check failed on one net (201.17 against
-200). The ECO post stage now sizes such a gate up (70943bb), and on the
-database made with it the antenna check passes. The electrical check fails
-on spi_miso's three-state pad (below). The whole sign-off run (DRC, LVS,
-gate-level simulation, power, IR drop, equivalence, crossings) and the own
-checks of the routed chip have not run on this layout, so it is not signed
-off. The layout and sign-off rows below without a named commit are those of
-the clean rebuild at 0349745, of the RTL before these repairs. SRAM timing
-rests on the kit's Liberty, so figures near the macros are estimates of
-that kind.
+51 minutes, and the ECO post stage of 70943bb sized up the one gate that
+its diodes had left over the antenna limit (`runs/repaired_layout.rst`).
+`make signoff` at 7233047 then ran the whole sign-off on that layout. Of
+its checks that ended, these pass: DRC (with the kit's extra rules too, in a run of
+its own), LVS, equivalence with the synthesised netlist, gate-level
+simulation of every bench run on both netlists, crossings, setup
+(+0.041 ns, func and bist, slow corner) and hold (+0.092 ns, fast corner)
+in every mode and corner, the SDC, constraint and exception checks,
+clocks, routing, antennas, placement, macros, the grid, IR drop, power,
+coverage and the bench. It ended with **SIGNOFF FAIL**: the check of the
+final netlist against the RTL fails, leaving 943 registers and 480 macro
+inputs unmatched or differing for a cause not yet found (below), and the
+record check failed on three constraint figures that the new SPI bounds
+moved, since renewed in `runs/signoff.csv`. The electrical check (spi_miso's
+three-state pad) and the mutant check (25 of 30) are open under
+`signoff/pending`. The repaired design is not signed off. Every own check
+of the routed chip passes. SRAM timing rests on the kit's Liberty, so
+figures near the macros are estimates of that kind.
 
 ## Targets and results
 
 | target | required | measured | run |
 |---|---|---|---|
 | stations (NUM_LANES) | 2 to 6, four planned | 4 | design |
-| cells | about 32,000 (estimate) | 63,486 logic cells (68,211 with buffers and ties) | signoff size at da7cfcc |
-| SYMBOL_CYCLES, one symbol through the shared path | under 8,000 | 2,698 | bench `test=workload` at fb25c1c |
-| ADC samples lost at full rate | 0 | 0 | bench `test=workload` at fb25c1c |
-| BIST of all nine macros | under 12,000 cycles, pass | 10,264 cycles, pass on the RTL (fb25c1c), and at 0349745 on the synthesised and the final netlist | bench `test=bist`, signoff gatesim |
+| cells | about 32,000 (estimate) | 63,486 logic cells (68,211 with buffers and ties) | signoff size on the layout of 127bb3f |
+| SYMBOL_CYCLES, one symbol through the shared path | under 8,000 | 2,698 | bench `test=workload` at 7233047 |
+| ADC samples lost at full rate | 0 | 0 | bench `test=workload` at 7233047 |
+| BIST of all nine macros | under 12,000 cycles, pass | 10,264 cycles, pass on the RTL and, from all four starts, on the synthesised and the final netlist of 127bb3f's layout | bench `test=bist`, signoff gatesim at 7233047 |
 | cold start to first good frame, from the lane's start (its FREQ_LO or LANE_CTRL write, or the end of a hold) | within 10 symbol periods | 124,341 to 177,535 ADC samples of 216,000 in the workload, the four drift runs and `starts` | bench `test=workload`, `drift`, `starts` at fb25c1c |
-| starting utilisation | 53% | 52.99% | floorplan check |
+| starting utilisation | 53% | 52.99% | floorplan check in CI |
 | die area, fixed at RTL freeze | at most 8,323,225 um2 | 8,323,225 um2 (2,885 um square) | signoff goals (run at 9574d49) |
-| scan chain lengths | within 10% | 3,296 to 3,297 flops | `make check-scan-shift` |
-| scan shift through every chain | pass | pass, 13,187 flops | `make check-scan-shift` |
-| keep-out: no cell, no signal wire | none | none | `make check-keepout` |
-| setup, every mode, slow corner | met | +0.041 ns | signoff slack on the layout of 127bb3f |
-| hold, every mode, slow and fast | met | +0.092 ns (fast corner) | signoff slack on the layout of 127bb3f |
-| slew, capacitance, fanout | within limits | **spi_miso's three-state pad at 10.25 pF against its tables' 10 pF** (missed, `signoff/pending`), the rest met | signoff electrical on the layout of 127bb3f |
-| macro I/O setup slack with BIST | 0.2 ns | 1.333 ns in, 1.170 ns out (estimate) | `make check-macro-slack` |
-| antenna at the SRAM pins, their own wiring counted | at most 200 | 187.75 (estimate from the SRAM LEF) | `make check-macro-antenna` |
-| routing, antenna | clean | clean | signoff routing, antenna |
-| DRC with density, LVS | clean | clean | signoff drc, lvs |
-| static IR drop | 3% per rail | 0.87% VDD, 1.06% VSS | signoff ir |
-| DC currents within EM limits | pass | worst 0.915 of the limit (VDD Metal1) | `make check-em` |
-| power, typical corner, workload | reported | 142 mW | signoff power |
-| RTL coverage | 90% lines and branches | 98.7% lines, 97.3% branches | signoff coverage at fb25c1c |
-| mutants caught | 26 of 30, 14 of 20 in control logic | **25 of 30** (missed, `signoff/pending`), 15 of 20 | signoff mutants at 13a7fed |
+| scan chain lengths | within 10% | 3,319 to 3,320 flops | `make check-scan-shift` on the layout of 127bb3f |
+| scan shift through every chain | pass | pass, 13,279 flops | `make check-scan-shift` on the layout of 127bb3f |
+| keep-out: no cell, no signal wire | none | none | `make check-keepout` on the layout of 127bb3f |
+| setup, every mode, slow corner | met | +0.041 ns | signoff slack at 7233047, layout of 127bb3f |
+| hold, every mode, slow and fast | met | +0.092 ns (fast corner), +0.308 ns (slow) | signoff slack at 7233047, layout of 127bb3f |
+| slew, capacitance, fanout | within limits | **spi_miso's three-state pad at 10.25 pF against its tables' 10 pF** (missed, `signoff/pending`), the rest met | signoff electrical at 7233047, layout of 127bb3f |
+| macro I/O setup slack with BIST | 0.2 ns | 0.668 ns in, 1.129 ns out (estimate) | `make check-macro-slack` on the layout of 127bb3f |
+| antenna at the SRAM pins, their own wiring counted | at most 200 | 187.47 (estimate from the SRAM LEF) | `make check-macro-antenna` on the layout of 127bb3f |
+| routing, antenna | clean | clean | signoff routing, antenna at 7233047, layout of 127bb3f |
+| DRC with density, LVS | clean | clean, the kit's extra rules too | signoff drc, lvs at 7233047, layout of 127bb3f |
+| static IR drop | 3% per rail | 0.90% VDD, 1.07% VSS | signoff ir at 7233047, layout of 127bb3f |
+| DC currents within EM limits | pass | worst 0.852 of the limit (VDD Metal1) | `make check-em` on the layout of 127bb3f |
+| power, typical corner, workload | reported | 143 mW | signoff power at 7233047, layout of 127bb3f |
+| RTL coverage | 90% lines and branches | 98.7% lines, 97.3% branches at fb25c1c; pass at 7233047 | signoff coverage |
+| mutants caught | 26 of 30, 14 of 20 in control logic | **25 of 30** (missed, `signoff/pending`), 14 of 20 | signoff mutants at 7233047 |
 
-The rows without a named commit are from the clean rebuild at 0349745.
 
 ## Building
 
@@ -118,7 +120,7 @@ KLayout, Python 3 with numpy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks, the four-state reset check, the flow through placement, `signoff run --early` and the floorplan check |
 | `make synth` ... `make gds` | the flow stages (`synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco-first`, `eco`, `final`, `gds`); each saves its database under `build/flow/` and is redone when the content of its inputs changes |
 | `make handoff` | the hand-off views in `build/out/` (doc/integration.rst) |
-| `make signoff` | the chip from RTL to hand-off views, `signoff run` whole, then the own checks; about ten hours on this machine |
+| `make signoff` | the chip from RTL to hand-off views, `signoff run` whole, then the own checks; eight to ten hours on this machine |
 | `make checks`, `make check-scan-shift` | the own checks of the routed chip |
 | `make cases` | rewrites `tests/cases/` from the model |
 
@@ -147,20 +149,28 @@ folder.
 ## Closed and open
 
 Closed at 0349745, for the RTL before the repairs: every sign-off check at
-the release bars and every own check.
+the release bars and every own check. Closed on the layout of 127bb3f:
+every own check of the routed chip, at 7233047.
 
 Open, with figures and causes in doc/release_notes.rst and
 `signoff/pending`:
 
 - The mutant check catches 25 of 30 mutants over the whole RTL against 26
-  at 13a7fed (15 of 20 in control logic, which passes). The five survivors
-  change no output, or only a lane's carrier phase, or the equalizer's
-  interpolation on channels that no case varies (`signoff/pending`,
-  doc/verification.rst).
-- The whole sign-off of the repaired design. Its layout (127bb3f) meets
-  setup and hold at sign-off, and the DRC, LVS, gate-level, power, IR drop,
-  equivalence and crossing checks and the own checks of the routed chip
-  have not run on it (`runs/repaired_layout.rst`).
+  at 13a7fed and at 7233047 (15 and 14 of 20 in control logic, which
+  pass). The five survivors change no output, or only a lane's carrier
+  phase, or the equalizer's interpolation on channels that no case varies
+  (`signoff/pending`, doc/verification.rst).
+- The whole sign-off of the repaired design. `make signoff` at 7233047
+  on the layout of 127bb3f gave SIGNOFF FAIL on the rtl check below
+  (`runs/repaired_layout.rst`). The stricter copy of the kit's antenna
+  deck marks one buffer input at 200.59 against 200, which the sign-off
+  command's own antenna check passes.
+- Sign-off's check of the final netlist against the RTL fails on that
+  layout: 943 of 13,124 registers and 480 of 2,278 macro inputs are
+  unmatched or differ, mostly in the equalizer, the demapper's value
+  queue, the ADC FIFO and the BIST collars and sequencer. The cause is not
+  found. The same netlist passes every bench run in gate-level simulation
+  and equals the synthesised netlist (`signoff/pending`).
 - spi_miso's three-state pad carries the board's 10 pF and its own 0.25 pF
   at its pad pin, 10.25 pF against its delay tables' range of 10 pF. Every
   three-state and bidirectional pad of the kit is characterised only up to
@@ -174,7 +184,7 @@ Open, with figures and causes in doc/release_notes.rst and
   (revision 0.1.3). With the kit's newer copy (0.1.4) in a copy of the
   configuration, sign-off's slack check misses setup at the slow corner by
   0.080 ns on three endpoints in func and bist.
-- The twelve bench runs took 426 s together at 13a7fed, all passing,
+- The twelve bench runs took 435 s together at 7233047, all passing,
   against the 40 s that sign-off advises. This slows the mutant check,
   which sets CI's time.
 - The ECO stage's second round routes every signal net again, because
