@@ -234,7 +234,11 @@ RTL before the repairs passed this check at 0349745. A Yosys comparison
 of the ADC FIFO's RTL with its module in the synthesised netlist, alone and
 outside the repository, did not decide either: its induction left 41 of 88
 points open, and a bounded check of 60 steps from reset ran past its ten
-minutes. The miss stands in ``signoff/pending``.
+minutes. Note that ``adc_fifo.sv``, ``adc_capture.sv``, ``sync_cell.sv``,
+``mbist.sv`` and ``bist_collar.sv`` are the same as at 0349745, so their
+failing points rest on something outside those files, or on how the check
+matched this netlist, while the demapper's value queue and the equalizer
+changed with the cell savings. The miss stands in ``signoff/pending``.
 
 The run ended after 4 hours 20 minutes with the mutant, goals and record
 checks::
