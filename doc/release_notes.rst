@@ -9,9 +9,10 @@ test house. It is not made yet. These notes give the figures of the clean
 rebuild that ended at 0349745, which made the databases of the flow of
 2bc32d7 byte for byte and gave SIGNOFF PASS at the release bars
 (``runs/extra_rules.rst``). The RTL and constraints have been repaired
-since (the README lists the repairs). The repaired RTL has been laid out,
-and its whole sign-off run has not passed yet (``runs/repaired_layout.rst``),
-so the release waits for that and its release run.
+since (``runs/repairs.rst``). The repaired RTL is laid out
+(``runs/repaired_layout.rst``), and sign-off's rtl check passes on that
+layout run alone (``runs/rtl_check.rst``), but no whole sign-off run of it
+has passed yet, so the release waits for that and its release run.
 
 Contents
 ~~~~~~~~
@@ -91,15 +92,15 @@ Known limitations
   project's check of the SRAM pins, which counts the SRAMs' own wiring from
   their LEF, stands beside it (worst 187.75 against 200, with 19 diodes at
   the SRAM pins).
-* The repaired design has 63,762 logic cells (c36fbe6) against the
-  planned 32,000 (an estimate). The lanes' CIC and half-band delay lines, 2,044 flops a lane,
-  make most of the difference (doc/floorplan.rst).
-* The mutant check of c36fbe6 caught 22 of 30 mutants over the whole RTL,
-  against 26, and 14 of 20 in control logic. Four survivors change the
-  NCO's, the loop's, the equalizer's or the decoder's values without losing
-  a frame, and the bench has no test that sees them yet
-  (doc/verification.rst, Mutants). The order of the check's control-logic
-  pool changes from run to run.
+* The repaired design has 63,486 logic cells (sign-off's size check on the
+  layout of 127bb3f) against the planned 32,000 (an estimate). The lanes'
+  CIC and half-band delay lines, 2,044 flops a lane, make most of the
+  difference (doc/floorplan.rst).
+* The mutant check at 7233047 caught 25 of 30 mutants over the whole RTL,
+  against 26, and 14 of 20 in control logic. The five survivors change no
+  output, or only a lane's carrier phase, or the equalizer's interpolation
+  on channels that no case varies (doc/verification.rst, Mutants). The
+  order of the check's control-logic pool changes from run to run.
 * The ADC drift runs (design review R4) play stations sampled by an ADC
   clock 300 ppm off, and further drift runs put the 300 ppm on clk with
   adc_dclk exact. Every lane measures its carrier before it acquires

@@ -66,6 +66,8 @@ repaired RTL, layout     127bb3f  signoff, part   +0.041    0.00      +0.092    
 repaired RTL, antenna    70943bb  signoff, part   +0.041    0.00      +0.092    0         0 (DRT)   antenna pass; electrical 1 pad
 whole sign-off run       7233047  GDS, signoff    +0.041    0.00      +0.092    0         pass      SIGNOFF FAIL (rtl)
 extra DRC rules          7233047  GDS, drc only   n/a       n/a       n/a       n/a       0         same database
+rebuild, repaired RTL    bb21881  ECO post        +0.041    0.00      +0.100    0         0 (DRT)   same figures as 127bb3f's
+rtl check, each stage    bb21881  signoff rtl     n/a       n/a       n/a       n/a       n/a       pass on all ten databases
 =======================  =======  ==============  ========  ========  ========  ========  ========  ==============================
 
 Records: ``lane_size.rst`` (first synthesis and the lane), ``station0_loop.rst``
@@ -86,9 +88,11 @@ of the post stage and the SRAM pins' antennas), ``extra_rules.rst`` (the
 kit's extra DRC rules and the strict antenna deck on 2bc32d7, the refill,
 and the clean rebuild with its release run), ``mutant_draws.rst`` (why
 the mutant draws differ, and the survivors' tests), ``ci_time.rst``
-(the time of CI before and after its cores were shared out) and
+(the time of CI before and after its cores were shared out),
 ``release_1_0.rst`` (the release run, and the hand-off views read as an
-integrator would).
+integrator would), ``repaired_layout.rst`` (the layout of the repaired
+RTL and its whole sign-off run) and ``rtl_check.rst`` (the rtl check on
+each stage of that layout's rebuild).
 The trial's WNS, TNS and hold are sign-off's, func mode at the slow corner
 (setup) and all modes at the slow corner (hold), on the first clock tree. WNS and TNS of
 the placements are at the slow corner with ideal clocks and estimated
@@ -137,6 +141,12 @@ It gave SIGNOFF FAIL on the rtl and record checks, with the electrical
 and mutant checks open under their pending rows. The
 extra rules row is signoff drc with the kit's extra rules on that run's
 GDS.
+
+The rebuild of bb21881 ran the flow again from an empty build folder on a
+new machine. Its row is the ECO post stage's own extraction, equal to
+127bb3f's. Sign-off's rtl check, run alone on the synthesised netlist and
+on each stage's database of that rebuild, passed on every one
+(``rtl_check.rst``).
 
 The repaired RTL's layout row (asterisk) is the clock tree stage's own
 repair log, setup at the slow corner after 330 iterations, when the run

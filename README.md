@@ -18,66 +18,23 @@ in light purple, the pad ring in grey and the keep-out outlined in red.
 
 ## Status
 
-Release 1.0 is not made, and the present RTL is not signed off. Since the
-last layout (the flow of 2bc32d7, whose clean rebuild ending at 0349745
-gave **SIGNOFF PASS** at the release bars, `runs/extra_rules.rst`), the
-design has been repaired:
+The chip is not signed off at its present RTL. The last layout that
+finished sign-off is the flow of 2bc32d7, for the RTL before the repairs of
+runs/repairs.rst, whose clean rebuild ending at 0349745 gave **SIGNOFF
+PASS** at the release bars (`runs/extra_rules.rst`). The present RTL,
+unchanged since 127bb3f, is laid out by the same flow (`runs/repaired_layout.rst`),
+and the flow at bb21881 rebuilt that layout from an empty build folder,
+with the same figures at every ECO stage (`runs/rtl_check.rst`).
 
-- each lane's carrier is measured in the lane before it acquires and
-  loaded into its loop, so stations across the band decode with adc_dclk
-  300 ppm off against the transmitters, however that error is split
-  between the two crystals, and tuning no longer rests on clk;
-- every lane acquires from its start at once, after reset and after each
-  hold, with no wait for a measurement of the ADC rate;
-- each lane keeps its own first phase step, so another lane's first
-  service in between no longer takes it over;
-- acquisition needs a symbol start that stands out, so a channel of noise
-  claims no lock, and a tracked lane that loses its station (a transmitter
-  restart, a stop of adc_dclk) acquires it again by itself;
-- the first carrier loop update steps the NCO's phase instead of its
-  frequency, so the block after it is not lost;
-- the first good frame after a lane's restart raises the station's
-  interrupt when it carries an alert, even if the old station's did;
-- a disabled lane's clock runs until every pass of its sample sequence is
-  done, so a lane enabled again never starts a sample on a busy CORDIC;
-- spi_miso is a three-state pad, undriven while spi_cs_n is high or the
-  chip is in reset, so other SPI targets may share the bus;
-- the SPI read path is held to 37.6 ns after the eighth rising edge of a
-  read, and the interface asks for a SCK high time of 40 ns there;
-- the sync's service decisions and the loop's error gate are registered,
-  so the new logic no longer sets the clock's critical paths;
-- the equalizer, demapper, FFT twiddle table and register read select take
-  1,222 fewer logic cells, each change proved equal by Yosys.
-
-The bench's new runs: `drift` at +300 and -300 ppm on adc_dclk, which play
-stations across the band sampled by an ADC clock that far off, `drift`
-with the 300 ppm on clk and adc_dclk exact, `recovery`, with a
-transmitter restart, a station coming on the air after noise, stops of
-adc_dclk of 48 samples and 1.2 ms, and `starts`, with lane starts after a
-write, a soft reset, standby and BIST, four lanes started together, and
-two lanes whose first loop services meet. All twelve sign-off runs pass in
-the whole sign-off run at 7233047 (`runs/repairs.rst`, doc/verification.rst).
-
-The repaired RTL (127bb3f) has been laid out by `make signoff` from a clean
-build folder, through the four ECO stages to the final database, in 3 hours
-51 minutes, and the ECO post stage of 70943bb sized up the one gate that
-its diodes had left over the antenna limit (`runs/repaired_layout.rst`).
-`make signoff` at 7233047 then ran the whole sign-off on that layout. Of
-its checks that ended, these pass: DRC (with the kit's extra rules too, in a run of
-its own), LVS, equivalence with the synthesised netlist, gate-level
-simulation of every bench run on both netlists, crossings, setup
-(+0.041 ns, func and bist, slow corner) and hold (+0.092 ns, fast corner)
-in every mode and corner, the SDC, constraint and exception checks,
-clocks, routing, antennas, placement, macros, the grid, IR drop, power,
-coverage and the bench. It ended with **SIGNOFF FAIL**: the check of the
-final netlist against the RTL fails, leaving 943 registers and 480 macro
-inputs unmatched or differing for a cause not yet found (below), and the
-record check failed on three constraint figures that the new SPI bounds
-moved, since renewed in `runs/signoff.csv`. The electrical check (spi_miso's
-three-state pad) and the mutant check (25 of 30) are open under
-`signoff/pending`. The repaired design is not signed off. Every own check
-of the routed chip passes. SRAM timing rests on the kit's Liberty, so
-figures near the macros are estimates of that kind.
+The whole sign-off run of that layout at 7233047 ended with **SIGNOFF
+FAIL** on the rtl check and on three record figures, since recorded again.
+Run alone on the rebuilt layout, the rtl check passes on the final
+database and on every stage's database before it, so the netlist matches
+the RTL (`runs/rtl_check.rst`). A whole sign-off run of the rebuilt layout
+has not run yet. Every other check of the 7233047 run passed but two that
+stand in `signoff/pending`: the electrical check at spi_miso's three-state
+pad and the mutant check (25 of 30). SRAM timing rests on the kit's
+Liberty, so figures near the macros are estimates of that kind.
 
 ## Targets and results
 
@@ -149,28 +106,23 @@ folder.
 ## Closed and open
 
 Closed at 0349745, for the RTL before the repairs: every sign-off check at
-the release bars and every own check. Closed on the layout of 127bb3f:
-every own check of the routed chip, at 7233047.
+the release bars and every own check. Closed on the layout of the present
+RTL: every own check of the routed chip (at 7233047), and sign-off's rtl
+check run alone on the rebuilt layout (bb21881, `runs/rtl_check.rst`).
 
 Open, with figures and causes in doc/release_notes.rst and
 `signoff/pending`:
 
+- The whole sign-off run of the present layout. The run at 7233047 failed
+  on the rtl check, which passes when run alone on the same layout rebuilt.
+  The stricter copy of the kit's antenna deck marks one buffer input at
+  200.59 against 200, which the sign-off command's own antenna check
+  passes.
 - The mutant check catches 25 of 30 mutants over the whole RTL against 26
-  at 13a7fed and at 7233047 (15 and 14 of 20 in control logic, which
-  pass). The five survivors change no output, or only a lane's carrier
-  phase, or the equalizer's interpolation on channels that no case varies
-  (`signoff/pending`, doc/verification.rst).
-- The whole sign-off of the repaired design. `make signoff` at 7233047
-  on the layout of 127bb3f gave SIGNOFF FAIL on the rtl check below
-  (`runs/repaired_layout.rst`). The stricter copy of the kit's antenna
-  deck marks one buffer input at 200.59 against 200, which the sign-off
-  command's own antenna check passes.
-- Sign-off's check of the final netlist against the RTL fails on that
-  layout: 943 of 13,124 registers and 480 of 2,278 macro inputs are
-  unmatched or differ, mostly in the equalizer, the demapper's value
-  queue, the ADC FIFO and the BIST collars and sequencer. The cause is not
-  found. The same netlist passes every bench run in gate-level simulation
-  and equals the synthesised netlist (`signoff/pending`).
+  (14 of 20 in control logic, which passes). The five survivors change no
+  output, or only a lane's carrier phase, or the equalizer's interpolation
+  on channels that no case varies (`signoff/pending`,
+  doc/verification.rst).
 - spi_miso's three-state pad carries the board's 10 pF and its own 0.25 pF
   at its pad pin, 10.25 pF against its delay tables' range of 10 pF. Every
   three-state and bidirectional pad of the kit is characterised only up to
@@ -183,8 +135,8 @@ Open, with figures and causes in doc/release_notes.rst and
 - The flow and sign-off read the flow platform's standard-cell Liberty
   (revision 0.1.3). With the kit's newer copy (0.1.4) in a copy of the
   configuration, sign-off's slack check misses setup at the slow corner by
-  0.080 ns on three endpoints in func and bist.
-- The twelve bench runs took 435 s together at 7233047, all passing,
+  0.080 ns on three endpoints in func and bist (layout of 2bc32d7).
+- The twelve bench runs take 435 s together (7233047), all passing,
   against the 40 s that sign-off advises. This slows the mutant check,
   which sets CI's time.
 - The ECO stage's second round routes every signal net again, because
