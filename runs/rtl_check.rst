@@ -99,9 +99,79 @@ and took 14,005 s against about 520 s here. Whether the check's version on
 that machine was the present one (1.6d) was not recorded. No flow or RTL
 change followed from this.
 
+The second rebuild and a whole run
+----------------------------------
+
+The build folder of bb21881 went with its machine, so the flow ran once
+more from an empty build folder at 5f38b97 (``make handoff FLOW_CORES=10
+NUM_CORES=10``, 01:59 to 06:27 UTC), with the RTL and flow scripts
+unchanged. The ECO stages wrote the same figures as before, to the last
+digit::
+
+    before  slow  setup wns  -0.7093 tns    -0.9468  hold wns   0.1261
+    after   slow  setup wns   0.0877 tns     0.0000  hold wns   0.1903
+    final   slow  setup wns   0.0412 tns     0.0000  hold wns   0.3080
+    final   fast  setup wns   1.4214 tns     0.0000  hold wns   0.0999
+
+Two runs of the rtl check on this rebuild's clock tree database asked
+whether the check's surroundings in a whole run change its verdict. Both
+used a copy of the configuration that named that database, as above.
+
+==============================  ======  =============  =======
+run                             result  random points  time
+==============================  ======  =============  =======
+``--only rtl,mutants -j 5``     pass    168            534 s
+``--only rtl -j 2`` under make  pass    168            581 s
+==============================  ======  =============  =======
+
+The first ran beside the flow, and its mutant check was stopped once the
+rtl check had passed. The second was started by a make rule
+that includes the project's Makefile, so that it had make's environment.
+
+The mutant check writes its mutated RTL into its own folder of the run
+(``mutants/mutated.v``), and the sources under ``rtl/`` kept their
+checksums through the run. The Makefile passes no flow variable to
+``signoff run``, only TMPDIR and make's own. So neither the mutants nor
+make's environment feed another RTL to the rtl check.
+
+``make signoff FLOW_CORES=10 NUM_CORES=10`` then ran at 5f38b97, straight
+on from the flow, which every content stamp left as made. The sign-off
+command was version 1.6d. Its checks ended in this order before the run
+was stopped at 07:35 UTC, 68 minutes in::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 20 s
+    PASS  placement    3 of 3 items passed, 49 s
+    PASS  structure    7 of 7 items passed, 62 s
+    PASS  antenna      1 of 1 items passed, 81 s
+    PASS  equiv        6 of 6 items passed, 181 s
+    PASS  crossings    14 of 14 items passed, 342 s
+    PASS  parasitics   3 of 3 items passed, 1055 s
+    OPEN  electrical   19 of 28 items passed, 1056 s
+    PASS  corners      15 of 15 items passed, 1057 s
+    PASS  slack        63 of 63 items passed, 1058 s
+    PASS  grid         11 of 11 items passed, 2565 s
+    PASS  drc          3 of 3 items passed, 3023 s
+    PASS  lvs          27 of 27 items passed, 3913 s
+
+The rtl check had not ended when the run was stopped. The command runs
+the Python part of every check in one process, which was seen using a
+whole core at 06:43 and half of one at 07:04. The rtl check's first ABC
+input appeared 16 minutes after the check started, against 4 minutes
+alone, and that call's log 23 minutes later, although the call takes
+0.24 s when repeated by hand on the same input. Its steps between the external tools therefore
+wait on the other checks, which would account for the 14,005 s of the
+check at 7233047 against about 550 s alone. It does not explain that
+run's verdict.
+
 What was not done
 -----------------
 
-The whole sign-off run of the rebuilt layout (``make signoff``) has not run
-yet, so the rtl check has not passed inside a whole run. It needs about
-four and a half hours after the hand-off views.
+No whole sign-off run of this layout has ended, so the rtl check has not
+passed inside one, and the cause of the failure at 7233047 is not found.
+The flow takes about four and a half hours from an empty build folder and
+the whole sign-off run about four more. The build folders of bb21881 and
+of 7233047 were lost with their machines before a whole run could follow
+the flow, and this one was stopped. Whether the check's verdict depends on how long its steps wait in
+the shared process (the failing run took 14,005 s) has not been tested.

@@ -68,6 +68,8 @@ whole sign-off run       7233047  GDS, signoff    +0.041    0.00      +0.092    
 extra DRC rules          7233047  GDS, drc only   n/a       n/a       n/a       n/a       0         same database
 rebuild, repaired RTL    bb21881  ECO post        +0.041    0.00      +0.100    0         0 (DRT)   same figures as 127bb3f's
 rtl check, each stage    bb21881  signoff rtl     n/a       n/a       n/a       n/a       n/a       pass on all ten databases
+rebuild, 2nd machine     5f38b97  ECO post        +0.041    0.00      +0.100    0         0 (DRT)   same figures as 127bb3f's
+whole sign-off, stopped  5f38b97  GDS, signoff    n/a       n/a       n/a       n/a       n/a       stopped before rtl ended
 =======================  =======  ==============  ========  ========  ========  ========  ========  ==============================
 
 Records: ``lane_size.rst`` (first synthesis and the lane), ``station0_loop.rst``
@@ -147,6 +149,10 @@ new machine. Its row is the ECO post stage's own extraction, equal to
 127bb3f's. Sign-off's rtl check, run alone on the synthesised netlist and
 on each stage's database of that rebuild, passed on every one
 (``rtl_check.rst``).
+The flow ran once more from an empty build folder at 5f38b97 with the same
+figures, and the whole sign-off run after it was stopped before its rtl
+check ended, with every check that had ended passing but the electrical
+one under its pending row (``rtl_check.rst``).
 
 The repaired RTL's layout row (asterisk) is the clock tree stage's own
 repair log, setup at the slow corner after 330 iterations, when the run

@@ -23,15 +23,17 @@ finished sign-off is the flow of 2bc32d7, for the RTL before the repairs of
 runs/repairs.rst, whose clean rebuild ending at 0349745 gave **SIGNOFF
 PASS** at the release bars (`runs/extra_rules.rst`). The present RTL,
 unchanged since 127bb3f, is laid out by the same flow (`runs/repaired_layout.rst`),
-and the flow at bb21881 rebuilt that layout from an empty build folder,
-with the same figures at every ECO stage (`runs/rtl_check.rst`).
+and the flow rebuilt that layout from an empty build folder at bb21881
+and again at 5f38b97, with the same figures at every ECO stage
+(`runs/rtl_check.rst`).
 
 The whole sign-off run of that layout at 7233047 ended with **SIGNOFF
 FAIL** on the rtl check and on three record figures, since recorded again.
 Run alone on the rebuilt layout, the rtl check passes on the final
 database and on every stage's database before it, so the netlist matches
-the RTL (`runs/rtl_check.rst`). A whole sign-off run of the rebuilt layout
-has not run yet. Every other check of the 7233047 run passed but two that
+the RTL (`runs/rtl_check.rst`). The whole sign-off run of the rebuilt
+layout at 5f38b97 was stopped before its rtl check ended. Every other check
+of the 7233047 run passed but two that
 stand in `signoff/pending`: the electrical check at spi_miso's three-state
 pad and the mutant check (25 of 30). SRAM timing rests on the kit's
 Liberty, so figures near the macros are estimates of that kind.
@@ -114,7 +116,8 @@ Open, with figures and causes in doc/release_notes.rst and
 `signoff/pending`:
 
 - The whole sign-off run of the present layout. The run at 7233047 failed
-  on the rtl check, which passes when run alone on the same layout rebuilt.
+  on the rtl check, which passes when run alone on the same layout rebuilt,
+  and the run at 5f38b97 was stopped before that check ended.
   The stricter copy of the kit's antenna deck marks one buffer input at
   200.59 against 200, which the sign-off command's own antenna check
   passes.
